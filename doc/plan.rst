@@ -1,0 +1,384 @@
+irbis-cfr specification
+=======================
+
+irbis-cfr is the crest factor reduction block of the radio unit front end. It takes two lanes
+of four interleaved antennas from the DUC on the west edge, cuts the peaks of every antenna in
+two cancellation stages, and sends the result to the DPD on the east edge. The noise that each
+cut creates is shaped into the carrier bands by a combined pulse, the sum of the carriers'
+band-limited pulses weighted per carrier. A background loop measures the EVM of every carrier
+and antenna from captured samples and steers the weights. The block is one flat level,
+``irbis_cfr``, built for ASAP7 at 1474.56 MHz (a period of 678.168 ps, four cycles per antenna
+sample at 368.64 Msps).
+
+The ports, registers and the register ring are specified in the interface document (*irbis-cfr
+interface*). This document gives the function exactly enough to build a bit-exact model from,
+and the physical plan.
+
+Terms
+-----
+
+A *cycle* is one period of ``clk``. "Cycle t" is the period that follows clock edge t, so a
+register loaded at edge t holds its new value in cycle t. Every arithmetic right shift written
+``>>>`` rounds toward minus infinity. ``sat16(v)`` limits v to the range -32768 to 32767.
+A complex sample is ``{Q[15:0], I[15:0]}`` in two's complement, and complex products are
+formed on the I and Q parts as written, with no rounding between a product and its sum.
+
+A *unit index* L names one lane and stage: L = 2 (s - 1) + lane for stage s (1 or 2), so L0 is
+lane 0 stage 1, L1 lane 1 stage 1, L2 lane 0 stage 2 and L3 lane 1 stage 2.
+
+Data path
+---------
+
+Sample order
+~~~~~~~~~~~~
+
+Each lane carries one sample per cycle. Lane 0 holds antennas 0 to 3 in bits 31:0 of
+``duc_data`` and lane 1 antennas 4 to 7 in bits 63:32. The input register samples
+``duc_valid`` and ``duc_data`` at every edge. The antenna slot counter is 0 during the core
+reset and until the input register first holds a valid sample; that cycle is n0. From n0 on,
+the sample in the input register in cycle t belongs to antenna slot (t - n0) mod 4 of its lane,
+whether valid or not. A cycle with ``duc_valid`` low enters as a zero sample and keeps its
+slot. Because n0 follows the first valid sample, the DUC must hold ``duc_valid`` low from the
+start of a core reset until at least 16 cycles after ``rst_n`` rises, and must then start with
+antenna 0. That wait covers the reset synchronizer (which can resolve one cycle early or late on
+silicon) and the reset tree, so every antenna keeps its threshold and its measurements.
+
+The block is a fixed-rate pipeline and never stalls. Every sample leaves ``dpd_data`` exactly
+582 cycles after it was in the input register (the latency, counted from input register to
+output register), with its valid bit. ``dpd_data`` is zero in every cycle in which
+``dpd_valid`` is low.
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+The sample in the input register in cycle t is in the stage 1 input register in cycle t + 2.
+A stage's output register holds in cycle m + S the result for the sample in its input register
+in cycle m, with S = 289. The stage 1 output register is the stage 2 input register. The
+output register holds the stage 2 result two cycles after the stage 2 output register.
+
+=======================================  ======
+segment                                  cycles
+=======================================  ======
+input register to stage 1 input          2
+stage 1 (D + 3, D = 286)                 289
+stage 2                                  289
+stage 2 output to output register        2
+total                                    582
+=======================================  ======
+
+The limit is 600 cycles. D is the alignment delay. A 128-tap pulse is centered on its peak, so
+its tap 0 must meet the sample 64 antenna samples (256 cycles) before the peak, and
+D = 256 + Lp, where Lp = 30 is the latency from a stage's input register to the point where the
+first tap's product is added. Lp consists of the magnitude (3 cycles), the look-ahead of four
+samples of the same antenna and the compare (17, with the error formed alongside), allocation
+(2), and the generator's SRAM read, complex multiply, transport and adder tree (8).
+
+Stage function
+~~~~~~~~~~~~~~
+
+For a stage, let x(m) be the sample in its input register in cycle m, v(m) its valid bit, a(m)
+its antenna and T the antenna's threshold (see Thresholds). The output register in cycle m + S
+holds, for v(m) high::
+
+    y(m + S) = sat16(x(m) - c(m))   on I and Q
+
+and zero with valid low otherwise. The cancellation c(m) is the sum, over every pulse that is
+running for antenna a(m) with tap index k = 64 + (m - p)/4 in 0 to 127, of the generator
+product of that pulse at tap k, where p is the cycle in which the pulse's peak was in the input
+register::
+
+    prodI = (eI * PI[k] - eQ * PQ[k]) >>> 14
+    prodQ = (eI * PQ[k] + eQ * PI[k]) >>> 14
+    c     = sum of prod over the running pulses (no saturation)
+
+Here e is the pulse's error and P the combined pulse of the bank that the pulse latched. The
+products of all generators are added at full width before the subtraction. The capture port
+sees ``sat16(c)`` (see Capture).
+
+After a core reset the delay SRAM still holds old words, so each sample's valid bit travels
+beside the SRAM in flip-flops that the reset clears. A sample whose valid bit is low counts as
+zero for peak detection and capture, and a stage detects and captures nothing from the delay
+output until new samples have passed through it.
+
+Peak detection
+~~~~~~~~~~~~~~
+
+For each sample the magnitude squared is ``P = I*I + Q*Q`` (32 bits unsigned); a sample with
+valid low has P = 0. Let P[n] be the magnitudes of one antenna's samples in order, and W the
+look-ahead window (register PEAK_WINDOW, 1 to 4). Sample n is a peak when it is valid and::
+
+    P[n] > T*T,   P[n] >= P[n - j] and P[n] > P[n + j] for j = 1 to W
+
+Samples before the first one after a reset count as P = 0. With W = 1 this is a local maximum.
+A larger W keeps only the largest maximum within W samples on each side, so the neighbouring
+maxima of one peak of two carriers far apart in frequency are not each cut in full. The
+threshold T of a sample is the value of its threshold register in the cycle m in which the
+sample is in the stage's input register.
+
+Clipping error
+~~~~~~~~~~~~~~
+
+The error of a peak is e = x (1 - T/|x|), formed with a reciprocal square root in fixed point.
+Every step is exact as written:
+
+1. Normalize: z is the number of leading zeros of P (32 bits), s = z with bit 0 cleared,
+   k = s/2, and ``m = P << s`` (32 bits, so m >= 2^30).
+2. Look up: i = m[31:26] (16 to 63) and ``y0 = isqrt(floor(2^35 / (2i + 1)))``, where isqrt is
+   the integer square root rounded down. y0 is 16 bits (Q2.14).
+3. Refine once: ``t = y0*y0``, ``th = t >> 12``, ``mh = m >> 14``, ``u = (mh * th) >> 18``,
+   ``v = 3*2^16 - u``, ``y1 = (y0 * v) >> 17``. All are unsigned; v is never negative for a
+   table value.
+4. Scale: ``q = T * y1``, ``r = min(q >> (15 - k), 32768)``, ``g = 32768 - r`` (Q1.15).
+5. Apply: ``eI = (I * g) >>> 15`` and ``eQ = (Q * g) >>> 15``.
+
+y1 approximates 2^14 / sqrt(m / 2^32) to about 12 bits, and the error is exact to within a few
+LSB of the peak.
+
+Allocation
+~~~~~~~~~~
+
+Each stage has G generators (the parameter GENERATORS, 2 to 5). A generator has one slot per
+antenna. A peak whose sample was in the input register in cycle p is allocated in cycle
+q = p + 22 to the lowest generator whose slot for that antenna is free and which is not being
+written (see Rebuild). A slot is free when the pulse that it last took was allocated 512 or
+more cycles earlier. If no generator is free, or the unit has no valid pulse, the peak is
+dropped; a drop for lack of a generator counts in DROP_COUNT. The pulse latches the unit's bank
+select of cycle q. It reads tap k in cycle q + 1 + 4k, so the tap meets the sample that was in
+the input register in cycle p + 4 (k - 64).
+
+Thresholds
+~~~~~~~~~~
+
+There are sixteen thresholds, one for each stage, lane and antenna. A write from the ring and an
+update from the DPD link both set a threshold register. A DPD update in the port register in
+cycle t writes the register at edge t + 1, so it is in force from cycle t + 1 on. A ring write
+in force from cycle w is performed by the register file at edge w. When both reach one
+threshold at the same edge, the DPD update is kept.
+
+Pulses
+------
+
+Carrier pulse library
+~~~~~~~~~~~~~~~~~~~~~
+
+The library SRAM (256x128) holds the 128 complex taps p_c[k] of the band-limited pulse of each
+carrier c (0 to 7), four carriers a word. The word at address ``{h, k}`` (h = c div 4) holds
+carrier c in bits ``32 (c mod 4) + 31`` down to ``32 (c mod 4)``. A pulse must have its peak at
+tap 64 with a real center tap. The library is written only while a load is open (see
+Rebuild), as a read-modify-write on the core side, because the macro has no write mask.
+
+Combined pulse
+~~~~~~~~~~~~~~
+
+A build for unit L forms, with w_c the unit's weight of carrier c (16 bits unsigned, zero for
+a disabled carrier)::
+
+    aI[k] = (sum over c of w_c * pI_c[k]) >>> 16      (and aQ likewise)
+    c0    = aI[64]
+    refused when c0 < max(GAIN_FLOOR, 64)
+    R     = floor(2^30 / c0)
+    PI[k] = sat16((aI[k] * R) >>> 16)                  (and PQ likewise)
+
+P therefore has a center tap near 16384, unit gain in Q2.14. A refused build clears the unit's
+valid pulse and sets its REFUSED status bit, and the unit cancels nothing until a build
+succeeds. With every carrier disabled, as after reset, a build is always refused.
+
+Rebuild
+~~~~~~~
+
+Each generator's SRAM (256x32) holds two banks of 128 taps at address ``{bank, k}``. A build
+writes the shadow bank (the one not selected) of all G generators of one unit, one generator at
+a time, and then flips the unit's bank select, so that every pulse that starts from then on
+uses the new pulse while running pulses finish on the old one.
+
+The builder serves one unit at a time. Requests come from a commit (all four units) and from
+the tracker (one unit), are kept as one pending bit per unit, and are served in round-robin
+order starting after the unit served last (L0 first after reset). A request is accepted in a
+cycle b in which the builder is idle and no library load is open. The exact schedule is:
+
+1. In cycle b the builder takes a copy of the unit's eight weights and the carrier enables.
+2. The center tap decides by cycle b + 47. A refused build ends there, and the builder is idle
+   from cycle b + 48.
+3. For generator g = 0 to G - 1, from cycle s_0 = b + 48: from cycle s_g on, generator g takes
+   no new peak. i_g is the first cycle from s_g on in which every read of every pulse of
+   generator g has been made. Tap k of the shadow bank is written in cycle i_g + 8 + 2k, and
+   s_(g+1) = i_g + 263.
+4. In cycle F = s_G the unit's bank select flips, its pulse becomes valid, generator G - 1
+   takes peaks again, and the builder is idle.
+
+A generator is written only while it reads nothing, so a continuous stream of peaks cannot
+hold off a rebuild. Writing one generator takes at most 512 + 263 cycles, and a build at most
+48 + G x 775 cycles (3,148 cycles at G = 4). During the writes the unit has one generator fewer
+for new peaks. Because a generator is emptied before its shadow bank is written, a second
+build right after a swap never overwrites a bank that a running pulse still reads.
+
+Library loads and commits
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Writing COMMAND.LOAD asks for a load. The load opens in the first cycle in which the builder is
+idle, and while it is open the builder accepts no request. Writing COMMAND.COMMIT closes the
+load, sets every unit's weights to WEIGHT_INIT, clears the tracker's sums, window counts and
+FROZEN bits, and requests a build of all four units. A start-up therefore needs no weight
+change to build its first pulse, and a build never reads a half-loaded library.
+
+Background loop
+---------------
+
+Capture
+~~~~~~~
+
+Each unit has a capture with two 256x64 SRAMs (ping and pong). The word of cycle tau is
+``{x, sat16(c)}`` of the sample that is in the stage's output register in cycle tau (x being its
+delayed input), or zero for an invalid sample. A strobe in the input register of
+``sym_strobe`` in cycle t is seen by every capture in cycle t + 2. In each cycle, in this order:
+
+1. For each strobe c seen, if carrier c is already pending the capture's SKIP_COUNT is
+   incremented, and otherwise c becomes pending.
+2. If no window is filling, some carrier is pending, the next bank to fill is free, and the
+   sample in the output register is valid and of antenna 0, a window starts. Its tags are the
+   pending carriers, which are cleared.
+3. A filling window writes the word at the next address (0 to 255). After address 255 the bank
+   is full and the next bank to fill is the other one.
+
+A window thus holds 64 samples of each antenna, and one window serves every carrier that it is
+tagged with. Strobes that arrive while a window fills, or while no bank is free, wait as
+pending carriers for the next window. All eight strobes in one cycle give one window tagged
+with all eight carriers.
+
+Channelizer
+~~~~~~~~~~~
+
+One channelizer serves the four captures. When idle in cycle sigma, it looks at the units in
+round-robin order starting after the unit served last (L0 first after reset), and serves the
+first whose oldest bank is full. It makes one pass for each carrier that is tagged on the bank
+and enabled in cycle sigma, in ascending order. Pass i starts in cycle
+sigma + 1 + 272 i and its result reaches the tracker in cycle sigma + 272 (i + 1). The bank is
+free, and the channelizer idle, from cycle sigma + 1 + 272 n for n passes.
+
+A pass reads the bank's words j = 0 to 255, of antenna a = j mod 4 and sample n = j div 4, with
+the carrier's NCO increment f (CARRIER_FREQ) and block length B (CARRIER_BLOCK, 0 meaning 64)::
+
+    phase   = (f * n) mod 2^16,  theta = phase >> 8
+    u       = x mixed down:  uI = (xI*cos(theta) + xQ*sin(theta)) >>> 15
+                             uQ = (xQ*cos(theta) - xI*sin(theta)) >>> 15
+    w       = c mixed down alike
+    per antenna, over each block of B samples (n = bB to bB + B - 1, whole blocks only):
+        U = sum of u,  Wsum = sum of w
+        E_sig += (UI >>> 4)^2 + (UQ >>> 4)^2,   E_err += (WI >>> 4)^2 + (WQ >>> 4)^2
+    result per antenna: min(E >> 12, 2^24 - 1) for E_sig and E_err
+
+The sine table is ``S[i] = round(32767 sin(pi i / 128))`` for i = 0 to 64, with
+``sin(theta) = S[r], S[64 - r], -S[r], -S[64 - r]`` for quadrant ``theta >> 6`` = 0 to 3 and
+r = theta mod 64, and ``cos(theta) = sin((theta + 64) mod 256)``. Mixing and integrating over B
+samples is a low-pass of bandwidth about 368.64/B MHz around the carrier. The first null is at
+368.64/B MHz, so two carriers are separated when their spacing is at least 368.64/B MHz, and at
+the largest block (64 samples) the narrowest spacing is 5.76 MHz.
+
+Worst-case load: with all eight carriers enabled and strobed on every symbol, the four units
+need 4 x 8 x 272 = 8,704 cycles, 66% of the shortest symbol (8.9 us, 13,124 cycles). Strobes
+may cluster freely within a symbol, because pending carriers wait for the next window.
+
+Tracker
+~~~~~~~
+
+The tracker keeps, for each unit L, carrier c and antenna a, the sum D[L][c][a] (49 bits
+signed) of ``E_err * 2^16 - B2 * E_sig`` over the passes since its last decision, where B2 is
+the stage's BUDGET_SQ of the carrier (the square of the stage's EVM budget in Q0.16). D > 0
+means that the antenna's error power exceeds the budget over the summed windows, so a carrier
+is over budget when any antenna's D is positive and under budget otherwise. A unit's window
+count rises when one of its banks is freed, and in the cycle E in which it reaches WINDOWS (0
+meaning 1) the unit decides and its sums and count are cleared. With STEP, FLOOR and the
+carrier's ceiling C_c (WEIGHT_CEIL), over enabled carriers only::
+
+    room = sum over under-budget c of min(STEP, max(C_c - w_c, 0))
+    for each over-budget c, ascending:  d = min(STEP, max(w_c - FLOOR, 0), room);
+                                        w_c -= d; room -= d; moved += d
+    for each under-budget c, ascending: g = min(STEP, max(C_c - w_c, 0), moved);
+                                        w_c += g; moved -= g
+
+The sum of the weights is kept, no weight falls below the floor or rises above its ceiling
+through a move, and no weight reaches zero while FLOOR is nonzero. When no enabled carrier is
+under budget nothing moves and the unit's FROZEN bit is set (it stays set until a commit). The
+new weights are in force, and a changed weight requests a rebuild of the unit, in cycle E + 24.
+
+Budgets of the two stages
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two stages' errors of one peak have the same shape, time and phase, so they add in
+amplitude. Program each carrier's two stage budgets so that they themselves add up to the
+carrier's budget (b1 + b2 = b), and write their squares as BUDGET_SQ. A rule on the squares
+would let the output exceed the carrier's budget by up to 41%.
+
+Registers and the ring
+----------------------
+
+All configuration lives in the register file in the ``clk`` domain. The byte-wide ring runs on
+``ring_clk``, and accesses cross into ``clk`` through an eight-entry dual-clock FIFO with Gray
+pointers, whose read data returns through a second one. The ring protocol, the register map and
+the order of colliding requests are in the interface document.
+
+Clocks, resets and modes
+------------------------
+
+===========  =========  ==============================  =====================
+clock        period     uncertainty (setup, hold)        relation
+===========  =========  ==============================  =====================
+clk          678.168 ps 20 ps, 8 ps                      main
+ring_clk     10 ns      300 ps, 8 ps                     asynchronous to clk
+===========  =========  ==============================  =====================
+
+Every register uses a synchronous reset from its own domain's reset synchronizer (two flip-flops)
+followed by a pipelined reset tree of two stages, because ASAP7's scan flip-flop has no
+asynchronous reset. A reset therefore takes effect four edges after the first edge that samples
+its pin low, and ends four edges after the first edge that samples it high. A clock gate's
+enable includes its domain's reset, taken from the first stage of the tree, so that a closed
+gate cannot block the synchronous reset.
+
+A core reset (``rst_n``) clears the whole ``clk`` domain: the register file returns to its reset
+values, no pulse is valid, the delay valid bits, captures, channelizer and tracker are cleared,
+and ``dpd_valid`` is low. Threshold updates are ignored while it lasts. The ring keeps running:
+a frame for the node during a core reset performs no access and returns the IN_RESET status.
+A ring reset (``ring_rst_n``) clears the ring node, which forwards nothing while it lasts, and
+the data path is not disturbed.
+
+Either reset empties both FIFOs, and an access in flight is dropped. The reset state of each
+side is sent to the other side first. A side whose peer is in reset reads nothing from the
+FIFOs, and a side clears its own pointers only after the peer has acknowledged that it has
+stopped, so a pointer can never be seen cleared before the reset that cleared it. The minimum
+lengths below cover the synchronizers, the reset tree and that exchange.
+
+=============  =========================================================
+reset          minimum length
+=============  =========================================================
+rst_n          6 ``ring_clk`` cycles (60 ns), which also covers the 16 ``clk`` cycles of its own tree
+ring_rst_n     8 ``ring_clk`` cycles (80 ns)
+=============  =========================================================
+
+In mode ``func`` both clocks run at their own periods. In mode ``shift`` both clock pins carry a
+100 MHz scan clock and ``scan_en`` is high. There are 16 scan chains, 15 on ``clk`` and one on
+``ring_clk``, so that no chain crosses a domain and no lockup latch is needed. Clock gates stop
+the channelizer, tracker, pulse builder and the captures while they are idle, and each
+generator while all its slots are free and no write is pending; their test enable is
+``scan_en``.
+
+Memories
+--------
+
+==================  ================  =====  ==========================================
+SRAM                macro             count  use
+==================  ================  =====  ==========================================
+generator pulse     fakeram7_256x32   4 G    active and shadow pulse of one generator
+alignment delay     fakeram_256x64    4      one per unit, two samples a word
+capture             fakeram_256x64    8      ping and pong per unit
+pulse library       fakeram_256x128   1      eight carrier pulses
+==================  ================  =====  ==========================================
+
+Every macro is single ported with a read access of 218 ps (240 ps with the 10% derate that a
+typical-only view takes), pins on its west edge on M4 and 50 ps of input hold. The read data is
+registered next to the pins. The kit's model drives X on the read port after a cycle without
+``ce_in``, so a wrapper takes ``rd_out`` only in the cycle after a read, and a read's data is in
+the wrapper's register two cycles after the address. The kit's model also ORs every write into
+the old word, so the project's own simulations use corrected models.
+
+The delay SRAM holds two samples a word and is written on even and read on odd cycles, which
+gives up to 512 cycles of delay from one single-ported macro.
