@@ -1,0 +1,113 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases through it. Each row
+gives the failing case, its severity, the fix that the specification now contains, and the
+bench run or flow run that covers it. R1 to R8 come from the first review of the plan, S1 to
+S6 from a second one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Name
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A burst delivers a word every 4 ring cycles, and a four-phase handshake needs 6, so a
+       128-tap load loses about 43 words. Read data also came back later than the frame's
+       forwarding delay.
+     - high
+     - Accesses cross through an eight-entry dual-clock FIFO with Gray pointers, read data
+       returns through a second one, and a read frame leaves 4 gap bytes for the round trip.
+     - run ``ring_burst`` (128-word burst and read-back of every word, back-to-back reads)
+   * - R2
+     - Eight carriers strobed in one cycle, with one carrier per window and two banks, skip six
+       of eight symbols, and with a fixed priority carriers 2 to 7 are never measured.
+     - high
+     - Windows are wideband and carry a tag per pending carrier. The channelizer makes one pass
+       per tagged carrier. Worst case 8,704 of 13,124 cycles.
+     - run ``strobes``
+   * - R3
+     - A core reset while the tracker is idle leaves its gate closed, so its registers keep
+       their old values through the synchronous reset.
+     - high
+     - Every gate's enable includes the reset from the first stage of the reset tree.
+     - run ``gated_idle``; gate-level runs from random starts
+   * - R4
+     - After a core reset the delay SRAM returns pre-reset words for about 290 cycles, and
+       stage 2 can start a pulse from them. The kit's model also ORs writes.
+     - medium
+     - Valid bits travel in flip-flops beside the SRAM and are cleared by reset. The project's
+       simulations use corrected SRAM models.
+     - run ``reset_core``; four-state reset check
+   * - R5
+     - With every carrier over budget the weights fall to zero and the center gain divides by
+       zero. The first build after reset has P[64] = 0.
+     - medium
+     - Weights move at a constant sum with a floor, and freeze with a status bit. A build below
+       the gain floor is refused and the stage cancels nothing.
+     - run ``budget``
+   * - R6
+     - A 64-sample window cannot separate two 5 MHz carriers, and most windows see no pulse.
+     - medium
+     - The tracker acts on sums over WINDOWS windows. The specification states the narrowest
+       spacing (368.64/B MHz for block length B).
+     - run ``spacing``
+   * - R7
+     - Both stages steer each carrier to its full budget, so the output EVM exceeds it.
+     - medium
+     - Each stage has its own budget per carrier. See S3 for how the two add up.
+     - run ``stages_and_load``
+   * - R8
+     - Utilization and outline were defined on the wrong areas, and the die was not 2:1.
+     - medium
+     - Utilization is cell area without padding plus macros, over the core, measured by the
+       project's own script. The die is exactly 2:1.
+     - floorplan check in CI
+   * - S1
+     - Two carriers far apart give |x| maxima every 4 samples around one peak, and each
+       neighbouring maximum is cut in full, so the output falls to 5,860 where it should be
+       10,000.
+     - medium
+     - PEAK_WINDOW W keeps only the largest maximum within W samples on each side. The
+       look-ahead of 4 samples runs alongside the error calculation, so Lp stays at 30.
+     - run ``stages_and_load`` (W = 4)
+   * - S2
+     - After a core reset in mid-traffic, n0 depends on a synchronizer, so the antenna numbering
+       can rotate.
+     - medium
+     - The DUC holds ``duc_valid`` low until 16 cycles after ``rst_n`` rises and starts with
+       antenna 0.
+     - runs ``reset_core`` and ``reset_both``
+   * - S3
+     - The two stages' errors of one peak add in amplitude, so budgets whose squares add up let
+       a carrier exceed its budget by 41%.
+     - medium
+     - The stage budgets themselves add up to the carrier's budget. This is a programming rule,
+       and no hardware change was needed.
+     - run ``stages_and_load`` (model EVM from block input to output)
+   * - S4
+     - A rebuild during a library load puts a half-old, half-new pulse into service, and with no
+       pulse no weight ever moves, so the first build is never requested.
+     - medium
+     - A library load is opened and committed through COMMAND. Builds wait while a load is open,
+       a load waits for a running build, and a commit requests a build of every unit.
+     - runs ``ring_burst`` and ``workload``
+   * - S5
+     - A ring reset alone can clear a write pointer that arrives at the core before the reset
+       state, so the core pops a stale entry and repeats an old write.
+     - medium
+     - Each side's reset state crosses first. A side whose peer is in reset moves no pointer,
+       and pointers are cleared only after the peer has acknowledged. The minimum reset lengths
+       include that exchange.
+     - runs ``reset_ring`` and ``reset_both`` (a reset at each ring cycle of a transfer)
+   * - S6
+     - Regular peaks keep every generator reading in every cycle, so shadow writes never find a
+       free cycle and a rebuild never ends.
+     - medium
+     - The builder empties one generator at a time (it takes no new peak until its reads are
+       done) and then writes it. A build takes at most 48 + 775 G cycles.
+     - run ``stages_and_load`` (regular peaks during a rebuild)
