@@ -1,0 +1,92 @@
+# irbis_cfr build
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := place
+
+DESIGN := irbis_cfr
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+include tools/tools.mk
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["inc"]))')
+
+SYNTH_DIR := build/synth
+FLOW_DIR := build/flow/$(DESIGN)
+export SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).synth.v
+export FLOW_SDC := constraints/$(DESIGN).func.sdc
+export FLOW_RESULTS := $(FLOW_DIR)
+export FLOW_REPORTS := $(FLOW_DIR)/reports
+
+# Stamp a stage's inputs by content. The stamp file changes only when they do, so a stage reruns
+# when a script, a constraint or the previous stage changes, and not when a file is merely touched.
+define stamp_inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(FLOW_SDC)
+
+# Synthesis
+$(SYNTH_DIR)/synth.inputs: FORCE
+	$(call stamp_inputs,design.json $(RTL_FILES) tools/synth.tcl $(FLOW_SDC),$(SYNTH_VERSION))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.inputs
+	$(SYNTH_RUN) $(SYNTH_DIR) $(THREADS) "$(RTL_FILES)" "$(RTL_INCLUDES)" 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+# Floorplan: outline, macros, pins and taps
+$(FLOW_DIR)/2_1_floorplan.inputs: $(SYNTH_NETLIST) FORCE
+	$(call stamp_inputs,$(SYNTH_NETLIST) $(FLOW_COMMON) flow/floorplan.tcl,$(PNR_VERSION))
+
+$(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/2_1_floorplan.inputs
+	@mkdir -p $(FLOW_REPORTS)
+	$(PNR_RUN) flow/floorplan.tcl 2>&1 | tee $(FLOW_REPORTS)/2_1_floorplan.log
+
+# Scan flops
+$(FLOW_DIR)/2_2_scan.inputs: $(FLOW_DIR)/2_1_floorplan.odb FORCE
+	$(call stamp_inputs,$< $(FLOW_COMMON) flow/scan.tcl,$(PNR_VERSION))
+
+$(FLOW_DIR)/2_2_scan.odb: $(FLOW_DIR)/2_2_scan.inputs
+	$(PNR_RUN) flow/scan.tcl 2>&1 | tee $(FLOW_REPORTS)/2_2_scan.log
+
+# Power grid
+$(FLOW_DIR)/2_3_pdn.inputs: $(FLOW_DIR)/2_2_scan.odb FORCE
+	$(call stamp_inputs,$< $(FLOW_COMMON) flow/power.tcl,$(PNR_VERSION))
+
+$(FLOW_DIR)/2_3_pdn.odb: $(FLOW_DIR)/2_3_pdn.inputs
+	$(PNR_RUN) flow/power.tcl 2>&1 | tee $(FLOW_REPORTS)/2_3_pdn.log
+
+# Manufacturability rules
+$(FLOW_DIR)/2_4_rules.inputs: $(FLOW_DIR)/2_3_pdn.odb FORCE
+	$(call stamp_inputs,$< $(FLOW_COMMON) flow/rules.tcl flow/padding.tcl,$(PNR_VERSION))
+
+$(FLOW_DIR)/2_4_rules.odb: $(FLOW_DIR)/2_4_rules.inputs
+	$(PNR_RUN) flow/rules.tcl 2>&1 | tee $(FLOW_REPORTS)/2_4_rules.log
+
+# Placement with scan stitching
+$(FLOW_DIR)/3_place.inputs: $(FLOW_DIR)/2_4_rules.odb FORCE
+	$(call stamp_inputs,$< $(FLOW_COMMON) flow/place.tcl flow/padding.tcl flow/stitch.tcl,$(PNR_VERSION))
+
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_place.inputs
+	$(PNR_RUN) flow/place.tcl 2>&1 | tee $(FLOW_REPORTS)/3_place.log
+
+$(FLOW_DIR)/3_place.report.inputs: $(FLOW_DIR)/3_place.odb FORCE
+	$(call stamp_inputs,$< $(FLOW_COMMON) flow/report.tcl scripts/utilization.tcl,$(PNR_VERSION))
+
+$(FLOW_REPORTS)/3_place.rpt: $(FLOW_DIR)/3_place.report.inputs
+	$(PNR_RUN) flow/report.tcl 2>&1 | tee $(FLOW_REPORTS)/3_place_report.log
+
+# Flow targets
+synth: $(SYNTH_NETLIST)
+floorplan: $(FLOW_DIR)/2_4_rules.odb
+place: $(FLOW_REPORTS)/3_place.rpt
+
+CHECK_LAYOUT ?= $(FLOW_DIR)/3_place.odb
+check-floorplan: $(if $(filter $(FLOW_DIR)/3_place.odb,$(CHECK_LAYOUT)),$(FLOW_DIR)/3_place.odb)
+	CHECK_LAYOUT=$(CHECK_LAYOUT) $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_REPORTS)/check_floorplan.log
+
+FORCE:
+
+.PHONY: synth floorplan place check-floorplan FORCE

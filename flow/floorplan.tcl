@@ -1,0 +1,242 @@
+# irbis_cfr floorplan
+
+source [file join [file dirname [info script]] setup.tcl]
+read_technology
+read_verilog $::env(SYNTH_NETLIST)
+link_design irbis_cfr
+read_sdc $::env(FLOW_SDC)
+set_parasitics
+
+set db [ord::get_db]
+set block [[$db getChip] getBlock]
+set dbu [[$db getTech] getDbUnitsPerMicron]
+proc um {value} { expr {double($value) / $::dbu} }
+proc dbu {value} { expr {round($value * $::dbu)} }
+
+# Measure the netlist: cells, the growth of each flop into its scan twin, and macros
+set cell_area 0.0
+set scan_growth 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    if {[regexp {^DFF([HL])QNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> edge size vt]} {
+        set twin [$db findMaster SDF${edge}x${size}_ASAP7_75t_$vt]
+        set scan_growth [expr {$scan_growth + [um [$twin getWidth]] * [um [$twin getHeight]] - $area}]
+    }
+}
+
+# Size the core for the target utilization, taps included, with the die an exact 2:1 rectangle.
+# Rows and sites are whole, and the margins are whole rows and whole double sites, so the die width
+# follows from the row count alone.
+set site [$db findSite asap7sc7p5t]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set margin_x [dbu $core_margin_x]
+set margin_y [dbu $core_margin_y]
+set tap [$db findMaster $tap_master]
+set tap_area [expr {[um [$tap getWidth]] * [um [$tap getHeight]]}]
+set needed [expr {$cell_area + $scan_growth + $macro_area}]
+set best {}
+for {set rows 100} {$rows < 2000} {incr rows} {
+    set die_height [expr {$rows * $row_height + 2 * $margin_y}]
+    set core_width [expr {round($die_aspect * $die_height) - 2 * $margin_x}]
+    if {$core_width % $site_width} continue
+    set core_area [expr {[um $core_width] * [um [expr {$rows * $row_height}]]}]
+
+    # Taps stand in every row at twice the tap distance, staggered, with one at each end
+    set taps [expr {$rows * (int([um $core_width] / (2.0 * $tap_distance)) + 3)}]
+    set utilization [expr {($needed + $taps * $tap_area) / $core_area}]
+    set miss [expr {abs($utilization - $target_utilization)}]
+    if {$best eq "" || $miss < [lindex $best 0]} {
+        set best [list $miss $rows $core_width]
+    }
+}
+lassign $best miss rows core_width
+set core_height [expr {$rows * $row_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 [um $die_width] [um $die_height]] \
+    -core_area [list [um $margin_x] [um $margin_y] [um [expr {$margin_x + $core_width}]] [um [expr {$margin_y + $core_height}]]]
+source $platform/openRoad/make_tracks.tcl
+set core_llx $margin_x
+set core_lly $margin_y
+set core_urx [expr {$margin_x + $core_width}]
+set core_ury [expr {$margin_y + $core_height}]
+puts [format "die %.3f x %.3f um, core %.3f x %.3f um, %d rows" \
+    [um $die_width] [um $die_height] [um $core_width] [um $core_height] $rows]
+
+# Sort the macros by lane, stage and role
+set library {}
+array set stage_macros {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {[regexp {^u_builder\.u_library\.u_macro$} $name]} {
+        set library $inst
+    } elseif {[regexp {^u_lane(\d)_stage(\d)\.(.*)$} $name -> lane stage rest]} {
+        if {[regexp {^gen_generator\\?\[(\d+)\\?\]\.u_generator\.u_sram\.u_macro$} $rest -> index]} {
+            set order [expr {1 + $index}]
+        } elseif {$rest eq "u_delay.u_sram.u_macro"} {
+            set order 0
+        } elseif {$rest eq "u_capture.u_sram_ping.u_macro"} {
+            set order 100
+        } elseif {$rest eq "u_capture.u_sram_pong.u_macro"} {
+            set order 101
+        } else {
+            error "macro $name has no place in the floorplan"
+        }
+        lappend stage_macros($lane,$stage) [list $order $inst]
+    } else {
+        error "macro $name has no place in the floorplan"
+    }
+}
+if {$library eq "" || [array size stage_macros] != 4} {
+    error "expected the library SRAM and four lanes and stages of SRAMs"
+}
+
+# Central column for the shared units and the library SRAM
+set macro_east_limit [expr {$die_width - [dbu $east_keepout]}]
+set column_center [expr {($core_llx + $macro_east_limit) / 2}]
+set column_half [expr {[dbu $center_column_width] / 2}]
+set grid_x [expr {2 * $site_width}]
+proc snap {value grid} { expr {round(double($value) / $grid) * $grid} }
+
+# Place a macro by its lower-left corner, snapped to double sites and to rows
+proc put_macro {inst x y orient} {
+    $inst setOrient $orient
+    $inst setLocation [snap $x $::grid_x] $y
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    puts [format "  %-60s %-4s %9.3f %9.3f" [$inst getName] $orient [um [$box xMin]] [um [$box yMin]]]
+}
+
+# Library SRAM at the middle of the column, its pins toward the west half of the column
+set master [$library getMaster]
+set library_y [expr {$core_lly + [snap [expr {($core_height - [$master getHeight]) / 2}] $row_height]}]
+puts "macros"
+put_macro $library [expr {$column_center - [$master getWidth] / 2}] $library_y R0
+
+# Each stage lines its SRAMs along the die's outer long edge in back-to-back pairs, so that every
+# pin edge faces a channel of logic. Stage 1 starts from the west with the delay SRAM, stage 2 is
+# its mirror image with the delay SRAM at the east end, and both keep the captures at the column.
+foreach key [lsort [array names stage_macros]] {
+    lassign [split $key ,] lane stage
+    set ordered [lmap item [lsort -integer -index 0 $stage_macros($key)] { lindex $item 1 }]
+    set count [llength $ordered]
+    if {$stage == 1} {
+        set span_start $core_llx
+        set span_end [expr {$column_center - $column_half}]
+    } else {
+        set span_start [expr {$column_center + $column_half}]
+        set span_end $macro_east_limit
+    }
+    set widths 0
+    foreach inst $ordered {
+        incr widths [[$inst getMaster] getWidth]
+    }
+    set channels [expr {($count + 1) / 2 + ($count % 2 == 0)}]
+    set channel [expr {double($span_end - $span_start - $widths) / $channels}]
+    if {$channel < [dbu [expr {2 * $macro_halo}]]} {
+        error "lane $lane stage $stage: channels of [um $channel] um are too narrow"
+    }
+    puts [format "lane %d stage %d: %d SRAMs, channels of %.2f um" $lane $stage $count $channel]
+
+    # Walk outward from the stage's outer end: a channel ahead of every even macro, pins toward it
+    set offset 0.0
+    set index 0
+    foreach inst $ordered {
+        set width [[$inst getMaster] getWidth]
+        set pins_outward [expr {$index % 2 == 0}]
+        if {$pins_outward} {
+            set offset [expr {$offset + $channel}]
+        }
+        if {$stage == 1} {
+            set x [expr {$span_start + $offset}]
+            set orient [expr {$pins_outward ? "R0" : "MY"}]
+        } else {
+            set x [expr {$span_end - $offset - $width}]
+            set orient [expr {$pins_outward ? "MY" : "R0"}]
+        }
+        if {$lane == 0} {
+            set y [expr {$core_ury - [[$inst getMaster] getHeight]}]
+        } else {
+            set y $core_lly
+            set orient [dict get {R0 MX MY R180} $orient]
+        }
+        put_macro $inst $x $y $orient
+        set offset [expr {$offset + $width}]
+        incr index
+    }
+}
+
+# Pins: DUC on the west edge, the DPD link on the east edge, all else on the south edge
+proc port_names {pattern} {
+    lmap term [$::block getBTerms] {
+        set name [$term getName]
+        if {![string match $pattern $name]} continue
+        set name
+    }
+}
+proc bus_order {names} {
+    lsort -dictionary $names
+}
+place_pin -pin_name clk -layer M5 -location [list [um [expr {$die_width / 2}]] 0] -force_to_die_boundary
+set west [bus_order [port_names duc_*]]
+set east_out [bus_order [concat [port_names dpd_valid] [port_names dpd_data*]]]
+set east_in [bus_order [port_names dpd_thr_*]]
+set south {}
+foreach term [$block getBTerms] {
+    set name [$term getName]
+    if {$name eq "clk" || $name in $west || $name in $east_out || $name in $east_in} continue
+    if {[[$term getNet] getSigType] in {POWER GROUND}} continue
+    lappend south $name
+}
+set south [bus_order $south]
+set south_start [um [expr {$column_center - [dbu 70]}]]
+set south_end [um [expr {$column_center + [dbu 70]}]]
+set_io_pin_constraint -pin_names $west -region left:* -group -order
+set_io_pin_constraint -pin_names $east_out -region right:* -group -order
+set_io_pin_constraint -pin_names $east_in -region right:* -group -order
+set_io_pin_constraint -pin_names $south -region bottom:$south_start-$south_end
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+
+# Taps, with rows cut around the macros and their halos
+tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Report the outline and the utilization as the specification defines it
+set std_area 0.0
+set taps 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set std_area [expr {$std_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master getName] eq $tap_master} {
+        incr taps
+    }
+}
+set core_area [expr {[um $core_width] * [um $core_height]}]
+set utilization [expr {100.0 * ($std_area + $scan_growth + $macro_area) / $core_area}]
+set lines [list \
+    [format "die          %9.3f x %8.3f um (%.4f:1)" [um $die_width] [um $die_height] [expr {double($die_width) / $die_height}]] \
+    [format "core         %9.3f x %8.3f um at (%.3f, %.3f)" [um $core_width] [um $core_height] [um $core_llx] [um $core_lly]] \
+    [format "rows         %9d" $rows] \
+    [format "cells        %9.1f um2" $cell_area] \
+    [format "scan growth  %9.1f um2" $scan_growth] \
+    [format "taps         %9.1f um2 (%d)" [expr {$taps * $tap_area}] $taps] \
+    [format "macros       %9.1f um2" $macro_area] \
+    [format "core area    %9.1f um2" $core_area] \
+    [format "utilization  %9.2f %%" $utilization]]
+set report [open $reports/2_1_floorplan.rpt w]
+puts $report [join $lines \n]
+close $report
+puts [join $lines \n]
+
+write_stage 2_1_floorplan

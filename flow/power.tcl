@@ -1,0 +1,73 @@
+# irbis_cfr power grid
+
+source [file join [file dirname [info script]] setup.tcl]
+read_stage 2_2_scan
+
+set block [[[ord::get_db] getChip] getBlock]
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+proc um {value} { expr {double($value) / $::dbu} }
+
+# Supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Return the offset from the core edge and the pitch of straps whose centres stand on the middle
+# track between two reserved tracks of the layer above, so that via landings there miss them.
+proc clear_straps {track_layer width pitch_in_gaps} {
+    set layer [[[ord::get_db] getTech] findLayer $track_layer]
+    set grid [$::block findTrackGrid $layer]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+        set tracks [$grid getGridY]
+        set core_start [[$::block getCoreArea] yMin]
+    } else {
+        set tracks [$grid getGridX]
+        set core_start [[$::block getCoreArea] xMin]
+    }
+    set track_pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+    set gap [expr {$::reserved_period * $track_pitch}]
+    set half [expr {round($width * $::dbu) / 2}]
+    for {set index [expr {$::reserved_period / 2}]} {$index < [llength $tracks]} {incr index $::reserved_period} {
+        set track [lindex $tracks $index]
+        if {$track - $half >= $core_start} {
+            return [list [um [expr {$track - $half - $core_start}]] [um [expr {$pitch_in_gaps * $gap}]] [um $gap]]
+        }
+    }
+    error "no clear track on $track_layer"
+}
+
+# Core grid: M1 and M2 rails, M5 straps that collect the rails, and the M8 and M9 mesh. Stacks from
+# M5 to M8 land on M7 under the M5 straps and on M6 under the M8 straps, so both are centred between
+# reserved tracks, and the stacks keep two rows of cuts to stay inside that space.
+set m5_width 0.12
+set m8_width 1.6
+set m9_width 1.6
+lassign [clear_straps M7 $m5_width 20] m5_offset m5_pitch m7_gap
+lassign [clear_straps M6 $m8_width 40] m8_offset m8_pitch m6_gap
+set m5_spacing [expr {$m5_pitch / 2 - $m5_width}]
+set m8_spacing [expr {$m8_pitch / 2 - $m8_width}]
+set m9_pitch $m8_pitch
+set m9_spacing [expr {$m9_pitch / 2 - $m9_width}]
+define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# V6 cuts need 45 nm of space and V8 cuts a wider pitch than the via generator gives
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# SRAMs: their M4 supply pins join the M5 straps that cross them
+define_pdn_grid -name sram -voltage_domains CORE -macro -default -halo $macro_halo
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+puts [format "M5 straps %.3f um wide every %.3f um, M8 and M9 straps %.3f um wide every %.3f um" \
+    $m5_width $m5_pitch $m8_width $m8_pitch]
+
+write_stage 2_3_pdn

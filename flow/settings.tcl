@@ -1,0 +1,29 @@
+# irbis_cfr floorplan targets
+
+# Outline and utilization
+set target_utilization 0.62
+set die_aspect 2.0
+set core_margin_x [expr {20 * 0.108}]
+set core_margin_y [expr {8 * 0.27}]
+
+# Macro keep-outs
+set east_keepout 20.0
+set macro_halo 2.16
+set center_column_width 40.0
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Routing layers
+set signal_layers M2-M7
+set top_signal_layer M7
+set clock_trunk_layers M5-M7
+
+# Reserved feedthrough tracks, one in four
+set reserved_layers {M6 M7}
+set reserved_period 4
+
+# Scan chains
+set core_chains 15
+set ring_chains 1

@@ -1,0 +1,66 @@
+# irbis_cfr session setup
+
+set flow_dir [file dirname [file normalize [info script]]]
+set platform $::env(PLATFORM_DIR)
+set lib_dir $platform/lib/NLDM
+set macros {fakeram7_256x32 fakeram_256x64 fakeram_256x128}
+source $flow_dir/settings.tcl
+
+# Slow and fast corners
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_LVT_${tag}_nldm_220123.lib
+    foreach vt {LVT SLVT RVT} {
+        foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$date.lib.gz
+        }
+    }
+
+    # The macros have a typical view only, which serves both corners
+    foreach macro $macros {
+        read_liberty -corner $corner $lib_dir/$macro.lib
+    }
+}
+
+# Bar weak cells, and flops without a scan twin
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN*}
+
+# Stage handover
+set results $::env(FLOW_RESULTS)
+set reports $::env(FLOW_REPORTS)
+file mkdir $results $reports
+
+proc read_technology {} {
+    read_lef $::platform/lef/asap7_tech_1x_201209.lef
+    foreach vt {L SL R} {
+        read_lef $::platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach macro $::macros {
+        read_lef $::platform/lef/$macro.lef
+    }
+}
+
+proc set_parasitics {} {
+    source $::platform/setRC.tcl
+
+    # Clock trunks run on M5 to M7, so estimate clock wires as M5 rather than the platform's average
+    set_wire_rc -clock -layer M5
+
+    # M8 and M9 have no resistance in the platform, so give them the extraction rules' values for grid analysis
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+    set_routing_layers -signal $::signal_layers -clock $::clock_trunk_layers
+}
+
+proc read_stage {name} {
+    read_db $::results/$name.odb
+    read_sdc $::env(FLOW_SDC)
+    set_parasitics
+    puts "read $::results/$name.odb"
+}
+
+proc write_stage {name} {
+    write_db $::results/$name.odb
+    write_def $::results/$name.def
+    puts "wrote $::results/$name.odb and $name.def"
+}

@@ -1,0 +1,238 @@
+# Floorplan and scan check
+
+set root [file dirname [file dirname [file normalize [info script]]]]
+source $root/flow/setup.tcl
+source $root/flow/stitch.tcl
+source $root/scripts/utilization.tcl
+
+# Read the placed database, or a DEF with the technology
+set layout $::env(CHECK_LAYOUT)
+puts "checking $layout"
+if {[file extension $layout] eq ".def"} {
+    read_technology
+    read_def $layout
+} else {
+    read_db $layout
+}
+set db [ord::get_db]
+set tech [$db getTech]
+set block [[$db getChip] getBlock]
+set dbu [$tech getDbUnitsPerMicron]
+proc um {value} { expr {double($value) / $::dbu} }
+
+proc corners {box} {
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+proc overlap {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    expr {$ax0 < $bx1 && $ax1 > $bx0 && $ay0 < $by1 && $ay1 > $by0}
+}
+
+set failures 0
+proc verdict {ok text} {
+    puts "[expr {$ok ? "pass" : "FAIL"}]  $text"
+    if {!$ok} {
+        incr ::failures
+    }
+}
+
+# Utilization and outline
+set use [design_utilization $block]
+set utilization [dict get $use utilization]
+verdict [expr {abs($utilization - 100.0 * $target_utilization) <= 1.0}] \
+    [format "utilization %.2f%% (%.0f%% within a point)" $utilization [expr {100.0 * $target_utilization}]]
+set die [$block getDieArea]
+verdict [expr {[$die dx] * 1.0 == $die_aspect * [$die dy]}] \
+    [format "die %.3f x %.3f um, aspect %.4f:1" [um [$die dx]] [um [$die dy]] [expr {double([$die dx]) / [$die dy]}]]
+
+# Macros: inside the die, apart, clear of the east keep-out, with rows kept out of their halos
+set macros [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { set inst } else continue }]
+set halo [expr {round($macro_halo * $dbu)}]
+set east_limit [expr {[$die xMax] - round($east_keepout * $dbu)}]
+set counts [dict create]
+foreach inst $macros {
+    dict incr counts [[$inst getMaster] getName]
+}
+set generators [expr {[dict get $counts fakeram7_256x32] / 4}]
+verdict [expr {[dict get $counts fakeram_256x64] == 12 && [dict get $counts fakeram_256x128] == 1 && $generators >= 2 && $generators <= 5 && [dict get $counts fakeram7_256x32] == 4 * $generators}] \
+    "SRAMs [lsort -stride 2 -index 0 $counts]"
+set east_hits {}
+set overlaps {}
+set halo_hits {}
+set rows [lmap row [$block getRows] { corners [$row getBBox] }]
+foreach inst $macros {
+    set box [corners [$inst getBBox]]
+    lassign $box x0 y0 x1 y1
+    if {$x1 > $east_limit} {
+        lappend east_hits [$inst getName]
+    }
+    foreach other $macros {
+        if {$other ne $inst && [overlap $box [corners [$other getBBox]]]} {
+            lappend overlaps [$inst getName]
+        }
+    }
+    set bloated [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
+    foreach row $rows {
+        if {[overlap $row $bloated]} {
+            lappend halo_hits [$inst getName]
+            break
+        }
+    }
+}
+verdict [expr {![llength $east_hits]}] "east $east_keepout um free of macros [lrange $east_hits 0 3]"
+verdict [expr {![llength $overlaps]}] "macros apart [lrange $overlaps 0 3]"
+verdict [expr {![llength $halo_hits]}] "rows clear of $macro_halo um halos [lrange $halo_hits 0 3]"
+
+# Orientation: every macro's pin edge faces a channel of rows, not another macro or the die edge
+set blind {}
+set core [corners [$block getCoreArea]]
+foreach inst $macros {
+    lassign [corners [$inst getBBox]] x0 y0 x1 y1
+    lassign [corners [[$inst findITerm clk] getBBox]] pin_x0 pin_y0 pin_x1 pin_y1
+    set channel [expr {2 * $halo}]
+    if {$pin_x0 - $x0 < $x1 - $pin_x1} {
+        set strip [list [expr {$x0 - $channel}] $y0 $x0 $y1]
+    } else {
+        set strip [list $x1 $y0 [expr {$x1 + $channel}] $y1]
+    }
+    set logic 0
+    foreach row $rows {
+        if {[overlap $row $strip]} {
+            set logic 1
+            break
+        }
+    }
+    set blocked [expr {[lindex $strip 0] < [lindex $core 0] || [lindex $strip 2] > [lindex $core 2]}]
+    foreach other $macros {
+        if {$other ne $inst && [overlap [corners [$other getBBox]] $strip]} {
+            set blocked 1
+        }
+    }
+    if {$blocked || !$logic} {
+        lappend blind "[$inst getName] [$inst getOrient]"
+    }
+}
+verdict [expr {![llength $blind]}] "every macro's pin edge faces a logic channel [lrange $blind 0 3]"
+
+# Pin sides
+set misplaced {}
+foreach term [$block getBTerms] {
+    if {[[$term getNet] getSigType] in {POWER GROUND}} continue
+    set name [$term getName]
+    set box [$term getBBox]
+    if {[string match duc_* $name]} {
+        set ok [expr {[$box xMin] == [$die xMin]}]
+    } elseif {[string match dpd_* $name]} {
+        set ok [expr {[$box xMax] == [$die xMax]}]
+    } else {
+        set ok [expr {[$box yMin] == [$die yMin]}]
+    }
+    if {$name eq "clk"} {
+        set ok [expr {$ok && abs(([$box xMin] + [$box xMax] - [$die xMin] - [$die xMax]) / 2) <= [$die dx] / 20}]
+    }
+    if {!$ok} {
+        lappend misplaced $name
+    }
+}
+verdict [expr {![llength $misplaced]}] "duc_* west, dpd_* east, all else south, clk at the centre [lrange $misplaced 0 3]"
+
+# Routing layers: signals up to M7, supplies on M8 and M9, reserved tracks and the clock rule in place
+set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
+verdict [expr {$top_signal_layer eq "M7" && [lindex [split $signal_layers -] end] eq "M7" && [lindex [split $clock_trunk_layers -] 0] eq "M5"}] \
+    "signals on $signal_layers, clock trunks on $clock_trunk_layers"
+set high_pins {}
+foreach term [$block getBTerms] {
+    if {[[$term getNet] getSigType] in {POWER GROUND}} continue
+    foreach pin [$term getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+                lappend high_pins [$term getName]
+            }
+        }
+    }
+}
+set high_wires 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    foreach shape [[$net getWire] getShapes] {
+        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+            incr high_wires
+        }
+    }
+}
+verdict [expr {![llength $high_pins] && !$high_wires}] "no signal pin or wire above $top_signal_layer ([llength $high_pins] pins, $high_wires wires)"
+foreach layer_name $reserved_layers {
+    set layer [$tech findLayer $layer_name]
+    set grid [$block findTrackGrid $layer]
+    set tracks [llength [expr {[$layer getDirection] eq "HORIZONTAL" ? [$grid getGridY] : [$grid getGridX]}]]
+    set blocked 0
+    foreach obstruction [$block getObstructions] {
+        if {[[$obstruction getBBox] getTechLayer] eq $layer} {
+            incr blocked
+        }
+    }
+    set wanted [expr {($tracks + $reserved_period - 1) / $reserved_period}]
+    verdict [expr {$blocked == $wanted}] "$layer_name: $blocked of $tracks tracks reserved ($wanted wanted)"
+}
+verdict [expr {[$block findNonDefaultRule clock_trunk] ne "NULL"}] "clock trunk rule defined"
+
+# Scan: every flop is a scan flop, and each chain runs from its scan_in to its scan_out in one domain
+set plain [lmap inst [$block getInsts] { if {[regexp {^(DFF|DHL|DLL)} [[$inst getMaster] getName]]} { $inst getName } else continue }]
+set scan [lmap inst [$block getInsts] { if {[string match SDF* [[$inst getMaster] getName]]} { set inst } else continue }]
+verdict [expr {![llength $plain] && [llength $scan]}] "[llength $scan] scan flops, [llength $plain] flops without scan [lrange $plain 0 3]"
+set domain [dict create]
+foreach inst [clock_domain clk] {
+    dict set domain [$inst getName] clk
+}
+foreach inst [clock_domain ring_clk] {
+    dict set domain [$inst getName] ring_clk
+}
+
+# Return the driver of a net, looking through buffers, as {port BTERM}, {pin ITERM} or {none {}}
+proc driver_through_buffers {net} {
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} {
+            return [list port [lindex [$net getBTerms] 0]]
+        }
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return [list pin $driver]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return {none {}}
+}
+
+set chains [expr {$core_chains + $ring_chains}]
+set stitched 0
+set broken {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set clock [expr {$chain < $core_chains ? "clk" : "ring_clk"}]
+    set length 0
+    lassign [driver_through_buffers [[$block findBTerm "scan_out\[$chain\]"] getNet]] kind driver
+    while {$kind eq "pin"} {
+        set inst [$driver getInst]
+        set name [$inst getName]
+        if {![string match SDF* [[$inst getMaster] getName]] || [[$driver getMTerm] getName] ne "QN"} break
+        if {![dict exists $domain $name] || [dict get $domain $name] ne $clock} break
+        incr length
+        lassign [driver_through_buffers [[$inst findITerm SI] getNet]] kind driver
+    }
+    if {$kind ne "port" || [$driver getName] ne "scan_in\[$chain\]"} {
+        lappend broken $chain
+    }
+    incr stitched $length
+}
+verdict [expr {![llength $broken] && $stitched == [llength $scan]}] \
+    "$chains chains hold $stitched of [llength $scan] scan flops [lrange $broken 0 3]"
+
+puts "$failures checks failed"
+exit [expr {$failures ? 1 : 0}]
