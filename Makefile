@@ -7,8 +7,6 @@ SHELL := bash
 DESIGN := irbis_cfr
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
-include tools/tools.mk
-
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RTL_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["inc"]))')
 
@@ -18,6 +16,8 @@ export SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).synth.v
 export FLOW_SDC := constraints/$(DESIGN).func.sdc
 export FLOW_RESULTS := $(FLOW_DIR)
 export FLOW_REPORTS := $(FLOW_DIR)/reports
+
+include tools/tools.mk
 
 # Stamp a stage's inputs by content. The stamp file changes only when they do, so a stage reruns
 # when a script, a constraint or the previous stage changes, and not when a file is merely touched.
