@@ -46,7 +46,7 @@
   "model": "model/cfr_model.py",
   "macros": ["fakeram7_256x32", "fakeram_256x64", "fakeram_256x128"],
   "platform": "asap7",
-  "flow": {"config": "flow/irbis_cfr/setup.tcl", "sdc": ["constraints/irbis_cfr.func.sdc"]},
+  "flow": {"config": "flow/setup.tcl", "sdc": ["constraints/irbis_cfr.func.sdc"]},
   "goal": {"figure": "bench_samples_per_kcycle", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

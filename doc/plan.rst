@@ -112,7 +112,7 @@ look-ahead window (register PEAK_WINDOW, 1 to 4). Sample n is a peak when it is 
 Samples before the first one after a reset count as P = 0. With W = 1 this is a local maximum.
 A larger W keeps only the largest maximum within W samples on each side, so the neighbouring
 maxima of one peak of two carriers far apart in frequency are not each cut in full. The
-threshold T of a sample is the value of its threshold register in the cycle m in which the
+threshold T and the window W of a sample are the register values in the cycle m in which the
 sample is in the stage's input register.
 
 Clipping error
