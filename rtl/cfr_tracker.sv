@@ -1,0 +1,427 @@
+// Weight tracker
+module cfr_tracker (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        rst_gate,
+  input  logic        scan_en,
+
+  input  logic        pass_done,
+  input  logic [1:0]  pass_unit,
+  input  logic [2:0]  pass_carrier,
+  input  logic [23:0] pass_sig [4],
+  input  logic [23:0] pass_err [4],
+  input  logic        window_done,
+  input  logic [1:0]  window_unit,
+
+  input  logic [7:0]  carrier_enable,
+  input  logic [15:0] budget_sq [2][8],
+  input  logic [15:0] weight_floor,
+  input  logic [15:0] weight_step,
+  input  logic [15:0] weight_ceil [8],
+  input  logic [15:0] weight_init [8],
+  input  logic [6:0]  windows,
+  input  logic        commit,
+
+  output logic [15:0] weight [4][8],
+  output logic [3:0]  frozen,
+  output logic [3:0]  build_request
+);
+
+  // Pass update: multiply in cycles T + 2 to T + 5, add in T + 7, rotation done by T + 14
+  localparam int MULTIPLY_FIRST = 2;
+  localparam int MULTIPLY_LAST = 5;
+  localparam int UPDATE_STEP = 7;
+  localparam int ROTATE_LAST = 14;
+
+  // Decision, counted from the cycle E that reaches the window count
+  localparam int SCAN_FIRST = 7;
+  localparam int SCAN_LAST = 14;
+  localparam int TOTAL_STEP = 15;
+  localparam int MOVE_FIRST = 16;
+  localparam int MOVE_LAST = 23;
+
+  // Sums are 48 bits: a decision clears them after at most 127 passes of magnitude under 2^40
+  localparam int SUM_WIDTH = 48;
+  localparam int ROW_WIDTH = 4 * SUM_WIDTH;
+
+  // Latch the pass result
+  logic               latch_clk;
+  logic [1:0]         update_unit;
+  logic [2:0]         update_carrier;
+  logic [23:0]        update_sig [4];
+  logic [23:0]        update_err [4];
+  logic [15:0]        update_budget;
+
+  cfr_clock_gate u_latch_gate (
+    .clk         (clk),
+    .enable      (rst_gate | pass_done),
+    .test_enable (scan_en),
+    .gated_clk   (latch_clk)
+  );
+
+  always_ff @(posedge latch_clk) begin
+    update_unit <= pass_unit;
+    update_carrier <= pass_carrier;
+    update_sig <= pass_sig;
+    update_err <= pass_err;
+    update_budget <= budget_sq[pass_unit[1]][pass_carrier];
+  end
+
+  // Count the steps of a pass update
+  logic [3:0] update_step;
+  logic       update_active;
+  logic       update_cancel;
+
+  assign update_active = update_step != 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      update_step <= 4'd0;
+      update_cancel <= 1'b0;
+    end else begin
+      if (pass_done) begin
+        update_step <= 4'd1;
+      end else if (update_step == 4'(ROTATE_LAST)) begin
+        update_step <= 4'd0;
+      end else if (update_active) begin
+        update_step <= update_step + 4'd1;
+      end
+      if (pass_done) begin
+        update_cancel <= commit;
+      end else if (commit) begin
+        update_cancel <= 1'b1;
+      end
+    end
+  end
+
+  // Clock gate of the multiplier and the decision datapaths
+  logic       gated_clk;
+  logic [3:0] engine_active;
+  logic [3:0] engine_start;
+  logic [3:0] engine_write;
+  logic [15:0] engine_weight [4];
+
+  cfr_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (rst_gate | update_active | (|engine_active) | (|engine_start)),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // Multiply B2 by E_sig of one antenna a cycle, in two halves
+  logic [1:0]  multiply_antenna;
+  logic [23:0] multiply_sig;
+  logic [27:0] multiply_low;
+  logic [27:0] multiply_high;
+  logic [39:0] product [4];
+
+  assign multiply_antenna = 2'(update_step - 4'(MULTIPLY_FIRST));
+  assign multiply_sig = update_sig[multiply_antenna];
+
+  always_ff @(posedge gated_clk) begin
+    multiply_low <= update_budget * multiply_sig[11:0];
+    multiply_high <= update_budget * multiply_sig[23:12];
+  end
+
+  // Shift the products so that antenna a sits in product[a] at the update step
+  always_ff @(posedge gated_clk) begin
+    product[3] <= {multiply_high, 12'd0} + {12'd0, multiply_low};
+    for (int a = 0; a < 3; a++) begin
+      product[a] <= product[a + 1];
+    end
+  end
+
+  // Signs of the sums, and rows cleared since their last pass
+  logic [7:0] stale [4];
+  logic [7:0] over [4];
+
+  // Sum rings, one row per carrier, rotated a full turn for each access
+  logic                 ring_clk [4];
+  logic [3:0]           ring_rotate;
+  logic [ROW_WIDTH-1:0] ring [4][8];
+  logic [ROW_WIDTH-1:0] ring_tail [4];
+  logic [ROW_WIDTH-1:0] update_head;
+  logic [ROW_WIDTH-1:0] update_row;
+  logic [4:0]           rotate_position;
+
+  // Row c reaches the head in cycle T + 7 when the turn starts in cycle T + 7 - c
+  assign rotate_position = pass_done ? {2'b00, pass_carrier} : 5'(update_step) + {2'b00, update_carrier};
+
+  for (genvar u = 0; u < 4; u++) begin : gen_ring
+    logic rotate_pass;
+
+    assign rotate_pass = (pass_done | update_active)
+                       & ((pass_done ? pass_unit : update_unit) == 2'(u))
+                       & (rotate_position >= 5'(UPDATE_STEP))
+                       & (rotate_position <= 5'(ROTATE_LAST));
+
+    cfr_clock_gate u_ring_gate (
+      .clk         (clk),
+      .enable      (rst_gate | ring_rotate[u]),
+      .test_enable (scan_en),
+      .gated_clk   (ring_clk[u])
+    );
+
+    logic [ROW_WIDTH-1:0] rows [8];
+
+    always_ff @(posedge ring_clk[u]) begin
+      for (int row = 0; row < 7; row++) begin
+        rows[row] <= rows[row + 1];
+      end
+      rows[7] <= ring_tail[u];
+    end
+
+    assign ring[u] = rows;
+
+    assign ring_rotate[u] = rotate_pass | engine_write[u];
+  end
+
+  // Add E_err * 2^16 - B2 * E_sig to the four sums of the row at the head
+  logic                        row_stale;
+  logic [3:0]                  sum_positive;
+  logic signed [SUM_WIDTH-1:0] sum_old [4];
+  logic signed [SUM_WIDTH-1:0] sum_new [4];
+
+  assign update_head = ring[pass_done ? pass_unit : update_unit][0];
+  assign row_stale = stale[update_unit][update_carrier];
+
+  always_comb begin
+    for (int a = 0; a < 4; a++) begin
+      sum_old[a] = row_stale ? '0 : $signed(update_head[SUM_WIDTH * a +: SUM_WIDTH]);
+      sum_new[a] = sum_old[a]
+                 + $signed({8'd0, update_err[a], 16'd0})
+                 - $signed({8'd0, product[a]});
+      sum_positive[a] = ~sum_new[a][SUM_WIDTH - 1] & (|sum_new[a]);
+      update_row[SUM_WIDTH * a +: SUM_WIDTH] = sum_new[a];
+    end
+  end
+
+  logic update_now;
+
+  assign update_now = update_step == 4'(UPDATE_STEP);
+
+  // Decision engines, one per unit, so that units deciding together each meet E + 24
+  logic [15:0] decided_weight [4][8];
+  logic [3:0]  engine_apply;
+  logic [3:0]  engine_clear;
+  logic [3:0]  engine_changed;
+  logic [3:0]  engine_frozen;
+  logic [6:0]  window_count [4];
+  logic [6:0]  window_limit;
+
+  assign window_limit = (windows == 7'd0) ? 7'd1 : windows;
+
+  for (genvar u = 0; u < 4; u++) begin : gen_engine
+    logic [4:0]         step;
+    logic               aborted;
+    logic [2:0]         carrier;
+    logic               scan;
+    logic               total;
+    logic               move;
+    logic [7:0]         over_set;
+    logic [7:0]         under_set;
+    logic               class_over;
+    logic               class_under;
+    logic [15:0]        unit_weight;
+    logic signed [16:0] headroom;
+    logic [15:0]        amount;
+    logic [15:0]        amount_held;
+    logic [15:0]        weight_held;
+    logic               over_held;
+    logic               under_held;
+    logic [18:0]        room;
+    logic [18:0]        moved;
+    logic [18:0]        room_sum;
+    logic [18:0]        moved_sum;
+    logic [18:0]        limit;
+    logic [15:0]        shift;
+    logic               changed;
+
+    assign engine_start[u] = window_done & (window_unit == 2'(u))
+                           & (window_count[u] + 7'd1 >= window_limit) & ~engine_active[u] & ~commit;
+
+    // Step through the decision
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        engine_active[u] <= 1'b0;
+        step <= 5'd0;
+        aborted <= 1'b0;
+      end else begin
+        if (engine_start[u]) begin
+          engine_active[u] <= 1'b1;
+          step <= 5'd1;
+          aborted <= 1'b0;
+        end else if (engine_active[u]) begin
+          step <= step + 5'd1;
+          if (step == 5'(MOVE_LAST)) begin
+            engine_active[u] <= 1'b0;
+          end
+          if (commit) begin
+            aborted <= 1'b1;
+          end
+        end
+      end
+    end
+
+    assign scan = engine_active[u] & (step >= 5'(SCAN_FIRST)) & (step <= 5'(SCAN_LAST));
+    assign total = engine_active[u] & (step == 5'(TOTAL_STEP));
+    assign move = engine_active[u] & (step >= 5'(MOVE_FIRST)) & (step <= 5'(MOVE_LAST));
+    assign carrier = scan ? 3'(step - 5'(SCAN_FIRST)) : 3'(step - 5'(TOTAL_STEP));
+
+    // Classify each enabled carrier in the first scan, from the sums' signs
+    assign class_over = scan ? carrier_enable[carrier] & over[u][carrier] : over_set[carrier];
+    assign class_under = scan ? carrier_enable[carrier] & ~over[u][carrier] : under_set[carrier];
+
+    always_ff @(posedge gated_clk) begin
+      if (scan) begin
+        over_set[carrier] <= class_over;
+        under_set[carrier] <= class_under;
+      end
+    end
+
+    // Amount of a carrier: min(STEP, max(C - w, 0)) under budget, min(STEP, max(w - FLOOR, 0)) over
+    assign unit_weight = weight[u][carrier];
+    assign headroom = class_under ? $signed({1'b0, weight_ceil[carrier]}) - $signed({1'b0, unit_weight})
+                                  : $signed({1'b0, unit_weight}) - $signed({1'b0, weight_floor});
+    assign amount = headroom[16] ? 16'd0 : ((headroom[15:0] < weight_step) ? headroom[15:0] : weight_step);
+
+    always_ff @(posedge gated_clk) begin
+      amount_held <= amount;
+      weight_held <= unit_weight;
+      over_held <= class_over;
+      under_held <= class_under;
+    end
+
+    // Sum the room of the carriers under budget and the amounts of those over it
+    assign room_sum = room + (under_held ? {3'd0, amount_held} : 19'd0);
+    assign moved_sum = moved + (over_held ? {3'd0, amount_held} : 19'd0);
+
+    // Move weight in ascending order, from the room for carriers over budget and from the
+    // moved total for those under it
+    assign limit = over_held ? room : moved;
+    assign shift = (~over_held & ~under_held) ? 16'd0
+                 : ({3'd0, amount_held} < limit) ? amount_held : limit[15:0];
+    assign engine_weight[u] = over_held ? weight_held - shift : weight_held + shift;
+
+    always_ff @(posedge gated_clk) begin
+      if (scan && step == 5'(SCAN_FIRST)) begin
+        room <= 19'd0;
+        moved <= 19'd0;
+      end else if (total) begin
+        room <= room_sum;
+        moved <= (moved_sum < room_sum) ? moved_sum : room_sum;
+      end else if (engine_active[u] && step > 5'(SCAN_FIRST) && step < 5'(TOTAL_STEP)) begin
+        room <= room_sum;
+        moved <= moved_sum;
+      end else if (move) begin
+        if (over_held) begin
+          room <= room - {3'd0, shift};
+        end else begin
+          moved <= moved - {3'd0, shift};
+        end
+      end
+    end
+
+    always_ff @(posedge gated_clk) begin
+      if (step == 5'(TOTAL_STEP)) begin
+        changed <= 1'b0;
+      end else if (move) begin
+        changed <= changed | (shift != 16'd0);
+      end
+    end
+
+    // Write the new weights into the ring, whose sums the decision has cleared
+    assign engine_write[u] = move;
+    assign engine_clear[u] = engine_active[u] & (step == 5'(SCAN_LAST));
+    assign engine_apply[u] = engine_active[u] & (step == 5'(MOVE_LAST)) & ~aborted & ~commit;
+    assign engine_changed[u] = changed | (shift != 16'd0);
+    assign engine_frozen[u] = ~|under_set;
+
+    // After seven steps of the final turn, row c < 7 sits at ring position c + 1
+    always_comb begin
+      for (int c = 0; c < 7; c++) begin
+        decided_weight[u][c] = ring[u][c + 1][15:0];
+      end
+      decided_weight[u][7] = engine_weight[u];
+    end
+
+    always_comb begin
+      ring_tail[u] = update_now ? update_row : update_head;
+      if (engine_write[u]) begin
+        ring_tail[u][15:0] = engine_weight[u];
+      end
+    end
+  end
+
+  // Signs of the sums and the stale marks of cleared rows
+  always_ff @(posedge clk) begin
+    for (int u = 0; u < 4; u++) begin
+      if (rst || commit) begin
+        stale[u] <= 8'hff;
+        over[u] <= 8'h00;
+      end else if (engine_clear[u]) begin
+        stale[u] <= 8'hff;
+        over[u] <= 8'h00;
+      end else if (update_now && !update_cancel && update_unit == 2'(u)) begin
+        stale[u][update_carrier] <= 1'b0;
+        over[u][update_carrier] <= |sum_positive;
+      end
+    end
+  end
+
+  // Count windows per unit
+  always_ff @(posedge clk) begin
+    for (int u = 0; u < 4; u++) begin
+      if (rst || commit) begin
+        window_count[u] <= 7'd0;
+      end else if (window_done && window_unit == 2'(u)) begin
+        window_count[u] <= (window_count[u] + 7'd1 >= window_limit) ? 7'd0 : window_count[u] + 7'd1;
+      end
+    end
+  end
+
+  // Weights in force, build requests and frozen units
+  for (genvar u = 0; u < 4; u++) begin : gen_weight
+    logic weight_clk;
+
+    cfr_clock_gate u_weight_gate (
+      .clk         (clk),
+      .enable      (rst_gate | commit | engine_apply[u]),
+      .test_enable (scan_en),
+      .gated_clk   (weight_clk)
+    );
+
+    logic [15:0] unit_weight [8];
+
+    always_ff @(posedge weight_clk) begin
+      for (int c = 0; c < 8; c++) begin
+        if (rst) begin
+          unit_weight[c] <= 16'd0;
+        end else if (commit) begin
+          unit_weight[c] <= weight_init[c];
+        end else begin
+          unit_weight[c] <= decided_weight[u][c];
+        end
+      end
+    end
+
+    assign weight[u] = unit_weight;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int u = 0; u < 4; u++) begin
+      if (rst) begin
+        build_request[u] <= 1'b0;
+        frozen[u] <= 1'b0;
+      end else begin
+        build_request[u] <= engine_apply[u] & engine_changed[u];
+        if (commit) begin
+          frozen[u] <= 1'b0;
+        end else if (engine_apply[u] && engine_frozen[u]) begin
+          frozen[u] <= 1'b1;
+        end
+      end
+    end
+  end
+
+endmodule
