@@ -27,9 +27,11 @@ module cfr_tracker (
   output logic [3:0]  build_request
 );
 
-  // Pass update: multiply in cycles T + 2 to T + 5, add in T + 7, rotation done by T + 14
+  // Pass update: multiply in cycles T + 2 to T + 5, add in T + 7 (T + 8 for carrier 7), rotation done
+  // by T + 14
   localparam int MULTIPLY_FIRST = 2;
-  localparam int MULTIPLY_LAST = 5;
+  localparam int SHIFT_FIRST = 3;
+  localparam int SHIFT_LAST = 6;
   localparam int UPDATE_STEP = 7;
   localparam int ROTATE_LAST = 14;
 
@@ -59,12 +61,24 @@ module cfr_tracker (
     .gated_clk   (latch_clk)
   );
 
+  // Signs of the sums, and rows cleared since their last pass
+  logic [7:0] stale [4];
+  logic [7:0] over [4];
+
+  // Select the unit's ring head with one copy of the select per antenna to limit the fan-out
+  logic [3:0] head_select [4];
+  logic [3:0] head_keep;
+
   always_ff @(posedge latch_clk) begin
     update_unit <= pass_unit;
     update_carrier <= pass_carrier;
     update_sig <= pass_sig;
     update_err <= pass_err;
     update_budget <= budget_sq[pass_unit[1]][pass_carrier];
+    for (int a = 0; a < 4; a++) begin
+      head_select[a] <= 4'd1 << pass_unit;
+      head_keep[a] <= ~stale[pass_unit][pass_carrier];
+    end
   end
 
   // Count the steps of a pass update
@@ -108,32 +122,34 @@ module cfr_tracker (
     .gated_clk   (gated_clk)
   );
 
-  // Multiply B2 by E_sig of one antenna a cycle, in two halves
-  logic [1:0]  multiply_antenna;
+  // Multiply B2 by E_sig of one antenna a cycle, by bytes
   logic [23:0] multiply_sig;
-  logic [27:0] multiply_low;
-  logic [27:0] multiply_high;
+  logic [23:0] multiply_part [3];
   logic [39:0] product [4];
 
-  assign multiply_antenna = 2'(update_step - 4'(MULTIPLY_FIRST));
-  assign multiply_sig = update_sig[multiply_antenna];
-
   always_ff @(posedge gated_clk) begin
-    multiply_low <= update_budget * multiply_sig[11:0];
-    multiply_high <= update_budget * multiply_sig[23:12];
+    multiply_sig <= update_sig[2'(update_step - 4'(MULTIPLY_FIRST - 1))];
+    for (int part = 0; part < 3; part++) begin
+      multiply_part[part] <= update_budget * multiply_sig[8 * part +: 8];
+    end
   end
 
-  // Shift the products so that antenna a sits in product[a] at the update step
-  always_ff @(posedge gated_clk) begin
-    product[3] <= {multiply_high, 12'd0} + {12'd0, multiply_low};
+  // Shift the products four times, so that antenna a sits in product[a] until the next pass
+  logic product_clk;
+
+  cfr_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (rst_gate | (update_step >= 4'(SHIFT_FIRST) && update_step <= 4'(SHIFT_LAST))),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    product[3] <= {multiply_part[2], 16'd0} + {8'd0, multiply_part[1], 8'd0} + {16'd0, multiply_part[0]};
     for (int a = 0; a < 3; a++) begin
       product[a] <= product[a + 1];
     end
   end
-
-  // Signs of the sums, and rows cleared since their last pass
-  logic [7:0] stale [4];
-  logic [7:0] over [4];
 
   // Sum rings, one row per carrier, rotated a full turn for each access
   logic                 ring_clk [4];
@@ -143,17 +159,20 @@ module cfr_tracker (
   logic [ROW_WIDTH-1:0] update_head;
   logic [ROW_WIDTH-1:0] update_row;
   logic [4:0]           rotate_position;
+  logic [3:0]           update_target;
 
-  // Row c reaches the head in cycle T + 7 when the turn starts in cycle T + 7 - c
-  assign rotate_position = pass_done ? {2'b00, pass_carrier} : 5'(update_step) + {2'b00, update_carrier};
+  // Row c reaches the head at the update step when the turn starts c cycles before it. Carrier 7
+  // updates a cycle later, so that every turn starts after the latch.
+  assign update_target = (update_carrier == 3'd7) ? 4'(UPDATE_STEP + 1) : 4'(UPDATE_STEP);
+  assign rotate_position = 5'(update_step) + {2'b00, update_carrier};
 
   for (genvar u = 0; u < 4; u++) begin : gen_ring
     logic rotate_pass;
 
-    assign rotate_pass = (pass_done | update_active)
-                       & ((pass_done ? pass_unit : update_unit) == 2'(u))
-                       & (rotate_position >= 5'(UPDATE_STEP))
-                       & (rotate_position <= 5'(ROTATE_LAST));
+    assign rotate_pass = update_active
+                       & (update_unit == 2'(u))
+                       & (rotate_position >= {1'b0, update_target})
+                       & (rotate_position <= {1'b0, update_target} + 5'd7);
 
     cfr_clock_gate u_ring_gate (
       .clk         (clk),
@@ -164,30 +183,39 @@ module cfr_tracker (
 
     logic [ROW_WIDTH-1:0] rows [8];
 
+    // Odd positions hold inverted bits, so that each flop's inverted output drives the next one
     always_ff @(posedge ring_clk[u]) begin
       for (int row = 0; row < 7; row++) begin
-        rows[row] <= rows[row + 1];
+        rows[row] <= ~rows[row + 1];
       end
-      rows[7] <= ring_tail[u];
+      rows[7] <= ~ring_tail[u];
     end
 
-    assign ring[u] = rows;
+    for (genvar row = 0; row < 8; row++) begin : gen_row
+      assign ring[u][row] = (row % 2 == 1) ? ~rows[row] : rows[row];
+    end
 
     assign ring_rotate[u] = rotate_pass | engine_write[u];
   end
 
   // Add E_err * 2^16 - B2 * E_sig to the four sums of the row at the head
-  logic                        row_stale;
   logic [3:0]                  sum_positive;
   logic signed [SUM_WIDTH-1:0] sum_old [4];
   logic signed [SUM_WIDTH-1:0] sum_new [4];
 
-  assign update_head = ring[pass_done ? pass_unit : update_unit][0];
-  assign row_stale = stale[update_unit][update_carrier];
+  always_comb begin
+    for (int a = 0; a < 4; a++) begin
+      update_head[SUM_WIDTH * a +: SUM_WIDTH] = '0;
+      for (int u = 0; u < 4; u++) begin
+        update_head[SUM_WIDTH * a +: SUM_WIDTH] = update_head[SUM_WIDTH * a +: SUM_WIDTH]
+                                                 | (head_select[a][u] ? ring[u][0][SUM_WIDTH * a +: SUM_WIDTH] : '0);
+      end
+    end
+  end
 
   always_comb begin
     for (int a = 0; a < 4; a++) begin
-      sum_old[a] = row_stale ? '0 : $signed(update_head[SUM_WIDTH * a +: SUM_WIDTH]);
+      sum_old[a] = head_keep[a] ? $signed(update_head[SUM_WIDTH * a +: SUM_WIDTH]) : '0;
       sum_new[a] = sum_old[a]
                  + $signed({8'd0, update_err[a], 16'd0})
                  - $signed({8'd0, product[a]});
@@ -198,7 +226,7 @@ module cfr_tracker (
 
   logic update_now;
 
-  assign update_now = update_step == 4'(UPDATE_STEP);
+  assign update_now = update_step == update_target;
 
   // Decision engines, one per unit, so that units deciding together each meet E + 24
   logic [15:0] decided_weight [4][8];
