@@ -27,21 +27,23 @@ module cfr_channelizer
   output logic [1:0]  window_unit
 );
 
-  // A pass reads 256 words and ends 16 cycles later
-  localparam int READ_LAST = 255;
+  // A pass takes its carrier in its first cycle, reads 256 words and ends in cycle 271
+  localparam int READ_FIRST = 1;
+  localparam int READ_LAST = 256;
   localparam int PASS_LAST = 271;
 
-  logic       busy;
-  logic [1:0] unit;
-  logic [1:0] last_served;
-  logic [7:0] remaining;
-  logic [2:0] carrier;
-  logic [8:0] pass_cycle;
+  logic        busy;
+  logic [1:0]  unit;
+  logic [1:0]  last_served;
+  logic [7:0]  remaining;
+  logic [2:0]  carrier;
+  logic [8:0]  pass_cycle;
+  logic [7:0]  word_index;
   logic [15:0] frequency;
-  logic [5:0] block_last;
+  logic [5:0]  block_last;
   logic [15:0] phase;
-  logic [5:0] position;
-  logic       first_block;
+  logic [5:0]  position;
+  logic        first_block;
 
   // Clock gate of the datapath
   logic gated_clk;
@@ -53,10 +55,13 @@ module cfr_channelizer
     .gated_clk   (gated_clk)
   );
 
-  // Choose the next full unit after the one served last
+  // Choose the next full unit after the one served last. Only the choice and its carriers are
+  // registered in this cycle, because the released unit's capture shows its next bank in the
+  // release cycle.
   logic [1:0] select_unit;
   logic       select_found;
   logic [7:0] select_mask;
+  logic       start_service;
 
   always_comb begin
     select_unit = last_served;
@@ -70,31 +75,26 @@ module cfr_channelizer
   end
 
   assign select_mask = capture_tags[select_unit] & carrier_enable;
+  assign start_service = ~busy & select_found;
 
-  // Take the lowest carrier left for the next pass
+  // Take the lowest carrier left in the first cycle of a pass
+  logic       pass_start;
   logic       pass_end;
-  logic [7:0] carrier_set;
   logic [2:0] next_carrier;
 
+  assign pass_start = busy & (pass_cycle == 9'd0);
   assign pass_end = busy & (pass_cycle == 9'(PASS_LAST));
-  assign carrier_set = busy ? remaining : select_mask;
 
   always_comb begin
     next_carrier = 3'd0;
     for (int c = 7; c >= 0; c--) begin
-      if (carrier_set[c]) begin
+      if (remaining[c]) begin
         next_carrier = 3'(c);
       end
     end
   end
 
   // Sequence the passes
-  logic start_pass;
-  logic start_service;
-
-  assign start_service = ~busy & select_found;
-  assign start_pass = (start_service | pass_end) & (|carrier_set);
-
   always_ff @(posedge clk) begin
     if (rst) begin
       busy <= 1'b0;
@@ -106,17 +106,16 @@ module cfr_channelizer
       window_unit <= 2'd0;
     end else begin
       pass_done <= busy & (pass_cycle == 9'(PASS_LAST - 1));
-      window_done <= (start_service | pass_end) & ~(|carrier_set);
+      window_done <= (start_service & ~|select_mask) | (pass_end & ~|remaining);
       if (start_service) begin
         unit <= select_unit;
         last_served <= select_unit;
         window_unit <= select_unit;
-      end
-      if (start_pass) begin
-        busy <= 1'b1;
+        busy <= |select_mask;
         pass_cycle <= 9'd0;
       end else if (pass_end) begin
-        busy <= 1'b0;
+        busy <= |remaining;
+        pass_cycle <= 9'd0;
       end else if (busy) begin
         pass_cycle <= pass_cycle + 9'd1;
       end
@@ -124,8 +123,15 @@ module cfr_channelizer
   end
 
   always_ff @(posedge clk) begin
-    if (start_pass) begin
-      remaining <= carrier_set & ~(8'd1 << next_carrier);
+    if (start_service) begin
+      remaining <= select_mask;
+    end else if (pass_start) begin
+      remaining <= remaining & ~(8'd1 << next_carrier);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pass_start) begin
       carrier <= next_carrier;
       frequency <= carrier_freq[next_carrier];
       block_last <= carrier_block[next_carrier] - 6'd1;
@@ -146,10 +152,18 @@ module cfr_channelizer
   logic [1:0] word_antenna;
   logic       block_end;
 
-  assign reading = busy & (pass_cycle <= 9'(READ_LAST));
-  assign word_antenna = pass_cycle[1:0];
+  assign reading = busy & (pass_cycle >= 9'(READ_FIRST)) & (pass_cycle <= 9'(READ_LAST));
+  assign word_antenna = word_index[1:0];
   assign block_end = position == block_last;
-  assign capture_address = pass_cycle[7:0];
+  assign capture_address = word_index;
+
+  always_ff @(posedge clk) begin
+    if (pass_start) begin
+      word_index <= 8'd0;
+    end else if (reading) begin
+      word_index <= word_index + 8'd1;
+    end
+  end
 
   always_comb begin
     for (int u = 0; u < 4; u++) begin
@@ -159,7 +173,7 @@ module cfr_channelizer
 
   // Step the NCO and the block position after antenna 3
   always_ff @(posedge clk) begin
-    if (start_pass) begin
+    if (pass_start) begin
       phase <= 16'd0;
       position <= 6'd0;
       first_block <= 1'b1;
@@ -170,9 +184,10 @@ module cfr_channelizer
     end
   end
 
-  // Look up sine then cosine of the sample with one table
+  // Look up sine then cosine of the sample with one table, the index a cycle ahead
   logic [7:0]         theta;
   logic [6:0]         table_index;
+  logic               table_negative;
   logic [15:0]        table_value;
   logic signed [15:0] trig_value;
   logic signed [15:0] sine_next;
@@ -180,13 +195,14 @@ module cfr_channelizer
   logic signed [15:0] cosine;
 
   always_comb begin
-    theta = phase[15:8] + (word_antenna[0] ? 8'd64 : 8'd0);
-    table_index = theta[6] ? 7'(7'd64 - {1'b0, theta[5:0]}) : {1'b0, theta[5:0]};
+    theta = phase[15:8] + (word_antenna[1] ? 8'd64 : 8'd0);
     table_value = sine_quarter(table_index);
-    trig_value = theta[7] ? -$signed(table_value) : $signed(table_value);
+    trig_value = table_negative ? -$signed(table_value) : $signed(table_value);
   end
 
   always_ff @(posedge gated_clk) begin
+    table_index <= theta[6] ? 7'(7'd64 - {1'b0, theta[5:0]}) : {1'b0, theta[5:0]};
+    table_negative <= theta[7];
     if (reading && word_antenna == 2'd2) begin
       sine_next <= trig_value;
     end
@@ -266,14 +282,15 @@ module cfr_channelizer
     end
   end
 
-  // Integrate each antenna over its block, one ring stage per antenna
+  // Integrate each antenna over its block, one ring stage per antenna. Stages 1 and 3 hold
+  // inverted bits, so that each flop's inverted output drives the next one.
   logic signed [22:0] block_sum [4][4];
 
   always_ff @(posedge gated_clk) begin
     for (int v = 0; v < 4; v++) begin
-      block_sum[0][v] <= (word_start[6] ? 23'sd0 : block_sum[3][v]) + 23'(mixed_value[v]);
+      block_sum[0][v] <= (word_start[6] ? 23'sd0 : ~block_sum[3][v]) + 23'(mixed_value[v]);
       for (int stage = 1; stage < 4; stage++) begin
-        block_sum[stage][v] <= block_sum[stage - 1][v];
+        block_sum[stage][v] <= ~block_sum[stage - 1][v];
       end
     end
   end
@@ -330,25 +347,26 @@ module cfr_channelizer
 
   always_comb begin
     for (int kind = 0; kind < 2; kind++) begin
-      energy_base[kind] = word_first[9] ? 36'd0 : energy[3][kind];
-      energy_next[kind] = word_end[9] ? energy_base[kind] + power[kind] : energy[3][kind];
+      energy_base[kind] = word_first[9] ? 36'd0 : ~energy[3][kind];
+      energy_next[kind] = word_end[9] ? energy_base[kind] + power[kind] : ~energy[3][kind];
     end
   end
 
+  // Stages 1 and 3 hold inverted bits, as in the block sums
   always_ff @(posedge gated_clk) begin
     for (int kind = 0; kind < 2; kind++) begin
       energy[0][kind] <= energy_next[kind];
       for (int stage = 1; stage < 4; stage++) begin
-        energy[stage][kind] <= energy[stage - 1][kind];
+        energy[stage][kind] <= ~energy[stage - 1][kind];
       end
     end
   end
 
-  // In the pass_done cycle, antenna a sits at ring stage (1 - a) mod 4
+  // In the pass_done cycle, antenna a sits at ring stage -a mod 4
   always_comb begin
     for (int a = 0; a < 4; a++) begin
-      pass_sig[a] = energy[2'(1 - a)][0][35:12];
-      pass_err[a] = energy[2'(1 - a)][1][35:12];
+      pass_sig[a] = (a % 2 == 1) ? ~energy[2'(-a)][0][35:12] : energy[2'(-a)][0][35:12];
+      pass_err[a] = (a % 2 == 1) ? ~energy[2'(-a)][1][35:12] : energy[2'(-a)][1][35:12];
     end
   end
 
