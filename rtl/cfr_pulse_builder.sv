@@ -427,18 +427,16 @@ module cfr_pulse_builder
   end
 
   // Scale by the reciprocal, I then Q through one multiplier
-  logic signed [18:0] scale_held_q;
   logic signed [18:0] scale_operand;
   logic signed [26:0] scale_part [4];
   logic signed [27:0] scale_result;
   logic signed [43:0] scale_sum;
 
-  assign scale_operand = tap_age[6] ? scale_held_q : sum_i[34:16];
+  always_ff @(posedge gated_clk) begin
+    scale_operand <= tap_age[4] ? sum_i_next[34:16] : sum_q[34:16];
+  end
 
   always_ff @(posedge gated_clk) begin
-    if (tap_age[5]) begin
-      scale_held_q <= sum_q[34:16];
-    end
     scale_part[0] <= scale_operand * $signed({1'b0, reciprocal[6:0]});
     scale_part[1] <= scale_operand * $signed({1'b0, reciprocal[12:7]});
     scale_part[2] <= scale_operand * $signed({1'b0, reciprocal[18:13]});
