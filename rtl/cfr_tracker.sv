@@ -27,17 +27,18 @@ module cfr_tracker (
   output logic [3:0]  build_request
 );
 
-  // Pass update: multiply in cycles T + 2 to T + 5, add in T + 7 (T + 8 for carrier 7), rotation done
-  // by T + 14
-  localparam int MULTIPLY_FIRST = 2;
-  localparam int SHIFT_FIRST = 3;
-  localparam int SHIFT_LAST = 6;
-  localparam int UPDATE_STEP = 7;
-  localparam int ROTATE_LAST = 14;
+  // Pass update, counted from the pass_done cycle T: multiply in T to T + 4, add in T + 6 (carrier
+  // c > 5 in T + c + 1), rotation done by T + 13
+  localparam int SHIFT_FIRST = 2;
+  localparam int SHIFT_LAST = 5;
+  localparam int UPDATE_STEP = 6;
+  localparam int ROTATE_LAST = 13;
 
-  // Decision, counted from the cycle E that reaches the window count
-  localparam int SCAN_FIRST = 7;
-  localparam int SCAN_LAST = 14;
+  // Decision, counted from the cycle E that reaches the window count: classify and sum, take the
+  // moved total, then move weight carrier by carrier, in force in E + 24
+  localparam int SCAN_FIRST = 6;
+  localparam int SCAN_LAST = 13;
+  localparam int SUM_LAST = 14;
   localparam int TOTAL_STEP = 15;
   localparam int MOVE_FIRST = 16;
   localparam int MOVE_LAST = 23;
@@ -117,7 +118,7 @@ module cfr_tracker (
 
   cfr_clock_gate u_gate (
     .clk         (clk),
-    .enable      (rst_gate | update_active | (|engine_active) | (|engine_start)),
+    .enable      (rst_gate | pass_done | update_active | (|engine_active) | (|engine_start)),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
@@ -128,7 +129,7 @@ module cfr_tracker (
   logic [39:0] product [4];
 
   always_ff @(posedge gated_clk) begin
-    multiply_sig <= update_sig[2'(update_step - 4'(MULTIPLY_FIRST - 1))];
+    multiply_sig <= pass_done ? pass_sig[0] : update_sig[2'(update_step)];
     for (int part = 0; part < 3; part++) begin
       multiply_part[part] <= update_budget * multiply_sig[8 * part +: 8];
     end
@@ -161,9 +162,9 @@ module cfr_tracker (
   logic [4:0]           rotate_position;
   logic [3:0]           update_target;
 
-  // Row c reaches the head at the update step when the turn starts c cycles before it. Carrier 7
-  // updates a cycle later, so that every turn starts after the latch.
-  assign update_target = (update_carrier == 3'd7) ? 4'(UPDATE_STEP + 1) : 4'(UPDATE_STEP);
+  // Row c reaches the head at the update step when the turn starts c cycles before it. Carriers 6
+  // and 7 update later, so that every turn starts after the latch.
+  assign update_target = (update_carrier > 3'(UPDATE_STEP - 1)) ? 4'(update_carrier) + 4'd1 : 4'(UPDATE_STEP);
   assign rotate_position = 5'(update_step) + {2'b00, update_carrier};
 
   for (genvar u = 0; u < 4; u++) begin : gen_ring
@@ -244,6 +245,7 @@ module cfr_tracker (
     logic               aborted;
     logic [2:0]         carrier;
     logic               scan;
+    logic               sum;
     logic               total;
     logic               move;
     logic [7:0]         over_set;
@@ -259,9 +261,9 @@ module cfr_tracker (
     logic               under_held;
     logic [18:0]        room;
     logic [18:0]        moved;
-    logic [18:0]        room_sum;
-    logic [18:0]        moved_sum;
-    logic [18:0]        limit;
+    logic               use_room;
+    logic [19:0]        total_sum;
+    logic [18:0]        shift_limit;
     logic [15:0]        shift;
     logic               changed;
 
@@ -292,6 +294,7 @@ module cfr_tracker (
     end
 
     assign scan = engine_active[u] & (step >= 5'(SCAN_FIRST)) & (step <= 5'(SCAN_LAST));
+    assign sum = engine_active[u] & (step > 5'(SCAN_FIRST)) & (step <= 5'(SUM_LAST));
     assign total = engine_active[u] & (step == 5'(TOTAL_STEP));
     assign move = engine_active[u] & (step >= 5'(MOVE_FIRST)) & (step <= 5'(MOVE_LAST));
     assign carrier = scan ? 3'(step - 5'(SCAN_FIRST)) : 3'(step - 5'(TOTAL_STEP));
@@ -307,7 +310,8 @@ module cfr_tracker (
       end
     end
 
-    // Amount of a carrier: min(STEP, max(C - w, 0)) under budget, min(STEP, max(w - FLOOR, 0)) over
+    // Amount of a carrier, min(STEP, max(C - w, 0)) under budget and min(STEP, max(w - FLOOR, 0))
+    // over it, once for the sums and again for the moves
     assign unit_weight = weight[u][carrier];
     assign headroom = class_under ? $signed({1'b0, weight_ceil[carrier]}) - $signed({1'b0, unit_weight})
                                   : $signed({1'b0, unit_weight}) - $signed({1'b0, weight_floor});
@@ -320,38 +324,42 @@ module cfr_tracker (
       under_held <= class_under;
     end
 
-    // Sum the room of the carriers under budget and the amounts of those over it
-    assign room_sum = room + (under_held ? {3'd0, amount_held} : 19'd0);
-    assign moved_sum = moved + (over_held ? {3'd0, amount_held} : 19'd0);
-
-    // Move weight in ascending order, from the room for carriers over budget and from the
-    // moved total for those under it
-    assign limit = over_held ? room : moved;
+    // One adder sums the room and the amounts over budget, compares the two totals, and then
+    // takes each move from the room (over budget) or from the moved total (under budget)
+    assign shift_limit = over_held ? room : moved;
     assign shift = (~over_held & ~under_held) ? 16'd0
-                 : ({3'd0, amount_held} < limit) ? amount_held : limit[15:0];
-    assign engine_weight[u] = over_held ? weight_held - shift : weight_held + shift;
+                 : ({3'd0, amount_held} < shift_limit) ? amount_held : shift_limit[15:0];
+    assign use_room = (sum & under_held) | (move & over_held);
 
-    always_ff @(posedge gated_clk) begin
-      if (scan && step == 5'(SCAN_FIRST)) begin
-        room <= 19'd0;
-        moved <= 19'd0;
-      end else if (total) begin
-        room <= room_sum;
-        moved <= (moved_sum < room_sum) ? moved_sum : room_sum;
-      end else if (engine_active[u] && step > 5'(SCAN_FIRST) && step < 5'(TOTAL_STEP)) begin
-        room <= room_sum;
-        moved <= moved_sum;
-      end else if (move) begin
-        if (over_held) begin
-          room <= room - {3'd0, shift};
-        end else begin
-          moved <= moved - {3'd0, shift};
-        end
+    always_comb begin
+      if (total) begin
+        total_sum = {1'b0, moved} - {1'b0, room};
+      end else if (sum) begin
+        total_sum = {1'b0, use_room ? room : moved} + {4'd0, amount_held};
+      end else begin
+        total_sum = {1'b0, use_room ? room : moved} - {4'd0, shift};
       end
     end
 
     always_ff @(posedge gated_clk) begin
-      if (step == 5'(TOTAL_STEP)) begin
+      if (step == 5'(SCAN_FIRST)) begin
+        room <= 19'd0;
+        moved <= 19'd0;
+      end else if (total) begin
+        moved <= total_sum[19] ? moved : room;
+      end else if ((sum | move) && (over_held | under_held)) begin
+        if (use_room) begin
+          room <= total_sum[18:0];
+        end else begin
+          moved <= total_sum[18:0];
+        end
+      end
+    end
+
+    assign engine_weight[u] = over_held ? weight_held - shift : weight_held + shift;
+
+    always_ff @(posedge gated_clk) begin
+      if (total) begin
         changed <= 1'b0;
       end else if (move) begin
         changed <= changed | (shift != 16'd0);
