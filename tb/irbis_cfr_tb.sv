@@ -98,7 +98,7 @@ module irbis_cfr_tb;
   string reset_loop = "";
   real   clk_period_ns = 0.678168;
   real   ring_phase_ns = 3.002;
-  int    release_gap = 4;
+  int    release_gap = 0;
   bit    figures_wanted = 1'b0;
   bit    settings_read = 1'b0;
 
@@ -728,7 +728,7 @@ module irbis_cfr_tb;
   endtask
 
   // Resets at every ring cycle of a write frame
-  task automatic reset_in_write(input reset_kind_t reset_kind);
+  task automatic reset_in_write(input reset_kind_t reset_kind, input int gap);
     logic [31:0] old_value;
     logic [31:0] new_value;
     logic [31:0] read_value;
@@ -760,10 +760,9 @@ module irbis_cfr_tb;
                              write_status_seen ? status_name(write_status) : "missing"));
         wait_core_release();
       end else begin
-        // Start the next frame on the first edge after the node leaves its reset, four edges
-        // after the first one that samples the pin high
+        // Start the next frame gap ring cycles after the pin rises
         while (ring_reset_cycles_left > 0 || core_reset_cycles_left > 0) ring_idle(1);
-        ring_idle(release_gap);
+        ring_idle(gap);
       end
 
       // The next frame is served and shows no stale value
@@ -778,8 +777,8 @@ module irbis_cfr_tb;
         if (write_status_seen && write_status === STATUS_IN_RESET && read_value !== PROBE_RESET)
           fail_run($sformatf("%s reset at byte %0d: write returned IN_RESET but was performed", name, offset));
       end
-      $display("reset loop: %s reset at byte %0d, write %s, register %h afterwards", name, offset,
-               write_status_seen ? status_name(write_status) : "cut", read_value);
+      $display("reset loop: %s reset at byte %0d, write %s, register %h after %0d cycles", name, offset,
+               write_status_seen ? status_name(write_status) : "cut", read_value, gap);
     end
   endtask
 
@@ -830,14 +829,19 @@ module irbis_cfr_tb;
 
     run_script();
 
+    // Follow a ring reset with a frame in the first ring cycle after the pin rises, and with one
+    // on the first edge after the node leaves its reset, four edges after the pin is sampled high
     if (reset_loop != "") begin
       for (int i = 0; i < reset_loop.len(); i++) begin
-        if (reset_loop.substr(i, i + 3) == "ring") reset_in_write(RESET_RING);
+        for (int gap = 1; gap <= 4; gap += 3) begin
+          if (release_gap > 0 && gap != release_gap) continue;
+          if (reset_loop.substr(i, i + 3) == "ring") reset_in_write(RESET_RING, gap);
+          if (reset_loop.substr(i, i + 3) == "both") reset_in_write(RESET_BOTH, gap);
+        end
         if (reset_loop.substr(i, i + 3) == "core") begin
-          reset_in_write(RESET_CORE);
+          reset_in_write(RESET_CORE, 0);
           frames_in_core_reset();
         end
-        if (reset_loop.substr(i, i + 3) == "both") reset_in_write(RESET_BOTH);
       end
     end
 
