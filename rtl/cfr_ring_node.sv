@@ -101,8 +101,7 @@ module cfr_ring_node (
       frame_taken <= byte_data == 8'd0;
     end
     if (byte_valid & (byte_index == 11'd1)) begin
-      frame_command       <= byte_data[7:4];
-      frame_address[11:8] <= byte_data[3:0];
+      frame_command <= byte_data[7:4];
     end
     if (byte_valid & (byte_index == 11'd3)) begin
       frame_count <= byte_data;
@@ -266,7 +265,9 @@ module cfr_ring_node (
 
   // Step the word address of a burst
   always_ff @(posedge ring_clk) begin
-    if (byte_valid & (byte_index == 11'd2)) begin
+    if (byte_valid & (byte_index == 11'd1)) begin
+      frame_address[11:8] <= byte_data[3:0];
+    end else if (byte_valid & (byte_index == 11'd2)) begin
       frame_address[7:0] <= byte_data;
     end else if (at_word_end) begin
       frame_address <= frame_address + 12'd1;
