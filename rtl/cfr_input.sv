@@ -11,7 +11,7 @@ module cfr_input (
   output logic [7:0]  strobe
 );
 
-  // Port registers, ignored during the core reset
+  // Register the ports, ignoring them during the core reset
 
   logic        port_valid;
   logic [63:0] port_data;
@@ -28,7 +28,7 @@ module cfr_input (
     port_data <= duc_data;
   end
 
-  // Antenna slot, counting from the first valid sample
+  // Count antenna slots from the first valid sample
 
   logic       slot_started;
   logic [1:0] port_slot;

@@ -14,7 +14,7 @@ module cfr_output (
   output logic [15:0] thr_value
 );
 
-  // Samples, zero whenever they are not valid
+  // Register the samples, zero whenever they are not valid
 
   logic        carry_valid;
   logic [63:0] carry_data;
@@ -34,7 +34,7 @@ module cfr_output (
     end
   end
 
-  // Threshold updates, ignored during the core reset
+  // Register threshold updates, ignoring them during the core reset
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -55,7 +55,7 @@ module cfr_regs (
 
   localparam logic [31:0] BLOCK_ID = 32'h4346_5201;
 
-  // Command sequence
+  // Take one command at a time
 
   typedef enum logic [1:0] {
     IDLE,
@@ -108,14 +108,14 @@ module cfr_regs (
     end
   end
 
-  // Library access, held until the builder takes it
+  // Hold a library access until the builder takes it
 
   assign library_request    = state == LIBRARY;
   assign library_write      = access_write;
   assign library_address    = access_address[9:0];
   assign library_write_data = access_data;
 
-  // Configuration registers
+  // Write the configuration
 
   logic [2:0] peak_window_field;
   logic [6:0] windows_field;
@@ -154,7 +154,7 @@ module cfr_regs (
     windows = (windows_field == '0) ? 7'd1 : windows_field;
   end
 
-  // Commands
+  // Pulse the commands
   always_ff @(posedge clk) begin
     if (rst) begin
       load   <= 1'b0;
@@ -165,7 +165,7 @@ module cfr_regs (
     end
   end
 
-  // Thresholds, where a DPD update wins over a ring write at the same edge
+  // Let a DPD update win over a ring write at the same edge
   for (genvar i = 0; i < 16; i++) begin : gen_threshold
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -178,7 +178,7 @@ module cfr_regs (
     end
   end
 
-  // Carrier tables
+  // Write the carrier tables
   for (genvar c = 0; c < 8; c++) begin : gen_carrier
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -202,7 +202,7 @@ module cfr_regs (
     end
   end
 
-  // Drop and skip counters
+  // Count drops and skips
   //
   // The counts come from the four corners of the die, so they are registered here first. A
   // write clears a counter to the events of its own cycle, so that no event is lost.
@@ -246,7 +246,7 @@ module cfr_regs (
     end
   end
 
-  // Last channelizer pass
+  // Keep the last channelizer pass
 
   logic [1:0]  last_unit;
   logic [2:0]  last_carrier;
@@ -272,7 +272,7 @@ module cfr_regs (
     end
   end
 
-  // Read multiplexer
+  // Select the read word
 
   logic [31:0] read_word;
 
@@ -322,7 +322,7 @@ module cfr_regs (
     endcase
   end
 
-  // Responses, one for each read in order
+  // Answer each read in order
   always_ff @(posedge clk) begin
     if (rst) begin
       response_push <= 1'b0;

@@ -28,7 +28,7 @@ module cfr_ring_cdc (
     gray = value ^ (value >> 1);
   endfunction
 
-  // Reset state of each side, seen by the other
+  // Show each side's reset state to the other
 
   logic ring_request;
   logic ring_acknowledge;
@@ -51,7 +51,7 @@ module cfr_ring_cdc (
     .data_out ({core_request_seen, core_acknowledge_seen})
   );
 
-  // Ring side of the exchange
+  // Exchange resets, ring side
   //
   // A reset raises the request once the peer has dropped its last acknowledge, so that an
   // old acknowledge is never taken for a new one. Pointers are cleared only while the peer
@@ -83,7 +83,7 @@ module cfr_ring_cdc (
 
   assign ring_core_in_reset = ~ring_active;
 
-  // Core side of the exchange
+  // Exchange resets, core side
   //
   // The core side also waits for every read that it handed to the register file before it
   // stopped, and drops those responses, so that no response outlives the exchange.
@@ -131,7 +131,7 @@ module cfr_ring_cdc (
     end
   end
 
-  // Command FIFO, written on the ring side
+  // Write commands on the ring side
 
   logic [44:0] command_storage [8];
   logic [3:0]  command_write_pointer;
@@ -179,7 +179,7 @@ module cfr_ring_cdc (
     .data_out (command_read_gray_seen)
   );
 
-  // Command FIFO, read on the core side
+  // Read commands on the core side
 
   assign command_empty = command_read_gray == command_write_gray_seen;
   assign command_valid = core_active & ~command_empty;
@@ -197,7 +197,7 @@ module cfr_ring_cdc (
     end
   end
 
-  // Response FIFO, written on the core side
+  // Write responses on the core side
 
   logic [31:0] response_storage [8];
   logic [3:0]  response_write_pointer;
@@ -246,7 +246,7 @@ module cfr_ring_cdc (
     .data_out (response_read_gray_seen)
   );
 
-  // Response FIFO, read on the ring side
+  // Read responses on the ring side
 
   assign response_empty = response_read_gray == response_write_gray_seen;
   assign ring_response_valid = ring_active & ~response_empty;

@@ -28,7 +28,7 @@ module cfr_ring_node (
   localparam logic [7:0] STATUS_LATE     = 8'h04;
   localparam logic [7:0] STATUS_BAD      = 8'h08;
 
-  // Input register
+  // Register the ring pins
   //
   // The byte pipeline and the frame fields below carry no reset. A frame that starts in the
   // first cycle after ring_rst_n rises reaches these registers while the reset tree is still
@@ -42,7 +42,7 @@ module cfr_ring_node (
     input_data  <= ring_in_data;
   end
 
-  // Frame position
+  // Count the bytes of each frame
 
   logic        byte_valid;
   logic        byte_first;
@@ -63,7 +63,7 @@ module cfr_ring_node (
 
   assign byte_last = byte_valid & ~input_valid;
 
-  // Output register
+  // Register the outgoing byte
 
   logic       output_valid;
   logic       output_first;
@@ -85,7 +85,7 @@ module cfr_ring_node (
   assign ring_out_valid = output_valid & ~ring_rst & (output_first | ~blocked);
   assign ring_out_data  = output_data;
 
-  // Frame fields
+  // Keep the header fields
 
   logic        frame_taken;
   logic [3:0]  frame_command;
@@ -128,7 +128,7 @@ module cfr_ring_node (
     endcase
   end
 
-  // Byte roles
+  // Find the role of each byte
   //
   // The byte in the output register belongs to the same frame as the one behind it from
   // byte 1 on, so its forwarding decides whether this node acts on the frame.
@@ -150,7 +150,7 @@ module cfr_ring_node (
                        & (byte_index < status_index);
   assign at_data       = frame_live & is_read & (byte_index >= 11'd8) & (byte_index <= 11'd11);
 
-  // Frame status
+  // Track the frame status
 
   logic        status_bad;
   logic        status_in_reset;
@@ -174,7 +174,7 @@ module cfr_ring_node (
     ring_command_data    = {word_bytes, byte_data};
   end
 
-  // Read responses
+  // Match responses to reads
   //
   // Responses return in the order of the reads. One that comes after its frame gave up on it
   // is counted here and dropped when it arrives, so that it never fills a later frame.
@@ -263,7 +263,7 @@ module cfr_ring_node (
     end
   end
 
-  // Step the word address of a burst
+  // Load and step the word address
   always_ff @(posedge ring_clk) begin
     if (byte_valid & (byte_index == 11'd1)) begin
       frame_address[11:8] <= byte_data[3:0];

@@ -26,10 +26,10 @@ module irbis_cfr
   output logic [15:0] scan_out
 );
 
-  // Scan chains are stitched in the flow
+  // Leave the scan chains to the flow
   assign scan_out = '0;
 
-  // Reset trees
+  // Synchronize both resets
 
   logic rst;
   logic rst_gate;
@@ -50,7 +50,7 @@ module irbis_cfr
     .reset      (ring_rst)
   );
 
-  // Configuration
+  // Carry the configuration
 
   logic [15:0] threshold [16];
   logic [2:0]  peak_window;
@@ -67,7 +67,7 @@ module irbis_cfr
   logic        commit;
   logic        load;
 
-  // West input registers
+  // Take samples and strobes at the west edge
 
   logic        lane_valid [2];
   logic [31:0] lane_data [2];
@@ -86,7 +86,7 @@ module irbis_cfr
     .strobe       (strobe)
   );
 
-  // Lanes and stages, unit L = 2 (stage - 1) + lane
+  // Cut peaks in four units, L = 2 (stage - 1) + lane
 
   logic                  stage_valid [4];
   logic [31:0]           stage_data [4];
@@ -169,7 +169,7 @@ module irbis_cfr
     .capture_release (capture_release[1])
   );
 
-  // Stage 1 output registers are the stage 2 input registers
+  // Feed stage 2 from the stage 1 output registers
   cfr_stage #(.UNIT(2)) u_lane0_stage2 (
     .clk             (clk),
     .rst             (rst),
@@ -232,7 +232,7 @@ module irbis_cfr
     .capture_release (capture_release[3])
   );
 
-  // East output registers and threshold updates
+  // Send samples east and take threshold updates
 
   logic        thr_valid;
   logic [3:0]  thr_select;
@@ -253,7 +253,7 @@ module irbis_cfr
     .thr_value     (thr_value)
   );
 
-  // Background loop
+  // Measure the carriers and steer the weights
 
   logic        pass_done;
   logic [1:0]  pass_unit;
@@ -314,7 +314,7 @@ module irbis_cfr
     .build_request  (build_request)
   );
 
-  // Pulse builder and its library
+  // Build the pulses
 
   logic        load_open;
   logic        busy;
@@ -357,7 +357,7 @@ module irbis_cfr
     .library_read_data  (library_read_data)
   );
 
-  // Register file
+  // Hold the registers
 
   logic        command_valid;
   logic        command_write;
@@ -416,7 +416,7 @@ module irbis_cfr
     .pass_err           (pass_err)
   );
 
-  // Register ring
+  // Serve the register ring
 
   logic        ring_command_push;
   logic        ring_command_write;
