@@ -37,12 +37,12 @@ module cfr_pulse_builder
 
   localparam int LAST_GENERATOR = GENERATORS - 1;
 
-  // Steps of the preparation, counted from the accept cycle
-  localparam int CENTER_READ = 1;
-  localparam int CENTER_SUM = 6;
-  localparam int DIVIDE_FIRST = 7;
-  localparam int DIVIDE_LAST = 31;
-  localparam int FIRST_TAP_READ = 33;
+  // Steps of the preparation, counted from the accept cycle b
+  localparam int CENTER_READ = 2;
+  localparam int CENTER_SUM = 7;
+  localparam int DIVIDE_FIRST = 8;
+  localparam int DIVIDE_LAST = 32;
+  localparam int FIRST_TAP_READ = 34;
   localparam int PREPARE_LAST = 47;
 
   // Steps of a generator write, counted from the cycle after its idle cycle
@@ -93,15 +93,19 @@ module cfr_pulse_builder
     .gated_clk   (gated_clk)
   );
 
-  // Choose the next pending unit after the one served last
+  // Choose the next pending unit after the one served last. A tracker request counts in its own
+  // cycle, since the weights it asks for are already in force.
+  logic [3:0] requested;
   logic [1:0] accept_unit;
   logic       accept_found;
+
+  assign requested = pending | build_request;
 
   always_comb begin
     accept_unit = last_served;
     accept_found = 1'b0;
     for (int offset = 1; offset <= 4; offset++) begin
-      if (!accept_found && pending[2'(last_served + 2'(offset))]) begin
+      if (!accept_found && requested[2'(last_served + 2'(offset))]) begin
         accept_unit = 2'(last_served + 2'(offset));
         accept_found = 1'b1;
       end
@@ -109,6 +113,18 @@ module cfr_pulse_builder
   end
 
   assign accept = (state == IDLE) & ~load_open & ~load_wanted & ~load & accept_found;
+
+  // A commit's builds count from the commit cycle, in which the builder cannot yet see the
+  // initial weights. The builder takes them a cycle later and starts its count a step ahead.
+  logic commit_last;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      commit_last <= 1'b0;
+    end else begin
+      commit_last <= commit & (state == IDLE);
+    end
+  end
 
   // Open a load once the builder is idle
   logic open_now;
@@ -134,8 +150,7 @@ module cfr_pulse_builder
       pending <= 4'd0;
       last_served <= 2'd3;
     end else begin
-      pending <= (pending & ~(accept ? 4'(1) << accept_unit : 4'd0))
-               | build_request
+      pending <= (requested & ~(accept ? 4'(1) << accept_unit : 4'd0))
                | {4{commit}};
       if (accept) begin
         last_served <= accept_unit;
@@ -200,7 +215,7 @@ module cfr_pulse_builder
         IDLE: begin
           if (accept) begin
             state <= PREPARE;
-            step <= 9'd1;
+            step <= commit_last ? 9'd2 : 9'd1;
             unit <= accept_unit;
           end
         end
