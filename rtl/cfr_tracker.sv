@@ -78,7 +78,7 @@ module cfr_tracker (
     update_budget <= budget_sq[pass_unit[1]][pass_carrier];
     for (int a = 0; a < 4; a++) begin
       head_select[a] <= 4'd1 << pass_unit;
-      head_keep[a] <= ~stale[pass_unit][pass_carrier];
+      head_keep[a] <= ~stale[pass_unit][pass_carrier] & ~commit;
     end
   end
 
@@ -101,8 +101,9 @@ module cfr_tracker (
       end else if (update_active) begin
         update_step <= update_step + 4'd1;
       end
+      // A pass in the commit cycle counts after the clear, a commit during its update drops it
       if (pass_done) begin
-        update_cancel <= commit;
+        update_cancel <= 1'b0;
       end else if (commit) begin
         update_cancel <= 1'b1;
       end
@@ -268,7 +269,7 @@ module cfr_tracker (
     logic               changed;
 
     assign engine_start[u] = window_done & (window_unit == 2'(u))
-                           & (window_count[u] + 7'd1 >= window_limit) & ~engine_active[u] & ~commit;
+                           & ((commit ? 7'd0 : window_count[u]) + 7'd1 >= window_limit) & ~engine_active[u];
 
     // Step through the decision
     always_ff @(posedge clk) begin
@@ -405,13 +406,23 @@ module cfr_tracker (
     end
   end
 
-  // Count windows per unit
+  // Count windows per unit. A window released in the commit cycle counts after the clear.
+  logic [6:0] count_base [4];
+
+  always_comb begin
+    for (int u = 0; u < 4; u++) begin
+      count_base[u] = commit ? 7'd0 : window_count[u];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int u = 0; u < 4; u++) begin
-      if (rst || commit) begin
+      if (rst) begin
         window_count[u] <= 7'd0;
       end else if (window_done && window_unit == 2'(u)) begin
-        window_count[u] <= (window_count[u] + 7'd1 >= window_limit) ? 7'd0 : window_count[u] + 7'd1;
+        window_count[u] <= (count_base[u] + 7'd1 >= window_limit) ? 7'd0 : count_base[u] + 7'd1;
+      end else if (commit) begin
+        window_count[u] <= 7'd0;
       end
     end
   end
