@@ -365,8 +365,8 @@ module cfr_channelizer
   // In the pass_done cycle, antenna a sits at ring stage -a mod 4
   always_comb begin
     for (int a = 0; a < 4; a++) begin
-      pass_sig[a] = (a % 2 == 1) ? ~energy[2'(-a)][0][35:12] : energy[2'(-a)][0][35:12];
-      pass_err[a] = (a % 2 == 1) ? ~energy[2'(-a)][1][35:12] : energy[2'(-a)][1][35:12];
+      pass_sig[a] = (a % 2 == 1) ? ~energy[2'((4 - a) % 4)][0][35:12] : energy[2'((4 - a) % 4)][0][35:12];
+      pass_err[a] = (a % 2 == 1) ? ~energy[2'((4 - a) % 4)][1][35:12] : energy[2'((4 - a) % 4)][1][35:12];
     end
   end
 
