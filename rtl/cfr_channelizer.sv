@@ -344,6 +344,7 @@ module cfr_channelizer
   logic [35:0] energy [4][2];
   logic [35:0] energy_base [2];
   logic [35:0] energy_next [2];
+  logic [35:0] pass_total [4][2];
 
   always_comb begin
     for (int kind = 0; kind < 2; kind++) begin
@@ -364,9 +365,18 @@ module cfr_channelizer
 
   // In the pass_done cycle, antenna a sits at ring stage -a mod 4
   always_comb begin
+    for (int kind = 0; kind < 2; kind++) begin
+      pass_total[0][kind] = energy[0][kind];
+      pass_total[1][kind] = ~energy[3][kind];
+      pass_total[2][kind] = energy[2][kind];
+      pass_total[3][kind] = ~energy[1][kind];
+    end
+  end
+
+  always_comb begin
     for (int a = 0; a < 4; a++) begin
-      pass_sig[a] = (a % 2 == 1) ? ~energy[2'((4 - a) % 4)][0][35:12] : energy[2'((4 - a) % 4)][0][35:12];
-      pass_err[a] = (a % 2 == 1) ? ~energy[2'((4 - a) % 4)][1][35:12] : energy[2'((4 - a) % 4)][1][35:12];
+      pass_sig[a] = pass_total[a][0][35:12];
+      pass_err[a] = pass_total[a][1][35:12];
     end
   end
 
