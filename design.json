@@ -40,7 +40,16 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload",
+                 "+test=budget",
+                 "+test=gated_idle",
+                 "+test=reset_both",
+                 "+test=reset_core",
+                 "+test=reset_ring",
+                 "+test=ring_burst",
+                 "+test=spacing",
+                 "+test=stages_and_load",
+                 "+test=strobes"]
   },
   "spec": "doc/plan.rst",
   "model": "model/cfr_model.py",
