@@ -268,8 +268,8 @@ module cfr_tracker (
     logic [15:0]        shift;
     logic               changed;
 
-    assign engine_start[u] = window_done & (window_unit == 2'(u))
-                           & ((commit ? 7'd0 : window_count[u]) + 7'd1 >= window_limit) & ~engine_active[u];
+    assign engine_start[u] = window_done & (window_unit == 2'(u)) & ~engine_active[u]
+                           & (commit ? (window_limit == 7'd1) : (window_count[u] + 7'd1 >= window_limit));
 
     // Step through the decision
     always_ff @(posedge clk) begin
@@ -407,11 +407,14 @@ module cfr_tracker (
   end
 
   // Count windows per unit. A window released in the commit cycle counts after the clear.
-  logic [6:0] count_base [4];
+  logic [6:0] count_next [4];
+  logic [6:0] count_first;
+
+  assign count_first = (window_limit == 7'd1) ? 7'd0 : 7'd1;
 
   always_comb begin
     for (int u = 0; u < 4; u++) begin
-      count_base[u] = commit ? 7'd0 : window_count[u];
+      count_next[u] = (window_count[u] + 7'd1 >= window_limit) ? 7'd0 : window_count[u] + 7'd1;
     end
   end
 
@@ -420,7 +423,7 @@ module cfr_tracker (
       if (rst) begin
         window_count[u] <= 7'd0;
       end else if (window_done && window_unit == 2'(u)) begin
-        window_count[u] <= (count_base[u] + 7'd1 >= window_limit) ? 7'd0 : count_base[u] + 7'd1;
+        window_count[u] <= commit ? count_first : count_next[u];
       end else if (commit) begin
         window_count[u] <= 7'd0;
       end
