@@ -85,12 +85,15 @@ module cfr_ring_cdc (
 
   // Exchange resets, core side
   //
-  // The core side also waits for every read that it handed to the register file before it
-  // stopped, and drops those responses, so that no response outlives the exchange.
+  // The core side tells the ring side two core cycles after it cleared its pointers, not
+  // one, so that the pointers lead by a whole period beyond the bound on crossing paths. It
+  // also waits for every read that it handed to the register file before it stopped, and
+  // drops those responses, so that no response outlives the exchange.
 
   logic core_pending;
+  logic core_clearing;
   logic core_cleared;
-  logic ring_request_held;
+  logic [1:0] ring_request_held;
   logic core_request_next;
   logic core_clear;
   logic core_permit;
@@ -107,9 +110,10 @@ module cfr_ring_cdc (
   always_ff @(posedge clk) begin
     core_request      <= core_request_next;
     core_pending      <= (rst | core_pending) & ~core_request_next;
-    core_cleared      <= core_request & ring_acknowledge_seen;
-    ring_request_held <= ring_request_seen;
-    core_acknowledge  <= ~rst & ring_request_seen & ring_request_held;
+    core_clearing     <= core_request & ring_acknowledge_seen;
+    core_cleared      <= core_clearing & core_request & ring_acknowledge_seen;
+    ring_request_held <= {ring_request_held[0], ring_request_seen};
+    core_acknowledge  <= ~rst & ring_request_seen & (&ring_request_held);
     core_open         <= core_permit & (core_open | (reads_owed == '0));
   end
 
