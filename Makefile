@@ -18,6 +18,7 @@ export FLOW_RESULTS := $(FLOW_DIR)
 export FLOW_REPORTS := $(FLOW_DIR)/reports
 
 include tools/tools.mk
+include tools/bench.mk
 
 # Stamp a stage's inputs by content. The stamp file changes only when they do, so a stage reruns
 # when a script, a constraint or the previous stage changes, and not when a file is merely touched.

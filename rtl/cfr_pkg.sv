@@ -2,7 +2,7 @@
 package cfr_pkg;
 
   // Generators per lane and stage (2 to 5)
-  parameter int GENERATORS = 4;
+  parameter int GENERATORS = 2;
 
   // Pipeline figures of the specification
   parameter int STAGE_LATENCY = 289;
