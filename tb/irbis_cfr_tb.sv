@@ -1,6 +1,10 @@
 // irbis-cfr top-level testbench
 module irbis_cfr_tb;
 
+  // Keep the clocks on picoseconds whatever the cell models declare
+  timeunit 1ns;
+  timeprecision 1ps;
+
   // Vector file sizes
   localparam int RING_WORDS = 1 << 16;
   localparam int CORE_WORDS = 1 << 20;
@@ -163,7 +167,7 @@ module irbis_cfr_tb;
   task automatic fail_run(input string reason);
     if (!run_over) begin
       run_over = 1'b1;
-      $display("BENCH FAIL: %s (at %0t ps, test %s)", reason, $time, test_name);
+      $display("BENCH FAIL: %s (at %0.3f ns, test %s)", reason, $realtime, test_name);
       $error("bench failed");
       $finish;
     end
@@ -680,7 +684,7 @@ module irbis_cfr_tb;
           if (status !== STATUS_DONE || (read_value & {16'h0, value[31:16]}) !== {16'h0, value[15:0]})
             fail_run($sformatf("poll of %h for %h under mask %h gave up after %0d reads, last %h",
                                address, value[15:0], value[31:16], tries, read_value));
-          $display("ring: poll of %h met after %0d reads (%h) at %0t ps", address, tries, read_value, $time);
+          $display("ring: poll of %h met after %0d reads (%h) at %0.3f ns", address, tries, read_value, $realtime);
         end
 
         OP_IDLE: ring_idle(int'(value));
@@ -825,7 +829,7 @@ module irbis_cfr_tb;
     ring_idle(8);
     ring_check_on = 1'b1;
     output_check_on = 1'b1;
-    $display("resets released at %0t ps, running the script of %s", $time, test_name);
+    $display("resets released at %0.3f ns, running the script of %s", $realtime, test_name);
 
     run_script();
 
