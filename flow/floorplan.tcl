@@ -5,7 +5,6 @@ read_technology
 read_verilog $::env(SYNTH_NETLIST)
 link_design irbis_cfr
 read_sdc $::env(FLOW_SDC)
-set_parasitics
 
 set db [ord::get_db]
 set block [[$db getChip] getBlock]
@@ -34,7 +33,12 @@ foreach inst [$block getInsts] {
 # Size the core for the target utilization, taps included, with the die an exact 2:1 rectangle.
 # Rows and sites are whole, and the margins are whole rows and whole double sites, so the die width
 # follows from the row count alone.
-set site [$db findSite asap7sc7p5t]
+foreach lib [$db getLibs] {
+    if {[$lib findSite asap7sc7p5t] ne "NULL"} {
+        set site [$lib findSite asap7sc7p5t]
+        break
+    }
+}
 set site_width [$site getWidth]
 set row_height [$site getHeight]
 set margin_x [dbu $core_margin_x]
@@ -65,6 +69,7 @@ initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 [um $die_width] [um $die_height]] \
     -core_area [list [um $margin_x] [um $margin_y] [um [expr {$margin_x + $core_width}]] [um [expr {$margin_y + $core_height}]]]
 source $platform/openRoad/make_tracks.tcl
+set_parasitics
 set core_llx $margin_x
 set core_lly $margin_y
 set core_urx [expr {$margin_x + $core_width}]
@@ -108,10 +113,10 @@ set column_half [expr {[dbu $center_column_width] / 2}]
 set grid_x [expr {2 * $site_width}]
 proc snap {value grid} { expr {round(double($value) / $grid) * $grid} }
 
-# Place a macro by its lower-left corner, snapped to double sites and to rows
+# Place a macro by its lower-left corner and fix it there
 proc put_macro {inst x y orient} {
     $inst setOrient $orient
-    $inst setLocation [snap $x $::grid_x] $y
+    $inst setLocation $x $y
     $inst setPlacementStatus FIRM
     set box [$inst getBBox]
     puts [format "  %-60s %-4s %9.3f %9.3f" [$inst getName] $orient [um [$box xMin]] [um [$box yMin]]]
@@ -121,7 +126,7 @@ proc put_macro {inst x y orient} {
 set master [$library getMaster]
 set library_y [expr {$core_lly + [snap [expr {($core_height - [$master getHeight]) / 2}] $row_height]}]
 puts "macros"
-put_macro $library [expr {$column_center - [$master getWidth] / 2}] $library_y R0
+put_macro $library [snap [expr {$column_center - [$master getWidth] / 2}] $grid_x] $library_y R0
 
 # Each stage lines its SRAMs along the die's outer long edge in back-to-back pairs, so that every
 # pin edge faces a channel of logic. Stage 1 starts from the west with the delay SRAM, stage 2 is
@@ -146,9 +151,10 @@ foreach key [lsort [array names stage_macros]] {
     if {$channel < [dbu [expr {2 * $macro_halo}]]} {
         error "lane $lane stage $stage: channels of [um $channel] um are too narrow"
     }
-    puts [format "lane %d stage %d: %d SRAMs, channels of %.2f um" $lane $stage $count $channel]
+    puts [format "lane %d stage %d: %d SRAMs, channels of %.2f um" $lane $stage $count [um $channel]]
 
-    # Walk outward from the stage's outer end: a channel ahead of every even macro, pins toward it
+    # Walk outward from the stage's outer end: a channel ahead of every even macro, pins toward it,
+    # and each odd macro abutting its partner back to back
     set offset 0.0
     set index 0
     foreach inst $ordered {
@@ -156,12 +162,19 @@ foreach key [lsort [array names stage_macros]] {
         set pins_outward [expr {$index % 2 == 0}]
         if {$pins_outward} {
             set offset [expr {$offset + $channel}]
+            if {$stage == 1} {
+                set x [snap [expr {$span_start + $offset}] $grid_x]
+            } else {
+                set x [snap [expr {$span_end - $offset - $width}] $grid_x]
+            }
+        } elseif {$stage == 1} {
+            set x [expr {$partner_x + $partner_width}]
+        } else {
+            set x [expr {$partner_x - $width}]
         }
         if {$stage == 1} {
-            set x [expr {$span_start + $offset}]
             set orient [expr {$pins_outward ? "R0" : "MY"}]
         } else {
-            set x [expr {$span_end - $offset - $width}]
             set orient [expr {$pins_outward ? "MY" : "R0"}]
         }
         if {$lane == 0} {
@@ -171,6 +184,8 @@ foreach key [lsort [array names stage_macros]] {
             set orient [dict get {R0 MX MY R180} $orient]
         }
         put_macro $inst $x $y $orient
+        set partner_x $x
+        set partner_width $width
         set offset [expr {$offset + $width}]
         incr index
     }
@@ -223,6 +238,7 @@ foreach inst [$block getInsts] {
     }
 }
 set core_area [expr {[um $core_width] * [um $core_height]}]
+odb::dbDoubleProperty_create $block synthesized_cell_area [expr {$cell_area + $scan_growth}]
 set utilization [expr {100.0 * ($std_area + $scan_growth + $macro_area) / $core_area}]
 set lines [list \
     [format "die          %9.3f x %8.3f um (%.4f:1)" [um $die_width] [um $die_height] [expr {double($die_width) / $die_height}]] \

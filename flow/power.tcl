@@ -15,6 +15,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Return the offset from the core edge and the pitch of straps whose centres stand on the middle
 # track between two reserved tracks of the layer above, so that via landings there miss them.
+# The grid counts a strap's offset to its centre line.
 proc clear_straps {track_layer width pitch_in_gaps} {
     set layer [[[ord::get_db] getTech] findLayer $track_layer]
     set grid [$::block findTrackGrid $layer]
@@ -31,7 +32,7 @@ proc clear_straps {track_layer width pitch_in_gaps} {
     for {set index [expr {$::reserved_period / 2}]} {$index < [llength $tracks]} {incr index $::reserved_period} {
         set track [lindex $tracks $index]
         if {$track - $half >= $core_start} {
-            return [list [um [expr {$track - $half - $core_start}]] [um [expr {$pitch_in_gaps * $gap}]] [um $gap]]
+            return [list [um [expr {$track - $core_start}]] [um [expr {$pitch_in_gaps * $gap}]] [um $gap]]
         }
     }
     error "no clear track on $track_layer"

@@ -37,11 +37,14 @@ proc verdict {ok text} {
     }
 }
 
-# Utilization and outline
+# Utilization counts the synthesized cells with their scan twins, as the floorplan stage recorded
+# them, so that buffers and sizing from placement onward do not move it
 set use [design_utilization $block]
-set utilization [dict get $use utilization]
+set synthesized [[odb::dbDoubleProperty_find $block synthesized_cell_area] getValue]
+set utilization [expr {100.0 * ($synthesized + [dict get $use tap_area] + [dict get $use macro_area]) / [dict get $use core_area]}]
 verdict [expr {abs($utilization - 100.0 * $target_utilization) <= 1.0}] \
-    [format "utilization %.2f%% (%.0f%% within a point)" $utilization [expr {100.0 * $target_utilization}]]
+    [format "utilization %.2f%% (%.0f%% within a point), %.2f%% with all placed cells" \
+        $utilization [expr {100.0 * $target_utilization}] [dict get $use utilization]]
 set die [$block getDieArea]
 verdict [expr {[$die dx] * 1.0 == $die_aspect * [$die dy]}] \
     [format "die %.3f x %.3f um, aspect %.4f:1" [um [$die dx]] [um [$die dy]] [expr {double([$die dx]) / [$die dy]}]]
@@ -139,8 +142,10 @@ verdict [expr {![llength $misplaced]}] "duc_* west, dpd_* east, all else south, 
 
 # Routing layers: signals up to M7, supplies on M8 and M9, reserved tracks and the clock rule in place
 set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
-verdict [expr {$top_signal_layer eq "M7" && [lindex [split $signal_layers -] end] eq "M7" && [lindex [split $clock_trunk_layers -] 0] eq "M5"}] \
-    "signals on $signal_layers, clock trunks on $clock_trunk_layers"
+set routing [list [$block getMinRoutingLayer] [$block getMaxRoutingLayer] [$block getMinLayerForClock] [$block getMaxLayerForClock]]
+set wanted [lmap name [concat [split $signal_layers -] [split $clock_trunk_layers -]] { [$tech findLayer $name] getRoutingLevel }]
+verdict [expr {$routing eq $wanted && [lindex $wanted 1] == $top_level && [lindex $wanted 0] >= 1 && [lindex $wanted 2] == 5 && $top_signal_layer eq "M7"}] \
+    "signals on $signal_layers, clock trunks on $clock_trunk_layers (database levels $routing)"
 set high_pins {}
 foreach term [$block getBTerms] {
     if {[[$term getNet] getSigType] in {POWER GROUND}} continue
@@ -192,8 +197,10 @@ foreach inst [clock_domain ring_clk] {
 # Return the driver of a net, looking through buffers, as {port BTERM}, {pin ITERM} or {none {}}
 proc driver_through_buffers {net} {
     while {$net ne "NULL"} {
-        if {[llength [$net getBTerms]]} {
-            return [list port [lindex [$net getBTerms] 0]]
+        foreach term [$net getBTerms] {
+            if {[$term getIoType] eq "INPUT"} {
+                return [list port $term]
+            }
         }
         set driver {}
         foreach iterm [$net getITerms] {
