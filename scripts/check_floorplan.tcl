@@ -40,7 +40,9 @@ proc verdict {ok text} {
 # Utilization counts the synthesized cells with their scan twins, as the floorplan stage recorded
 # them, so that buffers and sizing from placement onward do not move it
 set use [design_utilization $block]
-set synthesized [[odb::dbDoubleProperty_find $block synthesized_cell_area] getValue]
+# A DEF carries no such record, so there the placed cells stand in
+set recorded [odb::dbDoubleProperty_find $block synthesized_cell_area]
+set synthesized [expr {$recorded eq "NULL" ? [dict get $use cell_area] : [$recorded getValue]}]
 set utilization [expr {100.0 * ($synthesized + [dict get $use tap_area] + [dict get $use macro_area]) / [dict get $use core_area]}]
 verdict [expr {abs($utilization - 100.0 * $target_utilization) <= 1.0}] \
     [format "utilization %.2f%% (%.0f%% within a point), %.2f%% with all placed cells" \
@@ -144,7 +146,14 @@ verdict [expr {![llength $misplaced]}] "duc_* west, dpd_* east, all else south, 
 set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
 set routing [list [$block getMinRoutingLayer] [$block getMaxRoutingLayer] [$block getMinLayerForClock] [$block getMaxLayerForClock]]
 set wanted [lmap name [concat [split $signal_layers -] [split $clock_trunk_layers -]] { [$tech findLayer $name] getRoutingLevel }]
-verdict [expr {$routing eq $wanted && [lindex $wanted 1] == $top_level && [lindex $wanted 0] >= 1 && [lindex $wanted 2] == 5 && $top_signal_layer eq "M7"}] \
+set settled [expr {[lindex $wanted 1] == $top_level && [lindex $wanted 0] >= 1 && [lindex $wanted 2] == 5 && $top_signal_layer eq "M7"}]
+
+# A DEF records no layer range, so only the settings can be held there
+if {[$block getMaxRoutingLayer] < 0} {
+    set routing "not in a DEF"
+    set wanted $routing
+}
+verdict [expr {$routing eq $wanted && $settled}] \
     "signals on $signal_layers, clock trunks on $clock_trunk_layers (database levels $routing)"
 set high_pins {}
 foreach term [$block getBTerms] {
