@@ -14,6 +14,22 @@ report_checks -path_delay max -corner slow -group_path_count 10 -fields {fanout 
     -digits 1 > $reports/3_place.paths.rpt
 report_check_types -violators > $reports/3_place.checks.rpt
 
+# Sum the failing endpoints by unit, a lane and stage counting as one unit
+report_checks -path_delay max -corner slow -group_path_count 100000 -format end -slack_max 0 > $reports/3_place.failing.rpt
+set units [dict create]
+set failing [open $reports/3_place.failing.rpt]
+while {[gets $failing line] >= 0} {
+    if {![regexp {^(\S+)/\S+ .* (-[0-9.]+) \(VIOLATED\)} $line -> instance slack]} continue
+    regexp {^(u_lane\d_stage\d\.[^.\[]+|[^.\[]+)} $instance -> unit
+    if {[dict exists $units $unit]} {
+        lassign [dict get $units $unit] count worst total
+        dict set units $unit [list [incr count] [expr {min($worst, $slack)}] [expr {$total + $slack}]]
+    } else {
+        dict set units $unit [list 1 $slack $slack]
+    }
+}
+close $failing
+
 # Count cells by kind and threshold voltage
 set kinds [dict create flops 0 clock_gates 0 buffers 0 inverters 0 taps 0 macros 0 other 0]
 set vt [dict create L 0 SL 0 R 0]
@@ -45,7 +61,14 @@ dict for {kind count} $kinds {
 foreach flavor {L SL R} {
     lappend lines [format "%-4s cells %17d  %5.1f %%" ${flavor}VT [dict get $vt $flavor] [expr {100.0 * [dict get $vt $flavor] / $cells}]]
 }
-lappend lines [format "utilization             %9.2f %%" [dict get $use utilization]]
+set synthesized [[odb::dbDoubleProperty_find $block synthesized_cell_area] getValue]
+set defined [expr {100.0 * ($synthesized + [dict get $use tap_area] + [dict get $use macro_area]) / [dict get $use core_area]}]
+lappend lines [format "utilization              %8.2f %%" $defined]
+lappend lines [format "  with all placed cells  %8.2f %%" [dict get $use utilization]]
+lappend lines "" "failing endpoints by unit, slow corner" [format "  %-36s %6s %9s %11s" unit ends "WNS ps" "TNS ps"]
+foreach {unit figures} [lsort -stride 2 -index {1 1} -real $units] {
+    lappend lines [format "  %-36s %6d %9.1f %11.1f" $unit {*}$figures]
+}
 set report [open $reports/3_place.rpt w]
 puts $report [join $lines \n]
 close $report
