@@ -350,8 +350,9 @@ module cfr_pulse_builder
   assign library_word_address = {library_address[9], library_address[6:0]};
 
   always_comb begin
-    library_merged = library_word;
-    library_merged[32 * library_lane +: 32] = library_write_data;
+    for (int lane = 0; lane < 4; lane++) begin
+      library_merged[32 * lane +: 32] = (library_lane == 2'(lane)) ? library_write_data : library_word[32 * lane +: 32];
+    end
   end
 
   cfr_sram_256x128 u_library (
