@@ -213,9 +213,9 @@ module cfr_channelizer
   end
 
   // Carry the block flags beside the data
-  logic [9:1] word_start;
-  logic [9:1] word_end;
-  logic [9:1] word_first;
+  logic [11:1] word_start;
+  logic [11:1] word_end;
+  logic [11:1] word_first;
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
@@ -223,9 +223,9 @@ module cfr_channelizer
       word_end <= '0;
       word_first <= '0;
     end else begin
-      word_start <= {word_start[8:1], reading & (position == 6'd0)};
-      word_end <= {word_end[8:1], reading & block_end};
-      word_first <= {word_first[8:1], reading & first_block};
+      word_start <= {word_start[10:1], reading & (position == 6'd0)};
+      word_end <= {word_end[10:1], reading & block_end};
+      word_first <= {word_first[10:1], reading & first_block};
     end
   end
 
@@ -295,7 +295,8 @@ module cfr_channelizer
     end
   end
 
-  // Square (U >>> 4) in three parts
+  // Square (U >>> 4) in three parts. Take U from ring stage 1, whose flops drive nothing else,
+  // rather than from the adder's own stage.
   logic signed [18:0] scaled [4];
   logic signed [17:0] high_product [4];
   logic [16:0]        square_high [4];
@@ -304,7 +305,7 @@ module cfr_channelizer
 
   always_comb begin
     for (int v = 0; v < 4; v++) begin
-      scaled[v] = block_sum[0][v][22:4];
+      scaled[v] = ~block_sum[1][v][22:4];
       high_product[v] = $signed(scaled[v][18:10]) * $signed(scaled[v][18:10]);
     end
   end
@@ -317,25 +318,17 @@ module cfr_channelizer
     end
   end
 
-  // Block power of the input (0) and the cancellation (1)
-  logic signed [38:0] power_sum [2];
-  logic [35:0]        power [2];
-
-  always_comb begin
-    for (int kind = 0; kind < 2; kind++) begin
-      power_sum[kind] = 39'sd0;
-      for (int part = 0; part < 2; part++) begin
-        power_sum[kind] = power_sum[kind]
-                        + (39'($signed({1'b0, square_high[2 * kind + part]})) <<< 20)
-                        + (39'(square_cross[2 * kind + part]) <<< 11)
-                        + 39'($signed({1'b0, square_low[2 * kind + part]}));
-      end
-    end
-  end
+  // Join the parts of each square, then add I and Q into the block power of the input (0) and
+  // the cancellation (1)
+  logic [37:0] square [4];
+  logic [35:0] power [2];
 
   always_ff @(posedge gated_clk) begin
+    for (int v = 0; v < 4; v++) begin
+      square[v] <= ({21'd0, square_high[v]} << 20) + (38'(square_cross[v]) << 11) + {18'd0, square_low[v]};
+    end
     for (int kind = 0; kind < 2; kind++) begin
-      power[kind] <= power_sum[kind][35:0];
+      power[kind] <= 36'(square[2 * kind] + square[2 * kind + 1]);
     end
   end
 
@@ -348,8 +341,8 @@ module cfr_channelizer
 
   always_comb begin
     for (int kind = 0; kind < 2; kind++) begin
-      energy_base[kind] = word_first[9] ? 36'd0 : ~energy[3][kind];
-      energy_next[kind] = word_end[9] ? energy_base[kind] + power[kind] : ~energy[3][kind];
+      energy_base[kind] = word_first[11] ? 36'd0 : ~energy[3][kind];
+      energy_next[kind] = word_end[11] ? energy_base[kind] + power[kind] : ~energy[3][kind];
     end
   end
 
@@ -363,13 +356,13 @@ module cfr_channelizer
     end
   end
 
-  // In the pass_done cycle, antenna a sits at ring stage -a mod 4
+  // In the pass_done cycle, antenna a sits at ring stage (2 - a) mod 4
   always_comb begin
     for (int kind = 0; kind < 2; kind++) begin
-      pass_total[0][kind] = energy[0][kind];
-      pass_total[1][kind] = ~energy[3][kind];
-      pass_total[2][kind] = energy[2][kind];
-      pass_total[3][kind] = ~energy[1][kind];
+      pass_total[0][kind] = energy[2][kind];
+      pass_total[1][kind] = ~energy[1][kind];
+      pass_total[2][kind] = energy[0][kind];
+      pass_total[3][kind] = ~energy[3][kind];
     end
   end
 
