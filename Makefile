@@ -91,3 +91,4 @@ check-floorplan: $(if $(filter $(FLOW_DIR)/3_place.odb,$(CHECK_LAYOUT)),$(FLOW_D
 FORCE:
 
 .PHONY: synth floorplan place check-floorplan FORCE
+include flow/back_end.mk

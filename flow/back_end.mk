@@ -1,0 +1,63 @@
+# irbis_cfr back end: clock tree, routing, ECO and finishing
+
+KLAYOUT ?= klayout
+KLAYOUT_VERSION := $(shell $(KLAYOUT) -v 2>&1 | head -1)
+
+# Clock tree
+$(FLOW_DIR)/4_cts.inputs: $(FLOW_DIR)/3_place.odb FORCE
+	$(call stamp_inputs,$< $(FLOW_COMMON) flow/clock.tcl flow/clock_nets.tcl flow/padding.tcl,$(PNR_VERSION))
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.inputs
+	@mkdir -p $(FLOW_REPORTS)
+	$(PNR_RUN) flow/clock.tcl 2>&1 | tee $(FLOW_REPORTS)/4_cts.log
+
+# Global route and repair
+$(FLOW_DIR)/5_1_grt.inputs: $(FLOW_DIR)/4_cts.odb FORCE
+	$(call stamp_inputs,$< $(FLOW_COMMON) flow/route.tcl flow/padding.tcl,$(PNR_VERSION))
+
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/5_1_grt.inputs
+	ROUTE_STEP=global $(PNR_RUN) flow/route.tcl 2>&1 | tee $(FLOW_REPORTS)/5_1_grt.log
+
+# Detailed route and antennas
+$(FLOW_DIR)/5_2_route.inputs: $(FLOW_DIR)/5_1_grt.odb FORCE
+	$(call stamp_inputs,$< $(FLOW_COMMON) flow/route.tcl flow/padding.tcl,$(PNR_VERSION))
+
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_route.inputs
+	ROUTE_STEP=detailed $(PNR_RUN) flow/route.tcl 2>&1 | tee $(FLOW_REPORTS)/5_2_route.log
+
+# ECO on the routed database. It passes the database on unchanged when nothing is left to mend.
+# ECO_SPEF_DIR may name a folder with sign-off's slow.spef and fast.spef.
+ECO_SPEF_FILES := $(if $(ECO_SPEF_DIR),$(wildcard $(ECO_SPEF_DIR)/slow.spef $(ECO_SPEF_DIR)/fast.spef))
+
+$(FLOW_DIR)/6_1_eco.inputs: $(FLOW_DIR)/5_2_route.odb FORCE
+	$(call stamp_inputs,$< $(ECO_SPEF_FILES) $(FLOW_COMMON) flow/eco.tcl flow/padding.tcl,$(PNR_VERSION))
+
+$(FLOW_DIR)/6_1_eco.odb: $(FLOW_DIR)/6_1_eco.inputs
+	$(PNR_RUN) flow/eco.tcl 2>&1 | tee $(FLOW_REPORTS)/6_1_eco.log
+
+# Fill, final database, DEF, netlist and the merged GDS
+$(FLOW_DIR)/6_final.inputs: $(FLOW_DIR)/6_1_eco.odb FORCE
+	$(call stamp_inputs,$< $(FLOW_COMMON) flow/finish.tcl flow/def_to_gds.py,$(PNR_VERSION) $(KLAYOUT_VERSION))
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.inputs
+	FINISH_FROM=6_1_eco KLAYOUT=$(KLAYOUT) $(PNR_RUN) flow/finish.tcl 2>&1 | tee $(FLOW_REPORTS)/6_final.log
+
+$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def: $(FLOW_DIR)/6_final.gds ;
+
+# Rule and clock reports, run afresh on every call. RULE_LAYOUT may name another database or DEF.
+RULE_LAYOUT ?= $(FLOW_DIR)/6_final.odb
+rule-report: $(if $(filter $(FLOW_DIR)/6_final.odb,$(RULE_LAYOUT)),$(FLOW_DIR)/6_final.odb)
+	CHECK_LAYOUT=$(RULE_LAYOUT) $(PNR_RUN) scripts/rule_report.tcl 2>&1 | tee $(FLOW_REPORTS)/rule_report.log
+
+clock-report: $(FLOW_DIR)/6_final.odb
+	CHECK_LAYOUT=$(FLOW_DIR)/6_final.odb $(PNR_RUN) scripts/clock_report.tcl 2>&1 | tee $(FLOW_REPORTS)/clock_report.log
+
+# Back-end targets
+cts: $(FLOW_DIR)/4_cts.odb
+grt: $(FLOW_DIR)/5_1_grt.odb
+route: $(FLOW_DIR)/5_2_route.odb
+eco: $(FLOW_DIR)/6_1_eco.odb
+final: $(FLOW_DIR)/6_final.gds
+back-end: final rule-report clock-report
+
+.PHONY: cts grt route eco final back-end rule-report clock-report

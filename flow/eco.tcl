@@ -1,0 +1,129 @@
+# irbis_cfr routed ECO
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/padding.tcl
+source $flow_dir/clock_nets.tcl
+source $flow_dir/extraction.tcl
+source [file join $flow_dir .. tools layout_hooks.tcl]
+set ::clock_tree_built 1
+read_stage 5_2_route
+set block [ord::get_db_block]
+apply_padding
+hold_net_layers [clock_trunks $block] $clock_trunk_layers
+
+# Time on sign-off's parasitics where a folder of them is given, else on our own extraction
+proc read_parasitics {} {
+    if {[info exists ::env(ECO_SPEF_DIR)]} {
+        foreach corner {slow fast} {
+            read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+        }
+        puts "parasitics from $::env(ECO_SPEF_DIR)"
+    } else {
+        read_extracted_parasitics $::results/6_1_eco.spef
+    }
+}
+
+proc violations {} {
+    dict create \
+        setup [expr {min(0.0, [worst_slack -max])}] \
+        hold [expr {min(0.0, [worst_slack -min])}] \
+        slew [sta::max_slew_violation_count] \
+        capacitance [sta::max_capacitance_violation_count] \
+        fanout [sta::max_fanout_violation_count] \
+        drc [drc_count $::reports/6_1_eco.drc.rpt]
+}
+
+read_parasitics
+set before [violations]
+puts "before the ECO: $before"
+if {[tcl::mathop::+ {*}[lmap {key value} $before { expr {$value != 0} }]] == 0} {
+    puts "nothing to mend, the routed database passes unchanged"
+    write_stage 6_1_eco
+    exit
+}
+
+# Record every cell's master and place and every net's pins, to find what the repair touches
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+}
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set pins [dict create]
+foreach net [$block getNets] {
+    dict set pins [$net getName] [net_pins $net]
+}
+
+# Repair on the routed wires, inside an incremental global route
+global_route -start_incremental
+if {[dict get $before slew] || [dict get $before capacitance] || [dict get $before fanout]} {
+    repair_design
+}
+if {[dict get $before setup] < 0} {
+    repair_timing -setup -setup_margin 0
+}
+if {[dict get $before hold] < 0} {
+    repair_timing -hold -hold_margin 0
+}
+
+# Legalize new and resized cells alone: every other cell is locked while the placer runs
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [lindex [dict get $masters $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Take the wires off every net whose pins changed or whose cells moved or changed size
+set touched_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        lappend touched_cells $inst
+    }
+}
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set changed [expr {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]}]
+    if {!$changed} continue
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+}
+foreach inst $touched_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+}
+global_route -end_incremental
+puts "[llength $touched_cells] cells new, moved or resized, $rerouted nets to route again"
+
+# Route the touched nets and mend what the router leaves
+detailed_route -output_drc $reports/6_1_eco.drc.rpt -droute_end_iter 64 -verbose 1
+global_connect
+check_placement -verbose
+write_stage 6_1_eco
+
+read_parasitics
+set after [violations]
+set report [open $reports/6_1_eco.rpt w]
+puts $report "before $before"
+puts $report "after  $after"
+puts $report "cells touched [llength $touched_cells], nets routed again $rerouted"
+close $report
+puts "after the ECO: $after"

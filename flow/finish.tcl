@@ -1,0 +1,66 @@
+# irbis_cfr finishing
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/extraction.tcl
+set ::clock_tree_built 1
+read_stage $::env(FINISH_FROM)
+set block [ord::get_db_block]
+
+# Fill every gap in the rows with plain filler cells of each threshold voltage, since the placer
+# needs one of each cell's own implant. Decap cells are left out, because their metal beside
+# routed wires can break spacing.
+filler_placement [concat {*}[lmap vt {L SL R} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
+global_connect
+check_placement -verbose
+
+# Save the final views before extraction, which drops the router's patches
+write_stage 6_final
+write_verilog $results/6_final.v
+
+# Merge the cell layouts into the GDS. The kit ships no layout for the SRAMs, which stay black boxes.
+set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
+foreach vt {L SL R} {
+    lappend lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macros {
+    lappend lefs $platform/lef/$macro.lef
+}
+set cell_layouts [lmap vt {L SL R} { file join $platform gds asap7sc7p5t_28_${vt}_220121a.gds }]
+set klayout [expr {[info exists ::env(KLAYOUT)] ? $::env(KLAYOUT) : "klayout"}]
+puts [exec $klayout -zz -rd def=[file normalize $results/6_final.def] -rd gds=[file normalize $results/6_final.gds] \
+    -rd lyt=$platform/KLayout/asap7.lyt -rd lefs=$lefs -rd cells=$cell_layouts -r $flow_dir/def_to_gds.py]
+
+# Final timing at both corners on extracted wires
+read_extracted_parasitics $results/6_final.spef
+set setup_wns [worst_slack -max]
+set setup_tns [total_negative_slack -max]
+set hold_wns [worst_slack -min]
+set hold_tns [total_negative_slack -min]
+foreach corner {slow fast} {
+    report_checks -path_delay max -corner $corner -group_path_count 20 -format end > $reports/6_final.$corner.setup.rpt
+    report_checks -path_delay min -corner $corner -group_path_count 20 -format end > $reports/6_final.$corner.hold.rpt
+}
+report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $reports/6_final.paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final.limits.rpt
+
+# Count cells and area without fill
+set cells 0
+set area 0.0
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+    incr cells
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set lines [list \
+    [format "setup WNS  %9.1f ps" $setup_wns] \
+    [format "setup TNS  %9.1f ps" $setup_tns] \
+    [format "hold WNS   %9.1f ps" $hold_wns] \
+    [format "hold TNS   %9.1f ps" $hold_tns] \
+    [format "cells      %9d" $cells] \
+    [format "cell area  %9.1f um2" $area]]
+set report [open $reports/6_final.rpt w]
+puts $report [join $lines \n]
+close $report
+puts [join $lines \n]
