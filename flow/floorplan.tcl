@@ -191,35 +191,43 @@ foreach key [lsort [array names stage_macros]] {
     }
 }
 
-# Pins: DUC on the west edge, the DPD link on the east edge, all else on the south edge
+# Pins: DUC on the west edge and the DPD link on the east edge, each lane's 32 bits beside its
+# own half of the die (lane 0 in bits 31:0 to the north), valid and thresholds between them, and
+# all else on the south edge around the central column, with clk at the south centre
 proc port_names {pattern} {
-    lmap term [$::block getBTerms] {
+    lsort -dictionary [lmap term [$::block getBTerms] {
         set name [$term getName]
         if {![string match $pattern $name]} continue
         set name
+    }]
+}
+proc lane_bits {bus lane} {
+    lmap bit [lsort -integer [lmap name [port_names $bus*] { scan $name "$bus\[%d\]" }]] {
+        if {$bit / 32 != $lane} continue
+        format "%s\[%d\]" $bus $bit
     }
 }
-proc bus_order {names} {
-    lsort -dictionary $names
-}
+set middle [um [expr {$die_height / 2}]]
+set north "[expr {$middle + 8}]-[um $core_ury]"
+set south "[um $core_lly]-[expr {$middle - 8}]"
+set centre "[expr {$middle - 8}]-[expr {$middle + 8}]"
 place_pin -pin_name clk -layer M5 -location [list [um [expr {$die_width / 2}]] 0] -force_to_die_boundary
-set west [bus_order [port_names duc_*]]
-set east_out [bus_order [concat [port_names dpd_valid] [port_names dpd_data*]]]
-set east_in [bus_order [port_names dpd_thr_*]]
-set south {}
+set_io_pin_constraint -pin_names [lane_bits duc_data 0] -region left:$north -group -order
+set_io_pin_constraint -pin_names [lane_bits duc_data 1] -region left:$south -group -order
+set_io_pin_constraint -pin_names duc_valid -region left:$centre
+set_io_pin_constraint -pin_names [lane_bits dpd_data 0] -region right:$north -group -order
+set_io_pin_constraint -pin_names [lane_bits dpd_data 1] -region right:$south -group -order
+set_io_pin_constraint -pin_names [concat dpd_valid [port_names dpd_thr_*]] -region right:$centre -group -order
+set others {}
 foreach term [$block getBTerms] {
     set name [$term getName]
-    if {$name eq "clk" || $name in $west || $name in $east_out || $name in $east_in} continue
+    if {$name eq "clk" || [string match duc_* $name] || [string match dpd_* $name]} continue
     if {[[$term getNet] getSigType] in {POWER GROUND}} continue
-    lappend south $name
+    lappend others $name
 }
-set south [bus_order $south]
-set south_start [um [expr {$column_center - [dbu 70]}]]
-set south_end [um [expr {$column_center + [dbu 70]}]]
-set_io_pin_constraint -pin_names $west -region left:* -group -order
-set_io_pin_constraint -pin_names $east_out -region right:* -group -order
-set_io_pin_constraint -pin_names $east_in -region right:* -group -order
-set_io_pin_constraint -pin_names $south -region bottom:$south_start-$south_end
+set others_start [um [expr {$column_center - [dbu 70]}]]
+set others_end [um [expr {$column_center + [dbu 70]}]]
+set_io_pin_constraint -pin_names [lsort -dictionary $others] -region bottom:$others_start-$others_end
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
 
 # Taps, with rows cut around the macros and their halos
