@@ -364,10 +364,10 @@ module cfr_pulse_builder
     .read_data  (library_word)
   );
 
-  // Weighted sum, multiply each carrier by bytes of its tap. Each carrier has its own copy of
-  // the half select to limit the fan-out.
-  logic [3:0]         second_half;
+  // Weighted sum, multiply each carrier by bytes of its tap. Select each lane's weight and enable
+  // for the half a cycle ahead, so that the multipliers start from flops.
   logic [15:0]        multiplier [4];
+  logic [3:0]         lane_enable;
   logic [31:0]        tap_word [4];
   logic [23:0]        product_i_low [4];
   logic [23:0]        product_q_low [4];
@@ -375,13 +375,15 @@ module cfr_pulse_builder
   logic signed [24:0] product_q_high [4];
 
   always_ff @(posedge gated_clk) begin
-    second_half <= {4{tap_age[2]}};
+    for (int j = 0; j < 4; j++) begin
+      multiplier[j] <= tap_age[2] ? unit_weight[4 + j] : unit_weight[j];
+      lane_enable[j] <= tap_age[2] ? unit_enable[4 + j] : unit_enable[j];
+    end
   end
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      multiplier[j] = second_half[j] ? unit_weight[4 + j] : unit_weight[j];
-      tap_word[j] = (second_half[j] ? unit_enable[4 + j] : unit_enable[j]) ? library_word[32 * j +: 32] : 32'd0;
+      tap_word[j] = lane_enable[j] ? library_word[32 * j +: 32] : 32'd0;
     end
   end
 
