@@ -4,6 +4,9 @@ SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 .DEFAULT_GOAL := place
 
+# A stage that fails leaves no database behind for the next one to take
+.DELETE_ON_ERROR:
+
 DESIGN := irbis_cfr
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
