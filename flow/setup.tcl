@@ -22,8 +22,8 @@ foreach {corner tag} {slow SS fast FF} {
     }
 }
 
-# Bar weak cells, and flops without a scan twin
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN*}
+# Bar the weak cells and every flop but the scan flops, so that repairs size scan flops only
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF*}
 
 # Stage handover
 set results $::env(FLOW_RESULTS)
