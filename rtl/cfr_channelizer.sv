@@ -59,21 +59,34 @@ module cfr_channelizer
   // registered in this cycle, because the released unit's capture shows its next bank in the
   // release cycle.
   logic [1:0] select_unit;
+  logic [3:0] select_onehot;
   logic       select_found;
   logic [7:0] select_mask;
+  logic [3:0] unit_carriers;
+  logic       select_carriers;
   logic       start_service;
 
   always_comb begin
     select_unit = last_served;
+    select_onehot = 4'd0;
     select_found = 1'b0;
     for (int offset = 1; offset <= 4; offset++) begin
       if (!select_found && capture_full[2'(last_served + 2'(offset))]) begin
         select_unit = 2'(last_served + 2'(offset));
+        select_onehot = 4'd1 << 2'(last_served + 2'(offset));
         select_found = 1'b1;
       end
     end
   end
 
+  // Test every unit for enabled carriers beside the choice, so that the choice only gates them
+  always_comb begin
+    for (int u = 0; u < 4; u++) begin
+      unit_carriers[u] = |(capture_tags[u] & carrier_enable);
+    end
+  end
+
+  assign select_carriers = |(select_onehot & unit_carriers);
   assign select_mask = capture_tags[select_unit] & carrier_enable;
   assign start_service = ~busy & select_found;
 
@@ -106,12 +119,12 @@ module cfr_channelizer
       window_unit <= 2'd0;
     end else begin
       pass_done <= busy & (pass_cycle == 9'(PASS_LAST - 1));
-      window_done <= (start_service & ~|select_mask) | (pass_end & ~|remaining);
+      window_done <= (start_service & ~select_carriers) | (pass_end & ~|remaining);
       if (start_service) begin
         unit <= select_unit;
         last_served <= select_unit;
         window_unit <= select_unit;
-        busy <= |select_mask;
+        busy <= select_carriers;
         pass_cycle <= 9'd0;
       end else if (pass_end) begin
         busy <= |remaining;
@@ -191,8 +204,8 @@ module cfr_channelizer
   logic [15:0]        table_value;
   logic signed [15:0] trig_value;
   logic signed [15:0] sine_next;
-  logic signed [15:0] sine;
-  logic signed [15:0] cosine;
+  logic signed [15:0] sine [4];
+  logic signed [15:0] cosine [4];
 
   always_comb begin
     theta = phase[15:8] + (word_antenna[1] ? 8'd64 : 8'd0);
@@ -206,16 +219,19 @@ module cfr_channelizer
     if (reading && word_antenna == 2'd2) begin
       sine_next <= trig_value;
     end
+    // Keep one copy per value, since each bit drives two multipliers of every value
     if (reading && word_antenna == 2'd3) begin
-      sine <= sine_next;
-      cosine <= trig_value;
+      for (int v = 0; v < 4; v++) begin
+        sine[v] <= sine_next;
+        cosine[v] <= trig_value;
+      end
     end
   end
 
   // Carry the block flags beside the data
-  logic [11:1] word_start;
-  logic [11:1] word_end;
-  logic [11:1] word_first;
+  logic [12:1] word_start;
+  logic [12:1] word_end;
+  logic [12:1] word_first;
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
@@ -223,9 +239,9 @@ module cfr_channelizer
       word_end <= '0;
       word_first <= '0;
     end else begin
-      word_start <= {word_start[10:1], reading & (position == 6'd0)};
-      word_end <= {word_end[10:1], reading & block_end};
-      word_first <= {word_first[10:1], reading & first_block};
+      word_start <= {word_start[11:1], reading & (position == 6'd0)};
+      word_end <= {word_end[11:1], reading & block_end};
+      word_first <= {word_first[11:1], reading & first_block};
     end
   end
 
@@ -251,28 +267,32 @@ module cfr_channelizer
 
   always_ff @(posedge gated_clk) begin
     for (int v = 0; v < 4; v++) begin
-      cos_low[v] <= value[v] * $signed({1'b0, cosine[7:0]});
-      cos_high[v] <= value[v] * $signed(cosine[15:8]);
-      sin_low[v] <= value[v] * $signed({1'b0, sine[7:0]});
-      sin_high[v] <= value[v] * $signed(sine[15:8]);
+      cos_low[v] <= value[v] * $signed({1'b0, cosine[v][7:0]});
+      cos_high[v] <= value[v] * $signed(cosine[v][15:8]);
+      sin_low[v] <= value[v] * $signed({1'b0, sine[v][7:0]});
+      sin_high[v] <= value[v] * $signed(sine[v][15:8]);
     end
   end
 
-  function automatic logic signed [32:0] join_product(input logic signed [23:0] high,
-                                                      input logic signed [24:0] low);
-    join_product = (33'(high) <<< 8) + 33'(low);
-  endfunction
-
-  // Mix down, u = x e^-j theta and w = c e^-j theta
+  // Mix down, u = x e^-j theta and w = c e^-j theta, the high and low bytes of the trig values
+  // apart and then joined
+  logic signed [24:0] high_sum [4];
+  logic signed [25:0] low_sum [4];
   logic signed [32:0] mixed [4];
   logic signed [16:0] mixed_value [4];
 
-  always_comb begin
+  always_ff @(posedge gated_clk) begin
     for (int pair = 0; pair < 2; pair++) begin
-      mixed[2 * pair] = join_product(cos_high[2 * pair], cos_low[2 * pair])
-                      + join_product(sin_high[2 * pair + 1], sin_low[2 * pair + 1]);
-      mixed[2 * pair + 1] = join_product(cos_high[2 * pair + 1], cos_low[2 * pair + 1])
-                          - join_product(sin_high[2 * pair], sin_low[2 * pair]);
+      high_sum[2 * pair] <= 25'(cos_high[2 * pair]) + 25'(sin_high[2 * pair + 1]);
+      high_sum[2 * pair + 1] <= 25'(cos_high[2 * pair + 1]) - 25'(sin_high[2 * pair]);
+      low_sum[2 * pair] <= 26'(cos_low[2 * pair]) + 26'(sin_low[2 * pair + 1]);
+      low_sum[2 * pair + 1] <= 26'(cos_low[2 * pair + 1]) - 26'(sin_low[2 * pair]);
+    end
+  end
+
+  always_comb begin
+    for (int v = 0; v < 4; v++) begin
+      mixed[v] = (33'(high_sum[v]) <<< 8) + 33'(low_sum[v]);
     end
   end
 
@@ -288,7 +308,7 @@ module cfr_channelizer
 
   always_ff @(posedge gated_clk) begin
     for (int v = 0; v < 4; v++) begin
-      block_sum[0][v] <= (word_start[6] ? 23'sd0 : ~block_sum[3][v]) + 23'(mixed_value[v]);
+      block_sum[0][v] <= (word_start[7] ? 23'sd0 : ~block_sum[3][v]) + 23'(mixed_value[v]);
       for (int stage = 1; stage < 4; stage++) begin
         block_sum[stage][v] <= ~block_sum[stage - 1][v];
       end
@@ -341,8 +361,8 @@ module cfr_channelizer
 
   always_comb begin
     for (int kind = 0; kind < 2; kind++) begin
-      energy_base[kind] = word_first[11] ? 36'd0 : ~energy[3][kind];
-      energy_next[kind] = word_end[11] ? energy_base[kind] + power[kind] : ~energy[3][kind];
+      energy_base[kind] = word_first[12] ? 36'd0 : ~energy[3][kind];
+      energy_next[kind] = word_end[12] ? energy_base[kind] + power[kind] : ~energy[3][kind];
     end
   end
 
@@ -356,13 +376,13 @@ module cfr_channelizer
     end
   end
 
-  // In the pass_done cycle, antenna a sits at ring stage (2 - a) mod 4
+  // In the pass_done cycle, antenna a sits at ring stage (1 - a) mod 4
   always_comb begin
     for (int kind = 0; kind < 2; kind++) begin
-      pass_total[0][kind] = energy[2][kind];
-      pass_total[1][kind] = ~energy[1][kind];
-      pass_total[2][kind] = energy[0][kind];
-      pass_total[3][kind] = ~energy[3][kind];
+      pass_total[0][kind] = ~energy[1][kind];
+      pass_total[1][kind] = energy[0][kind];
+      pass_total[2][kind] = ~energy[3][kind];
+      pass_total[3][kind] = energy[2][kind];
     end
   end
 
