@@ -69,6 +69,7 @@ module cfr_tracker (
   // Select the unit's ring head with one copy of the select per antenna to limit the fan-out
   logic [3:0] head_select [4];
   logic [3:0] head_keep;
+  logic [7:0] early_select [4];
 
   always_ff @(posedge latch_clk) begin
     update_unit <= pass_unit;
@@ -79,6 +80,10 @@ module cfr_tracker (
     for (int a = 0; a < 4; a++) begin
       head_select[a] <= 4'd1 << pass_unit;
       head_keep[a] <= ~stale[pass_unit][pass_carrier] & ~commit;
+      for (int u = 0; u < 4; u++) begin
+        early_select[a][2 * u] <= (pass_unit == 2'(u)) & (pass_carrier == 3'd0);
+        early_select[a][2 * u + 1] <= (pass_unit == 2'(u)) & (pass_carrier != 3'd0);
+      end
     end
   end
 
@@ -202,8 +207,10 @@ module cfr_tracker (
 
   // Add E_err * 2^16 - B2 * E_sig to the four sums of the row at the head
   logic [3:0]                  sum_positive;
-  logic signed [SUM_WIDTH-1:0] sum_old [4];
+  logic [ROW_WIDTH-1:0]        early_head;
+  logic signed [SUM_WIDTH-1:0] sum_base [4];
   logic signed [SUM_WIDTH-1:0] sum_new [4];
+  logic                        base_now;
 
   always_comb begin
     for (int a = 0; a < 4; a++) begin
@@ -215,12 +222,35 @@ module cfr_tracker (
     end
   end
 
+  // Take the row and add the error a cycle before the update. Row c has then turned c - 1
+  // times, so it sits at ring position 1, and row 0 has not moved from the head. One select
+  // flop per antenna, unit and position keeps each select's fan-out at one sum.
+  assign base_now = update_step == update_target - 4'd1;
+
   always_comb begin
     for (int a = 0; a < 4; a++) begin
-      sum_old[a] = head_keep[a] ? $signed(update_head[SUM_WIDTH * a +: SUM_WIDTH]) : '0;
-      sum_new[a] = sum_old[a]
-                 + $signed({8'd0, update_err[a], 16'd0})
-                 - $signed({8'd0, product[a]});
+      early_head[SUM_WIDTH * a +: SUM_WIDTH] = '0;
+      for (int u = 0; u < 4; u++) begin
+        for (int position = 0; position < 2; position++) begin
+          early_head[SUM_WIDTH * a +: SUM_WIDTH] = early_head[SUM_WIDTH * a +: SUM_WIDTH]
+                                                  | (early_select[a][2 * u + position] ? ring[u][position][SUM_WIDTH * a +: SUM_WIDTH] : '0);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (base_now) begin
+      for (int a = 0; a < 4; a++) begin
+        sum_base[a] <= (head_keep[a] ? $signed(early_head[SUM_WIDTH * a +: SUM_WIDTH]) : '0)
+                     + $signed({8'd0, update_err[a], 16'd0});
+      end
+    end
+  end
+
+  always_comb begin
+    for (int a = 0; a < 4; a++) begin
+      sum_new[a] = sum_base[a] - $signed({8'd0, product[a]});
       sum_positive[a] = ~sum_new[a][SUM_WIDTH - 1] & (|sum_new[a]);
       update_row[SUM_WIDTH * a +: SUM_WIDTH] = sum_new[a];
     end
@@ -243,8 +273,12 @@ module cfr_tracker (
 
   for (genvar u = 0; u < 4; u++) begin : gen_engine
     logic [4:0]         step;
+    logic [4:0]         step_next;
     logic               aborted;
     logic [2:0]         carrier;
+    logic [7:0]         carrier_select;
+    logic [2:0]         carrier_next;
+    logic [15:0]        carrier_ceil;
     logic               scan;
     logic               sum;
     logic               total;
@@ -254,9 +288,14 @@ module cfr_tracker (
     logic               class_over;
     logic               class_under;
     logic [15:0]        unit_weight;
-    logic signed [16:0] headroom;
-    logic [15:0]        amount;
-    logic [15:0]        amount_held;
+    logic signed [16:0] ceil_room;
+    logic signed [16:0] floor_room;
+    logic signed [17:0] ceil_excess;
+    logic signed [17:0] floor_excess;
+    logic [15:0]        amount_up;
+    logic [15:0]        amount_down;
+    logic [15:0]        amount_up_held;
+    logic [15:0]        amount_down_held;
     logic [15:0]        weight_held;
     logic               over_held;
     logic               under_held;
@@ -264,14 +303,41 @@ module cfr_tracker (
     logic [18:0]        moved;
     logic               use_room;
     logic [19:0]        total_sum;
-    logic [18:0]        shift_limit;
+    logic [19:0]        room_left;
+    logic [19:0]        moved_left;
+    logic [19:0]        limit_left;
+    logic               limit_short;
     logic [15:0]        shift;
     logic               changed;
 
     assign engine_start[u] = window_done & (window_unit == 2'(u)) & ~engine_active[u]
                            & (commit ? (window_limit == 7'd1) : (window_count[u] + 7'd1 >= window_limit));
 
-    // Step through the decision
+    // Step through the decision, with the carrier of each step in a register: step - 6 in the
+    // scan and step - 15 after it
+    always_comb begin
+      step_next = step;
+      if (engine_start[u]) begin
+        step_next = 5'd1;
+      end else if (engine_active[u]) begin
+        step_next = step + 5'd1;
+      end
+    end
+
+    assign carrier_next = (step_next >= 5'(SCAN_FIRST) && step_next <= 5'(SCAN_LAST))
+                        ? 3'(step_next - 5'(SCAN_FIRST)) : 3'(step_next - 5'(TOTAL_STEP));
+
+    // Keep the carrier one-hot as well, so that the weight and ceiling selects need no decoder
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        carrier <= 3'd1;
+        carrier_select <= 8'd2;
+      end else begin
+        carrier <= carrier_next;
+        carrier_select <= 8'd1 << carrier_next;
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (rst) begin
         engine_active[u] <= 1'b0;
@@ -298,11 +364,10 @@ module cfr_tracker (
     assign sum = engine_active[u] & (step > 5'(SCAN_FIRST)) & (step <= 5'(SUM_LAST));
     assign total = engine_active[u] & (step == 5'(TOTAL_STEP));
     assign move = engine_active[u] & (step >= 5'(MOVE_FIRST)) & (step <= 5'(MOVE_LAST));
-    assign carrier = scan ? 3'(step - 5'(SCAN_FIRST)) : 3'(step - 5'(TOTAL_STEP));
 
     // Classify each enabled carrier in the first scan, from the sums' signs
-    assign class_over = scan ? carrier_enable[carrier] & over[u][carrier] : over_set[carrier];
-    assign class_under = scan ? carrier_enable[carrier] & ~over[u][carrier] : under_set[carrier];
+    assign class_over = scan ? |(carrier_select & carrier_enable & over[u]) : |(carrier_select & over_set);
+    assign class_under = scan ? |(carrier_select & carrier_enable & ~over[u]) : |(carrier_select & under_set);
 
     always_ff @(posedge gated_clk) begin
       if (scan) begin
@@ -312,33 +377,52 @@ module cfr_tracker (
     end
 
     // Amount of a carrier, min(STEP, max(C - w, 0)) under budget and min(STEP, max(w - FLOOR, 0))
-    // over it, once for the sums and again for the moves
-    assign unit_weight = weight[u][carrier];
-    assign headroom = class_under ? $signed({1'b0, weight_ceil[carrier]}) - $signed({1'b0, unit_weight})
-                                  : $signed({1'b0, unit_weight}) - $signed({1'b0, weight_floor});
-    assign amount = headroom[16] ? 16'd0 : ((headroom[15:0] < weight_step) ? headroom[15:0] : weight_step);
+    // over it, once for the sums and again for the moves. Both are kept, so that the class only
+    // selects where they are used.
+    always_comb begin
+      unit_weight = 16'd0;
+      carrier_ceil = 16'd0;
+      for (int c = 0; c < 8; c++) begin
+        unit_weight = unit_weight | (carrier_select[c] ? weight[u][c] : 16'd0);
+        carrier_ceil = carrier_ceil | (carrier_select[c] ? weight_ceil[c] : 16'd0);
+      end
+    end
+
+    assign ceil_room = $signed({1'b0, carrier_ceil}) - $signed({1'b0, unit_weight});
+    assign floor_room = $signed({1'b0, unit_weight}) - $signed({1'b0, weight_floor});
+    // Compare the room with STEP by a second sum beside it, not after it
+    assign ceil_excess = $signed({2'b00, carrier_ceil}) - $signed({2'b00, unit_weight}) - $signed({2'b00, weight_step});
+    assign floor_excess = $signed({2'b00, unit_weight}) - $signed({2'b00, weight_floor}) - $signed({2'b00, weight_step});
+    assign amount_up = ceil_room[16] ? 16'd0 : (ceil_excess[17] ? ceil_room[15:0] : weight_step);
+    assign amount_down = floor_room[16] ? 16'd0 : (floor_excess[17] ? floor_room[15:0] : weight_step);
 
     always_ff @(posedge gated_clk) begin
-      amount_held <= amount;
+      amount_up_held <= amount_up;
+      amount_down_held <= amount_down;
       weight_held <= unit_weight;
       over_held <= class_over;
       under_held <= class_under;
     end
 
-    // One adder sums the room and the amounts over budget, compares the two totals, and then
-    // takes each move from the room (over budget) or from the moved total (under budget)
-    assign shift_limit = over_held ? room : moved;
-    assign shift = (~over_held & ~under_held) ? 16'd0
-                 : ({3'd0, amount_held} < shift_limit) ? amount_held : shift_limit[15:0];
+    // Sum the room and the amounts over budget, compare the two totals, and then take each move
+    // from the room (over budget) or from the moved total (under budget). A move takes
+    // min(amount, limit) from its limit, so one subtraction gives both the shift and what is left.
+    assign room_left = {1'b0, room} - {4'd0, amount_down_held};
+    assign moved_left = {1'b0, moved} - {4'd0, amount_up_held};
+    assign limit_left = over_held ? room_left : moved_left;
+    assign limit_short = limit_left[19];
+    assign shift = over_held ? (room_left[19] ? room[15:0] : amount_down_held)
+                 : under_held ? (moved_left[19] ? moved[15:0] : amount_up_held)
+                 : 16'd0;
     assign use_room = (sum & under_held) | (move & over_held);
 
     always_comb begin
       if (total) begin
         total_sum = {1'b0, moved} - {1'b0, room};
       end else if (sum) begin
-        total_sum = {1'b0, use_room ? room : moved} + {4'd0, amount_held};
+        total_sum = use_room ? {1'b0, room} + {4'd0, amount_up_held} : {1'b0, moved} + {4'd0, amount_down_held};
       end else begin
-        total_sum = {1'b0, use_room ? room : moved} - {4'd0, shift};
+        total_sum = limit_short ? 20'd0 : limit_left;
       end
     end
 
@@ -357,7 +441,26 @@ module cfr_tracker (
       end
     end
 
-    assign engine_weight[u] = over_held ? weight_held - shift : weight_held + shift;
+    // Form the new weight from each shift candidate, and choose once the limit is known
+    logic [15:0] weight_less_room;
+    logic [15:0] weight_less_amount;
+    logic [15:0] weight_more_moved;
+    logic [15:0] weight_more_amount;
+
+    assign weight_less_room = weight_held - room[15:0];
+    assign weight_less_amount = weight_held - amount_down_held;
+    assign weight_more_moved = weight_held + moved[15:0];
+    assign weight_more_amount = weight_held + amount_up_held;
+
+    always_comb begin
+      if (over_held) begin
+        engine_weight[u] = room_left[19] ? weight_less_room : weight_less_amount;
+      end else if (under_held) begin
+        engine_weight[u] = moved_left[19] ? weight_more_moved : weight_more_amount;
+      end else begin
+        engine_weight[u] = weight_held;
+      end
+    end
 
     always_ff @(posedge gated_clk) begin
       if (total) begin
