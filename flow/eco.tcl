@@ -23,20 +23,26 @@ proc read_parasitics {} {
     }
 }
 
+# Worst setup and hold slack, and the counts of limit violations and router markers
 proc violations {} {
     dict create \
-        setup [expr {min(0.0, [worst_slack -max])}] \
-        hold [expr {min(0.0, [worst_slack -min])}] \
+        setup [worst_slack -max] \
+        hold [worst_slack -min] \
         slew [sta::max_slew_violation_count] \
         capacitance [sta::max_capacitance_violation_count] \
         fanout [sta::max_fanout_violation_count] \
         drc [drc_count $::reports/6_1_eco.drc.rpt]
 }
 
+proc clean {found} {
+    expr {[dict get $found setup] >= 0 && [dict get $found hold] >= 0 && [dict get $found slew] == 0 &&
+        [dict get $found capacitance] == 0 && [dict get $found fanout] == 0 && [dict get $found drc] == 0}
+}
+
 read_parasitics
 set before [violations]
 puts "before the ECO: $before"
-if {[tcl::mathop::+ {*}[lmap {key value} $before { expr {$value != 0} }]] == 0} {
+if {[clean $before]} {
     puts "nothing to mend, the routed database passes unchanged"
     write_stage 6_1_eco
     exit
@@ -60,11 +66,12 @@ global_route -start_incremental
 if {[dict get $before slew] || [dict get $before capacitance] || [dict get $before fanout]} {
     repair_design
 }
+# Aim a little past zero, so that a small gap to sign-off's own extraction stays covered
 if {[dict get $before setup] < 0} {
-    repair_timing -setup -setup_margin 0
+    repair_timing -setup -setup_margin 2
 }
 if {[dict get $before hold] < 0} {
-    repair_timing -hold -hold_margin 0
+    repair_timing -hold -hold_margin 3
 }
 
 # Legalize new and resized cells alone: every other cell is locked while the placer runs
@@ -127,3 +134,6 @@ puts $report "after  $after"
 puts $report "cells touched [llength $touched_cells], nets routed again $rerouted"
 close $report
 puts "after the ECO: $after"
+if {![clean $after]} {
+    puts "the ECO left violations, see $reports/6_1_eco.rpt"
+}

@@ -57,6 +57,14 @@ if {$step eq "global"} {
     puts $report [format "setup WNS  %8.1f ps\nsetup TNS  %8.1f ps\nhold WNS   %8.1f ps\nedges over derated capacity %d" \
         $setup_wns $setup_tns $hold_wns $crowded]
     close $report
+
+    # Stop short of detailed routing while setup still misses by more than 2% of the core period,
+    # since repair on routed wires gains far less than at global route
+    set floor [expr {-0.02 * [get_property [get_clocks clk] period]}]
+    if {$setup_wns < $floor} {
+        error [format "setup misses by %.1f ps at global route, more than %.1f ps, so the design is not routed" \
+            [expr {-$setup_wns}] [expr {-$floor}]]
+    }
     write_stage 5_1_grt
 } elseif {$step eq "detailed"} {
     read_stage 5_1_grt
