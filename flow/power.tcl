@@ -41,14 +41,16 @@ proc clear_straps {track_layer width pitch_in_gaps} {
 # Core grid: M1 and M2 rails, M5 straps that collect the rails, and the M8 and M9 mesh. Stacks from
 # M5 to M8 land on M7 under the M5 straps and on M6 under the M8 straps, so both are centred between
 # reserved tracks, and the stacks keep two rows of cuts to stay inside that space.
+# The stacks between M5 and M8 carry most of the drop, so both layers are dense: every 3.072 um
+# on M5 and every 2.56 um on M8 for each net.
 set m5_width 0.12
-set m8_width 1.6
+set m8_width 1.0
 set m9_width 1.6
-lassign [clear_straps M7 $m5_width 20] m5_offset m5_pitch m7_gap
-lassign [clear_straps M6 $m8_width 40] m8_offset m8_pitch m6_gap
+lassign [clear_straps M7 $m5_width 12] m5_offset m5_pitch m7_gap
+lassign [clear_straps M6 $m8_width 10] m8_offset m8_pitch m6_gap
 set m5_spacing [expr {$m5_pitch / 2 - $m5_width}]
 set m8_spacing [expr {$m8_pitch / 2 - $m8_width}]
-set m9_pitch $m8_pitch
+set m9_pitch [expr {4 * $m8_pitch}]
 set m9_spacing [expr {$m9_pitch / 2 - $m9_width}]
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
@@ -68,7 +70,7 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -default -halo $macro_ha
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
-puts [format "M5 straps %.3f um wide every %.3f um, M8 and M9 straps %.3f um wide every %.3f um" \
-    $m5_width $m5_pitch $m8_width $m8_pitch]
+puts [format "straps for each net: M5 %.3f um wide every %.3f um, M8 %.3f every %.3f, M9 %.3f every %.3f" \
+    $m5_width $m5_pitch $m8_width $m8_pitch $m9_width $m9_pitch]
 
 write_stage 2_3_pdn

@@ -30,6 +30,16 @@ while {[gets $failing line] >= 0} {
 }
 close $failing
 
+# Estimate the static drop on each rail from the power at default activity. Before the clock tree, each
+# clock gate and clock port buffer carries the power of its whole clock net, so the worst points lie there.
+set drops {}
+foreach net {VDD VSS} {
+    with_output_to_variable text { analyze_power_grid -net $net -corner slow }
+    regexp {Average IR drop\s*:\s*(\S+)} $text -> average
+    regexp {Worstcase IR drop\s*:\s*(\S+)} $text -> worst
+    lappend drops [format "static drop %s, mean %6.2f %%, worst %6.2f %%" $net [expr {100 * $average / 0.63}] [expr {100 * $worst / 0.63}]]
+}
+
 # Count cells by kind and threshold voltage
 set kinds [dict create flops 0 clock_gates 0 buffers 0 inverters 0 taps 0 macros 0 other 0]
 set vt [dict create L 0 SL 0 R 0]
@@ -65,6 +75,7 @@ set synthesized [[odb::dbDoubleProperty_find $block synthesized_cell_area] getVa
 set defined [expr {100.0 * ($synthesized + [dict get $use tap_area] + [dict get $use macro_area]) / [dict get $use core_area]}]
 lappend lines [format "utilization              %8.2f %%" $defined]
 lappend lines [format "  with all placed cells  %8.2f %%" [dict get $use utilization]]
+lappend lines {*}$drops
 lappend lines "" "failing endpoints by unit, slow corner" [format "  %-36s %6s %9s %11s" unit ends "WNS ps" "TNS ps"]
 foreach {unit figures} [lsort -stride 2 -index {1 1} -real $units] {
     lappend lines [format "  %-36s %6d %9.1f %11.1f" $unit {*}$figures]
