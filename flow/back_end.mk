@@ -52,12 +52,17 @@ rule-report: $(if $(filter $(FLOW_DIR)/6_final.odb,$(RULE_LAYOUT)),$(FLOW_DIR)/6
 clock-report: $(FLOW_DIR)/6_final.odb
 	CHECK_LAYOUT=$(FLOW_DIR)/6_final.odb $(PNR_RUN) scripts/clock_report.tcl 2>&1 | tee $(FLOW_REPORTS)/clock_report.log
 
+# Final timing in each mode, one session a mode
+timing-report: $(FLOW_DIR)/6_final.odb
+	TIMING_MODE=func $(PNR_RUN) flow/timing_report.tcl 2>&1 | tee $(FLOW_REPORTS)/6_final.func.log
+	TIMING_MODE=shift $(PNR_RUN) flow/timing_report.tcl 2>&1 | tee $(FLOW_REPORTS)/6_final.shift.log
+
 # Back-end targets
 cts: $(FLOW_DIR)/4_cts.odb
 grt: $(FLOW_DIR)/5_1_grt.odb
 route: $(FLOW_DIR)/5_2_route.odb
 eco: $(FLOW_DIR)/6_1_eco.odb
 final: $(FLOW_DIR)/6_final.gds
-back-end: final rule-report clock-report
+back-end: final timing-report rule-report clock-report
 
-.PHONY: cts grt route eco final back-end rule-report clock-report
+.PHONY: cts grt route eco final back-end timing-report rule-report clock-report
