@@ -256,9 +256,28 @@ module cfr_tracker (
     end
   end
 
-  logic update_now;
+  // The update follows the early read by one cycle. Each antenna has its own copy of the flag,
+  // which selects 48 bits of the tail that all rings share.
+  logic                 update_now;
+  logic [3:0]           tail_update;
+  logic [ROW_WIDTH-1:0] shared_tail;
 
-  assign update_now = update_step == update_target;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      update_now <= 1'b0;
+      tail_update <= 4'd0;
+    end else begin
+      update_now <= base_now;
+      tail_update <= {4{base_now}};
+    end
+  end
+
+  always_comb begin
+    for (int a = 0; a < 4; a++) begin
+      shared_tail[SUM_WIDTH * a +: SUM_WIDTH] = tail_update[a] ? update_row[SUM_WIDTH * a +: SUM_WIDTH]
+                                                               : update_head[SUM_WIDTH * a +: SUM_WIDTH];
+    end
+  end
 
   // Decision engines, one per unit, so that units deciding together each meet E + 24
   logic [15:0] decided_weight [4][8];
@@ -486,7 +505,7 @@ module cfr_tracker (
     end
 
     always_comb begin
-      ring_tail[u] = update_now ? update_row : update_head;
+      ring_tail[u] = shared_tail;
       if (engine_write[u]) begin
         ring_tail[u][15:0] = engine_weight[u];
       end
