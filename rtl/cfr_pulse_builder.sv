@@ -365,9 +365,10 @@ module cfr_pulse_builder
   );
 
   // Weighted sum, multiply each carrier by bytes of its tap. Select each lane's weight and enable
-  // for the half a cycle ahead, so that the multipliers start from flops.
+  // for the half a cycle ahead, so that the multipliers start from flops, with one enable flop
+  // for each byte of the tap.
   logic [15:0]        multiplier [4];
-  logic [3:0]         lane_enable;
+  logic [3:0]         lane_enable [4];
   logic [31:0]        tap_word [4];
   logic [23:0]        product_i_low [4];
   logic [23:0]        product_q_low [4];
@@ -377,13 +378,15 @@ module cfr_pulse_builder
   always_ff @(posedge gated_clk) begin
     for (int j = 0; j < 4; j++) begin
       multiplier[j] <= tap_age[2] ? unit_weight[4 + j] : unit_weight[j];
-      lane_enable[j] <= tap_age[2] ? unit_enable[4 + j] : unit_enable[j];
+      lane_enable[j] <= {4{tap_age[2] ? unit_enable[4 + j] : unit_enable[j]}};
     end
   end
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      tap_word[j] = lane_enable[j] ? library_word[32 * j +: 32] : 32'd0;
+      for (int part = 0; part < 4; part++) begin
+        tap_word[j][8 * part +: 8] = lane_enable[j][part] ? library_word[32 * j + 8 * part +: 8] : 8'd0;
+      end
     end
   end
 
