@@ -61,12 +61,12 @@ foreach net [$block getNets] {
     dict set pins [$net getName] [net_pins $net]
 }
 
-# Repair on the routed wires, inside an incremental global route
+# Repair on the routed wires, inside an incremental global route. Setup and hold aim a little past
+# zero, so that a small gap to sign-off's own extraction stays covered.
 global_route -start_incremental
 if {[dict get $before slew] || [dict get $before capacitance] || [dict get $before fanout]} {
     repair_design
 }
-# Aim a little past zero, so that a small gap to sign-off's own extraction stays covered
 if {[dict get $before setup] < 0} {
     repair_timing -setup -setup_margin 2
 }
@@ -74,7 +74,7 @@ if {[dict get $before hold] < 0} {
     repair_timing -hold -hold_margin 3
 }
 
-# Legalize new and resized cells alone: every other cell is locked while the placer runs
+# Legalize only new and resized cells, with every other cell locked while the placer runs
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED"} continue

@@ -6,9 +6,9 @@ set ::clock_tree_built 1
 read_stage $::env(FINISH_FROM)
 set block [ord::get_db_block]
 
-# Fill every gap in the rows with plain filler cells of each threshold voltage, since the placer
-# needs one of each cell's own implant. Decap cells are left out, because their metal beside
-# routed wires can break spacing.
+# Fill every gap in the rows with plain filler cells of all three threshold voltages, because a
+# gap takes a filler of the implant beside it. Decap cells are left out, because their metal
+# beside routed wires can break spacing.
 filler_placement [concat {*}[lmap vt {L SL R} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 global_connect
 check_placement -verbose
@@ -28,7 +28,7 @@ foreach macro $macros {
 set cell_layouts [lmap vt {L SL R} { file join $platform gds asap7sc7p5t_28_${vt}_220121a.gds }]
 set klayout [expr {[info exists ::env(KLAYOUT)] ? $::env(KLAYOUT) : "klayout"}]
 puts [exec $klayout -zz -rd def=[file normalize $results/6_final.def] -rd gds=[file normalize $results/6_final.gds] \
-    -rd lyt=$platform/KLayout/asap7.lyt -rd lefs=$lefs -rd cells=$cell_layouts -r $flow_dir/def_to_gds.py]
+    -rd lyt=$platform/KLayout/asap7.lyt -rd lefs=$lefs -rd cells=$cell_layouts -r $flow_dir/def_to_gds.py 2>@1]
 
 # Final timing at both corners on extracted wires
 read_extracted_parasitics $results/6_final.spef

@@ -7,7 +7,6 @@ source $flow_dir/extraction.tcl
 source [file join $flow_dir .. tools layout_hooks.tcl]
 set ::clock_tree_built 1
 set step $::env(ROUTE_STEP)
-set db [ord::get_db]
 
 proc report_timing_summary {stage} {
     set setup_wns [worst_slack -max]
