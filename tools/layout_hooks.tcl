@@ -6,3 +6,9 @@ proc hold_net_layers {net_names layers} {
     set_net_routing -layers $layers $net_names
     puts "[llength $net_names] nets held to $layers"
 }
+
+# Options of the tree builder beyond OpenROAD's own: a bound on all skew, which it would otherwise
+# spend on data paths, the slew aimed at register clock pins, and buffers alone in the tree
+proc clock_tree_options {max_skew sink_slew} {
+    list -max_skew $max_skew -max_sink_slew $sink_slew -no_inverters
+}
