@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/padding.tcl
 source $flow_dir/clock_nets.tcl
+source [file join $flow_dir .. tools layout_hooks.tcl]
 read_stage 3_place
 set db [ord::get_db]
 set block [[$db getChip] getBlock]
@@ -24,8 +25,8 @@ puts "[dict size $srams] SRAM clock pins held back"
 set clock_skew_target 50
 set clock_sink_slew 75
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
-    -max_skew $clock_skew_target -max_sink_slew $clock_sink_slew -apply_ndr none -no_inverters
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L -apply_ndr none \
+    {*}[clock_tree_options $clock_skew_target $clock_sink_slew]
 
 # Hang each SRAM on the register tree of its own clock domain, through a buffer of its own beside
 # the clock pin. Its clock pin loads 25 fF, as much as fifty flops, which is why it does not share

@@ -31,7 +31,7 @@ proc violations {} {
         slew [sta::max_slew_violation_count] \
         capacitance [sta::max_capacitance_violation_count] \
         fanout [sta::max_fanout_violation_count] \
-        drc [drc_count $::reports/6_1_eco.drc.rpt]
+        drc [lindex [drc_counts $::reports/6_1_eco.check.rpt] 0]
 }
 
 proc clean {found} {

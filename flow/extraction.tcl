@@ -21,8 +21,32 @@ proc report_entries {file} {
     return $count
 }
 
-# Count the router's markers on the present wires
-proc drc_count {file} {
-    detailed_route -check_only -output_drc $file
-    report_entries $file
+# Check the present wires afresh and count the markers in two kinds: those on signal nets, which
+# routing can mend, and those between supply shapes and blockages alone
+proc drc_counts {file} {
+    drt::check_drc -output_file $file
+    set supplies [lmap net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        $net getName
+    }]
+    set signal 0
+    set supply 0
+    set handle [open $file]
+    foreach line [split [read $handle] \n] {
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+        set nets [regexp -all -inline {net:(\S+)} $sources]
+        set on_signal 0
+        foreach {match name} $nets {
+            if {$name ni $supplies} {
+                set on_signal 1
+            }
+        }
+        if {$on_signal || ![llength $nets]} {
+            incr signal
+        } else {
+            incr supply
+        }
+    }
+    close $handle
+    return [list $signal $supply]
 }

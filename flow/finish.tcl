@@ -37,8 +37,8 @@ set setup_tns [total_negative_slack -max]
 set hold_wns [worst_slack -min]
 set hold_tns [total_negative_slack -min]
 foreach corner {slow fast} {
-    report_checks -path_delay max -corner $corner -group_path_count 20 -format end > $reports/6_final.$corner.setup.rpt
-    report_checks -path_delay min -corner $corner -group_path_count 20 -format end > $reports/6_final.$corner.hold.rpt
+    report_checks -path_delay max -scenes $corner -group_path_count 20 -format end > $reports/6_final.$corner.setup.rpt
+    report_checks -path_delay min -scenes $corner -group_path_count 20 -format end > $reports/6_final.$corner.hold.rpt
 }
 report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $reports/6_final.paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final.limits.rpt

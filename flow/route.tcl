@@ -84,13 +84,14 @@ if {$step eq "global"} {
 
     # Save before extraction, which drops the router's patches, then time on extracted wires at
     # both corners
-    set violations [drc_count $drc_file]
+    lassign [drc_counts $reports/5_2_route.check.rpt] violations supply_markers
     write_stage 5_2_route
     read_extracted_parasitics $results/5_2_route.spef
     lassign [report_timing_summary 5_2_route] setup_wns setup_tns hold_wns
     set report [open $reports/5_2_route.rpt w]
     puts $report [format "setup WNS  %8.1f ps\nsetup TNS  %8.1f ps\nhold WNS   %8.1f ps\nDRC        %8d\nantennas   %8d" \
         $setup_wns $setup_tns $hold_wns $violations $antennas]
+    puts $report "markers between supplies and blockages $supply_markers"
     close $report
 } else {
     error "ROUTE_STEP must be global or detailed, not $step"

@@ -15,8 +15,8 @@ foreach corner {slow fast} {
 
 set prefix $reports/6_final.$mode
 foreach corner {slow fast} {
-    report_checks -path_delay max -corner $corner -group_path_count 20 -format end > $prefix.$corner.setup.rpt
-    report_checks -path_delay min -corner $corner -group_path_count 20 -format end > $prefix.$corner.hold.rpt
+    report_checks -path_delay max -scenes $corner -group_path_count 20 -format end > $prefix.$corner.setup.rpt
+    report_checks -path_delay min -scenes $corner -group_path_count 20 -format end > $prefix.$corner.hold.rpt
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.limits.rpt
 
