@@ -69,7 +69,7 @@ module cfr_tracker (
   // Select the unit's ring head with one copy of the select per antenna to limit the fan-out
   logic [3:0] head_select [4];
   logic [3:0] head_keep;
-  logic [7:0] early_select [4];
+  logic [7:0] early_select [8];
 
   always_ff @(posedge latch_clk) begin
     update_unit <= pass_unit;
@@ -80,9 +80,11 @@ module cfr_tracker (
     for (int a = 0; a < 4; a++) begin
       head_select[a] <= 4'd1 << pass_unit;
       head_keep[a] <= ~stale[pass_unit][pass_carrier] & ~commit;
-      for (int u = 0; u < 4; u++) begin
-        early_select[a][2 * u] <= (pass_unit == 2'(u)) & (pass_carrier == 3'd0);
-        early_select[a][2 * u + 1] <= (pass_unit == 2'(u)) & (pass_carrier != 3'd0);
+      for (int half = 0; half < 2; half++) begin
+        for (int u = 0; u < 4; u++) begin
+          early_select[2 * a + half][2 * u] <= (pass_unit == 2'(u)) & (pass_carrier == 3'd0);
+          early_select[2 * a + half][2 * u + 1] <= (pass_unit == 2'(u)) & (pass_carrier != 3'd0);
+        end
       end
     end
   end
@@ -224,16 +226,18 @@ module cfr_tracker (
 
   // Take the row and add the error a cycle before the update. Row c has then turned c - 1
   // times, so it sits at ring position 1, and row 0 has not moved from the head. One select
-  // flop per antenna, unit and position keeps each select's fan-out at one sum.
+  // flop per half sum, unit and position keeps each select's fan-out at 24 bits.
   assign base_now = update_step == update_target - 4'd1;
 
+  localparam int HALF_WIDTH = SUM_WIDTH / 2;
+
   always_comb begin
-    for (int a = 0; a < 4; a++) begin
-      early_head[SUM_WIDTH * a +: SUM_WIDTH] = '0;
+    for (int slice = 0; slice < 8; slice++) begin
+      early_head[HALF_WIDTH * slice +: HALF_WIDTH] = '0;
       for (int u = 0; u < 4; u++) begin
         for (int position = 0; position < 2; position++) begin
-          early_head[SUM_WIDTH * a +: SUM_WIDTH] = early_head[SUM_WIDTH * a +: SUM_WIDTH]
-                                                  | (early_select[a][2 * u + position] ? ring[u][position][SUM_WIDTH * a +: SUM_WIDTH] : '0);
+          early_head[HALF_WIDTH * slice +: HALF_WIDTH] = early_head[HALF_WIDTH * slice +: HALF_WIDTH]
+                                                        | (early_select[slice][2 * u + position] ? ring[u][position][HALF_WIDTH * slice +: HALF_WIDTH] : '0);
         end
       end
     end
