@@ -2,25 +2,28 @@
 
 KLAYOUT ?= klayout
 KLAYOUT_VERSION := $(shell $(KLAYOUT) -v 2>&1 | head -1)
+LAYOUT_HOOKS := tools/layout_hooks.tcl
 
 # Clock tree
 $(FLOW_DIR)/4_cts.inputs: $(FLOW_DIR)/3_place.odb FORCE
-	$(call stamp_inputs,$< $(FLOW_COMMON) flow/clock.tcl flow/clock_nets.tcl flow/padding.tcl,$(PNR_VERSION))
+	$(call stamp_inputs,$< $(FLOW_COMMON) flow/clock.tcl flow/clock_nets.tcl flow/padding.tcl $(LAYOUT_HOOKS),$(PNR_VERSION))
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.inputs
 	@mkdir -p $(FLOW_REPORTS)
 	$(PNR_RUN) flow/clock.tcl 2>&1 | tee $(FLOW_REPORTS)/4_cts.log
 
 # Global route and repair
+ROUTE_SCRIPTS := flow/route.tcl flow/clock_nets.tcl flow/extraction.tcl flow/padding.tcl $(LAYOUT_HOOKS)
+
 $(FLOW_DIR)/5_1_grt.inputs: $(FLOW_DIR)/4_cts.odb FORCE
-	$(call stamp_inputs,$< $(FLOW_COMMON) flow/route.tcl flow/padding.tcl,$(PNR_VERSION))
+	$(call stamp_inputs,$< $(FLOW_COMMON) $(ROUTE_SCRIPTS),$(PNR_VERSION))
 
 $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/5_1_grt.inputs
 	ROUTE_STEP=global $(PNR_RUN) flow/route.tcl 2>&1 | tee $(FLOW_REPORTS)/5_1_grt.log
 
 # Detailed route and antennas
 $(FLOW_DIR)/5_2_route.inputs: $(FLOW_DIR)/5_1_grt.odb FORCE
-	$(call stamp_inputs,$< $(FLOW_COMMON) flow/route.tcl flow/padding.tcl,$(PNR_VERSION))
+	$(call stamp_inputs,$< $(FLOW_COMMON) $(ROUTE_SCRIPTS),$(PNR_VERSION))
 
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_route.inputs
 	ROUTE_STEP=detailed $(PNR_RUN) flow/route.tcl 2>&1 | tee $(FLOW_REPORTS)/5_2_route.log
@@ -30,14 +33,14 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_route.inputs
 ECO_SPEF_FILES := $(if $(ECO_SPEF_DIR),$(wildcard $(ECO_SPEF_DIR)/slow.spef $(ECO_SPEF_DIR)/fast.spef))
 
 $(FLOW_DIR)/6_1_eco.inputs: $(FLOW_DIR)/5_2_route.odb FORCE
-	$(call stamp_inputs,$< $(ECO_SPEF_FILES) $(FLOW_COMMON) flow/eco.tcl flow/padding.tcl,$(PNR_VERSION))
+	$(call stamp_inputs,$< $(ECO_SPEF_FILES) $(FLOW_COMMON) flow/eco.tcl $(ROUTE_SCRIPTS),$(PNR_VERSION))
 
 $(FLOW_DIR)/6_1_eco.odb: $(FLOW_DIR)/6_1_eco.inputs
 	$(PNR_RUN) flow/eco.tcl 2>&1 | tee $(FLOW_REPORTS)/6_1_eco.log
 
 # Fill, final database, DEF, netlist and the merged GDS
 $(FLOW_DIR)/6_final.inputs: $(FLOW_DIR)/6_1_eco.odb FORCE
-	$(call stamp_inputs,$< $(FLOW_COMMON) flow/finish.tcl flow/def_to_gds.py,$(PNR_VERSION) $(KLAYOUT_VERSION))
+	$(call stamp_inputs,$< $(FLOW_COMMON) flow/finish.tcl flow/extraction.tcl flow/def_to_gds.py,$(PNR_VERSION) $(KLAYOUT_VERSION))
 
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.inputs
 	FINISH_FROM=6_1_eco KLAYOUT=$(KLAYOUT) $(PNR_RUN) flow/finish.tcl 2>&1 | tee $(FLOW_REPORTS)/6_final.log
