@@ -30,11 +30,10 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L -app
     {*}[clock_tree_options $clock_skew_target $clock_sink_slew]
 
 # Hang each SRAM on the register tree of its own clock domain, through a buffer of its own beside
-# the clock pin. Its clock pin loads 25 fF, as much as fifty flops, which is why it does not share
-# a leaf with them. The buffer is fed from two levels above the leaf nearest to the pin, so the
-# SRAM is clocked about one buffer ahead of that leaf. The earlier edge gives back the delay of its
-# heavier load and leaves its 50 ps input hold to fewer hold buffers, and the read path, whose
-# data is registered beside the pins, gains the same time.
+# the clock pin, since that pin loads 25 fF, as much as fifty flops. The buffer is fed from two
+# levels above the leaf nearest to the pin, so the SRAM is clocked ahead of the registers beside
+# it. The earlier edge covers part of the 50 ps input hold and adds to the read path, whose data
+# is registered at the pins with time to spare.
 set sram_clock_levels 2
 proc nearest_leaf {nets x y} {
     set best {}
@@ -99,7 +98,7 @@ lassign [reorder_chains $block [expr {$core_chains + $ring_chains}]] links_befor
 puts "scan links between clock leaves: $links_before before the reorder, $links_after after"
 
 # Give the trunks, the clock nets that drive no register or SRAM clock pin, the double width and
-# spacing of the trunk rule. Their layers come from the clock range of set_routing_layers.
+# spacing of the trunk rule. The routing steps hold them to M5 to M7.
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set trunks 0
 foreach port {clk ring_clk} {
@@ -124,8 +123,7 @@ report_clock_skew -hold >> $reports/4_cts.skew.rpt
 puts [format "after the tree: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
     [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
 
-# Repair setup, then hold at both corners. The SRAM inputs need 50 ps of hold against a clock
-# that arrives with their registers' own, about one buffer a pin.
+# Repair setup, then hold at both corners
 set setup_margin 10
 set hold_margin 5
 repair_timing -setup -setup_margin $setup_margin
