@@ -115,8 +115,8 @@ proc snap {value grid} { expr {round(double($value) / $grid) * $grid} }
 
 # Place a macro by its lower-left corner and fix it there
 proc put_macro {inst x y orient} {
-    $inst setOrient $orient
-    $inst setLocation $x $y
+    # Place through place_macro, which puts the M4 pins on their tracks; rows alone do not
+    place_macro -macro_name [$inst getName] -location [list [um $x] [um $y]] -orientation $orient
     $inst setPlacementStatus FIRM
     set box [$inst getBBox]
     puts [format "  %-60s %-4s %9.3f %9.3f" [$inst getName] $orient [um [$box xMin]] [um [$box yMin]]]
