@@ -95,3 +95,4 @@ FORCE:
 
 .PHONY: synth floorplan place check-floorplan FORCE
 include flow/back_end.mk
+include ci.mk

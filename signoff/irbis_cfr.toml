@@ -33,3 +33,23 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "fakeram_256x128"
+
+# Every port's driver and load, as the interface document states them
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# Scan ports in functional mode: half a period of their chain's clock
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.339]
+output_ns = [0.0, 0.339]
+
+# Shift mode at 100 MHz: the functional budgets in ns, and half the scan period for the chains
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.27]
+output_ns = [0.0, 4.5]

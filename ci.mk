@@ -1,0 +1,26 @@
+# Continuous integration targets
+
+CI_DIR := build/ci
+SIGNOFF_CONFIG := signoff/irbis_cfr.toml
+
+# Regenerate the vectors and compare them with the committed ones
+model-check:
+	python3 model/gen_cases.py --check
+
+# Locked limits, design description, bench and mutants by the sign-off command
+function-check:
+	@mkdir -p $(CI_DIR)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 6 --out $(CI_DIR)/function
+
+# Constraints and taps on the placed layout
+early-check: $(FLOW_DIR)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def -j 6 --out $(CI_DIR)/early
+
+# Routed results against the pending list: slack, router markers, unrouted nets
+flow-gate: back-end
+	python3 scripts/flow_gate.py $(FLOW_REPORTS) signoff/pending
+
+test: model-check function-check back-end check-floorplan flow-gate early-check equiv-synth
+	@echo "ci: every step passed"
+
+.PHONY: model-check function-check early-check flow-gate test
