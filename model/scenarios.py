@@ -199,6 +199,29 @@ def in_traffic_frame_at(run, cycle):
 
 # Runs
 
+def output_evm(run, segment_number, lane, carrier, first, last):
+    """EVM of one carrier per antenna at the block output, over capture windows of samples first
+    to last, measured with the channelizer's own pass on the input and on input minus output."""
+    segment, expect = run.segments[segment_number]
+    registers = run.model.registers
+    frequency = registers.carrier_freq[carrier]
+    block = arith.block_length(registers.carrier_block[carrier])
+    signal = [0] * 4
+    error = [0] * 4
+    for window in range(first // 64, last // 64):
+        words = []
+        for j in range(256):
+            cycle = 4 * (64 * window + j // 4) + j % 4
+            x = arith.unpack_sample((segment.word(cycle).duc_data >> (32 * lane)) & 0xFFFFFFFF)
+            y = arith.unpack_sample((expect[cycle + LATENCY][1] >> (32 * lane)) & 0xFFFFFFFF)
+            words.append((x[0], x[1], x[0] - y[0], x[1] - y[1]))
+        window_signal, window_error = arith.channelizer_pass(words, frequency, block)
+        for antenna in range(4):
+            signal[antenna] += window_signal[antenna]
+            error[antenna] += window_error[antenna]
+    return [math.sqrt(e / s) if s else 0.0 for s, e in zip(signal, error)]
+
+
 def workload(generators):
     """Sustained full-rate traffic on both lanes, with the background loop steering the weights.
 
@@ -206,6 +229,8 @@ def workload(generators):
     decides after each window. Carrier 0 has a tight budget and gives weight to carriers 1 and 2,
     which requests rebuilds that swap banks while peaks keep arriving in both stages. The input is
     continuous, so the testbench measures 2,000 samples per 1,000 cycles and the latency of 582.
+    Once the weights have been steered, every carrier's EVM at the block output stays
+    within the sum of its two stage budgets, because the two stages' errors add in amplitude.
     """
     run = Run("workload", generators)
     rng = random.Random(101)
@@ -235,6 +260,16 @@ def workload(generators):
     model = run.model
     require(all(unit.stats["peaks"] for unit in model.units), run, "peaks in both stages")
     require(builds_during(run, start, start + 4 * samples), run, "a rebuild during traffic")
+
+    # Check the output EVM against the sum of the stage budgets. Start at sample 3,072 (cycle
+    # 12,288), when the second symbol's decisions and their rebuilds are done, because the first
+    # windows run on the initial weights.
+    for carrier in carriers:
+        budget = math.sqrt(carrier.budget1 / 65536) + math.sqrt(carrier.budget2 / 65536)
+        for lane in range(2):
+            evm = output_evm(run, 0, lane, carrier.index, 3072, samples)
+            require(max(evm) <= budget, run,
+                    f"carrier {carrier.index} lane {lane} output EVM within {budget:.3f}")
     return run
 
 
@@ -490,8 +525,9 @@ def strobes(generators):
     cycle are seen just before antenna 0 reaches the output registers of both stages and start
     one window together. A strobe during that window, and strobes while both banks are full, wait
     as pending carriers, and a strobe repeated or held high while its carrier is pending counts
-    in SKIP_COUNT. No pulse is built, so the data passes unchanged, and the pass results are read
-    from LAST_PASS, LAST_SIG and LAST_ERR during and after traffic.
+    in SKIP_COUNT, which a write then clears. A strobe held for 65,600 cycles with no valid sample
+    then counts to saturation. No pulse is built, so the data passes unchanged, and
+    the pass results are read from LAST_PASS, LAST_SIG and LAST_ERR during and after traffic.
     """
     run = Run("strobes", generators)
     rng = random.Random(606)
@@ -522,9 +558,24 @@ def strobes(generators):
         run.read(0x054 + unit)
     for address in range(0x080, 0x089):
         run.read(address)
-    run.end()
     model = run.model
     require(all(unit.capture.skip_count for unit in model.units), run, "skipped strobes in every unit")
+
+    # Clear each skip count by a write and read it back
+    for unit in range(4):
+        run.write(0x054 + unit, 0xFFFF)
+        run.read(0x054 + unit)
+
+    # Hold one strobe with no valid sample, so its carrier stays pending and the count saturates
+    segment = Segment(66200)
+    segment.strobe_at(100, 0x80, hold=65600)
+    run.traffic(segment, wait=True)
+    for unit in range(4):
+        run.read(0x054 + unit)
+    require(all(unit.capture.skip_count == 0xFFFF for unit in model.units), run,
+            "every skip count saturated")
+
+    run.end()
     passes = {}
     for entry in model.channelizer.log:
         passes.setdefault(entry[1], []).append(entry[2])
