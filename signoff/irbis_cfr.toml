@@ -53,3 +53,35 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 0.27]
 output_ns = [0.0, 4.5]
+
+# Clock-domain crossings of the ring FIFOs and the two resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_cdc.command_read_gray", "u_ring_cdc.command_write_gray", "u_ring_cdc.core_acknowledge", "u_ring_cdc.core_request", "u_ring_cdc.response_read_gray", "u_ring_cdc.response_write_gray", "u_ring_cdc.ring_acknowledge", "u_ring_cdc.ring_request"]
+reason = "Gray-coded FIFO pointers and the reset request and acknowledge of each side, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.u_sync.stage1"]
+modes = ["func"]
+reason = "the ring reset pin enters only its own reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.u_sync.stage1"]
+modes = ["func"]
+reason = "the core reset pin enters only its own reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_cdc.response_storage"]
+to = ["u_ring_node.output_data", "u_ring_node.read_word"]
+reason = "response FIFO words, read only after the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_cdc.command_storage"]
+to = ["u_regs.access_address", "u_regs.access_data", "u_regs.access_write", "u_regs.state", "u_ring_cdc.reads_owed"]
+reason = "command FIFO words, read only after the synchronized write pointer shows them written"
