@@ -6,7 +6,7 @@ LAYOUT_HOOKS := tools/layout_hooks.tcl
 
 # Clock tree
 $(FLOW_DIR)/4_cts.inputs: $(FLOW_DIR)/3_place.odb FORCE
-	$(call stamp_inputs,$< $(FLOW_COMMON) flow/clock.tcl flow/clock_nets.tcl flow/scan_reorder.tcl flow/padding.tcl $(LAYOUT_HOOKS),$(PNR_VERSION))
+	$(call stamp_inputs,$< $(FLOW_COMMON) flow/clock.tcl flow/clock_nets.tcl flow/padding.tcl $(LAYOUT_HOOKS),$(PNR_VERSION))
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.inputs
 	@mkdir -p $(FLOW_REPORTS)

@@ -3,7 +3,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/padding.tcl
 source $flow_dir/clock_nets.tcl
-source $flow_dir/scan_reorder.tcl
 source [file join $flow_dir .. tools layout_hooks.tcl]
 read_stage 3_place
 set db [ord::get_db]
@@ -91,12 +90,6 @@ dict for {sram net} $srams {
 }
 global_connect
 
-# Reorder each scan chain so that neighbours share a clock leaf. A QN to SI link between two
-# leaves needs a hold buffer, because the early and late arrivals of two leaves spread by more
-# than the flop's clock to QN.
-lassign [reorder_chains $block [expr {$core_chains + $ring_chains}]] links_before links_after
-puts "scan links between clock leaves: $links_before before the reorder, $links_after after"
-
 # Give the trunks, the clock nets that drive no register or SRAM clock pin, the double width and
 # spacing of the trunk rule. The routing steps hold them to M5 to M7.
 set trunk_rule [$block findNonDefaultRule clock_trunk]
@@ -142,8 +135,7 @@ set lines [list \
     [format "setup WNS  %8.1f ps" $setup_wns] \
     [format "setup TNS  %8.1f ps" $setup_tns] \
     [format "hold WNS   %8.1f ps" $hold_wns] \
-    "clock trunk nets $trunks" \
-    "scan links between leaves $links_before before the reorder, $links_after after"]
+    "clock trunk nets $trunks"]
 set report [open $reports/4_cts.rpt w]
 puts $report [join $lines \n]
 close $report

@@ -1,0 +1,89 @@
+Runs
+====
+
+Each row is a run that decided something. Figures are at the slow corner (SS, 5% OCV, 20 ps
+uncertainty) for setup and at the fast corner for hold, in ps. Runs before ``route1`` were made
+in engineers' build folders from the commit named; ``route1`` and ``signoff1`` were made from a
+clean clone by ``make back-end`` and ``signoff run``.
+
+=========  ========  =============  =======  =========  =====  ========  ============  =========
+run        commit    stage reached  WNS      TNS        hold   overflow  DRC           area um2
+=========  ========  =============  =======  =========  =====  ========  ============  =========
+synth1     52ced23   synthesis      -44 est  n/a        n/a    n/a       n/a           40,092
+synth2     52ced23   synthesis      -46 est  n/a        n/a    n/a       n/a           31,838
+place1     f23e474   placement      -123.0   -54,800    n/a    n/a       n/a           22,214
+route0     f23e474   global route   +0.1     0          +8.0   11 (0)    stopped       n/a
+route1     2da560c   GDS            +18.8    0          +3.9   7 (0)     0 (29,082)    23,620
+signoff1   2da560c   whole run      see record
+=========  ========  =============  =======  =========  =====  ========  ============  =========
+
+Areas are standard-cell area without the macros. Overflow counts gcell edges over the derated
+capacity, with the edges that ran out of tracks in brackets. DRC is the router's count on signal
+nets, with the markers between supply wires and blockages in brackets.
+
+synth1 and synth2: size
+-----------------------
+
+The first synthesis of the full RTL at GENERATORS = 4 gave 167,426 cells (35,668 flip-flops,
+33,965 inverters, 29 SRAMs), twice the estimate of 84,000. Counting registers by unit showed
+about 4,800 cells per generator, so GENERATORS = 2 (synth2) gives 128,840 cells, the nearest
+to the estimate within the accepted range of 2 to 5. The rest of the excess is the peak
+detector (about 8,600 cells per stage), the tracker's 128 sums (18,400 cells) and one inverter
+behind most flip-flops, because the kit's scan flip-flop has only an inverted output and the
+registers keep their polarity for the equivalence checks. The sizes are in runs/synthesis.rst.
+
+place1: placed timing
+---------------------
+
+The first placement missed by 123 ps before any timing repair. The worst paths were inside
+units: a combiner's subtract and saturate, the reciprocal square root and error products of the
+peak detector, the tracker's budget compare, the channelizer's squares and the builder's scale.
+Each multiply formed half its partial products and their whole carry-propagate add in one
+cycle::
+
+    u_lane1_stage2.u_peak.u_offset[9] -> ... FAx1 ... -> y1_high[20]   736.2 arrival, 635.0 required, -101.2
+
+The channelizer, tracker and builder were re-pipelined (commits 139e2cf to 6fa9c61), and the
+peak detector's multiplies were split into carry-save rows and two-part adds (8b2b4b3). The
+re-pipelined RTL has not been placed yet. In route1 the clock stage's timing repair closed the
+older RTL without these changes.
+
+route0: no pin access on the SRAMs
+----------------------------------
+
+Detailed routing stopped at once with DRT-0073: 2,535 SRAM pins had no access point. The
+floorplan set macro locations snapped to rows, and the row height is not a multiple of the
+48 nm M4 pitch, so the SRAMs' M4 pins lay off the tracks. The floorplan now places them with
+``place_macro`` (2da560c).
+
+route1: first full layout
+-------------------------
+
+From a clean clone at 2da560c, ``make back-end`` took 2 min 46 s on 8 threads to GDS::
+
+    4_cts     setup WNS 13.4, hold 5.5, scan links between leaves 19,971 before the reorder, 1,806 after
+    5_1_grt   setup WNS 11.9, hold 5.7, 7 edges over derated capacity, 0 short of tracks
+    5_2_route DRC 0, antennas 0, markers between supplies and blockages 29,082
+    6_final   setup WNS 18.8, TNS 0, hold 3.9; slew, capacitance and fanout violations 0 0 0
+    rule report: trunk wire below M5 0, padding violations 0, shapes on reserved tracks 0
+
+Clock skew on ``clk`` is 46.9 ps slow and 26.5 ps fast, the port registers lie within 16.9 ps of
+the mean arrival, and the SLVT share is 16.8%. The 29,082 markers are M6 via landings of the
+power grid against the reserved-track blockages and VDD to VSS spacing on M8, which the router
+does not count on signal nets but a fresh check does. They are open.
+
+signoff1: first whole sign-off
+------------------------------
+
+See runs/signoff1.rst.
+
+Mutants
+-------
+
+The first mutant run could not start: with no mutant on, the workload failed on the RTL as the
+sign-off tools read it, 9,572 samples off by 1 or 2 LSB. Substituting the reader's version of
+each unit into the Verilator bench found the pulse builder, and a probe showed its center gain
+at 5,000 where 15,000 was right: the library's read-modify-write, a variable part-select write
+in a combinational block, lost the other carriers of the word in that reader. Constant lanes
+fixed it (ccf6e10). The next runs caught 24 and then 25 of 30 mutants over all modules (26
+needed) and 18 of 20 in control logic (14 needed). The survivors are listed in signoff/pending.

@@ -1,0 +1,87 @@
+# irbis-cfr
+
+irbis-cfr is the eight-antenna crest factor reduction block of a multi-standard radio unit
+front end. Two lanes of four interleaved antennas at 368.64 Msps pass through two cancellation
+stages. Each stage finds the peaks above each antenna's threshold and subtracts a combined
+pulse, shaped into the carrier bands, whose per-carrier weights a background EVM loop steers.
+It is one flat level, `irbis_cfr`, on ASAP7 at 1474.56 MHz with 21 SRAMs at GENERATORS = 2.
+
+![routed layout](runs/irbis_cfr_routed.png)
+
+The block is **not signed off**. It routes with setup and hold met at both corners and all
+three manufacturability rules at zero, but the whole sign-off run has open items (below).
+
+## Targets and results
+
+Figures from the routed layout that `make` built at commit 2da560c (run `route1` in
+runs/runs.rst), and from the bench at the same RTL. Later commits changed the peak detector's
+pipelining (8b2b4b3) and the tests, and were not yet taken through a whole sign-off run.
+
+| target | specification | measured | source |
+|---|---|---|---|
+| core clock | 678.168 ps, SS 0.63 V 100 C, 5% OCV | setup WNS +18.8 ps, TNS 0 | route1, 6_final, extracted |
+| hold (FF) | 0 ps or more | +3.9 ps | route1, 6_final, extracted |
+| ring clock | 10 ns | met | route1 |
+| scan shift | 100 MHz, 16 chains | setup and hold met, 15 chains on clk, 1 on ring_clk | route1 |
+| clock skew | 60 ps | 46.9 ps slow, 26.5 ps fast | route1, scripts/clock_report.tcl |
+| SLVT share | at most 25% | 16.8% | route1, scripts/slvt_share.py |
+| latency | at most 600 cycles | 582 cycles | bench, workload run |
+| throughput | 2,000 samples per 1,000 cycles | 2,000 | bench, workload run |
+| outline | 2:1, 62% utilization | 342.900 x 171.450 um, 62.13% | route1, scripts/check_floorplan.tcl |
+| size | about 84,000 cells (estimate) | 132,495 synthesized, 143,859 placed | route1 |
+| clock trunks below M5 | 0 | 0 | route1, scripts/rule_report.tcl |
+| padding violations | 0 | 0 | route1, scripts/rule_report.tcl |
+| wire on reserved M6/M7 tracks | 0 | 0 | route1, scripts/rule_report.tcl |
+| router DRC on signal nets | 0 | 0 | route1 |
+| static IR drop | 2% per rail | not measured (see open items) | |
+
+## Closed and open
+
+Closed: the specification, interface and review table (doc/), the bit-exact reference model
+and ten vector runs (model/, tests/cases/), the full RTL (rtl/), the self-checking testbench
+(tb/), constraints for both modes (constraints/), synthesis, floorplan, power grid, scan,
+placement, clock trees, routing, ECO and GDS (flow/, tools/), the rule, clock, floorplan and
+SLVT checks (scripts/), and line and branch coverage at 90% or more.
+
+Open, each listed in signoff/pending with its figure:
+- The final netlist fails the workload run of gate-level simulation, so gatesim, power and IR
+  drop have no result yet.
+- 29,082 router markers between supply wires and the reserved-track blockages, and VDD to VSS
+  spacing on M8. Signal nets are clean.
+- Mutants: 25 of 30 caught (26 needed); control logic 18 of 20 (passes).
+- The size is 1.6 times the 84,000-cell estimate; see runs/synthesis.rst.
+
+RTL freeze: the RTL of commit 8b2b4b3 is frozen. A later RTL change needs a reason from a
+report, a review or a failing test.
+
+## Building and testing
+
+The test command is `make test` (CI runs it through `.ci/run`). It regenerates the vectors and
+compares them, runs the sign-off command's lock, design, bench and mutant checks, builds the
+layout from synthesis to GDS, and checks the floorplan, the routed results against
+signoff/pending, the constraints on the placed layout and the equivalence of the synthesized
+netlist with the RTL. `make back-end` alone builds the layout (under three minutes on 8
+threads), `make bench` runs the testbench, and `make signoff`-style whole runs are
+`signoff run signoff/irbis_cfr.toml`.
+
+Build outputs go to `build/`, which should be a link to a folder outside the checkout.
+
+The project needs the sign-off command `signoff`, the OpenROAD flow scripts' ASAP7 platform
+(`$FLOW_HOME`), Verilator, Python 3, KLayout and the team's synthesis, layout, simulation and
+equivalence tools, which tools/README.rst names with their versions and the steps they run.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| doc/ | specification (plan.rst), interface.rst, design_review.rst |
+| rtl/ | RTL, one module per file |
+| tb/ | testbench and the corrected SRAM and clock gate models for simulation |
+| model/ | reference model and vector generator |
+| tests/cases/ | generated vectors, one folder per bench run |
+| constraints/ | SDC for modes func and shift |
+| flow/ | layout scripts and their make rules |
+| tools/ | tool-specific make include, synthesis script, hooks and notes |
+| scripts/ | the project's own checks |
+| signoff/ | sign-off configuration, locked limits, pending list |
+| runs/ | run table, run records and the layout picture |
