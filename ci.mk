@@ -10,7 +10,7 @@ model-check:
 # Locked limits, design description, bench and mutants by the sign-off command
 function-check:
 	@mkdir -p $(CI_DIR)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 6 --out $(CI_DIR)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(CI_DIR)/function
 
 # Constraints and taps on the placed layout
 early-check: $(FLOW_DIR)/3_place.odb

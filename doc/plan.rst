@@ -382,3 +382,49 @@ the old word, so the project's own simulations use corrected models.
 
 The delay SRAM holds two samples a word and is written on even and read on odd cycles, which
 gives up to 512 cycles of delay from one single-ported macro.
+
+Size
+----
+
+The first synthesis of the full RTL at GENERATORS = 4 gave 167,426 cells, and each generator
+costs about 4,800 cells with its share of inverters. GENERATORS = 2, the nearest to the
+estimate of 84,000 cells within the accepted range, gives 128,840 cells at the first synthesis
+(132,495 after the timing fixes) and 21 SRAMs: 8 generator, 4 delay, 8 capture and the
+library. The rest of the excess over the estimate lies in the peak detectors (about 8,600 cells
+each), the tracker's 128 sums and one inverter behind most flip-flops, because the kit's scan
+flip-flop has only an inverted output. With two generators per lane and stage, up to two pulses
+can overlap per antenna in each stage, and the throughput is unchanged.
+
+Floorplan
+---------
+
+The die is an exact 2:1 rectangle, long side east-west. The core follows from 62% utilization,
+counted as the synthesized standard-cell area with scan flip-flops and taps, without padding,
+plus the macro area, over the core area. At 2da560c this gives a die of 342.900 by 171.450 um
+and a core of 338.580 by 167.130 um at 2.16 um margins, with 12,640 um2 of SRAMs.
+
+Lane 0 takes the north half and lane 1 the south half, stage 1 the west half and stage 2 the
+east half. Each stage's SRAMs (two generators, the delay and two captures) stand in a row along
+the die's outer long edge, in back-to-back pairs whose pin edges face a channel of logic, and
+the library SRAM stands in the central column. The east 20 um hold no macro, so that the stage 2
+combiners and the output registers sit at the east pins. ``duc_*`` pins are on the west edge,
+``dpd_*`` on the east edge and all others on the south edge, with ``clk`` at the south center.
+
+The power grid has M1 and M2 rails, M5 straps and an M8 and M9 mesh. The rails climb to the M5
+straps first, because a stack straight from every rail would land on reserved M6 tracks, and the
+M5 and M8 straps are centered between reserved tracks.
+
+Timing budgets
+--------------
+
+At 678.168 ps, a register-to-register path has 658 ps after the setup uncertainty and about
+620 ps after the flip-flop's setup time. An SRAM read spends 240 ps of it with the derate,
+so its data is registered next to the pins. The DPD outputs have 237 ps after their 441 ps
+output budget, which leaves room for the clock-to-output and the wire to the east pins only.
+The DUC inputs have 408 ps after their 270 ps budget.
+
+RTL freeze
+----------
+
+The RTL of commit 8b2b4b3 is frozen. A later change to rtl/ needs a reason from a report, a
+review or a failing test, and CI runs coverage from then on.
