@@ -15,6 +15,7 @@ place1     f23e474   placement      -123.0   -54,800    n/a    n/a       n/a    
 route0     f23e474   global route   +0.1     0          +8.0   11 (0)    stopped       n/a
 route1     2da560c   GDS            +18.8    0          +3.9   7 (0)     0 (29,082)    23,620
 signoff1   2da560c   whole run      see record
+route2     ea3e5c2   GDS            +14.2    0          +2.7   9 (0)     0 (29,567)    25,202
 =========  ========  =============  =======  =========  =====  ========  ============  =========
 
 Areas are standard-cell area without the macros. Overflow counts gcell edges over the derated
@@ -76,6 +77,26 @@ signoff1: first whole sign-off
 ------------------------------
 
 See runs/signoff1.rst.
+
+route2: frozen RTL, no scan reorder
+-----------------------------------
+
+signoff1 found two registers of route1's netlist whose next state differed from the synthesized
+netlist, and the workload failed on it. The only step that reconnected functional pins was the
+scan chain reorder after the clock tree, so it was removed (ea3e5c2). From a clean clone at
+ea3e5c2, with the re-pipelined peak detector, ``make back-end`` took 3 min 23 s::
+
+    synthesis 137,209 cells, 32,736 flip-flops
+    4_cts     setup WNS 13.7, hold 5.3
+    5_1_grt   setup WNS 14.3, hold 6.3, 9 edges over derated capacity, 0 short of tracks
+    5_2_route DRC 0, antennas 0, hold -1.9, markers between supplies and blockages 29,567
+    6_final   after the ECO stage: setup WNS 14.2, TNS 0, hold 2.7; no slew, capacitance or fanout miss
+    rule report: trunk wire below M5 0, padding violations 0, shapes on reserved tracks 0
+
+Without the reorder the chains link across clock leaves, and the cell count rose from 143,859
+to 159,312, most of it hold buffers. Skew on ``clk`` is 28.7 ps slow and 22.6 ps fast, and the
+SLVT share 11.7%. The equivalence of this netlist with the synthesized one is being checked
+(run equiv2 below).
 
 Mutants
 -------

@@ -13,26 +13,27 @@ three manufacturability rules at zero, but the whole sign-off run has open items
 
 ## Targets and results
 
-Figures from the routed layout that `make` built at commit 2da560c (run `route1` in
-runs/runs.rst), and from the bench at the same RTL. Later commits changed the peak detector's
-pipelining (8b2b4b3) and the tests, and were not yet taken through a whole sign-off run.
+Layout figures come from run `route2`, which `make back-end` built from a clean clone at commit
+ea3e5c2 (the frozen RTL). The whole sign-off run `signoff1` was made on the layout of run
+`route1` at 2da560c, before the peak detector's re-pipelining and the removal of the scan
+reorder; runs/runs.rst and runs/signoff1.rst have both.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 678.168 ps, SS 0.63 V 100 C, 5% OCV | setup WNS +18.8 ps, TNS 0 | route1, 6_final, extracted |
-| hold (FF) | 0 ps or more | +3.9 ps | route1, 6_final, extracted |
-| ring clock | 10 ns | met | route1 |
-| scan shift | 100 MHz, 16 chains | setup and hold met, 15 chains on clk, 1 on ring_clk | route1 |
-| clock skew | 60 ps | 46.9 ps slow, 26.5 ps fast | route1, scripts/clock_report.tcl |
-| SLVT share | at most 25% | 16.8% | route1, scripts/slvt_share.py |
+| core clock | 678.168 ps, SS 0.63 V 100 C, 5% OCV | setup WNS +14.2 ps, TNS 0 | route2, extracted |
+| hold | 0 ps or more, also at FF | +2.7 ps | route2, extracted |
+| both modes, every corner | setup, hold, recovery, removal, pulse width | slack passes (36 of 36) | signoff1 |
+| clock skew | 60 ps | 28.7 ps slow, 22.6 ps fast | route2, scripts/clock_report.tcl |
+| port registers | 30 ps of the mean arrival | 17.7 ps | route2, scripts/clock_report.tcl |
+| SLVT share | at most 25% | 11.7% | route2, scripts/slvt_share.py |
 | latency | at most 600 cycles | 582 cycles | bench, workload run |
 | throughput | 2,000 samples per 1,000 cycles | 2,000 | bench, workload run |
-| outline | 2:1, 62% utilization | 342.900 x 171.450 um, 62.13% | route1, scripts/check_floorplan.tcl |
-| size | about 84,000 cells (estimate) | 132,495 synthesized, 143,859 placed | route1 |
-| clock trunks below M5 | 0 | 0 | route1, scripts/rule_report.tcl |
-| padding violations | 0 | 0 | route1, scripts/rule_report.tcl |
-| wire on reserved M6/M7 tracks | 0 | 0 | route1, scripts/rule_report.tcl |
-| router DRC on signal nets | 0 | 0 | route1 |
+| outline | 2:1, 62% utilization | 346.680 x 173.340 um, 62.21% | route2, floorplan report |
+| size | about 84,000 cells (estimate) | 137,209 synthesized, 159,312 placed | route2 |
+| clock trunks below M5 | 0 | 0 | route2, scripts/rule_report.tcl |
+| padding violations | 0 | 0 | route2, scripts/rule_report.tcl |
+| wire on reserved M6/M7 tracks | 0 | 0 | route2, scripts/rule_report.tcl |
+| router DRC on signal nets | 0 | 0 | route2 |
 | static IR drop | 2% per rail | not measured (see open items) | |
 
 ## Closed and open
