@@ -172,8 +172,10 @@ requests                                outcome
 ring write and DPD update of one        the DPD update is kept
 threshold at the same edge
 ring access and the builder on the      the builder goes first; the ring access waits for a
-library SRAM                            cycle in which the builder does not read, at most 2
-                                        cycles
+library SRAM                            cycle in which the builder does not read. While a
+                                        generator is written the builder reads every cycle,
+                                        so a read can return LATE: read the library with a
+                                        load open or while STATUS shows the builder idle
 library write while no load is open     ignored
 COMMAND.LOAD while a build runs         the load opens when the builder is idle; poll
                                         STATUS bit 0 before writing the library
