@@ -68,7 +68,7 @@ S6 from a second one.
        project's own script. The die is exactly 2:1.
      - floorplan check in CI
    * - S1
-     - Two carriers far apart give |x| maxima every 4 samples around one peak, and each
+     - Two carriers far apart give maxima of the magnitude every 4 samples around one peak, and each
        neighbouring maximum is cut in full, so the output falls to 5,860 where it should be
        10,000.
      - medium

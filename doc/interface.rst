@@ -152,13 +152,13 @@ address        name               access  reset         fields
 0x048 + c      BUDGET_SQ2[c]      RW      0xFFFF        bits 15:0, stage 2, Q0.16
 0x050 + L      DROP_COUNT[L]      RC      0             bits 15:0, saturating; a write clears
 0x054 + L      SKIP_COUNT[L]      RC      0             bits 15:0, saturating; a write clears
-0x060 + 8L + c WEIGHT[L][c]       RO      0             bits 15:0, weight in force
+0x060+8L+c     WEIGHT[L][c]       RO      0             bits 15:0, weight in force
 0x080          LAST_PASS          RO      0             bits 1:0 L, bits 4:2 carrier, bits
                                                         31:16 pass count (wraps)
 0x081 + a      LAST_SIG[a]        RO      0             bits 23:0, E_sig of antenna a
 0x085 + a      LAST_ERR[a]        RO      0             bits 23:0, E_err of antenna a
-0x400 + 128c   LIBRARY[c][k]      RW      unknown       ``{Q, I}`` tap k of carrier c; written
-+ k                                                     only while a load is open
+0x400+128c+k   LIBRARY[c][k]      RW      unknown       ``{Q, I}`` tap k of carrier c; written
+                                                        only while a load is open
 =============  =================  ======  ============  ========================================
 
 The ID reads 0x43465201. WEIGHT reads 0 until the first commit.

@@ -118,7 +118,7 @@ sample is in the stage's input register.
 Clipping error
 ~~~~~~~~~~~~~~
 
-The error of a peak is e = x (1 - T/|x|), formed with a reciprocal square root in fixed point.
+The error of a peak is ``e = x (1 - T/abs(x))``, formed with a reciprocal square root in fixed point.
 Every step is exact as written:
 
 1. Normalize: z is the number of leading zeros of P (32 bits), s = z with bit 0 cleared,
@@ -320,12 +320,12 @@ the order of colliding requests are in the interface document.
 Clocks, resets and modes
 ------------------------
 
-===========  =========  ==============================  =====================
-clock        period     uncertainty (setup, hold)        relation
-===========  =========  ==============================  =====================
-clk          678.168 ps 20 ps, 8 ps                      main
-ring_clk     10 ns      300 ps, 8 ps                     asynchronous to clk
-===========  =========  ==============================  =====================
+===========  ==========  ==============================  =====================
+clock        period      uncertainty (setup, hold)       relation
+===========  ==========  ==============================  =====================
+clk          678.168 ps  20 ps, 8 ps                     main
+ring_clk     10 ns       300 ps, 8 ps                    asynchronous to clk
+===========  ==========  ==============================  =====================
 
 Every register uses a synchronous reset from its own domain's reset synchronizer (two flip-flops)
 followed by a pipelined reset tree of two stages, because ASAP7's scan flip-flop has no

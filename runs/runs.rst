@@ -14,7 +14,8 @@ synth2     52ced23   synthesis      -46 est  n/a        n/a    n/a       n/a    
 place1     f23e474   placement      -123.0   -54,800    n/a    n/a       n/a           22,214
 route0     f23e474   global route   +0.1     0          +8.0   11 (0)    stopped       n/a
 route1     2da560c   GDS            +18.8    0          +3.9   7 (0)     0 (29,082)    23,620
-signoff1   2da560c   whole run      see record
+signoff1   2da560c   whole run      +18.8    0          +3.9   n/a       0             23,620
+part2      ea3e5c2   checks         n/a      n/a        n/a    n/a       n/a           25,202
 route2     ea3e5c2   GDS            +14.2    0          +2.7   9 (0)     0 (29,567)    25,202
 =========  ========  =============  =======  =========  =====  ========  ============  =========
 
@@ -95,8 +96,11 @@ ea3e5c2, with the re-pipelined peak detector, ``make back-end`` took 3 min 23 s:
 
 Without the reorder the chains link across clock leaves, and the cell count rose from 143,859
 to 159,312, most of it hold buffers. Skew on ``clk`` is 28.7 ps slow and 22.6 ps fast, and the
-SLVT share 11.7%. The equivalence of this netlist with the synthesized one is being checked
-(run equiv2 below).
+SLVT share 11.7%. The sign-off command's equivalence check then passed on this netlist (7 of 7 items), and run
+part2 (``--only gatesim,power,ir,electrical,crossings,routing``) passed gatesim, power
+(146.1 mW, an estimate because the SRAMs' power is the stated 2, 3 and 5 mW), static drop
+(0.73%, fed at the M9 pin shapes) and routing. Still open there: a scan chain that ends on the
+core reset synchronizer's first stage, and 14 slew misses on the ``scan_en`` net.
 
 Mutants
 -------

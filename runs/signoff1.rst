@@ -34,5 +34,6 @@ Causes and fixes:
   The routed netlist of route2 then passed equiv (7 of 7 items).
 - electrical: 13 slew misses on rebuffer cells at SS, open for the ECO stage.
 
-The rest of the run (routing, drc, rtl, gatesim, goals, faults, record) is recorded below when
-it ends.
+gatesim (the final netlist's ten runs) and rtl failed from the same two registers. goals passed,
+and record failed because runs/signoff.csv had not been written yet. Run part2 on route2 (see
+runs/runs.rst) passed equiv, gatesim, power, ir and routing.

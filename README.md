@@ -8,8 +8,9 @@ It is one flat level, `irbis_cfr`, on ASAP7 at 1474.56 MHz with 21 SRAMs at GENE
 
 ![routed layout](runs/irbis_cfr_routed.png)
 
-The block is **not signed off**. It routes with setup and hold met at both corners and all
-three manufacturability rules at zero, but the whole sign-off run has open items (below).
+The block is **not signed off**. It routes with setup and hold met in both modes at every
+corner and all three manufacturability rules at zero, but the sign-off runs have open items
+(below).
 
 ## Targets and results
 
@@ -34,7 +35,8 @@ reorder; runs/runs.rst and runs/signoff1.rst have both.
 | padding violations | 0 | 0 | route2, scripts/rule_report.tcl |
 | wire on reserved M6/M7 tracks | 0 | 0 | route2, scripts/rule_report.tcl |
 | router DRC on signal nets | 0 | 0 | route2 |
-| static IR drop | 2% per rail | not measured (see open items) | |
+| static IR drop | 2% per rail | 0.73% (estimate: SRAM power as stated, fed at the M9 pins) | part2 on route2 |
+| power | | 146.1 mW on the workload (estimate) | part2 on route2 |
 
 ## Closed and open
 
@@ -45,12 +47,17 @@ placement, clock trees, routing, ECO and GDS (flow/, tools/), the rule, clock, f
 SLVT checks (scripts/), and line and branch coverage at 90% or more.
 
 Open, each listed in signoff/pending with its figure:
-- The final netlist fails the workload run of gate-level simulation, so gatesim, power and IR
-  drop have no result yet.
-- 29,082 router markers between supply wires and the reserved-track blockages, and VDD to VSS
-  spacing on M8. Signal nets are clean.
 - Mutants: 25 of 30 caught (26 needed); control logic 18 of 20 (passes).
-- The size is 1.6 times the 84,000-cell estimate; see runs/synthesis.rst.
+- One scan chain ends on the core reset synchronizer's first stage (crossings).
+- 14 slew misses on the `scan_en` net, which has no buffer tree yet (electrical).
+- 29,567 router markers between supply wires and the reserved-track blockages, and VDD to VSS
+  spacing on M8. Signal nets are clean and the sign-off routing check passes, but the DRC deck
+  has not been run on route2.
+- The size is 1.6 times the 84,000-cell estimate; see runs/runs.rst and the specification's
+  section Size.
+- Not yet written: the scan shift simulation through every chain and the four-state reset check
+  in the simulator. CI proves the synthesized netlist equal to the RTL, and the routed netlist is
+  held to it only by the sign-off command's equiv check, which CI does not run.
 
 RTL freeze: the RTL of commit 8b2b4b3 is frozen. A later RTL change needs a reason from a
 report, a review or a failing test.
