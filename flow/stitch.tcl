@@ -38,9 +38,14 @@ proc chain_order {flops} {
     set down [lsort -integer -decreasing -index 2 [lrange $by_x $middle end]]
     set order [lmap item [concat $up $down] { lindex $item 0 }]
 
-    # A chain must not end on the first stage of a synchronizer
-    if {[llength $order] > 1 && [regexp {\.stage1(\\?\[|$)} [[lindex $order end] getName]]} {
-        set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
+    # Move the first stage of a synchronizer off the chain end, where scan_out would load it. The
+    # names carry the synthesized register's suffix, such as stage1$_DFF_P_ or stage1[0]$_DFF_P_.
+    set last [expr {[llength $order] - 1}]
+    while {$last > 0 && [regexp {\.stage1\M} [[lindex $order $last] getName]]} {
+        incr last -1
+    }
+    if {$last < [llength $order] - 1} {
+        set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
     }
     return $order
 }
