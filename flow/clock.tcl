@@ -108,7 +108,7 @@ puts "$trunks clock trunk nets on the trunk rule"
 # port budgets move to the mean clock arrival.
 detailed_placement
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_constraints
 set_parasitics
 estimate_parasitics -placement
 report_clock_skew -setup > $reports/4_cts.skew.rpt

@@ -65,7 +65,7 @@ foreach net [$block getNets] {
 # zero, so that a small gap to sign-off's own extraction stays covered.
 global_route -start_incremental
 if {[dict get $before slew] || [dict get $before capacitance] || [dict get $before fanout]} {
-    repair_design
+    repair_design -slew_margin 10 -cap_margin 10
 }
 if {[dict get $before setup] < 0} {
     repair_timing -setup -setup_margin 2

@@ -42,7 +42,7 @@ if {$step eq "global"} {
 
     # Repair on global routes, then legalize and bring the touched routes up to date
     global_route -start_incremental
-    repair_design
+    repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin 5
     repair_timing -hold -hold_margin 5
     detailed_placement

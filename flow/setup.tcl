@@ -52,9 +52,17 @@ proc set_parasitics {} {
     set_routing_layers -signal $::signal_layers -clock $::clock_trunk_layers
 }
 
+# Free scan_en, which the functional constraints hold at 0. A constant net has no slew, so its
+# buffer tree would go unrepaired, and the shift paths into SI would get no hold repair.
+# Sign-off's modes hold it by case analysis again.
+proc read_constraints {} {
+    read_sdc $::env(FLOW_SDC)
+    unset_case_analysis [get_ports scan_en]
+}
+
 proc read_stage {name} {
     read_db $::results/$name.odb
-    read_sdc $::env(FLOW_SDC)
+    read_constraints
     set_parasitics
     puts "read $::results/$name.odb"
 }
