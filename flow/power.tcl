@@ -42,9 +42,10 @@ proc clear_straps {track_layer width pitch_in_gaps} {
 # M5 to M8 land on M7 under the M5 straps and on M6 under the M8 straps, so both are centred between
 # reserved tracks, and the stacks keep two rows of cuts to stay inside that space.
 # The stacks between M5 and M8 carry most of the drop, so both layers are dense: every 3.072 um
-# on M5 and every 2.56 um on M8 for each net.
+# on M5 and every 2.56 um on M8 for each net. M8 straps stay under 0.5 um wide, since from that
+# width on the technology asks 0.5 um of space to a long neighbour.
 set m5_width 0.12
-set m8_width 1.0
+set m8_width 0.48
 set m9_width 1.6
 lassign [clear_straps M7 $m5_width 12] m5_offset m5_pitch m7_gap
 lassign [clear_straps M6 $m8_width 10] m8_offset m8_pitch m6_gap
@@ -62,7 +63,7 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # V6 cuts need 45 nm of space and V8 cuts a wider pitch than the via generator gives
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 1
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAMs: their M4 supply pins join the M5 straps that cross them
