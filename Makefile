@@ -91,8 +91,25 @@ CHECK_LAYOUT ?= $(FLOW_DIR)/3_place.odb
 check-floorplan: $(if $(filter $(FLOW_DIR)/3_place.odb,$(CHECK_LAYOUT)),$(FLOW_DIR)/3_place.odb)
 	CHECK_LAYOUT=$(CHECK_LAYOUT) $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_REPORTS)/check_floorplan.log
 
+# Project checks on the final layout
+PYTHON_EXE ?= python3
+
+slvt-share: $(FLOW_DIR)/6_final.v
+	python3 scripts/slvt_share.py $< 2>&1 | tee $(FLOW_REPORTS)/slvt_share.rpt
+
+layout-picture: $(FLOW_DIR)/6_final.def
+	$(PYTHON_EXE) scripts/layout_picture.py $< $(FLOW_REPORTS)/$(DESIGN)_routed.png
+
+# Sign-off: the layout from committed files, the project's own checks, then the sign-off command.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_ARGS ?=
+
+signoff: back-end slvt-share layout-picture bench scan-shift reset-check
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
 FORCE:
 
-.PHONY: synth floorplan place check-floorplan FORCE
+.PHONY: synth floorplan place check-floorplan slvt-share layout-picture signoff FORCE
 include flow/back_end.mk
 include ci.mk
