@@ -53,7 +53,7 @@ rule-report: $(if $(filter $(FLOW_DIR)/6_final.odb,$(RULE_LAYOUT)),$(FLOW_DIR)/6
 	CHECK_LAYOUT=$(RULE_LAYOUT) $(PNR_RUN) scripts/rule_report.tcl 2>&1 | tee $(FLOW_REPORTS)/rule_report.log
 
 clock-report: $(FLOW_DIR)/6_final.odb
-	CHECK_LAYOUT=$(FLOW_DIR)/6_final.odb $(PNR_RUN) scripts/clock_report.tcl 2>&1 | tee $(FLOW_REPORTS)/clock_report.log
+	FLOW_CORNERS="slow typical fast" CHECK_LAYOUT=$(FLOW_DIR)/6_final.odb $(PNR_RUN) scripts/clock_report.tcl 2>&1 | tee $(FLOW_REPORTS)/clock_report.log
 
 # Final timing in each mode, one session a mode
 timing-report: $(FLOW_DIR)/6_final.odb

@@ -1,11 +1,11 @@
 # Extraction and report counts
 
-# Extract the routed wires and give them to the timer at both corners. The kit has one set of
-# extraction rules, so both corners read the same SPEF.
+# Extract the routed wires and give them to the timer at every corner. The kit has one set of
+# extraction rules, so all corners read the same SPEF.
 proc read_extracted_parasitics {spef} {
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
     write_spef $spef
-    foreach corner {slow fast} {
+    foreach corner $::flow_corners {
         read_spef -corner $corner $spef
     }
 }

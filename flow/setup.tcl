@@ -6,9 +6,12 @@ set lib_dir $platform/lib/NLDM
 set macros {fakeram7_256x32 fakeram_256x64 fakeram_256x128}
 source $flow_dir/settings.tcl
 
-# Slow and fast corners
-define_corners slow fast
-foreach {corner tag} {slow SS fast FF} {
+# Slow and fast corners. A report can ask for the typical one too, through FLOW_CORNERS.
+set flow_corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : {slow fast}}]
+set corner_tags {slow SS typical TT fast FF}
+define_corners {*}$flow_corners
+foreach corner $flow_corners {
+    set tag [dict get $corner_tags $corner]
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_LVT_${tag}_nldm_220123.lib
     foreach vt {LVT SLVT RVT} {
         foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
@@ -16,7 +19,7 @@ foreach {corner tag} {slow SS fast FF} {
         }
     }
 
-    # The macros have a typical view only, which serves both corners
+    # The macros have a typical view only, which serves every corner
     foreach macro $macros {
         read_liberty -corner $corner $lib_dir/$macro.lib
     }

@@ -59,8 +59,8 @@ foreach clock {clk ring_clk} {
     set registers [all_registers -clock $clock -edge_triggered]
     set pins [get_pins -of_objects $registers -filter "is_clock"]
     lappend lines "$clock: [llength $pins] register and SRAM clock pins"
-    lappend lines [format "  %-6s %9s %9s %9s %9s %14s %12s" corner min mean max skew "port offset" "SRAM offset"]
-    foreach corner {slow fast} {
+    lappend lines [format "  %-7s %9s %9s %9s %9s %14s %12s" corner min mean max skew "port offset" "SRAM offset"]
+    foreach corner $flow_corners {
         set flops {}
         set srams {}
         set port_times {}
@@ -91,7 +91,7 @@ foreach clock {clk ring_clk} {
             }
         }
         set skew [expr {$high - $low}]
-        lappend lines [format "  %-6s %9.1f %9.1f %9.1f %9.1f %14.1f %12.1f" $corner $low $mean $high $skew $port_offset $sram_offset]
+        lappend lines [format "  %-7s %9.1f %9.1f %9.1f %9.1f %14.1f %12.1f" $corner $low $mean $high $skew $port_offset $sram_offset]
         if {$skew > $skew_limit($clock) || $port_offset > $port_offset_limit} {
             incr failures
             lappend lines "  FAIL at $corner: skew limit $skew_limit($clock) ps, port registers within $port_offset_limit ps of the mean"
@@ -102,7 +102,7 @@ foreach clock {clk ring_clk} {
 lappend lines "Times in ps, midway between early and late arrival. Skew and mean are taken over the registers," \
     "with the SRAM clock pins shown apart as their largest offset from the mean."
 lappend lines "" "Skew between registers joined by a path, with uncertainty and reconvergence"
-foreach corner {slow fast} {
+foreach corner $flow_corners {
     foreach check {setup hold} {
         with_output_to_variable text [list report_clock_skew -$check -scenes $corner -digits 1]
         lappend lines "" "$corner, $check" $text
