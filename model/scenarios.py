@@ -353,7 +353,9 @@ def reset_ring(generators):
     Every output cycle is compared, the loop measures and decides across the reset, and a read
     right after it (four ring cycles after release) returns the configured value, so the register
     file kept its state. The input also drops duc_valid for a few cycles, and those samples keep
-    their antenna slots.
+    their antenna slots. After the traffic, further ring resets empty the command FIFO when its
+    first entry last held a read and then, four times, a write, and the write and read that follow
+    each one must be performed.
     """
     run = Run("reset_ring", generators)
     rng = random.Random(303)
@@ -383,6 +385,20 @@ def reset_ring(generators):
         run.read(0x060 + 8 * unit)
         run.read(0x061 + 8 * unit)
     run.read(0x080)
+
+    # Reset the ring with reads only in the command FIFO, then with a write in its first entry
+    run.ring_reset(MIN_RING_RESET)
+    for address in (0x000, 0x015, 0x003):
+        run.read(address)
+    for gap in range(4):
+        run.ring_reset(MIN_RING_RESET)
+        run.write(0x027, 0x100 + gap)
+        run.read(0x027)
+        run.idle(gap)
+    run.ring_reset(MIN_RING_RESET)
+    run.write(0x027, 0x200)
+    run.read(0x027)
+    run.read(0x000)
     run.end()
     return run
 
@@ -739,6 +755,21 @@ def spacing(generators):
     return run
 
 
+EDGE_THRESHOLD = 12000
+EDGE_PEAKS = [(25043, 32308), (-28208, 29585), (30141, -27613), (-13554, 15298),
+              (-30557, -27152), (-15306, -13545), (25960, -31576), (19785, -5128)]
+
+
+def rounding_edge(i, q):
+    """True when mh * th of the sample's refinement step is within 8 below a multiple of 2^18."""
+    power = arith.magnitude(i, q)
+    shift = arith.leading_zeros32(power) & ~1
+    m = (power << shift) & arith.MASK32
+    y0 = arith.RSQRT_SEED[m >> 26]
+    product = (m >> 14) * ((y0 * y0) >> 12)
+    return product % (1 << 18) >= (1 << 18) - 8
+
+
 def stages_and_load(generators):
     """Both stages cutting, generators overloaded, saturation and threshold updates.
 
@@ -750,6 +781,10 @@ def stages_and_load(generators):
     one. Lane 1 runs at full scale with plateaus at the rails, where the pulse sidelobes saturate
     the output. DPD updates change thresholds during traffic, and a ring write to a threshold
     during a held DPD update of the same threshold is overridden, which a read-back shows.
+
+    A last segment cuts isolated peaks in all four units whose error depends on the lowest bits of
+    the product mh * th in the reciprocal square root, and a window of the stage 2 cancellation
+    is measured and read back from LAST_ERR, which checks the mixing of a large cancellation.
     """
     run = Run("stages_and_load", generators)
     rng = random.Random(1010)
@@ -817,8 +852,33 @@ def stages_and_load(generators):
                   collide):
         run.read(0x010 + index)
     run.read(0x002)
+    for address in range(0x080, 0x089):
+        run.read(address)
+
+    # Cut peaks whose mh * th lies just below a multiple of 2^18, where u and so the error
+    # are right only if the refinement keeps every bit of that product. Antennas 0 and 1 are
+    # cut in stage 1 and antennas 2 and 3 in stage 2. One window of carrier 2 captures the
+    # cancellation of stage 2, and WINDOWS at 16 keeps the tracker from deciding on it.
+    run.write(0x007, 16)
+    run.burst(0x010, stage_thresholds([[EDGE_THRESHOLD] * 2 + [0xFFFF] * 2] * 2,
+                                      [[0xFFFF] * 2 + [EDGE_THRESHOLD] * 2] * 2))
+    edge_samples = 600
+    lanes = [[[(0, 0)] * edge_samples for _ in range(4)] for _ in range(2)]
+    for lane in range(2):
+        for antenna in range(4):
+            for j in range(2):
+                peak = EDGE_PEAKS[(2 * (antenna + 2 * lane) + j) % len(EDGE_PEAKS)]
+                require(rounding_edge(*peak), run, f"peak {peak} at the rounding edge of u")
+                lanes[lane][antenna][100 + 200 * j + 20 * antenna] = peak
+    segment = Segment(4 * edge_samples + 3000)
+    segment.place(0, lanes)
+    segment.strobe_at(900, 0x04)
+    run.traffic(segment, wait=True)
+    for address in range(0x080, 0x089):
+        run.read(address)
     run.end()
     model = run.model
+    require(max(model.channelizer.last_error) > 10000, run, "the last pass measures the cut peaks")
     require(model.units[0].drop_count and model.units[0].stats["peaks"], run, "drops in lane 0")
     require(model.units[1].stats["saturated"], run, "saturated outputs in lane 1")
     busy = [entry for entry in builds_during(run, start, start + 4 * samples)
