@@ -113,3 +113,4 @@ FORCE:
 .PHONY: synth floorplan place check-floorplan slvt-share layout-picture signoff FORCE
 include flow/back_end.mk
 include ci.mk
+include tools/verify.mk
