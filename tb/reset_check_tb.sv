@@ -60,6 +60,7 @@ module reset_check_tb;
   int      data_unknown;
   int      unknown_edges [string];
   realtime first_unknown [string];
+  logic [15:0] scan_unknown = '0;
 
   // Report one control output that is not 0 or 1
   task automatic check(string name, bit known, string value, string clock);
@@ -82,6 +83,9 @@ module reset_check_tb;
     check("dpd_data", !$isunknown(dpd_data), $sformatf("%h", dpd_data), clock);
     check("ring_out_valid", !$isunknown(ring_out_valid), $sformatf("%b", ring_out_valid), clock);
     check("scan_out", !$isunknown(scan_out), $sformatf("%b", scan_out), clock);
+    for (int chain = 0; chain < $bits(scan_out); chain++) begin
+      if ($isunknown(scan_out[chain])) scan_unknown[chain] = 1'b1;
+    end
     if ($isunknown(ring_out_data)) data_unknown++;
   endtask
 
@@ -123,6 +127,9 @@ module reset_check_tb;
     foreach (unknown_edges[name]) begin
       $display("reset check: %s unknown at %0d edges, first at %0.3f ns", name, unknown_edges[name],
                first_unknown[name] / 1ns);
+    end
+    for (int chain = 0; chain < $bits(scan_out); chain++) begin
+      if (scan_unknown[chain]) $display("reset check: scan_out[%0d] unknown at some edge", chain);
     end
     $display("reset check: ring_out_data unknown at %0d of %0d edges (not checked, undefined while invalid)",
              data_unknown, edges);
