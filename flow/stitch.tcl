@@ -104,8 +104,17 @@ proc stitch_domain {flops first_chain chains} {
             [$inst findITerm SI] connect $previous
             set previous [output_net $inst QN]
         }
+        # Gate the chain end with scan_en, so that scan_out stays low outside shift as in the RTL.
+        # The last flop may have no reset, and would otherwise drive an unknown value out.
         free_output "scan_out\[$index\]"
-        [$::block findBTerm "scan_out\[$index\]"] connect $previous
+        set gate [odb::dbInst_create $::block [[ord::get_db] findMaster AND2x2_ASAP7_75t_R] "scan_out_gate_$index"]
+        [$gate findITerm A] connect $previous
+        [$gate findITerm B] connect [[$::block findBTerm scan_en] getNet]
+        set out [odb::dbNet_create $::block "scan_out_gated_$index"]
+        [$gate findITerm Y] connect $out
+        [$::block findBTerm "scan_out\[$index\]"] connect $out
+        $gate setLocation {*}[[lindex $order end] getLocation]
+        $gate setPlacementStatus PLACED
         lappend lengths [llength $order]
     }
     return $lengths
