@@ -11,6 +11,7 @@ SCAN_FLOP = re.compile(r"^SDF[HL]x\w*_ASAP7_75t_\w+$")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_\w+$")
 CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_\w+$")
+AND_GATE = re.compile(r"^AND2x\w*_ASAP7_75t_\w+$")
 PIN = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
 PORT = re.compile(r"^(input|output)\s*(?:\[(\d+):(\d+)\])?\s*(\w+)$")
 CLOCK_PORTS = ("clk", "ring_clk")
@@ -27,6 +28,7 @@ class Netlist:
         self.loads = collections.defaultdict(list)
         self.drivers = {}
         self.buffer_output = {}
+        self.and_pins = {}
         self.flop_pins = {}
         self.roots = {}
         self.read(path)
@@ -57,6 +59,8 @@ class Netlist:
                 self.add_buffer(rest, INVERTER.match(master) is not None)
             elif CLOCK_GATE.match(master):
                 self.add_clock_gate(rest)
+            elif AND_GATE.match(master):
+                self.add_and_gate(rest)
 
     @staticmethod
     def split(rest):
@@ -74,6 +78,12 @@ class Netlist:
         self.buffer_output[name] = (pins["Y"], inverting)
         self.loads[pins["A"]].append(("A", name))
         self.drivers[pins["Y"]] = (name, pins["A"], inverting)
+
+    def add_and_gate(self, rest):
+        name, pins = self.split(rest)
+        self.and_pins[name] = pins
+        self.loads[pins["A"]].append(("AND", name))
+        self.loads[pins["B"]].append(("AND", name))
 
     def add_clock_gate(self, rest):
         name, pins = self.split(rest)
@@ -113,6 +123,12 @@ class Netlist:
                 elif pin == "A":
                     output, inverting = self.buffer_output[instance]
                     pending.append((output, parity ^ inverting, inverters + inverting))
+                elif pin == "AND":
+                    # Pass an AND gate whose other input is scan_en, which is high in shift
+                    pins = self.and_pins[instance]
+                    other = pins["B"] if pins["A"] == net else pins["A"]
+                    if self.root(other) == ("scan_en", 0):
+                        pending.append((pins["Y"], parity, inverters))
         return stops
 
 
