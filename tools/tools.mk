@@ -72,9 +72,13 @@ $(FLOW_DIR)/equivalence/inputs/netlist.v: $(FINAL_NETLIST) scripts/drop_port.py
 	@mkdir -p $(@D)
 	python3 scripts/drop_port.py $< $@ --port scan_out --drop-cells '$(PHYSICAL_CELLS)'
 
-# The hints are the synthesis stages of the same build. The job is written on every call, so
-# that a budget or thread count given to make takes effect.
+# The hints are the synthesis stages of the same build. Stages of another synthesis leave even a
+# sound netlist without an answer at the budget, so the floorplan stamp has to name this netlist.
+# The job is written on every call, so that a budget or thread count given to make takes effect.
 $(FLOW_DIR)/equivalence/job.yaml: $(FLOW_DIR)/equivalence/inputs/reference.v $(FLOW_DIR)/equivalence/inputs/netlist.v FORCE
+	@sum=$$(sha256sum < $(SYNTH_NETLIST) | cut -d' ' -f1); \
+	grep -q "^$$sum " $(FLOW_DIR)/2_1_floorplan.inputs || \
+	  { echo "equiv-final: $(FLOW_DIR) was not laid out from $(SYNTH_NETLIST), whose stages are the hints"; exit 1; }
 	@libs=$$(for lib in $(SLOW_LIBS) $(MACRO_LIBS); do printf "'%s', " $$lib; done); \
 	printf '%s\n' \
 	  "input_paths:" \
