@@ -7,17 +7,21 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("netlist")
 parser.add_argument("output")
-parser.add_argument("--instance", help="default: the first AND2 with two different inputs")
+parser.add_argument("--instance", help="default: the first AND2 with two different inputs and a load")
 args = parser.parse_args()
 
 with open(args.netlist) as source:
     text = source.read()
 
-# Find an AND2 that reads two nets
-pattern = re.compile(r"^(\s*)AND2(x\d+_ASAP7_75t_\w+)\s+(\S+)\s*\(\.A\((\S+?)\),\s*\.B\((\S+?)\),", re.M)
+# Find an AND2 that reads two nets and drives a pin
+pattern = re.compile(
+    r"^(\s*)AND2(x\d+_ASAP7_75t_\w+)\s+(\S+)\s*\(\.A\((\S+?)\),\s*\.B\((\S+?)\),\s*\.Y\((\S+?)\)\);",
+    re.M)
 for match in pattern.finditer(text):
-    indent, variant, instance, net_a, net_b = match.groups()
-    if args.instance in (None, instance) and net_a != net_b:
+    indent, variant, instance, net_a, net_b, net_y = match.groups()
+    if args.instance not in (None, instance) or net_a == net_b:
+        continue
+    if args.instance or text.count(f"({net_y})") > 1:
         break
 else:
     sys.exit(f"{args.netlist}: no AND2 to change")
