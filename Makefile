@@ -105,7 +105,7 @@ layout-picture: $(FLOW_DIR)/6_final.def
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
 
-signoff: back-end slvt-share layout-picture bench scan-shift reset-check
+signoff: back-end slvt-share layout-picture bench scan-shift reset-check equiv-final
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 FORCE:
