@@ -17,6 +17,10 @@ route1     2da560c   GDS            +18.8    0          +3.9   7 (0)     0 (29,0
 signoff1   2da560c   whole run      +18.8    0          +3.9   n/a       0             23,620
 part2      ea3e5c2   checks         n/a      n/a        n/a    n/a       n/a           25,202
 route2     ea3e5c2   GDS            +14.2    0          +2.7   9 (0)     0 (29,567)    25,202
+route3     14b3017   GDS            +9.0     0          +4.8   16 (0)    0 (0)         25,139
+signoff3   14b3017   whole run      +5.1     0          +6.5   n/a       0             25,139
+route4     3f9736a   GDS            +16.3    0          +2.9   9 (0)     0 (0)         25,241
+signoff4   3f9736a   whole run      +13.4    0          +5.8   n/a       0             25,241
 =========  ========  =============  =======  =========  =====  ========  ============  =========
 
 Areas are standard-cell area without the macros. Overflow counts gcell edges over the derated
@@ -111,4 +115,71 @@ each unit into the Verilator bench found the pulse builder, and a probe showed i
 at 5,000 where 15,000 was right: the library's read-modify-write, a variable part-select write
 in a combinational block, lost the other carriers of the word in that reader. Constant lanes
 fixed it (ccf6e10). The next runs caught 24 and then 25 of 30 mutants over all modules (26
-needed) and 18 of 20 in control logic (14 needed). The survivors are listed in signoff/pending.
+needed) and 18 of 20 in control logic (14 needed). New scenarios then caught three more (2dc914a):
+isolated peaks whose product lies just under a rounding edge of the peak detector, a LAST_ERR
+read of a large stage 2 cancellation, and ring resets with a write in the command FIFO's first
+entry. The count is 27 of 30 and 19 of 20 (signoff4). Four survivors change nothing at the
+ports, so no test was added for them: the capture clock gate held open (power only), an extra
+ping read that is never selected, a reset acknowledge two core cycles early (it reaches the
+ring side at the same ring edge), and the response FIFO's full flag, which the ring protocol
+can never raise, since at most five reads queue against eight entries.
+
+route3: scan ends, scan_en tree and supply markers
+-------------------------------------------------
+
+Three faults of route2 were traced to the flow. The chain-end check in the stitching matched
+only bare register names, and synthesis adds a suffix (``stage1$_DFF_P_``), so chain 6 still
+ended on the core reset synchronizer. The functional constraints hold ``scan_en`` at 0, so the
+layout sessions saw no slew on its net and left 14 pins over the limit. They now drop that case
+analysis, and repair aims 10% below the slew and load limits. The router's 29,567 markers were
+real rules of the technology: M8 straps 1.0 um wide need 1.0 um to a long neighbour (131
+markers), and the two-row via stacks left M6 landings 46 nm from the reserved tracks, where
+72 nm is needed for a wide shape (29,436). With 0.48 um M8 straps and one row of cuts both
+counts are 0. From a clean clone at 14b3017, ``make back-end`` took 3 min 8 s::
+
+    5_1_grt   setup WNS 6.9, hold 6.4, 16 edges over derated capacity, 0 short of tracks
+    5_2_route DRC 0, antennas 0, markers between supplies and blockages 0
+    6_final   setup WNS 9.0, TNS 0, hold 4.8; 158,418 cells, SLVT 14.4%
+
+signoff3: whole run on route3
+-----------------------------
+
+``signoff run signoff/irbis_cfr.toml -j 4`` on route3 took 69 minutes, with other work on the
+machine. It passed size, structure, design, bench, grid, coverage, equiv, lvs, placement,
+parasitics, slack (36 of 36), corners, rtl, power (146.1 mW), ir (0.74% on VDD, 0.75% on VSS),
+exceptions, constrained, clocks, sdc, macros, gatesim, routing, drc and goals. The crossings and
+electrical checks failed only because their pending rows no longer matched a failure, and the
+rows were removed. Mutants stayed open at 25 of 30, and record failed for want of
+runs/signoff.csv. Setup and hold slack by mode and corner, in ps::
+
+    mode   corner  setup   hold   worst setup path
+    func   SS       +5.1  +17.9   dpd_thr_value[3] to u_output.thr_value[3]
+    func   TT      +71.8  +11.0   dpd_thr_value[15] to u_output.thr_value[15]
+    func   FF     +105.3   +6.5   dpd_thr_value[8] to u_output.thr_value[8]
+    shift  SS     +281.9  +17.9   u_ring_cdc.command_storage[1][44] to u_ring_cdc.reads_owed[2]
+    shift  TT     +398.1  +11.0   (the same)
+    shift  FF     +460.8   +6.5   (the same)
+
+The worst hold path at every corner is ``dpd_thr_sel[3]`` to ``u_output.thr_select[3]``.
+
+route4: scan outputs gated by scan_en
+-------------------------------------
+
+The four-state reset check on route3's netlist found ``scan_out[5]``, ``[7]`` and ``[9]``
+unknown after reset: the last flop of those chains has no reset, and in functional operation
+its output went straight to the pin, where the RTL ties it low. The stitching now ends each
+chain in an AND2 with ``scan_en`` (76b3d05). The reset check and the scan shift simulation then
+passed on the routed netlist, with 16 chains of 2,146 or 2,147 flops on ``clk`` and 539 on
+``ring_clk``::
+
+    5_1_grt   setup WNS 8.4, hold 4.8, 9 edges over derated capacity, 0 short of tracks
+    5_2_route DRC 0, antennas 0, hold -3.1, markers between supplies and blockages 0
+    6_final   after the ECO stage: setup WNS 16.3, TNS 0, hold 2.9; 159,250 cells, SLVT 12.4%
+    clock     skew on clk 25.4 / 25.3 / 25.7 ps at SS / TT / FF, port registers within 15.3 ps
+    rules     trunk wire below M5 0, padding violations 0, shapes on reserved tracks 0
+
+signoff4: whole sign-off of route4
+----------------------------------
+
+``make signoff`` from a clean clone at 3f9736a ended with SIGNOFF PASS, 27 checks passed and
+none failed, and wrote runs/signoff.csv. See runs/signoff4.rst.
