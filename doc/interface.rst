@@ -31,7 +31,7 @@ ring_out_valid     out   1      ring_clk    south   output 4.5 ns
 ring_out_data      out   8      ring_clk    south   output 4.5 ns
 scan_en            in    1      shift       south   held at 0 in func
 scan_in            in    16     shift       south
-scan_out           out   16     shift       south   tied low in the RTL, stitched in the flow
+scan_out           out   16     shift       south   low unless ``scan_en`` is high
 =================  ====  =====  ==========  ======  ==========================================
 
 Sample ports

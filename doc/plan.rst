@@ -356,7 +356,9 @@ ring_rst_n     8 ``ring_clk`` cycles (80 ns)
 
 In mode ``func`` both clocks run at their own periods. In mode ``shift`` both clock pins carry a
 100 MHz scan clock and ``scan_en`` is high. There are 16 scan chains, 15 on ``clk`` and one on
-``ring_clk``, so that no chain crosses a domain and no lockup latch is needed. Clock gates stop
+``ring_clk``, so that no chain crosses a domain and no lockup latch is needed. No chain ends on
+the first stage of a synchronizer, and each ``scan_out`` is gated by ``scan_en``, so it is low
+outside shift as the RTL ties it, even where the last flop of a chain has no reset. Clock gates stop
 the channelizer, tracker, pulse builder and the captures while they are idle, and each
 generator while all its slots are free and no write is pending; their test enable is
 ``scan_en``.
