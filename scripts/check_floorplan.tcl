@@ -234,6 +234,22 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set clock [expr {$chain < $core_chains ? "clk" : "ring_clk"}]
     set length 0
     lassign [driver_through_buffers [[$block findBTerm "scan_out\[$chain\]"] getNet]] kind driver
+
+    # Step through the AND2 that gates the chain end with scan_en
+    if {$kind eq "pin" && [string match AND2* [[[$driver getInst] getMaster] getName]]} {
+        set gate [$driver getInst]
+        set enable_side {}
+        foreach pin {A B} {
+            lassign [driver_through_buffers [[$gate findITerm $pin] getNet]] source_kind source
+            if {$source_kind eq "port" && [$source getName] eq "scan_en"} {
+                set enable_side $pin
+            }
+        }
+        if {$enable_side ne ""} {
+            set data_side [expr {$enable_side eq "A" ? "B" : "A"}]
+            lassign [driver_through_buffers [[$gate findITerm $data_side] getNet]] kind driver
+        }
+    }
     while {$kind eq "pin"} {
         set inst [$driver getInst]
         set name [$inst getName]
