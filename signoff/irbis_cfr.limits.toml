@@ -85,3 +85,8 @@ min = 2000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 600
+
+# Outline at RTL freeze: the exact 2:1 die that 62% starting utilization gives (346.68 x 173.34 um)
+[[goal]]
+figure = "die_area_um2"
+max = 60100
