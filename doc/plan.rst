@@ -400,10 +400,26 @@ can overlap per antenna in each stage, and the throughput is unchanged.
 Floorplan
 ---------
 
-The die is an exact 2:1 rectangle, long side east-west. The core follows from 62% utilization,
-counted as the synthesized standard-cell area with scan flip-flops and taps, without padding,
-plus the macro area, over the core area. At 2da560c this gives a die of 342.900 by 171.450 um
-and a core of 338.580 by 167.130 um at 2.16 um margins, with 12,640 um2 of SRAMs.
+The die is an exact 2:1 rectangle, long side east-west, of 346.680 by 173.340 um (60,094 um2).
+The outline was fixed at the RTL freeze and is now a number in the floorplan settings, because
+chip integration takes it from there. It was derived as follows.
+
+Utilization is counted as the synthesized standard-cell area with scan flip-flops and taps,
+without padding, plus the macro area, over the core area, and starts at 62%. The core keeps
+margins of 2.160 um (20 sites and 8 rows) on every side and holds whole rows and sites. Over all
+row counts, with the die width twice its height, the outline whose utilization comes nearest
+62% was taken:
+
+=====================  ============
+quantity               frozen RTL
+=====================  ============
+standard cells         20,738.8 um2
+scan flip-flop growth  2,386.5 um2
+taps (7,960)           232.1 um2
+SRAMs (21)             12,640.3 um2
+core                   342.360 x 169.020 um, 626 rows, 57,865.7 um2
+utilization            62.21%
+=====================  ============
 
 Lane 0 takes the north half and lane 1 the south half, stage 1 the west half and stage 2 the
 east half. Each stage's SRAMs (two generators, the delay and two captures) stand in a row along
@@ -411,6 +427,11 @@ the die's outer long edge, in back-to-back pairs whose pin edges face a channel 
 the library SRAM stands in the central column. The east 20 um hold no macro, so that the stage 2
 combiners and the output registers sit at the east pins. ``duc_*`` pins are on the west edge,
 ``dpd_*`` on the east edge and all others on the south edge, with ``clk`` at the south center.
+Each lane's 32 bits of DUC and DPD data lie beside its own half of the die. The order and
+position of every signal pin are fixed in the committed pin order (constraints/irbis_cfr.pins),
+which the floorplan places and the floorplan check holds the layout to. On the south edge the
+scan inputs and ``scan_en`` come first from the west, then the ring inputs, ``ring_clk`` and the
+ring outputs, the symbol strobes, ``clk`` and ``rst_n``, and last the scan outputs.
 
 The power grid has M1 and M2 rails, M5 straps and an M8 and M9 mesh. The rails climb to the M5
 straps first, because a stack straight from every rail would land on reserved M6 tracks, and the

@@ -30,9 +30,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Size the core for the target utilization, taps included, with the die an exact 2:1 rectangle.
-# Rows and sites are whole, and the margins are whole rows and whole double sites, so the die width
-# follows from the row count alone.
+# Rows, with the core inside whole-row and whole-double-site margins of the fixed die
 foreach lib [$db getLibs] {
     if {[$lib findSite asap7sc7p5t] ne "NULL"} {
         set site [$lib findSite asap7sc7p5t]
@@ -43,28 +41,16 @@ set site_width [$site getWidth]
 set row_height [$site getHeight]
 set margin_x [dbu $core_margin_x]
 set margin_y [dbu $core_margin_y]
+set die_width [dbu $outline_width]
+set die_height [dbu $outline_height]
+set core_width [expr {$die_width - 2 * $margin_x}]
+set rows [expr {($die_height - 2 * $margin_y) / $row_height}]
+if {$core_width % $site_width || ($die_height - 2 * $margin_y) % $row_height} {
+    error "the outline [um $die_width] x [um $die_height] um holds no whole number of sites and rows"
+}
+set core_height [expr {$rows * $row_height}]
 set tap [$db findMaster $tap_master]
 set tap_area [expr {[um [$tap getWidth]] * [um [$tap getHeight]]}]
-set needed [expr {$cell_area + $scan_growth + $macro_area}]
-set best {}
-for {set rows 100} {$rows < 2000} {incr rows} {
-    set die_height [expr {$rows * $row_height + 2 * $margin_y}]
-    set core_width [expr {round($die_aspect * $die_height) - 2 * $margin_x}]
-    if {$core_width % $site_width} continue
-    set core_area [expr {[um $core_width] * [um [expr {$rows * $row_height}]]}]
-
-    # Taps stand in every row at twice the tap distance, staggered, with one at each end
-    set taps [expr {$rows * (int([um $core_width] / (2.0 * $tap_distance)) + 3)}]
-    set utilization [expr {($needed + $taps * $tap_area) / $core_area}]
-    set miss [expr {abs($utilization - $target_utilization)}]
-    if {$best eq "" || $miss < [lindex $best 0]} {
-        set best [list $miss $rows $core_width]
-    }
-}
-lassign $best miss rows core_width
-set core_height [expr {$rows * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 [um $die_width] [um $die_height]] \
     -core_area [list [um $margin_x] [um $margin_y] [um [expr {$margin_x + $core_width}]] [um [expr {$margin_y + $core_height}]]]
@@ -191,44 +177,30 @@ foreach key [lsort [array names stage_macros]] {
     }
 }
 
-# Pins: DUC on the west edge and the DPD link on the east edge, each lane's 32 bits beside its
-# own half of the die (lane 0 in bits 31:0 to the north), valid and thresholds between them, and
-# all else on the south edge around the central column, with clk at the south centre
-proc port_names {pattern} {
-    lsort -dictionary [lmap term [$::block getBTerms] {
-        set name [$term getName]
-        if {![string match $pattern $name]} continue
-        set name
-    }]
+# Pins in the order of the pin order file, each on a track of its layer at the die edge
+source $flow_dir/pin_order.tcl
+set placed {}
+foreach pin [read_pin_order [file join [file dirname $flow_dir] $pin_order_file]] {
+    lassign $pin name edge layer position
+    if {[$block findBTerm $name] eq "NULL"} {
+        error "pin order: $name is no port of the design"
+    }
+    if {$name in $placed} {
+        error "pin order: $name is listed twice"
+    }
+    set location [dict get [list \
+        west [list 0 $position] east [list [um $die_width] $position] \
+        south [list $position 0] north [list $position [um $die_height]]] $edge]
+    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+    lappend placed $name
 }
-proc lane_bits {bus lane} {
-    lmap bit [lsort -integer [lmap name [port_names $bus*] { scan $name "$bus\[%d\]" }]] {
-        if {$bit / 32 != $lane} continue
-        format "%s\[%d\]" $bus $bit
+foreach term [$block getBTerms] {
+    if {[[$term getNet] getSigType] in {POWER GROUND}} continue
+    if {[$term getName] ni $placed} {
+        error "pin order: [$term getName] is not listed"
     }
 }
-set middle [um [expr {$die_height / 2}]]
-set north "[expr {$middle + 8}]-[um $core_ury]"
-set south "[um $core_lly]-[expr {$middle - 8}]"
-set centre "[expr {$middle - 8}]-[expr {$middle + 8}]"
-place_pin -pin_name clk -layer M5 -location [list [um [expr {$die_width / 2}]] 0] -force_to_die_boundary
-set_io_pin_constraint -pin_names [lane_bits duc_data 0] -region left:$north -group -order
-set_io_pin_constraint -pin_names [lane_bits duc_data 1] -region left:$south -group -order
-set_io_pin_constraint -pin_names duc_valid -region left:$centre
-set_io_pin_constraint -pin_names [lane_bits dpd_data 0] -region right:$north -group -order
-set_io_pin_constraint -pin_names [lane_bits dpd_data 1] -region right:$south -group -order
-set_io_pin_constraint -pin_names [concat dpd_valid [port_names dpd_thr_*]] -region right:$centre -group -order
-set others {}
-foreach term [$block getBTerms] {
-    set name [$term getName]
-    if {$name eq "clk" || [string match duc_* $name] || [string match dpd_* $name]} continue
-    if {[[$term getNet] getSigType] in {POWER GROUND}} continue
-    lappend others $name
-}
-set others_start [um [expr {$column_center - [dbu 70]}]]
-set others_end [um [expr {$column_center + [dbu 70]}]]
-set_io_pin_constraint -pin_names [lsort -dictionary $others] -region bottom:$others_start-$others_end
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+puts "pins: [llength $placed] placed from $pin_order_file"
 
 # Taps, with rows cut around the macros and their halos
 tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \

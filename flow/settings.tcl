@@ -1,8 +1,8 @@
 # irbis_cfr floorplan targets
 
-# Outline and utilization
-set target_utilization 0.62
-set die_aspect 2.0
+# Outline, fixed at RTL freeze: a 2:1 die at 62% starting utilization
+set outline_width 346.680
+set outline_height 173.340
 set core_margin_x [expr {20 * 0.108}]
 set core_margin_y [expr {8 * 0.27}]
 
@@ -10,6 +10,9 @@ set core_margin_y [expr {8 * 0.27}]
 set east_keepout 20.0
 set macro_halo 2.16
 set center_column_width 40.0
+
+# Signal pins
+set pin_order_file constraints/irbis_cfr.pins
 
 # Taps
 set tap_master TAPCELL_ASAP7_75t_L

@@ -44,12 +44,15 @@ set use [design_utilization $block]
 set recorded [odb::dbDoubleProperty_find $block synthesized_cell_area]
 set synthesized [expr {$recorded eq "NULL" ? [dict get $use cell_area] : [$recorded getValue]}]
 set utilization [expr {100.0 * ($synthesized + [dict get $use tap_area] + [dict get $use macro_area]) / [dict get $use core_area]}]
-verdict [expr {abs($utilization - 100.0 * $target_utilization) <= 1.0}] \
+set target_utilization 62.0
+verdict [expr {abs($utilization - $target_utilization) <= 1.0}] \
     [format "utilization %.2f%% (%.0f%% within a point), %.2f%% with all placed cells" \
-        $utilization [expr {100.0 * $target_utilization}] [dict get $use utilization]]
+        $utilization $target_utilization [dict get $use utilization]]
 set die [$block getDieArea]
-verdict [expr {[$die dx] * 1.0 == $die_aspect * [$die dy]}] \
-    [format "die %.3f x %.3f um, aspect %.4f:1" [um [$die dx]] [um [$die dy]] [expr {double([$die dx]) / [$die dy]}]]
+set outline [list [expr {round($outline_width * $dbu)}] [expr {round($outline_height * $dbu)}]]
+verdict [expr {[list [$die dx] [$die dy]] eq $outline && [$die dx] == 2 * [$die dy]}] \
+    [format "die %.3f x %.3f um, the fixed 2:1 outline %.3f x %.3f um" \
+        [um [$die dx]] [um [$die dy]] $outline_width $outline_height]
 
 # Macros: inside the die, apart, clear of the east keep-out, with rows kept out of their halos
 set macros [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { set inst } else continue }]
@@ -120,27 +123,46 @@ foreach inst $macros {
 }
 verdict [expr {![llength $blind]}] "every macro's pin edge faces a logic channel [lrange $blind 0 3]"
 
-# Pin sides
+# Pins: each on the edge, layer and position that the pin order file gives
+source $root/flow/pin_order.tcl
 set misplaced {}
-foreach term [$block getBTerms] {
-    if {[[$term getNet] getSigType] in {POWER GROUND}} continue
-    set name [$term getName]
-    set box [$term getBBox]
-    if {[string match duc_* $name]} {
-        set ok [expr {[$box xMin] == [$die xMin]}]
-    } elseif {[string match dpd_* $name]} {
-        set ok [expr {[$box xMax] == [$die xMax]}]
-    } else {
-        set ok [expr {[$box yMin] == [$die yMin]}]
+set listed {}
+foreach pin [read_pin_order [file join $root $pin_order_file]] {
+    lassign $pin name edge layer position
+    lappend listed $name
+    set term [$block findBTerm $name]
+    if {$term eq "NULL"} {
+        lappend misplaced "$name (no such port)"
+        continue
     }
-    if {$name eq "clk"} {
-        set ok [expr {$ok && abs(([$box xMin] + [$box xMax] - [$die xMin] - [$die xMax]) / 2) <= [$die dx] / 20}]
+    set boxes {}
+    foreach bpin [$term getBPins] {
+        foreach box [$bpin getBoxes] {
+            lappend boxes $box
+        }
     }
-    if {!$ok} {
-        lappend misplaced $name
+    if {[llength $boxes] != 1} {
+        lappend misplaced "$name ([llength $boxes] shapes)"
+        continue
+    }
+    set box [lindex $boxes 0]
+    set along [expr {$edge in {south north} ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+    set at_edge [dict get [list \
+        west [expr {[$box xMin] == [$die xMin]}] east [expr {[$box xMax] == [$die xMax]}] \
+        south [expr {[$box yMin] == [$die yMin]}] north [expr {[$box yMax] == [$die yMax]}]] $edge]
+    if {!$at_edge || [[$box getTechLayer] getName] ne $layer || $along != round($position * $dbu)} {
+        lappend misplaced [format "%s (%s %s %.3f wanted, %s at %.3f)" $name $edge $layer $position \
+            [[$box getTechLayer] getName] [um $along]]
     }
 }
-verdict [expr {![llength $misplaced]}] "duc_* west, dpd_* east, all else south, clk at the centre [lrange $misplaced 0 3]"
+foreach term [$block getBTerms] {
+    if {[[$term getNet] getSigType] in {POWER GROUND}} continue
+    if {[$term getName] ni $listed} {
+        lappend misplaced "[$term getName] (not in the pin order)"
+    }
+}
+verdict [expr {![llength $misplaced]}] \
+    "[llength $listed] signal pins where $pin_order_file puts them [lrange $misplaced 0 3]"
 
 # Routing layers: signals up to M7, supplies on M8 and M9, reserved tracks and the clock rule in place
 set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
