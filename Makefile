@@ -100,6 +100,10 @@ slvt-share: $(FLOW_DIR)/6_final.v
 layout-picture: $(FLOW_DIR)/6_final.def
 	$(PYTHON_EXE) scripts/layout_picture.py $< $(FLOW_REPORTS)/$(DESIGN)_routed.png
 
+# Cells per unit of the synthesized netlist
+unit-sizes: $(SYNTH_NETLIST)
+	python3 scripts/unit_sizes.py $< 2>&1 | tee $(SYNTH_DIR)/$(DESIGN).units.rpt
+
 # Sign-off: the layout from committed files, the project's own checks, then the sign-off command.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 4
@@ -110,7 +114,7 @@ signoff: back-end slvt-share layout-picture bench scan-shift reset-check equiv-f
 
 FORCE:
 
-.PHONY: synth floorplan place check-floorplan slvt-share layout-picture signoff FORCE
+.PHONY: synth floorplan place check-floorplan slvt-share layout-picture unit-sizes signoff FORCE
 include flow/back_end.mk
 include ci.mk
 include tools/verify.mk
