@@ -388,14 +388,14 @@ gives up to 512 cycles of delay from one single-ported macro.
 Size
 ----
 
-The first synthesis of the full RTL at GENERATORS = 4 gave 167,426 cells, and each generator
-costs about 4,800 cells with its share of inverters. GENERATORS = 2, the nearest to the
-estimate of 84,000 cells within the accepted range, gives 128,840 cells at the first synthesis
-(132,495 after the timing fixes) and 21 SRAMs: 8 generator, 4 delay, 8 capture and the
-library. The rest of the excess over the estimate lies in the peak detectors (about 8,600 cells
-each), the tracker's 128 sums and one inverter behind most flip-flops, because the kit's scan
-flip-flop has only an inverted output. With two generators per lane and stage, up to two pulses
-can overlap per antenna in each stage, and the throughput is unchanged.
+The first synthesis of the full RTL at GENERATORS = 4 gave 167,426 cells, and each added
+generator grows the netlist by about 4,800 cells. GENERATORS = 2, the nearest to the estimate of
+84,000 cells within the accepted range, gives 128,840 cells at the first synthesis (137,209 at
+the frozen RTL) and 21 SRAMs: 8 generator, 4 delay, 8 capture and the library. The rest of the
+excess over the estimate lies in the peak detectors (about 9,600 cells each at the frozen RTL),
+the tracker (about 19,900 cells) and an inverter behind about half of the flip-flops, because
+the kit's scan flip-flop has only an inverted output. With two generators per lane and stage,
+up to two pulses can overlap per antenna in each stage, and the throughput is unchanged.
 
 Floorplan
 ---------

@@ -31,12 +31,16 @@ synth1 and synth2: size
 -----------------------
 
 The first synthesis of the full RTL at GENERATORS = 4 gave 167,426 cells (35,668 flip-flops,
-33,965 inverters, 29 SRAMs), twice the estimate of 84,000. Counting registers by unit showed
-about 4,800 cells per generator, so GENERATORS = 2 (synth2) gives 128,840 cells, the nearest
-to the estimate within the accepted range of 2 to 5. The rest of the excess is the peak
-detector (about 8,600 cells per stage), the tracker's 128 sums (18,400 cells) and one inverter
-behind most flip-flops, because the kit's scan flip-flop has only an inverted output and the
-registers keep their polarity for the equivalence checks. The sizes are in runs/synthesis.rst.
+33,965 inverters, 29 SRAMs), twice the estimate of 84,000. Each added generator grew the netlist
+by about 4,800 cells (4,823 at 52ced23), of which about 4,200 are the generator itself and the
+rest its share of the allocator and combiner, so GENERATORS = 2 (synth2) gives 128,840 cells,
+the nearest to the estimate within the accepted range of 2 to 5. The rest of the excess is the
+peak detector (about 8,600 cells per lane and stage at 52ced23, 9,630 at the frozen RTL), the
+tracker (about 18,000 cells, 19,900 at the frozen RTL) and an inverter behind about half of the
+flip-flops (48%), because the kit's scan flip-flop has only an inverted output and the registers
+keep their polarity for the equivalence checks. The sizes by unit are in runs/synthesis.rst. The
+areas of synth1 and synth2 in the table above are the synthesis reports' figures, which include
+the SRAMs.
 
 place1: placed timing
 ---------------------
