@@ -122,11 +122,58 @@ fixed it (ccf6e10). The next runs caught 24 and then 25 of 30 mutants over all m
 needed) and 18 of 20 in control logic (14 needed). New scenarios then caught three more (2dc914a):
 isolated peaks whose product lies just under a rounding edge of the peak detector, a LAST_ERR
 read of a large stage 2 cancellation, and ring resets with a write in the command FIFO's first
-entry. The count is 27 of 30 and 19 of 20 (signoff4). Four survivors change nothing at the
-ports, so no test was added for them: the capture clock gate held open (power only), an extra
-ping read that is never selected, a reset acknowledge two core cycles early (it reaches the
-ring side at the same ring edge), and the response FIFO's full flag, which the ring protocol
-can never raise, since at most five reads queue against eight entries.
+entry. The count is 27 of 30 and 19 of 20 (signoff4).
+
+Run ``signoff_mut`` repeated the design, bench, coverage and mutants checks at 21ace28, whose
+RTL and testbench are those of signoff4, with ``--only design,bench,coverage,mutants -j 4``. All
+four checks passed in 688 s, and the count is unchanged at 27 of 30 and 19 of 20, with one
+mutant proved equivalent. The same four mutants survive, and none of them changes a port:
+
+======  ============================================  =============================================
+mutant  change                                        why the bench cannot see it
+======  ============================================  =============================================
+1       ``read_late`` stuck at 1 in the enable of     The gate stays open, so the capture's clock
+        the L1 capture's clock gate                   runs while it is idle. Only power changes.
+9       ``ring_request_held[0]`` stuck at 1 in the    The core acknowledges a ring reset at the
+        ring FIFOs                                    edge that clears its pointers, two cycles
+                                                      early. The exchange still ends inside the
+                                                      shortest ring reset, and the ring side
+                                                      resumes at the same ring edge.
+24      ``read_source`` stuck at 0 in the read        Every pong read also reads the ping bank,
+        enable of the L3 capture's ping SRAM          whose data is never selected. A write in the
+                                                      same cycle still takes the port.
+99      ``response_full`` stuck at 0 in the ring      The ring node pops every response in the
+        FIFOs                                         cycle in which it is seen, so the response
+                                                      FIFO never fills and the flag never rises.
+======  ============================================  =============================================
+
+Mutants 1, 9 and 24 could be seen only by assertions on signals inside the design, such as the
+capture's gate enable, the SRAM read enable and the core's acknowledge. The sign-off command's
+design check fails a bench that refers to a signal inside ``dut`` or binds a checker into a
+module (item ``bench/inside``). A trial bench with one hierarchical reference and one ``bind``
+failed that item with both places listed, and neither was kept. The mutant build also flattens
+the design, and its netlist names the SRAM macros, the clock gate cells and some wide registers,
+but none of the enables, pointers or flags above, so a reference to them would not compile
+there. Mutant 99 would survive an assertion of the FIFO's occupancy bound as well, because the
+bound holds with the flag stuck at 0.
+
+Two probes were run on a scratch copy of the RTL and bench outside the repository, in Verilator.
+An assertion that every capture's gate enable is low from 16 cycles after a core reset until
+the next strobe held in all ten runs on the RTL, and failed in all ten with the gate held open.
+With mutant 9 applied, the core's acknowledge rose 1.356 ns early in 37 of its 38 rises in
+``reset_ring`` (the other one waits for the core's own reset at the start), and the ring side
+left its reset at the same ring edges as without it in ``reset_ring``, ``reset_both`` and
+``reset_core``.
+
+No rule was added where the specification is silent. It states that the clock gates stop the
+captures while they are idle and that each gate's enable includes the reset, but it does not
+define when a capture is idle, beyond the plain case of a capture after a core reset and before
+any strobe. It does not require a capture bank to be read only when its data is used. For the
+reset exchange it states that a side clears its pointers only after the peer has acknowledged,
+and the two-cycle lead of the core's acknowledge over its own pointer clear is given in the RTL
+alone, as margin on the crossing paths. The mutants check sets aside a power-saving enable or a
+read that no output uses once its proof finishes, and on this design the proof did not finish
+for mutants 1 and 24.
 
 route3: scan ends, scan_en tree and supply markers
 -------------------------------------------------
