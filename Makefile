@@ -98,7 +98,7 @@ slvt-share: $(FLOW_DIR)/6_final.v
 	python3 scripts/slvt_share.py $< 2>&1 | tee $(FLOW_REPORTS)/slvt_share.rpt
 
 layout-picture: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v
-	$(PYTHON_EXE) scripts/layout_picture.py $< $(FLOW_REPORTS)/$(DESIGN)_routed.png --netlist $(FLOW_DIR)/6_final.v
+	$(PYTHON_EXE) scripts/layout_picture.py $< $(FLOW_REPORTS)/$(DESIGN)_layout.png --netlist $(FLOW_DIR)/6_final.v
 
 # Cells per unit of the synthesized netlist
 unit-sizes: $(SYNTH_NETLIST)

@@ -6,7 +6,7 @@ stages. Each stage finds the peaks above each antenna's threshold and subtracts 
 pulse, shaped into the carrier bands, whose per-carrier weights a background EVM loop steers.
 It is one flat level, `irbis_cfr`, on ASAP7 at 1474.56 MHz with 21 SRAMs at GENERATORS = 2.
 
-![placed cells by lane and stage, with the SRAMs outlined and named](runs/irbis_cfr_routed.png)
+![placed cells by lane and stage, with the SRAMs outlined and named](runs/irbis_cfr_layout.png)
 
 The sign-off command passes on the layout of commit 3f9736a (run `signoff4`: SIGNOFF PASS, 27
 checks passed, none failed). Setup and hold are met in both modes at every corner, and all three
