@@ -47,13 +47,15 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.inputs
 
 $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def: $(FLOW_DIR)/6_final.gds ;
 
-# Rule and clock reports, run afresh on every call. RULE_LAYOUT may name another database or DEF.
+# Rule and clock reports, run afresh on every call. RULE_LAYOUT may name another database or DEF,
+# and CLOCK_LAYOUT another database.
 RULE_LAYOUT ?= $(FLOW_DIR)/6_final.odb
 rule-report: $(if $(filter $(FLOW_DIR)/6_final.odb,$(RULE_LAYOUT)),$(FLOW_DIR)/6_final.odb)
 	CHECK_LAYOUT=$(RULE_LAYOUT) $(PNR_RUN) scripts/rule_report.tcl 2>&1 | tee $(FLOW_REPORTS)/rule_report.log
 
-clock-report: $(FLOW_DIR)/6_final.odb
-	FLOW_CORNERS="slow typical fast" CHECK_LAYOUT=$(FLOW_DIR)/6_final.odb $(PNR_RUN) scripts/clock_report.tcl 2>&1 | tee $(FLOW_REPORTS)/clock_report.log
+CLOCK_LAYOUT ?= $(FLOW_DIR)/6_final.odb
+clock-report: $(if $(filter $(FLOW_DIR)/6_final.odb,$(CLOCK_LAYOUT)),$(FLOW_DIR)/6_final.odb)
+	FLOW_CORNERS="slow typical fast" CHECK_LAYOUT=$(CLOCK_LAYOUT) $(PNR_RUN) scripts/clock_report.tcl 2>&1 | tee $(FLOW_REPORTS)/clock_report.log
 
 # Final timing in each mode, one session a mode
 timing-report: $(FLOW_DIR)/6_final.odb
