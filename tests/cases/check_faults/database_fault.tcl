@@ -1,0 +1,80 @@
+# Faulty database copies for the floorplan and clock checks
+
+set fault $::env(FAULT_CASE)
+set source $::env(FAULT_IN)
+set copy $::env(FAULT_OUT)
+puts "database fault: $fault on a copy of $source"
+read_db $source
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+proc um {value} { expr {double($value) / $::dbu} }
+
+switch $fault {
+    pin_edge {
+        # Move dpd_valid from the east edge to the west edge at the same height
+        set term [$block findBTerm dpd_valid]
+        set box [lindex [[lindex [$term getBPins] 0] getBoxes] 0]
+        set layer [[$box getTechLayer] getName]
+        set old [list [um [$box xMin]] [um [$box yMin]]]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        place_pin -pin_name dpd_valid -layer $layer -location [list 0 [um $y]] \
+            -pin_size [list [um [$box dx]] [um [$box dy]]] -force_to_die_boundary
+        set moved [lindex [[lindex [$term getBPins] 0] getBoxes] 0]
+        puts [format "database fault: dpd_valid on %s moved from (%.3f %.3f) to (%.3f %.3f)" $layer \
+            {*}$old [um [$moved xMin]] [um [$moved yMin]]]
+    }
+    macro_shift {
+        # Shift the first SRAM east by FAULT_SHIFT um, off the place the floorplan gave it
+        set shift [expr {[info exists ::env(FAULT_SHIFT)] ? $::env(FAULT_SHIFT) : 10.0}]
+        set macro {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                set macro $inst
+                break
+            }
+        }
+        if {$macro eq ""} {
+            error "database fault: no macro"
+        }
+        lassign [$macro getLocation] x y
+        $macro setPlacementStatus PLACED
+        $macro setLocation [expr {$x + round($shift * $dbu)}] $y
+        puts [format "database fault: %s (%s) moved from (%.3f %.3f) to (%.3f %.3f)" [$macro getName] \
+            [[$macro getMaster] getName] [um $x] [um $y] [um [lindex [$macro getLocation] 0]] [um $y]]
+    }
+    clock_weak {
+        # Give the clk leaf buffer with the most register clock pins the weakest buffer of its kind
+        set weak [expr {[info exists ::env(FAULT_MASTER)] ? $::env(FAULT_MASTER) : "BUFx2_ASAP7_75t_R"}]
+        set master [[ord::get_db] findMaster $weak]
+        if {$master eq "NULL"} {
+            error "database fault: no master $weak"
+        }
+        set best {}
+        set most 0
+        foreach inst [$block getInsts] {
+            if {![string match clkbuf_leaf_*_clk [$inst getName]]} continue
+            set sinks 0
+            foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+                if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [[$iterm getMTerm] getIoType] eq "INPUT"} {
+                    incr sinks
+                }
+            }
+            if {$sinks > $most} {
+                set most $sinks
+                set best $inst
+            }
+        }
+        if {$best eq ""} {
+            error "database fault: no clk leaf buffer"
+        }
+        set old [[$best getMaster] getName]
+        $best swapMaster $master
+        puts "database fault: [$best getName] with $most clock pins changed from $old to $weak"
+    }
+    default {
+        error "database fault: unknown case $fault"
+    }
+}
+
+write_db $copy
+puts "database fault: wrote $copy"
