@@ -1,5 +1,5 @@
 check_faults: the project's checks on planted faults
-===================================================
+====================================================
 
 Each of the project's own checks was run once on an unchanged input and once on a copy with
 one planted fault. The layout was built with ``make back-end THREADS=4`` from a clean clone at
