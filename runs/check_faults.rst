@@ -90,6 +90,12 @@ on the west edge::
     FAIL  duc_* west, dpd_* east, all else south, clk at the centre dpd_valid
     1 checks failed
 
+Since then the check holds every pin to the committed pin order. In the repeat run below the
+same copy fails as::
+
+    FAIL  214 signal pins where constraints/irbis_cfr.pins puts them {dpd_valid (east M4 78.732 wanted, west M4 78.780 found)}
+    1 checks failed
+
 Macro. The SRAM ``u_builder.u_library.u_macro`` (``fakeram_256x128``) was moved from
 x = 156.060 um to 166.060 um. Its halo then covers rows, and its pin edge no longer faces a
 channel::
@@ -199,6 +205,19 @@ zeroed while they are invalid. Cutting the reset of a register that does hold it
 hand, not in the driver). The check therefore finds a reset fault only where the lost reset
 covers a whole pipeline or the reset tree, as in the first case. It cannot show that any single
 core register lacks its reset.
+
+Repeat run
+----------
+
+The driver was run again at cfcd9d3 on the layout with the committed pin order (the layout of
+the final sign-off run), with the floorplan check's new pin test. It took 2 min 18 s and gave
+the same verdicts::
+
+    check faults: 7 of 7 clean runs passed, 11 of 12 faulty copies failed for the planted reason
+    check faults: not as expected: reset_flop
+
+The clock case changed ``clkbuf_leaf_40_clk`` (41 clock pins) there, and gave 75.1 ps of skew at
+SS. The names and coordinates quoted above are those of the first run.
 
 Not run
 -------

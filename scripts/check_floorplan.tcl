@@ -151,8 +151,11 @@ foreach pin [read_pin_order [file join $root $pin_order_file]] {
         west [expr {[$box xMin] == [$die xMin]}] east [expr {[$box xMax] == [$die xMax]}] \
         south [expr {[$box yMin] == [$die yMin]}] north [expr {[$box yMax] == [$die yMax]}]] $edge]
     if {!$at_edge || [[$box getTechLayer] getName] ne $layer || $along != round($position * $dbu)} {
-        lappend misplaced [format "%s (%s %s %.3f wanted, %s at %.3f)" $name $edge $layer $position \
-            [[$box getTechLayer] getName] [um $along]]
+        set found_edge [expr {[$box xMin] == [$die xMin] ? "west" : [$box xMax] == [$die xMax] ? "east" :
+            [$box yMin] == [$die yMin] ? "south" : [$box yMax] == [$die yMax] ? "north" : "inside"}]
+        set found_along [expr {$found_edge in {south north} ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+        lappend misplaced [format "%s (%s %s %.3f wanted, %s %s %.3f found)" $name $edge $layer $position \
+            $found_edge [[$box getTechLayer] getName] [um $found_along]]
     }
 }
 foreach term [$block getBTerms] {

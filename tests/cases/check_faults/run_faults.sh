@@ -120,7 +120,7 @@ run_check rule_reserved_track fail 'shapes on reserved tracks [1-9]' "$RULE_SHOW
 # Floorplan check on database copies
 echo "check faults: floorplan check"
 make_copy floorplan_pin_edge database_copy pin_edge $FLOW/3_place.odb $OUT/floorplan_pin_edge/copy.odb
-run_check floorplan_pin_edge fail '^FAIL  duc_\* west, dpd_\* east.* dpd_valid' "$FLOORPLAN_SHOW" \
+run_check floorplan_pin_edge fail '^FAIL  .* signal pins where .*dpd_valid \(east M4 [0-9.]* wanted, west' "$FLOORPLAN_SHOW" \
   make check-floorplan "${MAKE_ARGS[@]}" CHECK_LAYOUT=$OUT/floorplan_pin_edge/copy.odb FLOW_REPORTS=$OUT/floorplan_pin_edge
 make_copy floorplan_macro_shift database_copy macro_shift $FLOW/3_place.odb $OUT/floorplan_macro_shift/copy.odb
 run_check floorplan_macro_shift fail '^FAIL  rows clear of .* halos' "$FLOORPLAN_SHOW" \
