@@ -209,7 +209,7 @@ core register lacks its reset.
 Repeat run
 ----------
 
-The driver was run again at cfcd9d3 on the layout with the committed pin order (the layout of
+The driver was run again, with the scripts of the commit that adds this section, on the layout with the committed pin order (the layout of
 the final sign-off run), with the floorplan check's new pin test. It took 2 min 18 s and gave
 the same verdicts::
 
