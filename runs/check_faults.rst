@@ -209,9 +209,9 @@ core register lacks its reset.
 Repeat run
 ----------
 
-The driver was run again, with the scripts of the commit that adds this section, on the layout with the committed pin order (the layout of
-the final sign-off run), with the floorplan check's new pin test. It took 2 min 18 s and gave
-the same verdicts::
+The driver was run again, with the scripts of the commit that adds this section, on the
+layout with the committed pin order (the layout of the final sign-off run), with the floorplan
+check's new pin test. It took 2 min 18 s and gave the same verdicts::
 
     check faults: 7 of 7 clean runs passed, 11 of 12 faulty copies failed for the planted reason
     check faults: not as expected: reset_flop
