@@ -118,3 +118,4 @@ FORCE:
 include flow/back_end.mk
 include ci.mk
 include tools/verify.mk
+include tools/unit.mk
