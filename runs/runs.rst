@@ -114,66 +114,77 @@ Mutants
 -------
 
 The first mutant run could not start: with no mutant on, the workload failed on the RTL as the
-sign-off tools read it, 9,572 samples off by 1 or 2 LSB. Substituting the reader's version of
-each unit into the Verilator bench found the pulse builder, and a probe showed its center gain
-at 5,000 where 15,000 was right: the library's read-modify-write, a variable part-select write
-in a combinational block, lost the other carriers of the word in that reader. Constant lanes
-fixed it (ccf6e10). The next runs caught 24 and then 25 of 30 mutants over all modules (26
-needed) and 18 of 20 in control logic (14 needed). New scenarios then caught three more (2dc914a):
-isolated peaks whose product lies just under a rounding edge of the peak detector, a LAST_ERR
-read of a large stage 2 cancellation, and ring resets with a write in the command FIFO's first
-entry. The count is 27 of 30 and 19 of 20 (signoff4).
+sign-off tools read it, 9,572 samples off by 1 or 2 LSB. The library's read-modify-write of a
+variable part-select in a combinational block lost the other carriers of the word in the pulse
+builder, and constant lanes fixed it (ccf6e10). New scenarios then raised the count from 25 to
+27 of 30 over all modules (26 needed) and from 18 to 19 of 20 in control logic (14 needed)
+(2dc914a). Run ``signoff_mut`` repeated the design, bench, coverage and mutants checks at
+21ace28 with ``--only design,bench,coverage,mutants -j 4`` and got the same count in 688 s.
 
-Run ``signoff_mut`` repeated the design, bench, coverage and mutants checks at 21ace28, whose
-RTL and testbench are those of signoff4, with ``--only design,bench,coverage,mutants -j 4``. All
-four checks passed in 688 s, and the count is unchanged at 27 of 30 and 19 of 20, with one
-mutant proved equivalent. The same four mutants survive, and none of them changes a port:
+Four mutants survive the sign-off bench, and none of them changes a port. That bench may not
+refer to a signal inside the design (item ``bench/inside`` of the design check), so each one is
+now caught by a unit testbench in tb/unit/ that drives its unit directly and checks the unit's
+internal signals. ``make unit-tests`` runs both benches in about 2 s, and ``make test`` runs it.
+The benches are outside the sign-off bench and design.json, so the sign-off count stays at 27 of
+30 and 19 of 20.
 
-======  ============================================  =============================================
-mutant  change                                        why the bench cannot see it
-======  ============================================  =============================================
-1       ``read_late`` stuck at 1 in the enable of     The gate stays open, so the capture's clock
-        the L1 capture's clock gate                   runs while it is idle. Only power changes.
-9       ``ring_request_held[0]`` stuck at 1 in the    The core acknowledges a ring reset at the
-        ring FIFOs                                    edge that clears its pointers, two cycles
-                                                      early. The exchange still ends inside the
-                                                      shortest ring reset, and the ring side
-                                                      resumes at the same ring edge.
-24      ``read_source`` stuck at 0 in the read        Every pong read also reads the ping bank,
-        enable of the L3 capture's ping SRAM          whose data is never selected. A write in the
-                                                      same cycle still takes the port.
-99      ``response_full`` stuck at 0 in the ring      The ring node pops every response in the
-        FIFOs                                         cycle in which it is seen, so the response
-                                                      FIFO never fills and the flag never rises.
-======  ============================================  =============================================
+======  ============================  =============================  ==============================
+mutant  change                        why the sign-off bench misses  unit check that fails
+======  ============================  =============================  ==============================
+1       ``read_late`` stuck at 1 in   The capture's clock runs       capture_tb, GATE OPEN WHILE
+        the enable of the L1          while it is idle. Only power   IDLE: the enable is low while
+        capture's clock gate          changes.                       the capture is idle
+9       ``ring_request_held[0]``      The core acknowledges a ring   ring_cdc_tb, ACKNOWLEDGE
+        stuck at 1 in the ring FIFOs  reset at the edge that clears  BEFORE CLEAR: a side's
+                                      its pointers, two cycles       pointers are cleared at an
+                                      early, and the exchange still  edge before the one that
+                                      ends in the shortest ring      raises its acknowledge
+                                      reset.
+24      ``read_source`` stuck at 0    Every pong read also reads     capture_tb, BANK READ UNUSED:
+        in the read enable of the L3  the ping bank, whose data is   a bank is read only in the
+        capture's ping SRAM           never selected.                cycle after a read of that
+                                                                     bank
+99      ``response_full`` stuck at 0  The ring node pops every       ring_cdc_tb, RESPONSE FULL:
+        in the ring FIFOs             response as soon as it is      with the ring side's pops
+                                      seen, so the FIFO never        stopped, the flag rises with
+                                      fills.                         the eighth entry
+======  ============================  =============================  ==============================
 
-Mutants 1, 9 and 24 could be seen only by assertions on signals inside the design, such as the
-capture's gate enable, the SRAM read enable and the core's acknowledge. The sign-off command's
-design check fails a bench that refers to a signal inside ``dut`` or binds a checker into a
-module (item ``bench/inside``). A trial bench with one hierarchical reference and one ``bind``
-failed that item with both places listed, and neither was kept. The mutant build also flattens
-the design, and its netlist names the SRAM macros, the clock gate cells and some wide registers,
-but none of the enables, pointers or flags above, so a reference to them would not compile
-there. Mutant 99 would survive an assertion of the FIFO's occupancy bound as well, because the
-bound holds with the flag stuck at 0.
+The specification is silent on part of what these checks ask, and the benches take the
+following rules, none of which contradicts it:
 
-Two probes were run on a scratch copy of the RTL and bench outside the repository, in Verilator.
-An assertion that every capture's gate enable is low from 16 cycles after a core reset until
-the next strobe held in all ten runs on the RTL, and failed in all ten with the gate held open.
-With mutant 9 applied, the core's acknowledge rose 1.356 ns early in 37 of its 38 rises in
-``reset_ring`` (the other one waits for the core's own reset at the start), and the ring side
-left its reset at the same ring edges as without it in ``reset_ring``, ``reset_both`` and
-``reset_core``.
+- The clock gates stop the captures while they are idle, but idle is not defined. The bench
+  takes a capture as idle when no carrier is pending, no window is filling, and no strobe, read
+  or release came in that cycle or the two before it, because a read's data reaches the SRAM
+  wrapper's register two cycles after the registered address. In reset the enable must be high.
+- No rule says that a bank is read only when its data is used. The bench asks it as a user of a
+  single-ported SRAM would, and also that every read enables its own bank.
+- A side clears its own pointers only after the peer has acknowledged that it has stopped, and
+  either reset empties both FIFOs, but no lead of the acknowledging side's pointer clear over its
+  acknowledge is given. The bench asks for one edge, the least that keeps the order when both
+  cross on paths bounded to one core period, as the functional constraints bound them. The RTL
+  gives two edges on the core side and one on the ring side. The bench also checks that a side
+  clears pointers only while the peer is stopped, and in its own reset only once the peer's
+  acknowledge is high, and that no entry outlives a reset.
+- The eight-entry FIFOs are checked as any FIFO: full at exactly eight entries while the reader
+  is stopped, no push taken while full, none lost while there is room, and the data in order.
 
-No rule was added where the specification is silent. It states that the clock gates stop the
-captures while they are idle and that each gate's enable includes the reset, but it does not
-define when a capture is idle, beyond the plain case of a capture after a core reset and before
-any strobe. It does not require a capture bank to be read only when its data is used. For the
-reset exchange it states that a side clears its pointers only after the peer has acknowledged,
-and the two-cycle lead of the core's acknowledge over its own pointer clear is given in the RTL
-alone, as margin on the crossing paths. The mutants check sets aside a power-saving enable or a
-read that no output uses once its proof finishes, and on this design the proof did not finish
-for mutants 1 and 24.
+``make unit-tests-mutants`` at 398ad4b ran both benches on the RTL, which passed, and then
+``tests/cases/unit_mutants/unit_mutants.sh``. The script copies rtl/ under build/unit_mutants/,
+applies one change as the sign-off run's mutants.csv gives it, refuses a change that alters
+another number of lines, and runs the unit's bench on the copy, which must fail with the
+check's message. All four were caught, in 9 s for the whole target. The first failing lines::
+
+    mutant 1:  GATE OPEN WHILE IDLE: gate_enable high while the capture is idle at cycle 28
+    mutant 9:  ACKNOWLEDGE BEFORE CLEAR: the core acknowledged before an edge had cleared its
+               pointers at 1211.247 ns
+    mutant 24: BANK READ UNUSED: ping bank read with no read of it at cycle 878
+    mutant 99: RESPONSE FULL: response_full 0 with 8 entries at 865.467 ns
+               RESPONSE ACCEPTED WHILE FULL: response 51400000 accepted with 8 entries at 865.467 ns
+
+The sign-off mutants check was not repeated, since nothing that it reads changed, and
+``--only design,bench`` passed at 398ad4b. The checks name internal signals, so a rename in the
+RTL stops a bench at compile time, which fails the target.
 
 route3: scan ends, scan_en tree and supply markers
 -------------------------------------------------

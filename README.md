@@ -56,7 +56,8 @@ run. signoff/pending is empty.
 Open or left as they are:
 - The size is 1.9 times the 84,000-cell estimate in placed cells; see runs/runs.rst and the
   specification's section Size.
-- Four mutants survive. They change nothing at the ports (runs/runs.rst, section Mutants).
+- Four mutants survive the sign-off bench. They change nothing at the ports, and the unit
+  benches of tb/unit/ catch each of them (runs/runs.rst, section Mutants).
 - The routed netlist's equivalence check holds `scan_en` at 0 and leaves `scan_out` off, so the
   chains are checked only by the scan shift simulation. On a faulty netlist the checker gave no
   answer within its budget (exit 2) rather than a difference, which the target counts as a
@@ -70,12 +71,14 @@ report, a review or a failing test.
 ## Building and testing
 
 The test command is `make test` (CI runs it through `.ci/run`). It regenerates the vectors and
-compares them, runs the sign-off command's lock, design, bench, coverage and mutant checks,
-builds the layout from synthesis to GDS, checks the floorplan, the routed results against
-signoff/pending and the constraints on the placed layout, proves the synthesized and the routed
-netlist equal to the RTL, and runs the scan shift and reset checks on the routed netlist.
+compares them, runs the unit benches and the sign-off command's lock, design, bench, coverage
+and mutant checks, builds the layout from synthesis to GDS, checks the floorplan, the routed
+results against signoff/pending and the constraints on the placed layout, proves the synthesized
+and the routed netlist equal to the RTL, and runs the scan shift and reset checks on the routed
+netlist.
 `make back-end` alone builds the layout (about three minutes on 8 threads), and `make bench`
-runs the testbench.
+runs the testbench. `make unit-tests` runs the unit benches of the capture and the ring FIFOs,
+and `make unit-tests-mutants` shows that they fail on each mutant that the sign-off bench misses.
 
 `make signoff` builds everything from committed files to GDS, runs the project's checks (rule,
 clock, SLVT, layout picture, bench, scan shift, reset check, routed equivalence) and then the
@@ -94,7 +97,7 @@ equivalence tools, which tools/README.rst names with their versions and the step
 |---|---|
 | doc/ | specification (plan.rst), interface.rst, design_review.rst |
 | rtl/ | RTL, one module per file |
-| tb/ | testbench and the corrected SRAM and clock gate models for simulation |
+| tb/ | testbench, unit benches (tb/unit/) and the corrected SRAM and clock gate models for simulation |
 | model/ | reference model and vector generator |
 | tests/cases/ | generated vectors, one folder per bench run |
 | constraints/ | SDC for modes func and shift |
