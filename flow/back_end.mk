@@ -62,6 +62,14 @@ timing-report: $(FLOW_DIR)/6_final.odb
 	TIMING_MODE=func $(PNR_RUN) flow/timing_report.tcl 2>&1 | tee $(FLOW_REPORTS)/6_final.func.log
 	TIMING_MODE=shift $(PNR_RUN) flow/timing_report.tcl 2>&1 | tee $(FLOW_REPORTS)/6_final.shift.log
 
+# Twenty worst setup and hold endpoints in mode func, one corner a session. PATHS_SPEF_DIR may name
+# a folder with sign-off's SS.spef and FF.spef.
+worst-paths: $(FLOW_DIR)/6_final.odb
+	FLOW_CORNERS=slow $(if $(PATHS_SPEF_DIR),PATHS_SPEF=$(PATHS_SPEF_DIR)/SS.spef) $(PNR_RUN) scripts/worst_paths.tcl 2>&1 | \
+	  tee $(FLOW_REPORTS)/worst_paths.slow.log
+	FLOW_CORNERS=fast $(if $(PATHS_SPEF_DIR),PATHS_SPEF=$(PATHS_SPEF_DIR)/FF.spef) $(PNR_RUN) scripts/worst_paths.tcl 2>&1 | \
+	  tee $(FLOW_REPORTS)/worst_paths.fast.log
+
 # Back-end targets
 cts: $(FLOW_DIR)/4_cts.odb
 grt: $(FLOW_DIR)/5_1_grt.odb
@@ -70,4 +78,4 @@ eco: $(FLOW_DIR)/6_1_eco.odb
 final: $(FLOW_DIR)/6_final.gds
 back-end: final timing-report rule-report clock-report
 
-.PHONY: cts grt route eco final back-end timing-report rule-report clock-report
+.PHONY: cts grt route eco final back-end timing-report rule-report clock-report worst-paths

@@ -1,0 +1,28 @@
+# Worst setup and hold paths at one corner
+
+set root [file dirname [file dirname [file normalize [info script]]]]
+source $root/flow/setup.tcl
+
+# Read the final database with one mode's constraints, on the parasitics given or our own extraction
+set mode [expr {[info exists ::env(TIMING_MODE)] ? $::env(TIMING_MODE) : "func"}]
+set corner [lindex $flow_corners 0]
+if {[llength $flow_corners] != 1} {
+    error "load one corner at a time (FLOW_CORNERS), not $flow_corners"
+}
+set ::clock_tree_built 1
+read_db $results/6_final.odb
+read_sdc [file join $root constraints irbis_cfr.$mode.sdc]
+set_parasitics
+set spef [expr {[info exists ::env(PATHS_SPEF)] ? $::env(PATHS_SPEF) : "$results/6_final.spef"}]
+read_spef -corner $corner $spef
+puts "timing $mode at $corner on $spef"
+
+# Write the twenty worst endpoints of each kind, in full and as a list
+set prefix $reports/worst_paths.$mode.$corner
+foreach {kind delay} {setup max hold min} {
+    report_checks -path_delay $delay -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+        -fields {slew cap fanout} -digits 1 > $prefix.$kind.rpt
+    report_checks -path_delay $delay -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+        -format end > $prefix.$kind.ends.rpt
+    puts "wrote $prefix.$kind.rpt"
+}
