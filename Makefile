@@ -109,13 +109,14 @@ unit-sizes: $(SYNTH_NETLIST)
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
 
-signoff: back-end slvt-share layout-picture bench scan-shift reset-check equiv-final
+signoff: back-end views slvt-share layout-picture bench scan-shift reset-check equiv-final
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 FORCE:
 
 .PHONY: synth floorplan place check-floorplan slvt-share layout-picture unit-sizes signoff FORCE
 include flow/back_end.mk
+include flow/views.mk
 include ci.mk
 include tools/verify.mk
 include tools/unit.mk

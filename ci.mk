@@ -20,7 +20,7 @@ early-check: $(FLOW_DIR)/3_place.odb
 flow-gate: back-end
 	python3 scripts/flow_gate.py $(FLOW_REPORTS) signoff/pending
 
-test: model-check unit-tests function-check back-end check-floorplan flow-gate early-check equiv-synth equiv-final scan-shift reset-check
+test: model-check unit-tests function-check back-end check-floorplan flow-gate early-check views equiv-synth equiv-final scan-shift reset-check
 	@echo "ci: every step passed"
 
 .PHONY: model-check function-check early-check flow-gate test
