@@ -1,0 +1,204 @@
+irbis-cfr integration
+=====================
+
+``irbis_cfr`` is one flat hard block of 346.680 by 173.340 um on ASAP7, with signals on M1 to M7
+and its supply grid on M8 and M9. You integrate it from the views that ``make views`` writes to
+``build/views`` from the routed database that ``make back-end`` rebuilds. ``MANIFEST.txt`` in that
+folder gives the commit, the database and the size and sha256 of every view. The figures below
+come from run views1 (commit 7b2a0ee, the layout of route4) unless another run is named.
+
+==================================  ===========================================================
+view                                content
+==================================  ===========================================================
+``gds/irbis_cfr.gds``               merged layout as sign-off reads it, with the SRAMs as black
+                                    boxes
+``lef/irbis_cfr.lef``               abstract with the outline, signal pins, supply pins on M9 and
+                                    obstructions on M1 to M8 that leave the reserved tracks open
+``lib/irbis_cfr_CORNER.lib``        timing model of the functional mode at ``slow``, ``typical``
+                                    and ``fast``
+``netlist/irbis_cfr.v``             routed netlist without fill, tap and decap cells
+``netlist/irbis_cfr.physical.v``    routed netlist with every cell and the supply connections
+``spef/irbis_cfr.spef``             extracted parasitics, which serve every corner because the kit
+                                    has one set of extraction rules
+``sdc/irbis_cfr.MODE.CORNER.sdc``   stand-alone constraints of modes ``func`` and ``shift`` at each
+                                    corner
+``pins.txt``                        every signal pin with its direction, edge, layer and centre
+``clock_insertion.txt``             clock insertion delay per clock and corner
+``scan_chains.txt``                 scan chains
+``reports/``                        rule report, reserved track check of the abstract and the
+                                    comparison of the timing models with the block
+==================================  ===========================================================
+
+Outline and pins
+----------------
+
+The outline is a 2:1 rectangle with its long side east-west. Its origin is the lower left
+corner. Every pin lies on an edge, with the clock pin ``clk`` at the south centre
+(173.340, 0.042).
+
+=====  =====  =====  ===================================================================
+edge   layer  pins   ports
+=====  =====  =====  ===================================================================
+west   M4     65     ``duc_valid``, ``duc_data``
+east   M4     86     ``dpd_valid``, ``dpd_data``, ``dpd_thr_valid``, ``dpd_thr_sel``,
+                     ``dpd_thr_value``
+south  M5     63     ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_in_*``,
+                     ``ring_out_*``, ``sym_strobe``, ``scan_en``, ``scan_in``, ``scan_out``
+=====  =====  =====  ===================================================================
+
+Every input expects a driver as strong as ``BUFx2_ASAP7_75t_R``, and every output was timed
+into 4 fF.
+
+Supply
+------
+
+The block's supply pins are its M9 straps. Each rail has straps of 1.6 um width at a pitch of
+10.24 um, which run from y = 2.151 to 171.189 um:
+
+======  ======  ===================================
+rail    straps  first strap, left edge
+======  ======  ===================================
+VSS     34      x = 3.36 um
+VDD     33      x = 8.48 um
+======  ======  ===================================
+
+Your grid must meet the straps on M9 or from the layer above. Place the block so that your own M9 straps of the same net lie over these pins, or run your straps
+on across the block at these positions. M8 carries the block's own mesh and is obstructed in the
+abstract, so you cannot route your M8 over the block.
+
+The block's static drop, measured with ideal sources at its M9 pins, is 0.73% on VDD (5.13 mV)
+and 0.73% on VSS (5.10 mV) in run signoff4, with the SRAMs at the estimated 2, 3 and 5 mW of the
+locked limits. The drops of the two levels add, and the limit is 2% per rail in all. Your grid
+must therefore hold its own drop to the block's M9 pins to 1.27% per rail, about 8.9 mV at 0.7 V.
+
+Reserved tracks
+---------------
+
+One track in four on M6 and M7 is kept free of the block's metal over the whole die for your
+feedthroughs, and the abstract leaves these tracks open:
+
+=====  ===========  =================================  =====
+layer  direction    reserved track centres             count
+=====  ===========  =================================  =====
+M6     east-west    y = 0.016 + 0.256 k um             677
+M7     north-south  x = 0.016 + 0.256 k um             1,355
+=====  ===========  =================================  =====
+
+The open band around each centre is 0.096 um wide, which is one wire of the minimum width
+(0.032 um) with its spacing on each side. On these tracks you may route signal wires of the
+minimum width straight across the block, and change between M6 and M7 where two reserved tracks
+cross. You may not use wide wires, clock rules with double width or spacing, supply wires, or vias
+down to M5 or up to M8 inside the outline, because those layers are obstructed. Place the block
+so that your M6 and M7 track grids pass through these centres. ``reports/track_check.txt`` shows
+that no obstruction of the abstract reaches into an open band.
+
+Clocks
+------
+
+The clocks enter at the south edge. ``clk`` runs at 678.168 ps and ``ring_clk`` at 10 ns, and the
+two are asynchronous to each other. The insertion delay from each clock pin to the block's
+registers and SRAMs, midway between early and late arrival with the 5% derates, is in ps:
+
+=======  ========  =====  =====  =====  ==============
+corner   clock     min    mean   max    SRAMs
+=======  ========  =====  =====  =====  ==============
+slow     clk       249.2  258.4  274.6  224.9 to 259.8
+typical  clk       184.7  194.6  210.0  171.0 to 197.3
+fast     clk       148.6  159.4  174.3  140.5 to 162.4
+slow     ring_clk  106.0  110.2  111.6
+typical  ring_clk   76.2   79.3   80.6
+fast     ring_clk   60.0   62.3   63.8
+=======  ========  =====  =====  =====  ==============
+
+The port budgets count from the mean arrival at the registers. Balance your tree so that the
+registers that exchange data with the block are clocked at the block's mean arrival, which means
+that your clock must reach the block's ``clk`` pin earlier than those registers by the mean in
+the table at each corner. Because the block's insertion delay and yours scale differently between
+corners, time the top with the timing model of each corner rather than with one fixed offset.
+
+Port budgets
+------------
+
+The budgets are specified in the interface document (*irbis-cfr interface*, section Ports) and
+count from the mean clock arrival at the block's registers:
+
+=========================================================  ========  ===============
+ports                                                      clock     budget
+=========================================================  ========  ===============
+``duc_valid``, ``duc_data``                                clk       input 270 ps
+``dpd_thr_valid``, ``dpd_thr_sel``, ``dpd_thr_value``      clk       input 441 ps
+``dpd_valid``, ``dpd_data``                                clk       output 441 ps
+``sym_strobe``                                             clk       input 340 ps
+``ring_in_valid``, ``ring_in_data``                        ring_clk  input 4.5 ns
+``ring_out_valid``, ``ring_out_data``                      ring_clk  output 4.5 ns
+``scan_in[14:0]``, ``scan_out[14:0]``                      clk       half the period
+``scan_in[15]``, ``scan_out[15]``                          ring_clk  half the period
+=========================================================  ========  ===============
+
+The SDC views state these budgets as plain numbers against the clock pins. Each input delay is
+its budget plus the mean arrival at that corner, and each output delay its budget less it, so use
+the file of the corner that you time. Every exception carries its reason in the file. Both resets
+and the paths between ``clk`` and ``ring_clk`` are bounded to one core period
+(``set_max_delay -ignore_clock_latency``) without a hold check, because each ends in a
+synchronizer.
+
+The timing models hold the block's 5% derates in their setup and hold checks, but not in their
+delay arcs. Keep your usual 5% derates on the model's instance, or its clock-to-output is about
+5% optimistic late and pessimistic early (17.9 ps on ``dpd_data`` at the slow corner in run
+views1). With the derates kept, the models agree with the routed block within 0.3 ps at the
+ports compared in run views1.
+
+Resets
+------
+
+Both resets are asynchronous, active low and synchronized inside the block
+(*irbis-cfr interface*, section Resets):
+
+==============  ==================================  ==========================================
+reset           minimum length                      while asserted
+==============  ==================================  ==========================================
+``rst_n``       60 ns (6 ``ring_clk`` cycles)       ``dpd_valid`` low, ring frames for the
+                                                    node return IN_RESET
+``ring_rst_n``  80 ns (8 ``ring_clk`` cycles)       ``ring_out_valid`` low, data path runs
+==============  ==================================  ==========================================
+
+After a core reset the DUC must hold ``duc_valid`` low until at least 16 ``clk`` cycles after
+``rst_n`` rises, and must then start with antenna 0 (*irbis-cfr specification*, section Sample
+order).
+
+Scan
+----
+
+In mode ``shift`` both clock pins carry a 100 MHz shift clock and ``scan_en`` is high. In
+functional operation ``scan_en`` must be held low, and every ``scan_out`` is then low. The chains
+are (``scan_chains.txt``):
+
+========  ================  =================  ========  ==============
+chain     scan_in           scan_out           clock     length
+========  ================  =================  ========  ==============
+c = 0-14  ``scan_in[c]``    ``scan_out[c]``    clk       2,146 or 2,147
+15        ``scan_in[15]``   ``scan_out[15]``   ring_clk  539
+========  ================  =================  ========  ==============
+
+No chain crosses a clock domain, so no lockup latch is needed at the ends. The shift constraints
+give the scan ports half the shift period.
+
+Estimates
+---------
+
+The SRAMs have a typical view only, which the block uses at every corner with a 10% derate
+(*irbis-cfr specification*, section Memories). Every timing figure that includes an SRAM path,
+and the models' SRAM-related arcs, are therefore estimates. The block's power in run signoff4
+(146.2 mW on the workload at TT) takes each SRAM's power as its view states it (86.1 mW of the
+total), and the static drop takes the estimated 2, 3 and 5 mW per SRAM. The SRAMs are black boxes
+in the GDS, the DRC and the LVS.
+
+Not checked
+-----------
+
+The abstract was read back by the layout tool, but no top-level placement or route has used it.
+The timing models were compared with the block only at 12 ports and only under the block's own
+constraints. The models cover the functional mode alone, so ``scan_out`` has no arcs in them and
+shift timing is not modelled. The shift SDC uses the insertion delay measured with the functional
+constraints. The block's drop was measured with ideal sources at its pins, so the drop of your
+grid has not been analysed with it.

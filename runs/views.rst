@@ -1,0 +1,124 @@
+views1: hand-off views of the route4 layout
+===========================================
+
+``make back-end THREADS=4`` was run in a clean clone at 21ace28 and gave the layout of route4 again
+(its DEF has the same sha256, setup WNS +16.3 ps and hold WNS +2.9 ps). ``make views THREADS=4``
+was then run at 7b2a0ee and wrote 20 views to ``build/views`` in 66 s, including the rule report
+that it runs first. Every session loads one corner. The longest steps were:
+
+=============================================  ========
+step                                           time
+=============================================  ========
+netlists, extraction, stock abstracts, pins    6.6 s
+clock tree, per corner                         5.5 to 6.0 s
+timing model and the block's port timing       8.5 to 9.7 s
+scan chain table                               1.6 s
+every other step                               under 1 s
+=============================================  ========
+
+Abstract
+--------
+
+A stock abstract blocks M6 and M7 with one rectangle each over the whole die, so the top could
+not use a single reserved track. The track check (``scripts/check_abstract.py``) fails on it::
+
+    track check: build/views_work/stock.lef, 189603 obstruction shapes
+    track check: M6 677 reserved tracks, 1 obstructions, 677 within 0.048 um of a reserved track's centre
+    track check:   track at 0.016 um under (0.000 0.000) (346.680 173.088)
+    track check: M7 1355 reserved tracks, 1 obstructions, 1355 within 0.048 um of a reserved track's centre
+    track check:   track at 0.016 um under (0.000 0.000) (346.656 173.340)
+    track check: FAIL, 2032 overlaps of obstructions with reserved tracks
+
+The abstract of ``make views`` takes the pins of the stock writer, keeps the supply pins on M9
+alone, blocks M1 to M5 and M8 over the die, and blocks M6 and M7 in strips. Each strip stops
+0.048 um (half the wire width plus the spacing) short of a reserved track's centre::
+
+    track check: build/views/lef/irbis_cfr.lef, 2037 obstruction shapes
+    track check: M6 677 reserved tracks, 677 obstructions, 0 within 0.048 um of a reserved track's centre
+    track check: M7 1355 reserved tracks, 1354 obstructions, 0 within 0.048 um of a reserved track's centre
+    track check: PASS
+
+The check also failed, as it should, on a copy with one M6 strip moved 0.014 um towards its
+track, on a settings file whose period could not be read, and on a missing abstract.
+
+Timing model
+------------
+
+Each model was written in a session with one corner loaded, on the extraction of
+``make views``, from the functional constraints with the port budgets as numbers and without the
+driving cell. The block's own port timing was taken in the same session with
+``report_checks``. The model was then timed under a wrapper with the same constraints, derates
+included. Setup and hold are given from the clock edge at the clock port (a negative setup lets
+the data arrive after that edge), clock-to-output as the arrival at the port, all in ps. The
+difference is the model less the block.
+
+====================  ======================  ========  =======  ========  =======  ========  =======
+port                  check                   SS block  SS diff  TT block  TT diff  FF block  FF diff
+====================  ======================  ========  =======  ========  =======  ========  =======
+``duc_data[0]``       setup                      -15.4     +0.0     -30.5     +0.0     -35.8     +0.0
+``duc_data[0]``       hold                       133.0     +0.0     118.1     +0.0     111.6     +0.0
+``duc_data[63]``      setup                      -31.6     +0.0     -41.0     +0.0     -42.6     +0.0
+``duc_data[63]``      hold                       143.8     +0.0     124.3     +0.0     115.1     +0.0
+``dpd_thr_sel[0]``    setup                      -55.0     +0.0     -43.2     +0.0     -36.3     +0.0
+``dpd_thr_sel[0]``    hold                       163.5     +0.0     132.1     +0.0     114.5     +0.0
+``dpd_thr_sel[3]``    setup                     -101.4     +0.0     -71.1     +0.0     -54.3     +0.0
+``dpd_thr_sel[3]``    hold                       202.3     +0.0     153.9     +0.0     126.3     +0.0
+``sym_strobe[0]``     setup                      -33.2     +0.0     -40.5     +0.0     -41.0     +0.0
+``sym_strobe[0]``     hold                       144.3     +0.0     126.3     +0.0     115.8     +0.0
+``sym_strobe[7]``     setup                      -10.5     +0.0     -26.4     +0.0     -31.7     +0.0
+``sym_strobe[7]``     hold                       129.4     +0.0     113.5     +0.0     106.9     +0.0
+``ring_in_data[0]``   setup                      322.5     +0.0     306.0     +0.0     300.6     +0.0
+``ring_in_data[0]``   hold                        31.0     +0.0      35.5     +0.0      36.2     +0.0
+``ring_in_data[7]``   setup                      325.0     +0.0     308.0     +0.0     301.8     +0.0
+``ring_in_data[7]``   hold                        28.8     +0.0      34.1     +0.0      35.1     +0.0
+``dpd_data[0]``       clock-to-output, late      381.0     +0.3     284.2     +0.1     230.5     +0.2
+``dpd_data[0]``       clock-to-output, early     324.3     -0.1     244.5     +0.0     198.9     +0.0
+``dpd_data[63]``      clock-to-output, late      378.1     +0.3     281.1     +0.2     227.2     +0.1
+``dpd_data[63]``      clock-to-output, early     321.7     -0.1     241.5     +0.0     195.8     +0.0
+``ring_out_data[0]``  clock-to-output, late      241.3     +0.2     170.3     +0.2     128.6     +0.2
+``ring_out_data[0]``  clock-to-output, early     209.1     -0.1     147.6     +0.0     112.0     +0.0
+``ring_out_data[7]``  clock-to-output, late      242.5     +0.2     170.9     +0.1     128.7     +0.2
+``ring_out_data[7]``  clock-to-output, early     210.2     +0.0     148.1     +0.0     112.2     -0.1
+====================  ======================  ========  =======  ========  =======  ========  =======
+
+The model's setup and hold checks already hold the block's 5% derates, but its delay arcs do not.
+With the derates removed at the top, every clock-to-output was off by about 5% and the comparison
+failed (24 of 72 figures beyond its 2 ps limit)::
+
+    slow     dpd_data[0]       clk       clock_to_output_max      381.0     363.1       -17.9
+    slow     dpd_data[0]       clk       clock_to_output_min      324.3     341.3       +17.0
+    fast     dpd_data[0]       clk       clock_to_output_max      230.5     219.7       -10.8
+    model check: ERROR 24 of 72 figures differ by more than 2.0 ps
+
+The top must therefore apply its usual 5% derates to the model's arcs. A fast model written in
+one session with the slow and fast corners both loaded, with the fast corner named, matched the
+fast block within 0.2 ps in this run. The views keep one corner a session all the same.
+
+Clock insertion delay
+---------------------
+
+From ``clock_insertion.txt``, in ps from the clock port, midway between early and late arrival:
+
+========  ========  ==============  ==============  ==============
+corner    clock     registers min   mean            max
+========  ========  ==============  ==============  ==============
+SS        clk       249.2           258.4           274.6
+TT        clk       184.7           194.6           210.0
+FF        clk       148.6           159.4           174.3
+SS        ring_clk  106.0           110.2           111.6
+TT        ring_clk  76.2            79.3            80.6
+FF        ring_clk  60.0            62.3            63.8
+========  ========  ==============  ==============  ==============
+
+The 21 SRAM clock pins are reached earlier, at 224.9 to 259.8 ps (SS), 171.0 to 197.3 ps (TT)
+and 140.5 to 162.4 ps (FF).
+
+Not checked
+-----------
+
+The abstract was read back by the layout tool (216 pins, 2,037 obstructions), but it was not
+used in a top-level placement or route. The models were timed only under a wrapper with the
+block's own constraints, at 12 ports. The models describe the functional mode, in which
+``scan_out`` is constant, so those pins have no arcs and shift timing is not modelled. The shift
+SDC takes the clock arrival measured with the functional constraints, since the tree is the same.
+The kit has one set of extraction rules, so one SPEF serves every corner.

@@ -74,8 +74,9 @@ The test command is `make test` (CI runs it through `.ci/run`). It regenerates t
 compares them, runs the unit benches and the sign-off command's lock, design, bench, coverage
 and mutant checks, builds the layout from synthesis to GDS, checks the floorplan, the routed
 results against signoff/pending and the constraints on the placed layout, proves the synthesized
-and the routed netlist equal to the RTL, and runs the scan shift and reset checks on the routed
-netlist.
+and the routed netlist equal to the RTL, runs the scan shift and reset checks on the routed
+netlist, and writes the hand-off views. `make views` alone writes them from the routed database
+to `build/views/` (about a minute), and doc/integration.rst tells you how to use them.
 `make back-end` alone builds the layout (about three minutes on 8 threads), and `make bench`
 runs the testbench. `make unit-tests` runs the unit benches of the capture and the ring FIFOs,
 and `make unit-tests-mutants` shows that they fail on each mutant that the sign-off bench misses.
@@ -95,7 +96,7 @@ equivalence tools, which tools/README.rst names with their versions and the step
 
 | folder | contents |
 |---|---|
-| doc/ | specification (plan.rst), interface.rst, design_review.rst |
+| doc/ | specification (plan.rst), interface.rst, design_review.rst, integration.rst |
 | rtl/ | RTL, one module per file |
 | tb/ | testbench, unit benches (tb/unit/) and the corrected SRAM and clock gate models for simulation |
 | model/ | reference model and vector generator |
