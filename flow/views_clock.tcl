@@ -16,11 +16,11 @@ set_parasitics
 read_spef -corner $corner $views/spef/irbis_cfr.spef
 puts "views: $corner session loaded in [expr {([clock milliseconds] - $start) / 1000.0}] s"
 
-# Return the arrival of a rising clock edge at a pin, midway between early and late
+# Return the early and late arrival of a rising clock edge at a pin
 proc clock_arrival {pin clock} {
     with_output_to_variable text [list report_arrival -scene $::corner -digits 3 $pin]
     if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-        return [expr {($early + $late) / 2.0}]
+        return [list $early $late]
     }
     return {}
 }
@@ -29,15 +29,22 @@ proc clock_arrival {pin clock} {
 set output [open $work/clock.$corner.txt w]
 foreach clock {clk ring_clk} {
     set groups [dict create registers {} srams {}]
+    set early_times {}
+    set late_times {}
     set unknown 0
     foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock"] {
-        set time [clock_arrival $pin $clock]
-        if {$time eq ""} {
+        set times [clock_arrival $pin $clock]
+        if {$times eq ""} {
             incr unknown
             continue
         }
+        lassign $times early late
         set group [expr {[get_property [$pin instance] ref_name] in $macros ? "srams" : "registers"}]
-        dict lappend groups $group $time
+        dict lappend groups $group [expr {($early + $late) / 2.0}]
+        if {$group eq "registers"} {
+            lappend early_times $early
+            lappend late_times $late
+        }
     }
     if {$unknown} {
         error "views: $unknown clock pins of $clock have no arrival"
@@ -52,8 +59,12 @@ foreach clock {clk ring_clk} {
             [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
     }
 
-    # Take the mean arrival that the port budgets count from, as the constraints define it
-    puts $output [format "%s %s budget_origin %.3f" $corner $clock [mean_clock_arrival $clock]]
+    # Take the mean arrival that the port budgets count from, as the constraints define it, and the
+    # means of the early and the late arrival at the registers
+    set early_mean [expr {[tcl::mathop::+ {*}$early_times] / [llength $early_times]}]
+    set late_mean [expr {[tcl::mathop::+ {*}$late_times] / [llength $late_times]}]
+    puts $output [format "%s %s budget_origin %.3f %.3f %.3f" $corner $clock [mean_clock_arrival $clock] \
+        $early_mean $late_mean]
 }
 close $output
 puts [string trim [read [set handle [open $work/clock.$corner.txt]]]]

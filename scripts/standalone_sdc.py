@@ -36,12 +36,12 @@ def evaluate(text, variables, where):
 
 
 def read_origins(path, corner):
-    """Mean clock arrival at the registers of each clock, in ps, from the clock report of the corner."""
+    """Mean, early and late clock arrival at the registers of each clock, in ps, at the corner."""
     origins = {}
     for line in open(path):
         words = line.split()
-        if len(words) == 4 and words[0] == corner and words[2] == "budget_origin":
-            origins[words[1]] = float(words[3])
+        if len(words) == 6 and words[0] == corner and words[2] == "budget_origin":
+            origins[words[1]] = dict(zip(("mean", "early", "late"), map(float, words[3:])))
     if sorted(origins) != ["clk", "ring_clk"]:
         fail(f"{path} gives no budget origin of clk and ring_clk at {corner}")
     return origins
@@ -79,13 +79,19 @@ def main():
     for number, line in enumerate(lines[1:], start=2):
         where = f"{args.sdc}:{number}"
         if line + "\n" == ORIGIN_COMMENT:
+            clk, ring = origins["clk"], origins["ring_clk"]
             written += [
-                "# Port budgets count from the mean clock arrival at the registers. That arrival is "
-                f"{origins['clk']:.3f} ps",
-                f"# on clk and {origins['ring_clk']:.3f} ps on ring_clk at the {args.corner} corner, "
-                "so each input delay below is its budget",
-                "# plus that arrival and each output delay its budget less it. The numbers hold for this "
-                "layout and corner alone."]
+                f"# Port budgets count from the mean clock arrival at the registers. At the {args.corner} corner "
+                "the means of",
+                f"# the early, midway and late arrival are {clk['early']:.3f}, {clk['mean']:.3f} and "
+                f"{clk['late']:.3f} ps on clk and {ring['early']:.3f},",
+                f"# {ring['mean']:.3f} and {ring['late']:.3f} ps on ring_clk. Each -max input delay "
+                "below is its budget plus the late",
+                "# mean and each -min input delay its budget plus the early mean. Each -max output delay "
+                "is its budget less",
+                "# the early mean and each -min output delay its budget less the late mean. That keeps "
+                "the derates on the",
+                "# clock at the registers, and holds for this layout and corner alone."]
             continue
         if line.strip() == "source /opt/signoff/sdc.tcl":
             continue
@@ -106,7 +112,8 @@ def main():
                 fail(f"{where}: ${reference} is not a clock arrival")
             clock = references[reference]
             value = evaluate(budget, variables, where)
-            value += origins[clock] if command == "set_input_delay" else -origins[clock]
+            arrival = origins[clock]["late" if (command == "set_input_delay") == (side == "max") else "early"]
+            value += arrival if command == "set_input_delay" else -arrival
             written.append(f"{command} -clock {clock} -{side} {value:.3f} {ports}")
             delays += 1
             continue
@@ -118,8 +125,8 @@ def main():
 
     with open(args.output, "w") as out:
         out.write("\n".join(written) + "\n")
-    print(f"sdc: wrote {args.output}, {delays} port delays against clk at {origins['clk']:.3f} ps "
-          f"and ring_clk at {origins['ring_clk']:.3f} ps", flush=True)
+    print(f"sdc: wrote {args.output}, {delays} port delays against clk at {origins['clk']['mean']:.3f} ps "
+          f"and ring_clk at {origins['ring_clk']['mean']:.3f} ps", flush=True)
 
 
 if __name__ == "__main__":
