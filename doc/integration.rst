@@ -5,7 +5,7 @@ irbis-cfr integration
 and its supply grid on M8 and M9. You integrate it from the views that ``make views`` writes to
 ``build/views`` from the routed database that ``make back-end`` rebuilds. ``MANIFEST.txt`` in that
 folder gives the commit, the database and the size and sha256 of every view. The figures below
-come from run views1 (commit 7b2a0ee, the layout of route4) unless another run is named.
+come from run views1 (commit 9614ad8, the layout of route4) unless another run is named.
 
 ==================================  ===========================================================
 view                                content
@@ -135,9 +135,12 @@ ports                                                      clock     budget
 ``scan_in[15]``, ``scan_out[15]``                          ring_clk  half the period
 =========================================================  ========  ===============
 
-The SDC views state these budgets as plain numbers against the clock pins. Each input delay is
-its budget plus the mean arrival at that corner, and each output delay its budget less it, so use
-the file of the corner that you time. Every exception carries its reason in the file. Both resets
+The SDC views state these budgets as plain numbers against the clock pins, so use the file of
+the corner that you time. Each input delay is its budget plus the mean late (``-max``) or early
+(``-min``) clock arrival at the registers, and each output delay its budget less the mean early
+(``-max``) or late (``-min``) arrival. The block's worst slack under these files is within 3.5 ps
+of its slack under the project's own constraints, which count from a reference register instead.
+Every exception carries its reason in the file. Both resets
 and the paths between ``clk`` and ``ring_clk`` are bounded to one core period
 (``set_max_delay -ignore_clock_latency``) without a hold check, because each ends in a
 synchronizer.

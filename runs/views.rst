@@ -3,18 +3,18 @@ views1: hand-off views of the route4 layout
 
 ``make back-end THREADS=4`` was run in a clean clone at 21ace28 and gave the layout of route4 again
 (its DEF has the same sha256, setup WNS +16.3 ps and hold WNS +2.9 ps). ``make views THREADS=4``
-was then run at 7b2a0ee and wrote 20 views to ``build/views`` in 66 s, including the rule report
+was then run at 9614ad8 and wrote 20 views to ``build/views`` in 78 s, including the rule report
 that it runs first. Every session loads one corner. The longest steps were:
 
-=============================================  ========
+=============================================  =============
 step                                           time
-=============================================  ========
-netlists, extraction, stock abstracts, pins    6.6 s
-clock tree, per corner                         5.5 to 6.0 s
-timing model and the block's port timing       8.5 to 9.7 s
-scan chain table                               1.6 s
+=============================================  =============
+netlists, extraction, stock abstracts, pins    8.2 s
+clock tree, per corner                         5.9 to 7.3 s
+timing model and the block's port timing       9.6 to 11.9 s
+scan chain table                               1.7 s
 every other step                               under 1 s
-=============================================  ========
+=============================================  =============
 
 Abstract
 --------
@@ -93,6 +93,37 @@ failed (24 of 72 figures beyond its 2 ps limit)::
 The top must therefore apply its usual 5% derates to the model's arcs. A fast model written in
 one session with the slow and fast corners both loaded, with the fast corner named, matched the
 fast block within 0.2 ps in this run. The views keep one corner a session all the same.
+
+Stand-alone constraints
+-----------------------
+
+The project's constraints count the port budgets from a register whose clock arrives nearest the
+mean, named as a reference pin, which the integration cannot use. The SDC views give plain
+numbers against the clock ports instead: each ``-max`` input delay is its budget plus the mean
+late arrival at the registers, each ``-min`` input delay its budget plus the mean early arrival,
+and the output delays subtract the early (``-max``) or late (``-min``) mean. The first version
+(7b2a0ee) used the midway arrival for all four and was up to 7.7 ps optimistic in setup. The
+worst slack of the routed block under both forms, each session with one corner and one mode, on
+the extraction of ``make views``, in ps:
+
+=====  ======  ===============  ===============  ==============  ==============
+mode   corner  setup, project   setup, views     hold, project   hold, views
+=====  ======  ===============  ===============  ==============  ==============
+func   SS      +11.7            +15.2            +25.0           +22.0
+func   TT      +72.0            +74.3            +14.1           +12.7
+func   FF      +107.0           +104.8           +3.9            +5.7
+shift  SS      +204.8           +204.8           +25.0           +22.0
+shift  TT      +352.3           +352.3           +14.1           +12.7
+shift  FF      +433.0           +433.0           +3.9            +5.7
+=====  ======  ===============  ===============  ==============  ==============
+
+The two forms differ by up to 3.5 ps in either direction. On the path from ``dpd_thr_sel[0]`` at
+SS, for example, the project's form launches the input at 283.8 ps, the reference pin's late
+clock arrival as the timer takes it, where the views use the mean late arrival of 280.3 ps. The
+worst paths are port paths (``dpd_thr_sel`` and ``dpd_thr_value`` into the threshold registers), so the views'
+constraints are 3.5 ps optimistic in setup at SS and 1.8 ps in hold at FF. These sessions use the
+flow's extraction and setup, not the sign-off command's, whose figures in run signoff4 are
++13.4 ps setup at SS and +5.8 ps hold at FF.
 
 Clock insertion delay
 ---------------------
