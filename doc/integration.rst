@@ -46,8 +46,10 @@ south  M5     63     ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_in
                      ``ring_out_*``, ``sym_strobe``, ``scan_en``, ``scan_in``, ``scan_out``
 =====  =====  =====  ===================================================================
 
-Every input expects a driver as strong as ``BUFx2_ASAP7_75t_R``, and every output was timed
-into 4 fF.
+Every pin centre lies on the block's own M4 or M5 track, at 0.012 + 0.048 k um across the
+layer's direction. Place the block so that your M4 and M5 tracks pass through the same points,
+because the router finds no access point on a pin that lies off its tracks. Every input expects a
+driver as strong as ``BUFx2_ASAP7_75t_R``, and every output was timed into 4 fF.
 
 Supply
 ------
