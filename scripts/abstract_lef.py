@@ -67,9 +67,60 @@ def reserved_tracks(layer, layers, tracks, period):
         fail(f"the technology LEF gives no direction, width and spacing for {layer}")
     horizontal = layers[layer]["direction"] == "HORIZONTAL"
     centres = tracks.get((layer, "Y" if horizontal else "X"))
-    if not centres:
+    if not centres or len(centres) < 2:
         fail(f"the DEF has no tracks across {layer}")
-    return horizontal, centres[::period]
+    return horizontal, centres[::period], centres[1] - centres[0]
+
+
+def strips(low, high, openings):
+    """Intervals of low to high outside the sorted, open intervals."""
+    result = []
+    edge = low
+    for begin, end in openings:
+        if begin > edge:
+            result.append((edge, min(begin, high)))
+        edge = max(edge, end)
+    if edge < high:
+        result.append((edge, high))
+    return result
+
+
+def reserved_strips(name, layers, tracks, period, die, units):
+    """Obstruction strips of a reserved layer between its reserved tracks."""
+    horizontal, centres, _ = reserved_tracks(name, layers, tracks, period)
+    clear = round((float(layers[name]["width"]) / 2 + float(layers[name]["spacing"])) * units)
+    x0, y0, x1, y1 = die
+    low, high = (y0, y1) if horizontal else (x0, x1)
+    pieces = strips(low, high, [(centre - clear, centre + clear) for centre in centres])
+    print(f"abstract: {name} {len(centres)} reserved tracks, {len(pieces)} strips, "
+          f"{2 * clear / units:.3f} um open at each", flush=True)
+    return [(x0, begin, x1, end) if horizontal else (begin, y0, end, y1) for begin, end in pieces]
+
+
+def notched(die, pins, spacing):
+    """The die less a notch around each pin on the die's edge, as rectangles."""
+    x0, y0, x1, y1 = die
+    if not pins:
+        return [die]
+    depth = max(max(box[2] - box[0], box[3] - box[1]) for box in pins) + spacing
+    openings = {"west": [], "east": [], "south": [], "north": []}
+    for box in pins:
+        if box[0] <= x0:
+            openings["west"].append((box[1] - spacing, box[3] + spacing))
+        elif box[2] >= x1:
+            openings["east"].append((box[1] - spacing, box[3] + spacing))
+        elif box[1] <= y0:
+            openings["south"].append((box[0] - spacing, box[2] + spacing))
+        elif box[3] >= y1:
+            openings["north"].append((box[0] - spacing, box[2] + spacing))
+        else:
+            fail(f"a pin at {box} lies on no edge")
+    boxes = [(x0 + depth, y0 + depth, x1 - depth, y1 - depth)]
+    boxes += [(x0, low, x0 + depth, high) for low, high in strips(y0, y1, sorted(openings["west"]))]
+    boxes += [(x1 - depth, low, x1, high) for low, high in strips(y0, y1, sorted(openings["east"]))]
+    boxes += [(low, y0, high, y0 + depth) for low, high in strips(x0 + depth, x1 - depth, sorted(openings["south"]))]
+    boxes += [(low, y1 - depth, high, y1) for low, high in strips(x0 + depth, x1 - depth, sorted(openings["north"]))]
+    return boxes
 
 
 def main():
@@ -96,11 +147,12 @@ def main():
     head = lines[:start]
     tail = lines[stop + 1:]
 
-    # Keep the supply pins on M9 alone
+    # Keep the supply pins on M9 alone, and note the signal pin shapes
     kept = []
     supply = None
     layer = None
     supply_shapes = {}
+    signal_shapes = []
     for line in head:
         words = line.split()
         if words[:1] == ["PIN"]:
@@ -109,46 +161,45 @@ def main():
         if words[:2] == ["USE", "POWER"] or words[:2] == ["USE", "GROUND"]:
             supply = name
             supply_shapes[name] = 0
-        if supply and words[:1] == ["LAYER"]:
+        if words[:1] == ["LAYER"]:
             layer = words[1]
-            if layer != SUPPLY_LAYER:
+            if supply and layer != SUPPLY_LAYER:
                 continue
-        if supply and words[:1] == ["RECT"]:
-            if layer != SUPPLY_LAYER:
+        if words[:1] == ["RECT"]:
+            if supply and layer != SUPPLY_LAYER:
                 continue
-            supply_shapes[supply] += 1
+            if supply:
+                supply_shapes[supply] += 1
+            else:
+                signal_shapes.append((layer, [round(float(value) * units) for value in words[1:5]]))
         if words[:1] == ["END"]:
             layer = None
         kept.append(line)
     if sorted(supply_shapes) != ["VDD", "VSS"] or not all(supply_shapes.values()):
         fail(f"supply pins on {SUPPLY_LAYER}: {supply_shapes}")
+    if not signal_shapes:
+        fail(f"{args.occupied} has no signal pins")
 
-    # Block each layer over the die, and the reserved layers in strips that leave each reserved
-    # track open by its width and spacing
+    # Block each layer over the die, less a notch around every pin of the layer so that the top
+    # can reach the pin along its track, and less the reserved tracks. The obstructions take the
+    # layer's minimum width as their design rule width, because the block's metal beside a pin or
+    # a reserved track is minimum-width wiring. As wide metal they would need 0.072 um of spacing,
+    # which shuts every pin and reserved track to the router.
     x0, y0, x1, y1 = die
     micron = lambda value: f"{value / units:.3f}"
     obstruction = ["  OBS"]
     for name in OBSTRUCTED_LAYERS:
-        obstruction.append(f"    LAYER {name} ;")
-        if name not in reserved_layers:
-            obstruction.append(f"     RECT  {micron(x0)} {micron(y0)} {micron(x1)} {micron(y1)} ;")
-            continue
-        horizontal, centres = reserved_tracks(name, layers, tracks, period)
-        clear = round((float(layers[name]["width"]) / 2 + float(layers[name]["spacing"])) * units)
-        low, high = (y0, y1) if horizontal else (x0, x1)
-        strips = []
-        edge = low
-        for centre in centres:
-            if centre - clear > edge:
-                strips.append((edge, centre - clear))
-            edge = max(edge, centre + clear)
-        if edge < high:
-            strips.append((edge, high))
-        for begin, end in strips:
-            box = (x0, begin, x1, end) if horizontal else (begin, y0, end, y1)
+        if "width" not in layers.get(name, {}):
+            fail(f"the technology LEF gives no width for {name}")
+        obstruction.append(f"    LAYER {name} DESIGNRULEWIDTH {layers[name]['width']} ;")
+        if name in reserved_layers:
+            boxes = reserved_strips(name, layers, tracks, period, die, units)
+        else:
+            spacing = round(float(layers.get(name, {}).get("spacing", 0)) * units)
+            pins = [box for layer, box in signal_shapes if layer == name]
+            boxes = notched(die, pins, spacing)
+        for box in boxes:
             obstruction.append("     RECT  " + " ".join(micron(value) for value in box) + " ;")
-        print(f"abstract: {name} {len(centres)} reserved tracks, {len(strips)} strips, "
-              f"{2 * clear / units:.3f} um open at each", flush=True)
     obstruction.append("  END")
 
     with open(args.output, "w") as out:

@@ -74,6 +74,7 @@ def main():
 
     # Read the obstructions of the abstract, in DEF units
     obstructions = {}
+    rule_widths = {}
     in_obstruction = False
     layer = None
     try:
@@ -88,6 +89,8 @@ def main():
             in_obstruction = False
         elif in_obstruction and words[:1] == ["LAYER"]:
             layer = words[1]
+            if len(words) == 5 and words[2] == "DESIGNRULEWIDTH":
+                rule_widths[layer] = words[3]
         elif in_obstruction and words[:1] == ["RECT"]:
             if len(words) != 6 or words[5] != ";":
                 fail(f"unread obstruction line: {line.strip()}")
@@ -126,8 +129,14 @@ def main():
                   f"({box[0] / units:.3f} {box[1] / units:.3f}) ({box[2] / units:.3f} {box[3] / units:.3f})")
         failures += len(hits)
 
+        # Wide obstructions would need the wide-metal spacing, which closes the tracks to the router
+        if obstructions.get(layer) and rule_widths.get(layer) != rules[layer]["WIDTH"]:
+            print(f"track check: {layer} obstructions have no design rule width of {rules[layer]['WIDTH']} um, "
+                  "so they count as wide metal", flush=True)
+            failures += 1
+
     if failures:
-        print(f"track check: FAIL, {failures} overlaps of obstructions with reserved tracks", flush=True)
+        print(f"track check: FAIL, {failures} faults", flush=True)
         sys.exit(1)
     print("track check: PASS", flush=True)
 
