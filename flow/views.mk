@@ -47,6 +47,9 @@ views: $(FLOW_DIR)/6_final.gds rule-report
 	    $(PNR_RUN) flow/views_model_check.tcl > $(VIEWS_WORK)/model_check.$$corner.log 2>&1" || exit 1; \
 	done
 
+	@$(VIEW_STEP); step "abstract in a trial top" "($(VIEWS_ENV) $(PNR_RUN) flow/views_top_trial.tcl \
+	  > $(VIEWS_WORK)/top_trial.log 2>&1; status=\$$?; grep '^top trial\|ERROR' $(VIEWS_WORK)/top_trial.log \
+	  | tee $(VIEWS_DIR)/reports/top_trial.txt; exit \$$status)"
 	@$(VIEW_STEP); step "model against block" "python3 scripts/timing_model_check.py compare $(VIEWS_WORK) \
 	  $(VIEWS_DIR)/reports/timing_model_check.txt $(VIEW_CORNERS)"
 	@$(VIEW_STEP); step "clock insertion table" "awk -f scripts/clock_table.awk \
