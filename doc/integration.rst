@@ -5,7 +5,7 @@ irbis-cfr integration
 and its supply grid on M8 and M9. You integrate it from the views that ``make views`` writes to
 ``build/views`` from the routed database that ``make back-end`` rebuilds. ``MANIFEST.txt`` in that
 folder gives the commit, the database and the size and sha256 of every view. The figures below
-come from run views1 (commit 9614ad8, the layout of route4) unless another run is named.
+come from run views1 (commit da72376, the layout of route4) unless another run is named.
 
 ==================================  ===========================================================
 view                                content
@@ -91,8 +91,16 @@ The open band around each centre is 0.096 um wide, which is one wire of the mini
 minimum width straight across the block, and change between M6 and M7 where two reserved tracks
 cross. You may not use wide wires, clock rules with double width or spacing, supply wires, or vias
 down to M5 or up to M8 inside the outline, because those layers are obstructed. Place the block
-so that your M6 and M7 track grids pass through these centres. ``reports/track_check.txt`` shows
-that no obstruction of the abstract reaches into an open band.
+so that your M6 and M7 track grids pass through these centres, which holds for an origin on a
+multiple of 0.192 um with the kit's tracks. ``reports/track_check.txt`` shows that no obstruction
+of the abstract reaches into an open band.
+
+Every obstruction of the abstract carries the layer's minimum width as its design rule width,
+because the block's metal beside a reserved track or a pin is minimum-width wiring. Keep it when
+you convert the abstract. Without it your router takes the obstructions as wide metal, which needs
+0.072 um of spacing on M6 and M7, and finds neither the reserved tracks nor the pins open (run
+views1). ``reports/top_trial.txt`` shows a trial top level that reaches pins on three edges and
+routes across the block on M6 and M7 with no DRC marker.
 
 Clocks
 ------
@@ -201,7 +209,8 @@ in the GDS, the DRC and the LVS.
 Not checked
 -----------
 
-The abstract was read back by the layout tool, but no top-level placement or route has used it.
+The abstract has been used only in the trial top level, with five signal nets and no supply
+grid.
 The timing models were compared with the block only at 12 ports and only under the block's own
 constraints. The models cover the functional mode alone, so ``scan_out`` has no arcs in them and
 shift timing is not modelled. The shift SDC uses the insertion delay measured with the functional

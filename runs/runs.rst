@@ -21,7 +21,7 @@ route3     14b3017   GDS            +9.0     0          +4.8   16 (0)    0 (0)  
 signoff3   14b3017   whole run      +5.1     0          +6.5   n/a       0             25,139
 route4     3f9736a   GDS            +16.3    0          +2.9   9 (0)     0 (0)         25,241
 signoff4   3f9736a   whole run      +13.4    0          +5.8   n/a       0             25,241
-views1     9614ad8   views          +16.3    0          +2.9   n/a       n/a           25,241
+views1     da72376   views          +16.3    0          +2.9   n/a       n/a           25,241
 =========  ========  =============  =======  =========  =====  ========  ============  =========
 
 Areas are standard-cell area without the macros. Overflow counts gcell edges over the derated
@@ -251,6 +251,8 @@ views1: hand-off views
 ----------------------
 
 ``make back-end`` at 21ace28 rebuilt the layout of route4 (the same DEF), and ``make views`` at
-9614ad8 wrote its views in 78 s. The abstract leaves every reserved M6 and M7 track open, which a
-stock abstract does not, and the timing models agree with the routed block within 0.3 ps at 12
-ports and three corners when the top keeps its 5% derates. See runs/views.rst.
+da72376 wrote its views in 80 s. The abstract leaves every reserved M6 and M7 track open, which a
+stock abstract does not, and a trial top level routes across it on both layers and reaches its
+pins once its obstructions carry the minimum width as design rule width. The timing models agree
+with the routed block within 0.3 ps at 12 ports and three corners when the top keeps its 5%
+derates. See runs/views.rst.

@@ -3,15 +3,15 @@ views1: hand-off views of the route4 layout
 
 ``make back-end THREADS=4`` was run in a clean clone at 21ace28 and gave the layout of route4 again
 (its DEF has the same sha256, setup WNS +16.3 ps and hold WNS +2.9 ps). ``make views THREADS=4``
-was then run at 9614ad8 and wrote 20 views to ``build/views`` in 78 s, including the rule report
+was then run at da72376 and wrote 21 views to ``build/views`` in 80 s, including the rule report
 that it runs first. Every session loads one corner. The longest steps were:
 
 =============================================  =============
 step                                           time
 =============================================  =============
-netlists, extraction, stock abstracts, pins    8.2 s
-clock tree, per corner                         5.9 to 7.3 s
-timing model and the block's port timing       9.6 to 11.9 s
+netlists, extraction, stock abstracts, pins    9.6 s
+clock tree, per corner                         5.2 to 6.8 s
+timing model and the block's port timing       9.6 to 12.3 s
 scan chain table                               1.7 s
 every other step                               under 1 s
 =============================================  =============
@@ -24,22 +24,48 @@ not use a single reserved track. The track check (``scripts/check_abstract.py``)
 
     track check: build/views_work/stock.lef, 189603 obstruction shapes
     track check: M6 677 reserved tracks, 1 obstructions, 677 within 0.048 um of a reserved track's centre
-    track check:   track at 0.016 um under (0.000 0.000) (346.680 173.088)
+    track check: M6 obstructions have no design rule width of 0.032 um, so they count as wide metal
     track check: M7 1355 reserved tracks, 1 obstructions, 1355 within 0.048 um of a reserved track's centre
-    track check:   track at 0.016 um under (0.000 0.000) (346.656 173.340)
-    track check: FAIL, 2032 overlaps of obstructions with reserved tracks
+    track check: M7 obstructions have no design rule width of 0.032 um, so they count as wide metal
+    track check: FAIL, 2034 faults
 
-The abstract of ``make views`` takes the pins of the stock writer, keeps the supply pins on M9
-alone, blocks M1 to M5 and M8 over the die, and blocks M6 and M7 in strips. Each strip stops
-0.048 um (half the wire width plus the spacing) short of a reserved track's centre::
+The first abstract (4fc4530) blocked M1 to M5 and M8 over the die and M6 and M7 in strips that
+stopped 0.048 um (half the wire width plus the spacing) short of each reserved track's centre. It
+passed the track check as it then stood, but a trial top level could use neither its reserved
+tracks nor its pins. The top's global router found no capacity across the block on M7 (304 gcell
+edges short of tracks, ``GRT-0116``), and the detailed router found no access point on the block's
+pins (``DRT-0073``). An obstruction counts as wide metal, and the kit's spacing table asks for
+0.072 um beside metal wider than 0.032 um on M6 and M7 (0.024 um on M4 and M5). Widening the open
+band showed the same rule: the router still found no capacity with the strips 0.080 um from the
+track centre, and routed across at 0.088 um, which is half the wire width plus 0.072 um.
 
-    track check: build/views/lef/irbis_cfr.lef, 2037 obstruction shapes
+The abstract now gives every obstruction the layer's minimum width as its design rule width,
+because the block's metal beside a reserved track or a pin is minimum-width wiring. It keeps the
+strips at 0.048 um from the track centres and cuts a notch around each pin, as deep as the pin and
+one spacing wider than it on each side. The track check also fails when the reserved layers'
+obstructions lack that design rule width::
+
+    track check: build/views/lef/irbis_cfr.lef, 2257 obstruction shapes
     track check: M6 677 reserved tracks, 677 obstructions, 0 within 0.048 um of a reserved track's centre
     track check: M7 1355 reserved tracks, 1354 obstructions, 0 within 0.048 um of a reserved track's centre
     track check: PASS
 
-The check also failed, as it should, on a copy with one M6 strip moved 0.014 um towards its
-track, on a settings file whose period could not be read, and on a missing abstract.
+``flow/views_top_trial.tcl`` places the abstract at (19.2, 19.2) um in a 403.2 by 230.4 um top
+with the kit's tracks, and routes a net to a pin on each of the west, east and south edges and one
+net straight across the block each way::
+
+    top trial: duc_bus[0] routed, over the block on no layer
+    top trial: dpd_bus[0] routed, over the block on no layer
+    top trial: ring_bus[0] routed, over the block on no layer
+    top trial: east routed, over the block on M6
+    top trial: south routed, over the block on M7
+    top trial: 0 DRC markers
+    top trial: PASS
+
+The same trial stopped at global routing with congestion (``GRT-0116``) on the stock abstract and
+on the new abstract with the design rule widths taken out. The track check also failed, as it
+should, on the latter, on a copy with one M6 strip moved 0.014 um towards its track, on a
+settings file whose period could not be read, and on a missing abstract.
 
 Timing model
 ------------
@@ -147,8 +173,8 @@ and 140.5 to 162.4 ps (FF).
 Not checked
 -----------
 
-The abstract was read back by the layout tool (216 pins, 2,037 obstructions), but it was not
-used in a top-level placement or route. The models were timed only under a wrapper with the
+The abstract was used only in the trial top level, with five nets and no supply grid, and the
+top-level DRC there is the router's own check. The models were timed only under a wrapper with the
 block's own constraints, at 12 ports. The models describe the functional mode, in which
 ``scan_out`` is constant, so those pins have no arcs and shift timing is not modelled. The shift
 SDC takes the clock arrival measured with the functional constraints, since the tree is the same.
