@@ -64,9 +64,10 @@ VSS     34      x = 3.36 um
 VDD     33      x = 8.48 um
 ======  ======  ===================================
 
-Your grid must meet the straps on M9 or from the layer above. Place the block so that your own M9 straps of the same net lie over these pins, or run your straps
-on across the block at these positions. M8 carries the block's own mesh and is obstructed in the
-abstract, so you cannot route your M8 over the block.
+Your grid must meet the straps on M9 or from the layer above. Place the block so that your own
+M9 straps of the same net lie over these pins, or run your straps on across the block at these
+positions. M8 carries the block's own mesh and is obstructed in the abstract, so you cannot route
+your M8 over the block.
 
 The block's static drop, measured with ideal sources at its M9 pins, is 0.73% on VDD (5.13 mV)
 and 0.73% on VSS (5.10 mV) in run signoff4, with the SRAMs at the estimated 2, 3 and 5 mW of the
