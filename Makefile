@@ -105,11 +105,11 @@ unit-sizes: $(SYNTH_NETLIST)
 	python3 scripts/unit_sizes.py $< 2>&1 | tee $(SYNTH_DIR)/$(DESIGN).units.rpt
 
 # Sign-off: the layout from committed files, the project's own checks, then the sign-off command.
-# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, and --release applies the release bars.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
 
-signoff: back-end views slvt-share layout-picture bench scan-shift reset-check equiv-final
+signoff: back-end check-floorplan views slvt-share layout-picture bench unit-tests scan-shift reset-check equiv-final
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 FORCE:
