@@ -22,6 +22,8 @@ signoff3   14b3017   whole run      +5.1     0          +6.5   n/a       0      
 route4     3f9736a   GDS            +16.3    0          +2.9   9 (0)     0 (0)         25,241
 signoff4   3f9736a   whole run      +13.4    0          +5.8   n/a       0             25,241
 views1     da72376   views          +16.3    0          +2.9   n/a       n/a           25,241
+route5     4ce34b2   GDS            +12.7    0          +7.6   8 (0)     0 (0)         25,218
+slack5     4ce34b2   slack check    +15.6    0          +8.2   n/a       n/a           25,218
 =========  ========  =============  =======  =========  =====  ========  ============  =========
 
 Areas are standard-cell area without the macros. Overflow counts gcell edges over the derated
@@ -188,7 +190,7 @@ The sign-off mutants check was not repeated, since nothing that it reads changed
 RTL stops a bench at compile time, which fails the target.
 
 route3: scan ends, scan_en tree and supply markers
--------------------------------------------------
+--------------------------------------------------
 
 Three faults of route2 were traced to the flow. The chain-end check in the stitching matched
 only bare register names, and synthesis adds a suffix (``stage1$_DFF_P_``), so chain 6 still
@@ -256,3 +258,57 @@ stock abstract does not, and a trial top level routes across it on both layers a
 pins once its obstructions carry the minimum width as design rule width. The timing models agree
 with the routed block within 0.3 ps at 12 ports and three corners when the top keeps its 5%
 derates. See runs/views.rst.
+
+route5: committed pin order and fixed outline
+---------------------------------------------
+
+The outline is now a number in the floorplan settings (346.680 by 173.340 um, the outline that
+the utilization search gave at the RTL freeze), and every signal pin is placed from the committed
+pin order in constraints/irbis_cfr.pins. The west and east groups keep the positions that the
+pin placer had chosen in route4, so only the south edge changed: its 63 pins had been spread by
+the placer in no order (scan outputs among the ring data, ``scan_in[0:5]`` and ``[6:9]`` at the
+two ends of the region), and they now stand in groups. The floorplan report is unchanged
+(utilization 62.21%). From ``make back-end THREADS=8`` at 4ce34b2, in 3 min 57 s:
+
+===========================  ========  ========
+figure                       route4    route5
+===========================  ========  ========
+setup WNS after the tree     n/a       +5.2
+setup WNS at global route    +8.4      +12.2
+hold WNS at detailed route   -3.1      -4.1
+final setup WNS              +16.3     +12.7
+final hold WNS               +2.9      +7.6
+cells                        159,250   159,955
+SLVT share                   12.4%     11.3%
+clk skew SS / TT / FF        25.4 / 25.3 / 25.7    31.4 / 23.2 / 19.2
+===========================  ========  ========
+
+The floorplan check now holds each placed pin to the file, and it fails on route4's placement,
+whose south pins differ (``FAIL  214 signal pins where constraints/irbis_cfr.pins puts them
+{scan_in[0] (south M5 129.996 wanted, ...)}``).
+
+slack5: sign-off slack of route5
+--------------------------------
+
+``signoff run signoff/irbis_cfr.toml --only slack -j 4`` on route5 passed 36 of 36 items in
+13 min, with setup +15.6 ps and hold +8.2 ps against +13.4 and +5.8 in signoff4, so the new pin
+order gives no margin away. By mode and corner, in ps:
+
+=====  ======  ======  =====
+mode   corner  setup   hold
+=====  ======  ======  =====
+func   SS      +15.6   +26.3
+func   TT      +79.9   +14.3
+func   FF      +111.1  +8.2
+shift  SS      +283.7  +26.3
+shift  TT      +399.1  +14.3
+shift  FF      +461.4  +8.2
+=====  ======  ======  =====
+
+faults1: the project's checks on planted faults
+-----------------------------------------------
+
+Each of the project's own checks was run on a clean input and on a copy with a planted fault,
+by ``tests/cases/check_faults/run_faults.sh``: 11 of 12 copies failed for the planted reason.
+A reset cut on one register alone passed the reset check, because no single core register's
+reset is visible at the outputs that it watches. See runs/check_faults.rst.
