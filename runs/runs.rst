@@ -270,18 +270,18 @@ the placer in no order (scan outputs among the ring data, ``scan_in[0:5]`` and `
 two ends of the region), and they now stand in groups. The floorplan report is unchanged
 (utilization 62.21%). From ``make back-end THREADS=8`` at 4ce34b2, in 3 min 57 s:
 
-===========================  ========  ========
-figure                       route4    route5
-===========================  ========  ========
-setup WNS after the tree     n/a       +5.2
-setup WNS at global route    +8.4      +12.2
-hold WNS at detailed route   -3.1      -4.1
-final setup WNS              +16.3     +12.7
-final hold WNS               +2.9      +7.6
-cells                        159,250   159,955
-SLVT share                   12.4%     11.3%
-clk skew SS / TT / FF        25.4 / 25.3 / 25.7    31.4 / 23.2 / 19.2
-===========================  ========  ========
+===========================  ==================  ==================
+figure                       route4              route5
+===========================  ==================  ==================
+setup WNS after the tree     +15.5               +5.2
+setup WNS at global route    +8.4                +12.2
+hold WNS at detailed route   -3.1                -4.1
+final setup WNS              +16.3               +12.7
+final hold WNS               +2.9                +7.6
+cells                        159,250             159,955
+SLVT share                   12.4%               11.3%
+clk skew SS / TT / FF        25.4 / 25.3 / 25.7  31.4 / 23.2 / 19.2
+===========================  ==================  ==================
 
 The floorplan check now holds each placed pin to the file, and it fails on route4's placement,
 whose south pins differ (``FAIL  214 signal pins where constraints/irbis_cfr.pins puts them
