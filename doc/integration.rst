@@ -5,7 +5,8 @@ irbis-cfr integration
 and its supply grid on M8 and M9. You integrate it from the views that ``make views`` writes to
 ``build/views`` from the routed database that ``make back-end`` rebuilds. ``MANIFEST.txt`` in that
 folder gives the commit, the database and the size and sha256 of every view. The figures below
-come from run views1 (commit da72376, the layout of route4) unless another run is named.
+come from the views that run signoff5 wrote (commit 9c6fcae, the layout of route5) unless
+another run is named.
 
 ==================================  ===========================================================
 view                                content
@@ -46,7 +47,11 @@ south  M5     63     ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_in
                      ``ring_out_*``, ``sym_strobe``, ``scan_en``, ``scan_in``, ``scan_out``
 =====  =====  =====  ===================================================================
 
-Every pin centre lies on the block's own M4 or M5 track, at 0.012 + 0.048 k um across the
+The order and position of every signal pin are fixed in the pin order of the repository
+(constraints/irbis_cfr.pins), from which the floorplan places them, and ``pins.txt`` lists them
+as placed. On the south edge they run from west to east as ``scan_in[0:15]``, ``scan_en``, the
+ring inputs with ``ring_rst_n``, ``ring_clk``, the ring outputs, ``sym_strobe[0:7]``, ``clk``,
+``rst_n`` and ``scan_out[0:15]``. Every pin centre lies on the block's own M4 or M5 track, at 0.012 + 0.048 k um across the
 layer's direction. Place the block so that your M4 and M5 tracks pass through the same points,
 because the router finds no access point on a pin that lies off its tracks. Every input expects a
 driver as strong as ``BUFx2_ASAP7_75t_R``, and every output was timed into 4 fF.
@@ -71,8 +76,9 @@ your M8 over the block.
 
 The block's static drop, measured with ideal sources at its M9 pins, is 0.73% on VDD (5.13 mV)
 and 0.73% on VSS (5.10 mV) in run signoff4, with the SRAMs at the estimated 2, 3 and 5 mW of the
-locked limits. The drops of the two levels add, and the limit is 2% per rail in all. Your grid
-must therefore hold its own drop to the block's M9 pins to 1.27% per rail, about 8.9 mV at 0.7 V.
+specification (*irbis-cfr specification*, section Floorplan). The drops of the two levels add,
+and the limit is 2% per rail in all. Your grid must therefore hold its own drop to the block's
+M9 pins to 1.27% per rail, about 8.9 mV at 0.7 V.
 
 Reserved tracks
 ---------------
@@ -113,12 +119,12 @@ registers and SRAMs, midway between early and late arrival with the 5% derates, 
 =======  ========  =====  =====  =====  ==============
 corner   clock     min    mean   max    SRAMs
 =======  ========  =====  =====  =====  ==============
-slow     clk       249.2  258.4  274.6  224.9 to 259.8
-typical  clk       184.7  194.6  210.0  171.0 to 197.3
-fast     clk       148.6  159.4  174.3  140.5 to 162.4
-slow     ring_clk  106.0  110.2  111.6
-typical  ring_clk   76.2   79.3   80.6
-fast     ring_clk   60.0   62.3   63.8
+slow     clk       254.1  267.5  285.5  241.9 to 272.4
+typical  clk       190.5  200.7  213.7  182.4 to 203.3
+fast     clk       155.5  164.0  174.7  147.4 to 165.5
+slow     ring_clk   95.4   96.7   97.8
+typical  ring_clk   68.1   69.2   70.3
+fast     ring_clk   53.2   54.3   55.3
 =======  ========  =====  =====  =====  ==============
 
 The port budgets count from the mean arrival at the registers. Balance your tree so that the
@@ -159,8 +165,8 @@ synchronizer.
 The timing models hold the block's 5% derates in their setup and hold checks, but not in their
 delay arcs. Keep your usual 5% derates on the model's instance, or its clock-to-output is about
 5% optimistic late and pessimistic early (17.9 ps on ``dpd_data`` at the slow corner in run
-views1). With the derates kept, the models agree with the routed block within 0.3 ps at the
-ports compared in run views1.
+views1). With the derates kept, the models agree with the routed block within 0.2 ps at the
+ports compared (``reports/timing_model_check.txt``, 0.3 ps in run views1).
 
 Resets
 ------

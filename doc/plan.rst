@@ -435,7 +435,10 @@ ring outputs, the symbol strobes, ``clk`` and ``rst_n``, and last the scan outpu
 
 The power grid has M1 and M2 rails, M5 straps and an M8 and M9 mesh. The rails climb to the M5
 straps first, because a stack straight from every rail would land on reserved M6 tracks, and the
-M5 and M8 straps are centered between reserved tracks.
+M5 and M8 straps are centered between reserved tracks. The static IR drop must stay within 2%
+of the supply on each rail, with each SRAM's power estimated at 2, 3 and 5 mW for the 256x32,
+256x64 and 256x128 macros. In a hierarchy this 2% is shared between the levels, because their
+drops add.
 
 Timing budgets
 --------------
