@@ -170,6 +170,35 @@ FF        ring_clk  60.0            62.3            63.8
 The 21 SRAM clock pins are reached earlier, at 224.9 to 259.8 ps (SS), 171.0 to 197.3 ps (TT)
 and 140.5 to 162.4 ps (FF).
 
+Views of the final layout
+-------------------------
+
+``make signoff`` in run signoff5 (commit 9c6fcae, the layout of route5) wrote the views again,
+and every check in ``make views`` passed there::
+
+    track check: M6 677 reserved tracks, 677 obstructions, 0 within 0.048 um of a reserved track's centre
+    track check: M7 1355 reserved tracks, 1354 obstructions, 0 within 0.048 um of a reserved track's centre
+    top trial: 0 DRC markers
+    model check: PASS, 72 figures within 2.0 ps
+    largest difference +0.2 ps: dpd_data[0] clock_to_output_max at slow
+
+Its clock insertion delay, in ps, midway between early and late arrival:
+
+========  ========  ==============  ==============  ==============
+corner    clock     registers min   mean            max
+========  ========  ==============  ==============  ==============
+SS        clk       254.1           267.5           285.5
+TT        clk       190.5           200.7           213.7
+FF        clk       155.5           164.0           174.7
+SS        ring_clk  95.4            96.7            97.8
+TT        ring_clk  68.1            69.2            70.3
+FF        ring_clk  53.2            54.3            55.3
+========  ========  ==============  ==============  ==============
+
+The SRAM clock pins are reached at 241.9 to 272.4 ps (SS), 182.4 to 203.3 ps (TT) and 147.4 to
+165.5 ps (FF). The pin table lists 214 pins where the committed pin order puts them, and the
+scan table 16 chains of 2,146 or 2,147 flops on ``clk`` and 539 on ``ring_clk``.
+
 Not checked
 -----------
 
