@@ -74,8 +74,8 @@ M9 straps of the same net lie over these pins, or run your straps on across the 
 positions. M8 carries the block's own mesh and is obstructed in the abstract, so you cannot route
 your M8 over the block.
 
-The block's static drop, measured with ideal sources at its M9 pins, is 0.73% on VDD (5.13 mV)
-and 0.73% on VSS (5.10 mV) in run signoff4, with the SRAMs at the estimated 2, 3 and 5 mW of the
+The block's static drop, measured with ideal sources at its M9 pins, is 0.71% on VDD (4.98 mV)
+and 0.73% on VSS (5.10 mV) in run signoff5, with the SRAMs at the estimated 2, 3 and 5 mW of the
 specification (*irbis-cfr specification*, section Floorplan). The drops of the two levels add,
 and the limit is 2% per rail in all. Your grid must therefore hold its own drop to the block's
 M9 pins to 1.27% per rail, about 8.9 mV at 0.7 V.
@@ -208,8 +208,8 @@ Estimates
 
 The SRAMs have a typical view only, which the block uses at every corner with a 10% derate
 (*irbis-cfr specification*, section Memories). Every timing figure that includes an SRAM path,
-and the models' SRAM-related arcs, are therefore estimates. The block's power in run signoff4
-(146.2 mW on the workload at TT) takes each SRAM's power as its view states it (86.1 mW of the
+and the models' SRAM-related arcs, are therefore estimates. The block's power in run signoff5
+(145.9 mW on the workload at TT) takes each SRAM's power as its view states it (86.1 mW of the
 total), and the static drop takes the estimated 2, 3 and 5 mW per SRAM. The SRAMs are black boxes
 in the GDS, the DRC and the LVS.
 

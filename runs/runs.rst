@@ -24,6 +24,7 @@ signoff4   3f9736a   whole run      +13.4    0          +5.8   n/a       0      
 views1     da72376   views          +16.3    0          +2.9   n/a       n/a           25,241
 route5     4ce34b2   GDS            +12.7    0          +7.6   8 (0)     0 (0)         25,218
 slack5     4ce34b2   slack check    +15.6    0          +8.2   n/a       n/a           25,218
+signoff5   9c6fcae   whole run      +15.6    0          +8.2   n/a       0             25,218
 =========  ========  =============  =======  =========  =====  ========  ============  =========
 
 Areas are standard-cell area without the macros. Overflow counts gcell edges over the derated
@@ -312,3 +313,11 @@ Each of the project's own checks was run on a clean input and on a copy with a p
 by ``tests/cases/check_faults/run_faults.sh``: 11 of 12 copies failed for the planted reason.
 A reset cut on one register alone passed the reset check, because no single core register's
 reset is visible at the outputs that it watches. See runs/check_faults.rst.
+
+signoff5: whole sign-off of route5
+----------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` from a clean clone at 9c6fcae, with the locked limits
+beside it, ended with SIGNOFF PASS, 28 checks passed (the lock check among them) and none
+failed, and wrote runs/signoff.csv. The die area goal (at most 60,100 um2) is met at
+60,093.5 um2. The worst paths and what limits them are in runs/signoff5.rst.
