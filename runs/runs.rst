@@ -25,6 +25,7 @@ views1     da72376   views          +16.3    0          +2.9   n/a       n/a    
 route5     4ce34b2   GDS            +12.7    0          +7.6   8 (0)     0 (0)         25,218
 slack5     4ce34b2   slack check    +15.6    0          +8.2   n/a       n/a           25,218
 signoff5   9c6fcae   whole run      +15.6    0          +8.2   n/a       0             25,218
+release1   a966926   release run    +15.6    0          +8.2   n/a       0             25,218
 =========  ========  =============  =======  =========  =====  ========  ============  =========
 
 Areas are standard-cell area without the macros. Overflow counts gcell edges over the derated
@@ -321,3 +322,14 @@ signoff5: whole sign-off of route5
 beside it, ended with SIGNOFF PASS, 28 checks passed (the lock check among them) and none
 failed, and wrote runs/signoff.csv. The die area goal (at most 60,100 um2) is met at
 60,093.5 um2. The worst paths and what limits them are in runs/signoff5.rst.
+
+release1: release bars on route5
+--------------------------------
+
+``signoff run signoff/irbis_cfr.toml -j 4 --release`` ran at a966926, which adds signoff5's
+runs/signoff.csv to 9c6fcae, in the clone of signoff5 on its layout. It took 73 minutes::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS irbis_cfr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The figures equal those of signoff5. This is the run of release 1.0 (doc/release_1.0.rst).

@@ -11,7 +11,9 @@ because it writes the record only in a run of its own::
 
 The second call, ``make signoff SIGNOFF_ARGS=--record``, found the layout up to date, ran the
 project's checks again and then ``signoff run signoff/irbis_cfr.toml -j 4 --record``, which took
-70 minutes. The release bars were applied in run release1 on the same layout.
+70 minutes. The release bars were applied in run release1 on the same layout, at a966926,
+which adds this run's runs/signoff.csv: SIGNOFF PASS, 29 checks passed, among them the record
+check on all 17 figures.
 
 Verdict::
 
