@@ -85,3 +85,22 @@ scheme = "qualified"
 from = ["u_ring_cdc.command_storage"]
 to = ["u_regs.access_address", "u_regs.access_data", "u_regs.access_write", "u_regs.state", "u_ring_cdc.reads_owed"]
 reason = "command FIFO words, read only after the synchronized write pointer shows them written"
+
+# Targets of release 1.1, a drop-in for release 1.0 with less area and power and no margin given
+# away: 4% less standard-cell area, 3% less power on the workload at TT, and the setup and hold
+# margins of release 1.0
+[[goal]]
+figure = "cell_area_um2"
+max = 24200
+
+[[goal]]
+figure = "power_mw"
+max = 141.5
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.015
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.008
