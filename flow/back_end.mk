@@ -6,7 +6,7 @@ LAYOUT_HOOKS := tools/layout_hooks.tcl
 
 # Clock tree
 $(FLOW_DIR)/4_cts.inputs: $(FLOW_DIR)/3_place.odb FORCE
-	$(call stamp_inputs,$< $(FLOW_COMMON) flow/clock.tcl flow/clock_nets.tcl flow/padding.tcl $(LAYOUT_HOOKS),$(PNR_VERSION))
+	$(call stamp_inputs,$< $(FLOW_COMMON) flow/clock.tcl flow/clock_nets.tcl flow/stitch.tcl flow/scan_reorder.tcl flow/padding.tcl $(LAYOUT_HOOKS),$(PNR_VERSION))
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.inputs
 	@mkdir -p $(FLOW_REPORTS)
@@ -40,7 +40,7 @@ $(FLOW_DIR)/6_1_eco.odb: $(FLOW_DIR)/6_1_eco.inputs
 
 # Fill, final database, DEF, netlist and the merged GDS
 $(FLOW_DIR)/6_final.inputs: $(FLOW_DIR)/6_1_eco.odb FORCE
-	$(call stamp_inputs,$< $(FLOW_COMMON) flow/finish.tcl flow/extraction.tcl flow/def_to_gds.py,$(PNR_VERSION) $(KLAYOUT_VERSION))
+	$(call stamp_inputs,$< $(FLOW_COMMON) flow/finish.tcl flow/extraction.tcl flow/clock_nets.tcl flow/def_to_gds.py,$(PNR_VERSION) $(KLAYOUT_VERSION))
 
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.inputs
 	FINISH_FROM=6_1_eco KLAYOUT=$(KLAYOUT) $(PNR_RUN) flow/finish.tcl 2>&1 | tee $(FLOW_REPORTS)/6_final.log

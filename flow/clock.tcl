@@ -3,6 +3,8 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/padding.tcl
 source $flow_dir/clock_nets.tcl
+source $flow_dir/stitch.tcl
+source $flow_dir/scan_reorder.tcl
 source [file join $flow_dir .. tools layout_hooks.tcl]
 read_stage 3_place
 set db [ord::get_db]
@@ -90,6 +92,12 @@ dict for {sram net} $srams {
 }
 global_connect
 
+# Regroup the scan chains leaf by leaf. A link from one clock leaf to another needs hold buffers,
+# because the arrivals of two leaves spread by more than a flop's clock to QN at the fast corner.
+lassign [reorder_chains $core_chains $ring_chains] links_before links_after chain_lengths buffers_removed
+puts "scan links between clock leaves: $links_before before the reorder, $links_after after"
+puts "scan chain lengths: $chain_lengths, link buffers removed: $buffers_removed"
+
 # Give the trunks, the clock nets that drive no register or SRAM clock pin, the double width and
 # spacing of the trunk rule. The routing steps hold them to M5 to M7.
 set trunk_rule [$block findNonDefaultRule clock_trunk]
@@ -116,11 +124,12 @@ report_clock_skew -hold >> $reports/4_cts.skew.rpt
 puts [format "after the tree: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
     [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
 
+# Buffer the chain ends, which the reorder may have moved far from the scan pins
+repair_design -slew_margin 10 -cap_margin 10
+
 # Repair setup, then hold at both corners
-set setup_margin 10
-set hold_margin 5
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $clock_setup_margin
+repair_timing -hold -hold_margin $clock_hold_margin
 detailed_placement
 check_placement -verbose
 
@@ -135,7 +144,10 @@ set lines [list \
     [format "setup WNS  %8.1f ps" $setup_wns] \
     [format "setup TNS  %8.1f ps" $setup_tns] \
     [format "hold WNS   %8.1f ps" $hold_wns] \
-    "clock trunk nets $trunks"]
+    "clock trunk nets $trunks" \
+    "scan links between leaves $links_before before the reorder, $links_after after" \
+    "scan chain lengths $chain_lengths" \
+    [format "hold buffers %d" [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] hold*]]]]
 set report [open $reports/4_cts.rpt w]
 puts $report [join $lines \n]
 close $report

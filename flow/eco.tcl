@@ -35,7 +35,8 @@ proc violations {} {
 }
 
 proc clean {found} {
-    expr {[dict get $found setup] >= 0 && [dict get $found hold] >= 0 && [dict get $found slew] == 0 &&
+    expr {[dict get $found setup] >= $::eco_setup_target && [dict get $found hold] >= $::eco_hold_target &&
+        [dict get $found slew] == 0 &&
         [dict get $found capacitance] == 0 && [dict get $found fanout] == 0 && [dict get $found drc] == 0}
 }
 
@@ -61,17 +62,16 @@ foreach net [$block getNets] {
     dict set pins [$net getName] [net_pins $net]
 }
 
-# Repair on the routed wires, inside an incremental global route. Setup and hold aim a little past
-# zero, so that a small gap to sign-off's own extraction stays covered.
+# Repair on the routed wires, inside an incremental global route, up to the release margins
 global_route -start_incremental
 if {[dict get $before slew] || [dict get $before capacitance] || [dict get $before fanout]} {
     repair_design -slew_margin 10 -cap_margin 10
 }
-if {[dict get $before setup] < 0} {
-    repair_timing -setup -setup_margin 2
+if {[dict get $before setup] < $eco_setup_target} {
+    repair_timing -setup -setup_margin $eco_setup_target
 }
-if {[dict get $before hold] < 0} {
-    repair_timing -hold -hold_margin 3
+if {[dict get $before hold] < $eco_hold_target} {
+    repair_timing -hold -hold_margin $eco_hold_target
 }
 
 # Legalize only new and resized cells, with every other cell locked while the placer runs

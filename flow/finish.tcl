@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/extraction.tcl
+source $flow_dir/clock_nets.tcl
 set ::clock_tree_built 1
 read_stage $::env(FINISH_FROM)
 set block [ord::get_db_block]
@@ -47,11 +48,24 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 set cells 0
 set area 0.0
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set hold_buffers 0
+set qn_inverters 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
     incr cells
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[string match hold* [$inst getName]]} {
+        incr hold_buffers
+    }
+
+    # Count the inverters fed straight from a flip-flop's QN
+    if {[string match INV* [$master getName]]} {
+        set driver [net_driver [[$inst findITerm A] getNet]]
+        if {$driver ne "NULL" && [[$driver getMTerm] getName] eq "QN"} {
+            incr qn_inverters
+        }
+    }
 }
 set lines [list \
     [format "setup WNS  %9.1f ps" $setup_wns] \
@@ -59,7 +73,9 @@ set lines [list \
     [format "hold WNS   %9.1f ps" $hold_wns] \
     [format "hold TNS   %9.1f ps" $hold_tns] \
     [format "cells      %9d" $cells] \
-    [format "cell area  %9.1f um2" $area]]
+    [format "cell area  %9.1f um2" $area] \
+    [format "hold buffers %7d" $hold_buffers] \
+    [format "QN inverters %7d" $qn_inverters]]
 set report [open $reports/6_final.rpt w]
 puts $report [join $lines \n]
 close $report

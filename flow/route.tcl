@@ -43,8 +43,8 @@ if {$step eq "global"} {
     # Repair on global routes, then legalize and bring the touched routes up to date
     global_route -start_incremental
     repair_design -slew_margin 10 -cap_margin 10
-    repair_timing -setup -setup_margin 5
-    repair_timing -hold -hold_margin 5
+    repair_timing -setup -setup_margin $route_setup_margin
+    repair_timing -hold -hold_margin $route_hold_margin
     detailed_placement
     check_placement -verbose
     global_route -end_incremental -congestion_report_file $congestion
