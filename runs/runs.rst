@@ -26,6 +26,7 @@ route5     4ce34b2   GDS            +12.7    0          +7.6   8 (0)     0 (0)  
 slack5     4ce34b2   slack check    +15.6    0          +8.2   n/a       n/a           25,218
 signoff5   9c6fcae   whole run      +15.6    0          +8.2   n/a       0             25,218
 release1   a966926   release run    +15.6    0          +8.2   n/a       0             25,218
+power1     5fea107   power check    n/a      n/a        n/a    n/a       n/a           25,218
 =========  ========  =============  =======  =========  =====  ========  ============  =========
 
 Areas are standard-cell area without the macros. Overflow counts gcell edges over the derated
@@ -333,3 +334,9 @@ runs/signoff.csv to 9c6fcae, in the clone of signoff5 on its layout. It took 73 
     SIGNOFF PASS irbis_cfr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The figures equal those of signoff5. This is the run of release 1.0 (doc/release_1.0.rst).
+
+power1: power by cell group
+---------------------------
+
+The power check alone on the rebuilt layout of release 1.0 gave 145.92 mW, as in signoff5. The
+split by cell group, which chose the measures of release 1.1, is in runs/power1.rst.
