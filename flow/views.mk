@@ -29,7 +29,9 @@ views: $(FLOW_DIR)/6_final.gds rule-report
 	@$(VIEW_STEP); step "model wrapper" "python3 scripts/timing_model_check.py wrapper \
 	  $(VIEWS_DIR)/netlist/$(DESIGN).v $(VIEWS_WORK)/model_wrapper.v"
 
-	@# Measure the clock tree, write the constraints and then the model, one corner a session
+	@# Measure the clock tree, write the constraints and then the models, one corner and mode a session.
+	@# The shift models leave scan_en free of its case analysis, because a constant pin gets no arcs and
+	@# the top level has to time the scan enable against the shift clocks.
 	@$(VIEW_STEP); for corner in $(VIEW_CORNERS); do \
 	  step "clock tree $$corner" "FLOW_CORNERS=$$corner VIEW_CORNER=$$corner $(VIEWS_ENV) \
 	    $(PNR_RUN) flow/views_clock.tcl > $(VIEWS_WORK)/clock.$$corner.log 2>&1" || exit 1; \
@@ -38,20 +40,25 @@ views: $(FLOW_DIR)/6_final.gds rule-report
 	      $(VIEWS_WORK)/clock.$$corner.txt $$corner $(FLOW_DIR)/6_final.odb \
 	      $(VIEWS_DIR)/sdc/$(DESIGN).$$mode.$$corner.sdc" || exit 1; \
 	  done; \
-	  step "model SDC $$corner" "python3 scripts/standalone_sdc.py constraints/$(DESIGN).func.sdc \
-	    $(VIEWS_WORK)/clock.$$corner.txt $$corner $(FLOW_DIR)/6_final.odb \
-	    $(VIEWS_WORK)/$(DESIGN).func.$$corner.model.sdc --no-driving-cell" || exit 1; \
-	  step "timing model $$corner" "FLOW_CORNERS=$$corner VIEW_CORNER=$$corner $(VIEWS_ENV) \
-	    $(PNR_RUN) flow/views_model.tcl > $(VIEWS_WORK)/model.$$corner.log 2>&1" || exit 1; \
-	  step "model in place $$corner" "VIEW_CORNER=$$corner $(VIEWS_ENV) \
-	    $(PNR_RUN) flow/views_model_check.tcl > $(VIEWS_WORK)/model_check.$$corner.log 2>&1" || exit 1; \
+	  for mode in func shift; do \
+	    free=; [ $$mode = func ] || free="--free scan_en"; \
+	    step "model SDC $$mode $$corner" "python3 scripts/standalone_sdc.py constraints/$(DESIGN).$$mode.sdc \
+	      $(VIEWS_WORK)/clock.$$corner.txt $$corner $(FLOW_DIR)/6_final.odb \
+	      $(VIEWS_WORK)/$(DESIGN).$$mode.$$corner.model.sdc --no-driving-cell $$free" || exit 1; \
+	    step "timing model $$mode $$corner" "FLOW_CORNERS=$$corner VIEW_CORNER=$$corner VIEW_MODE=$$mode \
+	      $(VIEWS_ENV) $(PNR_RUN) flow/views_model.tcl > $(VIEWS_WORK)/model.$$mode.$$corner.log 2>&1" || exit 1; \
+	    step "model in place $$mode $$corner" "VIEW_CORNER=$$corner VIEW_MODE=$$mode $(VIEWS_ENV) \
+	      $(PNR_RUN) flow/views_model_check.tcl > $(VIEWS_WORK)/model_check.$$mode.$$corner.log 2>&1" || exit 1; \
+	  done; \
 	done
 
 	@$(VIEW_STEP); step "abstract in a trial top" "($(VIEWS_ENV) $(PNR_RUN) flow/views_top_trial.tcl \
 	  > $(VIEWS_WORK)/top_trial.log 2>&1; status=\$$?; grep '^top trial\|ERROR' $(VIEWS_WORK)/top_trial.log \
 	  | tee $(VIEWS_DIR)/reports/top_trial.txt; exit \$$status)"
-	@$(VIEW_STEP); step "model against block" "python3 scripts/timing_model_check.py compare $(VIEWS_WORK) \
+	@$(VIEW_STEP); step "func model against block" "python3 scripts/timing_model_check.py compare func $(VIEWS_WORK) \
 	  $(VIEWS_DIR)/reports/timing_model_check.txt $(VIEW_CORNERS)"
+	@$(VIEW_STEP); step "shift model against block" "python3 scripts/timing_model_check.py compare shift $(VIEWS_WORK) \
+	  $(VIEWS_DIR)/reports/timing_model_check.shift.txt $(VIEW_CORNERS)"
 	@$(VIEW_STEP); step "clock insertion table" "awk -f scripts/clock_table.awk \
 	  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/clock.$(corner).txt) > $(VIEWS_DIR)/clock_insertion.txt"
 	@$(VIEW_STEP); step "scan chains" "python3 scripts/scan_table.py $(VIEWS_DIR)/netlist/$(DESIGN).v \

@@ -5,6 +5,7 @@ source $flow_dir/views_ports.tcl
 set views $::env(VIEWS_DIR)
 set work $::env(VIEWS_WORK)
 set corner $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
 if {$flow_corners ne [list $corner]} {
     error "views: the session must load $corner alone, not $flow_corners"
 }
@@ -14,15 +15,16 @@ file mkdir $views/lib
 set start [clock milliseconds]
 set ::clock_tree_built 1
 read_db $results/6_final.odb
-read_sdc $work/irbis_cfr.func.$corner.model.sdc
+read_sdc $work/irbis_cfr.$mode.$corner.model.sdc
 set_parasitics
 read_spef -corner $corner $views/spef/irbis_cfr.spef
-puts "views: $corner session loaded in [expr {([clock milliseconds] - $start) / 1000.0}] s"
+puts "views: $mode $corner session loaded in [expr {([clock milliseconds] - $start) / 1000.0}] s"
 
-# Write the model of this corner alone
+# Write the model of this mode and corner alone
 set start [clock milliseconds]
-write_timing_model -corner $corner -library_name irbis_cfr_$corner $views/lib/irbis_cfr_$corner.lib
-puts "views: wrote $views/lib/irbis_cfr_$corner.lib in [expr {([clock milliseconds] - $start) / 1000.0}] s"
+set model [model_name $mode $corner]
+write_timing_model -corner $corner -library_name $model $views/lib/$model.lib
+puts "views: wrote $views/lib/$model.lib in [expr {([clock milliseconds] - $start) / 1000.0}] s"
 
 # Record the block's own port timing
-write_port_timing $work/ports.block.$corner.txt
+write_port_timing $work/ports.block.$mode.$corner.txt $mode

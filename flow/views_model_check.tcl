@@ -5,14 +5,15 @@ source $flow_dir/views_ports.tcl
 set views $::env(VIEWS_DIR)
 set work $::env(VIEWS_WORK)
 set corner $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
 
 # Read the model under a wrapper with the same ports
-read_liberty $views/lib/irbis_cfr_$corner.lib
+read_liberty $views/lib/[model_name $mode $corner].lib
 read_verilog $work/model_wrapper.v
 link_design irbis_cfr_model
-read_sdc $work/irbis_cfr.func.$corner.model.sdc
+read_sdc $work/irbis_cfr.$mode.$corner.model.sdc
 
 # Keep the constraints' derates. The model's checks hold the block's derates already, but its
 # delay arcs do not, so the top's own 5% on the model's arcs is needed for clock-to-output.
 
-write_port_timing $work/ports.model.$corner.txt
+write_port_timing $work/ports.model.$mode.$corner.txt $mode

@@ -55,6 +55,8 @@ def main():
     parser.add_argument("layout", help="routed database that the origins were measured on")
     parser.add_argument("output", help="constraints to write")
     parser.add_argument("--no-driving-cell", action="store_true", help="leave out set_driving_cell, for a timing model")
+    parser.add_argument("--free", action="append", default=[], metavar="PORT",
+                        help="leave out the case analysis on PORT, for a timing model")
     args = parser.parse_args()
 
     text = open(args.sdc).read()
@@ -76,6 +78,7 @@ def main():
     written = [f"{title}, {args.corner} corner",
                f"# Written by scripts/standalone_sdc.py from {args.sdc} and the clock tree of {args.layout}."]
     delays = 0
+    freed = set()
     for number, line in enumerate(lines[1:], start=2):
         where = f"{args.sdc}:{number}"
         if line + "\n" == ORIGIN_COMMENT:
@@ -98,6 +101,11 @@ def main():
         match = re.match(r"^set (\w+) \[at_mean_arrival (\w+)\]$", line)
         if match:
             references[match.group(1)] = match.group(2)
+            continue
+        match = re.match(r"^set_case_analysis \S+ \[get_ports (\S+)\]$", line)
+        if match and match.group(1) in args.free:
+            written.append(f"# {match.group(1)} is left free, so that the timing model gives it arcs")
+            freed.add(match.group(1))
             continue
         if args.no_driving_cell and line.startswith("set_driving_cell"):
             written.append("# The driving cell is left out, because the timing model would count it into every arc")
@@ -122,6 +130,8 @@ def main():
         written.append(line)
     if not delays:
         fail(f"{args.sdc} has no port delays")
+    if freed != set(args.free):
+        fail(f"{args.sdc} holds no case analysis on {' '.join(sorted(set(args.free) - freed))}")
 
     with open(args.output, "w") as out:
         out.write("\n".join(written) + "\n")

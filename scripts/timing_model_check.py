@@ -4,7 +4,7 @@ import argparse
 import re
 import sys
 
-CHECKS = ("setup", "hold", "clock_to_output_max", "clock_to_output_min")
+CHECKS = ("setup", "hold", "clock_to_output_max", "clock_to_output_min", "combinational_max", "combinational_min")
 
 
 def fail(message):
@@ -47,23 +47,21 @@ def read_timing(path):
         words = line.split()
         if len(words) != 4 or words[2] not in CHECKS:
             fail(f"{path}: unread line: {line}")
-        timing[(words[0], words[2])] = (words[1], float(words[3]))
+        timing[tuple(words[:3])] = float(words[3])
     if not timing:
         fail(f"{path} is empty")
     return timing
 
 
-def compare(corners, work, output, limit):
+def compare(mode, corners, work, output, limit):
     rows = []
     for corner in corners:
-        block = read_timing(f"{work}/ports.block.{corner}.txt")
-        model = read_timing(f"{work}/ports.model.{corner}.txt")
+        block = read_timing(f"{work}/ports.block.{mode}.{corner}.txt")
+        model = read_timing(f"{work}/ports.model.{mode}.{corner}.txt")
         if block.keys() != model.keys():
-            fail(f"{corner}: the block and the model report different ports")
-        for key in block:
-            clock, block_value = block[key]
-            difference = model[key][1] - block_value
-            rows.append((corner, key[0], clock, key[1], block_value, model[key][1], difference))
+            fail(f"{mode} {corner}: the block and the model report different ports")
+        for key, block_value in block.items():
+            rows.append((corner, *key, block_value, model[key], model[key] - block_value))
     with open(output, "w") as out:
         out.write(f"{'corner':<8} {'port':<17} {'clock':<9} {'check':<20} {'block':>9} {'model':>9} {'model-block':>11}\n")
         for row in rows:
@@ -73,8 +71,8 @@ def compare(corners, work, output, limit):
     print(open(output).read(), end="", flush=True)
     beyond = [row for row in rows if abs(row[6]) > limit]
     if beyond:
-        fail(f"{len(beyond)} of {len(rows)} figures differ by more than {limit} ps")
-    print(f"model check: PASS, {len(rows)} figures within {limit} ps", flush=True)
+        fail(f"{len(beyond)} of {len(rows)} figures of mode {mode} differ by more than {limit} ps")
+    print(f"model check: PASS, {len(rows)} figures of mode {mode} within {limit} ps", flush=True)
 
 
 def main():
@@ -84,7 +82,8 @@ def main():
     wrapper.add_argument("netlist")
     wrapper.add_argument("output")
     table = commands.add_parser("compare", help="tabulate the block's and the model's port timing")
-    table.add_argument("work", help="folder with ports.block.CORNER.txt and ports.model.CORNER.txt")
+    table.add_argument("mode", help="func or shift")
+    table.add_argument("work", help="folder with ports.block.MODE.CORNER.txt and ports.model.MODE.CORNER.txt")
     table.add_argument("output")
     table.add_argument("corners", nargs="+")
     table.add_argument("--limit", type=float, default=2.0, help="largest difference in ps")
@@ -93,7 +92,7 @@ def main():
     if args.command == "wrapper":
         write_wrapper(args.netlist, args.output)
     else:
-        compare(args.corners, args.work, args.output, args.limit)
+        compare(args.mode, args.corners, args.work, args.output, args.limit)
 
 
 if __name__ == "__main__":
