@@ -64,8 +64,20 @@ views: $(FLOW_DIR)/6_final.gds rule-report
 	@$(VIEW_STEP); step "scan chains" "python3 scripts/scan_table.py $(VIEWS_DIR)/netlist/$(DESIGN).v \
 	  $(VIEWS_DIR)/scan_chains.txt"
 	@$(VIEW_STEP); step "rule report" "cp $(FLOW_REPORTS)/rule_report.txt $(VIEWS_DIR)/reports/rule_report.txt"
+	@$(VIEW_STEP); step "release compare" "$(RELEASE_COMPARE) $(RELEASE_REFERENCE) $(VIEWS_DIR) \
+	  | tee $(VIEWS_DIR)/reports/release_compare.txt"
 	@$(VIEW_STEP); step "manifest" "python3 scripts/views_manifest.py $(VIEWS_DIR) $(FLOW_DIR)/6_final.odb \
 	  $(FLOW_DIR)/6_final.inputs"
 	@echo "views: every view written to $(VIEWS_DIR)"
 
-.PHONY: views
+# Abstract, reserved tracks and pin table against those of an earlier release. Both abstracts are
+# checked on the tracks of this build's DEF. RELEASE_VIEWS may name another views folder.
+RELEASE_REFERENCE ?= tests/cases/views_1.0
+RELEASE_VIEWS ?= $(VIEWS_DIR)
+RELEASE_COMPARE = python3 scripts/compare_releases.py --def $(FLOW_DIR)/6_final.def --tech-lef $(TECH_LEF) \
+	--settings flow/settings.tcl
+
+release-compare:
+	$(RELEASE_COMPARE) $(RELEASE_REFERENCE) $(RELEASE_VIEWS)
+
+.PHONY: views release-compare
