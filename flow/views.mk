@@ -80,4 +80,17 @@ RELEASE_COMPARE = python3 scripts/compare_releases.py --def $(FLOW_DIR)/6_final.
 release-compare:
 	$(RELEASE_COMPARE) $(RELEASE_REFERENCE) $(RELEASE_VIEWS)
 
-.PHONY: views release-compare
+# Fault test of the compare: a copy of the views with one pin moved by a track, which must fail
+MOVED_PIN_DIR := $(VIEWS_WORK)/moved_pin
+
+release-compare-bad:
+	python3 tests/cases/views_1.0/move_pin.py $(VIEWS_DIR) $(MOVED_PIN_DIR) $(TECH_LEF) --pin 'dpd_data[0]'
+	@$(RELEASE_COMPARE) $(RELEASE_REFERENCE) $(MOVED_PIN_DIR) > $(MOVED_PIN_DIR)/compare.txt; status=$$?; \
+	cat $(MOVED_PIN_DIR)/compare.txt; \
+	if [ $$status = 1 ] && grep -qF 'pin dpd_data[0] M4' $(MOVED_PIN_DIR)/compare.txt; then \
+	  echo "release-compare-bad: the moved pin was found"; \
+	else \
+	  echo "release-compare-bad: expected the compare to fail on the moved pin, got exit $$status"; exit 1; \
+	fi
+
+.PHONY: views release-compare release-compare-bad
