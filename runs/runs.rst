@@ -27,6 +27,8 @@ slack5     4ce34b2   slack check    +15.6    0          +8.2   n/a       n/a    
 signoff5   9c6fcae   whole run      +15.6    0          +8.2   n/a       0             25,218
 release1   a966926   release run    +15.6    0          +8.2   n/a       0             25,218
 power1     5fea107   power check    n/a      n/a        n/a    n/a       n/a           25,218
+
+views2     de3731c   views          +12.7    0          +7.6   n/a       n/a           25,218
 =========  ========  =============  =======  =========  =====  ========  ============  =========
 
 Areas are standard-cell area without the macros. Overflow counts gcell edges over the derated
@@ -340,3 +342,12 @@ power1: power by cell group
 
 The power check alone on the rebuilt layout of release 1.0 gave 145.92 mW, as in signoff5. The
 split by cell group, which chose the measures of release 1.1, is in runs/power1.rst.
+
+views2: shift models and release compare
+----------------------------------------
+
+``make views THREADS=4`` at de3731c on the route5 layout of release 1.0 wrote the timing models
+of mode shift at the three corners, which agree with the routed block within 0.8 ps at the scan
+ports, and compared the abstract and pin table with those of release 1.0 (no difference). The
+functional models and every other view of release 1.0 came out byte for byte the same. A pin
+moved by one track in a copy of the abstract fails the compare. See runs/views.rst.

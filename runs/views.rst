@@ -205,6 +205,128 @@ Not checked
 The abstract was used only in the trial top level, with five nets and no supply grid, and the
 top-level DRC there is the router's own check. The models were timed only under a wrapper with the
 block's own constraints, at 12 ports. The models describe the functional mode, in which
-``scan_out`` is constant, so those pins have no arcs and shift timing is not modelled. The shift
-SDC takes the clock arrival measured with the functional constraints, since the tree is the same.
+``scan_out`` is constant, so those pins have no arcs and shift timing is not modelled (run views2
+adds the shift models). The shift SDC takes the clock arrival measured with the functional
+constraints, since the tree is the same.
 The kit has one set of extraction rules, so one SPEF serves every corner.
+
+views2: shift models and release compare
+========================================
+
+``make views THREADS=4`` was run at de3731c in a build folder with the route5 layout of release
+1.0. Every stage stamp matched the files of 5fea107, so no stage of synthesis or layout ran, only
+the rule report and the views. It took 108 s and wrote 26 views, where the same command at
+5fea107 on the same build took 63 s and wrote 21. Those 21 have the same sha256 in both
+manifests, the functional models and their comparison report among them. The new views are the
+three shift models, their comparison report and the release compare.
+
+Shift models
+------------
+
+The shift model of each corner is written in a session of its own, like the functional model,
+from the shift constraints with the port budgets as numbers and without the driving cell. The
+shift constraints hold ``scan_en`` at 1 by case analysis, and a model written from them gave
+``scan_en`` no arc at all, only its capacitance. The model's constraints therefore leave
+``scan_en`` free (``scripts/standalone_sdc.py --free scan_en``). The model then has setup and hold
+arcs from ``scan_en`` to both clocks and an arc from ``scan_en`` to each ``scan_out``, through the
+AND gate at the end of each chain. Each shift session takes about 12 s.
+
+The model is compared with the block as the functional one is, and ``make views`` fails when a
+figure differs by more than 2 ps. The constraints give ``scan_en`` no input delay, so it is timed
+at 0 ps against one clock at a time, and its paths to the outputs are cut for its setup and hold
+figures. Setup and hold are given from the clock edge at the clock port, clock-to-output as the
+arrival at the port, and the arc from ``scan_en`` as the delay to ``scan_out[0]``, all in ps. The
+difference is the model less the block.
+
+====================  =========  =======================  ========  =======  ========  =======  ========  =======
+port                  clock      check                    SS block  SS diff  TT block  TT diff  FF block  FF diff
+====================  =========  =======================  ========  =======  ========  =======  ========  =======
+``scan_in[0]``        clk        setup                       -55.1     +0.0     -54.5     +0.0     -53.7     +0.0
+``scan_in[0]``        clk        hold                        174.8     +0.0     143.7     +0.0     129.3     -0.1
+``scan_in[14]``       clk        setup                       -73.1     -0.1     -57.7     +0.1     -48.5     +0.0
+``scan_in[14]``       clk        hold                        190.8     +0.0     145.6     +0.0     124.3     +0.0
+``scan_in[15]``       ring_clk   setup                       325.0     +0.0     312.0     +0.0     305.0     +0.0
+``scan_in[15]``       ring_clk   hold                         26.8     +0.0      30.3     +0.0      30.1     +0.0
+``scan_en``           clk        setup                      1723.2     +0.0    1153.9     +0.0     837.0     +0.0
+``scan_en``           clk        hold                        171.8     +0.0     137.9     -0.1     120.0     +0.0
+``scan_en``           ring_clk   setup                      1203.5     +0.0     897.8     +0.0     735.3     +0.0
+``scan_en``           ring_clk   hold                        -70.4     +0.0     -39.2     +0.0     -23.1     +0.0
+``scan_out[0]``       clk        clock-to-output, late       484.6     +0.8     360.8     +0.3     290.6     +0.4
+``scan_out[0]``       clk        clock-to-output, early      419.5     -0.1     311.2     +0.0     250.3     +0.0
+``scan_out[14]``      clk        clock-to-output, late       466.7     +0.8     349.1     +0.3     282.6     +0.4
+``scan_out[14]``      clk        clock-to-output, early      402.7     -0.1     300.6     +0.0     243.4     +0.0
+``scan_out[15]``      ring_clk   clock-to-output, late       269.0     +0.2     187.1     +0.3     141.1     +0.2
+``scan_out[15]``      ring_clk   clock-to-output, early      228.9     -0.1     159.6     +0.0     121.0     +0.0
+``scan_out[0]``                  from ``scan_en``, late      335.4     +0.0     242.2     +0.1     189.8     +0.1
+``scan_out[0]``                  from ``scan_en``, early     293.6     -0.3     207.5     +0.0     159.2     +0.0
+====================  =========  =======================  ========  =======  ========  =======  ========  =======
+
+``scan_en`` needs a long setup because it reaches the scan enables through a buffer tree about 20
+cells deep. Its latest path at SS, with 0 ps at the port::
+
+    60.227   60.227 ^ input9833/Y (BUFx5_ASAP7_75t_R)
+    92.181  152.408 ^ rebuffer8520/Y (BUFx4f_ASAP7_75t_R)
+    ...
+   106.343 1883.814 ^ rebuffer4360/Y (BUFx3_ASAP7_75t_R)
+     4.306 1888.120 ^ u_lane0_stage2.u_peak.u_sum[8]$_DFF_P_/SE (SDFHx1_ASAP7_75t_L)
+
+Freeing ``scan_en`` moves the block's own figures at the other scan ports by at most +0.4 ps, on
+the late clock-to-output of ``scan_out``. That was measured in one session per corner with the
+case analysis kept, in which the setup and hold of ``scan_in`` and the early clock-to-output came
+out the same. Against the block as the shift constraints time it, the models are therefore within
+1.2 ps.
+
+The comparison failed, as it should, on two faulty models at SS. With the fast shift model in the
+wrapper, 17 of 18 figures were off, by up to -886.2 ps on the setup of ``scan_en``::
+
+    model check: ERROR 17 of 18 figures of mode shift differ by more than 2.0 ps
+    model check: FAIL
+
+A model written with ``scan_en`` held at 1 has no arc from it, and the wrapper session stopped::
+
+    no timed path from scan_en to clock clk (max)
+
+Release compare
+---------------
+
+``scripts/compare_releases.py`` compares two views folders: the abstract's macro statements
+(MACRO, CLASS, FOREIGN, ORIGIN, SIZE), every pin of the abstract with its direction, use and
+shapes, the reserved M6 and M7 tracks that each abstract leaves open, and the pin table. It lists
+what differs and fails on any difference. The open tracks come from the analysis of
+``scripts/check_abstract.py``, run on both abstracts with the tracks of the current build's DEF.
+The reference of release 1.1 is release 1.0, whose abstract and pin table from ``make views`` at
+5fea107 are in ``tests/cases/views_1.0``. ``make views`` runs the compare last, before the
+manifest, and ``make release-compare`` runs it alone.
+
+On the views of de3731c, the same layout, it passes::
+
+    release compare: outline, SIZE 346.680 BY 173.340 and ORIGIN 0.000 0.000 in the reference, 0 differences
+    release compare: abstract pins, 216 and 216 pins with 281 and 281 shapes, 0 differences
+    release compare: reserved tracks, M6 677 and 677 of 677 open and M7 1355 and 1355 of 1355 open, 0 differences
+    release compare: pin table, 214 and 214 rows, 0 differences
+    release compare: PASS
+
+``make release-compare-bad`` moves every shape of ``dpd_data[0]`` by one M4 track in a copy of the
+abstract, and passes because the compare fails on it::
+
+    move pin: dpd_data[0] on M4 moved by 0.048 um to 346.596 164.976 346.680 165.000
+    release compare: abstract pins, 216 and 216 pins with 281 and 281 shapes, 2 differences
+    release compare:   pin dpd_data[0] M4 (346.596 164.928 346.680 164.952) only in the reference
+    release compare:   pin dpd_data[0] M4 (346.596 164.976 346.680 165.000) only in the views
+    release compare: FAIL, 2 differences
+    release-compare-bad: the moved pin was found
+
+Run by hand, it also failed on a copy whose SIZE was 0.048 um wider (one difference), on a pin
+table with the x of ``scan_en`` changed (one difference), on the stock abstract (132 pin shapes,
+all 2,032 reserved tracks and the design rule width on both layers) and on a folder without a pin
+table.
+
+Not checked in views2
+---------------------
+
+The shift models were compared at the scan ports alone. Their arcs of the functional ports, timed
+with the shift clocks, were not compared, and no trial top level has used them. No mode of the
+project times a change of ``scan_en``, so its setup and hold figures rest on this comparison alone.
+The shift constraints and models take the insertion delay measured with the functional
+constraints. The release compare does not look at the obstructions on M1 to M5 and M8, and it
+analyses both abstracts on the current build's tracks.
