@@ -17,6 +17,7 @@ view                                content
                                     obstructions on M1 to M8 that leave the reserved tracks open
 ``lib/irbis_cfr_CORNER.lib``        timing model of the functional mode at ``slow``, ``typical``
                                     and ``fast``
+``lib/irbis_cfr_shift_CORNER.lib``  timing model of mode ``shift`` at the same corners
 ``netlist/irbis_cfr.v``             routed netlist without fill, tap and decap cells
 ``netlist/irbis_cfr.physical.v``    routed netlist with every cell and the supply connections
 ``spef/irbis_cfr.spef``             extracted parasitics, which serve every corner because the kit
@@ -26,8 +27,9 @@ view                                content
 ``pins.txt``                        every signal pin with its direction, edge, layer and centre
 ``clock_insertion.txt``             clock insertion delay per clock and corner
 ``scan_chains.txt``                 scan chains
-``reports/``                        rule report, reserved track check of the abstract and the
-                                    comparison of the timing models with the block
+``reports/``                        rule report, reserved track check of the abstract, the
+                                    comparison of the timing models with the block and the
+                                    comparison of the abstract and pin table with release 1.0
 ==================================  ===========================================================
 
 Outline and pins
@@ -203,6 +205,19 @@ c = 0-14  ``scan_in[c]``    ``scan_out[c]``    clk       2,146 or 2,147
 No chain crosses a clock domain, so no lockup latch is needed at the ends. The shift constraints
 give the scan ports half the shift period.
 
+To time your scan paths, use the shift models ``lib/irbis_cfr_shift_CORNER.lib`` (libraries
+``irbis_cfr_shift_slow``, ``irbis_cfr_shift_typical`` and ``irbis_cfr_shift_fast``, cell
+``irbis_cfr``) in place of the functional models, with your own shift constraints. They give
+each ``scan_in`` a setup and hold time and each ``scan_out`` a clock-to-output against the clock
+of its chain, and ``scan_en`` a setup and hold time against both clocks and an arc to every
+``scan_out``. The shift constraints hold ``scan_en`` at 1, which would leave it without arcs, so
+the models were written with it free. Time its change against your shift clock edges, or hold it
+by case analysis if you do not. It reaches the scan flops through a deep buffer tree, so at the
+slow corner, with the uncertainty of the shift constraints, it must settle 1,723 ps before the
+edge at ``clk`` and 1,204 ps before the edge at ``ring_clk``. Keep your 5% derates on the
+instance, as with the functional models. At the scan ports the shift models agree with the
+routed block within 0.8 ps (``reports/timing_model_check.shift.txt``, run views2).
+
 Estimates
 ---------
 
@@ -218,8 +233,9 @@ Not checked
 
 The abstract has been used only in the trial top level, with five signal nets and no supply
 grid.
-The timing models were compared with the block only at 12 ports and only under the block's own
-constraints. The models cover the functional mode alone, so ``scan_out`` has no arcs in them and
-shift timing is not modelled. The shift SDC uses the insertion delay measured with the functional
-constraints. The block's drop was measured with ideal sources at its pins, so the drop of your
-grid has not been analysed with it.
+The timing models were compared with the block only under the block's own constraints, the
+functional models at 12 ports and the shift models at the scan ports. The shift models also have
+arcs for the functional ports, timed with the shift clocks, which were not compared. The shift SDC
+and the shift models use the insertion delay measured with the functional constraints. The
+block's drop was measured with ideal sources at its pins, so the drop of your grid has not been
+analysed with it.
