@@ -79,7 +79,8 @@ Open or left as they are:
   single register (runs/check_faults.rst).
 - The SRAMs have a typical timing view only and are black boxes in the DRC and LVS, and their
   power is the figure of each view. The DRC deck ran on 126 of the die's 630 windows.
-- The timing models cover mode func only, and the abstract was tried only in a small trial top.
+- The timing models of mode shift were compared with the block at the scan ports only, and the
+  abstract was tried only in a small trial top.
 - The worst setup paths (+15.6 ps, DPD threshold ports) and hold paths (+8.2 ps, neighbouring
   flops) and what would gain margin on them are in runs/signoff5.rst.
 
@@ -94,7 +95,8 @@ and mutant checks, builds the layout from synthesis to GDS, checks the floorplan
 results against signoff/pending and the constraints on the placed layout, proves the synthesized
 and the routed netlist equal to the RTL, runs the scan shift and reset checks on the routed
 netlist, and writes the hand-off views. `make views` alone writes them from the routed database
-to `build/views/` (about a minute), and doc/integration.rst tells you how to use them.
+to `build/views/` in under two minutes and compares the abstract and pin table with those of
+release 1.0. doc/integration.rst tells you how to use them.
 `make back-end` alone builds the layout (about three minutes on 8 threads), and `make bench`
 runs the testbench. `make unit-tests` runs the unit benches of the capture and the ring FIFOs,
 and `make unit-tests-mutants` shows that they fail on each mutant that the sign-off bench misses.
