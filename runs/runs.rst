@@ -28,7 +28,7 @@ signoff5   9c6fcae   whole run      +15.6    0          +8.2   n/a       0      
 release1   a966926   release run    +15.6    0          +8.2   n/a       0             25,218
 power1     5fea107   power check    n/a      n/a        n/a    n/a       n/a           25,218
 
-views2     de3731c   views          +12.7    0          +7.6   n/a       n/a           25,218
+views2     2e93870   views          +12.7    0          +7.6   n/a       n/a           25,218
 =========  ========  =============  =======  =========  =====  ========  ============  =========
 
 Areas are standard-cell area without the macros. Overflow counts gcell edges over the derated
@@ -346,7 +346,7 @@ split by cell group, which chose the measures of release 1.1, is in runs/power1.
 views2: shift models and release compare
 ----------------------------------------
 
-``make views THREADS=4`` at de3731c on the route5 layout of release 1.0 wrote the timing models
+``make views THREADS=4`` at 2e93870 on the route5 layout of release 1.0 wrote the timing models
 of mode shift at the three corners, which agree with the routed block within 0.8 ps at the scan
 ports, and compared the abstract and pin table with those of release 1.0 (no difference). The
 functional models and every other view of release 1.0 came out byte for byte the same. A pin

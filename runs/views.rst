@@ -213,7 +213,7 @@ The kit has one set of extraction rules, so one SPEF serves every corner.
 views2: shift models and release compare
 ========================================
 
-``make views THREADS=4`` was run at de3731c in a build folder with the route5 layout of release
+``make views THREADS=4`` was run at 2e93870 in a build folder with the route5 layout of release
 1.0. Every stage stamp matched the files of 5fea107, so no stage of synthesis or layout ran, only
 the rule report and the views. It took 108 s and wrote 26 views, where the same command at
 5fea107 on the same build took 63 s and wrote 21. Those 21 have the same sha256 in both
@@ -298,7 +298,7 @@ The reference of release 1.1 is release 1.0, whose abstract and pin table from `
 5fea107 are in ``tests/cases/views_1.0``. ``make views`` runs the compare last, before the
 manifest, and ``make release-compare`` runs it alone.
 
-On the views of de3731c, the same layout, it passes::
+On the views of 2e93870, the same layout, it passes::
 
     release compare: outline, SIZE 346.680 BY 173.340 and ORIGIN 0.000 0.000 in the reference, 0 differences
     release compare: abstract pins, 216 and 216 pins with 281 and 281 shapes, 0 differences
