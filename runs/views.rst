@@ -213,9 +213,10 @@ The kit has one set of extraction rules, so one SPEF serves every corner.
 views2: shift models and release compare
 ========================================
 
-``make views THREADS=4`` was run at 2e93870 in a build folder with the route5 layout of release
-1.0. Every stage stamp matched the files of 5fea107, so no stage of synthesis or layout ran, only
-the rule report and the views. It took 108 s and wrote 26 views, where the same command at
+``make views THREADS=4`` was run with the view scripts of 2e93870, on a branch from 5fea107 that
+held only the view changes, in a build folder with the route5 layout of release 1.0. Every stage
+stamp matched the files of 5fea107, so no stage of synthesis or layout ran, only the rule report
+and the views. It took 108 s and wrote 26 views, where the same command at
 5fea107 on the same build took 63 s and wrote 21. Those 21 have the same sha256 in both
 manifests, the functional models and their comparison report among them. The new views are the
 three shift models, their comparison report and the release compare.
