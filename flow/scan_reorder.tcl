@@ -17,7 +17,7 @@ proc input_loads {net} {
     lmap iterm [$net getITerms] { if {[[$iterm getMTerm] getIoType] eq "INPUT"} { set iterm } else continue }
 }
 
-# Return the flop that drives a scan input, through the buffers of a link, with those buffers
+# Return the flop that drives a scan input, through the buffers and inverters of a link, with those cells
 proc scan_source {net} {
     set buffers {}
     while {$net ne "NULL"} {
@@ -27,14 +27,14 @@ proc scan_source {net} {
         if {[is_scan_flop $inst]} {
             return [list $inst $buffers]
         }
-        if {![string match BUF* [[$inst getMaster] getName]]} break
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} break
         lappend buffers $inst
         set net [[$inst findITerm A] getNet]
     }
     list NULL $buffers
 }
 
-# Return the net of a chain's scan_in port that reaches a scan input, through the port buffers
+# Return the net of a chain's scan_in port that reaches a scan input, through buffers and inverters
 proc chain_head {port} {
     set net [[$::block findBTerm $port] getNet]
     while {1} {
@@ -47,7 +47,7 @@ proc chain_head {port} {
         if {[is_scan_flop $inst] && [[$load getMTerm] getName] eq "SI"} {
             return $net
         }
-        if {![string match BUF* [[$inst getMaster] getName]]} {
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
             error "$port: reaches [$inst getName] before a scan input"
         }
         set net [[output_iterm $inst] getNet]
@@ -258,29 +258,25 @@ proc reorder_chains {core_chains ring_chains} {
         }
     }
 
-    # Remove the link buffers that now drive nothing, then their idle input nets
+    # Remove the link cells that now drive nothing, until none is left idle
     set removed 0
-    set pending [lsort -unique $link_buffers]
+    set pending [lsort -unique [lmap inst $link_buffers { $inst getName }]]
     set changed 1
     while {$changed} {
         set changed 0
-        foreach inst $pending {
-            if {[dict exists $::removed_buffers [$inst getName]]} continue
+        foreach name $pending {
+            if {[dict exists $::removed_buffers $name]} continue
+            set inst [$::block findInst $name]
             set net [[output_iterm $inst] getNet]
             if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [input_loads $net]])} continue
-            dict set ::removed_buffers [$inst getName] 1
-            set input [[$inst findITerm A] getNet]
+            dict set ::removed_buffers $name 1
             odb::dbInst_destroy $inst
             if {$net ne "NULL"} {
                 odb::dbNet_destroy $net
             }
-            if {$input ne "NULL" && ![llength [$input getBTerms]] && [llength [$input getITerms]] == 0} {
-                odb::dbNet_destroy $input
-            }
             incr removed
             set changed 1
         }
-        set pending [lmap inst $pending { if {[dict exists $::removed_buffers [$inst getName]]} continue else { set inst } }]
     }
 
     # Every other pin must be where it was

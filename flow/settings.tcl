@@ -31,11 +31,12 @@ set reserved_period 4
 set core_chains 15
 set ring_chains 1
 
-# Timing repair margins in ps. Sign-off's extraction has read up to 3 ps of setup and 1 ps of hold
-# better than the flow's, and the release keeps +15 ps of setup at SS and +8 ps of hold at FF.
+# Timing repair margins in ps. The release keeps +15 ps of setup at SS and +8 ps of hold at FF.
+# Sign-off has read setup up to 8 ps better than the flow, and hold up to 2 ps worse on the DPD
+# threshold inputs, whose budget counts from a mean clock arrival that its own extraction finds.
 set clock_setup_margin 15
 set clock_hold_margin 10
 set route_setup_margin 12
 set route_hold_margin 10
 set eco_setup_target 14
-set eco_hold_target 9
+set eco_hold_target 11
