@@ -36,8 +36,38 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 
-# Report what was swapped and any sequential cell left out of the chains
-set lines [list "scan flops  $swapped" "left out    [llength $kept]"]
+# Hold every clock gate open in shift, so that each flop takes the shift clock. Synthesis ties the
+# test enable of the gates it adds to a constant, and a tie cell left without loads is removed.
+set gates_connected 0
+set gates_elsewhere {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test_enable [$inst findITerm SE]
+    set net [$test_enable getNet]
+    if {$net eq $scan_enable} continue
+    set driver NULL
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+    }
+    if {$net ne "NULL" && ($driver eq "NULL" || ![string match TIELO* [[$driver getMaster] getName]])} {
+        lappend gates_elsewhere "[$inst getName] ([$net getName])"
+        continue
+    }
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr gates_connected
+    if {$driver ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+    }
+}
+
+# Report what was swapped and connected, and any sequential cell left out of the chains
+set lines [list "scan flops  $swapped" "left out    [llength $kept]" "clock gates $gates_connected test enables put on scan_en"]
 foreach item $kept {
     lappend lines "  $item"
 }
@@ -47,6 +77,9 @@ close $report
 puts [join $lines \n]
 if {[llength $kept]} {
     error "[llength $kept] sequential cells have no scan twin"
+}
+if {[llength $gates_elsewhere]} {
+    error "[llength $gates_elsewhere] clock gates take their test enable from logic: [join $gates_elsewhere {, }]"
 }
 
 write_stage 2_2_scan
