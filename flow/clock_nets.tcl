@@ -91,3 +91,76 @@ proc net_driver {net} {
     }
     return NULL
 }
+
+# Return the shapes of a net's routed wire as {layer box is_via}, with each via as its metal boxes
+proc wire_shapes {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return {}
+    }
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $iterator begin $wire
+    set shapes {}
+    while {[$iterator next $shape]} {
+        if {![$shape isVia]} {
+            lappend shapes [list [$shape getTechLayer] [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] 0]
+            continue
+        }
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+            set via [$shape getVia]
+        }
+        set outline [$via getBBox]
+        set x [expr {[$shape xMin] - [$outline xMin]}]
+        set y [expr {[$shape yMin] - [$outline yMin]}]
+        foreach box [$via getBoxes] {
+            set layer [$box getTechLayer]
+            if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+            lappend shapes [list $layer [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]] 1]
+        }
+    }
+    return $shapes
+}
+
+proc inside {box area} {
+    lassign $box x0 y0 x1 y1
+    lassign $area a0 b0 a1 b1
+    expr {$x0 >= $a0 && $y0 >= $b0 && $x1 <= $a1 && $y1 <= $b1}
+}
+
+# Return the wire of a clock trunk below M5 as {layer x0 y0 x1 y1}, leaving out via stacks to pins.
+# Metal below M5 counts as part of a via stack when it lies within 0.3 um of a pin's box. That
+# covers the landing jogs between the tracks of M2 to M4, and the step to the nearest free M5 track
+# where a 0.12 um supply strap lies over the pin.
+proc trunk_wire_below_m5 {net} {
+    set block [$net getBlock]
+    set tech [[$block getDataBase] getTech]
+    set allowance [expr {round(0.3 * [$tech getDbUnitsPerMicron])}]
+    set lowest [[$tech findLayer M5] getRoutingLevel]
+    set pin_boxes [lmap iterm [$net getITerms] { $iterm getBBox }]
+    foreach term [$net getBTerms] {
+        lappend pin_boxes [$term getBBox]
+    }
+    set pin_areas [lmap box $pin_boxes {
+        list [expr {[$box xMin] - $allowance}] [expr {[$box yMin] - $allowance}] \
+            [expr {[$box xMax] + $allowance}] [expr {[$box yMax] + $allowance}]
+    }]
+    set found {}
+    foreach shape [wire_shapes $net] {
+        lassign $shape layer box is_via
+        if {$is_via || [$layer getRoutingLevel] >= $lowest} continue
+        set stacked 0
+        foreach area $pin_areas {
+            if {[inside $box $area]} {
+                set stacked 1
+                break
+            }
+        }
+        if {!$stacked} {
+            lappend found [list [$layer getName] {*}$box]
+        }
+    }
+    return $found
+}

@@ -23,9 +23,22 @@ proc read_parasitics {} {
     }
 }
 
-# Worst setup and hold slack, and the counts of limit violations and router markers
+# Clock trunks that the router took below M5 away from their pins
+proc low_trunks {} {
+    set nets {}
+    foreach name [clock_trunks $::block] {
+        set net [$::block findNet $name]
+        if {[llength [trunk_wire_below_m5 $net]]} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+# Worst setup and hold slack, and the counts of limit violations, router markers and low trunks
 proc violations {} {
     dict create \
+        trunks [llength [low_trunks]] \
         setup [worst_slack -max] \
         hold [worst_slack -min] \
         slew [sta::max_slew_violation_count] \
@@ -37,7 +50,8 @@ proc violations {} {
 proc clean {found} {
     expr {[dict get $found setup] >= $::eco_setup_target && [dict get $found hold] >= $::eco_hold_target &&
         [dict get $found slew] == 0 &&
-        [dict get $found capacitance] == 0 && [dict get $found fanout] == 0 && [dict get $found drc] == 0}
+        [dict get $found capacitance] == 0 && [dict get $found fanout] == 0 && [dict get $found drc] == 0 &&
+        [dict get $found trunks] == 0}
 }
 
 read_parasitics
@@ -71,7 +85,7 @@ if {[dict get $before setup] < $eco_setup_target} {
     repair_timing -setup -setup_margin $eco_setup_target
 }
 if {[dict get $before hold] < $eco_hold_target} {
-    repair_timing -hold -hold_margin $eco_hold_target
+    repair_timing -hold -hold_margin $eco_hold_target -setup_margin $eco_setup_target
 }
 
 # Legalize only new and resized cells, with every other cell locked while the placer runs
@@ -117,11 +131,29 @@ foreach inst $touched_cells {
         }
     }
 }
+foreach net [low_trunks] {
+    odb::dbWire_destroy [$net getWire]
+    puts "route again [$net getName], a clock trunk with wire below M5"
+    incr rerouted
+}
 global_route -end_incremental
 puts "[llength $touched_cells] cells new, moved or resized, $rerouted nets to route again"
 
 # Route the touched nets and mend what the router leaves
 detailed_route -output_drc $reports/6_1_eco.drc.rpt -droute_end_iter 64 -verbose 1
+
+# Route the clock trunks still below M5 once more with M5 as the lowest layer. Only they lack wires
+# then, so the floor binds no other net, and their pins are reached by via stacks.
+set trunks [low_trunks]
+if {[llength $trunks]} {
+    global_route -start_incremental
+    foreach net $trunks {
+        odb::dbWire_destroy [$net getWire]
+        puts "route again [$net getName] from M5 up"
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer M5 -output_drc $reports/6_1_eco.trunks.drc.rpt -droute_end_iter 64 -verbose 1
+}
 global_connect
 check_placement -verbose
 write_stage 6_1_eco

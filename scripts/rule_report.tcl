@@ -22,50 +22,7 @@ proc um {value} { expr {double($value) / $::dbu} }
 set output [expr {[info exists ::env(RULE_REPORT)] ? $::env(RULE_REPORT) : "$reports/rule_report.txt"}]
 set lines [list "Manufacturability rules on $layout" ""]
 
-# Return the shapes of a net's routed wire as {layer box is_via}, with each via as its metal boxes
-proc wire_shapes {net} {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        return {}
-    }
-    set iterator [odb::dbWireShapeItr]
-    set shape [odb::dbShape]
-    $iterator begin $wire
-    set shapes {}
-    while {[$iterator next $shape]} {
-        if {![$shape isVia]} {
-            lappend shapes [list [$shape getTechLayer] [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] 0]
-            continue
-        }
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-            set via [$shape getVia]
-        }
-        set outline [$via getBBox]
-        set x [expr {[$shape xMin] - [$outline xMin]}]
-        set y [expr {[$shape yMin] - [$outline yMin]}]
-        foreach box [$via getBoxes] {
-            set layer [$box getTechLayer]
-            if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
-            lappend shapes [list $layer [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-                [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]] 1]
-        }
-    }
-    return $shapes
-}
-
-proc inside {box area} {
-    lassign $box x0 y0 x1 y1
-    lassign $area a0 b0 a1 b1
-    expr {$x0 >= $a0 && $y0 >= $b0 && $x1 <= $a1 && $y1 <= $b1}
-}
-
-# Rule 1: clock trunks, the clock nets that drive no register or SRAM clock pin, route on M5 to M7.
-# Metal below M5 counts as part of a via stack to a pin when it lies within 0.3 um of the pin's box.
-# That covers the landing jogs between the tracks of M2 to M4, and the step to the nearest free M5
-# track where a 0.12 um supply strap lies over the pin.
-set stack_allowance [expr {round(0.3 * $dbu)}]
-set lowest_trunk_level [[$tech findLayer M5] getRoutingLevel]
+# Rule 1: clock trunks, the clock nets that drive no register or SRAM clock pin, route on M5 to M7
 set trunk_nets 0
 set trunk_hits {}
 set trunk_length 0
@@ -73,31 +30,11 @@ foreach port {clk ring_clk} {
     dict for {net kind} [clock_network $block $port] {
         if {$kind ne "trunk"} continue
         incr trunk_nets
-        set pin_areas {}
-        set pin_boxes [lmap iterm [$net getITerms] { $iterm getBBox }]
-        foreach term [$net getBTerms] {
-            lappend pin_boxes [$term getBBox]
-        }
-        foreach box $pin_boxes {
-            lappend pin_areas [list [expr {[$box xMin] - $stack_allowance}] [expr {[$box yMin] - $stack_allowance}] \
-                [expr {[$box xMax] + $stack_allowance}] [expr {[$box yMax] + $stack_allowance}]]
-        }
-        foreach shape [wire_shapes $net] {
-            lassign $shape layer box is_via
-            if {$is_via || [$layer getRoutingLevel] >= $lowest_trunk_level} continue
-            set stacked 0
-            foreach area $pin_areas {
-                if {[inside $box $area]} {
-                    set stacked 1
-                    break
-                }
-            }
-            if {!$stacked} {
-                lassign $box x0 y0 x1 y1
-                incr trunk_length [expr {max($x1 - $x0, $y1 - $y0)}]
-                lappend trunk_hits [format "%s %s (%.3f %.3f) (%.3f %.3f)" [$net getName] [$layer getName] \
-                    [um $x0] [um $y0] [um $x1] [um $y1]]
-            }
+        foreach box [trunk_wire_below_m5 $net] {
+            lassign $box layer x0 y0 x1 y1
+            incr trunk_length [expr {max($x1 - $x0, $y1 - $y0)}]
+            lappend trunk_hits [format "%s %s (%.3f %.3f) (%.3f %.3f)" [$net getName] $layer \
+                [um $x0] [um $y0] [um $x1] [um $y1]]
         }
     }
 }
