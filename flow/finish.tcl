@@ -44,28 +44,37 @@ foreach corner {slow fast} {
 report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $reports/6_final.paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final.limits.rpt
 
-# Count cells and area without fill
+# Count cells and area without fill, and the cells by kind
 set cells 0
 set area 0.0
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
-set hold_buffers 0
-set qn_inverters 0
+set kinds [dict create flops 0 "clock gates" 0 "clock buffers" 0 "hold buffers" 0 "other buffers" 0 \
+    "QN inverters" 0 "other inverters" 0 logic 0]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
     incr cells
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    if {[string match hold* [$inst getName]]} {
-        incr hold_buffers
-    }
-
-    # Count the inverters fed straight from a flip-flop's QN
-    if {[string match INV* [$master getName]]} {
-        set driver [net_driver [[$inst findITerm A] getNet]]
-        if {$driver ne "NULL" && [[$driver getMTerm] getName] eq "QN"} {
-            incr qn_inverters
+    set name [$inst getName]
+    switch -glob -- [$master getName] {
+        SDF* - DFF* { set kind flops }
+        ICG* { set kind "clock gates" }
+        BUF* {
+            if {[string match clkbuf_* $name] || [string match sram_clock_buffer_* $name]} {
+                set kind "clock buffers"
+            } elseif {[string match hold* $name]} {
+                set kind "hold buffers"
+            } else {
+                set kind "other buffers"
+            }
         }
+        INV* {
+            set driver [net_driver [[$inst findITerm A] getNet]]
+            set kind [expr {$driver ne "NULL" && [[$driver getMTerm] getName] eq "QN" ? "QN inverters" : "other inverters"}]
+        }
+        default { set kind logic }
     }
+    dict incr kinds $kind
 }
 set lines [list \
     [format "setup WNS  %9.1f ps" $setup_wns] \
@@ -73,9 +82,10 @@ set lines [list \
     [format "hold WNS   %9.1f ps" $hold_wns] \
     [format "hold TNS   %9.1f ps" $hold_tns] \
     [format "cells      %9d" $cells] \
-    [format "cell area  %9.1f um2" $area] \
-    [format "hold buffers %7d" $hold_buffers] \
-    [format "QN inverters %7d" $qn_inverters]]
+    [format "cell area  %9.1f um2" $area]]
+dict for {kind count} $kinds {
+    lappend lines [format "  %-16s %7d" $kind $count]
+}
 set report [open $reports/6_final.rpt w]
 puts $report [join $lines \n]
 close $report
