@@ -247,9 +247,9 @@ def assign(netlist):
     return units, rules, sorted(generators)
 
 
-def inverters_behind_flops(netlist):
-    """Inverters on a flip-flop's QN, and the flip-flops that have one"""
-    inverters = 0
+def inverters_behind_flops(netlist, units):
+    """Inverters on a flip-flop's QN by the flip-flop's unit, and the flip-flops that have one"""
+    inverters = collections.Counter()
     flops = set()
     for name, master in netlist.masters.items():
         if not INVERTER.match(master):
@@ -257,7 +257,11 @@ def inverters_behind_flops(netlist):
         for net in netlist.inputs[name]:
             driver = netlist.drivers.get(net)
             if driver and driver[1] == "QN" and FLOP.match(netlist.masters[driver[0]]):
-                inverters += 1
+                unit = units[driver[0]]
+                inverters[unit] += 1
+                if unit[0]:
+                    inverters[(unit[0], None, None)] += 1
+                inverters["total"] += 1
                 flops.add(driver[0])
     return inverters, len(flops)
 
@@ -314,7 +318,7 @@ def main():
         columns.append({
             "cells": cells, "flops": flops, "total": total,
             "total flops": sum(1 for master in netlist.masters.values() if FLOP.match(master)),
-            "inverters": inverters_behind_flops(netlist), "rules": rules})
+            "inverters": inverters_behind_flops(netlist, units), "rules": rules})
         for rule, count in rules.items():
             print(f"  {count:7d} unnamed cells by {rule}")
 
@@ -322,18 +326,18 @@ def main():
     width = max(len(label) for _, label in rows(all_generators)) + 2
     cell_width = max(12, max(len(label) for label in labels) + 8)
     print()
-    print(f"{'unit':{width}}" + "".join(f"{label + ' cells':>{cell_width}}{'flops':>9}" for label in labels))
+    print(f"{'unit':{width}}" + "".join(f"{label + ' cells':>{cell_width}}{'flops':>9}{'on QN':>9}" for label in labels))
     for key, label in rows(sorted(all_generators)):
         line = f"{label:{width}}"
         for column in columns:
             if key in column["cells"] or key[1] is None:
-                line += f"{column['cells'][key]:{cell_width},d}{column['flops'][key]:9,d}"
+                line += f"{column['cells'][key]:{cell_width},d}{column['flops'][key]:9,d}{column['inverters'][0][key]:9,d}"
             else:
-                line += f"{'-':>{cell_width}}{'-':>9}"
+                line += f"{'-':>{cell_width}}{'-':>9}{'-':>9}"
         print(line)
-    print(f"{'total':{width}}" + "".join(f"{column['total']:{cell_width},d}{column['total flops']:9,d}" for column in columns))
-    print(f"{'inverters on QN':{width}}" + "".join(f"{column['inverters'][0]:{cell_width},d}{'':9}" for column in columns))
-    print(f"{'flops with an inverter':{width}}" + "".join(f"{'':{cell_width}}{column['inverters'][1]:9,d}" for column in columns))
+    print(f"{'total':{width}}" + "".join(f"{column['total']:{cell_width},d}{column['total flops']:9,d}"
+                                          f"{column['inverters'][0]['total']:9,d}" for column in columns))
+    print(f"{'flops with an inverter':{width}}" + "".join(f"{'':{cell_width}}{column['inverters'][1]:9,d}{'':9}" for column in columns))
 
 if __name__ == "__main__":
     main()
