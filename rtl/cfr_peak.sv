@@ -67,10 +67,7 @@ module cfr_peak (
     return packed_rows;
   endfunction
 
-  // Index a of each line holds the sample of input cycle m in cycle m + a. The antenna, window,
-  // sample, threshold, history, k and y0 lines invert at every step, so an entry holds the
-  // complement where its distance from the first index is odd. The scan flip-flop has only a QN
-  // output, and a line that copies the value unchanged needs an inverter at every step.
+  // Index a of each line holds the sample of input cycle m in cycle m + a
   logic        valid [1:20];
   logic        candidate [6:19];
   logic [1:0]  antenna [1:19];
@@ -102,14 +99,14 @@ module cfr_peak (
     window[1] <= window_in;
     sample_threshold[1] <= threshold[in_antenna];
     for (int age = 2; age <= 19; age++) begin
-      antenna[age] <= ~antenna[age - 1];
-      window[age] <= ~window[age - 1];
+      antenna[age] <= antenna[age - 1];
+      window[age] <= window[age - 1];
     end
     for (int age = 2; age <= 16; age++) begin
-      sample[age] <= ~sample[age - 1];
+      sample[age] <= sample[age - 1];
     end
     for (int age = 2; age <= 12; age++) begin
-      sample_threshold[age] <= ~sample_threshold[age - 1];
+      sample_threshold[age] <= sample_threshold[age - 1];
     end
   end
 
@@ -188,7 +185,7 @@ module cfr_peak (
   always_ff @(posedge clk) begin
     history[4] <= magnitude;
     for (int age = 5; age <= 19; age++) begin
-      history[age] <= ~history[age - 1];
+      history[age] <= history[age - 1];
     end
   end
 
@@ -198,7 +195,7 @@ module cfr_peak (
 
   always_comb begin
     for (int step = 1; step <= 4; step++) begin
-      at_least[step] = magnitude >= ~history[3 + 4 * step];
+      at_least[step] = magnitude >= history[3 + 4 * step];
     end
   end
 
@@ -213,7 +210,7 @@ module cfr_peak (
   always_ff @(posedge clk) begin
     earlier_pass <= 1'b1;
     for (int step = 1; step <= 4; step++) begin
-      if (!at_least_last[step] && valid[4 + 4 * step] && ~window[4] >= 2'(step - 1)) begin
+      if (!at_least_last[step] && valid[4 + 4 * step] && window[4] >= 2'(step - 1)) begin
         earlier_pass <= 1'b0;
       end
     end
@@ -234,8 +231,8 @@ module cfr_peak (
         candidate[age] <= candidate[age - 1];
       end
       candidate[9] <= candidate[8] & (~at_least_last[1] | ~valid[4]);
-      candidate[13] <= candidate[12] & (~at_least_last[2] | ~valid[4] | (~window[12] < 2'd1));
-      candidate[17] <= candidate[16] & (~at_least_last[3] | ~valid[4] | (~window[16] < 2'd2));
+      candidate[13] <= candidate[12] & (~at_least_last[2] | ~valid[4] | (window[12] < 2'd1));
+      candidate[17] <= candidate[16] & (~at_least_last[3] | ~valid[4] | (window[16] < 2'd2));
       peak <= candidate[19] & (~at_least[4] | ~valid[3] | (window[19] < 2'd3));
     end
   end
@@ -265,7 +262,7 @@ module cfr_peak (
     mh[5] <= normalized[31:14];
     mh[6] <= mh[5];
     for (int age = 6; age <= 15; age++) begin
-      k[age] <= ~k[age - 1];
+      k[age] <= k[age - 1];
     end
   end
 
@@ -287,7 +284,7 @@ module cfr_peak (
     y0[6] <= seed_table[mh[5][17:12]];
     th <= th_table[mh[5][17:12]];
     for (int age = 7; age <= 9; age++) begin
-      y0[age] <= ~y0[age - 1];
+      y0[age] <= y0[age - 1];
     end
   end
 
@@ -331,23 +328,21 @@ module cfr_peak (
   // the top multiplier bit is added as its complement and a one at bit 11, and the lone y0
   // joins the row of bit 0.
   logic [11:0]            offset_inverse;
-  logic [14:0]            y0_last;
   logic [MAX_ROWS*32-1:0] y1_rows;
   logic [63:0]            y1_parts;
   logic [31:0]            y1_sum;
   logic [31:0]            y1_carry;
 
   assign offset_inverse = ~u_offset;
-  assign y0_last = ~y0[9];
 
   always_comb begin
     y1_rows = '0;
-    y1_rows[0 +: 32] = offset_inverse[0] ? {16'd0, y0_last, 1'b0} : {17'd0, y0_last};
+    y1_rows[0 +: 32] = offset_inverse[0] ? {16'd0, y0[9], 1'b0} : {17'd0, y0[9]};
     for (int j = 1; j < 11; j++) begin
-      y1_rows[32 * j +: 32] = {17'd0, y0_last & {15{offset_inverse[j]}}} << j;
+      y1_rows[32 * j +: 32] = {17'd0, y0[9] & {15{offset_inverse[j]}}} << j;
     end
-    y1_rows[32 * 11 +: 32] = {~{6'd0, y0_last} & {21{offset_inverse[11]}}, 11'd0};
-    y1_rows[32 * 12 +: 32] = {y0_last, 5'd0, offset_inverse[11], 11'd0};
+    y1_rows[32 * 11 +: 32] = {~{6'd0, y0[9]} & {21{offset_inverse[11]}}, 11'd0};
+    y1_rows[32 * 12 +: 32] = {y0[9], 5'd0, offset_inverse[11], 11'd0};
     y1_parts = compress(y1_rows, 13);
   end
 
@@ -381,7 +376,7 @@ module cfr_peak (
   always_comb begin
     ratio_rows = '0;
     for (int j = 0; j < 15; j++) begin
-      ratio_rows[32 * j +: 32] = {16'd0, ~sample_threshold[12] & {16{y1[j]}}} << j;
+      ratio_rows[32 * j +: 32] = {16'd0, sample_threshold[12] & {16{y1[j]}}} << j;
     end
     ratio_parts = compress(ratio_rows, 15);
   end
@@ -451,8 +446,8 @@ module cfr_peak (
   logic [30:0] error_q_sum;
   logic [30:0] error_q_carry;
 
-  assign error_i_parts = compress(error_rows(~sample[16][15:0], gain_inverse, gain_open), 15);
-  assign error_q_parts = compress(error_rows(~sample[16][31:16], gain_inverse, gain_open), 15);
+  assign error_i_parts = compress(error_rows(sample[16][15:0], gain_inverse, gain_open), 15);
+  assign error_q_parts = compress(error_rows(sample[16][31:16], gain_inverse, gain_open), 15);
 
   always_ff @(posedge clk) begin
     error_i_sum <= error_i_parts[30:0];
