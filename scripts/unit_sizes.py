@@ -16,7 +16,7 @@ SHARED_UNITS = (("u_channelizer", "channelizer"), ("u_tracker", "tracker"), ("u_
 REST_PREFIXES = ("u_core_reset", "u_ring_reset")
 FLOP = re.compile(r"^(DFF|SDF)\w*_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^INV\w*_ASAP7_75t_\w+$")
-INSTANCE = re.compile(r"^(\w+)\s+(\\\S+|\w+)\s*\((.*)\)$", re.S)
+INSTANCE = re.compile(r"^(\w+)\s+(\\\S+|[\w$]+)\s*\((.*)\)$", re.S)
 PIN = re.compile(r"\.(\w+)\s*\(([^()]*)\)")
 PORT = re.compile(r"^(input|output|wire)\s*(\[\d+:\d+\])?\s*(\\\S+|\w+)$")
 
