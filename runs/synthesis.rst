@@ -166,3 +166,52 @@ It needs ``PLATFORM_DIR`` for the kit's LEF views and takes about 6 s for each n
 The script was seen to fail on copies of the netlist with a register renamed to an unknown unit,
 a flip-flop renamed without a hierarchy, an ``assign`` statement added and an inverter changed to
 a cell the kit lacks, and on a missing netlist.
+
+Release 1.1
+-----------
+
+Release 1.1 keeps every register's polarity, so the inverters behind QN fall only where clock
+gating took away the multiplexer that fed a register's own output back to its input. Both
+netlists below come from the synthesis script at 4 threads, release 1.0's at 5fea107 and release
+1.1's at 23008fa, and were counted with ``scripts/unit_sizes.py``, which now also counts the
+inverters on QN by unit:
+
+=================  =======  ==============  ===========  ==============  ===========
+unit               flops    1.0 cells       1.0 on QN    1.1 cells       1.1 on QN
+=================  =======  ==============  ===========  ==============  ===========
+input              232      475             74           477             74
+peak detectors     9,404    38,529          7,292        38,273          7,307
+allocators         512      1,250           304          1,248           301
+pulse generators   4,760    32,704          2,124        32,429          2,107
+delays             1,864    4,215           715          3,685           458
+combiners          1,300    3,785           899          3,771           877
+captures           1,032    3,260           867          3,265           870
+channelizer        2,053    12,910          773          13,156          755
+tracker            8,003    19,934          950          19,892          961
+pulse builder      1,126    10,653          447          10,454          455
+registers          1,453    6,308           852          4,554           263
+ring CDC           704      2,023           497          1,010           66
+ring node          134      751             100          680             98
+output             151      349             85           349             66
+rest               8        63              6            61              6
+total              32,736   137,209         15,985       133,304         14,664
+=================  =======  ==============  ===========  ==============  ===========
+
+The units of the four lanes and stages are summed. The routed layout of release 1.1 holds
+14,197 inverters on QN, against 15,480 in release 1.0.
+
+Two ways of folding the rest were tried and dropped:
+
+- With the register policy free, synthesis may store a register's complement, so that QN feeds
+  the next flip-flop directly. It joined and dropped registers too, which had to be held by a
+  second list of 1,613 bits. That netlist had 11,349 inverters on QN and 135,101 cells, and the
+  routed netlist passed both equivalence checks, which read each register's polarity from the
+  synthesis stages. The sign-off RTL check pairs registers by name and value, and it failed on
+  25,273 of 30,617 registers after 45 minutes.
+- The peak detector's delay lines (antenna, window, sample, threshold, history, k and y0) were
+  written to invert at every step in the RTL, with the readers taking the complement where an
+  entry's distance from the first is odd. That gave 132,200 synthesized cells and 10,972
+  inverters on QN, and the bench and both equivalence checks passed. In the layout the flip-flop
+  links that lost their inverter needed hold buffers instead (1,677 more) and the clock tree 258
+  more buffers, so the block had 144,485 cells but 24,236.2 um2 of cell area against 24,197.2,
+  over release 1.1's goal of 24,200 um2, and 7 ps less setup slack. The RTL change was reverted.
