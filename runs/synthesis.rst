@@ -200,7 +200,24 @@ total              32,736   137,209         15,985       133,304         14,664
 The units of the four lanes and stages are summed. The routed layout of release 1.1 holds
 14,197 inverters on QN, against 15,480 in release 1.0.
 
-Two ways of folding the rest were tried and dropped:
+Each of the synthesis script's three register settings (keep the policy, keep the registers, keep
+the polarity) forces every register to store its true value on its own, so an inverter follows
+QN wherever the true value is read and no gate can take the complement. In release 1.0 the
+inverters on QN drove:
+
+======================================================  =======
+load                                                    1.0
+======================================================  =======
+the D input of another register, a plain copy           7,427
+the hold loop of an enabled register                    4,189
+SRAM pins or ports                                      597
+D inputs and logic                                      789
+logic only                                              2,983
+======================================================  =======
+
+The inverting multiplexers that could take QN in a hold loop are among the weak cells that the
+script bars. Allowing them gave 12,787 inverters on QN but a synthesis estimate 36 ps further from
+the clock. Two ways of folding the rest were tried and dropped:
 
 - With the register policy free, synthesis may store a register's complement, so that QN feeds
   the next flip-flop directly. It joined and dropped registers too, which had to be held by a
