@@ -10,6 +10,7 @@ FIGURES = [
     ("router_drc", "5_2_route.rpt", r"^DRC\s+(\d+)", lambda v: v == 0),
     ("router_antennas", "5_2_route.rpt", r"^antennas\s+(\d+)", lambda v: v == 0),
     ("supply_markers", "5_2_route.rpt", r"^markers between supplies and blockages\s+(\d+)", lambda v: v == 0),
+    ("release-1.1:placed_cells", "6_final.rpt", r"^cells\s+(\d+)", lambda v: v <= 144000),
 ]
 
 
