@@ -361,7 +361,10 @@ the first stage of a synchronizer, and each ``scan_out`` is gated by ``scan_en``
 outside shift as the RTL ties it, even where the last flop of a chain has no reset. Clock gates stop
 the channelizer, tracker, pulse builder and the captures while they are idle, and each
 generator while all its slots are free and no write is pending; their test enable is
-``scan_en``.
+``scan_en``. Synthesis adds clock gates with the same test enable for the enabled registers of
+the register file, the ring CDC and node, the channelizer and each delay and allocator, 8 to 64
+bits a gate. Each chain follows the clock tree leaf by leaf, so that neighbouring flops share a
+clock buffer and most links need no hold buffer.
 
 Memories
 --------

@@ -27,8 +27,11 @@ slack5     4ce34b2   slack check    +15.6    0          +8.2   n/a       n/a    
 signoff5   9c6fcae   whole run      +15.6    0          +8.2   n/a       0             25,218
 release1   a966926   release run    +15.6    0          +8.2   n/a       0             25,218
 power1     5fea107   power check    n/a      n/a        n/a    n/a       n/a           25,218
-
 views2     2e93870   views          +12.7    0          +7.6   n/a       n/a           25,218
+dev3       7490900   slack, power   +19.5    0          +7.9   n/a       n/a           24,410
+route6     edfd0ad   GDS            +17.9    0          +11.1  12 (0)    0 (0)         24,197
+signoff6   edfd0ad   whole run      +23.5    0          +9.6   n/a       0             24,197
+release2   054ce60   release run    +23.5    0          +9.6   n/a       0             24,197
 =========  ========  =============  =======  =========  =====  ========  ============  =========
 
 Areas are standard-cell area without the macros. Overflow counts gcell edges over the derated
@@ -351,3 +354,33 @@ of mode shift at the three corners, which agree with the routed block within 0.8
 ports, and compared the abstract and pin table with those of release 1.0 (no difference). The
 functional models and every other view of release 1.0 came out byte for byte the same. A pin
 moved by one track in a copy of the abstract fails the compare. See runs/views.rst.
+
+dev3: the scan reorder alone
+----------------------------
+
+The layout of 7490900, with the scan chains regrouped by clock leaf and the higher repair
+margins but no clock gating, had 149,879 cells and 24,410.0 um2. The sign-off slack, clock and
+power checks alone (``--only slack,clocks,power``) gave setup +19.5 ps at SS, hold +7.9 ps at FF
+on ``dpd_thr_value[12]``, under the release's +8.0 ps, clock skew 33.0 ps and 145.52 mW. The ECO's
+hold target was raised to +11 ps for it (5cae319).
+
+route6 and signoff6: release 1.1
+--------------------------------
+
+route6 is the layout that ``make back-end`` builds at edfd0ad: the scan chains by clock leaf,
+clock gates from synthesis, the DPD threshold registers at their pins and the ECO's trunk
+reroute. Its run time from synthesis to GDS was 3 min 50 s on 8 threads. signoff6 is the whole
+sign-off run of release 1.1 on it, with SIGNOFF PASS and every goal of the release met but the
+placed cell count, which is not a sign-off goal. See runs/signoff6.rst.
+
+release2: release bars on route6
+--------------------------------
+
+``signoff run signoff/irbis_cfr.toml -j 4 --release`` ran at 054ce60, which adds signoff6's
+runs/signoff.csv to edfd0ad, in the clone of signoff6 on its layout. It took 74 minutes::
+
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS irbis_cfr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The figures equal those of signoff6. This is the run of release 1.1 (doc/release_1.1.rst).
