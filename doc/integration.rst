@@ -5,8 +5,8 @@ irbis-cfr integration
 and its supply grid on M8 and M9. You integrate it from the views that ``make views`` writes to
 ``build/views`` from the routed database that ``make back-end`` rebuilds. ``MANIFEST.txt`` in that
 folder gives the commit, the database and the size and sha256 of every view. The figures below
-come from the views that run signoff5 wrote (commit 9c6fcae, the layout of route5) unless
-another run is named.
+come from the views that run signoff6 wrote (commit edfd0ad, the layout of route6, release 1.1)
+unless another run is named.
 
 ==================================  ===========================================================
 view                                content
@@ -77,10 +77,10 @@ positions. M8 carries the block's own mesh and is obstructed in the abstract, so
 your M8 over the block.
 
 The block's static drop, measured with ideal sources at its M9 pins, is 0.71% on VDD (4.98 mV)
-and 0.73% on VSS (5.10 mV) in run signoff5, with the SRAMs at the estimated 2, 3 and 5 mW of the
+and 0.90% on VSS (6.33 mV) in run signoff6, with the SRAMs at the estimated 2, 3 and 5 mW of the
 specification (*irbis-cfr specification*, section Floorplan). The drops of the two levels add,
 and the limit is 2% per rail in all. Your grid must therefore hold its own drop to the block's
-M9 pins to 1.27% per rail, about 8.9 mV at 0.7 V.
+M9 pins to 1.10% per rail, about 7.7 mV at 0.7 V.
 
 Reserved tracks
 ---------------
@@ -121,12 +121,12 @@ registers and SRAMs, midway between early and late arrival with the 5% derates, 
 =======  ========  =====  =====  =====  ==============
 corner   clock     min    mean   max    SRAMs
 =======  ========  =====  =====  =====  ==============
-slow     clk       254.1  267.5  285.5  241.9 to 272.4
-typical  clk       190.5  200.7  213.7  182.4 to 203.3
-fast     clk       155.5  164.0  174.7  147.4 to 165.5
-slow     ring_clk   95.4   96.7   97.8
-typical  ring_clk   68.1   69.2   70.3
-fast     ring_clk   53.2   54.3   55.3
+slow     clk       254.1  266.4  299.0  225.2 to 293.4
+typical  clk       188.7  199.2  221.4  166.9 to 217.9
+fast     clk       151.6  162.2  178.9  135.0 to 175.9
+slow     ring_clk  141.6  144.6  146.8
+typical  ring_clk  102.6  105.6  107.6
+fast     ring_clk   80.5   83.7   85.4
 =======  ========  =====  =====  =====  ==============
 
 The port budgets count from the mean arrival at the registers. Balance your tree so that the
@@ -157,8 +157,9 @@ ports                                                      clock     budget
 The SDC views state these budgets as plain numbers against the clock pins, so use the file of
 the corner that you time. Each input delay is its budget plus the mean late (``-max``) or early
 (``-min``) clock arrival at the registers, and each output delay its budget less the mean early
-(``-max``) or late (``-min``) arrival. The block's worst slack under these files is within 3.5 ps
-of its slack under the project's own constraints, which count from a reference register instead.
+(``-max``) or late (``-min``) arrival. The block's worst slack under these files was within 3.5 ps
+of its slack under the project's own constraints in run views1, since those count from a
+reference register instead.
 Every exception carries its reason in the file. Both resets
 and the paths between ``clk`` and ``ring_clk`` are bounded to one core period
 (``set_max_delay -ignore_clock_latency``) without a hold check, because each ends in a
@@ -167,8 +168,8 @@ synchronizer.
 The timing models hold the block's 5% derates in their setup and hold checks, but not in their
 delay arcs. Keep your usual 5% derates on the model's instance, or its clock-to-output is about
 5% optimistic late and pessimistic early (17.9 ps on ``dpd_data`` at the slow corner in run
-views1). With the derates kept, the models agree with the routed block within 0.2 ps at the
-ports compared (``reports/timing_model_check.txt``, 0.3 ps in run views1).
+views1). With the derates kept, the models agree with the routed block within 0.4 ps at the
+ports compared (``reports/timing_model_check.txt``).
 
 Resets
 ------
@@ -213,18 +214,18 @@ of its chain, and ``scan_en`` a setup and hold time against both clocks and an a
 ``scan_out``. The shift constraints hold ``scan_en`` at 1, which would leave it without arcs, so
 the models were written with it free. Time its change against your shift clock edges, or hold it
 by case analysis if you do not. It reaches the scan flops through a deep buffer tree, so at the
-slow corner, with the uncertainty of the shift constraints, it must settle 1,723 ps before the
-edge at ``clk`` and 1,204 ps before the edge at ``ring_clk``. Keep your 5% derates on the
+slow corner, with the uncertainty of the shift constraints, it must settle 1,660 ps before the
+edge at ``clk`` and 1,343 ps before the edge at ``ring_clk``. Keep your 5% derates on the
 instance, as with the functional models. At the scan ports the shift models agree with the
-routed block within 0.8 ps (``reports/timing_model_check.shift.txt``, run views2).
+routed block within 0.7 ps (``reports/timing_model_check.shift.txt``).
 
 Estimates
 ---------
 
 The SRAMs have a typical view only, which the block uses at every corner with a 10% derate
 (*irbis-cfr specification*, section Memories). Every timing figure that includes an SRAM path,
-and the models' SRAM-related arcs, are therefore estimates. The block's power in run signoff5
-(145.9 mW on the workload at TT) takes each SRAM's power as its view states it (86.1 mW of the
+and the models' SRAM-related arcs, are therefore estimates. The block's power in run signoff6
+(141.4 mW on the workload at TT) takes each SRAM's power as its view states it (86.1 mW of the
 total), and the static drop takes the estimated 2, 3 and 5 mW per SRAM. The SRAMs are black boxes
 in the GDS, the DRC and the LVS.
 
