@@ -4,16 +4,17 @@ irbis-cfr release 1.1
 Release 1.1 of ``irbis_cfr`` is a drop-in for release 1.0 with fewer cells and less power. The
 ports, pin order, outline, clocks, port budgets, latency and function are those of release 1.0,
 so a top level built on 1.0 takes the new views without any change of its own. The RTL is the
-frozen RTL of 8b2b4b3, as in 1.0. Release 1.1 is tagged ``v1.1``; its design, scripts and checks
-are those of commit 054ce60, and two runs sign it off on the same layout:
+frozen RTL of 8b2b4b3, as in 1.0. Release 1.1 is tagged ``v1.1``. Its design, scripts and checks
+are those of commit 054ce60, and later commits up to the tag add the placed cell figure to the flow
+gate, and records and documents. Two runs sign it off on the same layout:
 
 =========  ======================================================  ==================================
 run        command                                                 verdict
 =========  ======================================================  ==================================
 signoff6   ``make signoff SIGNOFF_ARGS=--record`` from a clean      SIGNOFF PASS, 28 checks passed
            clone of edfd0ad, with the locked limits beside it
-release2   ``signoff run signoff/irbis_cfr.toml --release`` at      @RELEASE2_VERDICT@
-           054ce60 on the layout of signoff6
+release2   ``signoff run signoff/irbis_cfr.toml --release`` at      SIGNOFF PASS, 29 checks passed,
+           054ce60 on the layout of signoff6                        nothing open
 =========  ======================================================  ==================================
 
 Release 1.0 stays tagged ``v1.0``. To rebuild it, check out the tag in a clean clone and run
@@ -27,10 +28,10 @@ figure                      release 1.0      release 1.1      target of 1.1
 ==========================  ===============  ===============  ==============================
 standard-cell area          25,217.9 um2     24,197.2 um2     at most 24,200 um2
 placed cells                159,955          146,211          at most 144,000 (open)
-power on the workload, TT   145.9 mW         141.4 mW       at most 141.5 mW
-setup slack at SS           +15.6 ps         +23.5 ps       at least +15.0 ps
-hold slack at FF            +8.2 ps          +9.6 ps        at least +8.0 ps
-clock skew on clk           28.6 ps          46.7 ps        at most 60 ps
+power on the workload, TT   145.92 mW        141.43 mW        at most 141.5 mW
+setup slack at SS           +15.6 ps         +23.5 ps         at least +15.0 ps
+hold slack at FF            +8.2 ps          +9.6 ps          at least +8.0 ps
+clock skew on clk           28.6 ps          46.7 ps          at most 60 ps
 SLVT share                  11.3%            15.6%            at most 25%
 ==========================  ===============  ===============  ==============================
 

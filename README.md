@@ -8,66 +8,82 @@ It is one flat level, `irbis_cfr`, on ASAP7 at 1474.56 MHz with 21 SRAMs at GENE
 
 ![placed cells by lane and stage, with the SRAMs outlined and named](runs/irbis_cfr_layout.png)
 
-The picture shows the placement of run `route5`: lane 0 to the north, lane 1 to the south,
+The picture shows the placement of run `route6`: lane 0 to the north, lane 1 to the south,
 stage 1 to the west and stage 2 to the east, the shared units in grey and the pulse library SRAM
 in the central column (`make layout-picture`, scripts/layout_picture.py).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is tagged `v1.0`. Its design, scripts and checks are those of commit a966926, on
-which the release run `release1` (`signoff run signoff/irbis_cfr.toml --release`) gave SIGNOFF
-PASS with 29 checks passed and none failed or open, the record check among them. Run `signoff5`,
-`make signoff SIGNOFF_ARGS=--record` from a clean clone of 9c6fcae with the locked limits beside
-it, gave SIGNOFF PASS with 28 checks passed and none failed on the same layout, and a966926 only
-adds its runs/signoff.csv. Later commits up to the tag add records and documents only.
-doc/release_1.0.rst lists what the release contains and its known limits, and
-doc/integration.rst is the guide to its hand-off views.
+Release 1.1 is a drop-in for release 1.0 with fewer cells and less power: the same ports, pin
+order, outline, clocks, port budgets, latency and function, and the same frozen RTL. It is tagged
+`v1.1`. Its design, scripts and checks are those of commit 054ce60, on which the release
+run `release2` (`signoff run signoff/irbis_cfr.toml --release`) gave SIGNOFF PASS with 29 checks passed and none failed or open, the record check among them. Run `signoff6`,
+`make signoff SIGNOFF_ARGS=--record` from a clean clone of edfd0ad with the locked limits beside
+it, gave SIGNOFF PASS with 28 checks passed and none failed on the same layout, with the goals of
+release 1.1 in force, and 054ce60 adds its runs/signoff.csv and records only. Later commits up
+to the tag add the placed cell figure to the flow gate, and records and documents.
+doc/release_1.1.rst lists what changed and the known limits, and doc/integration.rst is the
+guide to the hand-off views.
+
+Release 1.0 stays tagged `v1.0` (doc/release_1.0.rst, runs/signoff5.rst). To rebuild it, check
+out the tag in a clean clone and run `make signoff` there, or `make back-end` and `make views`
+for its layout and views alone.
 
 ## Targets and results
 
-Every figure below comes from run `signoff5` and the project's checks that `make signoff` ran
-before it, on the layout of run `route5`. runs/signoff5.rst and runs/runs.rst have the details,
+Every figure below comes from run `signoff6` and the project's checks that `make signoff` ran
+before it, on the layout of run `route6`. runs/signoff6.rst and runs/runs.rst have the details,
 and runs/signoff.csv the run's recorded figures.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 678.168 ps, SS 0.63 V 100 C, 5% OCV | setup WNS +15.6 ps | signoff5, slack |
-| hold | 0 ps or more at every corner | +8.2 ps (FF) | signoff5, slack |
-| both modes, every corner | setup, hold, recovery, removal, pulse width | 36 of 36 items pass | signoff5, slack |
-| clock skew on clk | 60 ps | 28.6 ps (31.4 / 23.2 / 19.2 ps register spread at SS / TT / FF) | signoff5, clocks; scripts/clock_report.tcl |
-| port registers | 30 ps of the mean arrival | 11.1 ps | signoff5, clocks |
-| SLVT share | at most 25% | 11.3% | signoff5, scripts/slvt_share.py |
-| latency | at most 600 cycles | 582 cycles | signoff5, goals |
-| throughput | 2,000 samples per 1,000 cycles | 2,000 | signoff5, goals |
-| outline | 2:1, 62% starting utilization, at most 60,100 um2 | 346.680 x 173.340 um (60,093.5 um2), 62.21% | signoff5, goals; floorplan report |
-| size | about 84,000 cells (estimate) | 137,188 synthesized, 159,955 placed | signoff5, size |
-| clock trunks below M5 | 0 | 0 | signoff5, scripts/rule_report.tcl |
-| padding violations | 0 | 0 | signoff5, scripts/rule_report.tcl |
-| wire on reserved M6/M7 tracks | 0 | 0 | signoff5, scripts/rule_report.tcl |
-| router DRC | 0 | 0 | signoff5, routing |
-| DRC deck | 0 | 0 judged markers | signoff5, drc |
-| static IR drop | 2% per rail | 0.71% VDD, 0.73% VSS | signoff5, ir |
-| power | | 145.9 mW on the workload at TT | signoff5, power |
-| coverage | 90% of lines and branches | 98.38% lines, 96.57% branches | signoff5, coverage |
-| mutants | 85% over all modules, 70% in control | 27 of 30, 19 of 20 | signoff5, mutants |
-| scan shift | every chain shifts | 16 chains, 0 mismatches | signoff5, make scan-shift |
-| reset, four states | no control output unknown | 0 of 4,725 edges | signoff5, make reset-check |
-| routed equivalence | equal to the RTL | equivalent with scan_en at 0 | signoff5, make equiv-final |
+| core clock | 678.168 ps, SS 0.63 V 100 C, 5% OCV | setup WNS +23.5 ps (release 1.1: at least +15.0) | signoff6, slack, goals |
+| hold | 0 ps or more at every corner | +9.6 ps at FF (release 1.1: at least +8.0) | signoff6, slack, goals |
+| both modes, every corner | setup, hold, recovery, removal, pulse width | 36 of 36 items pass | signoff6, slack |
+| clock skew on clk | 60 ps | 46.7 ps (44.9 / 32.7 / 27.3 ps register spread at SS / TT / FF) | signoff6, clocks; scripts/clock_report.tcl |
+| port registers | 30 ps of the mean arrival | 11.4 ps | signoff6, clocks |
+| SLVT share | at most 25% | 15.6% | signoff6, scripts/slvt_share.py |
+| latency | at most 600 cycles | 582 cycles | signoff6, goals |
+| throughput | 2,000 samples per 1,000 cycles | 2,000 | signoff6, goals |
+| outline | 2:1, 62% starting utilization, at most 60,100 um2 | 346.680 x 173.340 um (60,093.5 um2), 62.21% | signoff6, goals; floorplan report |
+| standard-cell area | release 1.1: at most 24,200 um2 | 24,197.2 um2 (25,217.9 in 1.0) | signoff6, goals |
+| power | release 1.1: at most 141.5 mW on the workload at TT | 141.43 mW (145.92 in 1.0) | signoff6, power, goals |
+| placed cells | release 1.1: at most 144,000 | 146,211 (159,955 in 1.0), open | flow final report; signoff/pending |
+| size | about 84,000 cells (estimate) | 133,283 synthesized, 146,211 placed | signoff6, size |
+| release compare | abstract, pins and open tracks as in release 1.0 | equal | make views, scripts/compare_releases.py |
+| clock trunks below M5 | 0 | 0 | signoff6, scripts/rule_report.tcl |
+| padding violations | 0 | 0 | signoff6, scripts/rule_report.tcl |
+| wire on reserved M6/M7 tracks | 0 | 0 | signoff6, scripts/rule_report.tcl |
+| router DRC | 0 | 0 | signoff6, routing |
+| DRC deck | 0 | 0 judged markers | signoff6, drc |
+| static IR drop | 2% per rail | 0.71% VDD, 0.90% VSS | signoff6, ir |
+| coverage | 90% of lines and branches | 98.38% lines, 96.57% branches | signoff6, coverage |
+| mutants | 85% over all modules, 70% in control | 27 of 30, 19 of 20 | signoff6, mutants |
+| scan shift | every chain shifts | 16 chains, 0 mismatches | signoff6, make scan-shift |
+| reset, four states | no control output unknown | 0 of 4,725 edges | signoff6, make reset-check |
+| routed equivalence | equal to the RTL | equivalent with scan_en at 0 | signoff6, make equiv-final |
 
 ## Closed and open
 
 Closed: the specification, interface and review table (doc/), the bit-exact reference model
 and ten vector runs (model/, tests/cases/), the full RTL (rtl/), the self-checking testbench and
-the unit benches (tb/), constraints for both modes and the pin order (constraints/), synthesis,
-floorplan, power grid, scan, placement, clock trees, routing, ECO and GDS (flow/, tools/), the
-rule, clock, floorplan and SLVT checks, the scan shift simulation and the four-state reset check
-(scripts/, tb/), each seen to fail on a planted fault (runs/check_faults.rst), the equivalence of
-the synthesized and of the routed netlist with the RTL, the hand-off views (`make views`), and
-the whole sign-off run. signoff/pending is empty.
+the unit benches (tb/), constraints for both modes and the pin order (constraints/), synthesis
+with clock gating, floorplan, power grid, scan with chains ordered by clock leaf, placement,
+clock trees, routing, ECO and GDS (flow/, tools/), the rule, clock, floorplan and SLVT checks,
+the scan shift simulation and the four-state reset check (scripts/, tb/), each seen to fail on a
+planted fault (runs/check_faults.rst, tests/cases/scan_reorder_fault/), the equivalence of the
+synthesized and of the routed netlist with the RTL, the hand-off views with the shift models and
+the compare with release 1.0 (`make views`), the power split by cell group
+(scripts/power_split.py, runs/power1.rst), and the whole sign-off run.
 
 Open or left as they are:
-- The size is 1.9 times the 84,000-cell estimate in placed cells, at GENERATORS = 2, the lowest
+- Release 1.1's target of at most 144,000 placed cells is missed at 146,211, and signoff/pending
+  lists it. The inverters behind the scan flip-flop's QN could be folded only by letting
+  registers store the complement, which the sign-off RTL check cannot pair, or by an RTL change
+  that traded them for hold buffers and broke the area goal (runs/signoff6.rst, runs/synthesis.rst).
+- The size is 1.7 times the 84,000-cell estimate in placed cells, at GENERATORS = 2, the lowest
   accepted value; see runs/synthesis.rst and the specification's section Size.
+- The standard-cell area and power goals of release 1.1 are met by 2.8 um2 and 0.07 mW.
 - Four mutants survive the sign-off bench. They change nothing at the ports, and the unit
   benches of tb/unit/ catch each of them (runs/runs.rst, section Mutants). The sign-off count
   stays at 27 of 30 and 19 of 20.
@@ -81,11 +97,10 @@ Open or left as they are:
   power is the figure of each view. The DRC deck ran on 126 of the die's 630 windows.
 - The timing models of mode shift were compared with the block at the scan ports only, and the
   abstract was tried only in a small trial top.
-- The worst setup paths (+15.6 ps, DPD threshold ports) and hold paths (+8.2 ps, neighbouring
-  flops) and what would gain margin on them are in runs/signoff5.rst.
 
-RTL freeze: the RTL of commit 8b2b4b3 is frozen. A later RTL change needs a reason from a
-report, a review or a failing test. There has been none.
+RTL freeze: the RTL of commit 8b2b4b3 is frozen. An RTL change to fold the inverters on QN was
+tried on the power split's and the synthesis record's grounds and reverted (runs/synthesis.rst),
+so the RTL is that of 8b2b4b3.
 
 ## Building and testing
 
@@ -104,9 +119,12 @@ and `make unit-tests-mutants` shows that they fail on each mutant that the sign-
 `make signoff` builds everything from committed files to GDS, runs the project's checks
 (floorplan, rule, clock, SLVT, views, layout picture, bench, unit benches, scan shift, reset
 check, routed equivalence) and then the whole `signoff run signoff/irbis_cfr.toml`, which takes
-about 70 minutes at 4 cores and 24 GB. `make signoff SIGNOFF_ARGS=--record` also writes
+about 80 minutes at 4 cores and 24 GB. `make signoff SIGNOFF_ARGS=--record` also writes
 runs/signoff.csv, and `SIGNOFF_ARGS=--release` applies the release bars (the two don't combine).
 `make worst-paths` lists the twenty worst setup and hold endpoints at each corner.
+`tests/cases/scan_reorder_fault/run_fault.sh` shows the scan reorder's pin check and the routed
+equivalence failing on a reorder that moves a D input (about 20 minutes), and
+`scripts/power_split.py` splits a sign-off power run by cell group.
 
 Build outputs go to `build/`, which should be a link to a folder outside the checkout.
 
