@@ -17,6 +17,6 @@ reorder-fault-equiv: $(FLOW_DIR)/equivalence/job.yaml
 	cp $(FLOW_DIR)/equivalence/inputs/reference.v $(FLOW_DIR)/equivalence/inputs/reference.v.boxes \
 	  $(REORDER_EQUIV)/inputs/
 	cp $< $(REORDER_EQUIV)/job.yaml
-	cd "$$(realpath $(REORDER_EQUIV))" && { $(EQCHECK) --config job.yaml; echo "equivalence exit $$?"; }
+	cd "$$(realpath $(REORDER_EQUIV))" && { $(EQUIV_RUN) job.yaml; echo "equivalence exit $$?"; }
 
 .PHONY: reorder-fault reorder-fault-equiv
