@@ -6,7 +6,7 @@ ports, pin order, outline, clocks, port budgets, latency and function are those 
 so a top level built on 1.0 takes the new views without any change of its own. The RTL is the
 frozen RTL of 8b2b4b3, as in 1.0. Release 1.1 is tagged ``v1.1``. Its design, scripts and checks
 are those of commit 054ce60, and later commits up to the tag add the placed cell figure to the flow
-gate, and records and documents. Two runs sign it off on the same layout:
+gate, name the equivalence command in the tools include, and add records and documents. Two runs sign it off on the same layout:
 
 =========  ======================================================  ==================================
 run        command                                                 verdict

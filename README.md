@@ -21,7 +21,8 @@ run `release2` (`signoff run signoff/irbis_cfr.toml --release`) gave SIGNOFF PAS
 `make signoff SIGNOFF_ARGS=--record` from a clean clone of edfd0ad with the locked limits beside
 it, gave SIGNOFF PASS with 28 checks passed and none failed on the same layout, with the goals of
 release 1.1 in force, and 054ce60 adds its runs/signoff.csv and records only. Later commits up
-to the tag add the placed cell figure to the flow gate, and records and documents.
+to the tag add the placed cell figure to the flow gate, name the equivalence command in the
+tools include, and add records and documents.
 doc/release_1.1.rst lists what changed and the known limits, and doc/integration.rst is the
 guide to the hand-off views.
 
