@@ -4,6 +4,10 @@ package cfr_pkg;
   // Generators per lane and stage (2 to 5)
   parameter int GENERATORS = 2;
 
+  // Metal revision, ID bits 7:4. A metal-only fix changes it by moving tie connections in the
+  // register file, and the RTL follows with this value.
+  parameter logic [3:0] METAL_REVISION = 4'd0;
+
   // Pipeline figures of the specification
   parameter int STAGE_LATENCY = 289;
   parameter int ALIGN_DELAY = 286;

@@ -55,6 +55,20 @@ module cfr_regs (
 
   localparam logic [31:0] BLOCK_ID = 32'h4346_5201;
 
+  // Build each metal revision bit from its own pair of tie cells. Only the connection to the
+  // read logic chooses the value, so a later fix can change it in metal alone.
+
+  logic [3:0] revision_high;
+  logic [3:0] revision_low;
+  logic [3:0] revision;
+
+  for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : gen_revision
+    TIEHIx1_ASAP7_75t_L u_high (.H(revision_high[bit_index]));
+    TIELOx1_ASAP7_75t_L u_low (.L(revision_low[bit_index]));
+    assign revision[bit_index] = cfr_pkg::METAL_REVISION[bit_index] ? revision_high[bit_index]
+                                                                  : revision_low[bit_index];
+  end
+
   // Take one command at a time
 
   typedef enum logic [1:0] {
@@ -281,7 +295,7 @@ module cfr_regs (
     case (group)
       9'h000: begin
         case (index)
-          3'd0:    read_word = BLOCK_ID;
+          3'd0:    read_word = {BLOCK_ID[31:8], revision, BLOCK_ID[3:0]};
           3'd2:    read_word = {12'd0, pending, refused, frozen, pulse_valid, 2'd0, busy, load_open};
           3'd3:    read_word = {29'd0, peak_window_field};
           3'd4:    read_word = {16'd0, gain_floor};

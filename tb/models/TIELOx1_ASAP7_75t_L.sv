@@ -1,0 +1,8 @@
+// Behavioural model of the kit's low tie cell
+module TIELOx1_ASAP7_75t_L (
+  output logic L
+);
+
+  assign L = 1'b0;
+
+endmodule
