@@ -61,6 +61,11 @@ set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8 -max_bits 64 -not_behind_g
     -except {u_ring_cdc.*_pointer u_ring_cdc.*_gray} \
     u_regs u_ring_cdc u_ring_node u_input u_channelizer u_lane*_stage*.u_delay u_lane*_stage*.u_alloc
 
+# Keep both tie cells of each metal revision bit and the net that the read logic takes, so that
+# a metal-only change can move the bit from one tie cell to the other
+set_dont_touch [get_cells {u_regs.gen_revision*}]
+set_dont_touch [get_nets {u_regs.revision*}]
+
 # Build
 file mkdir $out_dir
 synthesize -stages $out_dir/stages
