@@ -129,7 +129,8 @@ L1 lane 1 stage 1, L2 lane 0 stage 2, L3 lane 1 stage 2).
 =============  =================  ======  ============  ========================================
 address        name               access  reset         fields
 =============  =================  ======  ============  ========================================
-0x000          ID                 RO      0x43465201    block identifier and version
+0x000          ID                 RO      0x43465201    bits 31:8 block identifier, bits 7:4
+                                                        metal revision, bits 3:0 version
 0x001          COMMAND            WO      0             bit 0 LOAD (open a load), bit 1 COMMIT
 0x002          STATUS             RO      0             bit 0 load open, bit 1 builder busy,
                                                         bits 7:4 pulse valid (L3 to L0), bits
@@ -161,7 +162,9 @@ address        name               access  reset         fields
                                                         only while a load is open
 =============  =================  ======  ============  ========================================
 
-The ID reads 0x43465201. WEIGHT reads 0 until the first commit.
+The ID reads 0x43465201 in releases 1.0 to 1.2. Its metal revision (bits 7:4) is 0 there and
+rises with each fix that is made in metal alone, so a revision-1 part reads 0x43465211. WEIGHT
+reads 0 until the first commit.
 
 Where requests meet
 -------------------

@@ -317,6 +317,12 @@ All configuration lives in the register file in the ``clk`` domain. The byte-wid
 pointers, whose read data returns through a second one. The ring protocol, the register map and
 the order of colliding requests are in the interface document.
 
+Bits 7:4 of ID are the metal revision. Each bit is read from its own pair of tie cells beside the
+register file, one high and one low, and both cells stay in every release. The RTL parameter
+``METAL_REVISION`` names the value, 0 in release 1.2. A fix made in metal alone raises it by
+moving the read logic's connection from the low cell to the high cell of a bit, and the RTL
+follows with the new value, so that equivalence holds for the fixed layout.
+
 Clocks, resets and modes
 ------------------------
 
@@ -456,4 +462,6 @@ RTL freeze
 ----------
 
 The RTL of commit 8b2b4b3 is frozen. A later change to rtl/ needs a reason from a report, a
-review or a failing test, and CI runs coverage from then on.
+review or a failing test, and CI runs coverage from then on. Release 1.2 changed only the ID read, whose bits 7:4 now
+come from the metal revision's tie cells (commit d5a73c1), so that a later fix can be made in
+metal alone.
