@@ -118,5 +118,6 @@ FORCE:
 include flow/back_end.mk
 include flow/views.mk
 include ci.mk
+include releases.mk
 include tools/verify.mk
 include tools/unit.mk
