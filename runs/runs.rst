@@ -32,6 +32,8 @@ dev3       7490900   slack, power   +19.5    0          +7.9   n/a       n/a    
 route6     edfd0ad   GDS            +17.9    0          +11.1  12 (0)    0 (0)         24,197
 signoff6   edfd0ad   whole run      +23.5    0          +9.6   n/a       0             24,197
 release2   054ce60   release run    +23.5    0          +9.6   n/a       0             24,197
+rebuild11  a5ad7ab   GDS, views     +17.9    0          +11.1  12 (0)    0 (0)         24,197
+rebuild10  5fea107   GDS, views     +12.7    0          +7.6   8 (0)     0 (0)         25,218
 =========  ========  =============  =======  =========  =====  ========  ============  =========
 
 Areas are standard-cell area without the macros. Overflow counts gcell edges over the derated
@@ -384,3 +386,12 @@ runs/signoff.csv to edfd0ad, in the clone of signoff6 on its layout. It took 74 
     SIGNOFF PASS irbis_cfr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The figures equal those of signoff6. This is the run of release 1.1 (doc/release_1.1.rst).
+
+rebuild11 and rebuild10: releases from their commits
+----------------------------------------------------
+
+``make release-build RELEASE=1.1 THREADS=4`` built release 1.1 from a5ad7ab in a work tree under
+``build/releases/`` in 8 min 47 s, and ``RELEASE=1.0`` built release 1.0 from 5fea107 in
+6 min 12 s. Each gave the placed cells, standard-cell area and final report slack of its sign-off
+layout (route6 and route5), and release 1.0 gave the routed database of route5 byte for byte.
+See runs/rebuild.rst.
