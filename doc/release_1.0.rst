@@ -3,8 +3,8 @@ irbis-cfr release 1.0
 
 Release 1.0 is the first hand-off of ``irbis_cfr``, the eight-antenna crest factor reduction
 block, as one flat hard block on ASAP7 at 1474.56 MHz with GENERATORS = 2 and 21 SRAMs. It is
-tagged ``v1.0``. Its design, scripts and checks are those of commit a966926, and later commits
-up to the tag add records and documents only. Two runs sign it off on the same layout (route5):
+commit 5fea107. Its design, scripts and checks are those of commit a966926, and the commits from
+there to 5fea107 add records and documents only. Two runs sign it off on the same layout (route5):
 
 =========  ======================================================  ==================================
 run        command                                                 verdict
@@ -42,6 +42,16 @@ Liberty timing model at the slow, typical and fast corners, the routed netlist w
 physical-only cells, the SPEF, a stand-alone SDC for each mode and corner, the pin table, the
 clock insertion table, the scan chain table and the rule report, with a manifest of their sizes
 and checksums. The integration guide (*irbis-cfr integration*) tells you how to use them.
+
+Rebuilding
+----------
+
+The repository holds no release tags, so this release is known by its commit, 5fea107.
+``make release-build RELEASE=1.0 THREADS=4``, run on a later commit that has the target, adds a
+detached work tree of 5fea107 at ``build/releases/1.0`` and runs ``make back-end views`` in it,
+with the tree's own build folder. It rebuilt the routed database of route5 byte for byte in
+6 minutes on 4 threads (runs/rebuild.rst). For a whole sign-off, check out 5fea107 in a clean
+clone with the locked limits beside it and run ``make signoff``.
 
 Known limits
 ------------

@@ -4,9 +4,10 @@ irbis-cfr release 1.1
 Release 1.1 of ``irbis_cfr`` is a drop-in for release 1.0 with fewer cells and less power. The
 ports, pin order, outline, clocks, port budgets, latency and function are those of release 1.0,
 so a top level built on 1.0 takes the new views without any change of its own. The RTL is the
-frozen RTL of 8b2b4b3, as in 1.0. Release 1.1 is tagged ``v1.1``. Its design, scripts and checks
-are those of commit 054ce60, and later commits up to the tag add the placed cell figure to the flow
-gate, name the equivalence command in the tools include, and add records and documents. Two runs sign it off on the same layout:
+frozen RTL of 8b2b4b3, as in 1.0. Release 1.1 is commit a5ad7ab. Its design, scripts and checks
+are those of commit 054ce60, and the commits from there to a5ad7ab add the placed cell figure to
+the flow gate, name the equivalence command in the tools include, and add records and documents.
+Two runs sign it off on the same layout:
 
 =========  ======================================================  ==================================
 run        command                                                 verdict
@@ -16,9 +17,6 @@ signoff6   ``make signoff SIGNOFF_ARGS=--record`` from a clean      SIGNOFF PASS
 release2   ``signoff run signoff/irbis_cfr.toml --release`` at      SIGNOFF PASS, 29 checks passed,
            054ce60 on the layout of signoff6                        nothing open
 =========  ======================================================  ==================================
-
-Release 1.0 stays tagged ``v1.0``. To rebuild it, check out the tag in a clean clone and run
-``make signoff`` there, or ``make back-end`` and ``make views`` for its layout and views alone.
 
 What changed
 ------------
@@ -63,6 +61,18 @@ its scan ports. It then compares the abstract's outline, pins and open reserved 
 pin table with those of release 1.0 (tests/cases/views_1.0/), and fails on any difference. On
 the layout of signoff6 they are equal. The timing figures at the ports moved by a few ps, and the
 integration guide (*irbis-cfr integration*) gives them for this release.
+
+Rebuilding
+----------
+
+The repository holds no release tags, so this release is known by its commit, a5ad7ab, and
+release 1.0 by 5fea107. ``make release-build RELEASE=1.1 THREADS=4`` adds a detached work tree
+of a5ad7ab at ``build/releases/1.1`` and runs ``make back-end views`` in it, with the tree's own
+build folder. From a clean clone it gave the layout of signoff6 in 9 minutes on 4 threads, with
+the same placed cells, standard-cell area and final slack, and its views passed the release
+compare (runs/rebuild.rst).
+``make release-build RELEASE=1.0`` rebuilds release 1.0 in the same way. For a whole sign-off,
+check out the commit in a clean clone with the locked limits beside it and run ``make signoff``.
 
 Known limits
 ------------

@@ -15,20 +15,38 @@ in the central column (`make layout-picture`, scripts/layout_picture.py).
 ## Release 1.1
 
 Release 1.1 is a drop-in for release 1.0 with fewer cells and less power: the same ports, pin
-order, outline, clocks, port budgets, latency and function, and the same frozen RTL. It is tagged
-`v1.1`. Its design, scripts and checks are those of commit 054ce60, on which the release
-run `release2` (`signoff run signoff/irbis_cfr.toml --release`) gave SIGNOFF PASS with 29 checks passed and none failed or open, the record check among them. Run `signoff6`,
+order, outline, clocks, port budgets, latency and function, and the same frozen RTL. Release 1.1
+is commit a5ad7ab. Its design, scripts and checks are those of commit 054ce60, on which the
+release run `release2` (`signoff run signoff/irbis_cfr.toml --release`) gave SIGNOFF PASS with
+29 checks passed and none failed or open, the record check among them. Run `signoff6`,
 `make signoff SIGNOFF_ARGS=--record` from a clean clone of edfd0ad with the locked limits beside
 it, gave SIGNOFF PASS with 28 checks passed and none failed on the same layout, with the goals of
-release 1.1 in force, and 054ce60 adds its runs/signoff.csv and records only. Later commits up
-to the tag add the placed cell figure to the flow gate, name the equivalence command in the
-tools include, and add records and documents.
+release 1.1 in force, and 054ce60 adds its runs/signoff.csv and records only. The commits from
+054ce60 to a5ad7ab add the placed cell figure to the flow gate, name the equivalence command in
+the tools include, and add records and documents.
 doc/release_1.1.rst lists what changed and the known limits, and doc/integration.rst is the
 guide to the hand-off views.
 
-Release 1.0 stays tagged `v1.0` (doc/release_1.0.rst, runs/signoff5.rst). To rebuild it, check
-out the tag in a clean clone and run `make signoff` there, or `make back-end` and `make views`
-for its layout and views alone.
+### Rebuilding a release
+
+The repository holds no release tags, so you name a release by its commit. releases.mk lists
+the releases with their commits, and the runs that signed each one off were made at these
+commits:
+
+| release | commit | sign-off run | release run | record |
+|---|---|---|---|---|
+| 1.0 | 5fea107 | `signoff5` at 9c6fcae | `release1` at a966926 | doc/release_1.0.rst, runs/signoff5.rst |
+| 1.1 | a5ad7ab | `signoff6` at edfd0ad | `release2` at 054ce60 | doc/release_1.1.rst, runs/signoff6.rst |
+
+`make release-build RELEASE=1.1 THREADS=4` rebuilds the layout and views of release 1.1. It adds a
+detached work tree of the release commit at `build/releases/1.1` and runs `make back-end views`
+there, so that synthesis, the layout to GDS with its reports, and the views are written to the
+tree's own `build/` folder. It needs no tag and no path outside the clone, only the history, so it
+works in any clone. A second call reuses the tree if it is still at the release commit with no
+file changed, and `make release-clean RELEASE=1.1` removes the tree with its build. The rebuilds
+of both releases gave the layouts of their sign-off runs (runs/rebuild.rst). For a whole sign-off
+of a release, check out its commit in a clean clone with the locked limits beside it and run
+`make signoff` there.
 
 ## Targets and results
 
