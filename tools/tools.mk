@@ -58,31 +58,64 @@ equiv-synth: $(SYNTH_DIR)/equivalence/job.yaml
 
 .PHONY: equiv-synth
 
-# Equivalence of the routed netlist with the RTL. Both sides lose scan_out and scan_en is held
+# Equivalence of the routed netlist, in two jobs. Both sides lose scan_out and scan_en is held
 # low, so the scan chains are not checked here. Fill and tap cells have no Liberty view and no
 # pins, and the netlist copy leaves them out.
 FINAL_NETLIST = $(FLOW_DIR)/6_final.v
 FINAL_EQUIV_DIR = $(realpath $(FLOW_DIR))/equivalence
 FINAL_EQUIV_BUDGET ?= 1200
+PAIRED_EQUIV_BUDGET ?= 300
 PHYSICAL_CELLS = FILLER\w*|TAPCELL\w*|DECAP\w*
+EQUIV_LIBS = libs=$$(for lib in $(SLOW_LIBS) $(MACRO_LIBS); do printf "'%s', " $$lib; done)
+
+# The hints and the paired job's golden come from the synthesis of the same build, so the
+# floorplan stamp has to name that netlist. Stages of another synthesis leave even a sound
+# netlist without an answer at the budget.
+EQUIV_SAME_SYNTHESIS = sum=$$(sha256sum < $(SYNTH_NETLIST) | cut -d' ' -f1); \
+  grep -q "^$$sum " $(FLOW_DIR)/2_1_floorplan.inputs || \
+  { echo "equiv-final: $(FLOW_DIR) was not laid out from $(SYNTH_NETLIST)"; exit 1; }
 
 $(FLOW_DIR)/equivalence/inputs/reference.v: $(RTL_FILES) design.json
 	@mkdir -p $(@D)
 	$(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(SEQ_LIB) $(MACRO_LIBS)) --remove-port scan_out \
 	  -o $@ $(RTL_FILES)
 
+$(FLOW_DIR)/equivalence/inputs/synthesized.v: $(SYNTH_NETLIST) scripts/drop_port.py
+	@mkdir -p $(@D)
+	python3 scripts/drop_port.py $< $@ --port scan_out
+
 $(FLOW_DIR)/equivalence/inputs/netlist.v: $(FINAL_NETLIST) scripts/drop_port.py
 	@mkdir -p $(@D)
 	python3 scripts/drop_port.py $< $@ --port scan_out --drop-cells '$(PHYSICAL_CELLS)'
 
-# The hints are the synthesis stages of the same build. Stages of another synthesis leave even a
-# sound netlist without an answer at the budget, so the floorplan stamp has to name this netlist.
-# The job is written on every call, so that a budget or thread count given to make takes effect.
+# Registers keep their names from synthesis to the routed netlist, so the first job pairs each
+# with its namesake in the synthesized netlist and compares them one by one. A fault that moves a
+# D pin then ends as a difference within seconds. The RTL cannot be the golden here, because it
+# holds registers that synthesis drops as unread and lacks the inferred clock gates.
+$(FLOW_DIR)/equivalence/paired.yaml: $(FLOW_DIR)/equivalence/inputs/synthesized.v $(FLOW_DIR)/equivalence/inputs/netlist.v FORCE
+	@$(EQUIV_SAME_SYNTHESIS)
+	@$(EQUIV_LIBS); \
+	printf '%s\n' \
+	  "input_paths: [inputs/synthesized.v, inputs/netlist.v]" \
+	  "verilog_design1_top: '$(DESIGN)'" \
+	  "verilog_design2_top: '$(DESIGN)'" \
+	  "liberty_files: [$${libs%, }]" \
+	  "registers: paired" \
+	  "mode: strict" \
+	  "clock: [clk, ring_clk]" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0}" \
+	  "no_guess: true" \
+	  "budget_wall_s: $(PAIRED_EQUIV_BUDGET)" \
+	  "threads: $(THREADS)" \
+	  "report_json: paired.json" > $@
+
+# The second job proves the routed netlist against the RTL with registers free, with the
+# synthesis stages as hints. Both jobs are written on every call, so that a budget or thread
+# count given to make takes effect.
 $(FLOW_DIR)/equivalence/job.yaml: $(FLOW_DIR)/equivalence/inputs/reference.v $(FLOW_DIR)/equivalence/inputs/netlist.v FORCE
-	@sum=$$(sha256sum < $(SYNTH_NETLIST) | cut -d' ' -f1); \
-	grep -q "^$$sum " $(FLOW_DIR)/2_1_floorplan.inputs || \
-	  { echo "equiv-final: $(FLOW_DIR) was not laid out from $(SYNTH_NETLIST), whose stages are the hints"; exit 1; }
-	@libs=$$(for lib in $(SLOW_LIBS) $(MACRO_LIBS); do printf "'%s', " $$lib; done); \
+	@$(EQUIV_SAME_SYNTHESIS)
+	@$(EQUIV_LIBS); \
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['inputs/reference.v', 'inputs/reference.v.boxes']" \
@@ -102,30 +135,43 @@ $(FLOW_DIR)/equivalence/job.yaml: $(FLOW_DIR)/equivalence/inputs/reference.v $(F
 	  "threads: $(THREADS)" \
 	  "report_json: report.json" > $@
 
-# Pass on exit 0 and an EQUIVALENT verdict alone. A time-out or an inconclusive search fails.
-equiv-final: $(FLOW_DIR)/equivalence/job.yaml
-	rm -f $(FINAL_EQUIV_DIR)/report.json
-	cd $(FINAL_EQUIV_DIR) && $(EQCHECK) --config job.yaml 2>&1 | tee eqcheck.log
-	@grep -q '"verdict":"EQUIVALENT"' $(FINAL_EQUIV_DIR)/report.json || \
-	  { echo "equiv-final: the report gives no EQUIVALENT verdict"; exit 1; }
+# Run both jobs in folder $(1), the paired one first. The call stops at the first job that does
+# not pass and ends with its exit status (1 a difference, 2 no answer).
+define EQUIV_FINAL_RUN
+cd $(1) && rm -f paired.json report.json && \
+echo "equivalence: registers paired by name with the synthesized netlist" && \
+$(EQCHECK) --config paired.yaml 2>&1 | tee paired.log && \
+echo "equivalence: registers free against the RTL" && \
+$(EQCHECK) --config job.yaml 2>&1 | tee eqcheck.log
+endef
+
+# Pass on exit 0 and an EQUIVALENT verdict from both jobs. A difference, a time-out or an
+# inconclusive search fails.
+equiv-final: $(FLOW_DIR)/equivalence/paired.yaml $(FLOW_DIR)/equivalence/job.yaml
+	$(call EQUIV_FINAL_RUN,$(FINAL_EQUIV_DIR))
+	@for report in paired.json report.json; do \
+	  grep -q '"verdict":"EQUIVALENT"' $(FINAL_EQUIV_DIR)/$$report || \
+	    { echo "equiv-final: $$report gives no EQUIVALENT verdict"; exit 1; }; \
+	done
 
 .PHONY: equiv-final
 
-# Fault test of the check: the same job on a copy with one AND2 changed to OR2. The target
-# passes when the check ends in a difference (exit 1) or without an answer (exit 2), and fails
-# when the check passes or refuses its inputs.
-$(FLOW_DIR)/equivalence_bad/job.yaml: $(FLOW_DIR)/equivalence/job.yaml scripts/break_gate.py
-	@mkdir -p $(@D)/inputs
-	python3 scripts/break_gate.py $(<D)/inputs/netlist.v $(@D)/inputs/netlist.v
-	cp $(<D)/inputs/reference.v $(<D)/inputs/reference.v.boxes $(@D)/inputs/
-	cp $< $@
+# Fault test of the check: both jobs on a copy with one AND2 changed to OR2. The target passes
+# only when the paired job ends in a difference (exit 1).
+EQUIV_BAD_DIR = $(FLOW_DIR)/equivalence_bad
 
-equiv-final-bad: $(FLOW_DIR)/equivalence_bad/job.yaml
-	cd $(realpath $(FLOW_DIR))/equivalence_bad && $(EQCHECK) --config job.yaml 2>&1 | tee eqcheck.log; \
-	status=$$?; \
-	case $$status in \
-	  1|2) echo "equiv-final-bad: the changed gate was not passed (exit $$status)" ;; \
-	  *) echo "equiv-final-bad: expected exit 1 or 2 for the changed gate, got $$status"; exit 1 ;; \
-	esac
+$(EQUIV_BAD_DIR)/job.yaml: $(FLOW_DIR)/equivalence/paired.yaml $(FLOW_DIR)/equivalence/job.yaml scripts/break_gate.py
+	@mkdir -p $(@D)/inputs
+	python3 scripts/break_gate.py $(FLOW_DIR)/equivalence/inputs/netlist.v $(@D)/inputs/netlist.v
+	cp $(addprefix $(FLOW_DIR)/equivalence/inputs/,reference.v reference.v.boxes synthesized.v) $(@D)/inputs/
+	cp $(FLOW_DIR)/equivalence/paired.yaml $(FLOW_DIR)/equivalence/job.yaml $(@D)/
+
+equiv-final-bad: $(EQUIV_BAD_DIR)/job.yaml
+	@( $(call EQUIV_FINAL_RUN,$(realpath $(EQUIV_BAD_DIR))) ); status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '"verdict":"NOT-EQUIVALENT"' $(EQUIV_BAD_DIR)/paired.json; then \
+	  echo "equiv-final-bad: the changed gate gave a difference (exit 1)"; \
+	else \
+	  echo "equiv-final-bad: expected a difference of the paired job for the changed gate, got exit $$status"; exit 1; \
+	fi
 
 .PHONY: equiv-final-bad
