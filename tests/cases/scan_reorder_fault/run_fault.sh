@@ -31,21 +31,22 @@ else
   verdicts+=("reorder with a moved D pin: NOT STOPPED (exit $status)")
 fi
 
-# Prove the faulty netlist against the RTL, as the routed equivalence does
+# Run the routed equivalence on the faulty netlist, which must end in a difference (exit 1)
 if [ -f "$OUT/d_pin.v" ]; then
   echo "== routed equivalence on the faulty netlist"
   "${MAKE_RUN[@]}" reorder-fault-equiv > "$OUT/equiv.log" 2>&1
   status=$(sed -n 's/^equivalence exit \([0-9]*\)$/\1/p' "$OUT/equiv.log" | tail -n 1)
   grep -i 'verdict' "$OUT/equiv.log" | tail -n 2
   case ${status:-none} in
-    1|2) verdicts+=("routed equivalence on the faulty netlist: failed (exit $status)") ;;
+    1) verdicts+=("routed equivalence on the faulty netlist: failed with a difference (exit 1)") ;;
+    2) verdicts+=("routed equivalence on the faulty netlist: NO ANSWER (exit 2)") ;;
     *) verdicts+=("routed equivalence on the faulty netlist: DID NOT FAIL (exit ${status:-none})") ;;
   esac
 fi
 
 echo
 printf '%s\n' "${verdicts[@]}"
-if printf '%s\n' "${verdicts[@]}" | grep -q 'FAILED\|NOT STOPPED\|DID NOT FAIL'; then
+if printf '%s\n' "${verdicts[@]}" | grep -q 'FAILED\|NOT STOPPED\|NO ANSWER\|DID NOT FAIL'; then
   echo "scan reorder fault: FAIL"
   exit 1
 fi
