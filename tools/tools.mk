@@ -19,9 +19,6 @@ PNR_RUN = $(LAYPNR) -exit -no_splash -threads $(THREADS)
 # Simulation: file list, then simulator options
 SIM_RUN = $(POPPY) sim
 
-# Equivalence: the job file
-EQUIV_RUN = $(EQCHECK) --config
-
 # Equivalence of the synthesized netlist with the RTL, run in the real folder since the build
 # folder is a link, and with the inputs one folder below it
 EQUIV_DIR = $(realpath $(SYNTH_DIR))/equivalence
