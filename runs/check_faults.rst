@@ -219,9 +219,58 @@ check's new pin test. It took 2 min 18 s and gave the same verdicts::
 The clock case changed ``clkbuf_leaf_40_clk`` (41 clock pins) there, and gave 75.1 ps of skew at
 SS. The names and coordinates quoted above are those of the first run.
 
+Routed equivalence
+------------------
+
+The routed equivalence check used to be one proof of the routed netlist against the RTL with the
+registers left free. On the reorder fault of ``tests/cases/scan_reorder_fault/`` it gave no answer
+(exit 2) rather than a difference. The reorder swaps the D inputs of ``u_input.carry_strobe[6]``
+and ``u_input.carry_strobe[3]`` in the clock tree netlist, and a swap of two D inputs cannot be
+decided while the registers may pair in any way. The verdict said that no relation between the
+registers was found and that the search reached the end of its wall budget.
+
+``make equiv-final`` now runs two jobs, both with ``scan_en`` held at 0. The first pairs every
+register of the routed netlist one to one with the register of the same name in the synthesized
+netlist, because the flow keeps the names, and compares their inputs. All 32,736 flip-flops and
+134 clock gates pair. The second job is the free proof against the RTL as before. The target
+stops at the first job that does not pass, so you see a difference within seconds. On the fault
+the paired job reports the data input of ``u_input.carry_strobe[3]`` and names the moved net
+``_071857_`` among its suspects.
+
+The layout was built with ``make back-end THREADS=4`` from a clean clone at a5ad7ab (5 min 9 s),
+and every job ran on 4 threads. Times are the checker's own wall time:
+
+====================================  ===================================  ===================================
+netlist                               before: free, against the RTL        after: paired first, then free
+====================================  ===================================  ===================================
+routed, unchanged                     EQUIVALENT, exit 0, 55 s             EQUIVALENT, exit 0, 4 s and 56 s
+reorder fault, D inputs swapped       INCONCLUSIVE, exit 2, 1,195 s        NOT-EQUIVALENT, exit 1, 4 s
+one ``AND2`` made ``OR2``             exit 2 after about 18 minutes        NOT-EQUIVALENT, exit 1, 4 s
+====================================  ===================================  ===================================
+
+The whole fault driver took 1,211 s before and 18 s after. ``make equiv-final`` took 1 min 2 s,
+``make equiv-final-bad`` 6 s. The third row's figure before is the earlier one from the tool
+notes and was not run again here.
+
+Both checks now accept only a difference on a faulty netlist. ``make equiv-final-bad`` failed when
+it was given the unchanged netlist, and the fault driver failed with ``NO ANSWER (exit 2)`` when
+the paired job was given a budget of 1 s.
+
+Pairing the routed netlist with the RTL itself does not decide. The RTL reference holds the 190
+registers that synthesis removes as unused, such as low bits of ``u_channelizer.low_sum``, and
+its logic still reads them. The routed netlist holds the 109 clock gates that synthesis infers.
+With paired registers the equivalence checker ended without an answer (exit 2) after 2 to 4
+minutes, with 299 registers that have no partner, also when the inferred clock gates were taken
+as enables. The tool notes (tools/README.rst, section Equivalence) quote the verdict. The flow
+therefore takes the synthesized netlist as the golden of the paired job and relies on
+``make equiv-synth`` and the second job to tie both netlists to the RTL. The second job alone
+still gives no answer on such a fault. The scan chains are left to the scan shift simulation.
+The times were taken while other jobs loaded the machine (load average 4 to 14 on 15 cores).
+
 Not run
 -------
 
-The routed equivalence check (``make equiv-final``) and the existing ``make scan-shift-bad``,
-``make reset-check-bad`` and ``make equiv-final-bad`` were not run here. The rule report was run
+The driver of this record does not run the routed equivalence check or the existing
+``make scan-shift-bad``, ``make reset-check-bad`` and ``make equiv-final-bad``. The section
+Routed equivalence has the runs of ``make equiv-final`` and ``make equiv-final-bad``. The rule report was run
 on DEF copies only and the clock report on the clock tree stage only, not on a routed copy.

@@ -107,9 +107,10 @@ Open or left as they are:
   benches of tb/unit/ catch each of them (runs/runs.rst, section Mutants). The sign-off count
   stays at 27 of 30 and 19 of 20.
 - The routed netlist's equivalence check holds `scan_en` at 0 and leaves `scan_out` off, so the
-  chains are checked only by the scan shift simulation. On a faulty netlist the checker gave no
-  answer within its budget (exit 2) rather than a difference, which the target counts as a
-  failure.
+  chains are checked only by the scan shift simulation. Its first job pairs each register with
+  its namesake in the synthesized netlist and ends in a difference on a moved D input. Pairing
+  with the RTL itself gives no answer, and against the RTL the registers stay free
+  (runs/check_faults.rst, section Routed equivalence).
 - The four-state reset check finds a lost reset of a pipeline or of the reset tree, but not of a
   single register (runs/check_faults.rst).
 - The SRAMs have a typical timing view only and are black boxes in the DRC and LVS, and their
@@ -142,7 +143,7 @@ about 80 minutes at 4 cores and 24 GB. `make signoff SIGNOFF_ARGS=--record` also
 runs/signoff.csv, and `SIGNOFF_ARGS=--release` applies the release bars (the two don't combine).
 `make worst-paths` lists the twenty worst setup and hold endpoints at each corner.
 `tests/cases/scan_reorder_fault/run_fault.sh` shows the scan reorder's pin check and the routed
-equivalence failing on a reorder that moves a D input (about 20 minutes), and
+equivalence failing on a reorder that moves a D input (under a minute), and
 `scripts/power_split.py` splits a sign-off power run by cell group.
 
 Build outputs go to `build/`, which should be a link to a folder outside the checkout.
