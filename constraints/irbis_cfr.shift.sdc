@@ -20,9 +20,6 @@ if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# Shift holds scan_en high, so that every scan flop loads its SI input and every clock gate stays open.
-set_case_analysis 1 [get_ports scan_en]
-
 # Port drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
@@ -87,16 +84,26 @@ set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$ring_outside -max [expr {0.5 * $ring_period}] [get_ports {scan_out[15]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[15]}]
 
+# Scan enable, 30% of the shift period after clk. ring_clk carries the same shift clock in phase, so the flops and
+# clock gates of both clocks are timed from this budget. The rest of the period covers the path through the gates at
+# the chain ends to scan_out, and the half period that scan_out has outside.
+set_input_delay {*}$core_outside -max [expr {0.3 * $core_period}] [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+
 # Both resets are asynchronous and enter only through their own reset synchronizers, so bound the wire to the
 # first stage to one functional core period, as in functional mode, and drop hold, which a synchronizer does not need.
 set functional_period 678.168
 set_max_delay -ignore_clock_latency $functional_period -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
-# Every path between clk and ring_clk ends in a two-flop synchronizer, either as a Gray-coded FIFO pointer or as a
-# synchronized reset state, or is a FIFO word that is read only after its pointer has been synchronized. Bound each
-# one to a functional core period, the same wire as in functional mode, and drop hold.
-set_max_delay -ignore_clock_latency $functional_period -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay -ignore_clock_latency $functional_period -from [get_clocks ring_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# Every path between clk and ring_clk registers ends in a two-flop synchronizer, either as a Gray-coded FIFO pointer
+# or as a synchronized reset state, or is a FIFO word that is read only after its pointer has been synchronized. Bound
+# each one to a functional core period, the same wire as in functional mode, and drop hold. The bounds start at the
+# registers' clock pins rather than at the clocks, so that scan_en, whose budget counts from clk, keeps its setup and
+# hold checks at the ring_clk flops and clock gates.
+set core_registers [all_registers -clock clk -clock_pins]
+set ring_registers [all_registers -clock ring_clk -clock_pins]
+set_max_delay -ignore_clock_latency $functional_period -from $core_registers -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency $functional_period -from $ring_registers -to [get_clocks clk]
+set_false_path -hold -from $core_registers -to [get_clocks ring_clk]
+set_false_path -hold -from $ring_registers -to [get_clocks clk]

@@ -54,6 +54,12 @@ modes = ["shift"]
 input_ns = [0.0, 0.27]
 output_ns = [0.0, 4.5]
 
+# Scan enable in shift: 30% of the period against clk, so that its path through to scan_out fits beside that port's half period
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
 # Clock-domain crossings of the ring FIFOs and the two resets
 [[crossing]]
 scheme = "synchroniser"
