@@ -80,6 +80,21 @@ to = ["u_core_reset.u_sync.stage1"]
 modes = ["func"]
 reason = "the core reset pin enters only its own reset synchronizer"
 
+# Shift leaves scan_en free, so the reset pins reach their synchronizers' D inputs there too
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.u_sync.stage1"]
+modes = ["shift"]
+reason = "with scan_en free in shift, the ring reset pin still enters only its own reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.u_sync.stage1"]
+modes = ["shift"]
+reason = "with scan_en free in shift, the core reset pin still enters only its own reset synchronizer"
+
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_cdc.response_storage"]
