@@ -29,9 +29,7 @@ views: $(FLOW_DIR)/6_final.gds rule-report
 	@$(VIEW_STEP); step "model wrapper" "python3 scripts/timing_model_check.py wrapper \
 	  $(VIEWS_DIR)/netlist/$(DESIGN).v $(VIEWS_WORK)/model_wrapper.v"
 
-	@# Measure the clock tree, write the constraints and then the models, one corner and mode a session.
-	@# The shift models leave scan_en free of its case analysis, because a constant pin gets no arcs and
-	@# the top level has to time the scan enable against the shift clocks.
+	@# Measure the clock tree, write the constraints and then the models, one corner and mode a session
 	@$(VIEW_STEP); for corner in $(VIEW_CORNERS); do \
 	  step "clock tree $$corner" "FLOW_CORNERS=$$corner VIEW_CORNER=$$corner $(VIEWS_ENV) \
 	    $(PNR_RUN) flow/views_clock.tcl > $(VIEWS_WORK)/clock.$$corner.log 2>&1" || exit 1; \
@@ -41,10 +39,9 @@ views: $(FLOW_DIR)/6_final.gds rule-report
 	      $(VIEWS_DIR)/sdc/$(DESIGN).$$mode.$$corner.sdc" || exit 1; \
 	  done; \
 	  for mode in func shift; do \
-	    free=; [ $$mode = func ] || free="--free scan_en"; \
 	    step "model SDC $$mode $$corner" "python3 scripts/standalone_sdc.py constraints/$(DESIGN).$$mode.sdc \
 	      $(VIEWS_WORK)/clock.$$corner.txt $$corner $(FLOW_DIR)/6_final.odb \
-	      $(VIEWS_WORK)/$(DESIGN).$$mode.$$corner.model.sdc --no-driving-cell $$free" || exit 1; \
+	      $(VIEWS_WORK)/$(DESIGN).$$mode.$$corner.model.sdc --no-driving-cell" || exit 1; \
 	    step "timing model $$mode $$corner" "FLOW_CORNERS=$$corner VIEW_CORNER=$$corner VIEW_MODE=$$mode \
 	      $(VIEWS_ENV) $(PNR_RUN) flow/views_model.tcl > $(VIEWS_WORK)/model.$$mode.$$corner.log 2>&1" || exit 1; \
 	    step "model in place $$mode $$corner" "VIEW_CORNER=$$corner VIEW_MODE=$$mode $(VIEWS_ENV) \

@@ -14,7 +14,7 @@ set compared_ports {
     }
 }
 
-# The constraints give scan_en no input delay
+# Inputs whose own budget is taken off, to be timed at 0 ps against one clock at a time
 set undelayed_inputs {scan_en}
 
 # Name the model file and library of a mode and corner. The functional models keep the names
@@ -68,6 +68,13 @@ proc input_path {port clock path_delay} {
 # edge at the clock port. Setup is the period less the latest arrival that still meets, and hold the
 # earliest change that still meets.
 proc write_port_timing {file mode} {
+    # Take off the budget of scan_en, whose path through to scan_out would otherwise set the clock-to-output there
+    foreach port $::undelayed_inputs {
+        foreach clock [all_clocks] {
+            unset_input_delay -clock $clock [get_ports $port]
+        }
+    }
+
     set handle [open $file w]
     foreach entry [dict get $::compared_ports $mode] {
         lassign $entry port clock from
