@@ -192,9 +192,9 @@ order).
 Scan
 ----
 
-In mode ``shift`` both clock pins carry a 100 MHz shift clock and ``scan_en`` is high. In
-functional operation ``scan_en`` must be held low, and every ``scan_out`` is then low. The chains
-are (``scan_chains.txt``):
+In mode ``shift`` both clock pins carry the same 100 MHz shift clock, in phase at the pins, and
+``scan_en`` is high while the chains shift. In functional operation ``scan_en`` must be held low,
+and every ``scan_out`` is then low. The chains are (``scan_chains.txt``):
 
 ========  ================  =================  ========  ==============
 chain     scan_in           scan_out           clock     length
@@ -206,17 +206,31 @@ c = 0-14  ``scan_in[c]``    ``scan_out[c]``    clk       2,146 or 2,147
 No chain crosses a clock domain, so no lockup latch is needed at the ends. The shift constraints
 give the scan ports half the shift period.
 
+Mode ``shift`` leaves ``scan_en`` free, so sign-off times a change of it at the 10 ns shift clock
+together with the scan inputs and the functional inputs of every scan flop. Its paths end at the
+scan enable of every flop and the test enable of every clock gate, of both clocks, and at every
+``scan_out`` through the gate at the end of each chain. ``scan_en`` has an input budget of 3 ns
+against ``clk`` and a hold budget of 0 ns, both counted from the mean clock arrival at the
+registers like the budgets above. Drive it so that at the block's pin it changes no earlier than
+that arrival of a ``clk`` edge and has settled 3 ns after it. The flops and clock gates of
+``ring_clk`` are timed against the same edge, which is why both clock pins must carry the shift
+clock in phase.
+
+The budget is 30% of the period because a change of ``scan_en`` passes on to ``scan_out`` within
+the same cycle, and ``scan_out`` keeps its own half period outside. At the slow corner that path
+takes about 0.8 ns inside the block, ``ring_clk`` has 300 ps of setup uncertainty, and the budget
+counts from the mean arrival at the registers of ``clk``, which is 0.12 ns later than at those of
+``ring_clk``. That leaves ``scan_en`` at most about 3.8 ns. On the layout of route6, with 3 ns,
+the path to ``scan_out[15]`` keeps 804 ps of setup slack at the slow corner, and the paths into
+the flops and clock gates keep more than 5 ns.
+
 To time your scan paths, use the shift models ``lib/irbis_cfr_shift_CORNER.lib`` (libraries
 ``irbis_cfr_shift_slow``, ``irbis_cfr_shift_typical`` and ``irbis_cfr_shift_fast``, cell
-``irbis_cfr``) in place of the functional models, with your own shift constraints. They give
-each ``scan_in`` a setup and hold time and each ``scan_out`` a clock-to-output against the clock
-of its chain, and ``scan_en`` a setup and hold time against both clocks and an arc to every
-``scan_out``. The shift constraints hold ``scan_en`` at 1, which would leave it without arcs, so
-the models were written with it free. Time its change against your shift clock edges, or hold it
-by case analysis if you do not. It reaches the scan flops through a deep buffer tree, so at the
-slow corner, with the uncertainty of the shift constraints, it must settle 1,660 ps before the
-edge at ``clk`` and 1,343 ps before the edge at ``ring_clk``. Keep your 5% derates on the
-instance, as with the functional models. At the scan ports the shift models agree with the
+``irbis_cfr``) in place of the functional models, with your own shift constraints. They are
+written from the shift constraints as they stand. They give each ``scan_in`` a setup and hold
+time and each ``scan_out`` a clock-to-output against the clock of its chain, and ``scan_en`` a
+setup and hold time against both clocks and an arc to every ``scan_out``. Keep your 5% derates on
+the instance, as with the functional models. At the scan ports the shift models agree with the
 routed block within 0.7 ps (``reports/timing_model_check.shift.txt``).
 
 Estimates
