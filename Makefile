@@ -69,8 +69,15 @@ $(FLOW_DIR)/2_4_rules.inputs: $(FLOW_DIR)/2_3_pdn.odb FORCE
 $(FLOW_DIR)/2_4_rules.odb: $(FLOW_DIR)/2_4_rules.inputs
 	$(PNR_RUN) flow/rules.tcl 2>&1 | tee $(FLOW_REPORTS)/2_4_rules.log
 
+# Spare cells, fixed ahead of placement
+$(FLOW_DIR)/2_5_spares.inputs: $(FLOW_DIR)/2_4_rules.odb FORCE
+	$(call stamp_inputs,$< $(FLOW_COMMON) flow/spares.tcl,$(PNR_VERSION))
+
+$(FLOW_DIR)/2_5_spares.odb: $(FLOW_DIR)/2_5_spares.inputs
+	$(PNR_RUN) flow/spares.tcl 2>&1 | tee $(FLOW_REPORTS)/2_5_spares.log
+
 # Placement with scan stitching
-$(FLOW_DIR)/3_place.inputs: $(FLOW_DIR)/2_4_rules.odb FORCE
+$(FLOW_DIR)/3_place.inputs: $(FLOW_DIR)/2_5_spares.odb FORCE
 	$(call stamp_inputs,$< $(FLOW_COMMON) flow/place.tcl flow/padding.tcl flow/stitch.tcl,$(PNR_VERSION))
 
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_place.inputs
@@ -84,7 +91,7 @@ $(FLOW_REPORTS)/3_place.rpt: $(FLOW_DIR)/3_place.report.inputs
 
 # Flow targets
 synth: $(SYNTH_NETLIST)
-floorplan: $(FLOW_DIR)/2_4_rules.odb
+floorplan: $(FLOW_DIR)/2_5_spares.odb
 place: $(FLOW_REPORTS)/3_place.rpt
 
 CHECK_LAYOUT ?= $(FLOW_DIR)/3_place.odb

@@ -12,6 +12,10 @@ set block [[$db getChip] getBlock]
 set dbu [[$db getTech] getDbUnitsPerMicron]
 apply_padding
 
+# Keep the spare cells and the metal revision tie cells out of repair
+set_dont_touch [get_cells {spare_* u_regs.gen_revision*}]
+set_dont_touch [get_nets {spare_* u_regs.revision*}]
+
 # Take the SRAM clock pins off their nets. The tree builder would otherwise put the SRAMs on a macro
 # tree of their own, clocked well ahead of the registers that feed them.
 set srams [dict create]

@@ -11,6 +11,10 @@ set block [ord::get_db_block]
 apply_padding
 hold_net_layers [clock_trunks $block] $clock_trunk_layers
 
+# Keep the spare cells and the metal revision tie cells out of repair
+set_dont_touch [get_cells {spare_* u_regs.gen_revision*}]
+set_dont_touch [get_nets {spare_* u_regs.revision*}]
+
 # Time on sign-off's parasitics where a folder of them is given, else on our own extraction
 proc read_parasitics {} {
     if {[info exists ::env(ECO_SPEF_DIR)]} {

@@ -3,9 +3,13 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/padding.tcl
 source $flow_dir/stitch.tcl
-read_stage 2_4_rules
+read_stage 2_5_spares
 set block [[[ord::get_db] getChip] getBlock]
 apply_padding
+
+# Keep the spare cells and the metal revision tie cells out of repair
+set_dont_touch [get_cells {spare_* u_regs.gen_revision*}]
+set_dont_touch [get_nets {spare_* u_regs.revision*}]
 
 # Global placement
 global_placement -timing_driven -density 0.68

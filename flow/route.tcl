@@ -31,6 +31,10 @@ if {$step eq "global"} {
     apply_padding
     hold_trunks
 
+    # Keep the spare cells and the metal revision tie cells out of repair
+    set_dont_touch [get_cells {spare_* u_regs.gen_revision*}]
+    set_dont_touch [get_nets {spare_* u_regs.revision*}]
+
     # Global route. The reserved tracks on M6 and M7 are obstructions, which the router counts
     # out of those layers' capacity. It stops with an error where a gcell edge needs more tracks
     # than it has, and lists the edges that only exceed the derated capacity.

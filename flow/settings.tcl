@@ -27,6 +27,14 @@ set clock_trunk_layers M5-M7
 set reserved_layers {M6 M7}
 set reserved_period 4
 
+# Spare cells: groups on a grid at this pitch or closer, in LVT, the flavour of the design's
+# flip-flops. No group stands in a channel of this width on the clk pin and this height from the
+# south edge, where a routed layout without spares had its root clock buffer and the first trunk
+# climbing on M7 within 8 um east of the pin to the first branch buffer at 95 um.
+set spare_pitch 40.0
+set spare_threshold L
+set spare_clock_channel {24.0 100.0}
+
 # Scan chains
 set core_chains 15
 set ring_chains 1
