@@ -44,18 +44,32 @@ foreach corner {slow fast} {
 report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $reports/6_final.paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final.limits.rpt
 
-# Count cells and area without fill, and the cells by kind
+# Count cells and area without fill, and the cells by kind. The spare cells and the metal revision
+# tie cells are counted apart from the others.
 set cells 0
+set spares 0
+set ties 0
 set area 0.0
+set spare_area 0.0
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set kinds [dict create flops 0 "clock gates" 0 "clock buffers" 0 "hold buffers" 0 "other buffers" 0 \
     "QN inverters" 0 "other inverters" 0 logic 0]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
-    incr cells
-    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set cell_area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set area [expr {$area + $cell_area}]
     set name [$inst getName]
+    if {[string match spare_* $name]} {
+        incr spares
+        set spare_area [expr {$spare_area + $cell_area}]
+        continue
+    }
+    if {[string match u_regs.gen_revision* $name]} {
+        incr ties
+        continue
+    }
+    incr cells
     switch -glob -- [$master getName] {
         SDF* - DFF* { set kind flops }
         ICG* { set kind "clock gates" }
@@ -82,7 +96,10 @@ set lines [list \
     [format "hold WNS   %9.1f ps" $hold_wns] \
     [format "hold TNS   %9.1f ps" $hold_tns] \
     [format "cells      %9d" $cells] \
-    [format "cell area  %9.1f um2" $area]]
+    [format "spare cells %8d" $spares] \
+    [format "revision ties %6d" $ties] \
+    [format "cell area  %9.1f um2" $area] \
+    [format "spare area %9.1f um2" $spare_area]]
 dict for {kind count} $kinds {
     lappend lines [format "  %-16s %7d" $kind $count]
 }

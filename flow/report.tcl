@@ -41,11 +41,13 @@ foreach net {VDD VSS} {
 }
 
 # Count cells by kind and threshold voltage
-set kinds [dict create flops 0 clock_gates 0 buffers 0 inverters 0 taps 0 macros 0 other 0]
+set kinds [dict create flops 0 clock_gates 0 buffers 0 inverters 0 taps 0 macros 0 spares 0 other 0]
 set vt [dict create L 0 SL 0 R 0]
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    switch -glob -- $name {
+    set kind [expr {[string match spare_* [$inst getName]] ? "spare" : $name}]
+    switch -glob -- $kind {
+        spare { dict incr kinds spares }
         SDF* - DFF* { dict incr kinds flops }
         ICG* { dict incr kinds clock_gates }
         BUF* - HB* { dict incr kinds buffers }

@@ -3,7 +3,8 @@
 import re
 import sys
 
-# Figure, report, pattern and the bound it must meet
+# Figure, report, pattern and the bound it must meet. The placed cells leave out the spare cells and
+# the metal revision tie cells, which have figures of their own.
 FIGURES = [
     ("routed_setup_wns", "6_final.rpt", r"^setup WNS\s+(-?[\d.]+)", lambda v: v >= 0.0),
     ("routed_hold_wns", "6_final.rpt", r"^hold WNS\s+(-?[\d.]+)", lambda v: v >= 0.0),
@@ -11,6 +12,8 @@ FIGURES = [
     ("router_antennas", "5_2_route.rpt", r"^antennas\s+(\d+)", lambda v: v == 0),
     ("supply_markers", "5_2_route.rpt", r"^markers between supplies and blockages\s+(\d+)", lambda v: v == 0),
     ("release-1.1:placed_cells", "6_final.rpt", r"^cells\s+(\d+)", lambda v: v <= 144000),
+    ("spare_cells", "6_final.rpt", r"^spare cells\s+(\d+)", lambda v: v > 0),
+    ("revision_ties", "6_final.rpt", r"^revision ties\s+(\d+)", lambda v: v == 8),
 ]
 
 
