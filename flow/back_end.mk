@@ -57,6 +57,28 @@ CLOCK_LAYOUT ?= $(FLOW_DIR)/6_final.odb
 clock-report: $(if $(filter $(FLOW_DIR)/6_final.odb,$(CLOCK_LAYOUT)),$(FLOW_DIR)/6_final.odb)
 	FLOW_CORNERS="slow typical fast" CHECK_LAYOUT=$(CLOCK_LAYOUT) $(PNR_RUN) scripts/clock_report.tcl 2>&1 | tee $(FLOW_REPORTS)/clock_report.log
 
+# Spare cells by type, their distance from every standard cell, and the metal revision tie cells
+spare-report: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v
+	python3 scripts/spare_report.py $< --netlist $(FLOW_DIR)/6_final.v 2>&1 | tee $(FLOW_REPORTS)/spare_report.txt
+
+# Faulty copies of the final DEF, one without group spare_4_2 in the middle of the die and one
+# without any spare cell. The target passes only when the report fails on both.
+SPARE_BAD_DIR = $(FLOW_DIR)/spare_bad
+
+spare-report-bad: $(FLOW_DIR)/6_final.def
+	@mkdir -p $(SPARE_BAD_DIR)
+	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } !(inside && /^ *- spare_4_2_/)' $< \
+	  > $(SPARE_BAD_DIR)/no_group.def
+	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } !(inside && /^ *- spare_/)' $< \
+	  > $(SPARE_BAD_DIR)/no_spares.def
+	@for case in no_group no_spares; do \
+	  if python3 scripts/spare_report.py $(SPARE_BAD_DIR)/$$case.def > $(SPARE_BAD_DIR)/$$case.log 2>&1; then \
+	    echo "spare-report-bad: the report passed $$case.def"; exit 1; \
+	  fi; \
+	  grep '^FAIL' $(SPARE_BAD_DIR)/$$case.log | head -5; \
+	  echo "spare-report-bad: the report failed on $$case.def, as it must"; \
+	done
+
 # Final timing in each mode, one session a mode
 timing-report: $(FLOW_DIR)/6_final.odb
 	TIMING_MODE=func $(PNR_RUN) flow/timing_report.tcl 2>&1 | tee $(FLOW_REPORTS)/6_final.func.log
@@ -76,6 +98,6 @@ grt: $(FLOW_DIR)/5_1_grt.odb
 route: $(FLOW_DIR)/5_2_route.odb
 eco: $(FLOW_DIR)/6_1_eco.odb
 final: $(FLOW_DIR)/6_final.gds
-back-end: final timing-report rule-report clock-report
+back-end: final timing-report rule-report clock-report spare-report
 
-.PHONY: cts grt route eco final back-end timing-report rule-report clock-report worst-paths
+.PHONY: cts grt route eco final back-end timing-report rule-report clock-report spare-report spare-report-bad worst-paths

@@ -1,0 +1,276 @@
+#!/usr/bin/env python3
+"""Spare cell report"""
+import argparse
+import collections
+import math
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import unit_sizes  # noqa: E402
+
+SPARE = re.compile(r"^spare_(\d+)_(\d+)_(\w+)$")
+REVISION = re.compile(r"^u_regs\.gen_revision\[(\d+)\]\.u_(high|low)$")
+PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)\w*_ASAP7_75t_\w+$")
+WEAK = re.compile(r"x1p|xp\d")
+COMPONENT = re.compile(r"^-\s+(\S+)\s+(\S+)\s.*?\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)\s*;$")
+CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+
+# Functions that every group must offer, by master prefix, with the least count of each
+FUNCTIONS = (("INV", 1), ("BUF", 1), ("NAND2", 1), ("NOR2", 1), ("AND2", 1), ("OR2", 1), ("XOR2", 1),
+             ("AOI", 1), ("OAI", 1), ("DFFHQN", 2), ("TIELO", 1))
+
+
+def read_def(path):
+    """Database units, placed components and the pins of every net of a DEF"""
+    units = None
+    components = {}
+    nets = {}
+    section = None
+    pending = ""
+    with open(path) as source:
+        for line in source:
+            line = line.strip()
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            elif line.startswith("COMPONENTS "):
+                section = "components"
+            elif line.startswith("NETS "):
+                section = "nets"
+            elif line.startswith("END "):
+                section = None
+            elif section == "components" and line.startswith("-"):
+                match = COMPONENT.match(line)
+                if not match:
+                    unit_sizes.fail(f"unparsed component: {line[:120]}")
+                name, master, status, x, y, _ = match.groups()
+                components[name.replace("\\", "")] = (master, status, int(x), int(y))
+            elif section == "nets":
+                pending += " " + line
+                if line.endswith(";"):
+                    words = pending.split()
+                    if words and words[0] == "-":
+                        pins = CONNECTION.findall(pending.split("+")[0])
+                        nets[words[1].replace("\\", "")] = [(inst.replace("\\", ""), pin) for inst, pin in pins]
+                    pending = ""
+    if units is None or not components:
+        unit_sizes.fail(f"{path} has no units or no placed components")
+    return units, components, nets
+
+
+def percentile(values, share):
+    ordered = sorted(values)
+    return ordered[min(len(ordered) - 1, math.ceil(share * len(ordered)) - 1)]
+
+
+def setting(path, name):
+    with open(path) as source:
+        match = re.search(rf"^set {name} (\S+)$", source.read(), re.M)
+    if not match:
+        unit_sizes.fail(f"no setting {name} in {path}")
+    return float(match.group(1))
+
+
+def revision_reach(netlist, low_net):
+    """Whether a revision bit's net reaches a register of the register file through logic"""
+    pending = [low_net]
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for load in netlist.loads.get(net, []):
+            if unit_sizes.FLOP.match(netlist.masters[load]):
+                if load.startswith("u_regs."):
+                    return load
+                continue
+            pending.extend(netlist.outputs[load])
+    return None
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Report the spare cells and the metal revision tie cells of a DEF")
+    parser.add_argument("def_file")
+    parser.add_argument("--netlist", help="netlist of the same layout, for the revision bits' read logic")
+    parser.add_argument("--settings", default="flow/settings.tcl", help="flow settings with spare_pitch")
+    arguments = parser.parse_args()
+    platform = os.environ.get("PLATFORM_DIR")
+    if not platform:
+        unit_sizes.fail("PLATFORM_DIR is not set")
+    pitch = setting(arguments.settings, "spare_pitch")
+    bound = pitch / 2
+    directions, sizes = unit_sizes.read_views(platform)
+    failures = []
+
+    print(f"reading {arguments.def_file}", flush=True)
+    units, components, nets = read_def(arguments.def_file)
+    print(f"  {len(components)} components, {len(nets)} nets", flush=True)
+
+    # Gather the groups and check their cells
+    groups = collections.defaultdict(dict)
+    for name, (master, status, x, y) in components.items():
+        match = SPARE.match(name)
+        if match:
+            groups[(int(match.group(1)), int(match.group(2)))][match.group(3)] = name
+    if not groups:
+        failures.append("no spare cells in the layout")
+    masters = collections.Counter()
+    flavours = set()
+    for key, cells in sorted(groups.items()):
+        group = "spare_%d_%d" % key
+        present = collections.Counter()
+        for name in cells.values():
+            master, status, _, _ = components[name]
+            masters[master] += 1
+            flavours.add(master.rsplit("_", 1)[-1])
+            if status != "FIXED":
+                failures.append(f"{name} is not fixed")
+            if WEAK.search(master):
+                failures.append(f"{name} is a weak cell ({master})")
+            for prefix, _ in FUNCTIONS:
+                if master.startswith(prefix):
+                    present[prefix] += 1
+        for prefix, least in FUNCTIONS:
+            if present[prefix] < least:
+                failures.append(f"{group} has {present[prefix]} {prefix} cells, expected {least}")
+    if len(flavours) > 1:
+        failures.append(f"spare cells of several threshold voltages: {', '.join(sorted(flavours))}")
+
+    # Every input of a group on its own tie net, driven by its own tie cell, and every other output open
+    spare_pins = collections.defaultdict(set)
+    for net, pins in nets.items():
+        for inst, pin in pins:
+            if SPARE.match(inst):
+                spare_pins[inst].add((pin, net))
+    for key, cells in sorted(groups.items()):
+        group = "spare_%d_%d" % key
+        tie = f"{group}_low"
+        for kind, name in cells.items():
+            master = components[name][0]
+            for pin, direction in directions[master].items():
+                if pin in ("VDD", "VSS"):
+                    continue
+                on = {net for wanted, net in spare_pins[name] if wanted == pin}
+                if direction == "INPUT" and on != {tie}:
+                    failures.append(f"{name}/{pin} is on {sorted(on) or 'no net'}, not {tie}")
+                if direction == "OUTPUT" and kind != "tielo" and on:
+                    failures.append(f"{name}/{pin} drives {sorted(on)}, and should be open")
+                if direction == "OUTPUT" and kind == "tielo" and on != {tie}:
+                    failures.append(f"{name}/{pin} does not drive {tie}")
+        if tie in nets and any(not inst.startswith(group + "_") for inst, _ in nets[tie]):
+            failures.append(f"{tie} reaches cells outside its group")
+    for net in nets:
+        match = re.match(r"^(spare_\d+_\d+)_low$", net)
+        if match and tuple(int(value) for value in match.group(1).split("_")[1:]) not in groups:
+            failures.append(f"net {net} has no group")
+
+    # Cells by master, their area and each group's centre
+    print("\nspare cells by master")
+    area = 0.0
+    for master, count in sorted(masters.items()):
+        width, height = sizes[master]
+        area += count * width * height
+        print(f"  {master:24} {count:5d}  {count * width * height:8.2f} um2")
+    count = sum(masters.values())
+    print(f"  {'total':24} {count:5d}  {area:8.2f} um2 in {len(groups)} groups")
+    centres = []
+    for cells in groups.values():
+        boxes = []
+        for name in cells.values():
+            master, _, x, y = components[name]
+            width, height = sizes[master]
+            boxes.append((x / units, y / units, x / units + width, y / units + height))
+        centres.append(((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
+                        (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2))
+
+    # Distance from every standard cell to its nearest group, by the larger of the x and y distances
+    print("\nmeasuring the distance from every standard cell to its nearest group", flush=True)
+    far_x, far_y, far = [], [], []
+    worst_cell = None
+    for name, (master, _, x, y) in components.items():
+        if master.startswith("fakeram") or PHYSICAL.match(master) or SPARE.match(name):
+            continue
+        if master not in sizes:
+            unit_sizes.fail(f"{name}: no LEF outline of {master}")
+        if not centres:
+            break
+        width, height = sizes[master]
+        cell_x, cell_y = x / units + width / 2, y / units + height / 2
+        distance_x, distance_y = min(((abs(cell_x - gx), abs(cell_y - gy)) for gx, gy in centres),
+                                     key=lambda pair: max(pair))
+        far_x.append(distance_x)
+        far_y.append(distance_y)
+        far.append(max(distance_x, distance_y))
+        if worst_cell is None or far[-1] > worst_cell[0]:
+            worst_cell = (far[-1], name, cell_x, cell_y)
+    if far:
+        print(f"  {len(far)} standard cells, spares, macros, taps and fill aside")
+        print(f"  {'':24} {'x um':>8} {'y um':>8} {'larger':>8}")
+        print(f"  {'worst':24} {max(far_x):8.2f} {max(far_y):8.2f} {max(far):8.2f}")
+        print(f"  {'95th percentile':24} {percentile(far_x, 0.95):8.2f} {percentile(far_y, 0.95):8.2f} "
+              f"{percentile(far, 0.95):8.2f}")
+        print(f"  worst cell {worst_cell[1]} at ({worst_cell[2]:.2f} {worst_cell[3]:.2f})")
+
+        # Hold 95% of the cells within half the pitch of a group, and every cell within a quarter
+        # more, since a group moved out of a keep-out leaves a wider gap beside it
+        if percentile(far, 0.95) > bound:
+            failures.append(f"95% of cells lie within {percentile(far, 0.95):.2f} um of a group, more than {bound:.1f}")
+        if max(far) > 1.25 * bound:
+            failures.append(f"a cell lies {max(far):.2f} um from the nearest group, more than {1.25 * bound:.1f}")
+
+    # Metal revision tie cells: both of each pair present, side by side, the low one beside its load
+    print("\nmetal revision tie cells")
+    pairs = collections.defaultdict(dict)
+    for name, (master, _, x, y) in components.items():
+        match = REVISION.match(name)
+        if match:
+            pairs[int(match.group(1))][match.group(2)] = (master, x, y)
+    for bit in range(4):
+        pair = pairs.get(bit, {})
+        if set(pair) != {"high", "low"}:
+            failures.append(f"revision bit {bit} has tie cells {sorted(pair)}, expected high and low")
+            continue
+        (low_master, low_x, low_y), (high_master, high_x, high_y) = pair["low"], pair["high"]
+        if not low_master.startswith("TIELO") or not high_master.startswith("TIEHI"):
+            failures.append(f"revision bit {bit}: low is {low_master} and high is {high_master}")
+        width = sizes[low_master][0] if low_x < high_x else sizes[high_master][0]
+        beside = low_y == high_y and abs(high_x - low_x) == round(width * units)
+        if not beside:
+            failures.append(f"revision bit {bit}: the tie cells are not side by side")
+        net = next((net for net, pins in nets.items() if (f"u_regs.gen_revision[{bit}].u_low", "L") in pins), None)
+        loads = [inst for inst, pin in nets.get(net, []) if inst in components and not REVISION.match(inst)]
+        reach = min((math.hypot((components[inst][2] - low_x) / units, (components[inst][3] - low_y) / units)
+                     for inst in loads), default=None)
+        if reach is None:
+            failures.append(f"revision bit {bit}: the low tie cell drives nothing in the DEF")
+        print(f"  bit {bit}: low at ({low_x / units:.3f} {low_y / units:.3f}), "
+              f"{'beside' if beside else 'apart from'} the high cell, "
+              + (f"{reach:.2f} um from its load" if reach is not None else "no load"))
+
+    # The read logic in the netlist
+    if arguments.netlist:
+        netlist = unit_sizes.Netlist(arguments.netlist, directions)
+        for bit in range(4):
+            names = [f"u_regs.gen_revision[{bit}].u_{side}" for side in ("high", "low")]
+            missing = [name for name in names if name not in netlist.masters]
+            if missing:
+                failures.append(f"netlist: {', '.join(missing)} missing")
+                continue
+            outputs = netlist.outputs[names[1]]
+            register = revision_reach(netlist, outputs[0]) if outputs else None
+            if register is None:
+                failures.append(f"netlist: revision bit {bit} reaches no register of the register file")
+            else:
+                print(f"  bit {bit}: {outputs[0]} reaches {register}")
+
+    for failure in failures:
+        print(f"FAIL {failure}")
+    print(f"spare report: {len(groups)} groups, {count} cells, {area:.2f} um2, "
+          f"{'PASS' if not failures else f'FAIL ({len(failures)} problems)'}")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
