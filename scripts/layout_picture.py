@@ -21,6 +21,9 @@ GROUPS = (
 SRAM_NAMES = (("gen_generator[", "generator "), ("u_delay", "delay"), ("u_sram_ping", "capture ping"),
               ("u_sram_pong", "capture pong"), ("u_library", "pulse library"))
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)\w*_ASAP7_75t_\w+$")
+SPARE = re.compile(r"^(spare_\d+_\d+)_\w+$")
+SPARE_COLOUR = 0xffe000
+SPARE_MARKER = 5000
 COMPONENT = re.compile(r"^-\s+(\S+)\s+(\S+)\s.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)\s*;$")
 SWAPPED = ("E", "W", "FE", "FW")
 
@@ -89,9 +92,11 @@ def main():
         if not os.path.isfile(path):
             unit_sizes.fail(f"no file {path}")
 
-    # Find each cell's unit from the netlist
+    # Find each cell's unit from the netlist. Spare cells belong to no unit and are drawn apart.
     directions, sizes = unit_sizes.read_views(platform)
     netlist = unit_sizes.Netlist(netlist_path, directions)
+    for name in [name for name in netlist.masters if SPARE.match(name)]:
+        del netlist.masters[name]
     units, _, _ = unit_sizes.assign(netlist)
 
     # Read the placement
@@ -108,7 +113,9 @@ def main():
     sram_layers = {prefix: layout.layer(index + 1, 1) for index, (prefix, _, _) in enumerate(GROUPS)}
     frame_layer = layout.layer(100, 0)
     text_layer = layout.layer(101, 0)
+    spare_layer = layout.layer(102, 0)
     counts = collections.Counter()
+    spare_boxes = collections.defaultdict(pya.Box)
 
     # Draw the cells by group and the SRAMs with their names
     srams = []
@@ -117,6 +124,11 @@ def main():
             continue
         if master not in sizes:
             unit_sizes.fail(f"{name}: no LEF outline of {master}")
+        spare = SPARE.match(name)
+        if spare:
+            width, height = (round(size * 1000) for size in sizes[master])
+            spare_boxes[spare.group(1)] += pya.Box(x * scale, y * scale, x * scale + width, y * scale + height)
+            continue
         if name not in units:
             unit_sizes.fail(f"{name} is in the DEF and not in {netlist_path}")
         width, height = (round(size * 1000) for size in sizes[master])
@@ -140,6 +152,12 @@ def main():
         add_text(cell, text_layer, label, box.center().x, box.center().y, 3600, vertical=True)
     cell.shapes(frame_layer).insert(pya.Box(left, bottom, right, top))
 
+    # Mark each spare group with a square on its centre
+    half = SPARE_MARKER // 2
+    for box in spare_boxes.values():
+        centre = box.center()
+        cell.shapes(spare_layer).insert(pya.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
+
     # Add the legend below the die
     margin = 3000
     legend_y = bottom - 8000
@@ -151,6 +169,10 @@ def main():
     cell.shapes(sram_layers[""]).insert(pya.Box(x, legend_y - 2000, x + 4000, legend_y + 2000))
     cell.shapes(frame_layer).insert(pya.Box(x, legend_y - 2000, x + 4000, legend_y + 2000))
     add_text(cell, text_layer, "SRAM, named by unit", x + 6000, legend_y, 3200, centre=False)
+    if spare_boxes:
+        legend_y -= 7000
+        cell.shapes(spare_layer).insert(pya.Box(left, legend_y - 2000, left + 4000, legend_y + 2000))
+        add_text(cell, text_layer, f"spare cell group ({len(spare_boxes)})", left + 6000, legend_y, 3200, centre=False)
     legend_bottom = legend_y - 2000 - margin
 
     # Colour the layers
@@ -175,6 +197,13 @@ def main():
         node.dither_pattern = 1 if source.startswith("100") else 0
         node.width = width
         view.insert_layer(view.end_layers(), node)
+    node = pya.LayerPropertiesNode()
+    node.source = "102/0@1"
+    node.fill_color = SPARE_COLOUR
+    node.frame_color = 0x101010
+    node.dither_pattern = 0
+    node.width = 1
+    view.insert_layer(view.end_layers(), node)
 
     # Save the die and legend
     view.set_config("background-color", "#101010")
@@ -186,6 +215,7 @@ def main():
     view.save_image(arguments.picture, arguments.width, height)
     for prefix, title, _ in GROUPS:
         print(f"  {title:16} {counts[prefix]:8,d} cells")
+    print(f"  {'spare groups':16} {len(spare_boxes):8,d}")
     print(f"wrote {arguments.picture} ({arguments.width} x {height})")
 
 
