@@ -216,8 +216,11 @@ foreach layer_name $reserved_layers {
 }
 verdict [expr {[$block findNonDefaultRule clock_trunk] ne "NULL"}] "clock trunk rule defined"
 
-# Scan: every flop is a scan flop, and each chain runs from its scan_in to its scan_out in one domain
-set plain [lmap inst [$block getInsts] { if {[regexp {^(DFF|DHL|DLL)} [[$inst getMaster] getName]]} { $inst getName } else continue }]
+# Scan: every flop but the spares is a scan flop, and each chain runs from its scan_in to its
+# scan_out in one domain
+set plain [lmap inst [$block getInsts] {
+    if {[regexp {^(DFF|DHL|DLL)} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} { $inst getName } else continue
+}]
 set scan [lmap inst [$block getInsts] { if {[string match SDF* [[$inst getMaster] getName]]} { set inst } else continue }]
 verdict [expr {![llength $plain] && [llength $scan]}] "[llength $scan] scan flops, [llength $plain] flops without scan [lrange $plain 0 3]"
 set domain [dict create]
