@@ -71,7 +71,7 @@ $(FLOW_DIR)/2_4_rules.odb: $(FLOW_DIR)/2_4_rules.inputs
 
 # Spare cells, fixed ahead of placement
 $(FLOW_DIR)/2_5_spares.inputs: $(FLOW_DIR)/2_4_rules.odb FORCE
-	$(call stamp_inputs,$< $(FLOW_COMMON) flow/spares.tcl,$(PNR_VERSION))
+	$(call stamp_inputs,$< $(FLOW_COMMON) flow/spares.tcl flow/padding.tcl,$(PNR_VERSION))
 
 $(FLOW_DIR)/2_5_spares.odb: $(FLOW_DIR)/2_5_spares.inputs
 	$(PNR_RUN) flow/spares.tcl 2>&1 | tee $(FLOW_REPORTS)/2_5_spares.log

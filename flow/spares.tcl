@@ -1,6 +1,7 @@
 # irbis_cfr spare cells
 
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/padding.tcl
 read_stage 2_4_rules
 
 set db [ord::get_db]
@@ -14,6 +15,14 @@ set group_rows {
     {tielo TIELOx1 inv0 INVx1 inv1 INVx1 buf BUFx2 nand2 NAND2x1 nor2 NOR2x1 and2 AND2x2 or2 OR2x2 xor2 XOR2x2}
     {aoi21 AOI21x1 oai21 OAI21x1 dff0 DFFHQNx1 dff1 DFFHQNx1}
 }
+
+# Width of each cell with a free site on either side where the padding rule asks for one
+set padded [padded_masters]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+proc footprint {master} {
+    set pad [expr {[$master getName] in $::padded ? $::site_width : 0}]
+    list $pad [expr {[$master getWidth] + 2 * $pad}]
+}
 set group_width 0
 foreach cells $group_rows {
     set width 0
@@ -22,7 +31,7 @@ foreach cells $group_rows {
         if {$master eq "NULL"} {
             error "no master ${base}_ASAP7_75t_$spare_threshold for the spare cells"
         }
-        incr width [$master getWidth]
+        incr width [lindex [footprint $master] 1]
     }
     set group_width [expr {max($group_width, $width)}]
 }
@@ -30,14 +39,11 @@ foreach cells $group_rows {
 # Rows by height, as the segments left between the macros and their halos
 set core [$block getCoreArea]
 set die [$block getDieArea]
-set row_height 0
-set site_width 0
 set segments [dict create]
 foreach row [$block getRows] {
     set box [$row getBBox]
     dict lappend segments [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
     set row_height [$box dy]
-    set site_width [[$row getSite] getWidth]
 }
 set group_height [expr {2 * $row_height}]
 
@@ -189,11 +195,12 @@ for {set row 0} {$row < $rows} {incr row} {
             set cell_x $x
             foreach {kind base} $cells {
                 set master [$db findMaster ${base}_ASAP7_75t_$spare_threshold]
+                lassign [footprint $master] pad width
                 set inst [odb::dbInst_create $block $master ${name}_$kind]
                 $inst setOrient $orient
-                $inst setLocation $cell_x $row_y
+                $inst setLocation [expr {$cell_x + $pad}] $row_y
                 $inst setPlacementStatus FIRM
-                incr cell_x [$master getWidth]
+                incr cell_x $width
                 dict incr masters [$master getName]
                 foreach iterm [$inst getITerms] {
                     set term [$iterm getMTerm]
