@@ -12,3 +12,10 @@ proc hold_net_layers {net_names layers} {
 proc clock_tree_options {max_skew sink_slew} {
     list -max_skew $max_skew -max_sink_slew $sink_slew -no_inverters
 }
+
+# Price slack against area in repairs, as percent of cell area that one percent of the period is
+# worth. At the default price, setup repair stopped tens of ps short of the margin with a quarter
+# of the core still free.
+proc price_slack {area_per_period} {
+    set_opt_config -area_per_period $area_per_period
+}
