@@ -24,11 +24,12 @@ SIM_RUN = $(POPPY) sim
 EQUIV_DIR = $(realpath $(SYNTH_DIR))/equivalence
 SLOW_LIBS = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*))
 SEQ_LIB = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+TIE_LIB = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_SS_nldm_2*.lib*)
 MACRO_LIBS = $(foreach macro,fakeram7_256x32 fakeram_256x64 fakeram_256x128,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 $(SYNTH_DIR)/equivalence/inputs/reference.v: $(SYNTH_NETLIST)
 	@mkdir -p $(@D)
-	$(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(SEQ_LIB) $(MACRO_LIBS)) -o $@ $(RTL_FILES)
+	$(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(SEQ_LIB) $(TIE_LIB) $(MACRO_LIBS)) -o $@ $(RTL_FILES)
 	cp $(SYNTH_NETLIST) $(@D)/netlist.v
 
 $(SYNTH_DIR)/equivalence/job.yaml: $(SYNTH_DIR)/equivalence/inputs/reference.v
@@ -74,7 +75,7 @@ EQUIV_SAME_SYNTHESIS = sum=$$(sha256sum < $(SYNTH_NETLIST) | cut -d' ' -f1); \
 
 $(FLOW_DIR)/equivalence/inputs/reference.v: $(RTL_FILES) design.json
 	@mkdir -p $(@D)
-	$(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(SEQ_LIB) $(MACRO_LIBS)) --remove-port scan_out \
+	$(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(SEQ_LIB) $(TIE_LIB) $(MACRO_LIBS)) --remove-port scan_out \
 	  -o $@ $(RTL_FILES)
 
 $(FLOW_DIR)/equivalence/inputs/synthesized.v: $(SYNTH_NETLIST) scripts/drop_port.py
@@ -83,7 +84,7 @@ $(FLOW_DIR)/equivalence/inputs/synthesized.v: $(SYNTH_NETLIST) scripts/drop_port
 
 $(FLOW_DIR)/equivalence/inputs/netlist.v: $(FINAL_NETLIST) scripts/drop_port.py
 	@mkdir -p $(@D)
-	python3 scripts/drop_port.py $< $@ --port scan_out --drop-cells '$(PHYSICAL_CELLS)'
+	python3 scripts/drop_port.py $< $@ --port scan_out --drop-cells '$(PHYSICAL_CELLS)' --drop-instances 'spare_\w+'
 
 # Registers keep their names from synthesis to the routed netlist, so the first job pairs each
 # with its namesake in the synthesized netlist and compares them one by one. A fault that moves a
