@@ -9,6 +9,7 @@ parser.add_argument("netlist")
 parser.add_argument("output")
 parser.add_argument("--port", action="append", required=True)
 parser.add_argument("--drop-cells", metavar="REGEX")
+parser.add_argument("--drop-instances", metavar="REGEX")
 args = parser.parse_args()
 
 print(f"reading {args.netlist}", flush=True)
@@ -49,6 +50,14 @@ if args.drop_cells:
     pattern = rf"^\s*(?:{args.drop_cells})\s+\S+\s*\(\s*\)\s*;\s*\n"
     text, dropped = re.subn(pattern, "", text, flags=re.M)
     print(f"{dropped} cells without pins dropped", flush=True)
+
+# Drop instances by name, such as spare cells that no logic reads
+if args.drop_instances:
+    pattern = rf"^\s*\w+\s+(?:{args.drop_instances})\s*\(.*?\);\s*\n"
+    text, dropped = re.subn(pattern, "", text, flags=re.M | re.S)
+    if not dropped:
+        sys.exit(f"{args.netlist}: no instance matches {args.drop_instances}")
+    print(f"{dropped} instances named {args.drop_instances} dropped", flush=True)
 
 with open(args.output, "w") as target:
     target.write(text)
