@@ -132,6 +132,7 @@ puts [format "after the tree: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" 
 repair_design -slew_margin 10 -cap_margin 10
 
 # Repair setup, then hold at both corners
+price_slack $repair_slack_price
 repair_timing -setup -setup_margin $clock_setup_margin
 repair_timing -hold -hold_margin $clock_hold_margin
 detailed_placement

@@ -85,6 +85,7 @@ global_route -start_incremental
 if {[dict get $before slew] || [dict get $before capacitance] || [dict get $before fanout]} {
     repair_design -slew_margin 10 -cap_margin 10
 }
+price_slack $repair_slack_price
 if {[dict get $before setup] < $eco_setup_target} {
     repair_timing -setup -setup_margin $eco_setup_target
 }

@@ -14,17 +14,20 @@ set_dont_touch [get_nets {spare_* u_regs.revision*}]
 # Global placement
 global_placement -timing_driven -density 0.68
 
-# Stand each DPD threshold input register beside its pin on the east edge. Their loads across the
-# lanes pull them to the middle of the die, and the long wire from the pin left too small a window
-# between the input budget's setup and hold there.
+# Stand each DPD threshold input register a short way in from its pin on the east edge. Their
+# loads across the lanes pull them to the middle of the die, where the long wire from the pin left
+# too small a window between the input budget's setup and hold. Right at the pin the window was
+# small too: the wire's delay changes less between corners than a hold buffer's, so a short wire
+# serves hold at the fast corner at less cost to setup at the slow one.
 set core_east [[$block getCoreArea] xMax]
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set moved 0
 foreach inst [$block getInsts] {
     if {![regexp {^u_output\.thr_(valid|select|value)(\\?\[\d+\\?\])?\$} [$inst getName] -> field index]} continue
     set port [dict get {valid dpd_thr_valid select dpd_thr_sel value dpd_thr_value} $field][string map {\\ {}} $index]
     lassign [[$block findBTerm $port] getFirstPinLocation] found pin_x pin_y
     set master [$inst getMaster]
-    $inst setLocation [expr {$core_east - [$master getWidth] - 2 * [$master getHeight]}] $pin_y
+    $inst setLocation [expr {$core_east - [$master getWidth] - round($threshold_register_inset * $dbu)}] $pin_y
     incr moved
 }
 if {$moved != 21} {
@@ -47,7 +50,6 @@ detailed_placement
 # Stand each pair of metal revision tie cells side by side in the free gap nearest to the read
 # logic that its low cell drives, with a free site on either side for the padding of neighbours.
 # Fix them there, so that later legalization cannot part them.
-set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set pairs [dict create]
 foreach inst [$block getInsts] {
     if {[regexp {^u_regs\.gen_revision\\?\[(\d+)\\?\]\.u_(high|low)$} [$inst getName] -> bit side]} {

@@ -11,6 +11,9 @@ set east_keepout 20.0
 set macro_halo 2.16
 set center_column_width 40.0
 
+# Distance of the DPD threshold input registers from the core's east edge, in um
+set threshold_register_inset 30.0
+
 # Signal pins
 set pin_order_file constraints/irbis_cfr.pins
 
@@ -48,3 +51,7 @@ set route_setup_margin 12
 set route_hold_margin 10
 set eco_setup_target 14
 set eco_hold_target 11
+
+# Percent of cell area that setup repair may spend for one percent of the period. The tool's
+# default of about 1.2 stopped repair after the tree 60 ps short of the margin.
+set repair_slack_price 10
