@@ -107,12 +107,12 @@ from = ["u_ring_cdc.command_storage"]
 to = ["u_regs.access_address", "u_regs.access_data", "u_regs.access_write", "u_regs.state", "u_ring_cdc.reads_owed"]
 reason = "command FIFO words, read only after the synchronized write pointer shows them written"
 
-# Targets of release 1.1, a drop-in for release 1.0 with less area and power and no margin given
-# away: 4% less standard-cell area, 3% less power on the workload at TT, and the setup and hold
-# margins of release 1.0
+# Targets of release 1.2, a drop-in for release 1.1 with spare cells and a metal revision field:
+# the standard-cell area of 1.1's target and about 0.6% for the spares, the same power on the
+# workload, since the spares draw only leakage, and the setup and hold margins of release 1.1
 [[goal]]
 figure = "cell_area_um2"
-max = 24200
+max = 24350
 
 [[goal]]
 figure = "power_mw"
