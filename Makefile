@@ -123,6 +123,7 @@ FORCE:
 
 .PHONY: synth floorplan place check-floorplan slvt-share layout-picture unit-sizes signoff FORCE
 include flow/back_end.mk
+include flow/metal_eco.mk
 include flow/views.mk
 include ci.mk
 include releases.mk
