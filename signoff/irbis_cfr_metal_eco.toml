@@ -64,6 +64,12 @@ modes = ["shift"]
 input_ns = [0.0, 0.27]
 output_ns = [0.0, 4.5]
 
+# Scan enable in shift: 30% of the period against clk, so that its path through to scan_out fits beside that port's half period
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
 # Clock-domain crossings of the ring FIFOs and the two resets
 [[crossing]]
 scheme = "synchroniser"
@@ -83,6 +89,21 @@ from = ["rst_n"]
 to = ["u_core_reset.u_sync.stage1"]
 modes = ["func"]
 reason = "the core reset pin enters only its own reset synchronizer"
+
+# Shift leaves scan_en free, so the reset pins reach their synchronizers' D inputs there too
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.u_sync.stage1"]
+modes = ["shift"]
+reason = "with scan_en free in shift, the ring reset pin still enters only its own reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.u_sync.stage1"]
+modes = ["shift"]
+reason = "with scan_en free in shift, the core reset pin still enters only its own reset synchronizer"
 
 [[crossing]]
 scheme = "qualified"
