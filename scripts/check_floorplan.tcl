@@ -44,9 +44,11 @@ set use [design_utilization $block]
 set recorded [odb::dbDoubleProperty_find $block synthesized_cell_area]
 set synthesized [expr {$recorded eq "NULL" ? [dict get $use cell_area] : [$recorded getValue]}]
 set utilization [expr {100.0 * ($synthesized + [dict get $use tap_area] + [dict get $use macro_area]) / [dict get $use core_area]}]
+# The outline was sized at RTL freeze for 62% and stays fixed for drop-in releases, so a smaller
+# netlist may fill less of it, but never more than a point over
 set target_utilization 62.0
-verdict [expr {abs($utilization - $target_utilization) <= 1.0}] \
-    [format "utilization %.2f%% (%.0f%% within a point), %.2f%% with all placed cells" \
+verdict [expr {$utilization <= $target_utilization + 1.0}] \
+    [format "utilization %.2f%% (at most %.0f%% and a point), %.2f%% with all placed cells" \
         $utilization $target_utilization [dict get $use utilization]]
 set die [$block getDieArea]
 set outline [list [expr {round($outline_width * $dbu)}] [expr {round($outline_height * $dbu)}]]
