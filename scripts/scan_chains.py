@@ -75,6 +75,10 @@ class Netlist:
 
     def add_buffer(self, rest, inverting):
         name, pins = self.split(rest)
+
+        # Skip a buffer whose output drives nothing, such as a spare cell
+        if "Y" not in pins:
+            return
         self.buffer_output[name] = (pins["Y"], inverting)
         self.loads[pins["A"]].append(("A", name))
         self.drivers[pins["Y"]] = (name, pins["A"], inverting)
