@@ -6,7 +6,9 @@ and its supply grid on M8 and M9. You integrate it from the views that ``make vi
 ``build/views`` from the routed database that ``make back-end`` rebuilds. ``MANIFEST.txt`` in that
 folder gives the commit, the database and the size and sha256 of every view. The figures below
 come from the views that run signoff6 wrote (commit edfd0ad, the layout of route6, release 1.1)
-unless another run is named.
+unless another run is named. Release 1.2 keeps the outline, pins, tracks, modes and budgets, adds
+spare cells and a metal revision field, and moved the clock, drop and power figures by a few
+percent; runs/signoff7.rst gives its own.
 
 ==================================  ===========================================================
 view                                content
@@ -232,6 +234,20 @@ time and each ``scan_out`` a clock-to-output against the clock of its chain, and
 setup and hold time against both clocks and an arc to every ``scan_out``. Keep your 5% derates on
 the instance, as with the functional models. At the scan ports the shift models agree with the
 routed block within 0.7 ps (``reports/timing_model_check.shift.txt``).
+
+Spare cells and metal revision
+------------------------------
+
+From release 1.2 the block carries 45 groups of spare cells, 585 cells and 68.9 um2 in all, on a
+grid of 38.04 by 33.80 um over the standard-cell area (runs/spares.rst). Each group holds two
+inverters, a buffer, NAND2, NOR2, AND2, OR2, XOR2, AOI21, OAI21 and two flip-flops, with all
+inputs on the group's own tie-low cell and all outputs open. They draw only leakage and add no
+arc to the timing views. A later fix of the block may use them in metal alone, and the views of
+such a fix keep the abstract, the pins and the outline of release 1.2.
+
+Bits 7:4 of the ID register are the block's metal revision. It is 0 in releases 1.0 to 1.2, so ID
+reads 0x43465201, and each fix made in metal alone raises it, so that software can tell the parts
+apart (0x43465211 at revision 1).
 
 Estimates
 ---------
