@@ -34,6 +34,11 @@ signoff6   edfd0ad   whole run      +23.5    0          +9.6   n/a       0      
 release2   054ce60   release run    +23.5    0          +9.6   n/a       0             24,197
 rebuild11  a5ad7ab   GDS, views     +17.9    0          +11.1  12 (0)    0 (0)         24,197
 rebuild10  5fea107   GDS, views     +12.7    0          +7.6   8 (0)     0 (0)         25,218
+dev1       fb767fc   slack, power   +11.7    0          +4.0   n/a       n/a           24,341
+high1      f7a6b19   slack, power   +18.9    0          +9.5   n/a       n/a           24,041
+gate1      9403d51   slack, power   +17.9    0          +1.8   n/a       n/a           23,769
+inset1     9403d51   slack          +10.8    0          +11.1  n/a       n/a           23,804
+dev2       44f2b38   slack, power   +14.1    0          +9.2   n/a       n/a           23,848
 =========  ========  =============  =======  =========  =====  ========  ============  =========
 
 Areas are standard-cell area without the macros. Overflow counts gcell edges over the derated
@@ -395,3 +400,20 @@ rebuild11 and rebuild10: releases from their commits
 6 min 12 s. Each gave the placed cells, standard-cell area and final report slack of its sign-off
 layout (route6 and route5), and release 1.0 gave the routed database of route5 byte for byte.
 See runs/rebuild.rst.
+
+Release 1.2: spares, revision field and the port window
+-------------------------------------------------------
+
+dev1 built the metal revision field alone at the default synthesis effort: the perturbed
+netlist gave 147,169 placed cells, 24,341 um2 and 141.8 mW, and setup and hold both fell on the
+DPD threshold inputs. high1 synthesized at high effort (143,276 cells, 24,041 um2, 142.15 mW),
+and gate1 added clock gates inside the RTL-gated units (234 gates, 141,123 cells, 140.53 mW), but
+the threshold inputs' hold fell to +1.8 ps: the mean clock arrival that their budget counts from
+now passes more clock gates, and the port registers sat 19 ps from it at SS in the flow's clock
+report against 8 ps in high1. inset1 stood the threshold registers 30 um in from their pins
+(hold +11.1 ps, setup +10.8 ps), and dev2 added the spares and a higher price of slack in every
+setup repair (``price_slack`` in tools/layout_hooks.tcl), for +14.1 / +9.2 ps and 140.05 mW.
+Placing the registers at the pin or 18 and 45 um in gave a smaller window in the flow's own
+report. The power, setup and hold figures are those of sign-off's ``--only`` runs; the cells and
+areas are from the flow's final report.
+
