@@ -1,5 +1,69 @@
-metal_eco1: metal revision 1 by a metal-only ECO
-================================================
+Metal-only ECO to revision 1
+============================
+
+metal_eco2: release 1.2
+-----------------------
+
+The stage ran on the final database of release 1.2 (commit 65e152a). ``make release-build
+RELEASE=1.2`` rebuilt that database in 285 s on 4 threads, and its ``6_final.def`` has the same
+sha256 as the one that the sign-off run signoff7 built from a clean clone and as that of the
+working build the ECO started from (``ECO_FROM=build/flow/irbis_cfr``). The change list moves
+pin ``A2`` of the ID read gate ``_207952_`` (``AO332x1``) from ``u_regs.revision_low[0]`` to
+``_064971_``, the net of ``u_regs.gen_revision[0].u_high``, which stands beside the low cell
+0.29 um from the gate. ID then reads ``0x43465211``. The stage report::
+
+    changes    eco/metal_rev1/changes.txt
+      _207952_ A2 u_regs.revision_low[0] _064971_
+    touched    2 nets: _064971_ u_regs.revision_low[0]
+    rerouted   2 nets: _064971_ u_regs.revision_low[0]
+    cells      793707, none added, removed, moved or resized
+    unrouted   0
+    low trunks 0
+    markers    0 on signal nets, 0 between supplies and blockages
+    time       15.8 s, of which detailed route 3.4 s
+
+The rule report passed (trunk wire below M5 0, padding violations 0, shapes on reserved tracks
+0), and the routed netlists differ in the one pin. The revision-1 RTL synthesized to 128,200
+cells for the equivalence. The sign-off groups ran with signoff/irbis_cfr_metal_eco.toml,
+``-D start=build/flow/irbis_cfr`` and ``-j 2``, each in its own folder, logic and timing one after
+the other and layout and decks beside them:
+
+======  ===========  ======  ==================================================================================
+group   check        result  excerpt
+======  ===========  ======  ==================================================================================
+logic   size         PASS    2 of 2 items
+logic   structure    PASS    6 of 6 items
+logic   crossings    PASS    11 of 11 items
+logic   equiv        PASS    32749 of 32749 registers' next states equal to the revision-1 synthesis
+logic   frozen       PASS    base_layers, pins, pin_order, outline: 0 changes each
+logic   rtl          PASS    30342 of 32749 registers proved, 0 differences in 64 random runs
+timing  parasitics   PASS    3 of 3 items
+timing  electrical   PASS    13 of 13 items
+timing  slack        PASS    36 of 36 items, setup +14.1 ps at SS, hold +9.2 ps at FF
+timing  corners      PASS    11 of 11 items
+timing  exceptions   PASS    3 of 3 items
+timing  constrained  PASS    19 of 19 items
+timing  sdc          PASS    21 of 21 items
+timing  clocks       PASS    16 of 16 items, port registers within 20.0 ps of the mean at SS
+layout  placement    PASS    4 of 4 items
+layout  grid         PASS    7 of 7 items
+layout  macros       PASS    15 of 15 items
+layout  power        PASS    140.05 mW on the workload at TT
+layout  routing      PASS    6 of 6 items
+layout  ir           PASS    2 of 2 items
+layout  antenna      N/A     the kit has no antenna rules
+decks   lvs          PASS    7 of 7 items
+decks   drc          PASS    3 of 3 items, 258 rules on 126 of 630 windows; 73,256 stock-rule markers not judged
+======  ===========  ======  ==================================================================================
+
+The frozen figures were cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0 and
+nets_rerouted 2. The locked testbench reads ID and expects revision 0, so the bench, gatesim,
+coverage and mutants were not run on this copy, nor the project group (lock, goals, faults,
+record). The function of revision 1 rests on the equivalence with the patched RTL's synthesis
+and on the RTL check. No spare cell was used in this change. The copy is not released.
+
+metal_eco1: development run
+---------------------------
 
 Bits 7:4 of the ID register come from four pairs of tie cells in the register file. In the
 routed netlist the low cell of each bit, ``u_regs.gen_revision[N].u_low``, drives
@@ -13,7 +77,7 @@ THREADS=8``, and not from release 1.2, whose database does not exist yet. The st
 configuration were those of 7ea7fd9 and 5f23c81.
 
 Stage
------
+~~~~~
 
 ``flow/metal_eco.mk`` and ``flow/metal_eco.tcl`` start from ``6_final.odb`` of the folder that
 ``ECO_FROM`` names. The final database already holds the fill, so that every base layer comes out
@@ -66,7 +130,7 @@ had 0.7 um. It carries a constant and passed every timing and routing check, but
 placed each bit's two tie cells together would keep such changes short.
 
 Results
--------
+~~~~~~~
 
 =========================================  ==========================  ==========================
 figure                                     start (fb767fc)             metal_eco1
@@ -92,7 +156,7 @@ nets_rerouted   2
 ==============  =====
 
 Sign-off
---------
+~~~~~~~~
 
 ``signoff/irbis_cfr_metal_eco.toml`` carries the name ``irbis_cfr``, because the project rules
 tie the locked limits file to the configuration's name, and includes
@@ -145,7 +209,7 @@ whose ``[files]`` named the unchanged start layout. It failed on bit 4 of the re
     fail registers: 1 of 32749 registers' next states differ from the synthesised netlist: u_regs.response_data[4]
 
 Checks of the stage
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 Each check of the stage was seen to fail on a bad input, in a copy of the stage run outside the
 build folder:
@@ -166,7 +230,7 @@ wires of 4 nets that the list did not touch (``net8945`` and three clock leaf ne
 that it may move neighbours. The trunk check found no trunk below M5 there.
 
 Not run
--------
+~~~~~~~
 
 - The locked testbench reads the ID register and expects revision 0, so the bench, gatesim,
   coverage and mutants were not run on this copy. The function of revision 1 rests on the
