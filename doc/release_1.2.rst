@@ -8,9 +8,10 @@ pin order, outline, clocks, port budgets, latency and function are those of rele
 level built on 1.1 takes the new views without any change of its own. Mode ``shift`` now times a
 change of ``scan_en`` against a 3 ns budget.
 
-Release 1.2 is commit 65e152a. Run signoff7 signed it off (see the run table in runs/runs.rst
-for its verdict), ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of that commit with
-the locked limits beside it.
+Release 1.2 is commit 65e152a. Run signoff7, ``make signoff SIGNOFF_ARGS=--record`` from a clean
+clone of that commit with the locked limits beside it, gave SIGNOFF OPEN: 27 checks passed, and
+the goals check is open on the setup target alone, which signoff/pending lists. The release bars
+were not run, since nothing may be open under them.
 
 What changed
 ------------
@@ -27,8 +28,8 @@ hold slack at FF            +9.6 ps          +9.2 ps          at least +8.0 ps
 clock gates                 134              234
 ==========================  ===============  ===============  ==============================
 
-The release 1.2 figures of area, cells and power are from the flow's final report and run dev2
-on the layout of commit 65e152a; runs/signoff7.rst gives those of the sign-off run.
+The release 1.2 figures are those of signoff7, and the placed cells those of the flow's final
+report (runs/signoff7.rst).
 
 - Synthesis runs at high effort, which gave 3,900 fewer cells and 300 um2 less area than the
   default effort on the same RTL.

@@ -1,7 +1,7 @@
 Metal-only ECO to revision 1
 ============================
 
-metal_eco2: release 1.2
+metaleco2: release 1.2
 -----------------------
 
 The stage ran on the final database of release 1.2 (commit 65e152a). ``make release-build
@@ -62,8 +62,8 @@ coverage and mutants were not run on this copy, nor the project group (lock, goa
 record). The function of revision 1 rests on the equivalence with the patched RTL's synthesis
 and on the RTL check. No spare cell was used in this change. The copy is not released.
 
-metal_eco1: development run
----------------------------
+metaleco1: development run
+--------------------------
 
 Bits 7:4 of the ID register come from four pairs of tie cells in the register file. In the
 routed netlist the low cell of each bit, ``u_regs.gen_revision[N].u_low``, drives
@@ -133,7 +133,7 @@ Results
 ~~~~~~~
 
 =========================================  ==========================  ==========================
-figure                                     start (fb767fc)             metal_eco1
+figure                                     start (fb767fc)             metaleco1 
 =========================================  ==========================  ==========================
 ID register                                ``0x43465201``              ``0x43465211``
 placed cells, without fill                 147,169                     147,169

@@ -39,6 +39,8 @@ high1      f7a6b19   slack, power   +18.9    0          +9.5   n/a       n/a    
 gate1      9403d51   slack, power   +17.9    0          +1.8   n/a       n/a           23,769
 inset1     9403d51   slack          +10.8    0          +11.1  n/a       n/a           23,804
 dev2       44f2b38   slack, power   +14.1    0          +9.2   n/a       n/a           23,848
+signoff7   65e152a   whole run      +14.1    0          +9.2   n/a       0             23,848
+metaleco2  65e152a   ECO groups     +14.1    0          +9.2   n/a       0             23,848
 =========  ========  =============  =======  =========  =====  ========  ============  =========
 
 Areas are standard-cell area without the macros. Overflow counts gcell edges over the derated
@@ -416,4 +418,9 @@ setup repair (``price_slack`` in tools/layout_hooks.tcl), for +14.1 / +9.2 ps an
 Placing the registers at the pin or 18 and 45 um in gave a smaller window in the flow's own
 report. The power, setup and hold figures are those of sign-off's ``--only`` runs; the cells and
 areas are from the flow's final report.
+
+signoff7, from a clean clone of 65e152a, gave SIGNOFF OPEN with 27 checks passed and only the
+setup goal open (runs/signoff7.rst). metaleco2 set the metal revision to 1 on that layout by one
+moved pin and passed every check of the logic, timing, layout and decks groups of the ECO's
+configuration (runs/metal_eco.rst).
 

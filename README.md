@@ -8,23 +8,20 @@ It is one flat level, `irbis_cfr`, on ASAP7 at 1474.56 MHz with 21 SRAMs at GENE
 
 ![placed cells by lane and stage, with the SRAMs outlined and named](runs/irbis_cfr_layout.png)
 
-The picture shows the placement of run `route6`: lane 0 to the north, lane 1 to the south,
-stage 1 to the west and stage 2 to the east, the shared units in grey and the pulse library SRAM
-in the central column (`make layout-picture`, scripts/layout_picture.py).
+The picture shows the placement of release 1.2 (commit 65e152a, the layout of run `signoff7`):
+lane 0 to the north, lane 1 to the south, stage 1 to the west and stage 2 to the east, the shared
+units in grey, the pulse library SRAM in the central column and the 45 spare cell groups in
+yellow (`make layout-picture`, scripts/layout_picture.py).
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is a drop-in for release 1.0 with fewer cells and less power: the same ports, pin
-order, outline, clocks, port budgets, latency and function, and the same frozen RTL. Release 1.1
-is commit a5ad7ab. Its design, scripts and checks are those of commit 054ce60, on which the
-release run `release2` (`signoff run signoff/irbis_cfr.toml --release`) gave SIGNOFF PASS with
-29 checks passed and none failed or open, the record check among them. Run `signoff6`,
-`make signoff SIGNOFF_ARGS=--record` from a clean clone of edfd0ad with the locked limits beside
-it, gave SIGNOFF PASS with 28 checks passed and none failed on the same layout, with the goals of
-release 1.1 in force, and 054ce60 adds its runs/signoff.csv and records only. The commits from
-054ce60 to a5ad7ab add the placed cell figure to the flow gate, name the equivalence command in
-the tools include, and add records and documents.
-doc/release_1.1.rst lists what changed and the known limits, and doc/integration.rst is the
+Release 1.2 is a drop-in for release 1.1 that a later fix can change in metal alone: the same
+ports, pin order, outline, clocks, port budgets, latency and function, with 45 groups of spare
+cells, a metal revision field in ID bits 7:4 (0, so ID still reads 0x43465201), and a scripted
+metal-only ECO stage (`make metal-eco`). Mode `shift` now times a change of `scan_en` against a
+3 ns budget. Release 1.2 is commit 65e152a, and run `signoff7` is its sign-off from a clean clone
+of that commit. doc/release_1.2.rst lists what changed and the known limits, runs/spares.rst the
+spares, runs/metal_eco.rst the change to revision 1 on a copy, and doc/integration.rst is the
 guide to the hand-off views.
 
 ### Rebuilding a release
@@ -37,11 +34,13 @@ commits:
 |---|---|---|---|---|
 | 1.0 | 5fea107 | `signoff5` at 9c6fcae | `release1` at a966926 | doc/release_1.0.rst, runs/signoff5.rst |
 | 1.1 | a5ad7ab | `signoff6` at edfd0ad | `release2` at 054ce60 | doc/release_1.1.rst, runs/signoff6.rst |
+| 1.2 | 65e152a | `signoff7` at 65e152a | not run | doc/release_1.2.rst, runs/signoff7.rst |
 
-`make release-build RELEASE=1.1 THREADS=4` rebuilds the layout and views of release 1.1. It adds a
+`make release-build RELEASE=1.2 THREADS=4` rebuilds the layout and views of release 1.2, and the
+same with 1.1 or 1.0 those of the earlier releases. It adds a
 detached work tree of the release commit at `build/releases/1.1` and runs `make back-end views`
 there, so that synthesis, the layout to GDS with its reports, and the views are written to the
-tree's own `build/` folder. It needs no tag and no path outside the clone, only the history, so it
+tree's own `build/` folder. The metal-only ECO starts from release 1.2 built this way. It needs no tag and no path outside the clone, only the history, so it
 works in any clone. A second call reuses the tree if it is still at the release commit with no
 file changed, and `make release-clean RELEASE=1.1` removes the tree with its build. The rebuilds
 of both releases gave the layouts of their sign-off runs (runs/rebuild.rst). For a whole sign-off
@@ -50,37 +49,40 @@ of a release, check out its commit in a clean clone with the locked limits besid
 
 ## Targets and results
 
-Every figure below comes from run `signoff6` and the project's checks that `make signoff` ran
-before it, on the layout of run `route6`. runs/signoff6.rst and runs/runs.rst have the details,
-and runs/signoff.csv the run's recorded figures.
+Every figure below comes from run `signoff7` (release 1.2, commit 65e152a) and the project's
+checks that `make signoff` ran before it. runs/signoff7.rst and runs/runs.rst have the details,
+and runs/signoff.csv the run's recorded figures. The verdict was SIGNOFF OPEN: 27 checks passed,
+and the goals check is open on the setup target alone, which signoff/pending lists.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 678.168 ps, SS 0.63 V 100 C, 5% OCV | setup WNS +23.5 ps (release 1.1: at least +15.0) | signoff6, slack, goals |
-| hold | 0 ps or more at every corner | +9.6 ps at FF (release 1.1: at least +8.0) | signoff6, slack, goals |
-| both modes, every corner | setup, hold, recovery, removal, pulse width | 36 of 36 items pass | signoff6, slack |
-| clock skew on clk | 60 ps | 46.7 ps (44.9 / 32.7 / 27.3 ps register spread at SS / TT / FF) | signoff6, clocks; scripts/clock_report.tcl |
-| port registers | 30 ps of the mean arrival | 11.4 ps | signoff6, clocks |
-| SLVT share | at most 25% | 15.6% | signoff6, scripts/slvt_share.py |
-| latency | at most 600 cycles | 582 cycles | signoff6, goals |
-| throughput | 2,000 samples per 1,000 cycles | 2,000 | signoff6, goals |
-| outline | 2:1, 62% starting utilization, at most 60,100 um2 | 346.680 x 173.340 um (60,093.5 um2), 62.21% | signoff6, goals; floorplan report |
-| standard-cell area | release 1.1: at most 24,200 um2 | 24,197.2 um2 (25,217.9 in 1.0) | signoff6, goals |
-| power | release 1.1: at most 141.5 mW on the workload at TT | 141.43 mW (145.92 in 1.0) | signoff6, power, goals |
-| placed cells | release 1.1: at most 144,000 | 146,211 (159,955 in 1.0), open | flow final report; signoff/pending |
-| size | about 84,000 cells (estimate) | 133,283 synthesized, 146,211 placed | signoff6, size |
-| release compare | abstract, pins and open tracks as in release 1.0 | equal | make views, scripts/compare_releases.py |
-| clock trunks below M5 | 0 | 0 | signoff6, scripts/rule_report.tcl |
-| padding violations | 0 | 0 | signoff6, scripts/rule_report.tcl |
-| wire on reserved M6/M7 tracks | 0 | 0 | signoff6, scripts/rule_report.tcl |
-| router DRC | 0 | 0 | signoff6, routing |
-| DRC deck | 0 | 0 judged markers | signoff6, drc |
-| static IR drop | 2% per rail | 0.71% VDD, 0.90% VSS | signoff6, ir |
-| coverage | 90% of lines and branches | 98.38% lines, 96.57% branches | signoff6, coverage |
-| mutants | 85% over all modules, 70% in control | 27 of 30, 19 of 20 | signoff6, mutants |
-| scan shift | every chain shifts | 16 chains, 0 mismatches | signoff6, make scan-shift |
-| reset, four states | no control output unknown | 0 of 4,725 edges | signoff6, make reset-check |
-| routed equivalence | equal to the RTL | equivalent with scan_en at 0 | signoff6, make equiv-final |
+| core clock | 678.168 ps, SS 0.63 V 100 C, 5% OCV | setup WNS +14.1 ps (release 1.2: at least +15.0, open) | signoff7, slack, goals |
+| hold | 0 ps or more at every corner | +9.2 ps at FF (release 1.2: at least +8.0) | signoff7, slack, goals |
+| both modes, every corner | setup, hold, recovery, removal, pulse width | 36 of 36 items pass, `scan_en` timed in shift | signoff7, slack |
+| clock skew on clk | 60 ps | 46.1 ps | signoff7, clocks |
+| port registers | 30 ps of the mean arrival | 20.0 ps | signoff7, clocks |
+| SLVT share | at most 25% | 12.2% | signoff7, scripts/slvt_share.py |
+| latency | at most 600 cycles | 582 cycles | signoff7, goals |
+| throughput | 2,000 samples per 1,000 cycles | 2,000 | signoff7, goals |
+| outline | 2:1, at most 60,100 um2, fixed since RTL freeze | 346.680 x 173.340 um (60,093.5 um2), 60.87% utilization | signoff7, goals; floorplan check |
+| standard-cell area | release 1.2: at most 24,350 um2 | 23,847.8 um2 with 68.9 um2 of spares (24,197.2 in 1.1) | signoff7, goals |
+| power | release 1.2: at most 141.5 mW on the workload at TT | 140.05 mW (141.43 in 1.1) | signoff7, power, goals |
+| placed cells | release 1.2: at most 146,211 without spares and ties | 141,636, with 585 spares and 8 ties | flow final report, scripts/flow_gate.py |
+| spares | groups at most 40 um apart | 45 groups, 95% of cells within 18.0 um, worst 24.7 um | scripts/spare_report.py, runs/spares.rst |
+| size | about 84,000 cells (estimate) | 127,864 synthesized, 142,229 placed | signoff7, size |
+| release compare | abstract, pins and open tracks as in release 1.0 | equal, and a moved pin is found | make views, make release-compare-bad |
+| clock trunks below M5 | 0 | 0 | scripts/rule_report.tcl |
+| padding violations | 0 | 0 | scripts/rule_report.tcl |
+| wire on reserved M6/M7 tracks | 0 | 0 | scripts/rule_report.tcl |
+| router DRC | 0 | 0 | signoff7, routing |
+| DRC deck | 0 | 0 judged markers | signoff7, drc |
+| static IR drop | 2% per rail | 0.71% VDD, 0.81% VSS | signoff7, ir |
+| coverage | 90% of lines and branches | 98.38% lines, 96.58% branches | signoff7, coverage |
+| mutants | 85% over all modules, 70% in control | 27 of 30, 19 of 20 | signoff7, mutants |
+| scan shift | every chain shifts | 16 chains, 0 mismatches | make scan-shift |
+| reset, four states | no control output unknown | passed | make reset-check |
+| routed equivalence | equal to the RTL | equivalent with scan_en at 0, paired and free | make equiv-final |
+| metal-only ECO | revision 1 in metal alone | 2 nets rerouted, no cell changed, logic, timing, layout and decks pass | runs/metal_eco.rst |
 
 ## Closed and open
 
@@ -93,19 +95,22 @@ the scan shift simulation and the four-state reset check (scripts/, tb/), each s
 planted fault (runs/check_faults.rst, tests/cases/scan_reorder_fault/), the equivalence of the
 synthesized and of the routed netlist with the RTL, the hand-off views with the shift models and
 the compare with release 1.0 (`make views`), the power split by cell group
-(scripts/power_split.py, runs/power1.rst), and the whole sign-off run.
+(scripts/power_split.py, runs/power1.rst), the spare cells with their report
+(scripts/spare_report.py, runs/spares.rst), the metal revision field, the metal-only ECO stage
+with its own sign-off configuration (flow/metal_eco.mk, signoff/irbis_cfr_metal_eco.toml,
+runs/metal_eco.rst), `scan_en` timed in mode `shift`, the rebuild of a release from its commit
+(`make release-build`), and the whole sign-off run.
 
 Open or left as they are:
-- Release 1.1's target of at most 144,000 placed cells is missed at 146,211, and signoff/pending
-  lists it. The inverters behind the scan flip-flop's QN could be folded only by letting
-  registers store the complement, which the sign-off RTL check cannot pair, or by an RTL change
-  that traded them for hold buffers and broke the area goal (runs/signoff6.rst, runs/synthesis.rst).
+- Release 1.2's setup target of +15.0 ps at SS is missed at +14.1 ps on the DPD threshold inputs,
+  and signoff/pending lists it. The window between those inputs' setup and hold narrowed with
+  the wider clock gating that brought the power under its goal (doc/release_1.2.rst, runs/runs.rst).
+- The release bars (`--release`) were not run on release 1.2; with the setup target open they
+  could not pass.
 - The size is 1.7 times the 84,000-cell estimate in placed cells, at GENERATORS = 2, the lowest
   accepted value; see runs/synthesis.rst and the specification's section Size.
-- The standard-cell area and power goals of release 1.1 are met by 2.8 um2 and 0.07 mW.
 - Four mutants survive the sign-off bench. They change nothing at the ports, and the unit
-  benches of tb/unit/ catch each of them (runs/runs.rst, section Mutants). The sign-off count
-  stays at 27 of 30 and 19 of 20.
+  benches of tb/unit/ catch each of them (runs/runs.rst, section Mutants).
 - The routed netlist's equivalence check holds `scan_en` at 0 and leaves `scan_out` off, so the
   chains are checked only by the scan shift simulation. Its first job pairs each register with
   its namesake in the synthesized netlist and ends in a difference on a moved D input. Pairing
@@ -115,12 +120,13 @@ Open or left as they are:
   single register (runs/check_faults.rst).
 - The SRAMs have a typical timing view only and are black boxes in the DRC and LVS, and their
   power is the figure of each view. The DRC deck ran on 126 of the die's 630 windows.
-- The timing models of mode shift were compared with the block at the scan ports only, and the
-  abstract was tried only in a small trial top.
+- The metal-only ECO was shown on the revision field alone. A change through the spare cells was
+  tried on an ordinary cell of an earlier layout, where the router also rewired four nets that
+  the change did not touch (runs/metal_eco.rst).
+- The integration guide's clock, drop and power figures are still those of release 1.1.
 
-RTL freeze: the RTL of commit 8b2b4b3 is frozen. An RTL change to fold the inverters on QN was
-tried on the power split's and the synthesis record's grounds and reverted (runs/synthesis.rst),
-so the RTL is that of 8b2b4b3.
+RTL freeze: the RTL of commit 8b2b4b3 is frozen. Release 1.2 changed only the ID read, whose
+bits 7:4 now come from the metal revision's tie cells (commit d5a73c1).
 
 ## Building and testing
 
