@@ -196,7 +196,10 @@ foreach term [$block getBTerms] {
 set high_wires 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    foreach shape [[$net getWire] getShapes] {
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
         if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
             incr high_wires
         }

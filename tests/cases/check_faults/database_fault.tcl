@@ -42,6 +42,21 @@ switch $fault {
         puts [format "database fault: %s (%s) moved from (%.3f %.3f) to (%.3f %.3f)" [$macro getName] \
             [[$macro getMaster] getName] [um $x] [um $y] [um [lindex [$macro getLocation] 0]] [um $y]]
     }
+    overfull {
+        # Record a synthesized cell area larger by FAULT_POINTS percent of the core area (3 by
+        # default), as if the netlist had grown past what the fixed outline holds
+        set points [expr {[info exists ::env(FAULT_POINTS)] ? $::env(FAULT_POINTS) : 3.0}]
+        set record [odb::dbDoubleProperty_find $block synthesized_cell_area]
+        if {$record eq "NULL"} {
+            error "database fault: no synthesized_cell_area record"
+        }
+        set core [$block getCoreArea]
+        set extra [expr {$points / 100.0 * [um [$core dx]] * [um [$core dy]]}]
+        set old [$record getValue]
+        $record setValue [expr {$old + $extra}]
+        puts [format "database fault: synthesized cell area recorded as %.1f um2 instead of %.1f (%.1f%% of the core more)" \
+            [$record getValue] $old $points]
+    }
     clock_weak {
         # Give the clk leaf buffer with the most register clock pins the weakest buffer of its kind
         set weak [expr {[info exists ::env(FAULT_MASTER)] ? $::env(FAULT_MASTER) : "BUFx2_ASAP7_75t_R"}]

@@ -126,6 +126,10 @@ make_copy floorplan_macro_shift database_copy macro_shift $FLOW/3_place.odb $OUT
 run_check floorplan_macro_shift fail '^FAIL  rows clear of .* halos' "$FLOORPLAN_SHOW" \
   make check-floorplan "${MAKE_ARGS[@]}" CHECK_LAYOUT=$OUT/floorplan_macro_shift/copy.odb FLOW_REPORTS=$OUT/floorplan_macro_shift
 
+make_copy floorplan_overfull database_copy overfull $FLOW/3_place.odb $OUT/floorplan_overfull/copy.odb
+run_check floorplan_overfull fail '^FAIL  utilization [0-9.]+% \(at most' "$FLOORPLAN_SHOW" \
+  make check-floorplan "${MAKE_ARGS[@]}" CHECK_LAYOUT=$OUT/floorplan_overfull/copy.odb FLOW_REPORTS=$OUT/floorplan_overfull
+
 # Clock report on a copy of the clock tree stage
 echo "check faults: clock report"
 make_copy clock_weak database_copy clock_weak $FLOW/4_cts.odb $OUT/clock_weak/copy.odb
