@@ -116,13 +116,13 @@ foreach port {clk ring_clk} {
 }
 puts "$trunks clock trunk nets on the trunk rule"
 
-# Legalize the new buffers, then time against the built tree. The SDC is read again so that the
-# port budgets move to the mean clock arrival.
+# Legalize the new buffers, then time against the built tree. The SDC is read again, once the
+# wires are estimated, so that the port budgets move to the mean clock arrival on them.
 detailed_placement
-set ::clock_tree_built 1
-read_constraints
 set_parasitics
 estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints
 report_clock_skew -setup > $reports/4_cts.skew.rpt
 report_clock_skew -hold >> $reports/4_cts.skew.rpt
 puts [format "after the tree: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \

@@ -6,14 +6,6 @@ source $flow_dir/clock_nets.tcl
 source $flow_dir/extraction.tcl
 source [file join $flow_dir .. tools layout_hooks.tcl]
 set ::clock_tree_built 1
-read_stage 5_2_route
-set block [ord::get_db_block]
-apply_padding
-hold_net_layers [clock_trunks $block] $clock_trunk_layers
-
-# Keep the spare cells and the metal revision tie cells out of repair
-set_dont_touch [get_cells {spare_* u_regs.gen_revision*}]
-set_dont_touch [get_nets {spare_* u_regs.revision*}]
 
 # Time on sign-off's parasitics where a folder of them is given, else on our own extraction
 proc read_parasitics {} {
@@ -26,6 +18,15 @@ proc read_parasitics {} {
         read_extracted_parasitics $::results/6_1_eco.spef
     }
 }
+
+read_stage 5_2_route read_parasitics
+set block [ord::get_db_block]
+apply_padding
+hold_net_layers [clock_trunks $block] $clock_trunk_layers
+
+# Keep the spare cells and the metal revision tie cells out of repair
+set_dont_touch [get_cells {spare_* u_regs.gen_revision*}]
+set_dont_touch [get_nets {spare_* u_regs.revision*}]
 
 # Clock trunks that the router took below M5 away from their pins
 proc low_trunks {} {
@@ -58,7 +59,6 @@ proc clean {found} {
         [dict get $found trunks] == 0}
 }
 
-read_parasitics
 set before [violations]
 puts "before the ECO: $before"
 if {[clean $before]} {

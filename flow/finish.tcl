@@ -4,7 +4,10 @@ source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/extraction.tcl
 source $flow_dir/clock_nets.tcl
 set ::clock_tree_built 1
-read_stage $::env(FINISH_FROM)
+
+# Read the routed database with its extracted wires, so that the final timing counts the port
+# budgets from the mean clock arrival on them. Fill adds no wire.
+read_stage $::env(FINISH_FROM) [list read_extracted_parasitics $results/6_final.spef]
 set block [ord::get_db_block]
 
 # Fill every gap in the rows with plain filler cells of all three threshold voltages, because a

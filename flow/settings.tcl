@@ -43,8 +43,9 @@ set core_chains 15
 set ring_chains 1
 
 # Timing repair margins in ps. The release keeps +15 ps of setup at SS and +8 ps of hold at FF.
-# Sign-off has read setup up to 8 ps better than the flow, and hold up to 2 ps worse on the DPD
-# threshold inputs, whose budget counts from a mean clock arrival that its own extraction finds.
+# The stages pick the port budgets' reference register on their own parasitics (setup.tcl). With
+# that, sign-off read the DPD threshold inputs' setup 2.6 ps worse than the flow's final report
+# (+15.6 against +18.2 ps) and the worst hold 1.0 ps worse (+10.1 against +11.1), in run dev3.
 set clock_setup_margin 15
 set clock_hold_margin 10
 set route_setup_margin 12

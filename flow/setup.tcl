@@ -63,10 +63,25 @@ proc read_constraints {} {
     unset_case_analysis [get_ports scan_en]
 }
 
-proc read_stage {name} {
+# Read a stage's database with its constraints and parasitics. Once the tree is built, the port
+# budgets count from the register nearest the mean clock arrival, which the SDC picks when it is
+# read, on the parasitics that the session has then. Sign-off reads its parasitics first. Read
+# without them, the SDC picked a register that sat at the mean at the slow corner but 5 ps before it
+# at the fast one, so that hold repair on the DPD threshold inputs bought delay that setup then
+# lacked. So the constraints are read first with the clocks ideal, which defines them for the
+# estimate, then the parasitics come from the script given (a placement estimate by default), and
+# the constraints are read again, with the tree built, to pick the register on them.
+proc read_stage {name {parasitics {estimate_parasitics -placement}}} {
     read_db $::results/$name.odb
+    set built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+    set ::clock_tree_built 0
     read_constraints
     set_parasitics
+    if {$built} {
+        uplevel #0 $parasitics
+        set ::clock_tree_built 1
+        read_constraints
+    }
     puts "read $::results/$name.odb"
 }
 

@@ -3,15 +3,16 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 # Read the final database with one mode's constraints. Each mode gets a session of its own,
-# because constraints read over another mode's leave some checks timed wrongly.
+# because constraints read over another mode's leave some checks timed wrongly. The parasitics
+# come first, as in sign-off, so that the port budgets count from the mean clock arrival on them.
 set mode $::env(TIMING_MODE)
 set ::clock_tree_built 1
 read_db $results/6_final.odb
-read_sdc [file join [file dirname $::env(FLOW_SDC)] irbis_cfr.$mode.sdc]
 set_parasitics
 foreach corner {slow fast} {
     read_spef -corner $corner $results/6_final.spef
 }
+read_sdc [file join [file dirname $::env(FLOW_SDC)] irbis_cfr.$mode.sdc]
 
 set prefix $reports/6_final.$mode
 foreach corner {slow fast} {

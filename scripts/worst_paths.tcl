@@ -3,7 +3,8 @@
 set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/flow/setup.tcl
 
-# Read the final database with one mode's constraints, on the parasitics given or our own extraction
+# Read the final database on the parasitics given or our own extraction, then one mode's
+# constraints, as sign-off does, so that the port budgets count from the mean arrival on them
 set mode [expr {[info exists ::env(TIMING_MODE)] ? $::env(TIMING_MODE) : "func"}]
 set corner [lindex $flow_corners 0]
 if {[llength $flow_corners] != 1} {
@@ -11,10 +12,10 @@ if {[llength $flow_corners] != 1} {
 }
 set ::clock_tree_built 1
 read_db $results/6_final.odb
-read_sdc [file join $root constraints irbis_cfr.$mode.sdc]
 set_parasitics
 set spef [expr {[info exists ::env(PATHS_SPEF)] ? $::env(PATHS_SPEF) : "$results/6_final.spef"}]
 read_spef -corner $corner $spef
+read_sdc [file join $root constraints irbis_cfr.$mode.sdc]
 puts "timing $mode at $corner on $spef"
 
 # Write the twenty worst endpoints of each kind, in full and as a list
