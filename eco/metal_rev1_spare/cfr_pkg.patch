@@ -1,0 +1,1 @@
+../metal_rev1/cfr_pkg.patch
