@@ -84,13 +84,17 @@ timing-report: $(FLOW_DIR)/6_final.odb
 	TIMING_MODE=func $(PNR_RUN) flow/timing_report.tcl 2>&1 | tee $(FLOW_REPORTS)/6_final.func.log
 	TIMING_MODE=shift $(PNR_RUN) flow/timing_report.tcl 2>&1 | tee $(FLOW_REPORTS)/6_final.shift.log
 
-# Twenty worst setup and hold endpoints in mode func, one corner a session. PATHS_SPEF_DIR may name
-# a folder with sign-off's SS.spef and FF.spef.
+# Twenty worst setup and hold endpoints, one corner a session, in mode TIMING_MODE (func by
+# default). PATHS_SPEF_DIR may name a folder with sign-off's SS.spef and FF.spef, and PATHS_FROM
+# input ports from which alone the paths count, as in PATHS_FROM=scan_en TIMING_MODE=shift.
+TIMING_MODE ?= func
+PATHS_ENV = TIMING_MODE=$(TIMING_MODE) PATHS_FROM=$(PATHS_FROM)
+
 worst-paths: $(FLOW_DIR)/6_final.odb
-	FLOW_CORNERS=slow $(if $(PATHS_SPEF_DIR),PATHS_SPEF=$(PATHS_SPEF_DIR)/SS.spef) $(PNR_RUN) scripts/worst_paths.tcl 2>&1 | \
-	  tee $(FLOW_REPORTS)/worst_paths.slow.log
-	FLOW_CORNERS=fast $(if $(PATHS_SPEF_DIR),PATHS_SPEF=$(PATHS_SPEF_DIR)/FF.spef) $(PNR_RUN) scripts/worst_paths.tcl 2>&1 | \
-	  tee $(FLOW_REPORTS)/worst_paths.fast.log
+	$(PATHS_ENV) FLOW_CORNERS=slow $(if $(PATHS_SPEF_DIR),PATHS_SPEF=$(PATHS_SPEF_DIR)/SS.spef) $(PNR_RUN) \
+	  scripts/worst_paths.tcl 2>&1 | tee $(FLOW_REPORTS)/worst_paths.slow.log
+	$(PATHS_ENV) FLOW_CORNERS=fast $(if $(PATHS_SPEF_DIR),PATHS_SPEF=$(PATHS_SPEF_DIR)/FF.spef) $(PNR_RUN) \
+	  scripts/worst_paths.tcl 2>&1 | tee $(FLOW_REPORTS)/worst_paths.fast.log
 
 # Back-end targets
 cts: $(FLOW_DIR)/4_cts.odb

@@ -18,12 +18,30 @@ read_spef -corner $corner $spef
 read_sdc [file join $root constraints irbis_cfr.$mode.sdc]
 puts "timing $mode at $corner on $spef"
 
-# Write the twenty worst endpoints of each kind, in full and as a list
+# Write the twenty worst endpoints of each kind, in full and as a list. PATHS_FROM may name input
+# ports, and then only the paths that start at them count.
 set prefix $reports/worst_paths.$mode.$corner
+set from {}
+if {[info exists ::env(PATHS_FROM)] && $::env(PATHS_FROM) ne ""} {
+    set ports [get_ports $::env(PATHS_FROM)]
+    if {![llength $ports]} {
+        error "no port matches PATHS_FROM $::env(PATHS_FROM)"
+    }
+    set from [list -from $ports]
+    append prefix .from_[regsub -all {[^A-Za-z0-9_]} $::env(PATHS_FROM) _]
+}
 foreach {kind delay} {setup max hold min} {
-    report_checks -path_delay $delay -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    report_checks -path_delay $delay {*}$from -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
         -fields {slew cap fanout} -digits 1 > $prefix.$kind.rpt
-    report_checks -path_delay $delay -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    report_checks -path_delay $delay {*}$from -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
         -format end > $prefix.$kind.ends.rpt
-    puts "wrote $prefix.$kind.rpt"
+    set worst [worst_slack -$delay]
+    if {[llength $from]} {
+        set paths [find_timing_paths -path_delay $delay {*}$from -group_path_count 1]
+        if {![llength $paths]} {
+            error "no $kind path starts at $::env(PATHS_FROM)"
+        }
+        set worst [get_property [lindex $paths 0] slack]
+    }
+    puts [format "worst %s slack %.1f ps, %s" $kind $worst $prefix.$kind.rpt]
 }
