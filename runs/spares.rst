@@ -2,8 +2,8 @@ Spare cells of release 1.2
 ==========================
 
 The spare report (``make spare-report``, scripts/spare_report.py) on the final layout of commit
-d568ce6, which the sign-off run signoff7 rebuilt from a clean clone. The layout picture in
-runs/irbis_cfr_layout.png marks each group in yellow.
+60c9529, release 1.2, which the sign-off run signoff8 rebuilt from a clean clone. The layout
+picture in runs/irbis_cfr_layout.png marks each group in yellow.
 
 Forty-five groups stand on a grid of 9 by 5 points, 38.04 um apart in x and 33.80 um in y. Each
 group is placed and fixed before global placement (stage 2_5_spares), 17 of them moved out of a
@@ -29,19 +29,19 @@ The report, as printed::
       total                      585     68.89 um2 in 45 groups
     
     measuring the distance from every standard cell to its nearest group
-      141644 standard cells, spares, macros, taps and fill aside
+      141550 standard cells, spares, macros, taps and fill aside
                                    x um     y um   larger
-      worst                       24.71    23.62    24.71
-      95th percentile             17.87    16.06    17.96
-      worst cell _183291_ at (148.63 153.50)
+      worst                       24.73    24.16    24.73
+      95th percentile             17.87    16.06    17.98
+      worst cell _157550_ at (148.61 155.11)
     
     metal revision tie cells
-      bit 0: low at (188.082 52.380), beside the high cell, 0.29 um from its load
+      bit 0: low at (188.082 52.380), beside the high cell, 0.46 um from its load
       bit 1: low at (188.784 51.570), beside the high cell, 0.28 um from its load
       bit 2: low at (188.352 51.300), beside the high cell, 0.38 um from its load
-      bit 3: low at (189.270 51.030), beside the high cell, 0.73 um from its load
+      bit 3: low at (189.270 51.030), beside the high cell, 0.65 um from its load
     reading build/flow/irbis_cfr/6_final.v
-      793707 instances, 154532 driven nets
+      793308 instances, 154438 driven nets
       bit 0: u_regs.revision_low[0] reaches u_regs.response_data[4]$_DFFE_PP_
       bit 1: u_regs.revision_low[1] reaches u_regs.response_data[5]$_DFFE_PP_
       bit 2: u_regs.revision_low[2] reaches u_regs.response_data[6]$_DFFE_PP_
