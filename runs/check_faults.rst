@@ -104,6 +104,13 @@ channel::
     FAIL  every macro's pin edge faces a logic channel {u_builder.u_library.u_macro R0}
     2 checks failed
 
+Utilization. The copy records a synthesized cell area larger by 3% of the core area (24,087.9
+um2 for 22,352.0), as if the netlist had grown past what the fixed outline holds. The bound is the
+62% of the outline's sizing and a point (see the section Release 1.2 below)::
+
+    FAIL  utilization 63.87% (at most 62% and a point), 61.83% with all placed cells
+    1 checks failed
+
 Clock report
 ------------
 
@@ -218,6 +225,26 @@ check's new pin test. It took 2 min 18 s and gave the same verdicts::
 
 The clock case changed ``clkbuf_leaf_40_clk`` (41 clock pins) there, and gave 75.1 ps of skew at
 SS. The names and coordinates quoted above are those of the first run.
+
+Release 1.2
+-----------
+
+The utilization bound was 62% with a point each way, which a fixed outline and a smaller
+netlist cannot meet, and is now at most 63%. The driver gained the over-full case above. On a
+routed input the floorplan check used to stop with an error, since the wire walk called a method
+that the database's wires do not have, and it now reads them with the shape iterator (a placed
+database has no wires, so the driver's runs never reached that code). On the final DEF of the
+layout below it then reads every placed cell into the utilization, 63.47%, fails that test, and
+finds no chain, since a DEF carries none of the scan records.
+
+The driver ran at d7a3fe3 on the layout that the flow of 60c9529 builds (the same ``6_final.def``
+as runs dev3 and signoff8), in about 2.5 minutes::
+
+    check faults: 7 of 7 clean runs passed, 12 of 13 faulty copies failed for the planted reason
+    check faults: not as expected: reset_flop
+
+The clock case changed ``clkbuf_leaf_134_clk`` (38 clock pins) and failed the skew limit at SS
+with 77.4 ps. The miss is the known one of the section Reset check.
 
 Routed equivalence
 ------------------
