@@ -1,6 +1,113 @@
 Metal-only ECO to revision 1
 ============================
 
+metaleco3: release 1.2 at 60c9529
+---------------------------------
+
+Release 1.2 moved to commit 60c9529, whose flow picks the port budgets' reference register on
+the stage's parasitics (runs/signoff8.rst). Its layout differs from that of 65e152a after the
+clock tree, so the ECO and its sign-off ran again on it. ``make release-build RELEASE=1.2
+THREADS=8`` rebuilt the release in 425 s, with the same ``6_final.def`` (sha256 efed1859...) as
+signoff8 built from a clean clone. The commands were::
+
+    make metal-eco THREADS=8
+    make metal-eco-synth THREADS=4
+    make metal-eco-signoff THREADS=4 ECO_SIGNOFF_JOBS=3
+
+with ``ECO_FROM`` at its default, ``build/releases/1.2/build/flow/irbis_cfr``. The synthesis names
+of the ID read gate and of the high tie cell's net are those of 65e152a, so the change list of
+``eco/metal_rev1/`` applied unchanged. The stage report::
+
+    start      build/releases/1.2/build/flow/irbis_cfr/6_final.odb
+    changes    eco/metal_rev1/changes.txt
+      _207952_ A2 u_regs.revision_low[0] _064971_
+    touched    2 nets: _064971_ u_regs.revision_low[0]
+    rerouted   3 nets: _064971_ u_regs.revision_low[0] clknet_leaf_46_clk
+    cells      793308, none added, removed, moved or resized
+    unrouted   0
+    low trunks 0
+    markers    0 on signal nets, 0 between supplies and blockages
+    time       19.6 s, of which detailed route 3.6 s
+
+The router also rewired one net that the change did not touch, the clock leaf net
+``clknet_leaf_46_clk``, whose pins stayed as they were. The finish placed 0 filler instances, and
+the rule report passed (0, 0, 0). The revision-1 RTL synthesized to 128,196 cells. The groups ran
+one after the other, each with ``-j 3`` in its own folder under ``build/metal_eco/signoff/``,
+in 127 minutes, while the sign-off runs signoff8 and release3 and metaleco4 shared the machine:
+
+======  ===========  ======  ==================================================================================
+group   check        result  excerpt
+======  ===========  ======  ==================================================================================
+logic   size         PASS    2 of 2 items
+logic   structure    PASS    6 of 6 items
+logic   crossings    PASS    11 of 11 items
+logic   equiv        PASS    32749 of 32749 registers' next states equal to the revision-1 synthesis
+logic   frozen       PASS    base_layers, pins, pin_order, outline: 0 changes each
+logic   rtl          PASS    30344 of 32749 registers proved, 0 differences in 64 random runs
+timing  parasitics   PASS    3 of 3 items
+timing  electrical   PASS    13 of 13 items
+timing  slack        PASS    36 of 36 items, setup +15.6 ps at SS, hold +10.1 ps at FF
+timing  corners      PASS    11 of 11 items
+timing  exceptions   PASS    3 of 3 items
+timing  constrained  PASS    19 of 19 items
+timing  sdc          PASS    21 of 21 items
+timing  clocks       PASS    16 of 16 items, clock skew 41.4 ps, port registers within 23.6 ps of the mean
+layout  placement    PASS    4 of 4 items
+layout  grid         PASS    7 of 7 items
+layout  macros       PASS    15 of 15 items
+layout  power        PASS    140.3 mW on the workload at TT
+layout  routing      PASS    0 of 154562 signal nets open, 0 violations, 0 shorts
+layout  ir           PASS    0.71% VDD, 0.80% VSS
+layout  antenna      N/A     the kit has no antenna rules
+decks   lvs          PASS    7 of 7 items, 0 shorts, 0 of 154564 nets open
+decks   drc          PASS    3 of 3 items, 258 rules on 126 of 630 windows; 75,396 stock-rule markers not judged
+======  ===========  ======  ==================================================================================
+
+The frozen figures were cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0 and
+nets_rerouted 3. As for metaleco2, the bench, gatesim, coverage and mutants were not run on this
+copy, because the locked bench reads ID and expects revision 0, nor the project group (lock,
+goals, faults, record). The copy is not released.
+
+metaleco4: revision 1 through a spare cell
+------------------------------------------
+
+The same revision, made through a spare cell instead of the high tie cell, runs the stage's
+spare path on release 1.2. ``eco/metal_rev1_spare/changes.txt`` moves pin ``A2`` of the read gate
+``_207952_`` onto a new net ``spare_revision_0``, which the output of ``spare_4_1_inv0`` drives.
+That inverter's input stays on its group's tie-low cell, so the new net is high. The inverter
+stands 3.5 um from the read gate. The case takes the RTL patch of ``eco/metal_rev1/`` through a
+link. It ran in a second clone, made when the case was committed, with the files of d132bc4
+but for runs/signoff.csv, and with its own build folder, so as not to overwrite
+metaleco3, and with ``ECO_FROM`` set to the release build of metaleco3 (``RELEASE`` below stands
+for that folder, ``build/releases/1.2/build/flow/irbis_cfr`` of the first clone)::
+
+    make metal-eco THREADS=4 ECO_FROM=RELEASE ECO_CASE=eco/metal_rev1_spare
+    make metal-eco-synth THREADS=4 ECO_CASE=eco/metal_rev1_spare
+    make metal-eco-signoff THREADS=4 ECO_FROM=RELEASE ECO_CASE=eco/metal_rev1_spare \
+      ECO_SIGNOFF_GROUPS="logic timing" ECO_SIGNOFF_JOBS=2
+
+The stage report::
+
+    changes    eco/metal_rev1_spare/changes.txt
+      _207952_ A2 u_regs.revision_low[0] spare_revision_0
+      spare_4_1_inv0 Y - spare_revision_0
+    touched    2 nets: spare_revision_0 u_regs.revision_low[0]
+    rerouted   3 nets: u_regs.revision_low[0] clknet_leaf_46_clk spare_revision_0
+    cells      793308, none added, removed, moved or resized
+    unrouted   0
+    low trunks 0
+    markers    0 on signal nets, 0 between supplies and blockages
+    time       24.2 s, of which detailed route 4.8 s
+
+The routed netlist differs from the release's in the new wire, the read gate's pin and the
+inverter's output. The rule report passed (0, 0, 0). Every check of the logic group passed as in
+metaleco3 (equiv 32749 of 32749 registers' next states equal to the revision-1 synthesis, rtl
+30344 of 32749 proved and 0 differences in 64 random runs, frozen 0 changes with cells_added,
+removed, resized and moved 0 and nets_rerouted 3), and so did every check of the timing group
+(setup +15.6 ps, hold +10.1 ps, clock skew 41.4 ps, port registers within 23.6 ps). The layout
+and decks groups were not run on this copy, and the spare inverter's power is not in any power
+figure. The copy is not released.
+
 metaleco2: release 1.2
 -----------------------
 
