@@ -51,7 +51,7 @@ timing  corners      PASS    11 of 11 items
 timing  exceptions   PASS    3 of 3 items
 timing  constrained  PASS    19 of 19 items
 timing  sdc          PASS    21 of 21 items
-timing  clocks       PASS    16 of 16 items, clock skew 41.4 ps, port registers within 23.6 ps of the mean
+timing  clocks       PASS    16 of 16 items, clock skew 41.4 ps, port registers within 20.8 ps of the mean at SS
 layout  placement    PASS    4 of 4 items
 layout  grid         PASS    7 of 7 items
 layout  macros       PASS    15 of 15 items
@@ -104,7 +104,7 @@ inverter's output. The rule report passed (0, 0, 0). Every check of the logic gr
 metaleco3 (equiv 32749 of 32749 registers' next states equal to the revision-1 synthesis, rtl
 30344 of 32749 proved and 0 differences in 64 random runs, frozen 0 changes with cells_added,
 removed, resized and moved 0 and nets_rerouted 3), and so did every check of the timing group
-(setup +15.6 ps, hold +10.1 ps, clock skew 41.4 ps, port registers within 23.6 ps). The layout
+(setup +15.6 ps, hold +10.1 ps, clock skew 41.4 ps, port registers within 20.8 ps of the mean at SS). The layout
 and decks groups were not run on this copy, and the spare inverter's power is not in any power
 figure. The copy is not released.
 

@@ -41,6 +41,12 @@ inset1     9403d51   slack          +10.8    0          +11.1  n/a       n/a    
 dev2       44f2b38   slack, power   +14.1    0          +9.2   n/a       n/a           23,848
 signoff7   65e152a   whole run      +14.1    0          +9.2   n/a       0             23,848
 metaleco2  65e152a   ECO groups     +14.1    0          +9.2   n/a       0             23,848
+dev4       60c9529   slack          +15.6    0          +10.1  n/a       n/a           23,855
+signoff8   60c9529   whole run      +15.6    0          +10.1  n/a       0             23,855
+rebuild12  60c9529   GDS, views     +16.3    0          +11.1  16 (0)    0 (0)         23,855
+release3   ff203e1   release run    +15.6    0          +10.1  n/a       0             23,855
+metaleco3  60c9529   ECO groups     +15.6    0          +10.1  n/a       0             23,855
+metaleco4  60c9529   ECO groups     +15.6    0          +10.1  n/a       n/a           23,855
 =========  ========  =============  =======  =========  =====  ========  ============  =========
 
 Areas are standard-cell area without the macros. Overflow counts gcell edges over the derated
@@ -423,4 +429,21 @@ signoff7, from a clean clone of 65e152a, gave SIGNOFF OPEN with 27 checks passed
 setup goal open (runs/signoff7.rst). metaleco2 set the metal revision to 1 on that layout by one
 moved pin and passed every check of the logic, timing, layout and decks groups of the ECO's
 configuration (runs/metal_eco.rst).
+
+dev4 found the cause of the missed setup target in the flow. After the tree the SDC counts the
+port budgets from the register nearest the mean clock arrival and picks it when it is read, and
+every stage read its SDC before it had parasitics. The pick made on bare pins sat 5.2 ps before
+the mean at the fast corner, so the flow read the threshold inputs' hold 5.2 ps worse than
+sign-off and repaired it with delay that their setup lacked. With the SDC read again once the
+stage's parasitics are in, and nothing else changed, sign-off's ``--only slack`` gave +15.6 ps of
+setup and +10.1 ps of hold (the flow's final report: +16.3 and +11.1 ps, 141,542 cells, 23,854.6
+um2). flow/settings.tcl and the message of 60c9529 call this run dev3, a name that the table had
+already given to a run of release 1.1.
+
+signoff8, from a clean clone of 60c9529, gave SIGNOFF PASS with 28 checks passed and every goal
+of release 1.2 met, and release3 passed the release bars on the same layout (runs/signoff8.rst).
+rebuild12 is ``make release-build RELEASE=1.2 THREADS=8``, which gave the same final DEF in 425 s.
+metaleco3 repeated the change to revision 1 on that release and passed every check of the logic,
+timing, layout and decks groups. metaleco4 made the same revision through a spare inverter and
+passed the logic and timing groups (runs/metal_eco.rst).
 
