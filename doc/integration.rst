@@ -5,10 +5,9 @@ irbis-cfr integration
 and its supply grid on M8 and M9. You integrate it from the views that ``make views`` writes to
 ``build/views`` from the routed database that ``make back-end`` rebuilds. ``MANIFEST.txt`` in that
 folder gives the commit, the database and the size and sha256 of every view. The figures below
-come from the views that run signoff6 wrote (commit edfd0ad, the layout of route6, release 1.1)
-unless another run is named. Release 1.2 keeps the outline, pins, tracks, modes and budgets, adds
-spare cells and a metal revision field, and moved the clock, drop and power figures by a few
-percent; runs/signoff7.rst gives its own.
+come from the views of release 1.2 (commit 60c9529), which run signoff8 wrote and run rebuild12
+wrote again equal, unless another run is named. Release 1.2 keeps the outline, pins, tracks,
+modes and budgets of release 1.1 and adds spare cells and a metal revision field.
 
 ==================================  ===========================================================
 view                                content
@@ -79,10 +78,10 @@ positions. M8 carries the block's own mesh and is obstructed in the abstract, so
 your M8 over the block.
 
 The block's static drop, measured with ideal sources at its M9 pins, is 0.71% on VDD (4.98 mV)
-and 0.90% on VSS (6.33 mV) in run signoff6, with the SRAMs at the estimated 2, 3 and 5 mW of the
+and 0.80% on VSS (5.63 mV) in run signoff8, with the SRAMs at the estimated 2, 3 and 5 mW of the
 specification (*irbis-cfr specification*, section Floorplan). The drops of the two levels add,
 and the limit is 2% per rail in all. Your grid must therefore hold its own drop to the block's
-M9 pins to 1.10% per rail, about 7.7 mV at 0.7 V.
+M9 pins to 1.20% per rail, about 8.4 mV at 0.7 V.
 
 Reserved tracks
 ---------------
@@ -123,12 +122,12 @@ registers and SRAMs, midway between early and late arrival with the 5% derates, 
 =======  ========  =====  =====  =====  ==============
 corner   clock     min    mean   max    SRAMs
 =======  ========  =====  =====  =====  ==============
-slow     clk       254.1  266.4  299.0  225.2 to 293.4
-typical  clk       188.7  199.2  221.4  166.9 to 217.9
-fast     clk       151.6  162.2  178.9  135.0 to 175.9
-slow     ring_clk  141.6  144.6  146.8
-typical  ring_clk  102.6  105.6  107.6
-fast     ring_clk   80.5   83.7   85.4
+slow     clk       262.0  280.2  303.8  250.8 to 299.4
+typical  clk       197.7  210.7  227.5  188.7 to 221.3
+fast     clk       161.4  172.0  186.3  154.0 to 178.9
+slow     ring_clk  135.5  138.8  140.8
+typical  ring_clk   98.7  101.4  102.8
+fast     ring_clk   77.9   80.7   82.2
 =======  ========  =====  =====  =====  ==============
 
 The port budgets count from the mean arrival at the registers. Balance your tree so that the
@@ -222,9 +221,11 @@ The budget is 30% of the period because a change of ``scan_en`` passes on to ``s
 the same cycle, and ``scan_out`` keeps its own half period outside. At the slow corner that path
 takes about 0.8 ns inside the block, ``ring_clk`` has 300 ps of setup uncertainty, and the budget
 counts from the mean arrival at the registers of ``clk``, which is 0.12 ns later than at those of
-``ring_clk``. That leaves ``scan_en`` at most about 3.8 ns. On the layout of route6, with 3 ns,
-the path to ``scan_out[15]`` keeps 804 ps of setup slack at the slow corner, and the paths into
-the flops and clock gates keep more than 5 ns.
+``ring_clk``. That leaves ``scan_en`` at most about 3.8 ns. On the layout of release 1.2, with
+3 ns and sign-off's parasitics of signoff8, the worst path, to ``scan_out[11]``, keeps 1,228 ps of
+setup slack at the slow corner, and the paths into the flops' scan enables more than 4.7 ns. Its
+worst hold slack at the fast corner is +65.5 ps, to ``scan_out[14]`` (``make worst-paths
+TIMING_MODE=shift PATHS_FROM=scan_en``).
 
 To time your scan paths, use the shift models ``lib/irbis_cfr_shift_CORNER.lib`` (libraries
 ``irbis_cfr_shift_slow``, ``irbis_cfr_shift_typical`` and ``irbis_cfr_shift_fast``, cell
@@ -254,8 +255,8 @@ Estimates
 
 The SRAMs have a typical view only, which the block uses at every corner with a 10% derate
 (*irbis-cfr specification*, section Memories). Every timing figure that includes an SRAM path,
-and the models' SRAM-related arcs, are therefore estimates. The block's power in run signoff6
-(141.4 mW on the workload at TT) takes each SRAM's power as its view states it (86.1 mW of the
+and the models' SRAM-related arcs, are therefore estimates. The block's power in run signoff8
+(140.3 mW on the workload at TT) takes each SRAM's power as its view states it (86.1 mW of the
 total), and the static drop takes the estimated 2, 3 and 5 mW per SRAM. The SRAMs are black boxes
 in the GDS, the DRC and the LVS.
 

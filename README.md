@@ -8,7 +8,7 @@ It is one flat level, `irbis_cfr`, on ASAP7 at 1474.56 MHz with 21 SRAMs at GENE
 
 ![placed cells by lane and stage, with the SRAMs outlined and named](runs/irbis_cfr_layout.png)
 
-The picture shows the placement of release 1.2 (commit 65e152a, the layout of run `signoff7`):
+The picture shows the placement of release 1.2 (commit 60c9529, the layout of run `signoff8`):
 lane 0 to the north, lane 1 to the south, stage 1 to the west and stage 2 to the east, the shared
 units in grey, the pulse library SRAM in the central column and the 45 spare cell groups in
 yellow (`make layout-picture`, scripts/layout_picture.py).
@@ -19,8 +19,9 @@ Release 1.2 is a drop-in for release 1.1 that a later fix can change in metal al
 ports, pin order, outline, clocks, port budgets, latency and function, with 45 groups of spare
 cells, a metal revision field in ID bits 7:4 (0, so ID still reads 0x43465201), and a scripted
 metal-only ECO stage (`make metal-eco`). Mode `shift` now times a change of `scan_en` against a
-3 ns budget. Release 1.2 is commit 65e152a, and run `signoff7` is its sign-off from a clean clone
-of that commit. doc/release_1.2.rst lists what changed and the known limits, runs/spares.rst the
+3 ns budget. Release 1.2 is commit 60c9529: run `signoff8` is its sign-off from a clean clone of
+that commit, with SIGNOFF PASS and every goal of the release met, and run `release3` passed the
+release bars on the same layout. doc/release_1.2.rst lists what changed and the known limits, runs/spares.rst the
 spares, runs/metal_eco.rst the change to revision 1 on a copy, and doc/integration.rst is the
 guide to the hand-off views.
 
@@ -34,55 +35,57 @@ commits:
 |---|---|---|---|---|
 | 1.0 | 5fea107 | `signoff5` at 9c6fcae | `release1` at a966926 | doc/release_1.0.rst, runs/signoff5.rst |
 | 1.1 | a5ad7ab | `signoff6` at edfd0ad | `release2` at 054ce60 | doc/release_1.1.rst, runs/signoff6.rst |
-| 1.2 | 65e152a | `signoff7` at 65e152a | not run | doc/release_1.2.rst, runs/signoff7.rst |
+| 1.2 | 60c9529 | `signoff8` at 60c9529 | `release3` at ff203e1 | doc/release_1.2.rst, runs/signoff8.rst |
 
-`make release-build RELEASE=1.2 THREADS=4` rebuilds the layout and views of release 1.2, and the
+`make release-build RELEASE=1.2 THREADS=8` rebuilds the layout and views of release 1.2, and the
 same with 1.1 or 1.0 those of the earlier releases. It adds a
-detached work tree of the release commit at `build/releases/1.1` and runs `make back-end views`
+detached work tree of the release commit at `build/releases/1.2` and runs `make back-end views`
 there, so that synthesis, the layout to GDS with its reports, and the views are written to the
 tree's own `build/` folder. The metal-only ECO starts from release 1.2 built this way. It needs no tag and no path outside the clone, only the history, so it
 works in any clone. A second call reuses the tree if it is still at the release commit with no
 file changed, and `make release-clean RELEASE=1.1` removes the tree with its build. The rebuilds
-of both releases gave the layouts of their sign-off runs (runs/rebuild.rst). For a whole sign-off
+of the releases gave the layouts of their sign-off runs (runs/rebuild.rst, and run rebuild12 in
+runs/runs.rst). For a whole sign-off
 of a release, check out its commit in a clean clone with the locked limits beside it and run
 `make signoff` there.
 
 ## Targets and results
 
-Every figure below comes from run `signoff7` (release 1.2, commit 65e152a) and the project's
-checks that `make signoff` ran before it. runs/signoff7.rst and runs/runs.rst have the details,
-and runs/signoff.csv the run's recorded figures. The verdict was SIGNOFF OPEN: 27 checks passed,
-and the goals check is open on the setup target alone, which signoff/pending lists.
+Every figure below comes from run `signoff8` (release 1.2, commit 60c9529) and the project's
+checks that `make signoff` ran before it. runs/signoff8.rst and runs/runs.rst have the details,
+and runs/signoff.csv the run's recorded figures. The verdict was SIGNOFF PASS with 28 checks
+passed, and run `release3` passed the release bars on the same layout. signoff/pending is empty.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 678.168 ps, SS 0.63 V 100 C, 5% OCV | setup WNS +14.1 ps (release 1.2: at least +15.0, open) | signoff7, slack, goals |
-| hold | 0 ps or more at every corner | +9.2 ps at FF (release 1.2: at least +8.0) | signoff7, slack, goals |
-| both modes, every corner | setup, hold, recovery, removal, pulse width | 36 of 36 items pass, `scan_en` timed in shift | signoff7, slack |
-| clock skew on clk | 60 ps | 46.1 ps | signoff7, clocks |
-| port registers | 30 ps of the mean arrival | 20.0 ps | signoff7, clocks |
-| SLVT share | at most 25% | 12.2% | signoff7, scripts/slvt_share.py |
-| latency | at most 600 cycles | 582 cycles | signoff7, goals |
-| throughput | 2,000 samples per 1,000 cycles | 2,000 | signoff7, goals |
-| outline | 2:1, at most 60,100 um2, fixed since RTL freeze | 346.680 x 173.340 um (60,093.5 um2), 60.87% utilization | signoff7, goals; floorplan check |
-| standard-cell area | release 1.2: at most 24,350 um2 | 23,847.8 um2 with 68.9 um2 of spares (24,197.2 in 1.1) | signoff7, goals |
-| power | release 1.2: at most 141.5 mW on the workload at TT | 140.05 mW (141.43 in 1.1) | signoff7, power, goals |
-| placed cells | release 1.2: at most 146,211 without spares and ties | 141,636, with 585 spares and 8 ties | flow final report, scripts/flow_gate.py |
+| core clock | 678.168 ps, SS 0.63 V 100 C, 5% OCV | setup WNS +15.6 ps (release 1.2: at least +15.0) | signoff8, slack, goals |
+| hold | 0 ps or more at every corner | +10.1 ps at FF (release 1.2: at least +8.0) | signoff8, slack, goals |
+| both modes, every corner | setup, hold, recovery, removal, pulse width | 36 of 36 items pass, `scan_en` timed in shift | signoff8, slack |
+| `scan_en` in shift | 3 ns input budget | +1,228.5 ps setup at SS, +65.5 ps hold at FF | make worst-paths, runs/signoff8.rst |
+| clock skew on clk | 60 ps | 41.4 ps | signoff8, clocks |
+| port registers | 30 ps of the mean arrival | 20.8 ps at SS in mode func | signoff8, clocks |
+| SLVT share | at most 25% | 13.0% | signoff8, scripts/slvt_share.py |
+| latency | at most 600 cycles | 582 cycles | signoff8, goals |
+| throughput | 2,000 samples per 1,000 cycles | 2,000 | signoff8, goals |
+| outline | 2:1, at most 60,100 um2, fixed since RTL freeze | 346.680 x 173.340 um (60,093.5 um2), 60.87% utilization | signoff8, goals; floorplan check |
+| standard-cell area | release 1.2: at most 24,350 um2 | 23,854.6 um2 with 68.9 um2 of spares (24,197.2 in 1.1) | signoff8, goals |
+| power | release 1.2: at most 141.5 mW on the workload at TT | 140.27 mW (141.43 in 1.1) | signoff8, power, goals |
+| placed cells | release 1.2: at most 146,211 without spares and ties | 141,542, with 585 spares and 8 ties | flow final report, scripts/flow_gate.py |
 | spares | groups at most 40 um apart | 45 groups, 95% of cells within 18.0 um, worst 24.7 um | scripts/spare_report.py, runs/spares.rst |
-| size | about 84,000 cells (estimate) | 127,864 synthesized, 142,229 placed | signoff7, size |
+| size | about 84,000 cells (estimate) | 127,864 synthesized, 142,135 placed | signoff8, size |
 | release compare | abstract, pins and open tracks as in release 1.0 | equal, and a moved pin is found | make views, make release-compare-bad |
 | clock trunks below M5 | 0 | 0 | scripts/rule_report.tcl |
 | padding violations | 0 | 0 | scripts/rule_report.tcl |
 | wire on reserved M6/M7 tracks | 0 | 0 | scripts/rule_report.tcl |
-| router DRC | 0 | 0 | signoff7, routing |
-| DRC deck | 0 | 0 judged markers | signoff7, drc |
-| static IR drop | 2% per rail | 0.71% VDD, 0.81% VSS | signoff7, ir |
-| coverage | 90% of lines and branches | 98.38% lines, 96.58% branches | signoff7, coverage |
-| mutants | 85% over all modules, 70% in control | 27 of 30, 19 of 20 | signoff7, mutants |
+| router DRC | 0 | 0 | signoff8, routing |
+| DRC deck | 0 | 0 judged markers | signoff8, drc |
+| static IR drop | 2% per rail | 0.71% VDD, 0.80% VSS | signoff8, ir |
+| coverage | 90% of lines and branches | 98.38% lines, 96.58% branches | signoff8, coverage |
+| mutants | 85% over all modules, 70% in control | 27 of 30, 19 of 20 | signoff8, mutants |
 | scan shift | every chain shifts | 16 chains, 0 mismatches | make scan-shift |
 | reset, four states | no control output unknown | passed | make reset-check |
 | routed equivalence | equal to the RTL | equivalent with scan_en at 0, paired and free | make equiv-final |
-| metal-only ECO | revision 1 in metal alone | 2 nets rerouted, no cell changed, logic, timing, layout and decks pass | runs/metal_eco.rst |
+| metal-only ECO | revision 1 in metal alone | by the tie cells: 3 nets rerouted, no cell changed, logic, timing, layout and decks pass; by a spare inverter: logic and timing pass | runs/metal_eco.rst |
 
 ## Closed and open
 
@@ -102,11 +105,9 @@ runs/metal_eco.rst), `scan_en` timed in mode `shift`, the rebuild of a release f
 (`make release-build`), and the whole sign-off run.
 
 Open or left as they are:
-- Release 1.2's setup target of +15.0 ps at SS is missed at +14.1 ps on the DPD threshold inputs,
-  and signoff/pending lists it. The window between those inputs' setup and hold narrowed with
-  the wider clock gating that brought the power under its goal (doc/release_1.2.rst, runs/runs.rst).
-- The release bars (`--release`) were not run on release 1.2; with the setup target open they
-  could not pass.
+- Release 1.2's setup target of +15.0 ps at SS is met with 0.6 ps to spare, on the DPD
+  threshold inputs, whose window lies between +15.6 ps of setup at SS and +11.1 ps of hold at FF
+  (runs/signoff8.rst).
 - The size is 1.7 times the 84,000-cell estimate in placed cells, at GENERATORS = 2, the lowest
   accepted value; see runs/synthesis.rst and the specification's section Size.
 - Four mutants survive the sign-off bench. They change nothing at the ports, and the unit
@@ -120,10 +121,10 @@ Open or left as they are:
   single register (runs/check_faults.rst).
 - The SRAMs have a typical timing view only and are black boxes in the DRC and LVS, and their
   power is the figure of each view. The DRC deck ran on 126 of the die's 630 windows.
-- The metal-only ECO was shown on the revision field alone. A change through the spare cells was
-  tried on an ordinary cell of an earlier layout, where the router also rewired four nets that
-  the change did not touch (runs/metal_eco.rst).
-- The integration guide's clock, drop and power figures are still those of release 1.1.
+- The metal-only ECO was signed off on the revision field through the tie cells. The same
+  change through a spare inverter passed the logic and timing groups only, and no other spare
+  cell kind was tried. In both, the router also rewired one clock leaf net that the change did
+  not touch (runs/metal_eco.rst).
 
 RTL freeze: the RTL of commit 8b2b4b3 is frozen. Release 1.2 changed only the ID read, whose
 bits 7:4 now come from the metal revision's tie cells (commit d5a73c1).
