@@ -18,12 +18,12 @@ yellow (`make layout-picture`, scripts/layout_picture.py).
 Release 1.2 is a drop-in for release 1.1 that a later fix can change in metal alone: the same
 ports, pin order, outline, clocks, port budgets, latency and function, with 45 groups of spare
 cells, a metal revision field in ID bits 7:4 (0, so ID still reads 0x43465201), and a scripted
-metal-only ECO stage (`make metal-eco`). Mode `shift` now times a change of `scan_en` against a
-3 ns budget. Release 1.2 is commit 60c9529: run `signoff8` is its sign-off from a clean clone of
-that commit, with SIGNOFF PASS and every goal of the release met, and run `release3` passed the
-release bars on the same layout. doc/release_1.2.rst lists what changed and the known limits, runs/spares.rst the
-spares, runs/metal_eco.rst the change to revision 1 on a copy, and doc/integration.rst is the
-guide to the hand-off views.
+metal-only ECO stage (`make metal-eco`). Mode `shift` now times a change of `scan_en` against a 3
+ns budget. Release 1.2 is commit 60c9529: run `signoff8` is its sign-off from a clean clone of that
+commit, with SIGNOFF PASS and every goal of the release met, and run `release3` passed the release
+bars on the same layout. doc/release_1.2.rst lists what changed and the known limits,
+runs/spares.rst the spares, runs/metal_eco.rst the change to revision 1 on a copy, and
+doc/integration.rst is the guide to the hand-off views.
 
 ### Rebuilding a release
 
@@ -38,16 +38,15 @@ commits:
 | 1.2 | 60c9529 | `signoff8` at 60c9529 | `release3` at ff203e1 | doc/release_1.2.rst, runs/signoff8.rst |
 
 `make release-build RELEASE=1.2 THREADS=8` rebuilds the layout and views of release 1.2, and the
-same with 1.1 or 1.0 those of the earlier releases. It adds a
-detached work tree of the release commit at `build/releases/1.2` and runs `make back-end views`
-there, so that synthesis, the layout to GDS with its reports, and the views are written to the
-tree's own `build/` folder. The metal-only ECO starts from release 1.2 built this way. It needs no tag and no path outside the clone, only the history, so it
-works in any clone. A second call reuses the tree if it is still at the release commit with no
-file changed, and `make release-clean RELEASE=1.1` removes the tree with its build. The rebuilds
-of the releases gave the layouts of their sign-off runs (runs/rebuild.rst, and run rebuild12 in
-runs/runs.rst). For a whole sign-off
-of a release, check out its commit in a clean clone with the locked limits beside it and run
-`make signoff` there.
+same with 1.1 or 1.0 those of the earlier releases. It adds a detached work tree of the release
+commit at `build/releases/1.2` and runs `make back-end views` there, so that synthesis, the layout
+to GDS with its reports, and the views are written to the tree's own `build/` folder. The
+metal-only ECO starts from release 1.2 built this way. It needs no tag and no path outside the
+clone, only the history, so it works in any clone. A second call reuses the tree if it is still at
+the release commit with no file changed, and `make release-clean RELEASE=1.1` removes the tree with
+its build. The rebuilds of the releases gave the layouts of their sign-off runs (runs/rebuild.rst,
+and run rebuild12 in runs/runs.rst). For a whole sign-off of a release, check out its commit in a
+clean clone with the locked limits beside it and run `make signoff` there.
 
 ## Targets and results
 
