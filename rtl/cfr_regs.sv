@@ -179,12 +179,17 @@ module cfr_regs (
     end
   end
 
+  // Drop DPD updates of zero, since a zero threshold cancels the whole signal of its stage
+  logic thr_update;
+
+  assign thr_update = thr_valid & (thr_value != 16'd0);
+
   // Let a DPD update win over a ring write at the same edge
   for (genvar i = 0; i < 16; i++) begin : gen_threshold
     always_ff @(posedge clk) begin
       if (rst) begin
         threshold[i] <= 16'hFFFF;
-      end else if (thr_valid & (thr_select == i[3:0])) begin
+      end else if (thr_update & (thr_select == i[3:0])) begin
         threshold[i] <= thr_value;
       end else if (write_now & (group == {8'h01, i[3]}) & (index == i[2:0])) begin
         threshold[i] <= access_data[15:0];

@@ -126,7 +126,11 @@ Open or left as they are:
   not touch (runs/metal_eco.rst).
 
 RTL freeze: the RTL of commit 8b2b4b3 is frozen. Release 1.2 changed only the ID read, whose
-bits 7:4 now come from the metal revision's tie cells (commit d5a73c1).
+bits 7:4 now come from the metal revision's tie cells (commit d5a73c1). Release 1.3 changes only
+the threshold write of the register file, which ignores a DPD update of zero, and sets the metal
+revision to 1. A zero threshold makes the whole sample of every local maximum a clipping error,
+so a DPD whose link has failed could cancel an antenna's signal. The change is made in metal on
+release 1.2's layout.
 
 ## Building and testing
 
