@@ -114,11 +114,16 @@ set pair_lines {}
 dict for {bit pair} $pairs {
     set low [dict get $pair low]
     set high [dict get $pair high]
-    set loads [lmap iterm [[[$low findITerm L] getNet] getITerms] {
-        if {[[$iterm getMTerm] getIoType] eq "INPUT"} { set iterm } else continue
-    }]
+
+    # Find the read logic on whichever cell of the pair the revision chose
+    set loads {}
+    foreach {inst pin} [list $low L $high H] {
+        lappend loads {*}[lmap iterm [[[$inst findITerm $pin] getNet] getITerms] {
+            if {[[$iterm getMTerm] getIoType] eq "INPUT"} { set iterm } else continue
+        }]
+    }
     if {![llength $loads]} {
-        error "metal revision bit $bit: the low tie cell drives no read logic"
+        error "metal revision bit $bit: neither tie cell drives read logic"
     }
     lassign [[lindex $loads 0] getAvgXY] found load_x load_y
     set width [expr {[[$low getMaster] getWidth] + [[$high getMaster] getWidth]}]

@@ -64,6 +64,36 @@ def percentile(values, share):
     return ordered[min(len(ordered) - 1, math.ceil(share * len(ordered)) - 1)]
 
 
+def distances(components, sizes, units, centres):
+    """Print and return each standard cell's x, y and larger distance to its nearest group"""
+    far_x, far_y, far = [], [], []
+    worst_cell = None
+    for name, (master, _, x, y) in components.items():
+        if master.startswith("fakeram") or PHYSICAL.match(master) or SPARE.match(name):
+            continue
+        if master not in sizes:
+            unit_sizes.fail(f"{name}: no LEF outline of {master}")
+        if not centres:
+            break
+        width, height = sizes[master]
+        cell_x, cell_y = x / units + width / 2, y / units + height / 2
+        distance_x, distance_y = min(((abs(cell_x - gx), abs(cell_y - gy)) for gx, gy in centres),
+                                     key=lambda pair: max(pair))
+        far_x.append(distance_x)
+        far_y.append(distance_y)
+        far.append(max(distance_x, distance_y))
+        if worst_cell is None or far[-1] > worst_cell[0]:
+            worst_cell = (far[-1], name, cell_x, cell_y)
+    if far:
+        print(f"  {len(far)} standard cells, spares, macros, taps and fill aside, {len(centres)} groups")
+        print(f"  {'':24} {'x um':>8} {'y um':>8} {'larger':>8}")
+        print(f"  {'worst':24} {max(far_x):8.2f} {max(far_y):8.2f} {max(far):8.2f}")
+        print(f"  {'95th percentile':24} {percentile(far_x, 0.95):8.2f} {percentile(far_y, 0.95):8.2f} "
+              f"{percentile(far, 0.95):8.2f}")
+        print(f"  worst cell {worst_cell[1]} at ({worst_cell[2]:.2f} {worst_cell[3]:.2f})")
+    return far_x, far_y, far
+
+
 def setting(path, name):
     with open(path) as source:
         match = re.search(rf"^set {name} (\S+)$", source.read(), re.M)
@@ -144,11 +174,22 @@ def main():
         for inst, pin in pins:
             if SPARE.match(inst):
                 spare_pins[inst].add((pin, net))
+    used = {}
     for key, cells in sorted(groups.items()):
         group = "spare_%d_%d" % key
         tie = f"{group}_low"
         for kind, name in cells.items():
             master = components[name][0]
+
+            # Take a cell whose output drives a net, or one of whose inputs left the tie, as used
+            if kind != "tielo":
+                connections = {pin: sorted(net for wanted, net in spare_pins[name] if wanted == pin)
+                               for pin, direction in directions[master].items() if pin not in ("VDD", "VSS")}
+                if any((directions[master][pin] == "OUTPUT" and nets_on)
+                       or (directions[master][pin] == "INPUT" and nets_on != [tie])
+                       for pin, nets_on in connections.items()):
+                    used[name] = (group, master, connections)
+                    continue
             for pin, direction in directions[master].items():
                 if pin in ("VDD", "VSS"):
                     continue
@@ -166,6 +207,22 @@ def main():
         if match and tuple(int(value) for value in match.group(1).split("_")[1:]) not in groups:
             failures.append(f"net {net} has no group")
 
+    # Spares used by a change, and what each of their groups has left
+    whole = set(groups)
+    if used:
+        print("\nspare cells used")
+        for name, (group, master, connections) in sorted(used.items()):
+            pins = " ".join(f"{pin}={','.join(on) or '-'}" for pin, on in sorted(connections.items()))
+            print(f"  {name:18} {group:10} {master:22} {pins}")
+            whole.discard(tuple(int(value) for value in group.split("_")[1:]))
+        print("\nspare cells left in the groups used")
+        for key in sorted(set(groups) - whole):
+            left = collections.Counter(components[name][0].split("_")[0] for kind, name in groups[key].items()
+                                       if name not in used and kind != "tielo")
+            print(f"  spare_%d_%d  {' '.join(f'{master} {count}' for master, count in sorted(left.items()))}" % key)
+    print(f"\nspare groups: {len(groups)}, {len(whole)} whole, {len(groups) - len(whole)} with cells used, "
+          f"{len(used)} cells used")
+
     # Cells by master, their area and each group's centre
     print("\nspare cells by master")
     area = 0.0
@@ -176,7 +233,8 @@ def main():
     count = sum(masters.values())
     print(f"  {'total':24} {count:5d}  {area:8.2f} um2 in {len(groups)} groups")
     centres = []
-    for cells in groups.values():
+    whole_centres = []
+    for key, cells in groups.items():
         boxes = []
         for name in cells.values():
             master, _, x, y = components[name]
@@ -184,35 +242,16 @@ def main():
             boxes.append((x / units, y / units, x / units + width, y / units + height))
         centres.append(((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
                         (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2))
+        if key in whole:
+            whole_centres.append(centres[-1])
 
     # Distance from every standard cell to its nearest group, by the larger of the x and y distances
     print("\nmeasuring the distance from every standard cell to its nearest group", flush=True)
-    far_x, far_y, far = [], [], []
-    worst_cell = None
-    for name, (master, _, x, y) in components.items():
-        if master.startswith("fakeram") or PHYSICAL.match(master) or SPARE.match(name):
-            continue
-        if master not in sizes:
-            unit_sizes.fail(f"{name}: no LEF outline of {master}")
-        if not centres:
-            break
-        width, height = sizes[master]
-        cell_x, cell_y = x / units + width / 2, y / units + height / 2
-        distance_x, distance_y = min(((abs(cell_x - gx), abs(cell_y - gy)) for gx, gy in centres),
-                                     key=lambda pair: max(pair))
-        far_x.append(distance_x)
-        far_y.append(distance_y)
-        far.append(max(distance_x, distance_y))
-        if worst_cell is None or far[-1] > worst_cell[0]:
-            worst_cell = (far[-1], name, cell_x, cell_y)
+    far_x, far_y, far = distances(components, sizes, units, centres)
+    if used:
+        print(f"\nmeasuring the distance from every standard cell to its nearest whole group", flush=True)
+        distances(components, sizes, units, whole_centres)
     if far:
-        print(f"  {len(far)} standard cells, spares, macros, taps and fill aside")
-        print(f"  {'':24} {'x um':>8} {'y um':>8} {'larger':>8}")
-        print(f"  {'worst':24} {max(far_x):8.2f} {max(far_y):8.2f} {max(far):8.2f}")
-        print(f"  {'95th percentile':24} {percentile(far_x, 0.95):8.2f} {percentile(far_y, 0.95):8.2f} "
-              f"{percentile(far, 0.95):8.2f}")
-        print(f"  worst cell {worst_cell[1]} at ({worst_cell[2]:.2f} {worst_cell[3]:.2f})")
-
         # Hold 95% of the cells within half the pitch of a group, and every cell within a quarter
         # more, since a group moved out of a keep-out leaves a wider gap beside it
         if percentile(far, 0.95) > bound:
@@ -223,6 +262,7 @@ def main():
     # Metal revision tie cells: both of each pair present, side by side, the low one beside its load
     print("\nmetal revision tie cells")
     pairs = collections.defaultdict(dict)
+    chosen = {}
     for name, (master, _, x, y) in components.items():
         match = REVISION.match(name)
         if match:
@@ -239,15 +279,23 @@ def main():
         beside = low_y == high_y and abs(high_x - low_x) == round(width * units)
         if not beside:
             failures.append(f"revision bit {bit}: the tie cells are not side by side")
-        net = next((net for net, pins in nets.items() if (f"u_regs.gen_revision[{bit}].u_low", "L") in pins), None)
-        loads = [inst for inst, pin in nets.get(net, []) if inst in components and not REVISION.match(inst)]
-        reach = min((math.hypot((components[inst][2] - low_x) / units, (components[inst][3] - low_y) / units)
-                     for inst in loads), default=None)
-        if reach is None:
-            failures.append(f"revision bit {bit}: the low tie cell drives nothing in the DEF")
+        reaches = {}
+        for side, pin, (_, x, y) in (("low", "L", pair["low"]), ("high", "H", pair["high"])):
+            net = next((net for net, pins in nets.items() if (f"u_regs.gen_revision[{bit}].u_{side}", pin) in pins), None)
+            loads = [inst for inst, _ in nets.get(net, []) if inst in components and not REVISION.match(inst)]
+            if loads:
+                reaches[side] = min(math.hypot((components[inst][2] - x) / units, (components[inst][3] - y) / units)
+                                    for inst in loads)
+        if len(reaches) != 1:
+            failures.append(f"revision bit {bit}: {len(reaches)} of its tie cells drive read logic in the DEF, expected 1")
+        side, reach = next(iter(reaches.items()), (None, None))
+        chosen[bit] = side
         print(f"  bit {bit}: low at ({low_x / units:.3f} {low_y / units:.3f}), "
               f"{'beside' if beside else 'apart from'} the high cell, "
-              + (f"{reach:.2f} um from its load" if reach is not None else "no load"))
+              + (f"the {side} cell {reach:.2f} um from its load" if side else "no load"))
+
+    if len(chosen) == 4 and None not in chosen.values():
+        print(f"  metal revision {sum(1 << bit for bit, side in chosen.items() if side == 'high')}")
 
     # The read logic in the netlist
     if arguments.netlist:
@@ -258,7 +306,7 @@ def main():
             if missing:
                 failures.append(f"netlist: {', '.join(missing)} missing")
                 continue
-            outputs = netlist.outputs[names[1]]
+            outputs = netlist.outputs[names[0] if chosen.get(bit) == "high" else names[1]]
             register = revision_reach(netlist, outputs[0]) if outputs else None
             if register is None:
                 failures.append(f"netlist: revision bit {bit} reaches no register of the register file")
