@@ -152,8 +152,16 @@ Thresholds
 There are sixteen thresholds, one for each stage, lane and antenna. A write from the ring and an
 update from the DPD link both set a threshold register. A DPD update in the port register in
 cycle t writes the register at edge t + 1, so it is in force from cycle t + 1 on. A ring write
-in force from cycle w is performed by the register file at edge w. When both reach one
-threshold at the same edge, the DPD update is kept.
+in force from cycle w is performed by the register file at edge w.
+
+A DPD update whose value is 0 writes nothing, and the threshold keeps its value. A threshold of
+0 makes every local maximum a peak whose error is the whole sample, so the stage would cancel the
+antenna's signal rather than its peaks, and a DPD whose link has failed can send that value.
+Releases 1.0 to 1.2 wrote every DPD update, 0 included. A ring write of 0 is taken, so you can
+still set a threshold to 0 over the ring.
+
+When a ring write and a DPD update reach one threshold at the same edge, a DPD update of any
+value other than 0 is kept. A DPD update of 0 writes nothing, so the ring write is kept.
 
 Pulses
 ------
@@ -319,9 +327,9 @@ the order of colliding requests are in the interface document.
 
 Bits 7:4 of ID are the metal revision. Each bit is read from its own pair of tie cells beside the
 register file, one high and one low, and both cells stay in every release. The RTL parameter
-``METAL_REVISION`` names the value, 0 in release 1.2. A fix made in metal alone raises it by
-moving the read logic's connection from the low cell to the high cell of a bit, and the RTL
-follows with the new value, so that equivalence holds for the fixed layout.
+``METAL_REVISION`` names the value, 0 in releases 1.0 to 1.2 and 1 from release 1.3. A fix made
+in metal alone raises it by moving the read logic's connection from the low cell to the high cell
+of a bit, and the RTL follows with the new value, so that equivalence holds for the fixed layout.
 
 Clocks, resets and modes
 ------------------------
@@ -462,6 +470,10 @@ RTL freeze
 ----------
 
 The RTL of commit 8b2b4b3 is frozen. A later change to rtl/ needs a reason from a report, a
-review or a failing test, and CI runs coverage from then on. Release 1.2 changed only the ID read, whose bits 7:4 now
-come from the metal revision's tie cells (commit d5a73c1), so that a later fix can be made in
-metal alone.
+review or a failing test, and CI runs coverage from then on. Release 1.2 changed only the ID
+read, whose bits 7:4 now come from the metal revision's tie cells (commit d5a73c1), so that a
+later fix can be made in metal alone. Release 1.3 changed only the threshold write, which ignores
+a DPD update of 0, and raised the metal revision to 1 (commit c0503f0). It makes that change in
+metal on the routed database of release 1.2, with spare cells for the zero detect on the
+threshold input registers' outputs and for the gating of the write. The threshold input
+registers and their port paths stay as release 1.2 placed and routed them.
