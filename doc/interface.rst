@@ -50,6 +50,11 @@ A cycle with ``dpd_thr_valid`` high writes ``dpd_thr_value`` (unsigned magnitude
 threshold that ``dpd_thr_sel = {stage - 1, lane, antenna[1:0]}`` selects, the same index as the
 register THRESHOLD. Updates during a core reset are ignored.
 
+An update whose ``dpd_thr_value`` is 0 writes nothing, and the threshold keeps its value, because
+a threshold of 0 would make the stage cancel the antenna's signal rather than its peaks (the
+specification, section Thresholds). A write of 0 to THRESHOLD over the ring is taken. Releases
+1.0 to 1.2 wrote every update, 0 included.
+
 Symbol strobes
 ~~~~~~~~~~~~~~
 
@@ -129,7 +134,7 @@ L1 lane 1 stage 1, L2 lane 0 stage 2, L3 lane 1 stage 2).
 =============  =================  ======  ============  ========================================
 address        name               access  reset         fields
 =============  =================  ======  ============  ========================================
-0x000          ID                 RO      0x43465201    bits 31:8 block identifier, bits 7:4
+0x000          ID                 RO      0x43465211    bits 31:8 block identifier, bits 7:4
                                                         metal revision, bits 3:0 version
 0x001          COMMAND            WO      0             bit 0 LOAD (open a load), bit 1 COMMIT
 0x002          STATUS             RO      0             bit 0 load open, bit 1 builder busy,
@@ -162,9 +167,9 @@ address        name               access  reset         fields
                                                         only while a load is open
 =============  =================  ======  ============  ========================================
 
-The ID reads 0x43465201 in releases 1.0 to 1.2. Its metal revision (bits 7:4) is 0 there and
-rises with each fix that is made in metal alone, so a revision-1 part reads 0x43465211. WEIGHT
-reads 0 until the first commit.
+The ID reads 0x43465211 from release 1.3, whose metal revision (bits 7:4) is 1, and 0x43465201
+in releases 1.0 to 1.2. The metal revision rises with each fix that is made in metal alone.
+WEIGHT reads 0 until the first commit.
 
 Where requests meet
 -------------------
@@ -172,8 +177,11 @@ Where requests meet
 ======================================  =================================================
 requests                                outcome
 ======================================  =================================================
-ring write and DPD update of one        the DPD update is kept
-threshold at the same edge
+ring write and DPD update of one        the DPD update is kept, unless its value is 0. A
+threshold at the same edge              DPD update of 0 writes nothing, so the ring write
+                                        is kept
+ring write and DPD update of different  both are performed, except a DPD update of 0,
+thresholds at the same edge             which writes nothing
 ring access and the builder on the      the builder goes first; the ring access waits for a
 library SRAM                            cycle in which the builder does not read. While a
                                         generator is written the builder reads every cycle,
