@@ -7,7 +7,9 @@ and its supply grid on M8 and M9. You integrate it from the views that ``make vi
 folder gives the commit, the database and the size and sha256 of every view. The figures below
 come from the views of release 1.2 (commit 60c9529), which run signoff8 wrote and run rebuild12
 wrote again equal, unless another run is named. Release 1.2 keeps the outline, pins, tracks,
-modes and budgets of release 1.1 and adds spare cells and a metal revision field.
+modes and budgets of release 1.1 and adds spare cells and a metal revision field. Release 1.3
+changes the threshold write in metal on the routed database of release 1.2 (section Threshold
+updates), so its outline, pins, tracks and abstract are those of release 1.2.
 
 ==================================  ===========================================================
 view                                content
@@ -190,6 +192,17 @@ After a core reset the DUC must hold ``duc_valid`` low until at least 16 ``clk``
 ``rst_n`` rises, and must then start with antenna 0 (*irbis-cfr specification*, section Sample
 order).
 
+Threshold updates
+-----------------
+
+From release 1.3 a DPD update whose ``dpd_thr_value`` is 0 writes nothing, and the threshold keeps
+its value. A threshold of 0 would make its stage cancel the antenna's signal rather than its
+peaks, and a DPD whose link has failed can send that value. A ring write of the same threshold
+at the same edge is then kept, while a DPD update of any other value still wins over the ring
+write. Releases 1.0 to 1.2 took every update, 0 included. If your system needs a threshold of 0,
+write THRESHOLD over the ring, which still takes 0 (*irbis-cfr interface*, section Threshold
+updates).
+
 Scan
 ----
 
@@ -243,12 +256,13 @@ From release 1.2 the block carries 45 groups of spare cells, 585 cells and 68.9 
 grid of 38.04 by 33.80 um over the standard-cell area (runs/spares.rst). Each group holds two
 inverters, a buffer, NAND2, NOR2, AND2, OR2, XOR2, AOI21, OAI21 and two flip-flops, with all
 inputs on the group's own tie-low cell and all outputs open. They draw only leakage and add no
-arc to the timing views. A later fix of the block may use them in metal alone, and the views of
-such a fix keep the abstract, the pins and the outline of release 1.2.
+arc to the timing views. A fix of the block may use them in metal alone, and the views of such a
+fix keep the abstract, the pins and the outline of release 1.2. Release 1.3 uses spare cells for
+the zero detect of the threshold updates and the gating of the threshold write.
 
-Bits 7:4 of the ID register are the block's metal revision. It is 0 in releases 1.0 to 1.2, so ID
-reads 0x43465201, and each fix made in metal alone raises it, so that software can tell the parts
-apart (0x43465211 at revision 1).
+Bits 7:4 of the ID register are the block's metal revision, which each fix made in metal alone
+raises, so that software can tell the parts apart. ID reads 0x43465211 (revision 1) from release
+1.3 and 0x43465201 in releases 1.0 to 1.2.
 
 Estimates
 ---------
