@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements by working concrete cases through it. Each row
 gives the failing case, its severity, the fix that the specification now contains, and the
 bench run or flow run that covers it. R1 to R8 come from the first review of the plan, S1 to
-S6 from a second one.
+S6 from a second one. F1 is a fault of the function of releases 1.0 to 1.2, which release 1.3
+fixes in metal.
 
 .. list-table::
    :header-rows: 1
@@ -111,3 +112,14 @@ S6 from a second one.
      - The builder empties one generator at a time (it takes no new peak until its reads are
        done) and then writes it. A build takes at most 48 + 775 G cycles.
      - run ``stages_and_load`` (regular peaks during a rebuild)
+   * - F1
+     - A DPD update of 0 sets the threshold to 0. Every valid local maximum is then a peak whose
+       clipping error ``x (1 - T/abs(x))`` is the whole sample, so the stage cancels the
+       antenna's signal rather than its peaks. A DPD whose link has failed can send that value.
+     - high
+     - From release 1.3 a DPD update of 0 writes nothing and the threshold keeps its value. A
+       ring write of the same threshold at the same edge is kept, and a ring write of 0 is still
+       taken. The change is made in metal on release 1.2's layout through spare cells, and ID
+       reads 0x43465211.
+     - run ``zero_threshold`` (zero updates with peaks before and after, against a ring write
+       of the same and of another threshold, and followed at once by a non-zero update)
