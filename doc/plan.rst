@@ -457,6 +457,60 @@ of the supply on each rail, with each SRAM's power estimated at 2, 3 and 5 mW fo
 256x64 and 256x128 macros. In a hierarchy this 2% is shared between the levels, because their
 drops add.
 
+Abutted SRAMs
+~~~~~~~~~~~~~
+
+In each lane and stage the delay SRAM stands back to back with generator 0, and generator 1 with
+the ping capture, while the pong capture stands alone. The eight pairs share a vertical edge over
+the full macro height of 42 um with no gap, at x = 44.044 and 85.904 um in stage 1 and at 243.000
+and 284.796 um in stage 2. In the kit's macro views only obstructions meet at that edge:
+
+========  ==============================================  ==========================================
+layer     shapes of each macro at the shared edge         across the edge
+========  ==============================================  ==========================================
+M1 to M3  obstruction over the whole macro                the obstructions touch, with no gap and no
+                                                          overlap
+M4        obstruction over the whole macro, and VDD and   the obstructions touch. Each supply pin
+          VSS pins 0.096 um wide that end 0.048 um short  lies 0.048 um from the other macro's
+          of the edge                                     obstruction and 0.096 um from a pin of
+                                                          the same net at the same height
+M5 to M9  none                                            nothing
+========  ==============================================  ==========================================
+
+No signal pin comes near the shared edge, because the signal pins lie on the macro's pin edge,
+8.336 um (256x32) or 16.696 um (256x64) away, and no supply pin faces a pin of the other net.
+The views give no abutment rule, and their obstructions stand for layout that they do not show,
+so the floorplan holds only if the macro maker's rules allow the abutment. The router warns on
+every routed stage that the pins or obstructions of these pairs meet, and the DRC treats the
+SRAMs as black boxes and runs on a sample of windows, so no check of the block covers the shared
+edges.
+
+A metal-only release cannot move the SRAMs. If the maker's rules ask for a gap, the next release
+that changes every layer will open one between the macros of each pair. The kit asks for
+0.018 um of spacing on M1 to M3. On M4 it asks for 0.072 um next to a shape wider than 0.025 um,
+which both the supply pins and the obstructions are, because the kit spaces obstructions by their
+real width. Rounded up to whole sites, the gap is 0.108 um, two sites, which is also the grid on
+which the floorplan places the macros. If the maker asks for a halo instead, the flow's own
+macro halo (2.16 um) is a typical size.
+
+Each stage's row of SRAMs spans 142.260 um between the core edge or the east keep-out and the
+central column. Its five SRAMs take 66.880 um, and its three pin channels share the rest. The two
+gaps of a row come out of those channels, so the outline, the pins, the core and the utilization
+as counted above stay as they are, and the die need not grow. The rows cut around the macros
+lose the gap over 44.28 um of height at each pair:
+
+==========  ============  ==============  =================
+gap         pin channels  row area lost   placement density
+==========  ============  ==============  =================
+none        25.13 um                      57.56%
+0.108 um    25.06 um      38 um2          57.61%
+2.16 um     23.69 um      765 um2         58.63%
+==========  ============  ==============  =================
+
+The placement density is that of release 1.2's layout, 24,086.8 um2 of placed cells with taps and
+spares over 41,845.2 um2 of rows. The timing of the generators' paths in narrower channels has
+not been analysed.
+
 Timing budgets
 --------------
 
