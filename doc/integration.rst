@@ -264,6 +264,21 @@ Bits 7:4 of the ID register are the block's metal revision, which each fix made 
 raises, so that software can tell the parts apart. ID reads 0x43465211 (revision 1) from release
 1.3 and 0x43465201 in releases 1.0 to 1.2.
 
+Abutted SRAMs
+-------------
+
+Eight pairs of the block's SRAMs stand back to back with no gap between them (*irbis-cfr
+specification*, section Floorplan). In the kit's macro views only their obstructions on M1 to M4
+meet at the shared edge, and no pin reaches it. The views give no abutment rule, and the DRC sees
+the SRAMs as black boxes, so the macro maker's rules have to allow this abutment. Check them
+before you tape out a chip with the block.
+
+A metal-only release cannot move the SRAMs, so release 1.3 keeps them where release 1.2 placed
+them. If the maker's rules ask for a gap, the next release that changes every layer will open
+0.108 um between the macros of each pair, or 2.16 um if they ask for a halo of the flow's size.
+Either gap is taken from the logic channels beside the SRAMs and fits in the present outline, so
+the outline, the pins and the reserved tracks that you integrate stay as they are.
+
 Estimates
 ---------
 
