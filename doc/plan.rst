@@ -152,8 +152,16 @@ Thresholds
 There are sixteen thresholds, one for each stage, lane and antenna. A write from the ring and an
 update from the DPD link both set a threshold register. A DPD update in the port register in
 cycle t writes the register at edge t + 1, so it is in force from cycle t + 1 on. A ring write
-in force from cycle w is performed by the register file at edge w. When both reach one
-threshold at the same edge, the DPD update is kept.
+in force from cycle w is performed by the register file at edge w.
+
+A DPD update whose value is 0 writes nothing, and the threshold keeps its value. A threshold of
+0 makes every local maximum a peak whose error is the whole sample, so the stage would cancel the
+antenna's signal rather than its peaks, and a DPD whose link has failed can send that value.
+Releases 1.0 to 1.2 wrote every DPD update, 0 included. A ring write of 0 is taken, so you can
+still set a threshold to 0 over the ring.
+
+When a ring write and a DPD update reach one threshold at the same edge, a DPD update of any
+value other than 0 is kept. A DPD update of 0 writes nothing, so the ring write is kept.
 
 Pulses
 ------
@@ -319,9 +327,9 @@ the order of colliding requests are in the interface document.
 
 Bits 7:4 of ID are the metal revision. Each bit is read from its own pair of tie cells beside the
 register file, one high and one low, and both cells stay in every release. The RTL parameter
-``METAL_REVISION`` names the value, 0 in release 1.2. A fix made in metal alone raises it by
-moving the read logic's connection from the low cell to the high cell of a bit, and the RTL
-follows with the new value, so that equivalence holds for the fixed layout.
+``METAL_REVISION`` names the value, 0 in releases 1.0 to 1.2 and 1 from release 1.3. A fix made
+in metal alone raises it by moving the read logic's connection from the low cell to the high cell
+of a bit, and the RTL follows with the new value, so that equivalence holds for the fixed layout.
 
 Clocks, resets and modes
 ------------------------
@@ -449,6 +457,60 @@ of the supply on each rail, with each SRAM's power estimated at 2, 3 and 5 mW fo
 256x64 and 256x128 macros. In a hierarchy this 2% is shared between the levels, because their
 drops add.
 
+Abutted SRAMs
+~~~~~~~~~~~~~
+
+In each lane and stage the delay SRAM stands back to back with generator 0, and generator 1 with
+the ping capture, while the pong capture stands alone. The eight pairs share a vertical edge over
+the full macro height of 42 um with no gap, at x = 44.044 and 85.904 um in stage 1 and at 243.000
+and 284.796 um in stage 2. In the kit's macro views only obstructions meet at that edge:
+
+========  ==============================================  ==========================================
+layer     shapes of each macro at the shared edge         across the edge
+========  ==============================================  ==========================================
+M1 to M3  obstruction over the whole macro                the obstructions touch, with no gap and no
+                                                          overlap
+M4        obstruction over the whole macro, and VDD and   the obstructions touch. Each supply pin
+          VSS pins 0.096 um wide that end 0.048 um short  lies 0.048 um from the other macro's
+          of the edge                                     obstruction and 0.096 um from a pin of
+                                                          the same net at the same height
+M5 to M9  none                                            nothing
+========  ==============================================  ==========================================
+
+No signal pin comes near the shared edge, because the signal pins lie on the macro's pin edge,
+8.336 um (256x32) or 16.696 um (256x64) away, and no supply pin faces a pin of the other net.
+The views give no abutment rule, and their obstructions stand for layout that they do not show,
+so the floorplan holds only if the macro maker's rules allow the abutment. The router warns on
+every routed stage that the pins or obstructions of these pairs meet, and the DRC treats the
+SRAMs as black boxes and runs on a sample of windows, so no check of the block covers the shared
+edges.
+
+A metal-only release cannot move the SRAMs. If the maker's rules ask for a gap, the next release
+that changes every layer will open one between the macros of each pair. The kit asks for
+0.018 um of spacing on M1 to M3. On M4 it asks for 0.072 um next to a shape wider than 0.025 um,
+which both the supply pins and the obstructions are, because the kit spaces obstructions by their
+real width. Rounded up to whole sites, the gap is 0.108 um, two sites, which is also the grid on
+which the floorplan places the macros. If the maker asks for a halo instead, the flow's own
+macro halo (2.16 um) is a typical size.
+
+Each stage's row of SRAMs spans 142.260 um between the core edge or the east keep-out and the
+central column. Its five SRAMs take 66.880 um, and its three pin channels share the rest. The two
+gaps of a row come out of those channels, so the outline, the pins, the core and the utilization
+as counted above stay as they are, and the die need not grow. The rows cut around the macros
+lose the gap over 44.28 um of height at each pair:
+
+==========  ============  ==============  =================
+gap         pin channels  row area lost   placement density
+==========  ============  ==============  =================
+none        25.13 um                      57.56%
+0.108 um    25.06 um      38 um2          57.61%
+2.16 um     23.69 um      765 um2         58.63%
+==========  ============  ==============  =================
+
+The placement density is that of release 1.2's layout, 24,086.8 um2 of placed cells with taps and
+spares over 41,845.2 um2 of rows. The timing of the generators' paths in narrower channels has
+not been analysed.
+
 Timing budgets
 --------------
 
@@ -462,6 +524,10 @@ RTL freeze
 ----------
 
 The RTL of commit 8b2b4b3 is frozen. A later change to rtl/ needs a reason from a report, a
-review or a failing test, and CI runs coverage from then on. Release 1.2 changed only the ID read, whose bits 7:4 now
-come from the metal revision's tie cells (commit d5a73c1), so that a later fix can be made in
-metal alone.
+review or a failing test, and CI runs coverage from then on. Release 1.2 changed only the ID
+read, whose bits 7:4 now come from the metal revision's tie cells (commit d5a73c1), so that a
+later fix can be made in metal alone. Release 1.3 changed only the threshold write, which ignores
+a DPD update of 0, and raised the metal revision to 1 (commit c0503f0). It makes that change in
+metal on the routed database of release 1.2, with spare cells for the zero detect on the
+threshold input registers' outputs and for the gating of the write. The threshold input
+registers and their port paths stay as release 1.2 placed and routed them.
