@@ -10,14 +10,18 @@ ECO_CHANGES := $(ECO_CASE)/changes.txt
 ECO_PATCHES := $(sort $(wildcard $(ECO_CASE)/*.patch))
 ECO_STAGE_ENV = FLOW_RESULTS=$(ECO_DIR) FLOW_REPORTS=$(ECO_REPORTS)
 
-# Reconnect and reroute on the release's final database
+# Reconnect and reroute on the release's final database. Every other net is held while the
+# router runs, as FIXED wire or as a special net, and the stage fails if any of their wires
+# changed. ECO_HOLD=none routes without the hold, which lets that check be seen to fail.
+ECO_HOLD ?= fixed
+
 $(ECO_DIR)/6_1_metal_eco.inputs: $(ECO_FROM)/6_final.odb FORCE
-	$(call stamp_inputs,$< $(ECO_CHANGES) $(FLOW_COMMON) flow/metal_eco.tcl flow/clock_nets.tcl flow/extraction.tcl $(LAYOUT_HOOKS),$(PNR_VERSION))
+	$(call stamp_inputs,$< $(ECO_CHANGES) $(FLOW_COMMON) flow/metal_eco.tcl flow/wire_check.tcl flow/clock_nets.tcl flow/extraction.tcl $(LAYOUT_HOOKS),$(PNR_VERSION) hold=$(ECO_HOLD))
 
 $(ECO_DIR)/6_1_metal_eco.odb: $(ECO_DIR)/6_1_metal_eco.inputs
 	@mkdir -p $(ECO_REPORTS)
-	$(ECO_STAGE_ENV) ECO_FROM=$(ECO_FROM) ECO_CHANGES=$(ECO_CHANGES) $(PNR_RUN) flow/metal_eco.tcl 2>&1 | \
-	  tee $(ECO_REPORTS)/6_1_metal_eco.log
+	$(ECO_STAGE_ENV) ECO_FROM=$(ECO_FROM) ECO_CHANGES=$(ECO_CHANGES) ECO_HOLD=$(ECO_HOLD) \
+	  $(PNR_RUN) flow/metal_eco.tcl 2>&1 | tee $(ECO_REPORTS)/6_1_metal_eco.log
 
 # Finish as the flow does. The fill of the release is already in place, so none is added.
 $(ECO_DIR)/6_final.inputs: $(ECO_DIR)/6_1_metal_eco.odb FORCE

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/clock_nets.tcl
 source $flow_dir/extraction.tcl
+source $flow_dir/wire_check.tcl
 source [file join $flow_dir .. tools layout_hooks.tcl]
 set ::clock_tree_built 1
 set started [clock milliseconds]
@@ -37,8 +38,7 @@ if {![llength $changes]} {
 }
 puts "[llength $changes] changes in $change_file"
 
-# Record every cell's master, place and status, every net's pins, and every wire's length and
-# segment count
+# Record every cell's master, place and status, every net's pins, and every wire's shapes
 proc cell_places {block} {
     set places [dict create]
     foreach inst [$block getInsts] {
@@ -58,16 +58,6 @@ proc net_pins {block} {
     return $pins
 }
 
-proc wire_outlines {block} {
-    set outlines [dict create]
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set wire [$net getWire]
-        dict set outlines [$net getName] [expr {$wire eq "NULL" ? "none" : [list [$wire getLength] [$wire count]]}]
-    }
-    return $outlines
-}
-
 # Print net names as the netlist writes them
 proc names {list} {
     string map {\\ {}} [join $list { }]
@@ -75,7 +65,9 @@ proc names {list} {
 
 set places_before [cell_places $block]
 set pins_before [net_pins $block]
-set wires_before [wire_outlines $block]
+set wires_before [wire_table $block]
+set lengths_before [wire_lengths $block]
+set marks_before [wire_marks $block]
 
 # Apply the changes inside an incremental global route. A dont_touch mark on a spare cell or its
 # net would refuse the connection, so it is lifted for the change and set again after it.
@@ -161,9 +153,43 @@ foreach name $touched {
     puts "[names $name]: wire taken off, $pin_count pins left"
 }
 global_route -end_incremental
+
+# Hold every other net while the touched nets are routed. Whenever the detailed router has a net
+# to route, its patch clean-up also goes over the wires already in place, and on release 1.2 it
+# added a line-end patch on M5 to clknet_leaf_46_clk, 30 um from the change, the same with a
+# change anywhere else. Wire type FIXED stops that here and leaves the touched nets the routes
+# they take unheld. Holding them as special nets works too, but takes the new wire up to M4. The
+# types and marks are set back after the route.
+set hold [expr {[info exists ::env(ECO_HOLD)] ? $::env(ECO_HOLD) : "fixed"}]
+if {$hold ni {fixed special none}} {
+    error "ECO_HOLD must be fixed, special or none, not $hold"
+}
+set held {}
+if {$hold ne "none"} {
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getName] in $touched} continue
+        lappend held $net [$net getWireType]
+        if {$hold eq "fixed"} {
+            $net setWireType FIXED
+        } else {
+            $net setSpecial
+        }
+    }
+}
+puts "[expr {[llength $held] / 2}] nets held ($hold)"
+
 set route_started [clock milliseconds]
 detailed_route -output_drc $reports/6_1_metal_eco.drc.rpt -droute_end_iter 64 -verbose 1
 set route_seconds [expr {([clock milliseconds] - $route_started) / 1000.0}]
+foreach {net type} $held {
+    $net setWireType $type
+    if {$hold eq "special"} {
+        $net clearSpecial
+    }
+}
+if {[dict remove [wire_marks $block] {*}$touched] ne [dict remove $marks_before {*}$touched]} {
+    error "the wire types or special marks of the held nets did not come back as they were"
+}
 
 # Check that no cell was added, removed, moved, flipped or resized
 set places_after [cell_places $block]
@@ -185,14 +211,19 @@ if {[llength $cell_faults]} {
 }
 puts "[dict size $places_after] cells, none added, removed, moved or resized"
 
-# List the nets whose wires the router changed, touched or not
-set wires_after [wire_outlines $block]
-set rerouted {}
-dict for {name outline} $wires_after {
-    if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne $outline} {
-        lappend rerouted $name
-    }
-}
+# List the nets whose wire shapes changed, touched or not, and the layers that the changes are on
+set wires_after [wire_table $block]
+set rerouted [changed_wires $wires_before $wires_after]
+set others [lmap name $rerouted { if {$name in $touched} continue; set name }]
+set layers [changed_layers $block $wires_before $wires_after $rerouted]
+set lengths_after [wire_lengths $block]
+set other_lines [lmap name $others {
+    format "  %s: %.2f um on %s, now %.2f um on %s" [names $name] \
+        [expr {[dict exists $lengths_before $name] ? [dict get $lengths_before $name] : 0.0}] \
+        [join [wire_layers $wires_before $name] ,] \
+        [expr {[dict exists $lengths_after $name] ? [dict get $lengths_after $name] : 0.0}] \
+        [join [wire_layers $wires_after $name] ,]
+}]
 
 # Every touched net with two pins or more must have a wire, and every clock trunk must stay on
 # M5 to M7 away from its pins, since the router may take a neighbouring trunk down
@@ -222,6 +253,8 @@ foreach change $changes {
 }
 lappend lines "touched    [llength $touched] nets: [names $touched]" \
     "rerouted   [llength $rerouted] nets: [names [lrange $rerouted 0 49]]" \
+    "others     [llength $others] nets rerouted outside the change list, [expr {[llength $held] / 2}] held ($hold)" {*}$other_lines \
+    "layers     [llength $layers] changed: [join $layers { }]" \
     "cells      [dict size $places_after], none added, removed, moved or resized" \
     "unrouted   [llength $unrouted] [names $unrouted]" \
     "low trunks [llength $low_trunks] [names $low_trunks]" \
@@ -234,4 +267,7 @@ puts [join $lines \n]
 
 if {[llength $unrouted] || [llength $low_trunks] || $markers} {
     error "the rerouted layout is not clean, see $reports/6_1_metal_eco.rpt"
+}
+if {[llength $others]} {
+    error "the router changed the wires of [llength $others] nets outside the change list ([names [lrange $others 0 9]]), see $reports/6_1_metal_eco.rpt"
 }
