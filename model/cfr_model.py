@@ -26,7 +26,11 @@ WINDOW_WORDS = 256
 HISTORY = 1024
 NEVER = -(1 << 40)
 MAX_COUNT = 0xFFFF
-CHIP_ID = 0x43465201
+
+# ID: block identifier and version, with the metal revision in bits 7:4
+BLOCK_ID = 0x43465201
+METAL_REVISION = 1
+CHIP_ID = BLOCK_ID | (METAL_REVISION << 4)
 
 CoreWord = namedtuple(
     "CoreWord",
@@ -727,8 +731,11 @@ class CfrModel:
             return self.output
         self.in_reset = False
 
-        # Write the register file, keeping a DPD update over a ring write of its threshold
+        # Write the register file, keeping a DPD update over a ring write of its threshold. A DPD
+        # update of zero writes nothing, so a ring write of the same threshold goes through.
         port = self.threshold_port
+        if port is not None and port[1] == 0:
+            port = None
         dpd_index = port[0] if port is not None else None
         for address, data in self.pending_writes:
             self.apply_write(address, data, dpd_index)
