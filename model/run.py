@@ -2,7 +2,7 @@
 import math
 
 import arith
-from cfr_model import Ambiguous, CfrModel, CoreWord, ModelError
+from cfr_model import HISTORY, Ambiguous, CfrModel, CoreWord, ModelError, threshold_index
 
 CLOCKS_PER_RING = 10.0 / 0.678168
 
@@ -121,6 +121,7 @@ class Run:
         self.core_resets = []
         self.ring_resets = []
         self.core_low = []
+        self.unsettled = []
         self.notes = []
 
     # Time
@@ -145,6 +146,7 @@ class Run:
         while model.cycle < cycle:
             c = model.cycle + 1
             output = model.step(self.input_word(c))
+            self.check_unsettled(c)
             active = self.active
             if active is not None and active["start"] <= c < active["end"]:
                 index = c - active["start"]
@@ -227,26 +229,55 @@ class Run:
         self.ring_time = end
         return start
 
-    def check_in_segment_write(self, address, effect):
+    def check_in_segment_write(self, address, data, effect):
         active = self.active
         if active is None:
             return
         if not 0x010 <= address < 0x020:
             raise ModelError(f"{self.name}: write of {address:03x} during traffic")
         segment = active["segment"]
-        held = set()
+        index = address - 0x010
+
+        # Collect the DPD updates of this threshold that write, edge by edge
+        values = set()
         for edge in range(effect - WRITE_MARGIN, effect + WRITE_MARGIN + 1):
-            index = edge - 1 - active["start"]
-            if not 0 <= index < segment.cycles or segment.threshold[index] is None:
-                raise ModelError(f"{self.name}: threshold write during traffic without a held DPD update")
-            held.add(segment.threshold[index])
-        if held != {(address - 0x010, next(iter(held))[1])}:
-            raise ModelError(f"{self.name}: the DPD update held around a threshold write changes")
+            cycle = edge - 1 - active["start"]
+            update = segment.threshold[cycle] if 0 <= cycle < segment.cycles else None
+            values.add(update[1] if update is not None and update[0] == index and update[1] else None)
+
+        # A non-zero update held over the whole window overrides the write wherever it lands
+        if len(values) == 1 and None not in values:
+            return
+        if values != {None}:
+            raise ModelError(f"{self.name}: a DPD update of threshold {index} covers only part of "
+                             f"the window of a ring write")
+
+        # Otherwise the write lands at an edge known only to within the margin, so no sample may
+        # depend on it
+        if self.model.cycle >= effect - WRITE_MARGIN:
+            raise ModelError(f"{self.name}: the model is already inside the window of a threshold write")
+        old = self.model.registers.threshold[index]
+        self.unsettled.append((index, effect - WRITE_MARGIN, effect + WRITE_MARGIN, old, data & 0xFFFF))
+
+    def check_unsettled(self, c):
+        model = self.model
+        for index, first, last, old, new in self.unsettled:
+            if not first <= c <= last:
+                continue
+            if model.registers.threshold[index] not in (old, new):
+                raise ModelError(f"{self.name}: threshold {index} changes again in the window of a ring write")
+            limit = min(old, new) ** 2
+            for unit in model.units:
+                slot = c % HISTORY
+                if (unit.valid_at(c) and unit.power[slot] > limit
+                        and threshold_index(unit.stage, unit.lane, unit.antenna[slot]) == index):
+                    raise ModelError(f"{self.name}: a sample of cycle {c} exceeds threshold {index} "
+                                     f"while a ring write of it may land")
 
     def write(self, address, data):
         start = self.frame(WRITE_LENGTH)
         effect = math.ceil(self.clk_at(start + WRITE_ACCESS))
-        self.check_in_segment_write(address, effect)
+        self.check_in_segment_write(address, data, effect)
         self.advance_to(effect - 1)
         if self.model.in_reset:
             raise ModelError(f"{self.name}: write of {address:03x} reaches the core in reset")
