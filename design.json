@@ -49,7 +49,8 @@
                  "+test=ring_burst",
                  "+test=spacing",
                  "+test=stages_and_load",
-                 "+test=strobes"]
+                 "+test=strobes",
+                 "+test=zero_threshold"]
   },
   "spec": "doc/plan.rst",
   "model": "model/cfr_model.py",

@@ -887,5 +887,107 @@ def stages_and_load(generators):
     return run
 
 
+def changed(run, number, lane, antenna, n):
+    """True when sample n of an antenna leaves the block changed."""
+    segment, expect = run.segments[number]
+    cycle = 4 * n + antenna
+    sample = arith.unpack_sample((segment.data[cycle] >> (32 * lane)) & arith.MASK32)
+    output = arith.unpack_sample((expect[cycle + LATENCY][1] >> (32 * lane)) & arith.MASK32)
+    return sample != output
+
+
+def zero_threshold(generators):
+    """DPD threshold updates of zero, which write nothing, alone and against other writes.
+
+    A single zero update and a held one leave a threshold of stage 1 and one of stage 2 as they
+    were, so the peaks of their antennas are cut at the same level before and after, and the
+    samples between the peaks pass unchanged. A zero update held around a ring write of the same
+    threshold lets the ring write through, and so does one held on another threshold around a
+    ring write of a third: in both the written antenna's peaks of 14,000 pass before the write
+    lowers its threshold from 16,000 to 12,000 and are cut after it. A zero update followed in
+    the next cycle by 10,000 keeps 12,000 for the sample in the stage in that cycle, a local
+    maximum of 11,000 that is not cut, and later peaks of 11,000 are. A ring write of zero is
+    still taken.
+    """
+    run = Run("zero_threshold", generators)
+    rng = random.Random(1111)
+    carrier = Carrier(0, 30.0, 20.0, block=32, init=0x8000)
+    thresholds = stage_thresholds([12000, [12000, 16000, 14000, 16000]],
+                                  [20000, [20000, 20000, 10000, 20000]])
+    run.read(0x000)
+    configure(run, [carrier], thresholds)
+    load_and_commit(run, [carrier])
+
+    samples = 2000
+    lanes = lane_signals(rng, samples, [(carrier.mhz, 8.0, 1.0)], 2500, ramp=40)
+
+    # Add peaks 150 samples apart on the antennas whose thresholds change or must not
+    plan = [(0, 0, 100, 15000), (0, 2, 110, 15000), (1, 1, 130, 14000), (1, 2, 120, 13000),
+            (1, 3, 160, 14000)]
+    for lane, antenna, first, magnitude in plan:
+        for n in range(first, samples - 100, 150):
+            lanes[lane][antenna][n] = with_magnitude(lanes[lane][antenna][n], magnitude)
+    low_peaks = (1550, 1700, 1850)
+    for n in list(range(150, 1400, 150)) + list(low_peaks):
+        magnitude = 11000 if n in low_peaks else 13000
+        lanes[0][3][n] = with_magnitude(lanes[0][3][n], magnitude)
+
+    segment = Segment(4 * samples + TAIL)
+    segment.place(0, lanes)
+
+    # Zero updates alone: one cycle on L0 antenna 0, sixteen cycles on L3 antenna 2
+    segment.threshold_update(2001, threshold_index(1, 0, 0), 0)
+    segment.threshold_update(2600, threshold_index(2, 1, 2), 0, hold=16)
+
+    # Zero updates held around ring writes of the same threshold and of another one
+    same = threshold_index(1, 1, 1)
+    other = threshold_index(1, 1, 3)
+    segment.threshold_update(4000, same, 0, hold=700)
+    segment.threshold_update(5600, threshold_index(1, 0, 2), 0, hold=700)
+
+    # Zero then 10,000 on L0 antenna 3, in force from the cycle in which sample 1,700 of
+    # antenna 3 is in the stage 1 input register
+    follow = 4 * 1700 + 3 + 1
+    segment.threshold_update(follow, threshold_index(1, 0, 3), 0)
+    segment.threshold_update(follow + 1, threshold_index(1, 0, 3), 10000)
+
+    run.traffic(segment)
+    in_traffic_frame_at(run, 4250)
+    run.write(0x010 + same, 12000)
+    run.read(0x010 + same)
+    in_traffic_frame_at(run, 5800)
+    run.write(0x010 + other, 12000)
+    run.read(0x010 + other)
+    run.wait()
+    for index in range(16):
+        run.read(0x010 + index)
+    for unit in range(4):
+        run.read(0x050 + unit)
+
+    # Write a threshold of zero over the ring
+    run.write(0x01F, 0)
+    run.read(0x01F)
+    run.end()
+
+    # Check that each threshold in force shows at the output
+    require(all(changed(run, 0, 0, 0, n) for n in range(550, samples - 100, 150)), run,
+            "L0 antenna 0 cut after its zero update")
+    require(not any(changed(run, 0, 0, 0, n) for n in range(625, samples - 100, 150)), run,
+            "L0 antenna 0 unchanged between its peaks")
+    require(all(changed(run, 0, 1, 2, n) for n in range(720, samples - 100, 150)), run,
+            "lane 1 antenna 2 cut in stage 2 after its zero update")
+    for antenna, write_at in ((1, 4250), (3, 5800)):
+        peaks = range(plan[antenna + 1][2], samples - 100, 150)
+        require(not any(changed(run, 0, 1, antenna, n) for n in peaks if 4 * n < write_at), run,
+                f"lane 1 antenna {antenna} uncut before the ring write")
+        require(all(changed(run, 0, 1, antenna, n) for n in peaks if 4 * n > write_at + 400), run,
+                f"lane 1 antenna {antenna} cut after the ring write")
+    require(all(changed(run, 0, 0, 2, n) for n in range(1460, samples - 100, 150)), run,
+            "L0 antenna 2 cut after its held zero update")
+    require([changed(run, 0, 0, 3, n) for n in low_peaks] == [False, False, True], run,
+            "L0 antenna 3 cut at 11,000 only after the update that follows the zero one")
+    return run
+
+
 RUNS = [workload, reset_core, reset_ring, reset_both, ring_burst, strobes, gated_idle, budget,
-        spacing, stages_and_load]
+        spacing, stages_and_load, zero_threshold]
