@@ -914,7 +914,6 @@ def zero_threshold(generators):
     carrier = Carrier(0, 30.0, 20.0, block=32, init=0x8000)
     thresholds = stage_thresholds([12000, [12000, 16000, 14000, 16000]],
                                   [20000, [20000, 20000, 10000, 20000]])
-    run.read(0x000)
     configure(run, [carrier], thresholds)
     load_and_commit(run, [carrier])
 
