@@ -969,20 +969,22 @@ def zero_threshold(generators):
     run.end()
 
     # Check that each threshold in force shows at the output
-    require(all(changed(run, 0, 0, 0, n) for n in range(550, samples - 100, 150)), run,
-            "L0 antenna 0 cut after its zero update")
+    require(all(changed(run, 0, 0, 0, n) for n in range(100, samples - 100, 150)), run,
+            "L0 antenna 0 cut before and after its zero update")
     require(not any(changed(run, 0, 0, 0, n) for n in range(625, samples - 100, 150)), run,
             "L0 antenna 0 unchanged between its peaks")
-    require(all(changed(run, 0, 1, 2, n) for n in range(720, samples - 100, 150)), run,
-            "lane 1 antenna 2 cut in stage 2 after its zero update")
+    require(all(changed(run, 0, 1, 2, n) for n in range(120, samples - 100, 150)), run,
+            "lane 1 antenna 2 cut in stage 2 before and after its zero update")
     for antenna, write_at in ((1, 4250), (3, 5800)):
         peaks = range(plan[antenna + 1][2], samples - 100, 150)
         require(not any(changed(run, 0, 1, antenna, n) for n in peaks if 4 * n < write_at), run,
                 f"lane 1 antenna {antenna} uncut before the ring write")
         require(all(changed(run, 0, 1, antenna, n) for n in peaks if 4 * n > write_at + 400), run,
                 f"lane 1 antenna {antenna} cut after the ring write")
-    require(all(changed(run, 0, 0, 2, n) for n in range(1460, samples - 100, 150)), run,
-            "L0 antenna 2 cut after its held zero update")
+    require(all(changed(run, 0, 0, 2, n) for n in range(110, samples - 100, 150)), run,
+            "L0 antenna 2 cut before and after its held zero update")
+    require(all(changed(run, 0, 0, 3, n) for n in range(150, 1400, 150)), run,
+            "L0 antenna 3 cut at 13,000")
     require([changed(run, 0, 0, 3, n) for n in low_peaks] == [False, False, True], run,
             "L0 antenna 3 cut at 11,000 only after the update that follows the zero one")
     return run
