@@ -89,7 +89,7 @@ passed, and run `release3` passed the release bars on the same layout. signoff/p
 ## Closed and open
 
 Closed: the specification, interface and review table (doc/), the bit-exact reference model
-and ten vector runs (model/, tests/cases/), the full RTL (rtl/), the self-checking testbench and
+and eleven vector runs (model/, tests/cases/), the full RTL (rtl/), the self-checking testbench and
 the unit benches (tb/), constraints for both modes and the pin order (constraints/), synthesis
 with clock gating, floorplan, power grid, scan with chains ordered by clock leaf, placement,
 clock trees, routing, ECO and GDS (flow/, tools/), the rule, clock, floorplan and SLVT checks,
