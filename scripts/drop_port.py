@@ -51,13 +51,31 @@ if args.drop_cells:
     text, dropped = re.subn(pattern, "", text, flags=re.M)
     print(f"{dropped} cells without pins dropped", flush=True)
 
-# Drop instances by name, such as spare cells that no logic reads
+# Drop instances by name, such as spare cells that no logic reads. An instance whose output
+# reaches a kept instance stays, so that spare cells used by a metal change and their tie cells
+# are compared.
+OUTPUT_PINS = ("Y", "QN", "Q", "L", "H")
 if args.drop_instances:
-    pattern = rf"^\s*\w+\s+(?:{args.drop_instances})\s*\(.*?\);\s*\n"
-    text, dropped = re.subn(pattern, "", text, flags=re.M | re.S)
-    if not dropped:
+    pattern = re.compile(rf"^\s*\w+\s+(?:{args.drop_instances})\s*\(.*?\);\s*\n", re.M | re.S)
+    candidates = list(pattern.finditer(text))
+    if not candidates:
         sys.exit(f"{args.netlist}: no instance matches {args.drop_instances}")
-    print(f"{dropped} instances named {args.drop_instances} dropped", flush=True)
+    connection = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
+    outputs = [{net for pin, net in connection.findall(match.group(0)) if pin in OUTPUT_PINS and net}
+               for match in candidates]
+    dropped = set(range(len(candidates)))
+    while True:
+        kept_text = text
+        for index in sorted(dropped, reverse=True):
+            kept_text = kept_text[:candidates[index].start()] + kept_text[candidates[index].end():]
+        read = {net for pin, net in connection.findall(kept_text) if pin not in OUTPUT_PINS}
+        keep = {index for index in dropped if outputs[index] & read}
+        if not keep:
+            break
+        dropped -= keep
+    text = kept_text
+    print(f"{len(dropped)} instances named {args.drop_instances} dropped, "
+          f"{len(candidates) - len(dropped)} kept because logic reads them", flush=True)
 
 with open(args.output, "w") as target:
     target.write(text)

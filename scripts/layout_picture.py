@@ -23,6 +23,7 @@ SRAM_NAMES = (("gen_generator[", "generator "), ("u_delay", "delay"), ("u_sram_p
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)\w*_ASAP7_75t_\w+$")
 SPARE = re.compile(r"^(spare_\d+_\d+)_\w+$")
 SPARE_COLOUR = 0xffe000
+USED_COLOUR = 0x00e8ff
 SPARE_MARKER = 5000
 COMPONENT = re.compile(r"^-\s+(\S+)\s+(\S+)\s.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)\s*;$")
 SWAPPED = ("E", "W", "FE", "FW")
@@ -95,8 +96,19 @@ def main():
     # Find each cell's unit from the netlist. Spare cells belong to no unit and are drawn apart.
     directions, sizes = unit_sizes.read_views(platform)
     netlist = unit_sizes.Netlist(netlist_path, directions)
+    used_groups = set()
     for name in [name for name in netlist.masters if SPARE.match(name)]:
+        if not name.endswith("_tielo") and any(netlist.outputs.get(name, [])):
+            used_groups.add(SPARE.match(name).group(1))
         del netlist.masters[name]
+
+    # Let the nets that used spares drive count as inputs, so that the units around them are found
+    for net, loads in netlist.loads.items():
+        netlist.loads[net] = [load for load in loads if not SPARE.match(load)]
+    for net, (driver, _) in list(netlist.drivers.items()):
+        if SPARE.match(driver):
+            del netlist.drivers[net]
+            netlist.ports[net] = "input"
     units, _, _ = unit_sizes.assign(netlist)
 
     # Read the placement
@@ -114,6 +126,7 @@ def main():
     frame_layer = layout.layer(100, 0)
     text_layer = layout.layer(101, 0)
     spare_layer = layout.layer(102, 0)
+    used_layer = layout.layer(103, 0)
     counts = collections.Counter()
     spare_boxes = collections.defaultdict(pya.Box)
 
@@ -154,9 +167,10 @@ def main():
 
     # Mark each spare group with a square on its centre
     half = SPARE_MARKER // 2
-    for box in spare_boxes.values():
+    for group, box in spare_boxes.items():
         centre = box.center()
-        cell.shapes(spare_layer).insert(pya.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
+        layer = used_layer if group in used_groups else spare_layer
+        cell.shapes(layer).insert(pya.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
 
     # Add the legend below the die
     margin = 3000
@@ -172,7 +186,13 @@ def main():
     if spare_boxes:
         legend_y -= 7000
         cell.shapes(spare_layer).insert(pya.Box(left, legend_y - 2000, left + 4000, legend_y + 2000))
-        add_text(cell, text_layer, f"spare cell group ({len(spare_boxes)})", left + 6000, legend_y, 3200, centre=False)
+        x = left + 6000 + add_text(cell, text_layer, f"spare cell group ({len(spare_boxes) - len(used_groups)})",
+                                   left + 6000, legend_y, 3200, centre=False)
+        if used_groups:
+            x += 14000
+            cell.shapes(used_layer).insert(pya.Box(x, legend_y - 2000, x + 4000, legend_y + 2000))
+            add_text(cell, text_layer, f"group with spares used ({len(used_groups)})", x + 6000, legend_y, 3200,
+                     centre=False)
     legend_bottom = legend_y - 2000 - margin
 
     # Colour the layers
@@ -197,13 +217,14 @@ def main():
         node.dither_pattern = 1 if source.startswith("100") else 0
         node.width = width
         view.insert_layer(view.end_layers(), node)
-    node = pya.LayerPropertiesNode()
-    node.source = "102/0@1"
-    node.fill_color = SPARE_COLOUR
-    node.frame_color = 0x101010
-    node.dither_pattern = 0
-    node.width = 1
-    view.insert_layer(view.end_layers(), node)
+    for source, fill in (("102/0@1", SPARE_COLOUR), ("103/0@1", USED_COLOUR)):
+        node = pya.LayerPropertiesNode()
+        node.source = source
+        node.fill_color = fill
+        node.frame_color = 0x101010
+        node.dither_pattern = 0
+        node.width = 1
+        view.insert_layer(view.end_layers(), node)
 
     # Save the die and legend
     view.set_config("background-color", "#101010")
@@ -215,7 +236,7 @@ def main():
     view.save_image(arguments.picture, arguments.width, height)
     for prefix, title, _ in GROUPS:
         print(f"  {title:16} {counts[prefix]:8,d} cells")
-    print(f"  {'spare groups':16} {len(spare_boxes):8,d}")
+    print(f"  {'spare groups':16} {len(spare_boxes):8,d}, {len(used_groups)} with cells used")
     print(f"wrote {arguments.picture} ({arguments.width} x {height})")
 
 
