@@ -20,6 +20,11 @@ export FLOW_SDC := constraints/$(DESIGN).func.sdc
 export FLOW_RESULTS := $(FLOW_DIR)
 export FLOW_REPORTS := $(FLOW_DIR)/reports
 
+# Layout that the project's checks, the hand-off views and the sign-off read. Release 1.3 is a
+# metal-only change on release 1.2's routed database, so sign-off points it at the change's folder.
+LAYOUT_DIR ?= $(FLOW_DIR)
+LAYOUT_REPORTS = $(LAYOUT_DIR)/reports
+
 include tools/tools.mk
 include tools/bench.mk
 
@@ -96,27 +101,35 @@ place: $(FLOW_REPORTS)/3_place.rpt
 
 CHECK_LAYOUT ?= $(FLOW_DIR)/3_place.odb
 check-floorplan: $(if $(filter $(FLOW_DIR)/3_place.odb,$(CHECK_LAYOUT)),$(FLOW_DIR)/3_place.odb)
+	@mkdir -p $(FLOW_REPORTS)
 	CHECK_LAYOUT=$(CHECK_LAYOUT) $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_REPORTS)/check_floorplan.log
 
 # Project checks on the final layout
 PYTHON_EXE ?= python3
 
-slvt-share: $(FLOW_DIR)/6_final.v
-	python3 scripts/slvt_share.py $< 2>&1 | tee $(FLOW_REPORTS)/slvt_share.rpt
+slvt-share: $(LAYOUT_DIR)/6_final.v
+	python3 scripts/slvt_share.py $< 2>&1 | tee $(LAYOUT_REPORTS)/slvt_share.rpt
 
-layout-picture: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v
-	$(PYTHON_EXE) scripts/layout_picture.py $< $(FLOW_REPORTS)/$(DESIGN)_layout.png --netlist $(FLOW_DIR)/6_final.v
+layout-picture: $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v
+	$(PYTHON_EXE) scripts/layout_picture.py $< $(LAYOUT_REPORTS)/$(DESIGN)_layout.png --netlist $(LAYOUT_DIR)/6_final.v
 
 # Cells per unit of the synthesized netlist
 unit-sizes: $(SYNTH_NETLIST)
 	python3 scripts/unit_sizes.py $< 2>&1 | tee $(SYNTH_DIR)/$(DESIGN).units.rpt
 
-# Sign-off: the layout from committed files, the project's own checks, then the sign-off command.
+# Sign-off of release 1.3: release 1.2 rebuilt from its commit, the metal-only change on its routed
+# database, the project's own checks on the changed layout, then the sign-off command.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, and --release applies the release bars.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
+SIGNOFF_BASE := 1.2
+SIGNOFF_CHECKS = views slvt-share layout-picture spare-report bench unit-tests scan-shift reset-check equiv-final
 
-signoff: back-end check-floorplan views slvt-share layout-picture bench unit-tests scan-shift reset-check equiv-final
+signoff:
+	$(MAKE) release-build RELEASE=$(SIGNOFF_BASE) RELEASE_TARGETS=final THREADS=$(THREADS)
+	$(MAKE) metal-eco synth THREADS=$(THREADS)
+	$(MAKE) check-floorplan CHECK_LAYOUT=$(ECO_FROM)/3_place.odb THREADS=$(THREADS)
+	$(MAKE) $(SIGNOFF_CHECKS) LAYOUT_DIR=$(ECO_DIR) THREADS=$(THREADS)
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 FORCE:

@@ -20,7 +20,13 @@ early-check: $(FLOW_DIR)/3_place.odb
 flow-gate: back-end
 	python3 scripts/flow_gate.py $(FLOW_REPORTS) signoff/pending
 
-test: model-check unit-tests function-check back-end check-floorplan flow-gate early-check views equiv-synth equiv-final scan-shift reset-check
+# Release 1.2 rebuilt from its commit, the metal-only change of release 1.3 on its routed
+# database, and the rule report of the result
+metal-eco-check:
+	$(MAKE) release-build RELEASE=$(SIGNOFF_BASE) RELEASE_TARGETS=final
+	$(MAKE) metal-eco
+
+test: model-check unit-tests function-check back-end check-floorplan flow-gate early-check views equiv-synth equiv-final scan-shift reset-check metal-eco-check
 	@echo "ci: every step passed"
 
-.PHONY: model-check function-check early-check flow-gate test
+.PHONY: model-check function-check early-check flow-gate metal-eco-check test

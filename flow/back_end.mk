@@ -58,8 +58,8 @@ clock-report: $(if $(filter $(FLOW_DIR)/6_final.odb,$(CLOCK_LAYOUT)),$(FLOW_DIR)
 	FLOW_CORNERS="slow typical fast" CHECK_LAYOUT=$(CLOCK_LAYOUT) $(PNR_RUN) scripts/clock_report.tcl 2>&1 | tee $(FLOW_REPORTS)/clock_report.log
 
 # Spare cells by type, their distance from every standard cell, and the metal revision tie cells
-spare-report: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v
-	python3 scripts/spare_report.py $< --netlist $(FLOW_DIR)/6_final.v 2>&1 | tee $(FLOW_REPORTS)/spare_report.txt
+spare-report: $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v
+	python3 scripts/spare_report.py $< --netlist $(LAYOUT_DIR)/6_final.v 2>&1 | tee $(LAYOUT_REPORTS)/spare_report.txt
 
 # Faulty copies of the final DEF, one without group spare_4_2 in the middle of the die and one
 # without any spare cell. The target passes only when the report fails on both.

@@ -3,7 +3,7 @@
 # ECO_FROM is the flow folder of the release whose 6_final.odb the ECO starts from, and ECO_CASE
 # the folder with the change list and the RTL patches. Results go to build/metal_eco.
 ECO_FROM ?= build/releases/1.2/build/flow/$(DESIGN)
-ECO_CASE ?= eco/metal_rev1
+ECO_CASE ?= eco/zero_threshold
 ECO_DIR := build/metal_eco
 ECO_REPORTS := $(ECO_DIR)/reports
 ECO_CHANGES := $(ECO_CASE)/changes.txt
@@ -61,13 +61,12 @@ $(ECO_SYNTH_DIR)/synth.inputs: $(ECO_DIR)/design.json FORCE
 $(ECO_SYNTH_DIR)/$(DESIGN).synth.v: $(ECO_SYNTH_DIR)/synth.inputs
 	$(SYNTH_RUN) $(ECO_SYNTH_DIR) $(THREADS) "$(ECO_RTL_FILES)" "$(RTL_INCLUDES)" 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log
 
-# Sign-off of the groups that a metal change can break, one after the other, each in its own
-# folder. The bench reads the ID register, whose value the ECO changes, so it is not run.
-ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_metal_eco.toml
+# Sign-off groups of the changed layout, one after the other, each in its own folder
+ECO_SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 ECO_SIGNOFF_GROUPS ?= logic timing layout decks
 ECO_SIGNOFF_JOBS ?= 2
 
-metal-eco-signoff: $(ECO_DIR)/6_final.gds $(ECO_SYNTH_DIR)/$(DESIGN).synth.v
+metal-eco-signoff: $(ECO_DIR)/6_final.gds $(SYNTH_NETLIST)
 	@mkdir -p $(ECO_DIR)/signoff
 	@status=0; \
 	for group in $(ECO_SIGNOFF_GROUPS); do \

@@ -4,7 +4,7 @@ VIEWS_DIR := build/views
 VIEWS_WORK := build/views_work
 VIEW_CORNERS := slow typical fast
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-VIEWS_ENV = VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK)
+VIEWS_ENV = VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) FLOW_RESULTS=$(LAYOUT_DIR) FLOW_REPORTS=$(LAYOUT_REPORTS)
 
 # Shell function that runs one step and adds its time to the step list
 VIEW_STEP = step() { \
@@ -16,16 +16,19 @@ VIEW_STEP = step() { \
 	}
 
 # Every view from the routed database into one folder, emptied first so that no older view stays
-views: $(FLOW_DIR)/6_final.gds rule-report
+# The rule report of the layout: the metal change's own, or that of the flow
+LAYOUT_RULES = $(if $(filter $(ECO_DIR),$(LAYOUT_DIR)),metal-eco-rules,rule-report)
+
+views: $(LAYOUT_DIR)/6_final.gds $(LAYOUT_RULES)
 	rm -rf $(VIEWS_DIR) $(VIEWS_WORK)
 	mkdir -p $(VIEWS_DIR)/gds $(VIEWS_DIR)/reports $(VIEWS_DIR)/sdc $(VIEWS_WORK)
-	@$(VIEW_STEP); step "GDS" "cp $(FLOW_DIR)/6_final.gds $(VIEWS_DIR)/gds/$(DESIGN).gds"
+	@$(VIEW_STEP); step "GDS" "cp $(LAYOUT_DIR)/6_final.gds $(VIEWS_DIR)/gds/$(DESIGN).gds"
 	@$(VIEW_STEP); step "netlists, SPEF, abstract, pins" \
 	  "FLOW_CORNERS=typical $(VIEWS_ENV) $(PNR_RUN) flow/views_layout.tcl > $(VIEWS_WORK)/layout.log 2>&1"
 	@$(VIEW_STEP); step "abstract" "python3 scripts/abstract_lef.py $(VIEWS_WORK)/occupied.lef \
-	  $(FLOW_DIR)/6_final.def $(TECH_LEF) flow/settings.tcl $(VIEWS_DIR)/lef/$(DESIGN).lef"
+	  $(LAYOUT_DIR)/6_final.def $(TECH_LEF) flow/settings.tcl $(VIEWS_DIR)/lef/$(DESIGN).lef"
 	@$(VIEW_STEP); step "reserved track check" "python3 scripts/check_abstract.py $(VIEWS_DIR)/lef/$(DESIGN).lef \
-	  $(FLOW_DIR)/6_final.def $(TECH_LEF) flow/settings.tcl | tee $(VIEWS_DIR)/reports/track_check.txt"
+	  $(LAYOUT_DIR)/6_final.def $(TECH_LEF) flow/settings.tcl | tee $(VIEWS_DIR)/reports/track_check.txt"
 	@$(VIEW_STEP); step "model wrapper" "python3 scripts/timing_model_check.py wrapper \
 	  $(VIEWS_DIR)/netlist/$(DESIGN).v $(VIEWS_WORK)/model_wrapper.v"
 
@@ -35,12 +38,12 @@ views: $(FLOW_DIR)/6_final.gds rule-report
 	    $(PNR_RUN) flow/views_clock.tcl > $(VIEWS_WORK)/clock.$$corner.log 2>&1" || exit 1; \
 	  for mode in func shift; do \
 	    step "SDC $$mode $$corner" "python3 scripts/standalone_sdc.py constraints/$(DESIGN).$$mode.sdc \
-	      $(VIEWS_WORK)/clock.$$corner.txt $$corner $(FLOW_DIR)/6_final.odb \
+	      $(VIEWS_WORK)/clock.$$corner.txt $$corner $(LAYOUT_DIR)/6_final.odb \
 	      $(VIEWS_DIR)/sdc/$(DESIGN).$$mode.$$corner.sdc" || exit 1; \
 	  done; \
 	  for mode in func shift; do \
 	    step "model SDC $$mode $$corner" "python3 scripts/standalone_sdc.py constraints/$(DESIGN).$$mode.sdc \
-	      $(VIEWS_WORK)/clock.$$corner.txt $$corner $(FLOW_DIR)/6_final.odb \
+	      $(VIEWS_WORK)/clock.$$corner.txt $$corner $(LAYOUT_DIR)/6_final.odb \
 	      $(VIEWS_WORK)/$(DESIGN).$$mode.$$corner.model.sdc --no-driving-cell" || exit 1; \
 	    step "timing model $$mode $$corner" "FLOW_CORNERS=$$corner VIEW_CORNER=$$corner VIEW_MODE=$$mode \
 	      $(VIEWS_ENV) $(PNR_RUN) flow/views_model.tcl > $(VIEWS_WORK)/model.$$mode.$$corner.log 2>&1" || exit 1; \
@@ -60,18 +63,18 @@ views: $(FLOW_DIR)/6_final.gds rule-report
 	  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/clock.$(corner).txt) > $(VIEWS_DIR)/clock_insertion.txt"
 	@$(VIEW_STEP); step "scan chains" "python3 scripts/scan_table.py $(VIEWS_DIR)/netlist/$(DESIGN).v \
 	  $(VIEWS_DIR)/scan_chains.txt"
-	@$(VIEW_STEP); step "rule report" "cp $(FLOW_REPORTS)/rule_report.txt $(VIEWS_DIR)/reports/rule_report.txt"
+	@$(VIEW_STEP); step "rule report" "cp $(LAYOUT_REPORTS)/rule_report.txt $(VIEWS_DIR)/reports/rule_report.txt"
 	@$(VIEW_STEP); step "release compare" "$(RELEASE_COMPARE) $(RELEASE_REFERENCE) $(VIEWS_DIR) \
 	  | tee $(VIEWS_DIR)/reports/release_compare.txt"
-	@$(VIEW_STEP); step "manifest" "python3 scripts/views_manifest.py $(VIEWS_DIR) $(FLOW_DIR)/6_final.odb \
-	  $(FLOW_DIR)/6_final.inputs"
+	@$(VIEW_STEP); step "manifest" "python3 scripts/views_manifest.py $(VIEWS_DIR) $(LAYOUT_DIR)/6_final.odb \
+	  $(LAYOUT_DIR)/6_final.inputs"
 	@echo "views: every view written to $(VIEWS_DIR)"
 
 # Abstract, reserved tracks and pin table against those of an earlier release. Both abstracts are
 # checked on the tracks of this build's DEF. RELEASE_VIEWS may name another views folder.
 RELEASE_REFERENCE ?= tests/cases/views_1.0
 RELEASE_VIEWS ?= $(VIEWS_DIR)
-RELEASE_COMPARE = python3 scripts/compare_releases.py --def $(FLOW_DIR)/6_final.def --tech-lef $(TECH_LEF) \
+RELEASE_COMPARE = python3 scripts/compare_releases.py --def $(LAYOUT_DIR)/6_final.def --tech-lef $(TECH_LEF) \
 	--settings flow/settings.tcl
 
 release-compare:

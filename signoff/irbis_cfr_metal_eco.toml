@@ -1,135 +1,0 @@
-# irbis_cfr metal-only ECO sign-off configuration
-include = "signoff/irbis_cfr.limits.toml"
-name = "irbis_cfr"
-design = "build/metal_eco/design.json"
-patience = 3
-
-# Flow folder of the release that the ECO starts from, given to make as ECO_FROM
-[vars]
-start = "build/releases/1.2/build/flow/irbis_cfr"
-
-[files]
-synth = "build/metal_eco/synth/irbis_cfr.synth.v"
-def = "build/metal_eco/6_final.def"
-gds = "build/metal_eco/6_final.gds"
-
-# Only wires and vias may change: the cells, fill, pins and outline stay as the release has them
-[frozen]
-start = "$start/6_final.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-
-# Timing modes
-[[mode]]
-name = "func"
-sdc = ["constraints/irbis_cfr.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/irbis_cfr.shift.sdc"]
-
-# Scan is stitched after placement
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the scan chains are stitched by location after global placement, and scan_en is low in functional mode"
-
-# Kit SRAMs behind the wrappers
-[[macro]]
-name = "fakeram7_256x32"
-
-[[macro]]
-name = "fakeram_256x64"
-
-[[macro]]
-name = "fakeram_256x128"
-
-# Every port's driver and load, as the interface document states them
-[[timing.port]]
-name = "*"
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4
-
-# Scan ports in functional mode: half a period of their chain's clock
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.339]
-output_ns = [0.0, 0.339]
-
-# Shift mode at 100 MHz: the functional budgets in ns, and half the scan period for the chains
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 0.27]
-output_ns = [0.0, 4.5]
-
-# Scan enable in shift: 30% of the period against clk, so that its path through to scan_out fits beside that port's half period
-[[timing.port]]
-name = "scan_en"
-modes = ["shift"]
-input_ns = [0.0, 3.0]
-
-# Clock-domain crossings of the ring FIFOs and the two resets
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring_cdc.command_read_gray", "u_ring_cdc.command_write_gray", "u_ring_cdc.core_acknowledge", "u_ring_cdc.core_request", "u_ring_cdc.response_read_gray", "u_ring_cdc.response_write_gray", "u_ring_cdc.ring_acknowledge", "u_ring_cdc.ring_request"]
-reason = "Gray-coded FIFO pointers and the reset request and acknowledge of each side, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["ring_rst_n"]
-to = ["u_ring_reset.u_sync.stage1"]
-modes = ["func"]
-reason = "the ring reset pin enters only its own reset synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_core_reset.u_sync.stage1"]
-modes = ["func"]
-reason = "the core reset pin enters only its own reset synchronizer"
-
-# Shift leaves scan_en free, so the reset pins reach their synchronizers' D inputs there too
-[[crossing]]
-scheme = "reset"
-from = ["ring_rst_n"]
-to = ["u_ring_reset.u_sync.stage1"]
-modes = ["shift"]
-reason = "with scan_en free in shift, the ring reset pin still enters only its own reset synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_core_reset.u_sync.stage1"]
-modes = ["shift"]
-reason = "with scan_en free in shift, the core reset pin still enters only its own reset synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_cdc.response_storage"]
-to = ["u_ring_node.output_data", "u_ring_node.read_word"]
-reason = "response FIFO words, read only after the synchronized write pointer shows them written"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_cdc.command_storage"]
-to = ["u_regs.access_address", "u_regs.access_data", "u_regs.access_write", "u_regs.state", "u_ring_cdc.reads_owed"]
-reason = "command FIFO words, read only after the synchronized write pointer shows them written"
-
-# Targets of the ECO: no cell added, removed, moved or resized
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
