@@ -59,8 +59,8 @@ equiv-synth: $(SYNTH_DIR)/equivalence/job.yaml
 # Equivalence of the routed netlist, in two jobs. Both sides lose scan_out and scan_en is held
 # low, so the scan chains are not checked here. Fill and tap cells have no Liberty view and no
 # pins, and the netlist copy leaves them out.
-FINAL_NETLIST = $(FLOW_DIR)/6_final.v
-FINAL_EQUIV_DIR = $(realpath $(FLOW_DIR))/equivalence
+FINAL_NETLIST = $(LAYOUT_DIR)/6_final.v
+FINAL_EQUIV_DIR = $(realpath $(LAYOUT_DIR))/equivalence
 FINAL_EQUIV_BUDGET ?= 1200
 PAIRED_EQUIV_BUDGET ?= 300
 PHYSICAL_CELLS = FILLER\w*|TAPCELL\w*|DECAP\w*
@@ -69,20 +69,23 @@ EQUIV_LIBS = libs=$$(for lib in $(SLOW_LIBS) $(MACRO_LIBS); do printf "'%s', " $
 # The hints and the paired job's golden come from the synthesis of the same build, so the
 # floorplan stamp has to name that netlist. Stages of another synthesis leave even a sound
 # netlist without an answer at the budget.
-EQUIV_SAME_SYNTHESIS = sum=$$(sha256sum < $(SYNTH_NETLIST) | cut -d' ' -f1); \
+# A metal-only change keeps the synthesis of its release, so its netlist is compared with the
+# synthesis of the changed RTL and the check is not made.
+EQUIV_SAME_SYNTHESIS = $(if $(filter $(FLOW_DIR),$(LAYOUT_DIR)),sum=$$(sha256sum < $(SYNTH_NETLIST) | cut -d' ' -f1); \
   grep -q "^$$sum " $(FLOW_DIR)/2_1_floorplan.inputs || \
-  { echo "equiv-final: $(FLOW_DIR) was not laid out from $(SYNTH_NETLIST)"; exit 1; }
+  { echo "equiv-final: $(FLOW_DIR) was not laid out from $(SYNTH_NETLIST)"; exit 1; },\
+  echo "equiv-final: $(LAYOUT_DIR) is a metal-only change, compared with $(SYNTH_NETLIST)")
 
-$(FLOW_DIR)/equivalence/inputs/reference.v: $(RTL_FILES) design.json
+$(LAYOUT_DIR)/equivalence/inputs/reference.v: $(RTL_FILES) design.json
 	@mkdir -p $(@D)
 	$(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(SEQ_LIB) $(TIE_LIB) $(MACRO_LIBS)) --remove-port scan_out \
 	  -o $@ $(RTL_FILES)
 
-$(FLOW_DIR)/equivalence/inputs/synthesized.v: $(SYNTH_NETLIST) scripts/drop_port.py
+$(LAYOUT_DIR)/equivalence/inputs/synthesized.v: $(SYNTH_NETLIST) scripts/drop_port.py
 	@mkdir -p $(@D)
 	python3 scripts/drop_port.py $< $@ --port scan_out
 
-$(FLOW_DIR)/equivalence/inputs/netlist.v: $(FINAL_NETLIST) scripts/drop_port.py
+$(LAYOUT_DIR)/equivalence/inputs/netlist.v: $(FINAL_NETLIST) scripts/drop_port.py
 	@mkdir -p $(@D)
 	python3 scripts/drop_port.py $< $@ --port scan_out --drop-cells '$(PHYSICAL_CELLS)' --drop-instances 'spare_\w+'
 
@@ -90,7 +93,7 @@ $(FLOW_DIR)/equivalence/inputs/netlist.v: $(FINAL_NETLIST) scripts/drop_port.py
 # with its namesake in the synthesized netlist and compares them one by one. A fault that moves a
 # D pin then ends as a difference within seconds. The RTL cannot be the golden here, because it
 # holds registers that synthesis drops as unread and lacks the inferred clock gates.
-$(FLOW_DIR)/equivalence/paired.yaml: $(FLOW_DIR)/equivalence/inputs/synthesized.v $(FLOW_DIR)/equivalence/inputs/netlist.v FORCE
+$(LAYOUT_DIR)/equivalence/paired.yaml: $(LAYOUT_DIR)/equivalence/inputs/synthesized.v $(LAYOUT_DIR)/equivalence/inputs/netlist.v FORCE
 	@$(EQUIV_SAME_SYNTHESIS)
 	@$(EQUIV_LIBS); \
 	printf '%s\n' \
@@ -111,7 +114,7 @@ $(FLOW_DIR)/equivalence/paired.yaml: $(FLOW_DIR)/equivalence/inputs/synthesized.
 # The second job proves the routed netlist against the RTL with registers free, with the
 # synthesis stages as hints. Both jobs are written on every call, so that a budget or thread
 # count given to make takes effect.
-$(FLOW_DIR)/equivalence/job.yaml: $(FLOW_DIR)/equivalence/inputs/reference.v $(FLOW_DIR)/equivalence/inputs/netlist.v FORCE
+$(LAYOUT_DIR)/equivalence/job.yaml: $(LAYOUT_DIR)/equivalence/inputs/reference.v $(LAYOUT_DIR)/equivalence/inputs/netlist.v FORCE
 	@$(EQUIV_SAME_SYNTHESIS)
 	@$(EQUIV_LIBS); \
 	printf '%s\n' \
@@ -145,7 +148,7 @@ endef
 
 # Pass on exit 0 and an EQUIVALENT verdict from both jobs. A difference, a time-out or an
 # inconclusive search fails.
-equiv-final: $(FLOW_DIR)/equivalence/paired.yaml $(FLOW_DIR)/equivalence/job.yaml
+equiv-final: $(LAYOUT_DIR)/equivalence/paired.yaml $(LAYOUT_DIR)/equivalence/job.yaml
 	$(call EQUIV_FINAL_RUN,$(FINAL_EQUIV_DIR))
 	@for report in paired.json report.json; do \
 	  grep -q '"verdict":"EQUIVALENT"' $(FINAL_EQUIV_DIR)/$$report || \
@@ -156,13 +159,13 @@ equiv-final: $(FLOW_DIR)/equivalence/paired.yaml $(FLOW_DIR)/equivalence/job.yam
 
 # Fault test of the check: both jobs on a copy with one AND2 changed to OR2. The target passes
 # only when the paired job ends in a difference (exit 1).
-EQUIV_BAD_DIR = $(FLOW_DIR)/equivalence_bad
+EQUIV_BAD_DIR = $(LAYOUT_DIR)/equivalence_bad
 
-$(EQUIV_BAD_DIR)/job.yaml: $(FLOW_DIR)/equivalence/paired.yaml $(FLOW_DIR)/equivalence/job.yaml scripts/break_gate.py
+$(EQUIV_BAD_DIR)/job.yaml: $(LAYOUT_DIR)/equivalence/paired.yaml $(LAYOUT_DIR)/equivalence/job.yaml scripts/break_gate.py
 	@mkdir -p $(@D)/inputs
-	python3 scripts/break_gate.py $(FLOW_DIR)/equivalence/inputs/netlist.v $(@D)/inputs/netlist.v
-	cp $(addprefix $(FLOW_DIR)/equivalence/inputs/,reference.v reference.v.boxes synthesized.v) $(@D)/inputs/
-	cp $(FLOW_DIR)/equivalence/paired.yaml $(FLOW_DIR)/equivalence/job.yaml $(@D)/
+	python3 scripts/break_gate.py $(LAYOUT_DIR)/equivalence/inputs/netlist.v $(@D)/inputs/netlist.v
+	cp $(addprefix $(LAYOUT_DIR)/equivalence/inputs/,reference.v reference.v.boxes synthesized.v) $(@D)/inputs/
+	cp $(LAYOUT_DIR)/equivalence/paired.yaml $(LAYOUT_DIR)/equivalence/job.yaml $(@D)/
 
 equiv-final-bad: $(EQUIV_BAD_DIR)/job.yaml
 	@( $(call EQUIV_FINAL_RUN,$(realpath $(EQUIV_BAD_DIR))) ); status=$$?; \

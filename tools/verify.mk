@@ -3,7 +3,7 @@
 VERIFY_DIR ?= build/scansim
 VERIFY_THREADS ?= 4
 VERIFY_SEED ?= 1
-VERIFY_NETLIST = $(FLOW_DIR)/6_final.v
+VERIFY_NETLIST = $(LAYOUT_DIR)/6_final.v
 VERIFY_CELLS = $(VERIFY_DIR)/cells/asap7_cells.v
 VERIFY_MODELS = $(sort $(wildcard tb/models/*.sv))
 VERIFY_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
