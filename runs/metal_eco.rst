@@ -1,6 +1,56 @@
 Metal-only ECO to revision 1
 ============================
 
+metaleco5 to metaleco7: only the nets of the change list
+--------------------------------------------------------
+
+In metaleco3 and metaleco4 the router also rewired the clock leaf net ``clknet_leaf_46_clk``,
+which no change named. The cause is the detailed router's clean-up of metal patches, which runs
+over wires already in place whenever it has any net to route. On release 1.2 it adds one M5
+patch of 24 x 13 nm at the end of a segment of that net, just above its V5 cut, about 30 um from
+the change: the net's length goes from 56.69 to 56.70 um and its segments from 84 to 85. Scratch
+runs on the release's database, compared net by net in the DEF, showed:
+
+=====================================================================  ==========================================
+run                                                                    clknet_leaf_46_clk
+=====================================================================  ==========================================
+no change, incremental global route and detailed route                 whole DEF equal to the release's
+a far net's wire taken off and routed again, with or without the        patch added, the only other net changed
+incremental global route
+the real change with the trunks not held, or the antenna repair or      patch added
+the exact solver left out
+the clock net's non-default rule taken off                             patch added
+the clock net's wire type set to FIXED, or the net made special        no patch
+=====================================================================  ==========================================
+
+The release has no router marker there (the design rule check finds none), so the patch is not a
+repair of an earlier fault. Since then the stage sets every net outside the change list to wire
+type FIXED for the detailed route and restores its type after it (``ECO_HOLD=fixed``, the
+default). It compares the exact shapes of every signal and clock net before and after, layer,
+rectangles and vias, fails when a net outside the change list differs, and lists the metal and
+cut layers whose shapes changed, which are the masks that the change needs. Making the held nets
+special (``ECO_HOLD=special``) also holds them, but the router then takes the new wire up to M4.
+
+=========  ====================  ==========  ===========================  ==========================
+run        case                  hold        nets changed outside list    layers changed
+=========  ====================  ==========  ===========================  ==========================
+metaleco5  eco/metal_rev1        fixed       0 (154,560 held)             M1 V1 M2 V2 M3
+metaleco6  eco/metal_rev1_spare  fixed       0 (154,561 held)             M1 V1 M2 V2 M3
+metaleco7  eco/metal_rev1        none        1, the stage fails           M1 V1 M2 V2 M3 M5
+=========  ====================  ==========  ===========================  ==========================
+
+Each took under 30 s in the stage and 82 to 88 s with the finish, on 4 threads, and gave 0 router
+markers, no unrouted net and a passing rule report. For metal_rev1 the final DEF differs from
+the release's in the two touched nets only. metaleco7 shows the check failing on the unheld
+route::
+
+    others     1 nets rerouted outside the change list, 0 held (none)
+      clknet_leaf_46_clk: 56.69 um on M2,M3,M4,M5,M6,M7, now 56.70 um on M2,M3,M4,M5,M6,M7
+    Error: metal_eco.tcl, 273 the router changed the wires of 1 nets outside the change list (clknet_leaf_46_clk)
+
+A scratch copy with one net's wire moved by 1 nm, at the same length and segment count, failed
+the shape comparison too. The sign-off groups were not run on these three copies.
+
 metaleco3: release 1.2 at 60c9529
 ---------------------------------
 
