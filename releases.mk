@@ -4,9 +4,14 @@ RELEASE_COMMIT.1.0 := 5fea107c202cbf0efc9c1b0f491383425dc17fbf
 RELEASE_COMMIT.1.1 := a5ad7ab77339994045a1ba381a0591c12c0884b6
 RELEASE_COMMIT.1.2 := 60c95295cb4c51900497ec9259793260ddd5410e
 
+# Release 1.3 is release 1.2's commit plus the metal change eco/zero_threshold. Its own commit holds
+# the change list and the stage, and builds release 1.2 inside its work tree.
+RELEASE_TARGETS.1.3 := metal-release
+
 RELEASES = $(sort $(patsubst RELEASE_COMMIT.%,%,$(filter RELEASE_COMMIT.%,$(.VARIABLES))))
 RELEASE_DIR = build/releases/$(RELEASE)
 RELEASE_TARGETS ?= back-end views
+RELEASE_GOALS = $(or $(RELEASE_TARGETS.$(RELEASE)),$(RELEASE_TARGETS))
 
 # A release is built in a detached work tree of its commit, with its own Makefile and its own
 # build folder inside. A tree that is already there is reused only at the release commit and with
@@ -33,9 +38,9 @@ release-build:
 	else \
 	  mkdir -p $(dir $(RELEASE_DIR)) && git worktree add --detach $(RELEASE_DIR) $$commit || exit 1; \
 	fi; \
-	echo "release-build: release $(RELEASE) at $${commit:0:7}, make $(RELEASE_TARGETS) THREADS=$(THREADS)"; \
+	echo "release-build: release $(RELEASE) at $${commit:0:7}, make $(RELEASE_GOALS) THREADS=$(THREADS)"; \
 	start=$$(date +%s); \
-	$(MAKE) -C $(RELEASE_DIR) $(RELEASE_TARGETS) THREADS=$(THREADS) || exit 1; \
+	$(MAKE) -C $(RELEASE_DIR) $(RELEASE_GOALS) THREADS=$(THREADS) || exit 1; \
 	echo "release-build: release $(RELEASE) built in $$(( $$(date +%s) - start )) s, reports in $(RELEASE_DIR)/build/flow/$(DESIGN)/reports"
 
 # Remove a release's work tree with its build folder

@@ -76,8 +76,14 @@ metal-eco-signoff: $(ECO_DIR)/6_final.gds $(SYNTH_NETLIST)
 	done; \
 	exit $$status
 
+# A metal release: the base release rebuilt from its commit, the change on its routed database, and
+# the views of the changed layout
+metal-release:
+	$(MAKE) release-build RELEASE=$(SIGNOFF_BASE) RELEASE_TARGETS=final THREADS=$(THREADS)
+	$(MAKE) metal-eco views LAYOUT_DIR=$(ECO_DIR) THREADS=$(THREADS)
+
 metal-eco: $(ECO_DIR)/6_final.gds metal-eco-rules
 metal-eco-rtl: $(ECO_DIR)/design.json
 metal-eco-synth: $(ECO_SYNTH_DIR)/$(DESIGN).synth.v
 
-.PHONY: metal-eco metal-eco-rules metal-eco-rtl metal-eco-synth metal-eco-signoff
+.PHONY: metal-release metal-eco metal-eco-rules metal-eco-rtl metal-eco-synth metal-eco-signoff
