@@ -47,6 +47,16 @@ rebuild12  60c9529   GDS, views     +16.3    0          +11.1  16 (0)    0 (0)  
 release3   ff203e1   release run    +15.6    0          +10.1  n/a       0             23,855
 metaleco3  60c9529   ECO groups     +15.6    0          +10.1  n/a       0             23,855
 metaleco4  60c9529   ECO groups     +15.6    0          +10.1  n/a       n/a           23,855
+metaleco5  e912e67   ECO stage      +16.3    0          +11.1  n/a       0 (0)         23,855
+metaleco7  e912e67   ECO stage      n/a      n/a        n/a    n/a       stopped       23,855
+zero1      5ebef63   ECO stage      -70.8    n/a        n/a    n/a       0 (0)         23,855
+zero2      5ebef63   ECO stage      -61.1    n/a        n/a    n/a       0 (0)         23,855
+zero3      5ebef63   ECO stage      -31.6    n/a        n/a    n/a       0 (0)         23,855
+dev13      6060916   slack, logic   -35.8    -58.5      +10.1  n/a       n/a           23,855
+zero4      5ebef63   ECO stage      -0.8     n/a        -18.4  n/a       0 (0)         23,855
+zero5      1fc2e29   ECO stage      +26.5    0          n/a    n/a       0 (0)         23,855
+dev14      1fc2e29   slack, logic   +16.9    0          +10.1  n/a       n/a           23,855
+ci13       6060916   CI             n/a      n/a        n/a    n/a       n/a           n/a
 =========  ========  =============  =======  =========  =====  ========  ============  =========
 
 Areas are standard-cell area without the macros. Overflow counts gcell edges over the derated
@@ -446,4 +456,17 @@ rebuild12 is ``make release-build RELEASE=1.2 THREADS=8``, which gave the same f
 metaleco3 repeated the change to revision 1 on that release and passed every check of the logic,
 timing, layout and decks groups. metaleco4 made the same revision through a spare inverter and
 passed the logic and timing groups (runs/metal_eco.rst).
+
+metaleco5 to metaleco7 and zero1 to zero5: release 1.3
+------------------------------------------------------
+
+metaleco5 to metaleco7 hold every net outside the change list in the ECO stage, and metaleco7
+shows the stage failing when the hold is off (runs/metal_eco.rst). zero1 to zero5 are the
+structures of release 1.3's change on release 1.2, each routed and extracted by the stage. Their
+WNS is the flow's worst setup at SS from the threshold input registers, and for zero4 the hold
+is the worst into the threshold registers at FF (runs/zero_threshold.rst). dev13 and dev14 are
+sign-off's slack and logic groups on zero3 and zero5: dev13 missed setup on seven clock gate
+enables, and dev14 passed both groups with the worst setup still on ``dpd_thr_value[1]``. ci13
+is ``.ci/run`` in a clean clone with an empty HOME, which passed every step, the rebuild of
+release 1.2 and the change on it included, in 1,631 s.
 

@@ -9,8 +9,8 @@ irbis_cfr,exceptions,13
 irbis_cfr,hold_slack_ns,0.010104
 irbis_cfr,max_delays_ns,0.678168
 irbis_cfr,period_ns,0.678168
-irbis_cfr,power_mw,140.269
-irbis_cfr,setup_slack_ns,0.015572
-irbis_cfr,synth_cells,127864
+irbis_cfr,power_mw,140.271
+irbis_cfr,setup_slack_ns,0.016926
+irbis_cfr,synth_cells,126108
 irbis_cfr,timed_endpoints,166838
-irbis_cfr,wire_length_um,801636
+irbis_cfr,wire_length_um,802233
