@@ -8,10 +8,25 @@ It is one flat level, `irbis_cfr`, on ASAP7 at 1474.56 MHz with 21 SRAMs at GENE
 
 ![placed cells by lane and stage, with the SRAMs outlined and named](runs/irbis_cfr_layout.png)
 
-The picture shows the placement of release 1.2 (commit 60c9529, the layout of run `signoff8`):
-lane 0 to the north, lane 1 to the south, stage 1 to the west and stage 2 to the east, the shared
-units in grey, the pulse library SRAM in the central column and the 45 spare cell groups in
-yellow (`make layout-picture`, scripts/layout_picture.py).
+The picture shows the placement of release 1.3, which is that of release 1.2 (the layout of run
+`signoff9`, commit 8066a51): lane 0 to the north, lane 1 to the south, stage 1 to the west and
+stage 2 to the east, the shared units in grey, the pulse library SRAM in the central column, the
+38 whole spare cell groups in yellow and the 7 groups whose spares release 1.3 uses in cyan
+(`make layout-picture`, scripts/layout_picture.py).
+
+## Release 1.3
+
+Release 1.3 fixes the threshold updates in metal alone on release 1.2's routed database. A DPD
+update whose `dpd_thr_value` is 0 writes nothing and the threshold keeps its value, and a ring
+write of the same threshold at that edge is taken. A threshold of 0 made the stage cancel the
+antenna's signal, and a DPD whose link has failed can send that value. ID reads 0x43465211, metal
+revision 1. Seventeen spare cells make the change, no cell is added, removed, moved or resized,
+and only the 46 nets of the change list are routed again, so a part needs new masks for M1 to M7
+and their cuts only. Release 1.3 is commit 8066a51: run `signoff9` is its sign-off from a clean
+clone, with SIGNOFF PASS and every goal of the release met, and run `release4` passed the release
+bars on the same layout. doc/release_1.3.rst lists what changed and the known limits,
+runs/zero_threshold.rst the change and how its spare groups were chosen, runs/signoff9.rst the
+figures against release 1.2, and runs/spares.rst the spares that are left.
 
 ## Release 1.2
 
@@ -36,6 +51,7 @@ commits:
 | 1.0 | 5fea107 | `signoff5` at 9c6fcae | `release1` at a966926 | doc/release_1.0.rst, runs/signoff5.rst |
 | 1.1 | a5ad7ab | `signoff6` at edfd0ad | `release2` at 054ce60 | doc/release_1.1.rst, runs/signoff6.rst |
 | 1.2 | 60c9529 | `signoff8` at 60c9529 | `release3` at ff203e1 | doc/release_1.2.rst, runs/signoff8.rst |
+| 1.3 | 8066a51, on 1.2 | `signoff9` at 8066a51 | `release4` at 2012034 | doc/release_1.3.rst, runs/signoff9.rst |
 
 `make release-build RELEASE=1.2 THREADS=8` rebuilds the layout and views of release 1.2, and the
 same with 1.1 or 1.0 those of the earlier releases. It adds a detached work tree of the release
@@ -48,43 +64,49 @@ its build. The rebuilds of the releases gave the layouts of their sign-off runs 
 and run rebuild12 in runs/runs.rst). For a whole sign-off of a release, check out its commit in a
 clean clone with the locked limits beside it and run `make signoff` there.
 
+Release 1.3 is release 1.2's commit plus the metal change of `eco/zero_threshold`.
+`make release-build RELEASE=1.3` adds a work tree of 8066a51 and runs `make metal-release` there,
+which rebuilds release 1.2 inside it from 60c9529, applies the change and writes the views
+(run rebuild13).
+
 ## Targets and results
 
-Every figure below comes from run `signoff8` (release 1.2, commit 60c9529) and the project's
-checks that `make signoff` ran before it. runs/signoff8.rst and runs/runs.rst have the details,
-and runs/signoff.csv the run's recorded figures. The verdict was SIGNOFF PASS with 28 checks
-passed, and run `release3` passed the release bars on the same layout. signoff/pending is empty.
+Every figure below comes from run `signoff9` (release 1.3, commit 8066a51) and the project's
+checks that `make signoff` ran before it, unless a row names another run. runs/signoff9.rst and
+runs/runs.rst have the details, and runs/signoff.csv the run's recorded figures. The verdict was
+SIGNOFF PASS with 29 checks passed, and run `release4` passed the release bars on the same layout.
+signoff/pending is empty.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 678.168 ps, SS 0.63 V 100 C, 5% OCV | setup WNS +15.6 ps (release 1.2: at least +15.0) | signoff8, slack, goals |
-| hold | 0 ps or more at every corner | +10.1 ps at FF (release 1.2: at least +8.0) | signoff8, slack, goals |
-| both modes, every corner | setup, hold, recovery, removal, pulse width | 36 of 36 items pass, `scan_en` timed in shift | signoff8, slack |
-| `scan_en` in shift | 3 ns input budget | +1,228.5 ps setup at SS, +65.5 ps hold at FF | make worst-paths, runs/signoff8.rst |
-| clock skew on clk | 60 ps | 41.4 ps | signoff8, clocks |
-| port registers | 30 ps of the mean arrival | 20.8 ps at SS in mode func | signoff8, clocks |
-| SLVT share | at most 25% | 13.0% | signoff8, scripts/slvt_share.py |
-| latency | at most 600 cycles | 582 cycles | signoff8, goals |
-| throughput | 2,000 samples per 1,000 cycles | 2,000 | signoff8, goals |
-| outline | 2:1, at most 60,100 um2, fixed since RTL freeze | 346.680 x 173.340 um (60,093.5 um2), 60.87% utilization | signoff8, goals; floorplan check |
-| standard-cell area | release 1.2: at most 24,350 um2 | 23,854.6 um2 with 68.9 um2 of spares (24,197.2 in 1.1) | signoff8, goals |
-| power | release 1.2: at most 141.5 mW on the workload at TT | 140.27 mW (141.43 in 1.1) | signoff8, power, goals |
-| placed cells | release 1.2: at most 146,211 without spares and ties | 141,542, with 585 spares and 8 ties | flow final report, scripts/flow_gate.py |
-| spares | groups at most 40 um apart | 45 groups, 95% of cells within 18.0 um, worst 24.7 um | scripts/spare_report.py, runs/spares.rst |
-| size | about 84,000 cells (estimate) | 127,864 synthesized, 142,135 placed | signoff8, size |
-| release compare | abstract, pins and open tracks as in release 1.0 | equal, and a moved pin is found | make views, make release-compare-bad |
+| core clock | 678.168 ps, SS 0.63 V 100 C, 5% OCV | setup WNS +16.9 ps (release 1.3: at least +15.0), new paths +26.4 ps | signoff9, slack, goals; runs/zero_threshold.rst |
+| hold | 0 ps or more at every corner | +10.1 ps at FF (release 1.3: at least +8.0), new paths +116.5 ps | signoff9, slack, goals |
+| both modes, every corner | setup, hold, recovery, removal, pulse width | 36 of 36 items pass, `scan_en` timed in shift | signoff9, slack |
+| `scan_en` in shift | 3 ns input budget | +1,228.5 ps setup at SS, +65.5 ps hold at FF (release 1.2) | make worst-paths, runs/signoff8.rst |
+| clock skew on clk | 60 ps | 40.7 ps | signoff9, clocks |
+| port registers | 30 ps of the mean arrival | 20.7 ps at SS in mode func | signoff9, clocks |
+| SLVT share | at most 25% | 13.0% | signoff9, scripts/slvt_share.py |
+| latency | at most 600 cycles | 582 cycles | signoff9, goals |
+| throughput | 2,000 samples per 1,000 cycles | 2,000 | signoff9, goals |
+| outline | 2:1, at most 60,100 um2, fixed since RTL freeze | 346.680 x 173.340 um (60,093.5 um2), 60.87% utilization | signoff9, goals; floorplan check |
+| standard-cell area | release 1.3: at most 23,855 um2 | 23,854.6 um2 with 68.9 um2 of spares | signoff9, goals |
+| power | release 1.3: at most 141.5 mW on the workload at TT | 140.27 mW | signoff9, power, goals |
+| metal-only change | no cell added, removed, moved or resized | 0 each, 46 nets rerouted, none outside the change list, layers M1 to M7 and V1 to V6 | signoff9, frozen, goals; stage report |
+| placed cells | release 1.2: at most 146,211 without spares and ties | 141,542, with 585 spares and 8 ties | flow final report of release 1.2 |
+| spares | groups at most 40 um apart | 17 used in 7 groups; 45 groups within 24.7 um of every cell, the 38 whole ones within 50.6 um | scripts/spare_report.py, runs/spares.rst |
+| size | about 84,000 cells (estimate) | 126,108 synthesized (revision-1 RTL), 142,135 placed | signoff9, size |
+| release compare | abstract, pins and open tracks as in release 1.0 | equal | make views in signoff9 |
 | clock trunks below M5 | 0 | 0 | scripts/rule_report.tcl |
 | padding violations | 0 | 0 | scripts/rule_report.tcl |
 | wire on reserved M6/M7 tracks | 0 | 0 | scripts/rule_report.tcl |
-| router DRC | 0 | 0 | signoff8, routing |
-| DRC deck | 0 | 0 judged markers | signoff8, drc |
-| static IR drop | 2% per rail | 0.71% VDD, 0.80% VSS | signoff8, ir |
-| coverage | 90% of lines and branches | 98.38% lines, 96.58% branches | signoff8, coverage |
-| mutants | 85% over all modules, 70% in control | 27 of 30, 19 of 20 | signoff8, mutants |
-| scan shift | every chain shifts | 16 chains, 0 mismatches | make scan-shift |
-| reset, four states | no control output unknown | passed | make reset-check |
-| routed equivalence | equal to the RTL | equivalent with scan_en at 0, paired and free | make equiv-final |
-| metal-only ECO | revision 1 in metal alone | by the tie cells: 3 nets rerouted, no cell changed, logic, timing, layout and decks pass; by a spare inverter: logic and timing pass | runs/metal_eco.rst |
+| router DRC | 0 | 0 | signoff9, routing |
+| DRC deck | 0 | 0 judged markers | signoff9, drc |
+| static IR drop | 2% per rail | 0.71% VDD, 0.80% VSS | signoff9, ir |
+| coverage | 90% of lines and branches | 98.38% lines, 96.58% branches | signoff9, coverage |
+| mutants | 85% over all modules, 70% in control | 27 of 30, 19 of 20 | signoff9, mutants |
+| scan shift | every chain shifts | 16 chains, 0 mismatches on the changed netlist | make scan-shift |
+| reset, four states | no control output unknown | passed on the changed netlist | make reset-check |
+| routed equivalence | equal to the RTL | equivalent with scan_en at 0, paired and free; the planted reorder and a changed gate end in a difference | make equiv-final, runs/zero_threshold.rst |
 
 ## Closed and open
 
@@ -98,15 +120,24 @@ planted fault (runs/check_faults.rst, tests/cases/scan_reorder_fault/), the equi
 synthesized and of the routed netlist with the RTL, the hand-off views with the shift models and
 the compare with release 1.0 (`make views`), the power split by cell group
 (scripts/power_split.py, runs/power1.rst), the spare cells with their report
-(scripts/spare_report.py, runs/spares.rst), the metal revision field, the metal-only ECO stage
-with its own sign-off configuration (flow/metal_eco.mk, signoff/irbis_cfr_metal_eco.toml,
-runs/metal_eco.rst), `scan_en` timed in mode `shift`, the rebuild of a release from its commit
-(`make release-build`), and the whole sign-off run.
+(scripts/spare_report.py, runs/spares.rst), the metal revision field, the metal-only ECO stage,
+which holds every net outside its change list and lists the mask layers that changed
+(flow/metal_eco.mk, flow/metal_eco.tcl, runs/metal_eco.rst), release 1.3's change in spare cells
+(eco/zero_threshold/, runs/zero_threshold.rst), `scan_en` timed in mode `shift`, the rebuild of
+a release from its commit (`make release-build`), and the whole sign-off run of the changed
+layout.
 
 Open or left as they are:
-- Release 1.2's setup target of +15.0 ps at SS is met with 0.6 ps to spare, on the DPD
-  threshold inputs, whose window lies between +15.6 ps of setup at SS and +11.1 ps of hold at FF
-  (runs/signoff8.rst).
+- Release 1.3's setup target of +15.0 ps at SS is met with 1.9 ps to spare, still on the DPD
+  threshold inputs. Their paths are release 1.2's, and their slack moved by about 1 ps only
+  because the register that the port budgets count from was picked again on the new parasitics.
+- The new paths of release 1.3 have +26.4 ps of setup at SS. Threshold clock gate 72 now takes
+  its enable from a spare OR2x2 that repeats an AND2 and an inverter, which stay on their other
+  loads. The whole spare groups stand within 50.6 um of every cell, against 24.7 um with all 45.
+- Eight pairs of SRAMs stand back to back with no gap. Only their M1 to M4 obstructions meet in
+  the kit's views, the M4 supply pins stop 0.048 um short of the edge, and no check covers the
+  shared edges, so the macro maker's rules have to allow the abutment (specification, section
+  Floorplan).
 - The size is 1.7 times the 84,000-cell estimate in placed cells, at GENERATORS = 2, the lowest
   accepted value; see runs/synthesis.rst and the specification's section Size.
 - Four mutants survive the sign-off bench. They change nothing at the ports, and the unit
@@ -120,10 +151,8 @@ Open or left as they are:
   single register (runs/check_faults.rst).
 - The SRAMs have a typical timing view only and are black boxes in the DRC and LVS, and their
   power is the figure of each view. The DRC deck ran on 126 of the die's 630 windows.
-- The metal-only ECO was signed off on the revision field through the tie cells. The same
-  change through a spare inverter passed the logic and timing groups only, and no other spare
-  cell kind was tried. In both, the router also rewired one clock leaf net that the change did
-  not touch (runs/metal_eco.rst).
+- The from-RTL build of the revision-1 RTL (`make back-end`) is the base of the next release that
+  changes every layer. It builds and CI checks it, but it has had no sign-off run.
 
 RTL freeze: the RTL of commit 8b2b4b3 is frozen. Release 1.2 changed only the ID read, whose
 bits 7:4 now come from the metal revision's tie cells (commit d5a73c1). Release 1.3 changes only
@@ -139,17 +168,23 @@ compares them, runs the unit benches and the sign-off command's lock, design, be
 and mutant checks, builds the layout from synthesis to GDS, checks the floorplan, the routed
 results against signoff/pending and the constraints on the placed layout, proves the synthesized
 and the routed netlist equal to the RTL, runs the scan shift and reset checks on the routed
-netlist, and writes the hand-off views. `make views` alone writes them from the routed database
+netlist, and writes the hand-off views, all on the from-RTL build of the present RTL. It then
+rebuilds release 1.2 from its commit, applies release 1.3's metal change to it and runs the rule
+report on the result, in about 27 minutes on 8 threads in all. CI does not sign off the changed
+layout, nor run its views, scan shift, reset check or equivalence: `make signoff` does. `make views` alone writes them from the routed database
 to `build/views/` in under two minutes and compares the abstract and pin table with those of
 release 1.0. doc/integration.rst tells you how to use them.
 `make back-end` alone builds the layout (about three minutes on 8 threads), and `make bench`
 runs the testbench. `make unit-tests` runs the unit benches of the capture and the ring FIFOs,
 and `make unit-tests-mutants` shows that they fail on each mutant that the sign-off bench misses.
 
-`make signoff` builds everything from committed files to GDS, runs the project's checks
-(floorplan, rule, clock, SLVT, views, layout picture, bench, unit benches, scan shift, reset
-check, routed equivalence) and then the whole `signoff run signoff/irbis_cfr.toml`, which takes
-about 80 minutes at 4 cores and 24 GB. `make signoff SIGNOFF_ARGS=--record` also writes
+`make signoff` rebuilds release 1.2 from its commit, applies release 1.3's metal change
+(`make metal-eco`), synthesizes the present RTL for the equivalence, runs the project's checks on
+the changed layout (floorplan, rule, SLVT, views, layout picture, spare report, bench, unit
+benches, scan shift, reset check, routed equivalence) and then the whole `signoff run
+signoff/irbis_cfr.toml`, which took 103 minutes on 8 threads and 4 sign-off jobs. The checks read
+the layout in `LAYOUT_DIR`, so `make views LAYOUT_DIR=build/metal_eco` writes the views of the
+changed layout, and the same targets without it read the from-RTL build. `make signoff SIGNOFF_ARGS=--record` also writes
 runs/signoff.csv, and `SIGNOFF_ARGS=--release` applies the release bars (the two don't combine).
 `make worst-paths` lists the twenty worst setup and hold endpoints at each corner.
 `tests/cases/scan_reorder_fault/run_fault.sh` shows the scan reorder's pin check and the routed
