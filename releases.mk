@@ -6,6 +6,7 @@ RELEASE_COMMIT.1.2 := 60c95295cb4c51900497ec9259793260ddd5410e
 
 # Release 1.3 is release 1.2's commit plus the metal change eco/zero_threshold. Its own commit holds
 # the change list and the stage, and builds release 1.2 inside its work tree.
+RELEASE_COMMIT.1.3 := 8066a5159a32dbde606eaeb9211e34d465715a45
 RELEASE_TARGETS.1.3 := metal-release
 
 RELEASES = $(sort $(patsubst RELEASE_COMMIT.%,%,$(filter RELEASE_COMMIT.%,$(.VARIABLES))))
@@ -41,7 +42,7 @@ release-build:
 	echo "release-build: release $(RELEASE) at $${commit:0:7}, make $(RELEASE_GOALS) THREADS=$(THREADS)"; \
 	start=$$(date +%s); \
 	$(MAKE) -C $(RELEASE_DIR) $(RELEASE_GOALS) THREADS=$(THREADS) || exit 1; \
-	echo "release-build: release $(RELEASE) built in $$(( $$(date +%s) - start )) s, reports in $(RELEASE_DIR)/build/flow/$(DESIGN)/reports"
+	echo "release-build: release $(RELEASE) built in $$(( $$(date +%s) - start )) s, results in $(RELEASE_DIR)/build"
 
 # Remove a release's work tree with its build folder
 release-clean:
