@@ -57,6 +57,10 @@ zero4      5ebef63   ECO stage      -0.8     n/a        -18.4  n/a       0 (0)  
 zero5      1fc2e29   ECO stage      +26.5    0          n/a    n/a       0 (0)         23,855
 dev14      1fc2e29   slack, logic   +16.9    0          +10.1  n/a       n/a           23,855
 ci13       6060916   CI             n/a      n/a        n/a    n/a       n/a           n/a
+signoff9   8066a51   whole run      +16.9    0          +10.1  n/a       0             23,855
+rebuild13  8066a51   GDS, views     +16.3    0          +11.1  n/a       0 (0)         23,855
+ci14       0c8fe7f   CI             n/a      n/a        n/a    n/a       n/a           n/a
+release4   2012034   release run    +16.9    0          +10.1  n/a       0             23,855
 =========  ========  =============  =======  =========  =====  ========  ============  =========
 
 Areas are standard-cell area without the macros. Overflow counts gcell edges over the derated
@@ -469,4 +473,13 @@ sign-off's slack and logic groups on zero3 and zero5: dev13 missed setup on seve
 enables, and dev14 passed both groups with the worst setup still on ``dpd_thr_value[1]``. ci13
 is ``.ci/run`` in a clean clone with an empty HOME, which passed every step, the rebuild of
 release 1.2 and the change on it included, in 1,631 s.
+
+signoff9, from a clean clone of 8066a51, gave SIGNOFF PASS with 29 checks passed and every goal
+of release 1.3 met (runs/signoff9.rst). rebuild13 is ``make release-build RELEASE=1.3 THREADS=4``,
+which rebuilt release 1.2 inside a work tree of 8066a51, applied the change and wrote the views,
+with signoff9's final DEF, in 631 s; its figures are the flow's final report. ci14 is ``.ci/run``
+in a clean clone of 0c8fe7f, which passed every step in 1,584 s.
+release4 ran ``signoff run signoff/irbis_cfr.toml -j 4 --release`` in signoff9's clone at 2012034
+on the same layout and gave SIGNOFF PASS with 30 checks passed, the record 17 of 17, in 85
+minutes.
 

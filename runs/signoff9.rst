@@ -9,6 +9,13 @@ run`` with the targets of release 1.3. It took 103 minutes from the clone, and g
 
     SIGNOFF PASS irbis_cfr: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
+Run release4, ``signoff run signoff/irbis_cfr.toml -j 4 --release`` in the same clone at 2012034
+(8066a51 with signoff9's runs/signoff.csv and records), applied the release bars to the same
+layout in 85 minutes::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS irbis_cfr: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 The frozen check started from release 1.2's rebuilt database and kept its base layers, pins, pin
 order and outline, with cells added, removed, moved and resized 0 and 46 nets rerouted. Every
 goal of release 1.3 was met (goals 11 of 11). The stage report of the run was that of
