@@ -1,6 +1,7 @@
 {
   "top": "irbis_cfr",
   "files": [
+    "rtl/cfr_level_irbis_cfr.sv",
     "rtl/cfr_pkg.sv",
     "rtl/cfr_tables_pkg.sv",
     "rtl/cfr_sync.sv",

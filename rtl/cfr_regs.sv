@@ -53,8 +53,6 @@ module cfr_regs (
   input  logic [23:0] pass_err [4]
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h4346_5201;
-
   // Build each metal revision bit from its own pair of tie cells. Only the connection to the
   // read logic chooses the value, so a later fix can change it in metal alone.
 
@@ -300,7 +298,7 @@ module cfr_regs (
     case (group)
       9'h000: begin
         case (index)
-          3'd0:    read_word = {BLOCK_ID[31:8], revision, BLOCK_ID[3:0]};
+          3'd0:    read_word = {cfr_pkg::BLOCK_ID[31:8], revision, cfr_pkg::BLOCK_ID[3:0]};
           3'd2:    read_word = {12'd0, pending, refused, frozen, pulse_valid, 2'd0, busy, load_open};
           3'd3:    read_word = {29'd0, peak_window_field};
           3'd4:    read_word = {16'd0, gain_floor};

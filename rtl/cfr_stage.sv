@@ -1,13 +1,13 @@
 // Cancellation stage
 module cfr_stage
   import cfr_pkg::*;
-#(
-  parameter int UNIT = 0
-) (
-  input  logic                  clk,
-  input  logic                  rst,
-  input  logic                  rst_gate,
-  input  logic                  scan_en,
+(
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic                    rst_gate,
+  input  logic                    scan_en,
+  input  logic [STAGE_CHAINS-1:0] scan_in,
+  output logic [STAGE_CHAINS-1:0] scan_out,
 
   input  logic                  in_valid,
   input  logic [31:0]           in_data,
@@ -16,7 +16,7 @@ module cfr_stage
   output logic [31:0]           out_data,
   output logic [1:0]            out_antenna,
 
-  input  logic [15:0]           threshold [4],
+  input  logic [63:0]           threshold,
   input  logic [2:0]            peak_window,
 
   input  logic                  bank_select,
@@ -39,10 +39,18 @@ module cfr_stage
   input  logic                  capture_release
 );
 
+  // Leave the scan chains to the flow
+  assign scan_out = '0;
+
   // Detect the peaks
+  logic [15:0] antenna_threshold [4];
   logic        peak;
   logic [31:0] peak_error;
   logic [1:0]  peak_antenna;
+
+  for (genvar antenna = 0; antenna < 4; antenna++) begin : gen_threshold
+    assign antenna_threshold[antenna] = threshold[16 * antenna +: 16];
+  end
 
   cfr_peak u_peak (
     .clk          (clk),
@@ -50,7 +58,7 @@ module cfr_stage
     .in_valid     (in_valid),
     .in_data      (in_data),
     .in_antenna   (in_antenna),
-    .threshold    (threshold),
+    .threshold    (antenna_threshold),
     .peak_window  (peak_window),
     .peak         (peak),
     .peak_error   (peak_error),

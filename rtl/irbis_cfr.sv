@@ -107,18 +107,20 @@ module irbis_cfr
   logic [63:0]           capture_data [4];
   logic                  capture_release [4];
 
-  cfr_stage #(.UNIT(0)) u_lane0_stage1 (
+  cfr_stage u_lane0_stage1 (
     .clk             (clk),
     .rst             (rst),
     .rst_gate        (rst_gate),
     .scan_en         (scan_en),
+    .scan_in         ('0),
+    .scan_out        (),
     .in_valid        (lane_valid[0]),
     .in_data         (lane_data[0]),
     .in_antenna      (lane_antenna[0]),
     .out_valid       (stage_valid[0]),
     .out_data        (stage_data[0]),
     .out_antenna     (stage_antenna[0]),
-    .threshold       (threshold[0:3]),
+    .threshold       ({threshold[3], threshold[2], threshold[1], threshold[0]}),
     .peak_window     (peak_window),
     .bank_select     (bank_select[0]),
     .pulse_valid     (pulse_valid[0]),
@@ -138,18 +140,20 @@ module irbis_cfr
     .capture_release (capture_release[0])
   );
 
-  cfr_stage #(.UNIT(1)) u_lane1_stage1 (
+  cfr_stage u_lane1_stage1 (
     .clk             (clk),
     .rst             (rst),
     .rst_gate        (rst_gate),
     .scan_en         (scan_en),
+    .scan_in         ('0),
+    .scan_out        (),
     .in_valid        (lane_valid[1]),
     .in_data         (lane_data[1]),
     .in_antenna      (lane_antenna[1]),
     .out_valid       (stage_valid[1]),
     .out_data        (stage_data[1]),
     .out_antenna     (stage_antenna[1]),
-    .threshold       (threshold[4:7]),
+    .threshold       ({threshold[7], threshold[6], threshold[5], threshold[4]}),
     .peak_window     (peak_window),
     .bank_select     (bank_select[1]),
     .pulse_valid     (pulse_valid[1]),
@@ -170,18 +174,20 @@ module irbis_cfr
   );
 
   // Feed stage 2 from the stage 1 output registers
-  cfr_stage #(.UNIT(2)) u_lane0_stage2 (
+  cfr_stage u_lane0_stage2 (
     .clk             (clk),
     .rst             (rst),
     .rst_gate        (rst_gate),
     .scan_en         (scan_en),
+    .scan_in         ('0),
+    .scan_out        (),
     .in_valid        (stage_valid[0]),
     .in_data         (stage_data[0]),
     .in_antenna      (stage_antenna[0]),
     .out_valid       (stage_valid[2]),
     .out_data        (stage_data[2]),
     .out_antenna     (stage_antenna[2]),
-    .threshold       (threshold[8:11]),
+    .threshold       ({threshold[11], threshold[10], threshold[9], threshold[8]}),
     .peak_window     (peak_window),
     .bank_select     (bank_select[2]),
     .pulse_valid     (pulse_valid[2]),
@@ -201,18 +207,20 @@ module irbis_cfr
     .capture_release (capture_release[2])
   );
 
-  cfr_stage #(.UNIT(3)) u_lane1_stage2 (
+  cfr_stage u_lane1_stage2 (
     .clk             (clk),
     .rst             (rst),
     .rst_gate        (rst_gate),
     .scan_en         (scan_en),
+    .scan_in         ('0),
+    .scan_out        (),
     .in_valid        (stage_valid[1]),
     .in_data         (stage_data[1]),
     .in_antenna      (stage_antenna[1]),
     .out_valid       (stage_valid[3]),
     .out_data        (stage_data[3]),
     .out_antenna     (stage_antenna[3]),
-    .threshold       (threshold[12:15]),
+    .threshold       ({threshold[15], threshold[14], threshold[13], threshold[12]}),
     .peak_window     (peak_window),
     .bank_select     (bank_select[3]),
     .pulse_valid     (pulse_valid[3]),

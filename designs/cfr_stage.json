@@ -1,0 +1,91 @@
+{
+  "top": "cfr_stage",
+  "files": [
+    "rtl/cfr_level_irbis_cfr_g4.sv",
+    "rtl/cfr_pkg.sv",
+    "rtl/cfr_tables_pkg.sv",
+    "rtl/cfr_clock_gate.sv",
+    "rtl/cfr_sram_256x32.sv",
+    "rtl/cfr_sram_256x64.sv",
+    "rtl/cfr_peak.sv",
+    "rtl/cfr_alloc.sv",
+    "rtl/cfr_pulse_gen.sv",
+    "rtl/cfr_delay.sv",
+    "rtl/cfr_combiner.sv",
+    "rtl/cfr_capture.sv",
+    "rtl/cfr_stage.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.678168,
+      "target_ns": 0.678168
+    }
+  ],
+  "reset": {
+    "port": "rst",
+    "active": "high",
+    "sync": true
+  },
+  "bench": {
+    "top": "irbis_cfr_tb",
+    "files": [
+      "rtl/cfr_sync.sv",
+      "rtl/cfr_reset_sync.sv",
+      "rtl/cfr_sram_256x128.sv",
+      "rtl/cfr_channelizer.sv",
+      "rtl/cfr_tracker.sv",
+      "rtl/cfr_pulse_builder.sv",
+      "rtl/cfr_regs.sv",
+      "rtl/cfr_ring_cdc.sv",
+      "rtl/cfr_ring_node.sv",
+      "rtl/cfr_input.sv",
+      "rtl/cfr_output.sv",
+      "rtl/irbis_cfr.sv",
+      "tb/irbis_cfr_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_lane0_stage1",
+    "plusargs": [
+      "+test=g4/workload +figures",
+      "+test=g4/budget",
+      "+test=g4/gated_idle",
+      "+test=g4/reset_both +reset_loop=core,both",
+      "+test=g4/reset_core",
+      "+test=g4/reset_ring +reset_loop=ring",
+      "+test=g4/ring_burst",
+      "+test=g4/spacing",
+      "+test=g4/stages_and_load",
+      "+test=g4/strobes",
+      "+test=g4/zero_threshold",
+      "+test=g4/overlap"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/cfr_model.py",
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/levels/cfr_stage.tcl",
+    "sdc": [
+      "constraints/cfr_stage.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_samples_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
