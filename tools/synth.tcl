@@ -4,8 +4,9 @@
 lassign $argv out_dir threads rtl_files include_dirs
 set platform $::env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
-set top irbis_cfr
-puts "synthesis of $top into $out_dir with $threads threads"
+set top $::env(FLOW_TOP)
+set level $::env(FLOW_LEVEL)
+puts "synthesis of level $level (module $top) into $out_dir with $threads threads"
 
 set_thread_count $threads
 
@@ -52,33 +53,23 @@ read_rtl {*}$rtl_options {*}$rtl_files
 link_design
 
 # Read the functional constraints
-read_sdc -read_dir /opt/signoff constraints/irbis_cfr.func.sdc
+read_sdc -read_dir /opt/signoff $::env(FLOW_SDC)
 
-# Gate the clocks of the enabled registers, with 8 to 64 bits behind a gate, also inside the units
-# that the RTL gates as a whole. The ring FIFO pointers and their Gray copies stay on the free
-# clock, since they feed the synchronizers.
-set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8 -max_bits 64 \
-    -except {u_ring_cdc.*_pointer u_ring_cdc.*_gray} \
-    u_regs u_ring_cdc u_ring_node u_input u_channelizer u_lane*_stage*.u_delay u_lane*_stage*.u_alloc \
-    u_lane*_stage*.gen_generator* u_lane*_stage*.u_capture u_tracker u_builder
-
-# Keep both tie cells of each metal revision bit and the net that the read logic takes, so that
-# a metal-only change can move the bit from one tie cell to the other
-set_dont_touch [get_cells {u_regs.gen_revision*}]
-set_dont_touch [get_nets {u_regs.revision*}]
+# Clock gating and kept cells of the level
+source [file join [file dirname [info script]] synth_$level.tcl]
 
 # Build at high effort, which gave 3,900 fewer cells and 300 um2 less area in the routed block
 # than the default, for under two minutes of synthesis
 file mkdir $out_dir
 synthesize -effort high -stages $out_dir/stages
 report_results
-report_results > $out_dir/$top.results.rpt
-report_estimate -path_count 4 > $out_dir/$top.estimate.rpt
-report_checks -path_count 20 > $out_dir/$top.paths.rpt
-report_cell_usage -flat > $out_dir/$top.usage.rpt
-report_memories > $out_dir/$top.memories.rpt
-write_netlist $out_dir/$top.synth.v
-write_register_record -flat $out_dir/$top.registers.tsv
+report_results > $out_dir/$level.results.rpt
+report_estimate -path_count 4 > $out_dir/$level.estimate.rpt
+report_checks -path_count 20 > $out_dir/$level.paths.rpt
+report_cell_usage -flat > $out_dir/$level.usage.rpt
+report_memories > $out_dir/$level.memories.rpt
+write_netlist $out_dir/$level.synth.v
+write_register_record -flat $out_dir/$level.registers.tsv
 
 # Count cells by kind and threshold voltage
 set counts [dict create total 0 flops 0 latches 0 clock_gates 0 buffers 0 inverters 0 macros 0 ties 0 logic 0]
@@ -111,7 +102,7 @@ foreach cell [get_cells *] {
     }
 }
 set cells [expr {[dict get $counts total] - [dict get $counts macros]}]
-set lines [list "irbis_cfr synthesized cell count" ""]
+set lines [list "$level synthesized cell count" ""]
 dict for {kind count} $counts {
     lappend lines [format "%-12s %8d" $kind $count]
 }
@@ -120,7 +111,7 @@ foreach vt {L SL R} {
     set share [expr {$cells ? 100.0 * [dict get $vt_counts $vt] / $cells : 0.0}]
     lappend lines [format "%-12s %8d cells %5.1f%% %10.1f um2" "${vt}VT" [dict get $vt_counts $vt] $share [dict get $vt_area $vt]]
 }
-set report [open $out_dir/$top.cells.rpt w]
+set report [open $out_dir/$level.cells.rpt w]
 puts $report [join $lines \n]
 close $report
 puts [join $lines \n]

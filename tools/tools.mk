@@ -12,6 +12,7 @@ PNR_VERSION := $(shell $(LAYPNR) -version 2>&1 | tail -1)
 
 # Synthesis: OUT_DIR THREADS RTL_FILES INCLUDE_DIRS, the lists quoted
 SYNTH_RUN = $(GATESYN) tools/synth.tcl
+SYNTH_LEVEL_SCRIPT = tools/synth_$(LEVEL).tcl
 
 # Layout: one flow script a session
 PNR_RUN = $(LAYPNR) -exit -no_splash -threads $(THREADS)
