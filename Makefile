@@ -7,13 +7,22 @@ SHELL := bash
 # A stage that fails leaves no database behind for the next one to take
 .DELETE_ON_ERROR:
 
-DESIGN := irbis_cfr
+# Level to build: irbis_cfr, or the derivative's block cfr_stage and its top irbis_cfr_g4. Build
+# folders, runs and views are keyed on the level's name.
+LEVEL ?= irbis_cfr
+DESIGN := $(LEVEL)
+DESIGN_JSON := $(if $(filter irbis_cfr,$(LEVEL)),design.json,designs/$(LEVEL).json)
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-RTL_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["inc"]))')
+DESIGN_FIELD = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join($(1)))')
+RTL_FILES := $(call DESIGN_FIELD,d["files"])
+RTL_INCLUDES := $(call DESIGN_FIELD,d["inc"])
 
-SYNTH_DIR := build/synth
+# Module at the level's top; the derivative's top keeps the module name irbis_cfr
+export FLOW_TOP := $(call DESIGN_FIELD,[d["top"]])
+export FLOW_LEVEL := $(LEVEL)
+
+SYNTH_DIR := $(if $(filter irbis_cfr,$(LEVEL)),build/synth,build/synth/$(LEVEL))
 FLOW_DIR := build/flow/$(DESIGN)
 export SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).synth.v
 export FLOW_SDC := constraints/$(DESIGN).func.sdc
@@ -36,36 +45,49 @@ define stamp_inputs
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(FLOW_SDC)
+# Stage scripts and settings, which a level's own make include may replace
+export FLOW_SETTINGS := flow/settings.tcl
+FLOORPLAN_SCRIPT := flow/floorplan.tcl
+SCAN_SCRIPT := flow/scan.tcl
+POWER_SCRIPT := flow/power.tcl
+SPARES_SCRIPT := flow/spares.tcl
+PLACE_SCRIPT := flow/place.tcl
+CLOCK_SCRIPT := flow/clock.tcl
+ROUTE_SCRIPT := flow/route.tcl
+ECO_SCRIPT := flow/eco.tcl
+FINISH_SCRIPT := flow/finish.tcl
+-include flow/levels/$(LEVEL).mk
+
+FLOW_COMMON := $(FLOW_SETTINGS) flow/setup.tcl $(FLOW_SDC)
 
 # Synthesis
 $(SYNTH_DIR)/synth.inputs: FORCE
-	$(call stamp_inputs,design.json $(RTL_FILES) tools/synth.tcl $(FLOW_SDC),$(SYNTH_VERSION))
+	$(call stamp_inputs,$(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl $(SYNTH_LEVEL_SCRIPT) $(FLOW_SDC),$(SYNTH_VERSION))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.inputs
 	$(SYNTH_RUN) $(SYNTH_DIR) $(THREADS) "$(RTL_FILES)" "$(RTL_INCLUDES)" 2>&1 | tee $(SYNTH_DIR)/synth.log
 
 # Floorplan: outline, macros, pins and taps
 $(FLOW_DIR)/2_1_floorplan.inputs: $(SYNTH_NETLIST) FORCE
-	$(call stamp_inputs,$(SYNTH_NETLIST) $(FLOW_COMMON) flow/floorplan.tcl,$(PNR_VERSION))
+	$(call stamp_inputs,$(SYNTH_NETLIST) $(FLOW_COMMON) $(FLOORPLAN_SCRIPT),$(PNR_VERSION))
 
 $(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/2_1_floorplan.inputs
 	@mkdir -p $(FLOW_REPORTS)
-	$(PNR_RUN) flow/floorplan.tcl 2>&1 | tee $(FLOW_REPORTS)/2_1_floorplan.log
+	$(PNR_RUN) $(FLOORPLAN_SCRIPT) 2>&1 | tee $(FLOW_REPORTS)/2_1_floorplan.log
 
 # Scan flops
 $(FLOW_DIR)/2_2_scan.inputs: $(FLOW_DIR)/2_1_floorplan.odb FORCE
-	$(call stamp_inputs,$< $(FLOW_COMMON) flow/scan.tcl,$(PNR_VERSION))
+	$(call stamp_inputs,$< $(FLOW_COMMON) $(SCAN_SCRIPT),$(PNR_VERSION))
 
 $(FLOW_DIR)/2_2_scan.odb: $(FLOW_DIR)/2_2_scan.inputs
-	$(PNR_RUN) flow/scan.tcl 2>&1 | tee $(FLOW_REPORTS)/2_2_scan.log
+	$(PNR_RUN) $(SCAN_SCRIPT) 2>&1 | tee $(FLOW_REPORTS)/2_2_scan.log
 
 # Power grid
 $(FLOW_DIR)/2_3_pdn.inputs: $(FLOW_DIR)/2_2_scan.odb FORCE
-	$(call stamp_inputs,$< $(FLOW_COMMON) flow/power.tcl,$(PNR_VERSION))
+	$(call stamp_inputs,$< $(FLOW_COMMON) $(POWER_SCRIPT),$(PNR_VERSION))
 
 $(FLOW_DIR)/2_3_pdn.odb: $(FLOW_DIR)/2_3_pdn.inputs
-	$(PNR_RUN) flow/power.tcl 2>&1 | tee $(FLOW_REPORTS)/2_3_pdn.log
+	$(PNR_RUN) $(POWER_SCRIPT) 2>&1 | tee $(FLOW_REPORTS)/2_3_pdn.log
 
 # Manufacturability rules
 $(FLOW_DIR)/2_4_rules.inputs: $(FLOW_DIR)/2_3_pdn.odb FORCE
@@ -76,17 +98,17 @@ $(FLOW_DIR)/2_4_rules.odb: $(FLOW_DIR)/2_4_rules.inputs
 
 # Spare cells, fixed ahead of placement
 $(FLOW_DIR)/2_5_spares.inputs: $(FLOW_DIR)/2_4_rules.odb FORCE
-	$(call stamp_inputs,$< $(FLOW_COMMON) flow/spares.tcl flow/padding.tcl,$(PNR_VERSION))
+	$(call stamp_inputs,$< $(FLOW_COMMON) $(SPARES_SCRIPT) flow/padding.tcl,$(PNR_VERSION))
 
 $(FLOW_DIR)/2_5_spares.odb: $(FLOW_DIR)/2_5_spares.inputs
-	$(PNR_RUN) flow/spares.tcl 2>&1 | tee $(FLOW_REPORTS)/2_5_spares.log
+	$(PNR_RUN) $(SPARES_SCRIPT) 2>&1 | tee $(FLOW_REPORTS)/2_5_spares.log
 
 # Placement with scan stitching
 $(FLOW_DIR)/3_place.inputs: $(FLOW_DIR)/2_5_spares.odb FORCE
-	$(call stamp_inputs,$< $(FLOW_COMMON) flow/place.tcl flow/padding.tcl flow/stitch.tcl,$(PNR_VERSION))
+	$(call stamp_inputs,$< $(FLOW_COMMON) $(PLACE_SCRIPT) flow/padding.tcl flow/stitch.tcl,$(PNR_VERSION))
 
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_place.inputs
-	$(PNR_RUN) flow/place.tcl 2>&1 | tee $(FLOW_REPORTS)/3_place.log
+	$(PNR_RUN) $(PLACE_SCRIPT) 2>&1 | tee $(FLOW_REPORTS)/3_place.log
 
 $(FLOW_DIR)/3_place.report.inputs: $(FLOW_DIR)/3_place.odb FORCE
 	$(call stamp_inputs,$< $(FLOW_COMMON) flow/report.tcl scripts/utilization.tcl,$(PNR_VERSION))

@@ -6,44 +6,44 @@ LAYOUT_HOOKS := tools/layout_hooks.tcl
 
 # Clock tree
 $(FLOW_DIR)/4_cts.inputs: $(FLOW_DIR)/3_place.odb FORCE
-	$(call stamp_inputs,$< $(FLOW_COMMON) flow/clock.tcl flow/clock_nets.tcl flow/stitch.tcl flow/scan_reorder.tcl flow/padding.tcl $(LAYOUT_HOOKS),$(PNR_VERSION))
+	$(call stamp_inputs,$< $(FLOW_COMMON) $(CLOCK_SCRIPT) flow/clock_nets.tcl flow/stitch.tcl flow/scan_reorder.tcl flow/padding.tcl $(LAYOUT_HOOKS),$(PNR_VERSION))
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.inputs
 	@mkdir -p $(FLOW_REPORTS)
-	$(PNR_RUN) flow/clock.tcl 2>&1 | tee $(FLOW_REPORTS)/4_cts.log
+	$(PNR_RUN) $(CLOCK_SCRIPT) 2>&1 | tee $(FLOW_REPORTS)/4_cts.log
 
 # Global route and repair
-ROUTE_SCRIPTS := flow/route.tcl flow/clock_nets.tcl flow/extraction.tcl flow/padding.tcl $(LAYOUT_HOOKS)
+ROUTE_SCRIPTS := $(ROUTE_SCRIPT) flow/clock_nets.tcl flow/extraction.tcl flow/padding.tcl $(LAYOUT_HOOKS)
 
 $(FLOW_DIR)/5_1_grt.inputs: $(FLOW_DIR)/4_cts.odb FORCE
 	$(call stamp_inputs,$< $(FLOW_COMMON) $(ROUTE_SCRIPTS),$(PNR_VERSION))
 
 $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/5_1_grt.inputs
-	ROUTE_STEP=global $(PNR_RUN) flow/route.tcl 2>&1 | tee $(FLOW_REPORTS)/5_1_grt.log
+	ROUTE_STEP=global $(PNR_RUN) $(ROUTE_SCRIPT) 2>&1 | tee $(FLOW_REPORTS)/5_1_grt.log
 
 # Detailed route and antennas
 $(FLOW_DIR)/5_2_route.inputs: $(FLOW_DIR)/5_1_grt.odb FORCE
 	$(call stamp_inputs,$< $(FLOW_COMMON) $(ROUTE_SCRIPTS),$(PNR_VERSION))
 
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_route.inputs
-	ROUTE_STEP=detailed $(PNR_RUN) flow/route.tcl 2>&1 | tee $(FLOW_REPORTS)/5_2_route.log
+	ROUTE_STEP=detailed $(PNR_RUN) $(ROUTE_SCRIPT) 2>&1 | tee $(FLOW_REPORTS)/5_2_route.log
 
 # ECO on the routed database. It passes the database on unchanged when nothing is left to mend.
 # ECO_SPEF_DIR may name a folder with sign-off's slow.spef and fast.spef.
 ECO_SPEF_FILES := $(if $(ECO_SPEF_DIR),$(wildcard $(ECO_SPEF_DIR)/slow.spef $(ECO_SPEF_DIR)/fast.spef))
 
 $(FLOW_DIR)/6_1_eco.inputs: $(FLOW_DIR)/5_2_route.odb FORCE
-	$(call stamp_inputs,$< $(ECO_SPEF_FILES) $(FLOW_COMMON) flow/eco.tcl $(ROUTE_SCRIPTS),$(PNR_VERSION))
+	$(call stamp_inputs,$< $(ECO_SPEF_FILES) $(FLOW_COMMON) $(ECO_SCRIPT) $(ROUTE_SCRIPTS),$(PNR_VERSION))
 
 $(FLOW_DIR)/6_1_eco.odb: $(FLOW_DIR)/6_1_eco.inputs
-	$(PNR_RUN) flow/eco.tcl 2>&1 | tee $(FLOW_REPORTS)/6_1_eco.log
+	$(PNR_RUN) $(ECO_SCRIPT) 2>&1 | tee $(FLOW_REPORTS)/6_1_eco.log
 
 # Fill, final database, DEF, netlist and the merged GDS
 $(FLOW_DIR)/6_final.inputs: $(FLOW_DIR)/6_1_eco.odb FORCE
-	$(call stamp_inputs,$< $(FLOW_COMMON) flow/finish.tcl flow/extraction.tcl flow/clock_nets.tcl flow/def_to_gds.py,$(PNR_VERSION) $(KLAYOUT_VERSION))
+	$(call stamp_inputs,$< $(FLOW_COMMON) $(FINISH_SCRIPT) flow/extraction.tcl flow/clock_nets.tcl flow/def_to_gds.py,$(PNR_VERSION) $(KLAYOUT_VERSION))
 
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.inputs
-	FINISH_FROM=6_1_eco KLAYOUT=$(KLAYOUT) $(PNR_RUN) flow/finish.tcl 2>&1 | tee $(FLOW_REPORTS)/6_final.log
+	FINISH_FROM=6_1_eco KLAYOUT=$(KLAYOUT) $(PNR_RUN) $(FINISH_SCRIPT) 2>&1 | tee $(FLOW_REPORTS)/6_final.log
 
 $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def: $(FLOW_DIR)/6_final.gds ;
 

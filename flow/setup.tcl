@@ -4,7 +4,11 @@ set flow_dir [file dirname [file normalize [info script]]]
 set platform $::env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
 set macros {fakeram7_256x32 fakeram_256x64 fakeram_256x128}
-source $flow_dir/settings.tcl
+
+# Level settings; a hardened block adds its abstract and timing views as block_lefs and block_libs
+set block_lefs {}
+set block_libs {}
+source [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : "$flow_dir/settings.tcl"}]
 
 # Slow and fast corners. A report can ask for the typical one too, through FLOW_CORNERS.
 set flow_corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : {slow fast}}]
@@ -23,6 +27,11 @@ foreach corner $flow_corners {
     foreach macro $macros {
         read_liberty -corner $corner $lib_dir/$macro.lib
     }
+    if {[dict exists $block_libs $corner]} {
+        foreach lib [dict get $block_libs $corner] {
+            read_liberty -corner $corner $lib
+        }
+    }
 }
 
 # Bar the weak cells and every flop but the scan flops, so that repairs size scan flops only
@@ -40,6 +49,9 @@ proc read_technology {} {
     }
     foreach macro $::macros {
         read_lef $::platform/lef/$macro.lef
+    }
+    foreach lef $::block_lefs {
+        read_lef $lef
     }
 }
 
