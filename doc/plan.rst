@@ -10,6 +10,9 @@ and antenna from captured samples and steers the weights. The block is one flat 
 ``irbis_cfr``, built for ASAP7 at 1474.56 MHz (a period of 678.168 ps, four cycles per antenna
 sample at 368.64 Msps).
 
+The derivative ``irbis_cfr_g4`` is the same block with four generators per lane and stage, built
+as two levels. Section Derivative irbis_cfr_g4 gives what differs.
+
 The ports, registers and the register ring are specified in the interface document (*irbis-cfr
 interface*). This document gives the function exactly enough to build a bit-exact model from,
 and the physical plan.
@@ -531,3 +534,118 @@ a DPD update of 0, and raised the metal revision to 1 (commit c0503f0). It makes
 metal on the routed database of release 1.2, with spare cells for the zero detect on the
 threshold input registers' outputs and for the gating of the write. The threshold input
 registers and their port paths stay as release 1.2 placed and routed them.
+
+Derivative irbis_cfr_g4
+-----------------------
+
+``irbis_cfr_g4`` is the block at GENERATORS = 4, for radio units whose peaks cluster more
+densely. Up to four pulses can overlap per antenna in each stage, and the block has all 29 SRAMs
+of section Memories: sixteen 256x32 generator SRAMs, four delay and eight capture SRAMs of
+256x64, and the 256x128 library. Its function, ports, registers, clocks, resets and modes are
+those of ``irbis_cfr`` with G = 4, except where this section says otherwise. ``irbis_cfr`` and
+its releases stay at GENERATORS = 2.
+
+Four generators
+~~~~~~~~~~~~~~~
+
+Allocation chooses among four generators, so a peak is dropped, and counted in DROP_COUNT, only
+when every generator has a pulse running in its slot for that antenna or is being written. The
+output therefore differs from that of
+``irbis_cfr`` wherever more than two pulses of one antenna overlap. A build writes four
+generators and takes at most 48 + 4 x 775 = 3,148 cycles, against 1,598 with two, and while a
+generator is written the unit has three generators for new peaks. The combiner adds the four
+products in two pairs and then adds the pairs, in the same three register stages that it has
+for every count from 2 to 5.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+The latency is 582 cycles, as for ``irbis_cfr``, with the segments of section Pipeline and
+latency. No delay depends on the number of generators, because the generators run in parallel
+and the combiner's register stages are the same for every count, so Lp = 30 and D = 286 hold.
+The block never stalls, and both lanes return one sample per cycle, which is 2,000 samples per
+1,000 cycles.
+
+ID
+~~
+
+ID reads 0x43465204 in ``irbis_cfr_g4``. Bits 31:8 are those of ``irbis_cfr``, bits 7:4 hold
+the metal revision, which is 0, and bits 3:0 are 4. ``irbis_cfr`` keeps 0x43465211, so software
+tells the two apart by bits 3:0.
+
+Levels
+~~~~~~
+
+One sign-off level fits about 110,000 synthesized cells on the build machine. At four
+generators the first synthesis gave 167,426 cells (run synth1), and the RTL frozen for
+``irbis_cfr`` gives 172,828 (record *Synthesis sizes by unit*). The derivative is therefore a
+hierarchy of two levels. The stage is hardened once as the block ``cfr_stage`` and placed four
+times, and the top level ``irbis_cfr_g4`` holds the shared units, the library SRAM and the four
+copies:
+
+============  =========================  =========================  ==========  =============================
+level         design file                sign-off configuration     top module  contents
+============  =========================  =========================  ==========  =============================
+cfr_stage     designs/cfr_stage.json     signoff/cfr_stage.toml     cfr_stage   one lane and stage (peak
+                                                                                detector, allocator, four
+                                                                                generators, delay, combiner
+                                                                                and capture), seven SRAMs
+irbis_cfr_g4  designs/irbis_cfr_g4.json  signoff/irbis_cfr_g4.toml  irbis_cfr   the shared units, the library
+                                                                                SRAM and four copies of
+                                                                                ``cfr_stage``
+============  =========================  =========================  ==========  =============================
+
+At the frozen RTL a stage at four generators counts 29,748 to 29,871 cells and the shared units
+53,602 (record *Synthesis sizes by unit*). The estimates of the levels are 30,000 and 54,000
+cells, and their locked limits allow twice that, 60,000 and 108,000 cells.
+
+The copies are named ``u_lane0_stage1``, ``u_lane1_stage1``, ``u_lane0_stage2`` and
+``u_lane1_stage2`` and override no parameter, because all four are one hardened layout. The top
+module keeps the name and the ports of ``irbis_cfr``, because the testbench instantiates that
+module. The level, its build folders and its views are named ``irbis_cfr_g4``.
+
+Level settings
+~~~~~~~~~~~~~~
+
+One RTL source serves every level. GENERATORS, the ID and the metal revision are set in the
+package ``cfr_level_pkg``, from which ``cfr_pkg`` takes them. Two files define that package, and
+each level's design file lists exactly one of them. No level has a copy of ``cfr_pkg``.
+
+==============================  ==========  ==========  ==============  =========================
+settings file                   GENERATORS  ID reads    metal revision  chosen by
+==============================  ==========  ==========  ==============  =========================
+rtl/cfr_level_irbis_cfr.sv      2           0x43465211  1               design.json (irbis_cfr)
+rtl/cfr_level_irbis_cfr_g4.sv   4           0x43465204  0               designs/cfr_stage.json,
+                                                                        designs/irbis_cfr_g4.json
+==============================  ==========  ==========  ==============  =========================
+
+The block is therefore always built at four generators. In both levels bits 7:4 of ID come from
+the tie cells of section Registers and the ring, connected as the settings file's metal revision
+says.
+
+Clocks of the levels
+~~~~~~~~~~~~~~~~~~~~
+
+The block has one clock, ``clk``, with the period and uncertainties of the top, in modes
+``func`` and ``shift``. Its clock tree is built in the block, from its ``clk`` pin to its
+registers, clock gates and SRAMs. The top builds its tree from its ``clk`` pin to its own sinks
+and to the ``clk`` pin of every copy, and balances each block pin with the block's insertion
+delay, so that the registers in the copies are clocked together with those of the top.
+``ring_clk`` stays in the top. The skew limit on ``clk`` (60 ps) and the spread of the port
+registers about their mean arrival (30 ps) apply over all registers of the die, and the
+project's flat timing across the levels measures both with the parasitics of each copy.
+
+Scan chains of the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top keeps 16 chains at its ports, 15 on ``clk`` and one on ``ring_clk``, and no chain leaves
+its clock domain. The block has three chains between ``scan_in[2:0]`` and ``scan_out[2:0]``,
+all on ``clk``. Twelve of the top's ``clk`` chains pass through the copies, three through each,
+so the other three ``clk`` chains and the ``ring_clk`` chain hold only flops of the top.
+
+Static drop of the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The drops of the two levels add, so the limit of 2% per rail is shared. The block's grid must
+keep its drop within 1% per rail, measured with ideal sources at the block's supply pins, and
+the top's grid keeps the other 1%. The SRAM power is estimated as in section Floorplan.
