@@ -2,7 +2,9 @@ irbis-cfr interface
 ===================
 
 This document specifies what is seen at the ports and registers of ``irbis_cfr``. The function
-behind them is in the specification (*irbis-cfr specification*).
+behind them is in the specification (*irbis-cfr specification*). The derivative ``irbis_cfr_g4``
+has the same ports, registers and ring, and section Derivative irbis_cfr_g4 gives what you see
+differently.
 
 Ports
 -----
@@ -167,9 +169,23 @@ address        name               access  reset         fields
                                                         only while a load is open
 =============  =================  ======  ============  ========================================
 
-The ID reads 0x43465211 from release 1.3, whose metal revision (bits 7:4) is 1, and 0x43465201
-in releases 1.0 to 1.2. The metal revision rises with each fix that is made in metal alone.
 WEIGHT reads 0 until the first commit.
+
+ID
+~~
+
+ID tells software which level and which metal revision it reads:
+
+====================================  ==========  ==============  =========
+block                                 ID          bits 7:4        bits 3:0
+====================================  ==========  ==============  =========
+``irbis_cfr``, releases 1.0 to 1.2    0x43465201  0               1
+``irbis_cfr``, release 1.3            0x43465211  1               1
+``irbis_cfr_g4``                      0x43465204  0               4
+====================================  ==========  ==============  =========
+
+Bits 31:8 are the same in every level. Bits 7:4 are the metal revision, which rises with each
+fix that is made in metal alone, and bits 3:0 tell ``irbis_cfr`` from ``irbis_cfr_g4``.
 
 Where requests meet
 -------------------
@@ -208,3 +224,20 @@ cycle                                   tracker's decision is discarded
 read of a counter in the cycle it       the order is free: the read returns the old or the
 changes                                 new value
 ======================================  =================================================
+
+Derivative irbis_cfr_g4
+-----------------------
+
+``irbis_cfr_g4`` has four generators per lane and stage where ``irbis_cfr`` has two. Its ports,
+their widths and budgets, the register map, the ring protocol, the resets and the outcomes of
+section Where requests meet are those of ``irbis_cfr``, and every sample still leaves 582 cycles
+after it entered. You see these differences:
+
+- ID reads 0x43465204 (section ID).
+- Up to four pulses overlap per antenna in each stage, and a peak is dropped and counted in
+  DROP_COUNT only when none of the four generators is free for its antenna. Wherever more than
+  two pulses of one antenna overlap, ``dpd_data`` differs from that of ``irbis_cfr`` for the
+  same input.
+- A build writes four generators and takes up to 3,148 cycles, against 1,598 with two. STATUS
+  therefore shows the builder busy for longer, a COMMAND.LOAD waits longer for it, and the time
+  in which a library read can return LATE is longer.
