@@ -5,7 +5,8 @@ The plan was reviewed against the requirements by working concrete cases through
 gives the failing case, its severity, the fix that the specification now contains, and the
 bench run or flow run that covers it. R1 to R8 come from the first review of the plan, S1 to
 S6 from a second one. F1 is a fault of the function of releases 1.0 to 1.2, which release 1.3
-fixes in metal.
+fixes in metal. The D rows come from the review of the derivative ``irbis_cfr_g4``, which traced
+ordinary operation, the limits and the budgets across both of its levels.
 
 .. list-table::
    :header-rows: 1
@@ -123,3 +124,26 @@ fixes in metal.
        reads 0x43465211.
      - run ``zero_threshold`` (zero updates with peaks before and after, against a ring write
        of the same and of another threshold, and followed at once by a non-zero update)
+   * - D1
+     - ``irbis_cfr_g4`` as one flat level synthesizes to 167,426 to 172,828 cells, against the
+       110,000 synthesized cells that one sign-off level fits on the build machine.
+       ``irbis_cfr`` at 126,108 cells already takes 103 minutes to sign off.
+     - high
+     - The derivative is two levels. ``cfr_stage`` (about 29,800 cells and seven SRAMs) is
+       hardened once and placed four times with no parameter override, and the top
+       ``irbis_cfr_g4`` keeps the shared units (about 53,600 cells) and the library SRAM. The
+       static drop is shared as 1% in the block and 1% at the top.
+     - the whole sign-off of ``signoff/cfr_stage.toml``, then of ``signoff/irbis_cfr_g4.toml``
+       with its levels check
+   * - D2
+     - The derivative's runs are named ``g4/reset_both``, ``g4/reset_ring`` and ``g4/workload``,
+       but the testbench starts its reset loops only for the exact names ``reset_ring`` and
+       ``reset_both`` and prints its figures only for ``workload``. The reset runs would pass
+       without their resets, and the throughput and latency goals would fail for want of
+       figures.
+     - high
+     - The derivative's design file passes ``+reset_loop`` and ``+figures`` with those runs, and
+       the testbench stays as it is. Eleven runs and the overlap run make twelve, the bench's
+       limit.
+     - runs ``g4/reset_both`` and ``g4/reset_ring``, whose logs show each reset loop, and
+       ``g4/workload``, which prints both FIGURE lines
