@@ -27,11 +27,6 @@ HISTORY = 1024
 NEVER = -(1 << 40)
 MAX_COUNT = 0xFFFF
 
-# ID: block identifier and version, with the metal revision in bits 7:4
-BLOCK_ID = 0x43465201
-METAL_REVISION = 1
-CHIP_ID = BLOCK_ID | (METAL_REVISION << 4)
-
 CoreWord = namedtuple(
     "CoreWord",
     "duc_valid duc_data thr_valid thr_sel thr_value strobe rst_n ring_rst_n",
@@ -186,7 +181,8 @@ class Stage:
         self.power = [0] * HISTORY
         self.threshold = [0] * HISTORY
         self.window = [1] * HISTORY
-        self.stats = {"peaks": 0, "allocated": 0, "dropped": 0, "no_pulse": 0, "saturated": 0}
+        self.stats = {"peaks": 0, "allocated": 0, "dropped": 0, "no_pulse": 0, "saturated": 0,
+                      "most_busy": 0}
         self.reset()
 
     def reset(self):
@@ -251,6 +247,8 @@ class Stage:
             generator.last_allocation[antenna] = q
             self.pulses[antenna].append(Pulse(p, error, taps))
             self.stats["allocated"] += 1
+            busy = sum(q - other.last_allocation[antenna] < SLOT_BUSY for other in self.generators)
+            self.stats["most_busy"] = max(self.stats["most_busy"], busy)
             return
         self.stats["dropped"] += 1
         self.drop_count = min(self.drop_count + 1, MAX_COUNT)
@@ -518,10 +516,12 @@ class Tracker:
 class CfrModel:
     """Cycle model of irbis_cfr in the clk domain"""
 
-    def __init__(self, generators=4):
+    def __init__(self, level):
+        generators = level.generators
         if not 2 <= generators <= 5:
             raise ValueError("GENERATORS must be 2 to 5")
         self.generators = generators
+        self.chip_id = level.chip_id
         self.registers = Registers()
         self.library = [[None] * PULSE_TAPS for _ in range(8)]
         self.units = [Stage(self, unit, generators) for unit in range(4)]
@@ -625,7 +625,7 @@ class CfrModel:
         address &= 0xFFF
         registers = self.registers
         if address == 0x000:
-            return CHIP_ID
+            return self.chip_id
         if address == 0x001:
             raise Ambiguous("read of the write-only COMMAND register")
         if address == 0x002:

@@ -111,9 +111,9 @@ class Segment:
 class Run:
     """A ring script and its segments, with the model's expected results"""
 
-    def __init__(self, name, generators):
+    def __init__(self, name, level):
         self.name = name
-        self.model = CfrModel(generators)
+        self.model = CfrModel(level)
         self.script = []
         self.segments = []
         self.ring_time = 0

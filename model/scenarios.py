@@ -222,7 +222,7 @@ def output_evm(run, segment_number, lane, carrier, first, last):
     return [math.sqrt(e / s) if s else 0.0 for s, e in zip(signal, error)]
 
 
-def workload(generators):
+def workload(level):
     """Sustained full-rate traffic on both lanes, with the background loop steering the weights.
 
     Three carriers are enabled and strobed on every symbol, with WINDOWS at 1, so every unit
@@ -231,15 +231,18 @@ def workload(generators):
     continuous, so the testbench measures 2,000 samples per 1,000 cycles and the latency of 582.
     Once the weights have been steered, every carrier's EVM at the block output stays
     within the sum of its two stage budgets, because the two stages' errors add in amplitude.
+    More than two generators cut about half again as many peaks, and the weights then need a
+    step of 0x1800 to be steered within the three symbols.
     """
-    run = Run("workload", generators)
+    run = Run("workload", level)
     rng = random.Random(101)
     tight = evm_budget_sq(0.02)
     loose = evm_budget_sq(0.5)
     carriers = [Carrier(0, -60.0, 20.0, block=32, budget1=tight, budget2=tight),
                 Carrier(1, 10.0, 20.0, block=32, budget1=loose, budget2=loose),
                 Carrier(2, 70.0, 20.0, block=32, budget1=loose, budget2=loose)]
-    configure(run, carriers, stage_thresholds(13000, 12500), windows=1, weight_step=0x0800)
+    step = 0x0800 if level.generators == 2 else 0x1800
+    configure(run, carriers, stage_thresholds(13000, 12500), windows=1, weight_step=step)
     load_and_commit(run, carriers)
 
     samples = 4600
@@ -273,7 +276,7 @@ def workload(generators):
     return run
 
 
-def reset_core(generators):
+def reset_core(level):
     """A core reset of minimum length in mid-traffic at full scale, then reconfiguration.
 
     The reset (89 cycles, 60 ns) falls while peaks are cut, a pass runs and a window fills. The
@@ -284,7 +287,7 @@ def reset_core(generators):
     the registers at their reset values. Frames during a longer reset return IN_RESET. The library
     is reloaded, the block reconfigured, and traffic with peaks is compared again.
     """
-    run = Run("reset_core", generators)
+    run = Run("reset_core", level)
     rng = random.Random(202)
     carrier = Carrier(0, 30.0, 20.0, block=32, init=0x8000, budget1=evm_budget_sq(0.05),
                       budget2=evm_budget_sq(0.05))
@@ -346,7 +349,7 @@ def reset_core(generators):
     return run
 
 
-def reset_ring(generators):
+def reset_ring(level):
     """A ring reset of minimum length in mid-traffic, which must not disturb the data path.
 
     Traffic with peaks runs on both lanes while the ring node is reset for 8 ring cycles (80 ns).
@@ -357,7 +360,7 @@ def reset_ring(generators):
     first entry last held a read and then, four times, a write, and the write and read that follow
     each one must be performed.
     """
-    run = Run("reset_ring", generators)
+    run = Run("reset_ring", level)
     rng = random.Random(303)
     carriers = [Carrier(0, -30.0, 20.0, block=32, init=0x6000, budget1=evm_budget_sq(0.02),
                         budget2=evm_budget_sq(0.02)),
@@ -403,7 +406,7 @@ def reset_ring(generators):
     return run
 
 
-def reset_both(generators):
+def reset_both(level):
     """Both resets together at their minimum lengths in mid-traffic, then reconfiguration.
 
     rst_n is low for 89 cycles and ring_rst_n for 118 cycles from the same cycle, while a pass runs
@@ -411,7 +414,7 @@ def reset_both(generators):
     values afterwards, and after the library is reloaded and the block reconfigured, traffic with
     peaks is compared again.
     """
-    run = Run("reset_both", generators)
+    run = Run("reset_both", level)
     rng = random.Random(404)
     carrier = Carrier(3, -80.0, 20.0, block=0, init=0x8000, budget1=evm_budget_sq(0.05),
                       budget2=evm_budget_sq(0.05))
@@ -452,7 +455,7 @@ def reset_both(generators):
     return run
 
 
-def ring_burst(generators):
+def ring_burst(level):
     """Burst loads of two carriers, a read-back of every word, and the register fields.
 
     Carriers 1 and 2 share library words, so the second burst checks the read-modify-write that
@@ -461,7 +464,7 @@ def ring_burst(generators):
     read-only and unlisted addresses are ignored, the thresholds are written in one burst, and a
     library write with no load open is ignored. A short run with peaks then uses both pulses.
     """
-    run = Run("ring_burst", generators)
+    run = Run("ring_burst", level)
     rng = random.Random(505)
 
     # Write all ones, read-only and unlisted addresses
@@ -531,7 +534,7 @@ def read_between_passes(run, address):
         run.idle(3)
 
 
-def strobes(generators):
+def strobes(level):
     """Symbol strobes of eight carriers: aligned, staggered, held and skipped.
 
     Every carrier is enabled, each with its own frequency and block length (64, 32, 16, 8, 4, 3,
@@ -545,7 +548,7 @@ def strobes(generators):
     then counts to saturation. No pulse is built, so the data passes unchanged, and
     the pass results are read from LAST_PASS, LAST_SIG and LAST_ERR during and after traffic.
     """
-    run = Run("strobes", generators)
+    run = Run("strobes", level)
     rng = random.Random(606)
     carriers = [Carrier(c, mhz, 8.0, block=block) for c, (mhz, block) in enumerate(STROBE_CARRIERS)]
     configure(run, carriers, stage_thresholds(0xFFFF, 0xFFFF))
@@ -602,7 +605,7 @@ def strobes(generators):
     return run
 
 
-def gated_idle(generators):
+def gated_idle(level):
     """A core reset while every gated unit is idle, then the loop's first build after it.
 
     Before the reset the tracker has moved weights and holds a partial window sum, the captures
@@ -613,7 +616,7 @@ def gated_idle(generators):
     passes (L0 first), decisions and rebuilds are compared through the output, which differs if
     any gated state survived the reset.
     """
-    run = Run("gated_idle", generators)
+    run = Run("gated_idle", level)
     rng = random.Random(707)
     carriers = [Carrier(0, -50.0, 20.0, block=32, init=0x6000, budget1=evm_budget_sq(0.02),
                         budget2=evm_budget_sq(0.02)),
@@ -666,7 +669,7 @@ def gated_idle(generators):
     return run
 
 
-def budget(generators):
+def budget(level):
     """Every carrier over budget until the units freeze, then builds that are refused.
 
     Both carriers have a zero budget in both stages, so both are over budget in every decision
@@ -676,7 +679,7 @@ def budget(generators):
     so is one whose center tap is below GAIN_FLOOR. Traffic with peaks then passes unchanged and
     counts no drop, because a unit without a valid pulse cancels nothing.
     """
-    run = Run("budget", generators)
+    run = Run("budget", level)
     rng = random.Random(808)
     carriers = [Carrier(5, -20.0, 20.0, block=32, init=0x6000, budget1=0, budget2=0),
                 Carrier(6, 60.0, 20.0, block=32, init=0x6000, budget1=0, budget2=0)]
@@ -717,7 +720,7 @@ def budget(generators):
     return run
 
 
-def spacing(generators):
+def spacing(level):
     """Two carriers at the narrowest spacing for their block length, with the error in one band.
 
     The block length is 16 samples, so the narrowest spacing is 368.64 / 16 = 23.04 MHz: carrier
@@ -726,7 +729,7 @@ def spacing(generators):
     The channelizer separates the bands, so only carrier 4 is over budget and the tracker moves
     weight from carrier 4 to carrier 5 in every unit, window after window, with rebuilds.
     """
-    run = Run("spacing", generators)
+    run = Run("spacing", level)
     rng = random.Random(909)
     evm = evm_budget_sq(0.045)
     carriers = [Carrier(4, -11.52, 5.0, block=16, init=0x8000, budget1=evm, budget2=evm),
@@ -770,7 +773,7 @@ def rounding_edge(i, q):
     return product % (1 << 18) >= (1 << 18) - 8
 
 
-def stages_and_load(generators):
+def stages_and_load(level):
     """Both stages cutting, generators overloaded, saturation and threshold updates.
 
     Lane 0 is cut in both stages (12,000 and 10,000). Its antenna 1 gets clusters of six peaks
@@ -786,7 +789,7 @@ def stages_and_load(generators):
     the product mh * th in the reciprocal square root, and a window of the stage 2 cancellation
     is measured and read back from LAST_ERR, which checks the mixing of a large cancellation.
     """
-    run = Run("stages_and_load", generators)
+    run = Run("stages_and_load", level)
     rng = random.Random(1010)
     carriers = [Carrier(2, -40.0, 15.0, block=32, init=0x6000, budget1=evm_budget_sq(0.02),
                         budget2=evm_budget_sq(0.02)),
@@ -896,7 +899,7 @@ def changed(run, number, lane, antenna, n):
     return sample != output
 
 
-def zero_threshold(generators):
+def zero_threshold(level):
     """DPD threshold updates of zero, which write nothing, alone and against other writes.
 
     A single zero update and a held one leave a threshold of stage 1 and one of stage 2 as they
@@ -909,7 +912,7 @@ def zero_threshold(generators):
     maximum of 11,000 that is not cut, and later peaks of 11,000 are. A ring write of zero is
     still taken.
     """
-    run = Run("zero_threshold", generators)
+    run = Run("zero_threshold", level)
     rng = random.Random(1111)
     carrier = Carrier(0, 30.0, 20.0, block=32, init=0x8000)
     thresholds = stage_thresholds([12000, [12000, 16000, 14000, 16000]],
@@ -990,5 +993,60 @@ def zero_threshold(generators):
     return run
 
 
+def overlap(level):
+    """Four pulses running at once on one antenna, in a stage 1 unit and a stage 2 unit.
+
+    Lane 0 is cut in stage 1 alone and lane 1 in stage 2 alone. Their antennas 1 and 2 get
+    clusters of four peaks 20 samples apart, so each cluster spans 60 samples, well inside the
+    128 samples of a pulse, and all four generators of the unit run a pulse of that antenna
+    together. A generator short of four drops the last peak of every cluster and shows in the
+    output and in DROP_COUNT. Antenna 3 of lane 0 gets clusters of five, whose last peak is
+    dropped and counted. Strobes with a tight budget on carrier 0 make the tracker request
+    rebuilds, which wait for each generator's reads while the clusters keep arriving, and L0
+    freezes at its second decision.
+    """
+    run = Run("overlap", level)
+    rng = random.Random(1212)
+    carriers = [Carrier(0, -40.0, 20.0, block=32, init=0x6000, budget1=evm_budget_sq(0.05),
+                        budget2=evm_budget_sq(0.05)),
+                Carrier(1, 40.0, 20.0, block=32, init=0x6000, budget1=evm_budget_sq(0.9),
+                        budget2=evm_budget_sq(0.9))]
+    thresholds = stage_thresholds([12000, 0xFFFF], [0xFFFF, 12000])
+    configure(run, carriers, thresholds, windows=1, weight_step=0x0800)
+    load_and_commit(run, carriers)
+
+    samples = 2400
+    lanes = lane_signals(rng, samples, [(c.mhz, 8.0, 1.0) for c in carriers], 2500, ramp=40)
+
+    # Add clusters of four peaks on L0 antenna 1 and L1 antenna 2, and of five on L0 antenna 3
+    for lane, antenna, count, offset in ((0, 1, 4, 0), (1, 2, 4, 70), (0, 3, 5, 140)):
+        for first in range(150 + offset, samples - 300, 300):
+            for j in range(count):
+                n = first + 20 * j
+                lanes[lane][antenna][n] = with_magnitude(lanes[lane][antenna][n], 15000 + 700 * j)
+
+    segment = Segment(4 * samples + TAIL)
+    segment.place(0, lanes)
+    for cycle in (1500, 4500):
+        segment.strobe_at(cycle, 0x03)
+    run.traffic(segment)
+    run.wait()
+    for unit in range(4):
+        run.read(0x050 + unit)
+        run.read(0x060 + 8 * unit)
+        run.read(0x061 + 8 * unit)
+    run.read(0x000)
+    run.read(0x002)
+    run.end()
+
+    model = run.model
+    for unit in (0, 3):
+        require(model.units[unit].stats["most_busy"] >= 4, run,
+                f"four generators of unit {unit} busy on one antenna")
+    require(model.units[0].drop_count and not model.units[3].drop_count, run,
+            "drops in L0 from the clusters of five alone")
+    return run
+
+
 RUNS = [workload, reset_core, reset_ring, reset_both, ring_burst, strobes, gated_idle, budget,
-        spacing, stages_and_load, zero_threshold]
+        spacing, stages_and_load, zero_threshold, overlap]
