@@ -1,6 +1,9 @@
 # Testbench runs in Verilator and Poppy
 
-BENCH_DIR ?= build/bench
+# Level's design file and bench folder; irbis_cfr keeps design.json and build/bench
+BENCH_DESIGN ?= $(or $(DESIGN_JSON),design.json)
+BENCH_LEVEL ?= $(or $(LEVEL),irbis_cfr)
+BENCH_DIR ?= $(if $(filter irbis_cfr,$(BENCH_LEVEL)),build/bench,build/bench/$(BENCH_LEVEL))
 BENCH_JOBS ?= 4
 BENCH_SEED ?= 1
 BENCH_VERILATOR ?= verilator
@@ -8,7 +11,7 @@ BENCH_POPPY ?= $(or $(POPPY),poppy)
 BENCH_PYTHON ?= python3
 
 # Sources and runs from the design description
-BENCH_JSON = $(BENCH_PYTHON) -c 'import json, sys; d = json.load(open("design.json")); print(*eval(sys.argv[1]), sep="\n")'
+BENCH_JSON = $(BENCH_PYTHON) -c 'import json, sys; d = json.load(open("$(BENCH_DESIGN)")); print(*eval(sys.argv[1]), sep="\n")'
 BENCH_RTL_FILES := $(shell $(BENCH_JSON) 'd["files"]')
 BENCH_TB_FILES := $(shell $(BENCH_JSON) 'd["bench"]["files"]')
 BENCH_MODEL_FILES := $(sort $(wildcard tb/models/*.sv))
@@ -56,13 +59,13 @@ bench: bench-build
 
 bench-build: $(BENCH_DIR)/verilator/$(BENCH_TOP)
 
-$(BENCH_DIR)/verilator/$(BENCH_TOP): $(BENCH_FILES) design.json
+$(BENCH_DIR)/verilator/$(BENCH_TOP): $(BENCH_FILES) $(BENCH_DESIGN)
 	@mkdir -p $(@D)
 	$(BENCH_VERILATOR) --binary --timing --timescale $(BENCH_TIMESCALE) -Wno-fatal -Wno-lint -Wno-style \
 	  -j $(BENCH_JOBS) --top-module $(BENCH_TOP) $(BENCH_INCLUDES) -Mdir $(@D)/obj -o ../$(BENCH_TOP) \
 	  $(BENCH_FILES) > $(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; exit 1; }
 
-bench-poppy: $(BENCH_FILES) design.json
+bench-poppy: $(BENCH_FILES) $(BENCH_DESIGN)
 	@mkdir -p $(BENCH_DIR)/poppy
 	@printf '%s\n' $(BENCH_INCLUDES) $(BENCH_FILES) > $(BENCH_DIR)/poppy/files.f
 	$(call BENCH_RUN_ALL,$(BENCH_POPPY) sim -f $(BENCH_DIR)/poppy/files.f --top $(BENCH_TOP) \
