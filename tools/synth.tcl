@@ -25,6 +25,14 @@ foreach macro {fakeram7_256x32 fakeram_256x64 fakeram_256x128} {
     read_liberty $lib_dir/$macro.lib
 }
 
+# Hardened blocks of the level stay instances of their module, timed by their slow views where
+# the level gives them (SYNTH_BLOCKS and SYNTH_BLOCK_LIBS from the level's make include)
+set blocks [expr {[info exists ::env(SYNTH_BLOCKS)] ? $::env(SYNTH_BLOCKS) : {}}]
+set block_libs [expr {[info exists ::env(SYNTH_BLOCK_LIBS)] ? $::env(SYNTH_BLOCK_LIBS) : {}}]
+foreach lib $block_libs {
+    read_liberty $lib
+}
+
 # Read the cell and macro outlines for the wire estimate
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L SL R} {
@@ -48,6 +56,9 @@ set_design_rules -same_polarity
 set rtl_options [list -top $top]
 foreach dir $include_dirs {
     lappend rtl_options -include $dir
+}
+foreach block $blocks {
+    lappend rtl_options -blackbox $block
 }
 read_rtl {*}$rtl_options {*}$rtl_files
 link_design
@@ -81,6 +92,10 @@ foreach cell [get_cells *] {
     set master [get_property $cell ref_name]
     set area [get_property $cell area]
     dict incr counts total
+    if {$master in $blocks} {
+        dict incr counts blocks
+        continue
+    }
     if {[string match fakeram* $master]} {
         dict incr counts macros
         set macro_area [expr {$macro_area + $area}]
@@ -101,7 +116,7 @@ foreach cell [get_cells *] {
         dict set vt_area $vt [expr {[dict get $vt_area $vt] + $area}]
     }
 }
-set cells [expr {[dict get $counts total] - [dict get $counts macros]}]
+set cells [expr {[dict get $counts total] - [dict get $counts macros] - ([dict exists $counts blocks] ? [dict get $counts blocks] : 0)}]
 set lines [list "$level synthesized cell count" ""]
 dict for {kind count} $counts {
     lappend lines [format "%-12s %8d" $kind $count]
