@@ -3,9 +3,11 @@
 CI_DIR := build/ci
 SIGNOFF_CONFIG := signoff/irbis_cfr.toml
 
-# Regenerate the vectors and compare them with the committed ones
+# Regenerate each level's vectors and compare them with the committed ones
 model-check:
-	python3 model/gen_cases.py --check
+	python3 model/gen_cases.py --check --design design.json
+	python3 model/gen_cases.py --check --design designs/irbis_cfr_g4.json
+	python3 model/gen_cases.py --check --design designs/cfr_stage.json
 
 # Locked limits, design description, bench and mutants by the sign-off command
 function-check:
