@@ -1,0 +1,50 @@
+# cfr_stage floorplan targets
+
+# Outline, drawn for the north copies (R0). The top mirrors the south copies about the x axis.
+# The height is a whole number of rows and of M4 tracks, so the mirrored copy keeps both grids.
+set outline_width 153.360
+set outline_height 92.880
+set core_margin_x [expr {20 * 0.108}]
+set core_margin_y [expr {8 * 0.27}]
+set block_orientation R0
+
+# SRAM row along the north edge, west to east, every pin edge facing west into a channel of its own
+set macro_order {generator0 generator1 delay generator2 generator3 capture_ping capture_pong}
+set macro_halo 2.16
+
+# No east strip inside the block; the top keeps its own
+set east_keepout 0.0
+
+# Signal pins
+set pin_order_file constraints/cfr_stage.pins
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Routing layers
+set signal_layers M2-M7
+set top_signal_layer M7
+set clock_trunk_layers M5-M7
+
+# Reserved feedthrough tracks, one in four
+set reserved_layers {M6 M7}
+set reserved_period 4
+
+# Spare cells, as at irbis_cfr. The clock channel keeps groups off the first 40 um of the trunk.
+set spare_pitch 40.0
+set spare_threshold L
+set spare_clock_channel {24.0 40.0}
+
+# Scan chains, all on clk
+set core_chains 3
+set ring_chains 0
+
+# Timing repair margins in ps, as at irbis_cfr
+set clock_setup_margin 15
+set clock_hold_margin 10
+set route_setup_margin 12
+set route_hold_margin 10
+set eco_setup_target 14
+set eco_hold_target 11
+set repair_slack_price 10
