@@ -1,0 +1,23 @@
+# irbis_cfr_g4 level: the derivative's top with four hardened cfr_stage blocks
+
+export FLOW_SETTINGS := flow/levels/irbis_cfr_g4.tcl
+
+# Views of the hardened block. BLOCK_VIEWS may name another folder with lef/ and lib/ laid out alike.
+BLOCK_VIEWS ?= build/views/cfr_stage
+export BLOCK_VIEWS
+BLOCK_LEF = $(BLOCK_VIEWS)/lef/cfr_stage.lef
+BLOCK_LIBS = $(foreach corner,slow typical fast,$(BLOCK_VIEWS)/lib/cfr_stage_$(corner).lib)
+
+# Synthesis keeps the stages as instances of the block, timed by its slow view once it exists
+export SYNTH_BLOCKS := cfr_stage
+export SYNTH_BLOCK_LIBS := $(wildcard $(BLOCK_VIEWS)/lib/cfr_stage_slow.lib)
+$(SYNTH_NETLIST): $(SYNTH_BLOCK_LIBS)
+
+# Stamp the block's views into every layout stage, so that a new abstract or timing view of the
+# block lays the top out again
+PNR_VERSION := $(PNR_VERSION) block views $(shell cat $(BLOCK_LEF) $(BLOCK_LIBS) 2>/dev/null | sha256sum | cut -c1-16)
+
+# Stage scripts of the top: the block places, the supply down to the blocks, scan chains through
+# them and a clock tree that balances to their clock pins
+FLOORPLAN_SCRIPT := flow/irbis_cfr_g4/floorplan.tcl
+POWER_SCRIPT := flow/irbis_cfr_g4/power.tcl

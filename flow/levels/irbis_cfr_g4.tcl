@@ -1,0 +1,66 @@
+# irbis_cfr_g4 floorplan targets
+
+# Outline: the smallest exact 2:1 die that holds two stage blocks above each other with the centre
+# channel between them. The die that 62% utilization gives is too low for the blocks.
+set outline_width 420.660
+set outline_height 210.330
+set core_margin_x [expr {20 * 0.108}]
+set core_margin_y [expr {8 * 0.27}]
+
+# Hardened stage blocks, placed four times, and their views
+set block_master cfr_stage
+set block_view_dir [expr {[info exists ::env(BLOCK_VIEWS)] ? $::env(BLOCK_VIEWS) : "build/views/cfr_stage"}]
+set block_lefs [list $block_view_dir/lef/cfr_stage.lef]
+set block_libs [dict create]
+foreach corner {slow typical fast} {
+    dict set block_libs $corner [list $block_view_dir/lib/cfr_stage_$corner.lib]
+}
+set block_floorplan_report build/flow/cfr_stage/reports/2_1_floorplan.rpt
+
+# Block places: a strip at the west pins for the input registers, the east strip for the output and
+# threshold registers, and the centre channel for the 226 south-edge pins of each block. The block
+# origins stand on a grid of 0.768 um, a whole number of M5 tracks and of reserved M7 periods, so
+# that the blocks' pins and supply straps meet the top's tracks.
+set west_strip 10.128
+set east_keepout 20.0
+set centre_channel 20.25
+set block_grid 0.768
+set macro_halo 2.16
+
+# Signal pins
+set pin_order_file constraints/irbis_cfr_g4.pins
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Routing layers
+set signal_layers M2-M7
+set top_signal_layer M7
+set clock_trunk_layers M5-M7
+
+# Reserved feedthrough tracks, one in four
+set reserved_layers {M6 M7}
+set reserved_period 4
+
+# Spare cells, as at irbis_cfr, in the top's own area
+set spare_pitch 40.0
+set spare_threshold L
+set spare_clock_channel {24.0 100.0}
+
+# Scan chains at the top's ports. Twelve of those on clk pass each through one of the blocks' chains.
+set core_chains 15
+set ring_chains 1
+set block_chains 3
+
+# Distance of the DPD threshold input registers from the core's east edge, in um
+set threshold_register_inset 30.0
+
+# Timing repair margins in ps, as at irbis_cfr
+set clock_setup_margin 15
+set clock_hold_margin 10
+set route_setup_margin 12
+set route_hold_margin 10
+set eco_setup_target 14
+set eco_hold_target 11
+set repair_slack_price 10
