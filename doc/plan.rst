@@ -649,3 +649,49 @@ Static drop of the levels
 The drops of the two levels add, so the limit of 2% per rail is shared. The block's grid must
 keep its drop within 1% per rail, measured with ideal sources at the block's supply pins, and
 the top's grid keeps the other 1%. The SRAM power is estimated as in section Floorplan.
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block ``cfr_stage`` is 153.360 by 92.880 um, drawn as the north copies are placed. Its seven
+SRAMs stand in a row along its north edge, from the west generator 0, generator 1, the delay,
+generator 2, generator 3 and the ping and pong captures, each with its pin edge facing west into
+a channel of its own (8.18 um wide at the first floorplan). The delay SRAM stands between the two
+pairs of generator SRAMs, in the middle of the four whose products the combiner adds to the
+delayed sample. No two SRAMs abut. The samples enter on the west edge and leave
+on the east edge at the same height, on M4. The other 226 signal pins stand on the south edge on
+M5, below the units that use them: the thresholds and window under the peak detector, then the
+allocator, the pulse taps, the scan ports, resets and ``clk`` near the middle, and the strobes and
+capture ports under the capture SRAMs. The block's supply pins are its M7 straps, which keep clear
+of the reserved tracks.
+
+The top ``irbis_cfr_g4`` keeps the quadrants of ``irbis_cfr``. Lane 0 takes the north half and
+lane 1 the south half, stage 1 the west half and stage 2 the east half, and each quadrant holds
+one copy of the block. The copies of lane 0 are placed as drawn (R0) and those of lane 1 are
+mirrored about the x axis (MX), so that the SRAM rows of all four copies stand along the die's
+outer long edges and the south edges of all four face a centre channel between the lanes. The
+channel carries the top's wires to the 226 south pins of each copy. Between the stage 1 and
+stage 2 copies a central column holds the shared units and the library SRAM, which stands in the
+middle of the column against the north edge. A strip at the west edge holds the input registers,
+and the east 20 um hold no block or SRAM, so that the output registers and the threshold input
+registers sit at the east pins. A stage 1 copy passes its samples to the stage 2 copy of its lane
+by straight wires across the column.
+
+=========================  ==================  ==============================================
+item                       size                reason
+=========================  ==================  ==============================================
+centre channel             20.250 um high      the south pins of two copies face it
+west strip                 10.128 um           input registers at the DUC pins
+east strip                 20 um               output and threshold input registers
+central column             81.648 um wide      the rest of the core width, measured by the
+                                               first floorplan
+block origin grid          0.768 um            whole M5 tracks and reserved M7 periods, so
+                                               that the blocks' pins and straps meet the top's
+                                               tracks
+=========================  ==================  ==============================================
+
+The top's pins keep the names, edges and order of ``irbis_cfr``, spread over the longer edges
+(constraints/irbis_cfr_g4.pins), with ``clk`` near the south centre. The top's M8 straps are taken
+down to the blocks' M7 straps. Spare cell groups are placed in both levels at a pitch of 40 um,
+in each copy of the block and in the top's own area, and the register file at the top carries the
+metal revision field.
