@@ -147,3 +147,15 @@ ordinary operation, the limits and the budgets across both of its levels.
        limit.
      - runs ``g4/reset_both`` and ``g4/reset_ring``, whose logs show each reset loop, and
        ``g4/workload``, which prints both FIGURE lines
+   * - D3
+     - With GENERATORS moved into a level's settings, the vector generator, which read it from
+       one line of ``cfr_pkg``, stops with ``GENERATORS not found`` and CI's first step fails.
+       With the literal 2 left in the package, the derivative's vectors would be made at two
+       generators and carry the ID of ``irbis_cfr``.
+     - high
+     - The model, the vector generator and the vector check take GENERATORS, the ID and the
+       vector folder from the settings file that the level's design file lists. CI regenerates
+       and compares the vectors of both levels.
+     - ``make model-check`` in CI (each level against its own vectors);
+       ``tests/cases/level_faults/run_faults.sh`` (each level's check fails on the other's
+       vectors, and run ``g4/overlap`` fails on a bench at GENERATORS = 3)

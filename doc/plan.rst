@@ -623,6 +623,12 @@ The block is therefore always built at four generators. In both levels bits 7:4 
 the tie cells of section Registers and the ring, connected as the settings file's metal revision
 says.
 
+The model, its vector generator and the vector check take GENERATORS, the ID and the vector
+folder from the design file that you give them (``--design``). The folder is that of the bench
+runs that the design file lists, ``tests/cases`` for ``irbis_cfr`` and ``tests/cases/g4`` for
+both levels of the derivative. The derivative's runs are the eleven of ``irbis_cfr`` and
+``overlap``, which puts four pulses at once on one antenna and fails on three generators.
+
 Clocks of the levels
 ~~~~~~~~~~~~~~~~~~~~
 
