@@ -48,13 +48,15 @@ set spare_pitch 40.0
 set spare_threshold L
 set spare_clock_channel {24.0 100.0}
 
-# Scan chains at the top's ports. Twelve of those on clk pass each through one of the blocks' chains.
+# Scan chains at the top's ports. Twelve of those on clk pass each through one of the blocks' chains,
+# which hold 6,048 registers at synthesis in three chains.
 set core_chains 15
 set ring_chains 1
 set block_chains 3
+set block_chain_flops 2016
 
-# Distance of the DPD threshold input registers from the core's east edge, in um
-set threshold_register_inset 30.0
+# Distance of the DPD threshold input registers from the core's east edge, in um, inside the east strip
+set threshold_register_inset 10.0
 
 # Timing repair margins in ps, as at irbis_cfr
 set clock_setup_margin 15
