@@ -13,11 +13,14 @@ export SYNTH_BLOCKS := cfr_stage
 export SYNTH_BLOCK_LIBS := $(wildcard $(BLOCK_VIEWS)/lib/cfr_stage_slow.lib)
 $(SYNTH_NETLIST): $(SYNTH_BLOCK_LIBS)
 
-# Stamp the block's views into every layout stage, so that a new abstract or timing view of the
-# block lays the top out again
-PNR_VERSION := $(PNR_VERSION) block views $(shell cat $(BLOCK_LEF) $(BLOCK_LIBS) 2>/dev/null | sha256sum | cut -c1-16)
+# Stamp the block's views and the top's own helper scripts into every layout stage, so that a new
+# abstract or timing view of the block, or a changed helper, lays the top out again
+LEVEL_HELPERS := flow/irbis_cfr_g4/stitch.tcl flow/irbis_cfr_g4/scan_reorder.tcl
+PNR_VERSION := $(PNR_VERSION) block views $(shell cat $(BLOCK_LEF) $(BLOCK_LIBS) $(LEVEL_HELPERS) 2>/dev/null | sha256sum | cut -c1-16)
 
 # Stage scripts of the top: the block places, the supply down to the blocks, scan chains through
 # them and a clock tree that balances to their clock pins
 FLOORPLAN_SCRIPT := flow/irbis_cfr_g4/floorplan.tcl
 POWER_SCRIPT := flow/irbis_cfr_g4/power.tcl
+PLACE_SCRIPT := flow/irbis_cfr_g4/place.tcl
+CLOCK_SCRIPT := flow/irbis_cfr_g4/clock.tcl
