@@ -17,7 +17,12 @@ proc is_clock_repeater {master_name} {
 # register or SRAM clock pin. Every other net is a trunk. The walk passes buffers, inverters and
 # clock gates, and stops at a gate when gates is 0.
 proc clock_network {block port {gates 1}} {
-    set pending [list [[$block findBTerm $port] getNet]]
+    # A level without this clock port has no network on it
+    set term [$block findBTerm $port]
+    if {$term eq "NULL"} {
+        return [dict create]
+    }
+    set pending [list [$term getNet]]
     set kinds [dict create]
     while {[llength $pending]} {
         set pending [lassign $pending net]

@@ -90,6 +90,9 @@ proc clock_tree_nets {port} {
 # below it, the nearest subtree first. Flops of one leaf then follow each other, and leaves that
 # share a buffer are neighbours.
 proc leaf_order {port start_x start_y} {
+    if {[$::block findBTerm $port] eq "NULL"} {
+        return {}
+    }
     lassign [clock_tree_nets $port] root order flops children
 
     # Centre of each subtree, from the leaves up

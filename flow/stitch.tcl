@@ -2,7 +2,11 @@
 
 # Return the scan flops that a clock port reaches, through buffers, inverters and clock gates
 proc clock_domain {port} {
-    set net [[$::block findBTerm $port] getNet]
+    set term [$::block findBTerm $port]
+    if {$term eq "NULL"} {
+        return {}
+    }
+    set net [$term getNet]
     set pending [list $net]
     set seen [dict create]
     set flops {}
