@@ -40,9 +40,9 @@ set core_outside [at_mean_arrival clk]
 # Budgets for a source or destination register in the top or in the next stage: its clock to QN
 # at SS (about 70 ps with the inverter), a buffered wire of up to 150 um to the pin (about 85 ps at
 # 32 ohm and 0.17 fF a micron) and about 50 ps of margin, so 30% of the period. A top signal made by
-# logic after its register, or one that ends in logic before its register, takes 40%.
+# logic after its register, or one that ends in logic before its register, takes 35%.
 set registered_budget [expr {0.30 * $core_period}]
-set logic_budget [expr {0.40 * $core_period}]
+set logic_budget [expr {0.35 * $core_period}]
 
 # Samples in, west edge, from the input unit or the previous stage's output registers
 set sample_inputs [get_ports {in_valid in_data[*] in_antenna[*]}]
@@ -65,7 +65,7 @@ set_output_delay {*}$core_outside -min 0 $registered_outputs
 
 # Drain and capture handshakes, south edge, decoded or selected in the top's logic. A release
 # reaches capture_full and capture_tags through the capture unit's bank select, so that path gets
-# what the two budgets leave, about 100 ps.
+# what the two budgets and the derate on the reference register's clock leave, about 150 ps.
 set handshake_inputs [get_ports {gen_drain[*] capture_read capture_release}]
 set_input_delay {*}$core_outside -max $logic_budget $handshake_inputs
 set_input_delay {*}$core_outside -min 0 $handshake_inputs

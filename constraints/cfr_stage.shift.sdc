@@ -36,7 +36,7 @@ set core_outside [at_mean_arrival clk]
 
 # The functional budgets, as fractions of the shift period
 set registered_budget [expr {0.30 * $core_period}]
-set logic_budget [expr {0.40 * $core_period}]
+set logic_budget [expr {0.35 * $core_period}]
 
 # Samples in, west edge, from the input unit or the previous stage's output registers
 set sample_inputs [get_ports {in_valid in_data[*] in_antenna[*]}]
@@ -59,7 +59,7 @@ set_output_delay {*}$core_outside -min 0 $registered_outputs
 
 # Drain and capture handshakes, south edge, decoded or selected in the top's logic. A release
 # reaches capture_full and capture_tags through the capture unit's bank select, so that path gets
-# what the two budgets leave, about 100 ps.
+# what the two budgets and the derate on the reference register's clock leave, about 150 ps.
 set handshake_inputs [get_ports {gen_drain[*] capture_read capture_release}]
 set_input_delay {*}$core_outside -max $logic_budget $handshake_inputs
 set_input_delay {*}$core_outside -min 0 $handshake_inputs

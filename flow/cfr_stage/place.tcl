@@ -1,0 +1,42 @@
+# cfr_stage placement
+
+source [file join [file dirname [info script]] .. setup.tcl]
+source $flow_dir/padding.tcl
+source $flow_dir/stitch.tcl
+source [file join $flow_dir .. tools layout_hooks.tcl]
+read_stage 2_5_spares
+set block [[[ord::get_db] getChip] getBlock]
+apply_padding
+
+# Keep the spare cells out of repair
+set_dont_touch [get_cells spare_*]
+set_dont_touch [get_nets spare_*]
+
+# Global placement
+global_placement -timing_driven -density 0.68
+
+# Stitch the scan chains by location, all on clk
+lassign [stitch_chains] core_lengths ring_lengths
+puts "scan chains on clk: $core_lengths"
+
+# Buffer every port that switches, then repair slew, load and fanout
+buffer_ports
+estimate_parasitics -placement
+repair_design
+
+# Legalize
+detailed_placement
+
+# Repair setup with ideal clocks, so that the tree starts from a netlist that meets the period.
+# Unrepaired, the placement missed by 83.5 ps in the adders of the peak detector and generators.
+estimate_parasitics -placement
+price_slack $repair_slack_price
+repair_timing -setup -setup_margin 0
+detailed_placement
+check_placement -verbose
+
+set report [open $reports/3_place_scan.rpt w]
+puts $report "chain lengths on clk: $core_lengths"
+close $report
+
+write_stage 3_place
