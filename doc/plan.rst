@@ -629,6 +629,49 @@ runs that the design file lists, ``tests/cases`` for ``irbis_cfr`` and ``tests/c
 both levels of the derivative. The derivative's runs are the eleven of ``irbis_cfr`` and
 ``overlap``, which puts four pulses at once on one antenna and fails on three generators.
 
+Ports of the block
+~~~~~~~~~~~~~~~~~~
+
+The block's ports are those of the stage, with the four thresholds of its unit packed into one
+port and three scan chains of its own. Widths are given at four generators. Every budget counts
+from the mean clock arrival at the block's registers, as at the top, and the constraints of the
+block (constraints/cfr_stage.func.sdc and constraints/cfr_stage.shift.sdc) hold them.
+
+=================================================  ====  ===========  =====  ==========  ======
+ports                                              dir   widths       edge   func        shift
+=================================================  ====  ===========  =====  ==========  ======
+``clk``                                            in    1            south  678.168 ps  10 ns
+``in_valid``, ``in_data``, ``in_antenna``          in    1, 32, 2     west   203.5 ps    3 ns
+``out_valid``, ``out_data``, ``out_antenna``       out   1, 32, 2     east   203.5 ps    3 ns
+``rst``, ``rst_gate``, ``threshold``,              in    1, 1, 64, 3  south  203.5 ps    3 ns
+``peak_window``
+``bank_select``, ``pulse_valid``, ``tap_write``,   in    1, 1, 4, 7,  south  203.5 ps    3 ns
+``tap_index``, ``tap_value``                             32
+``strobe``, ``capture_address``                    in    8, 8         south  203.5 ps    3 ns
+``peak_dropped``, ``strobe_skipped``,              out   1, 4, 64     south  203.5 ps    3 ns
+``capture_data``
+``gen_drain``, ``capture_read``,                   in    4, 1, 1      south  237.4 ps    3.5 ns
+``capture_release``
+``gen_idle``, ``capture_full``, ``capture_tags``   out   4, 1, 8      south  237.4 ps    3.5 ns
+``scan_in``, ``scan_out``                          in,   3, 3         south  339.1 ps    5 ns
+                                                   out
+``scan_en``                                        in    1            south  held at 0   3 ns
+=================================================  ====  ===========  =====  ==========  ======
+
+The budgets follow from the top's floorplan. A port whose far end is a register, in the top or
+in the next copy, gets 30% of the period (203.5 ps), which covers that register's clock to QN at
+SS with the inverter behind it (about 70 ps), a buffered wire of up to 150 um (about 85 ps at
+32 ohm and 0.17 fF per um) and about 50 ps of margin. No wire that the floorplan asks for is
+longer than 150 um. The south pins of a stage 1 copy lie up to 149.4 um from the central column,
+which holds the shared units, while the samples cross the column from a stage 1 copy to the
+stage 2 copy in 81.6 um and the west and east strips are shorter still. The drain and capture
+handshakes are made or taken by logic in the top after or before its register, and get 35%
+(237.4 ps). A release reaches ``capture_full`` and ``capture_tags`` through the capture's bank
+select inside the block, so that path keeps what the two budgets and the derate on the reference
+register's clock leave, about 150 ps. The scan ports get half the period. In mode ``shift`` the
+same shares apply to the 10 ns shift period, and ``scan_en`` has 3 ns as at the top's pins. The
+hold budget of every port is 0. These budgets are the project's and are not locked.
+
 Clocks of the levels
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -646,8 +689,12 @@ Scan chains of the levels
 
 The top keeps 16 chains at its ports, 15 on ``clk`` and one on ``ring_clk``, and no chain leaves
 its clock domain. The block has three chains between ``scan_in[2:0]`` and ``scan_out[2:0]``,
-all on ``clk``. Twelve of the top's ``clk`` chains pass through the copies, three through each,
-so the other three ``clk`` chains and the ``ring_clk`` chain hold only flops of the top.
+all on ``clk``. Twelve of the top's ``clk`` chains pass through the copies, three through each.
+Chains 0 to 5 pass the stage 1 copies and chains 9 to 14 the stage 2 copies, and each of them
+enters its block chain halfway, so that flops of the top stand on both sides of the block's scan
+pins at the centre channel. Chains 6 to 8 and the ``ring_clk`` chain 15 hold only flops of the
+top. The top's flops are shared out so that the whole chains on ``clk`` come out about equal,
+the flops of the block chains counted.
 
 Static drop of the levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~
