@@ -183,6 +183,7 @@ class Stage:
         self.window = [1] * HISTORY
         self.stats = {"peaks": 0, "allocated": 0, "dropped": 0, "no_pulse": 0, "saturated": 0,
                       "most_busy": 0}
+        self.peak_log = []
         self.reset()
 
     def reset(self):
@@ -230,6 +231,7 @@ class Stage:
             if power < self.power_at(p - 4 * j) or power <= self.power_at(p + 4 * j):
                 return
         self.stats["peaks"] += 1
+        self.peak_log.append((p, self.antenna[index], threshold))
         error = arith.clipping_error(self.sample_i[index], self.sample_q[index], threshold)
         self.allocate(q, p, self.antenna[index], error)
 

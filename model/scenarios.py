@@ -3,7 +3,7 @@ import math
 import random
 
 import arith
-from cfr_model import LATENCY, threshold_index
+from cfr_model import INPUT_TO_STAGE, LATENCY, STAGE_LATENCY, threshold_index
 from run import CLOCKS_PER_RING, IN_RESET, Run, Segment
 
 RATE_MHZ = 368.64
@@ -993,6 +993,13 @@ def zero_threshold(level):
     return run
 
 
+def peaks_of(run, unit, antenna, start):
+    """Samples of an antenna that a unit took as peaks, by their number in the segment."""
+    stage = run.model.units[unit]
+    offset = start + INPUT_TO_STAGE + (STAGE_LATENCY if stage.stage == 2 else 0)
+    return [(p - offset) // 4 for p, a, _ in stage.peak_log if a == antenna]
+
+
 def overlap(level):
     """Four pulses running at once on one antenna, in a stage 1 unit and a stage 2 unit.
 
@@ -1004,6 +1011,12 @@ def overlap(level):
     dropped and counted. Strobes with a tight budget on carrier 0 make the tracker request
     rebuilds, which wait for each generator's reads while the clusters keep arriving, and L0
     freezes at its second decision.
+
+    PEAK_WINDOW is 3. Antenna 0 of both lanes gets pairs of maxima three samples apart, the
+    later larger, the earlier larger, and two equal samples, so that only the larger one, or the
+    later of the equal ones, is cut. Antenna 2 of lane 0 gets isolated peaks, and at every other one a
+    DPD update lowers its threshold from 12,000 to 10,000 for the next sample alone, so that
+    the peak must be cut with the threshold of its own cycle.
     """
     run = Run("overlap", level)
     rng = random.Random(1212)
@@ -1012,7 +1025,7 @@ def overlap(level):
                 Carrier(1, 40.0, 20.0, block=32, init=0x6000, budget1=evm_budget_sq(0.9),
                         budget2=evm_budget_sq(0.9))]
     thresholds = stage_thresholds([12000, 0xFFFF], [0xFFFF, 12000])
-    configure(run, carriers, thresholds, windows=1, weight_step=0x0800)
+    configure(run, carriers, thresholds, peak_window=3, windows=1, weight_step=0x0800)
     load_and_commit(run, carriers)
 
     samples = 2400
@@ -1025,11 +1038,36 @@ def overlap(level):
                 n = first + 20 * j
                 lanes[lane][antenna][n] = with_magnitude(lanes[lane][antenna][n], 15000 + 700 * j)
 
+    # Add pairs of maxima three samples apart on antenna 0: later larger, earlier larger, equal
+    pairs = [(16500, 17000), (17000, 16500), (16800, 16800)]
+    for lane in range(2):
+        for k in range(6):
+            n = 250 + 300 * k
+            first, second = pairs[k % 3]
+            for m, magnitude in ((n - 1, 13000), (n, first), (n + 1, 14500), (n + 2, 14000),
+                                 (n + 3, second), (n + 4, 13000)):
+                lanes[lane][0][m] = with_magnitude(lanes[lane][0][m], magnitude)
+            if first == second:
+                lanes[lane][0][n + 3] = lanes[lane][0][n]
+
+    # Add isolated peaks on L0 antenna 2
+    isolated = list(range(100, samples - 300, 300))
+    for n in isolated:
+        lanes[0][2][n] = with_magnitude(lanes[0][2][n], 15000)
+
     segment = Segment(4 * samples + TAIL)
     segment.place(0, lanes)
     for cycle in (1500, 4500):
         segment.strobe_at(cycle, 0x03)
-    run.traffic(segment)
+
+    # Lower the threshold of L0 antenna 2 for the sample after every other peak
+    lowered = isolated[1::2]
+    index = threshold_index(1, 0, 2)
+    for n in lowered:
+        segment.threshold_update(4 * (n + 1) + 2 + 1, index, 10000)
+        segment.threshold_update(4 * (n + 2) + 2 + 1, index, 12000)
+
+    start = run.traffic(segment)
     run.wait()
     for unit in range(4):
         run.read(0x050 + unit)
@@ -1037,6 +1075,7 @@ def overlap(level):
         run.read(0x061 + 8 * unit)
     run.read(0x000)
     run.read(0x002)
+    run.read(0x013)
     run.end()
 
     model = run.model
@@ -1045,6 +1084,19 @@ def overlap(level):
                 f"four generators of unit {unit} busy on one antenna")
     require(model.units[0].drop_count and not model.units[3].drop_count, run,
             "drops in L0 from the clusters of five alone")
+    for unit in (0, 3):
+        peaks = peaks_of(run, unit, 0, start)
+        for k in range(6):
+            n = 250 + 300 * k
+            first, second = pairs[k % 3]
+            wanted = [n] if first > second else [n + 3]
+            require([m for m in peaks if n - 1 <= m <= n + 4] == wanted, run,
+                    f"unit {unit} cuts only the larger or later maximum at sample {n}")
+    peaks = peaks_of(run, 0, 2, start)
+    require(all(n in peaks for n in isolated), run, "every isolated peak of L0 antenna 2 cut")
+    thresholds_used = {(p, t) for p, a, t in model.units[0].peak_log if a == 2}
+    require({t for _, t in thresholds_used} == {12000}, run,
+            "isolated peaks cut at 12,000 with 10,000 in force for the next sample")
     return run
 
 
