@@ -15,23 +15,25 @@ set_dont_touch [get_nets spare_*]
 # Global placement
 global_placement -timing_driven -density 0.68
 
-# Stitch the scan chains by location, all on clk
-lassign [stitch_chains] core_lengths ring_lengths
-puts "scan chains on clk: $core_lengths"
-
 # Buffer every port that switches, then repair slew, load and fanout
 buffer_ports
 estimate_parasitics -placement
 repair_design
 
-# Legalize
-detailed_placement
-
 # Repair setup with ideal clocks, so that the tree starts from a netlist that meets the period.
 # Unrepaired, the placement missed by 83.5 ps in the adders of the peak detector and generators.
-estimate_parasitics -placement
+# The chains are stitched after this repair, because its inverter pairs on a QN net that also
+# fed a scan input would stand in the chain.
 price_slack $repair_slack_price
 repair_timing -setup -setup_margin 0
+
+# Stitch the scan chains by location, all on clk, and repair the links
+lassign [stitch_chains] core_lengths ring_lengths
+puts "scan chains on clk: $core_lengths"
+estimate_parasitics -placement
+repair_design
+
+# Legalize
 detailed_placement
 check_placement -verbose
 
