@@ -24,13 +24,19 @@ read_sdc $sdc
 write_timing_model -corner $corner -library_name cfr_stage_$corner $views/lib/cfr_stage_$corner.lib
 puts "views: wrote $views/lib/cfr_stage_$corner.lib"
 
-# Record the insertion delay of clk at the registers, midway between early and late arrival
-set arrivals [dict get [::clock_arrival::sinks clk] $corner]
-set times [dict values $arrivals]
-set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-set line [format "%-8s %6d registers  min %7.1f  mean %7.1f  max %7.1f ps" $corner [llength $times] \
-    [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
+# Record the insertion delay of clk at the registers and at the SRAMs, midway between early and
+# late arrival
+set groups [dict create registers {} srams {}]
+dict for {pin time} [dict get [::clock_arrival::sinks clk] $corner] {
+    set group [expr {[get_property [$pin instance] ref_name] in $macros ? "srams" : "registers"}]
+    dict lappend groups $group $time
+}
 set output [open $work/clock.$corner.txt w]
-puts $output $line
+dict for {group times} $groups {
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set line [format "%-8s %-9s %5d  min %6.1f  mean %6.1f  max %6.1f ps" $corner $group [llength $times] \
+        [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
+    puts $output $line
+    puts "views: clock insertion $line"
+}
 close $output
-puts "views: clock insertion $line"
