@@ -550,12 +550,11 @@ Four generators
 
 Allocation chooses among four generators, so a peak is dropped, and counted in DROP_COUNT, only
 when every generator has a pulse running in its slot for that antenna or is being written. The
-output therefore differs from that of
-``irbis_cfr`` wherever more than two pulses of one antenna overlap. A build writes four
-generators and takes at most 48 + 4 x 775 = 3,148 cycles, against 1,598 with two, and while a
-generator is written the unit has three generators for new peaks. The combiner adds the four
-products in two pairs and then adds the pairs, in the same three register stages that it has
-for every count from 2 to 5.
+output therefore differs from that of ``irbis_cfr`` wherever more than two pulses of one antenna
+overlap. A build writes four generators and takes at most 48 + 4 x 775 = 3,148 cycles, against
+1,598 with two, and while a generator is written the unit has three generators for new peaks.
+The combiner adds the four products in two pairs and then adds the pairs, in the same three
+register stages that it has for every count from 2 to 5.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -580,20 +579,16 @@ One sign-off level fits about 110,000 synthesized cells on the build machine. At
 generators the first synthesis gave 167,426 cells (run synth1), and the RTL frozen for
 ``irbis_cfr`` gives 172,828 (record *Synthesis sizes by unit*). The derivative is therefore a
 hierarchy of two levels. The stage is hardened once as the block ``cfr_stage`` and placed four
-times, and the top level ``irbis_cfr_g4`` holds the shared units, the library SRAM and the four
-copies:
+times. The block holds one lane and stage (peak detector, allocator, four generators, delay,
+combiner and capture) with its seven SRAMs, and the top level ``irbis_cfr_g4`` holds the shared
+units, the library SRAM and the four copies:
 
-============  =========================  =========================  ==========  =============================
-level         design file                sign-off configuration     top module  contents
-============  =========================  =========================  ==========  =============================
-cfr_stage     designs/cfr_stage.json     signoff/cfr_stage.toml     cfr_stage   one lane and stage (peak
-                                                                                detector, allocator, four
-                                                                                generators, delay, combiner
-                                                                                and capture), seven SRAMs
-irbis_cfr_g4  designs/irbis_cfr_g4.json  signoff/irbis_cfr_g4.toml  irbis_cfr   the shared units, the library
-                                                                                SRAM and four copies of
-                                                                                ``cfr_stage``
-============  =========================  =========================  ==========  =============================
+============  =========================  =========================  ==========
+level         design file                sign-off configuration     top module
+============  =========================  =========================  ==========
+cfr_stage     designs/cfr_stage.json     signoff/cfr_stage.toml     cfr_stage
+irbis_cfr_g4  designs/irbis_cfr_g4.json  signoff/irbis_cfr_g4.toml  irbis_cfr
+============  =========================  =========================  ==========
 
 At the frozen RTL a stage at four generators counts 29,748 to 29,871 cells and the shared units
 53,602 (record *Synthesis sizes by unit*). The estimates of the levels are 30,000 and 54,000
