@@ -123,6 +123,14 @@ dict for {key inst} $blocks {
     }
 }
 
+# Keep the channel beside the blocks free of logic for the wires of the blocks' south pins, which
+# crowded the router at the column's mouths when cells stood there. Repair buffers may still go in.
+foreach x [list $west_x $east_x] {
+    set channel_blockage [odb::dbBlockage_create $block $x [expr {$south_y + $block_height}] \
+        [expr {$x + $block_width}] $north_y]
+    $channel_blockage setSoft
+}
+
 # Library SRAM in the middle of the column against the north edge, its pins toward the west half
 set master [$library getMaster]
 set grid_x [expr {2 * $site_width}]

@@ -16,6 +16,7 @@ foreach corner {slow typical fast} {
     dict set block_libs $corner [list $block_view_dir/lib/cfr_stage_$corner.lib]
 }
 set block_floorplan_report build/flow/cfr_stage/reports/2_1_floorplan.rpt
+set block_gds build/flow/cfr_stage/6_final.gds
 
 # Block places: a strip at the west pins for the input registers, the east strip for the output and
 # threshold registers, and the centre channel for the 226 south-edge pins of each block. The block
