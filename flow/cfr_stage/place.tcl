@@ -30,6 +30,25 @@ repair_timing -setup -setup_margin 0
 # Stitch the scan chains by location, all on clk, and repair the links
 lassign [stitch_chains] core_lengths ring_lengths
 puts "scan chains on clk: $core_lengths"
+
+# The ports were buffered before the stitch, which hangs the chain end gates on the scan_en port
+# and the scan_out ports on those gates. Move the gates to the buffered scan_en and put a buffer
+# at each scan_out port.
+set enable_port [[$block findBTerm scan_en] getNet]
+set enable_buffers [lmap iterm [$enable_port getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { $iterm getInst } else continue
+}]
+if {[llength $enable_buffers] != 1} {
+    error "scan_en drives [llength $enable_buffers] port buffers, expected one"
+}
+set enable_buffered [[[lindex $enable_buffers 0] findITerm Y] getNet]
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set enable [[$block findInst "scan_out_gate_$chain"] findITerm B]
+    $enable disconnect
+    $enable connect $enable_buffered
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects [get_ports "scan_out\[$chain\]"]] \
+        -buffer_name scan_output
+}
 estimate_parasitics -placement
 repair_design
 
