@@ -163,4 +163,5 @@ include flow/views.mk
 include ci.mk
 include releases.mk
 include tools/verify.mk
+include tools/equiv_release.mk
 include tools/unit.mk
