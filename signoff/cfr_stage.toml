@@ -31,6 +31,10 @@ name = "fakeram7_256x32"
 [[macro]]
 name = "fakeram_256x64"
 
+# The library SRAM of the top, which the top's bench holds around the block
+[[macro]]
+name = "fakeram_256x128"
+
 # Every port's driver and load, as at irbis_cfr's pins
 [[timing.port]]
 name = "*"
