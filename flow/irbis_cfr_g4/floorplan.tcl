@@ -123,13 +123,13 @@ dict for {key inst} $blocks {
     }
 }
 
-# Keep the channel beside the blocks free of logic for the wires of the blocks' south pins, which
-# crowded the router at the column's mouths when cells stood there. Repair buffers may still go in.
-foreach x [list $west_x $east_x] {
-    set channel_blockage [odb::dbBlockage_create $block $x [expr {$south_y + $block_height}] \
-        [expr {$x + $block_width}] $north_y]
-    $channel_blockage setSoft
-}
+# Keep the channel's west mouth into the column free of logic, where the wires of the west blocks'
+# south pins crowded the router with cells standing there. Repair buffers may still go in. A channel
+# kept free over its whole length left the shared units too little room, and they spread into the
+# east strip with long wires.
+set mouth_blockage [odb::dbBlockage_create $block [expr {$west_x + $block_width - [dbu $channel_mouth]}] \
+    [expr {$south_y + $block_height}] [expr {$west_x + $block_width}] $north_y]
+$mouth_blockage setSoft
 
 # Library SRAM in the middle of the column against the north edge, its pins toward the west half
 set master [$library getMaster]

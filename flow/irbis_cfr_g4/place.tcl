@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] .. setup.tcl]
 source $flow_dir/padding.tcl
 source $flow_dir/irbis_cfr_g4/stitch.tcl
+source [file join $flow_dir .. tools layout_hooks.tcl]
 read_stage 2_5_spares
 set block [[[ord::get_db] getChip] getBlock]
 apply_padding
@@ -44,6 +45,12 @@ puts "scan chain on ring_clk: $ring_lengths"
 buffer_ports
 estimate_parasitics -placement
 repair_design
+
+# Repair setup with ideal clocks, so that the tree starts from a netlist near the period. Left
+# unrepaired, the placement missed by 378 ps in the pulse builder's divider, and by about 200 ps in
+# the channelizer and the tracker.
+price_slack $repair_slack_price
+repair_timing -setup -setup_margin 0
 
 # Legalize
 detailed_placement

@@ -77,7 +77,7 @@ add_pdn_connect -grid stage -layers {M7 M8} -cut_pitch 0.078
 
 pdngen
 
-# Remove the via stacks whose M6 landing lies on or beside a reserved track, with their M6 patches.
+# Remove the via stacks whose M6 landing lies on or beside a reserved track, with their patches.
 # They stand where an M5 strap ends at the channel under part of an M8 strap, off its centre line.
 set tech [[ord::get_db] getTech]
 set m6 [$tech findLayer M6]
@@ -103,17 +103,18 @@ foreach net [$block getNets] {
         }
     }
 }
+set patch [expr {round(0.3 * $dbu)}]
 set removed 0
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} continue
     foreach wire [$net getSWires] {
         foreach box [$wire getWires] {
-            if {![$box isVia] && [$box getTechLayer] ne $m6} continue
+            if {![$box isVia] && ([$box getDX] > $patch || [$box getDY] > $patch)} continue
             set x [expr {([$box xMin] + [$box xMax]) / 2}]
             set y [expr {([$box yMin] + [$box yMax]) / 2}]
             foreach stack $stacks {
                 lassign $stack name stack_x stack_y
-                if {$name eq [$net getName] && abs($x - $stack_x) < 100 && abs($y - $stack_y) < 300} {
+                if {$name eq [$net getName] && abs($x - $stack_x) < $patch / 3 && abs($y - $stack_y) < $patch} {
                     odb::dbSBox_destroy $box
                     incr removed
                     break

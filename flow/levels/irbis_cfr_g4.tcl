@@ -25,6 +25,7 @@ set block_gds build/flow/cfr_stage/6_final.gds
 set west_strip 10.128
 set east_keepout 20.0
 set centre_channel 20.25
+set channel_mouth 30.0
 set block_grid 0.768
 set macro_halo 2.16
 
