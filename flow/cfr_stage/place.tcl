@@ -48,6 +48,10 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
     $enable connect $enable_buffered
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects [get_ports "scan_out\[$chain\]"]] \
         -buffer_name scan_output
+
+    # Name the port's net after the port, so that the netlist needs no assign statement
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    [$port getNet] rename [$port getName]
 }
 estimate_parasitics -placement
 repair_design
