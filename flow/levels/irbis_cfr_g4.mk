@@ -24,3 +24,9 @@ FLOORPLAN_SCRIPT := flow/irbis_cfr_g4/floorplan.tcl
 POWER_SCRIPT := flow/irbis_cfr_g4/power.tcl
 PLACE_SCRIPT := flow/irbis_cfr_g4/place.tcl
 CLOCK_SCRIPT := flow/irbis_cfr_g4/clock.tcl
+FINISH_SCRIPT := flow/irbis_cfr_g4/finish.tcl
+
+# The final GDS merges the block's routed layout, so a newer one streams the top again
+BLOCK_GDS := build/flow/cfr_stage/6_final.gds
+$(FLOW_DIR)/6_final.gds: $(wildcard $(BLOCK_GDS))
+include flow/levels/irbis_cfr_g4.checks.mk
