@@ -11,6 +11,47 @@ OBSTRUCTED_LAYERS = ("M1", "M2", "M3", "M4", "M5", "M6", "M7")
 SUPPLY_LAYER = "M7"
 
 
+def subtract(box, holes):
+    """Rectangles that cover a box less the holes."""
+    pieces = [box]
+    for hole in holes:
+        kept = []
+        for x0, y0, x1, y1 in pieces:
+            hx0, hy0, hx1, hy1 = hole
+            if hx0 >= x1 or hx1 <= x0 or hy0 >= y1 or hy1 <= y0:
+                kept.append((x0, y0, x1, y1))
+                continue
+            if hy0 > y0:
+                kept.append((x0, y0, x1, hy0))
+            if hy1 < y1:
+                kept.append((x0, hy1, x1, y1))
+            if hx0 > x0:
+                kept.append((x0, max(y0, hy0), hx0, min(y1, hy1)))
+            if hx1 < x1:
+                kept.append((hx1, max(y0, hy0), x1, min(y1, hy1)))
+        pieces = kept
+    return pieces
+
+
+def pin_notches(die, pins, spacing):
+    """A notch from the die's edge around each pin, as deep as the pin reaches in and its spacing."""
+    x0, y0, x1, y1 = die
+    notches = []
+    for box in pins:
+        depth = max(box[2] - box[0], box[3] - box[1]) + spacing
+        if box[0] <= x0:
+            notches.append((x0, box[1] - spacing, x0 + depth, box[3] + spacing))
+        elif box[2] >= x1:
+            notches.append((x1 - depth, box[1] - spacing, x1, box[3] + spacing))
+        elif box[1] <= y0:
+            notches.append((box[0] - spacing, y0, box[2] + spacing, y0 + depth))
+        elif box[3] >= y1:
+            notches.append((box[0] - spacing, y1 - depth, box[2] + spacing, y1))
+        else:
+            fail(f"a pin at {box} lies on no edge")
+    return notches
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the stage block's abstract with its M7 supply pins.")
     parser.add_argument("occupied", help="abstract with every used layer blocked over the die")
@@ -72,8 +113,8 @@ def main():
     print(f"abstract: {len(supply_boxes)} supply pin shapes on {SUPPLY_LAYER}", flush=True)
 
     # Block each layer over the die, less the reserved tracks on M6 and M7, the supply pins on M7
-    # and a notch around every signal pin on the layers below, with minimum-width design rules as
-    # in the abstract of irbis_cfr
+    # and a notch around every signal pin, with minimum-width design rules as in the abstract of
+    # irbis_cfr
     x0, y0, x1, y1 = die
     micron = lambda value: f"{value / units:.3f}"
     obstruction = ["  OBS"]
@@ -93,7 +134,11 @@ def main():
             low, high = (y0, y1) if horizontal else (x0, x1)
             pieces = strips(low, high, sorted(openings))
             boxes = [(x0, begin, x1, end) if horizontal else (begin, y0, end, y1) for begin, end in pieces]
-            print(f"abstract: {name} {len(centres)} reserved tracks, {len(pieces)} strips", flush=True)
+            pins = [box for layer, box in signal_shapes if layer == name]
+            notches = pin_notches(die, pins, spacing)
+            boxes = [piece for box in boxes for piece in subtract(box, notches)]
+            print(f"abstract: {name} {len(centres)} reserved tracks, {len(pieces)} strips, "
+                  f"{len(pins)} pins notched", flush=True)
         else:
             pins = [box for layer, box in signal_shapes if layer == name]
             boxes = notched(die, pins, spacing)

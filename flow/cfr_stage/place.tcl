@@ -56,6 +56,11 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 estimate_parasitics -placement
 repair_design
 
+# Win back the setup that the links' load took, by sizes and thresholds alone. Without the move
+# list the repair still put inverter pairs into the links.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -sequence {size vt_swap}
+
 # Legalize
 detailed_placement
 check_placement -verbose

@@ -20,6 +20,10 @@ set_parasitics
 read_spef -corner $corner $results/6_final.$corner.spef
 read_sdc $sdc
 
+# Free scan_en, which the functional constraints hold at 0, so that the model also holds the arcs
+# of scan_in, scan_en and scan_out. The top's case analysis on scan_en takes them out again.
+unset_case_analysis [get_ports scan_en]
+
 # Write the model of this corner alone
 write_timing_model -corner $corner -library_name cfr_stage_$corner $views/lib/cfr_stage_$corner.lib
 puts "views: wrote $views/lib/cfr_stage_$corner.lib"
