@@ -134,7 +134,8 @@ ordinary operation, the limits and the budgets across both of its levels.
        ``irbis_cfr_g4`` keeps the shared units (about 53,600 cells) and the library SRAM. The
        static drop is shared as 1% in the block and 1% at the top.
      - the whole sign-off of ``signoff/cfr_stage.toml``, then of ``signoff/irbis_cfr_g4.toml``
-       with its levels check
+       with its levels check; ``make flat-timing LEVEL=irbis_cfr_g4`` (skew and port register
+       spread over all registers, each copy with its own parasitics)
    * - D2
      - The derivative's runs are named ``g4/reset_both``, ``g4/reset_ring`` and ``g4/workload``,
        but the testbench starts its reset loops only for the exact names ``reset_ring`` and

@@ -676,8 +676,9 @@ registers, clock gates and SRAMs. The top builds its tree from its ``clk`` pin t
 and to the ``clk`` pin of every copy, and balances each block pin with the block's insertion
 delay, so that the registers in the copies are clocked together with those of the top.
 ``ring_clk`` stays in the top. The skew limit on ``clk`` (60 ps) and the spread of the port
-registers about their mean arrival (30 ps) apply over all registers of the die, and the
-project's flat timing across the levels measures both with the parasitics of each copy.
+registers about their mean arrival (30 ps) apply over all registers of the die. The project's
+flat timing across the levels (``make flat-timing LEVEL=irbis_cfr_g4``) measures both at SS and
+FF, with each copy's routed netlist and parasitics under the top's.
 
 Scan chains of the levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -704,14 +705,16 @@ Floorplan of the derivative
 The block ``cfr_stage`` is 153.360 by 92.880 um, drawn as the north copies are placed. Its seven
 SRAMs stand in a row along its north edge, from the west generator 0, generator 1, the delay,
 generator 2, generator 3 and the ping and pong captures, each with its pin edge facing west into
-a channel of its own (8.18 um wide at the first floorplan). The delay SRAM stands between the two
-pairs of generator SRAMs, in the middle of the four whose products the combiner adds to the
-delayed sample. No two SRAMs abut. The samples enter on the west edge and leave
-on the east edge at the same height, on M4. The other 226 signal pins stand on the south edge on
-M5, below the units that use them: the thresholds and window under the peak detector, then the
-allocator, the pulse taps, the scan ports, resets and ``clk`` near the middle, and the strobes and
-capture ports under the capture SRAMs. The block's supply pins are its M7 straps, which keep clear
-of the reserved tracks.
+a channel of its own (8.18 um wide at the first floorplan). The delay SRAM stands between the
+two pairs of generator SRAMs, in the middle of the four whose products the combiner adds to the
+delayed sample. No two SRAMs abut. The samples enter on the west edge and leave on the east edge
+at the same height, on M6 tracks between the reserved tracks and the supply straps. A copy
+mirrored about the x axis can then meet the top's M6 tracks with its pins and with its reserved
+tracks at once, which M4 pins cannot, because they would need an origin on another 16 nm grid.
+The other 226 signal pins stand on the south edge on M5, below the units that use them: the
+thresholds and window under the peak detector, then the allocator, the pulse taps, the scan
+ports, resets and ``clk`` near the middle, and the strobes and capture ports under the capture
+SRAMs. The block's supply pins are its M7 straps, which keep clear of the reserved tracks.
 
 The top ``irbis_cfr_g4`` keeps the quadrants of ``irbis_cfr``. Lane 0 takes the north half and
 lane 1 the south half, stage 1 the west half and stage 2 the east half, and each quadrant holds
