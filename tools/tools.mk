@@ -28,26 +28,56 @@ SEQ_LIB = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 TIE_LIB = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_SS_nldm_2*.lib*)
 MACRO_LIBS = $(foreach macro,fakeram7_256x32 fakeram_256x64 fakeram_256x128,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
+# Top module and clocks of the level. The hardened blocks that synthesis keeps as instances are
+# black boxes on both sides, compared at their pins, and proved in their own level.
+EQUIV_TOP = $(FLOW_TOP)
+EQUIV_CLOCKS = $(shell python3 -c 'import json; print(", ".join(clock["port"] for clock in json.load(open("$(DESIGN_JSON)"))["clocks"]))')
+EQUIV_BLOCKS = $(SYNTH_BLOCKS)
+
+# Glitches on clocks and clears are looked for where the level has one clock. A level of several
+# clocks needs the guard off, so its crossings go unchecked. The routed jobs below always run with
+# it off, since the scan chains give registers readers that the golden lacks.
+COMMA := ,
+EQUIV_CONTROL_RULE = $(if $(findstring $(COMMA),$(EQUIV_CLOCKS)),off,on)
+
+# The synthesis stages leave the blocks undefined, and eqcheck drops a stage that it cannot read.
+# A level with blocks therefore takes a copy of the stages with the blocks' ports appended, in
+# folder $(1)/inputs.
+EQUIV_HINTS = $(if $(EQUIV_BLOCKS),inputs/stages,$(realpath $(SYNTH_DIR))/stages)
+define EQUIV_HINTS_STAGES
+@rm -rf $(1)/inputs/stages && mkdir -p $(1)/inputs/stages && \
+for stage in $(SYNTH_DIR)/stages/*; do \
+  case $$stage in \
+    *.v) cat $$stage $(1)/inputs/reference.v.boxes > $(1)/inputs/stages/$${stage##*/} ;; \
+    *) cp $$stage $(1)/inputs/stages/ ;; \
+  esac; \
+done
+endef
+EQUIV_HINTS_COPY = $(if $(EQUIV_BLOCKS),$(call EQUIV_HINTS_STAGES,$(1)))
+EQUIV_REF = $(strip $(GATESYN) ref --top $(EQUIV_TOP) $(addprefix --blackbox ,$(EQUIV_BLOCKS)) \
+  $(addprefix --lib ,$(SEQ_LIB) $(TIE_LIB) $(MACRO_LIBS)))
+
 $(SYNTH_DIR)/equivalence/inputs/reference.v: $(SYNTH_NETLIST)
 	@mkdir -p $(@D)
-	$(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(SEQ_LIB) $(TIE_LIB) $(MACRO_LIBS)) -o $@ $(RTL_FILES)
+	$(EQUIV_REF) -o $@ $(RTL_FILES)
 	cp $(SYNTH_NETLIST) $(@D)/netlist.v
 
 $(SYNTH_DIR)/equivalence/job.yaml: $(SYNTH_DIR)/equivalence/inputs/reference.v
+	$(call EQUIV_HINTS_COPY,$(@D))
 	@libs=$$(for lib in $(SLOW_LIBS) $(MACRO_LIBS); do printf "'%s', " $$lib; done); \
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['inputs/reference.v', 'inputs/reference.v.boxes']" \
 	  "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']" \
-	  "verilog_design1_top: '$(DESIGN)'" \
-	  "verilog_design2_top: '$(DESIGN)'" \
+	  "verilog_design1_top: '$(EQUIV_TOP)'" \
+	  "verilog_design2_top: '$(EQUIV_TOP)'" \
 	  "liberty_files: [$${libs%, }]" \
 	  "mode: replace" \
 	  "golden_x: free" \
 	  "coarse_cells: true" \
-	  "clock: [clk, ring_clk]" \
-	  "control_rule: off" \
-	  "hints: ['$(realpath $(SYNTH_DIR))/stages']" \
+	  "clock: [$(EQUIV_CLOCKS)]" \
+	  "control_rule: $(EQUIV_CONTROL_RULE)" \
+	  "hints: ['$(EQUIV_HINTS)']" \
 	  "budget_wall_s: 3600" \
 	  "threads: $(THREADS)" \
 	  "report_json: report.json" > $@
@@ -77,18 +107,28 @@ EQUIV_SAME_SYNTHESIS = $(if $(filter $(FLOW_DIR),$(LAYOUT_DIR)),sum=$$(sha256sum
   { echo "equiv-final: $(FLOW_DIR) was not laid out from $(SYNTH_NETLIST)"; exit 1; },\
   echo "equiv-final: $(LAYOUT_DIR) is a metal-only change, compared with $(SYNTH_NETLIST)")
 
-$(LAYOUT_DIR)/equivalence/inputs/reference.v: $(RTL_FILES) design.json
+$(LAYOUT_DIR)/equivalence/inputs/reference.v: $(RTL_FILES) $(DESIGN_JSON)
 	@mkdir -p $(@D)
-	$(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(SEQ_LIB) $(TIE_LIB) $(MACRO_LIBS)) --remove-port scan_out \
-	  -o $@ $(RTL_FILES)
+	$(EQUIV_REF) --remove-port scan_out -o $@ $(RTL_FILES)
+
+# The derivative's levels take a copy of their own, since the block's routed netlist assigns
+# scan_out and the top's blocks have scan pins. The blocks' scan inputs are tied low as in the RTL.
+EQUIV_COPY = $(strip $(if $(filter irbis_cfr,$(LEVEL)),python3 scripts/drop_port.py,python3 scripts/levels_equiv_copy.py \
+  $(if $(EQUIV_BLOCKS),--boxes $(@D)/reference.v.boxes $(addprefix --block ,$(EQUIV_BLOCKS)) --tie-pin scan_in)))
 
 $(LAYOUT_DIR)/equivalence/inputs/synthesized.v: $(SYNTH_NETLIST) scripts/drop_port.py
 	@mkdir -p $(@D)
-	python3 scripts/drop_port.py $< $@ --port scan_out
+	$(EQUIV_COPY) $< $@ --port scan_out
 
 $(LAYOUT_DIR)/equivalence/inputs/netlist.v: $(FINAL_NETLIST) scripts/drop_port.py
 	@mkdir -p $(@D)
-	python3 scripts/drop_port.py $< $@ --port scan_out --drop-cells '$(PHYSICAL_CELLS)' --drop-instances 'spare_\w+'
+	$(EQUIV_COPY) $< $@ --port scan_out --drop-cells '$(PHYSICAL_CELLS)' --drop-instances 'spare_\w+'
+
+# Blocks have no Liberty view here, so their ports come from the reference's boxes
+EQUIV_PAIRED_INPUTS = $(if $(EQUIV_BLOCKS),$(EQUIV_PAIRED_BOXED),"input_paths: [inputs/synthesized.v, inputs/netlist.v]")
+EQUIV_PAIRED_BOXED = "input_paths:" \
+  "  - ['inputs/synthesized.v', 'inputs/reference.v.boxes']" \
+  "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']"
 
 # Registers keep their names from synthesis to the routed netlist, so the first job pairs each
 # with its namesake in the synthesized netlist and compares them one by one. A fault that moves a
@@ -98,13 +138,13 @@ $(LAYOUT_DIR)/equivalence/paired.yaml: $(LAYOUT_DIR)/equivalence/inputs/synthesi
 	@$(EQUIV_SAME_SYNTHESIS)
 	@$(EQUIV_LIBS); \
 	printf '%s\n' \
-	  "input_paths: [inputs/synthesized.v, inputs/netlist.v]" \
-	  "verilog_design1_top: '$(DESIGN)'" \
-	  "verilog_design2_top: '$(DESIGN)'" \
+	  $(EQUIV_PAIRED_INPUTS) \
+	  "verilog_design1_top: '$(EQUIV_TOP)'" \
+	  "verilog_design2_top: '$(EQUIV_TOP)'" \
 	  "liberty_files: [$${libs%, }]" \
 	  "registers: paired" \
 	  "mode: strict" \
-	  "clock: [clk, ring_clk]" \
+	  "clock: [$(EQUIV_CLOCKS)]" \
 	  "control_rule: off" \
 	  "constants: {scan_en: 0}" \
 	  "no_guess: true" \
@@ -117,22 +157,23 @@ $(LAYOUT_DIR)/equivalence/paired.yaml: $(LAYOUT_DIR)/equivalence/inputs/synthesi
 # count given to make takes effect.
 $(LAYOUT_DIR)/equivalence/job.yaml: $(LAYOUT_DIR)/equivalence/inputs/reference.v $(LAYOUT_DIR)/equivalence/inputs/netlist.v FORCE
 	@$(EQUIV_SAME_SYNTHESIS)
+	$(call EQUIV_HINTS_COPY,$(@D))
 	@$(EQUIV_LIBS); \
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['inputs/reference.v', 'inputs/reference.v.boxes']" \
 	  "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']" \
-	  "verilog_design1_top: '$(DESIGN)'" \
-	  "verilog_design2_top: '$(DESIGN)'" \
+	  "verilog_design1_top: '$(EQUIV_TOP)'" \
+	  "verilog_design2_top: '$(EQUIV_TOP)'" \
 	  "liberty_files: [$${libs%, }]" \
 	  "mode: replace" \
 	  "golden_x: free" \
 	  "coarse_cells: true" \
-	  "clock: [clk, ring_clk]" \
+	  "clock: [$(EQUIV_CLOCKS)]" \
 	  "control_rule: off" \
 	  "constants: {scan_en: 0}" \
 	  "no_guess: true" \
-	  "hints: ['$(realpath $(SYNTH_DIR))/stages']" \
+	  "hints: ['$(EQUIV_HINTS)']" \
 	  "budget_wall_s: $(FINAL_EQUIV_BUDGET)" \
 	  "threads: $(THREADS)" \
 	  "report_json: report.json" > $@
@@ -166,6 +207,7 @@ $(EQUIV_BAD_DIR)/job.yaml: $(LAYOUT_DIR)/equivalence/paired.yaml $(LAYOUT_DIR)/e
 	@mkdir -p $(@D)/inputs
 	python3 scripts/break_gate.py $(LAYOUT_DIR)/equivalence/inputs/netlist.v $(@D)/inputs/netlist.v
 	cp $(addprefix $(LAYOUT_DIR)/equivalence/inputs/,reference.v reference.v.boxes synthesized.v) $(@D)/inputs/
+	$(if $(EQUIV_BLOCKS),rm -rf $(@D)/inputs/stages && cp -r $(LAYOUT_DIR)/equivalence/inputs/stages $(@D)/inputs/)
 	cp $(LAYOUT_DIR)/equivalence/paired.yaml $(LAYOUT_DIR)/equivalence/job.yaml $(@D)/
 
 equiv-final-bad: $(EQUIV_BAD_DIR)/job.yaml

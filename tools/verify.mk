@@ -1,12 +1,12 @@
 # Scan shift and reset checks of the routed netlist in Poppy
 
-VERIFY_DIR ?= build/scansim
+VERIFY_DIR ?= $(if $(filter irbis_cfr,$(LEVEL)),build/scansim,build/scansim/$(LEVEL))
 VERIFY_THREADS ?= 4
 VERIFY_SEED ?= 1
 VERIFY_NETLIST = $(LAYOUT_DIR)/6_final.v
 VERIFY_CELLS = $(VERIFY_DIR)/cells/asap7_cells.v
 VERIFY_MODELS = $(sort $(wildcard tb/models/*.sv))
-VERIFY_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+VERIFY_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 VERIFY_KIT_CELLS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)) \
   $(PLATFORM_DIR)/verilog/stdcell/empty.v
 VERIFY_SIM = $(POPPY) sim --timescale 1ns/1ps --threads $(VERIFY_THREADS) --build-threads $(VERIFY_THREADS) \
@@ -47,10 +47,14 @@ elif ! $(or $(3),true); then echo "$(2): the check failed, but not on the fault"
 else echo "$(2): the check failed on the faulty netlist, as it must"; fi
 endef
 
+# The derivative's levels: a top with blocks is simulated flat, and a block through its top
+include tools/verify_levels.mk
+
 $(VERIFY_CELLS): scripts/cell_models.py
 	@mkdir -p $(@D)
 	python3 scripts/cell_models.py --out $@ $(VERIFY_KIT_CELLS)
 
+ifeq ($(VERIFY_BLOCK),)
 scan-shift: $(VERIFY_NETLIST) $(VERIFY_CELLS)
 	@$(call SCAN_SHIFT,$(VERIFY_NETLIST),$(VERIFY_DIR)/scan_shift) && echo "scan-shift: PASS" || \
 	  { echo "scan-shift: FAIL"; exit 1; }
@@ -81,5 +85,7 @@ reset-check-bad: $(VERIFY_NETLIST) $(VERIFY_CELLS)
 	@mkdir -p $(VERIFY_DIR)/bad
 	$(FAULT) reset_cut $(VERIFY_NETLIST) $(RESET_CUT_DIR).v
 	@$(call EXPECT_FAIL,$(call RESET_CHECK,$(VERIFY_MODELS) $(VERIFY_CELLS) $(RESET_CUT_DIR).v,$(RESET_CUT_DIR),-nospecify),reset_cut,grep -q 'dpd_valid unknown' $(RESET_CUT_DIR)/reset_check.log)
+
+endif
 
 .PHONY: scan-shift reset-check reset-check-rtl scan-shift-bad reset-check-bad
