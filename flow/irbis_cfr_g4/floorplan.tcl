@@ -102,8 +102,16 @@ set block_height [$master getHeight]
 set grid [dbu $block_grid]
 set west_x [snap_up [expr {$core_llx + [dbu $west_strip]}] $grid]
 set east_x [snap_down [expr {$die_width - [dbu $east_keepout] - $block_width}] $grid]
-set north_y [expr {$core_ury - $block_height}]
-set south_y $core_lly
+
+# The blocks' side pins stand on M6, between their own reserved tracks. Their origins in y keep the
+# top's reserved period on M6 in phase with the blocks' own, as drawn in the north and mirrored in
+# the south, so that no pin lands on a reserved track of the top.
+set m6_tracks [[$block findTrackGrid [[$db getTech] findLayer M6]] getGridY]
+set m6_offset [lindex $m6_tracks 0]
+set reserved_pitch [expr {$reserved_period * ([lindex $m6_tracks 1] - $m6_offset)}]
+set north_y [snap_down [expr {$core_ury - $block_height}] $reserved_pitch]
+set mirror_phase [expr {(2 * $m6_offset - $block_height) % $reserved_pitch}]
+set south_y [expr {[snap_up [expr {$core_lly - $mirror_phase}] $reserved_pitch] + $mirror_phase}]
 set channel [expr {$north_y - ($south_y + $block_height)}]
 set column [expr {$east_x - ($west_x + $block_width)}]
 puts [format "blocks %.3f x %.3f um: centre channel %.3f um high, central column %.3f um wide" \

@@ -41,3 +41,9 @@ flat-timing-bad:
 
 .PHONY: flat-timing flat-timing-bad
 
+# Spare cells of the top's own area, with the stage blocks left out like macros
+g4-spare-report: $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v
+	BLOCK_LEF=$(BLOCK_LEF) python3 scripts/g4_spare_report.py $< --netlist $(LAYOUT_DIR)/6_final.v \
+	  --settings $(FLOW_SETTINGS) 2>&1 | tee $(LAYOUT_REPORTS)/spare_report.txt
+
+.PHONY: g4-spare-report

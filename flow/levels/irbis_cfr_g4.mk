@@ -22,6 +22,7 @@ PNR_VERSION := $(PNR_VERSION) block views $(shell cat $(BLOCK_LEF) $(BLOCK_LIBS)
 # them and a clock tree that balances to their clock pins
 FLOORPLAN_SCRIPT := flow/irbis_cfr_g4/floorplan.tcl
 POWER_SCRIPT := flow/irbis_cfr_g4/power.tcl
+SPARES_SCRIPT := flow/irbis_cfr_g4/spares.tcl
 PLACE_SCRIPT := flow/irbis_cfr_g4/place.tcl
 CLOCK_SCRIPT := flow/irbis_cfr_g4/clock.tcl
 FINISH_SCRIPT := flow/irbis_cfr_g4/finish.tcl

@@ -20,11 +20,12 @@ set block_gds build/flow/cfr_stage/6_final.gds
 
 # Block places: a strip at the west pins for the input registers, the east strip for the output and
 # threshold registers, and the centre channel for the 226 south-edge pins of each block. The block
-# origins stand on a grid of 0.768 um, a whole number of M5 tracks and of reserved M7 periods, so
-# that the blocks' pins and supply straps meet the top's tracks.
+# origins stand in x on a grid of 0.768 um, a whole number of M5 tracks and of reserved M7 periods,
+# so that the blocks' pins and supply straps meet the top's tracks; the floorplan sets them in y by
+# the M6 tracks.
 set west_strip 10.128
 set east_keepout 20.0
-set centre_channel 20.25
+set centre_channel 19.9
 set channel_mouth 30.0
 set block_grid 0.768
 set macro_halo 2.16
@@ -45,8 +46,10 @@ set clock_trunk_layers M5-M7
 set reserved_layers {M6 M7}
 set reserved_period 4
 
-# Spare cells, as at irbis_cfr, in the top's own area
-set spare_pitch 40.0
+# Spare cells in the top's own area, with the east strip. The grid is finer than irbis_cfr's 40 um,
+# because the points that fall on a block are dropped and the groups moved out of the blocks' halos
+# leave gaps: at 40 um, 5% of the cells lay more than 22.6 um from a group.
+set spare_pitch 32.0
 set spare_threshold L
 set spare_clock_channel {24.0 100.0}
 
@@ -57,8 +60,10 @@ set ring_chains 1
 set block_chains 3
 set block_chain_flops 2016
 
-# Distance of the DPD threshold input registers from the core's east edge, in um, inside the east strip
-set threshold_register_inset 10.0
+# Distance of the DPD threshold input registers from the core's east edge, in um, as at irbis_cfr.
+# Their pins face the channel, whose east end takes them. At 10 um, in the east strip, hold at FF
+# and setup at SS left them a window of a few ps.
+set threshold_register_inset 30.0
 
 # Timing repair margins in ps, as at irbis_cfr
 set clock_setup_margin 15
