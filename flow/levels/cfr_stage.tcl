@@ -48,3 +48,6 @@ set route_hold_margin 10
 set eco_setup_target 14
 set eco_hold_target 11
 set repair_slack_price 10
+
+# Setup slack in ps that a cell raised from SLVT to LVT after routing must leave on its paths
+set threshold_recovery_margin 20
