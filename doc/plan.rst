@@ -721,28 +721,36 @@ lane 1 the south half, stage 1 the west half and stage 2 the east half, and each
 one copy of the block. The copies of lane 0 are placed as drawn (R0) and those of lane 1 are
 mirrored about the x axis (MX), so that the SRAM rows of all four copies stand along the die's
 outer long edges and the south edges of all four face a centre channel between the lanes. The
-channel carries the top's wires to the 226 south pins of each copy. Between the stage 1 and
-stage 2 copies a central column holds the shared units and the library SRAM, which stands in the
-middle of the column against the north edge. A strip at the west edge holds the input registers,
-and the east 20 um hold no block or SRAM, so that the output registers and the threshold input
-registers sit at the east pins. A stage 1 copy passes its samples to the stage 2 copy of its lane
-by straight wires across the column.
+channel carries the top's wires to the 226 south pins of each copy, and its west mouth is kept
+free of logic. Between the stage 1 and stage 2 copies a central column holds the shared units
+and the library SRAM, which stands in the middle of the column against the north edge. A strip
+at the west edge holds the input registers, and the east 20 um hold no block or SRAM, so that the
+output registers sit at the east pins. The DPD threshold input registers stand 30 um in from the
+east edge, as in ``irbis_cfr``, where the channel ends. A stage 1 copy passes its samples to the
+stage 2 copy of its lane by straight wires across the column.
 
-=========================  ==================  ==============================================
-item                       size                reason
-=========================  ==================  ==============================================
-centre channel             20.250 um high      the south pins of two copies face it
-west strip                 10.128 um           input registers at the DUC pins
-east strip                 20 um               output and threshold input registers
-central column             81.648 um wide      the rest of the core width, measured by the
-                                               first floorplan
-block origin grid          0.768 um            whole M5 tracks and reserved M7 periods, so
-                                               that the blocks' pins and straps meet the top's
-                                               tracks
-=========================  ==================  ==============================================
+The sizes below are those of the floorplan settings, and the channel and column are what they
+leave in the first floorplans of the top:
+
+=======================  ==================  ================================================
+item                     size                reason
+=======================  ==================  ================================================
+centre channel           at least 19.9 um    the south pins of two copies face it
+                         (19.936 um)
+west strip               10.128 um           input registers at the DUC pins
+east strip               20 um               output registers at the DPD pins
+central column           81.648 um wide      the rest of the core width
+block origins in x       on a 0.768 um grid  whole M5 tracks and reserved M7 periods, so that
+                                             the blocks' pins and straps meet the top's tracks
+block origins in y       on the period of    the blocks' side pins on M6 miss the top's
+                         the reserved M6     reserved tracks, in the drawn and in the
+                         tracks              mirrored copies
+=======================  ==================  ================================================
 
 The top's pins keep the names, edges and order of ``irbis_cfr``, spread over the longer edges
 (constraints/irbis_cfr_g4.pins), with ``clk`` near the south centre. The top's M8 straps are taken
-down to the blocks' M7 straps. Spare cell groups are placed in both levels at a pitch of 40 um,
-in each copy of the block and in the top's own area, and the register file at the top carries the
-metal revision field.
+down to the blocks' M7 straps. Spare cell groups are placed in both levels, no more than 40 um
+apart. The block has them on a 40 um grid, as ``irbis_cfr``. The top has them on a 32 um grid
+over its own area and the east strip, because the grid points that fall on a block are dropped
+and the groups moved out of the blocks' halos leave gaps. The register file at the top carries
+the metal revision field.
