@@ -31,8 +31,11 @@ set clock_trunk_layers M5-M7
 set reserved_layers {M6 M7}
 set reserved_period 4
 
-# Spare cells, as at irbis_cfr. The clock channel keeps groups off the first 40 um of the trunk.
-set spare_pitch 40.0
+# Spare cells as at irbis_cfr, on a grid of five columns and three rows. The groups of the top row
+# move out of the SRAMs into their channels, and at a 40 um pitch (four columns) a cell in the
+# north-east corner lay 28 um from the nearest group; with five every cell lies within 25 um.
+# The clock channel keeps groups off the first 40 um of the trunk.
+set spare_pitch 36.0
 set spare_threshold L
 set spare_clock_channel {24.0 40.0}
 
