@@ -98,6 +98,22 @@ dict for {sram net} $srams {
 }
 global_connect
 
+# Clock the stage-2 blocks one buffer later than the tree's balance. The paths from stage 1 to stage
+# 2 run from a late register at stage 1's east edge to an early one behind hold buffers at stage 2's
+# west edge, and flat timing found them 13 ps short at SS, while stage 2's paths to the top had 45 ps
+# to spare and the skew over all registers stays within its limit.
+set stage_delay_cell BUFx2_ASAP7_75t_SL
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $block_master || ![string match *_stage2 [$inst getName]]} continue
+    set pin [$inst findITerm clk]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set delay [insert_buffer -buffer_cell $stage_delay_cell -load_pins [get_pins [$inst getName]/clk] \
+        -buffer_name [$inst getName]_clock_delay -net_name [$inst getName]_clock \
+        -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]]
+    puts "  [$inst getName]/clk one $stage_delay_cell later"
+}
+global_connect
+
 # Regroup the scan chains leaf by leaf. A link from one clock leaf to another needs hold buffers,
 # because the arrivals of two leaves spread by more than a flop's clock to QN at the fast corner.
 lassign [reorder_chains $core_chains $ring_chains] links_before links_after chain_lengths buffers_removed

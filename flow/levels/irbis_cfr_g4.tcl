@@ -60,10 +60,12 @@ set ring_chains 1
 set block_chains 3
 set block_chain_flops 2016
 
-# Distance of the DPD threshold input registers from the core's east edge, in um, as at irbis_cfr.
-# Their pins face the channel, whose east end takes them. At 10 um, in the east strip, hold at FF
-# and setup at SS left them a window of a few ps.
-set threshold_register_inset 30.0
+# Distance of the DPD threshold input registers from the core's east edge, in um. Their pins face
+# the channel, whose east end takes them. Their clock comes late at FF and early at SS against the
+# register that the port budgets count from, and the wire from the pin costs setup at SS less than
+# a hold buffer does: at 10 um, in the east strip, and at 30 um as at irbis_cfr, sign-off read hold
+# at FF 4.2 and 2.9 ps short.
+set threshold_register_inset 45.0
 
 # Timing repair margins in ps, as at irbis_cfr
 set clock_setup_margin 15
