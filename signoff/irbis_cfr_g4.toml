@@ -3,6 +3,10 @@ include = "signoff/irbis_cfr_g4.limits.toml"
 design = "designs/irbis_cfr_g4.json"
 patience = 3
 
+# Views of the hardened stage; -D block_views=FOLDER points a trial run at others laid out alike
+[vars]
+block_views = "build/views/cfr_stage"
+
 [files]
 synth = "build/synth/irbis_cfr_g4/irbis_cfr_g4.synth.v"
 def = "build/flow/irbis_cfr_g4/6_final.def"
@@ -37,7 +41,80 @@ name = "fakeram_256x128"
 # Hardened stage, placed four times
 [[macro]]
 name = "cfr_stage"
-lef = "build/views/cfr_stage/lef/cfr_stage.lef"
+lef = "$block_views/lef/cfr_stage.lef"
 gds = "build/flow/cfr_stage/6_final.gds"
-lib = { slow = "build/views/cfr_stage/lib/cfr_stage_slow.lib", typical = "build/views/cfr_stage/lib/cfr_stage_typical.lib", fast = "build/views/cfr_stage/lib/cfr_stage_fast.lib" }
+lib = { slow = "$block_views/lib/cfr_stage_slow.lib", typical = "$block_views/lib/cfr_stage_typical.lib", fast = "$block_views/lib/cfr_stage_fast.lib" }
 report = "build/signoff/cfr_stage/report.json"
+
+# Every port's driver and load, as the interface document states them
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# Scan ports in functional mode: half a period of their chain's clock
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.339]
+output_ns = [0.0, 0.339]
+
+# Shift mode at 100 MHz: the functional budgets in ns, and half the scan period for the chains
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.27]
+output_ns = [0.0, 4.5]
+
+# Scan enable in shift: 30% of the period against clk, so that its path through to scan_out fits beside that port's half period
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+# Clock-domain crossings of the ring FIFOs and the two resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_cdc.command_read_gray", "u_ring_cdc.command_write_gray", "u_ring_cdc.core_acknowledge", "u_ring_cdc.core_request", "u_ring_cdc.response_read_gray", "u_ring_cdc.response_write_gray", "u_ring_cdc.ring_acknowledge", "u_ring_cdc.ring_request"]
+reason = "Gray-coded FIFO pointers and the reset request and acknowledge of each side, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.u_sync.stage1"]
+modes = ["func"]
+reason = "the ring reset pin enters only its own reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.u_sync.stage1"]
+modes = ["func"]
+reason = "the core reset pin enters only its own reset synchronizer"
+
+# Shift leaves scan_en free, so the reset pins reach their synchronizers' D inputs there too
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.u_sync.stage1"]
+modes = ["shift"]
+reason = "with scan_en free in shift, the ring reset pin still enters only its own reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.u_sync.stage1"]
+modes = ["shift"]
+reason = "with scan_en free in shift, the core reset pin still enters only its own reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_cdc.response_storage"]
+to = ["u_ring_node.output_data", "u_ring_node.read_word"]
+reason = "response FIFO words, read only after the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_cdc.command_storage"]
+to = ["u_regs.access_address", "u_regs.access_data", "u_regs.access_write", "u_regs.state", "u_ring_cdc.reads_owed"]
+reason = "command FIFO words, read only after the synchronized write pointer shows them written"
