@@ -674,11 +674,15 @@ The block has one clock, ``clk``, with the period and uncertainties of the top, 
 ``func`` and ``shift``. Its clock tree is built in the block, from its ``clk`` pin to its
 registers, clock gates and SRAMs. The top builds its tree from its ``clk`` pin to its own sinks
 and to the ``clk`` pin of every copy, and balances each block pin with the block's insertion
-delay, so that the registers in the copies are clocked together with those of the top.
-``ring_clk`` stays in the top. The skew limit on ``clk`` (60 ps) and the spread of the port
-registers about their mean arrival (30 ps) apply over all registers of the die. The project's
-flat timing across the levels (``make flat-timing LEVEL=irbis_cfr_g4``) measures both at SS and
-FF, with each copy's routed netlist and parasitics under the top's.
+delay, so that the registers in the copies are clocked together with those of the top. The stage
+2 copies are then clocked one buffer later than that balance. The paths from stage 1 to stage 2
+run from a late register at the east edge of a stage 1 copy to an early one behind hold buffers
+at the west edge of a stage 2 copy, and the later clock gives them the setup that they lack at
+SS, while the paths from stage 2 to the top have time to spare. ``ring_clk`` stays in the top.
+The skew limit on ``clk`` (60 ps) and the spread of the port registers about their mean arrival
+(30 ps) apply over all registers of the die. The project's flat timing across the levels
+(``make flat-timing LEVEL=irbis_cfr_g4``) measures both at SS and FF, with each copy's routed
+netlist and parasitics under the top's.
 
 Scan chains of the levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -724,10 +728,11 @@ outer long edges and the south edges of all four face a centre channel between t
 channel carries the top's wires to the 226 south pins of each copy, and its west mouth is kept
 free of logic. Between the stage 1 and stage 2 copies a central column holds the shared units
 and the library SRAM, which stands in the middle of the column against the north edge. A strip
-at the west edge holds the input registers, and the east 20 um hold no block or SRAM, so that the
-output registers sit at the east pins. The DPD threshold input registers stand 30 um in from the
-east edge, as in ``irbis_cfr``, where the channel ends. A stage 1 copy passes its samples to the
-stage 2 copy of its lane by straight wires across the column.
+at the west edge holds the input registers, and the east 20 um hold no block or SRAM, so that
+the output registers sit at the east pins. The DPD threshold input registers stand 45 um in from
+the east edge, where the channel ends, because the wire from their pins keeps their hold at FF
+at less cost in setup than a hold buffer would. A stage 1 copy passes its samples to the stage 2
+copy of its lane by straight wires across the column.
 
 The sizes below are those of the floorplan settings, and the channel and column are what they
 leave in the first floorplans of the top:
@@ -748,9 +753,9 @@ block origins in y       on the period of    the blocks' side pins on M6 miss th
 =======================  ==================  ================================================
 
 The top's pins keep the names, edges and order of ``irbis_cfr``, spread over the longer edges
-(constraints/irbis_cfr_g4.pins), with ``clk`` near the south centre. The top's M8 straps are taken
-down to the blocks' M7 straps. Spare cell groups are placed in both levels, no more than 40 um
-apart. The block has them on a 40 um grid, as ``irbis_cfr``. The top has them on a 32 um grid
-over its own area and the east strip, because the grid points that fall on a block are dropped
-and the groups moved out of the blocks' halos leave gaps. The register file at the top carries
-the metal revision field.
+(constraints/irbis_cfr_g4.pins), with ``clk`` near the south centre. The top's M8 straps are
+taken down to the blocks' M7 straps. Spare cell groups are placed in both levels, no more than
+40 um apart. The block has 15 groups in five columns and three rows at a pitch of 36 um. The top
+has them on a 32 um grid over its own area and the east strip, because the grid points that fall
+on a block are dropped and the groups moved out of the blocks' halos leave gaps. The register
+file at the top carries the metal revision field.
