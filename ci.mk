@@ -1,7 +1,7 @@
 # Continuous integration targets
 
-CI_DIR := build/ci
-SIGNOFF_CONFIG := signoff/irbis_cfr.toml
+CI_DIR := $(if $(filter irbis_cfr,$(LEVEL)),build/ci,build/ci/$(LEVEL))
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 
 # Regenerate each level's vectors and compare them with the committed ones
 model-check:
@@ -20,7 +20,7 @@ early-check: $(FLOW_DIR)/3_place.odb
 
 # Routed results against the pending list: slack, router markers, unrouted nets
 flow-gate: back-end
-	python3 scripts/flow_gate.py $(FLOW_REPORTS) signoff/pending
+	python3 scripts/flow_gate.py $(FLOW_REPORTS) signoff/pending --level $(LEVEL)
 
 # Release 1.2 rebuilt from its commit, the metal-only change of release 1.3 on its routed
 # database, and the rule report of the result
@@ -28,7 +28,15 @@ metal-eco-check:
 	$(MAKE) release-build RELEASE=$(SIGNOFF_BASE) RELEASE_TARGETS=final
 	$(MAKE) metal-eco
 
-test: model-check unit-tests function-check back-end check-floorplan flow-gate early-check views equiv-synth equiv-final scan-shift reset-check metal-eco-check
+# The derivative: the block first, whose views the top reads, then the top with the flat timing
+# across the levels and the scan and reset simulations of the flattened netlist
+LEVEL_STEPS := function-check back-end check-floorplan flow-gate early-check equiv-synth equiv-final
+
+derivative-check:
+	$(MAKE) $(LEVEL_STEPS) block-views LEVEL=cfr_stage
+	$(MAKE) $(LEVEL_STEPS) flat-timing scan-shift reset-check LEVEL=irbis_cfr_g4
+
+test: model-check unit-tests function-check back-end check-floorplan flow-gate early-check views equiv-synth equiv-final scan-shift reset-check metal-eco-check derivative-check
 	@echo "ci: every step passed"
 
-.PHONY: model-check function-check early-check flow-gate metal-eco-check test
+.PHONY: model-check function-check early-check flow-gate metal-eco-check derivative-check test

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 """Routed flow gate"""
+import argparse
 import re
 import sys
 
@@ -16,6 +17,16 @@ FIGURES = [
     ("revision_ties", "6_final.rpt", r"^revision ties\s+(\d+)", lambda v: v == 8),
 ]
 
+# The derivative's levels keep the routed figures. The block holds no metal revision field, and the
+# placed cell bound of release 1.1 belongs to irbis_cfr alone. Their pending rows carry the level's
+# name in front of the figure's, as in irbis_cfr_g4.routed_setup_wns.
+ROUTED = FIGURES[:5]
+LEVEL_FIGURES = {
+    "irbis_cfr": FIGURES,
+    "cfr_stage": ROUTED + [FIGURES[6]],
+    "irbis_cfr_g4": ROUTED + FIGURES[6:],
+}
+
 
 def pending_keys(path):
     keys = set()
@@ -28,12 +39,20 @@ def pending_keys(path):
 
 
 def main():
-    reports, pending_path = sys.argv[1], sys.argv[2]
-    pending = pending_keys(pending_path)
+    parser = argparse.ArgumentParser()
+    parser.add_argument("reports")
+    parser.add_argument("pending")
+    parser.add_argument("--level", default="irbis_cfr", choices=sorted(LEVEL_FIGURES))
+    args = parser.parse_args()
+    reports = args.reports
+    pending = pending_keys(args.pending)
+    figures = LEVEL_FIGURES[args.level]
+    prefix = "" if args.level == "irbis_cfr" else f"{args.level}."
     failed = 0
 
     # Check each figure against its bound and the pending list
-    for key, report, pattern, meets in FIGURES:
+    for name, report, pattern, meets in figures:
+        key = prefix + name
         try:
             text = open(f"{reports}/{report}").read()
         except OSError as error:
@@ -58,7 +77,7 @@ def main():
             failed += 1
         print(f"{state:8} {key} = {value:g}")
 
-    print(f"{len(FIGURES) - failed} passed, {failed} failed")
+    print(f"{len(figures) - failed} passed, {failed} failed")
     return 1 if failed else 0
 
 
