@@ -147,16 +147,34 @@ SIGNOFF_ARGS ?=
 SIGNOFF_BASE := 1.2
 SIGNOFF_CHECKS = views slvt-share layout-picture spare-report bench unit-tests scan-shift reset-check equiv-final
 
+ifeq ($(LEVEL),irbis_cfr)
 signoff:
 	$(MAKE) release-build RELEASE=$(SIGNOFF_BASE) RELEASE_TARGETS=final THREADS=$(THREADS)
 	$(MAKE) metal-eco synth THREADS=$(THREADS)
 	$(MAKE) check-floorplan CHECK_LAYOUT=$(ECO_FROM)/3_place.odb THREADS=$(THREADS)
 	$(MAKE) $(SIGNOFF_CHECKS) LAYOUT_DIR=$(ECO_DIR) THREADS=$(THREADS)
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+else
+signoff: signoff-$(LEVEL)
+endif
+
+# Sign-off of the derivative: the block's layout, views, own checks and whole run, then the top's
+# on the block's views, with the checks across the levels
+BLOCK_SIGNOFF_CHECKS = check-floorplan spare-report slvt-share equiv-synth equiv-final
+TOP_SIGNOFF_CHECKS = check-floorplan g4-spare-report slvt-share flat-timing equiv-synth equiv-final \
+  scan-shift reset-check g4-views
+
+signoff-cfr_stage:
+	$(MAKE) back-end block-views $(BLOCK_SIGNOFF_CHECKS) LEVEL=cfr_stage THREADS=$(THREADS)
+	signoff run signoff/cfr_stage.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+signoff-irbis_cfr_g4: signoff-cfr_stage
+	$(MAKE) back-end $(TOP_SIGNOFF_CHECKS) LEVEL=irbis_cfr_g4 THREADS=$(THREADS)
+	signoff run signoff/irbis_cfr_g4.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 FORCE:
 
-.PHONY: synth floorplan place check-floorplan slvt-share layout-picture unit-sizes signoff FORCE
+.PHONY: synth floorplan place check-floorplan slvt-share layout-picture unit-sizes signoff signoff-cfr_stage signoff-irbis_cfr_g4 FORCE
 include flow/back_end.mk
 include flow/metal_eco.mk
 include flow/views.mk
