@@ -300,3 +300,63 @@ arcs for the functional ports, timed with the shift clocks, which were not compa
 and the shift models use the insertion delay measured with the functional constraints. The
 block's drop was measured with ideal sources at its pins, so the drop of your grid has not been
 analysed with it.
+
+Derivative irbis_cfr_g4
+-----------------------
+
+``irbis_cfr_g4`` is the derivative with four generators per lane and stage (*irbis-cfr
+specification*, section Derivative irbis_cfr_g4). It is a hard block of its own, built from two
+levels, and its views carry the cell name ``irbis_cfr_g4``, so that one library can hold it
+beside ``irbis_cfr``. Inside the layout the top module keeps the name ``irbis_cfr``, and the
+views rename it.
+
+You build the views in two steps, because the top is laid out on the block's views.
+``make back-end block-views LEVEL=cfr_stage`` lays out the stage block and writes its abstract,
+timing models and clock insertion to ``build/views/cfr_stage``. ``make back-end g4-views
+LEVEL=irbis_cfr_g4`` then lays out the top and writes the hand-off views to
+``build/views/irbis_cfr_g4``. ``make signoff LEVEL=irbis_cfr_g4`` runs both, with the checks and
+the sign-off of each level.
+
+=====================================  =======================================================
+view                                   content
+=====================================  =======================================================
+``gds/irbis_cfr_g4.gds``               merged layout with the four copies of ``cfr_stage``
+                                       under their instances and the SRAMs as black boxes
+``lef/irbis_cfr_g4.lef``               abstract, macro ``irbis_cfr_g4``
+``lib/irbis_cfr_g4_CORNER.lib``        timing model of the functional mode at ``slow``,
+                                       ``typical`` and ``fast`` (libraries
+                                       ``irbis_cfr_g4_CORNER``, cell ``irbis_cfr_g4``)
+``netlist/irbis_cfr_g4.v``             routed netlist of the top without fill, tap and decap
+                                       cells, in which the four copies are instances of
+                                       ``cfr_stage``
+``netlist/irbis_cfr_g4.physical.v``    the same with every cell and the supply connections
+``spef/irbis_cfr_g4.spef``             extracted parasitics of the top
+``sdc/irbis_cfr_g4.MODE.sdc``          the project's constraints of modes ``func`` and
+                                       ``shift``
+``pins.txt``                           every signal pin with its direction, edge, layer and
+                                       centre
+``names.txt``                          the check of the cell names and of the pin table
+=====================================  =======================================================
+
+The check in ``names.txt`` holds the abstract, the timing models, the netlist, the SPEF and the
+GDS to the name ``irbis_cfr_g4``, with no other level's name in them beside ``cfr_stage``. It also
+holds the pin table to the names, directions, edges, layers and order of the pins of
+``irbis_cfr`` release 1.0. ``make g4-views-bad LEVEL=irbis_cfr_g4`` shows it failing on an
+abstract named ``irbis_cfr`` and on two swapped east pins.
+
+The derivative has the ports, budgets, clocks, resets and scan ports of ``irbis_cfr``, and its
+214 signal pins stand on the same edges and layers in the same order. Only their positions
+differ, because the outline is larger, 420.660 by 210.330 um at the first pass, and it is fixed
+only at the derivative's RTL freeze. ID reads 0x43465204, so that software can tell the two
+apart (*irbis-cfr interface*, section ID).
+
+The netlists and the SPEF describe the top alone. For a simulation or a check of the whole
+derivative from its netlist you also need the routed netlist and parasitics of the stage block,
+which stay in the block's build folder (``build/flow/cfr_stage``).
+
+The views of the derivative do not yet include what the views of ``irbis_cfr`` add: shift
+timing models, stand-alone constraints for each corner, the clock insertion table, the scan chain
+table, the manifest, and the checks of the reserved tracks, the timing models and the trial top
+level. The SDC files are the project's own constraints, which count the budgets from the clock
+arrival at the registers through a helper of the sign-off installation, so you cannot read them
+in your own timing tool as they stand.
