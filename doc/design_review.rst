@@ -160,3 +160,15 @@ ordinary operation, the limits and the budgets across both of its levels.
      - ``make model-check`` in CI (each level against its own vectors);
        ``tests/cases/level_faults/run_faults.sh`` (each level's check fails on the other's
        vectors, and run ``g4/overlap`` fails on a bench at GENERATORS = 3)
+   * - D4
+     - The top module of the derivative stays ``irbis_cfr``, so the LEF macro, Liberty cell, GDS
+       top cell and netlist module of both would be ``irbis_cfr``, with different outlines and
+       pins, and a library that holds both would silently keep one. Build folders keyed on one
+       design name would also collide.
+     - medium
+     - Build folders and views are keyed on the level. The derivative's views rename the top
+       module to ``irbis_cfr_g4`` in the abstract, timing models, netlists, SPEF and GDS, and
+       its pin table keeps the pin names, edges and order of ``irbis_cfr``.
+     - ``make g4-views LEVEL=irbis_cfr_g4`` (the check that every view names ``irbis_cfr_g4``
+       only and that the pins follow ``irbis_cfr``); ``make g4-views-bad LEVEL=irbis_cfr_g4``
+       (the check fails on a renamed abstract and on two swapped pins)
