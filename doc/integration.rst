@@ -3,8 +3,8 @@ irbis-cfr integration
 
 ``irbis_cfr`` is one flat hard block of 346.680 by 173.340 um on ASAP7, with signals on M1 to M7
 and its supply grid on M8 and M9. The derivative ``irbis_cfr_g4`` has views of its own under that
-cell name (section Derivative irbis_cfr_g4). You integrate it from the views that ``make views``
-writes to ``build/views`` from the routed database that ``make back-end`` rebuilds.
+cell name (section Derivative irbis_cfr_g4). You integrate ``irbis_cfr`` from the views that ``make
+views`` writes to ``build/views`` from the routed database that ``make back-end`` rebuilds.
 ``MANIFEST.txt`` in that folder gives the commit, the database and the size and sha256 of every
 view. The figures below come from the views of release 1.2 (commit 60c9529), which run signoff8
 wrote and run rebuild12 wrote again equal, unless another run is named. Release 1.2 keeps the
