@@ -759,3 +759,37 @@ taken down to the blocks' M7 straps. Spare cell groups are placed in both levels
 has them on a 32 um grid over its own area and the east strip, because the grid points that fall
 on a block are dropped and the groups moved out of the blocks' halos leave gaps. The register
 file at the top carries the metal revision field.
+
+Outline of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Utilization is counted as for ``irbis_cfr``, over the whole die. It is the synthesized standard
+cells of every level with the growth of their flip-flops into scan flip-flops and the taps,
+without padding, plus all 29 SRAMs, over the core. The block counts four times, with the figures
+of its own floorplan. The floorplan report of the top gives these figures from the first
+floorplans of the two levels:
+
+=====================  ===========  ===========  ===========
+quantity               top          block x 4    die
+=====================  ===========  ===========  ===========
+standard cells         7,910.5      16,286.0     24,196.5
+scan flip-flop growth  1,011.3      1,763.6      2,774.9
+taps                   185.6        392.8        578.4
+SRAMs (1 and 28)       1,404.5      14,044.8     15,449.3
+total                                            42,999.0
+=====================  ===========  ===========  ===========
+
+Areas are in um2. At 62% this asks for a core of 69,353.2 um2. With the margins of ``irbis_cfr``
+(2.160 um on every side, whole rows and sites) and a die twice as wide as high, the nearest
+outline is 379.080 by 189.540 um, a core of 374.760 by 185.220 um in 686 rows at 61.95%. That
+core is too low for the blocks, because two copies above each other with the centre channel
+between them need 2 x 92.880 + 19.9 = 205.66 um. The outline is therefore the exact 2:1 die
+whose core holds them:
+
+=====================  ==============================================
+quantity               first floorplan
+=====================  ==============================================
+die                    420.660 x 210.330 um (88,477 um2)
+core                   416.340 x 206.010 um, 763 rows, 85,770.2 um2
+utilization            50.13%
+=====================  ==============================================
