@@ -553,8 +553,8 @@ when every generator has a pulse running in its slot for that antenna or is bein
 output therefore differs from that of ``irbis_cfr`` wherever more than two pulses of one antenna
 overlap. A build writes four generators and takes at most 48 + 4 x 775 = 3,148 cycles, against
 1,598 with two, and while a generator is written the unit has three generators for new peaks.
-The combiner adds the four products in two pairs and then adds the pairs, in the same three
-register stages that it has for every count from 2 to 5.
+The combiner adds the four products in two pairs and then adds the pairs, with as many register
+stages as for every other count from 2 to 5.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -614,9 +614,9 @@ rtl/cfr_level_irbis_cfr_g4.sv   4           0x43465204  0               designs/
                                                                         designs/irbis_cfr_g4.json
 ==============================  ==========  ==========  ==============  =========================
 
-The block is therefore always built at four generators. In both levels bits 7:4 of ID come from
-the tie cells of section Registers and the ring, connected as the settings file's metal revision
-says.
+The block is therefore always built at four generators. In ``irbis_cfr`` and in the derivative,
+bits 7:4 of ID come from the tie cells of section Registers and the ring, connected as the
+settings file's metal revision says.
 
 The model, its vector generator and the vector check take GENERATORS, the ID and the vector
 folder from the design file that you give them (``--design``). The folder is that of the bench
