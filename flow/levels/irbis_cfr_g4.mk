@@ -31,3 +31,4 @@ FINISH_SCRIPT := flow/irbis_cfr_g4/finish.tcl
 BLOCK_GDS := build/flow/cfr_stage/6_final.gds
 $(FLOW_DIR)/6_final.gds: $(wildcard $(BLOCK_GDS))
 include flow/levels/irbis_cfr_g4.checks.mk
+include flow/levels/irbis_cfr_g4.assembled.mk
