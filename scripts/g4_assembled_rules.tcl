@@ -447,9 +447,11 @@ foreach hit [lrange [lsort -integer -index 0 $padding_hits] 0 49] {
 }
 puts "padding checked"
 
-# Rule 3: metal of both levels and the copies' pins on the top's reserved tracks
+# Rule 3: metal of both levels and the copies' pins on the top's reserved tracks. The tracks are
+# written out in um for the check of the merged GDS.
 set reserved_hits {}
 set kind_hits [dict create signal 0 supply 0 pin 0]
+set track_lines {}
 foreach layer_name $reserved_layers {
     set layer [$tech findLayer $layer_name]
     set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
@@ -458,6 +460,8 @@ foreach layer_name $reserved_layers {
     set first [lindex $tracks 0]
     set period [expr {$reserved_period * ([lindex $tracks 1] - $first)}]
     set half [expr {[$layer getWidth] / 2}]
+    lappend track_lines [format "%s %s %.4f %.4f %.4f" $layer_name [expr {$horizontal ? "y" : "x"}] \
+        [um $first] [um $period] [um [$layer getWidth]]]
 
     set boxes {}
     foreach net [$block getNets] {
@@ -494,6 +498,11 @@ foreach layer_name $reserved_layers {
                 [um $x0] [um $y0] [um $x1] [um $y1]]]
         }
     }
+}
+if {[info exists ::env(ASSEMBLED_TRACKS)]} {
+    set handle [open $::env(ASSEMBLED_TRACKS) w]
+    puts $handle [join $track_lines \n]
+    close $handle
 }
 lappend lines "" "Reserved tracks of the top on $reserved_layers" \
     [format "  %d signal and clock shapes, %d supply shapes and %d copy pin shapes on reserved tracks" \

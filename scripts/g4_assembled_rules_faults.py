@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Faulty copies of the top and block DEFs for the assembled rule report."""
+"""Faulty copies of the layouts for the assembled rule report."""
 
 import argparse
 import re
@@ -94,6 +94,24 @@ def crowd_top(args):
     print(f"wrote {args.output}")
 
 
+def shift_gds(source, output, cell, shift):
+    """Copy the merged GDS with the first instance of a cell moved in y by some um."""
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.read(source)
+    top = layout.top_cell()
+    instances = [instance for instance in top.each_inst() if instance.cell.name == cell]
+    if not instances:
+        sys.exit(f"no instance of {cell} in {source}")
+    before = instances[0].dcplx_trans
+    instances[0].transform(db.DCplxTrans(0, shift))
+    layout.update()
+    layout.write(output)
+    print(f"{cell} instance moved {shift} um in y, from {before} to {instances[0].dcplx_trans}")
+    print(f"wrote {output}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     steps = parser.add_subparsers(dest="step", required=True)
@@ -110,9 +128,16 @@ def main():
     top.add_argument("--shift-tracks", type=int, default=1, help="move in y, in tracks of --layer")
     top.add_argument("--layer", default="M6", help="horizontal layer whose track pitch sets the move")
     top.add_argument("--crowd-copy", required=True, help="R0 copy whose west edge cell gets a top cell beside it")
+    gds = steps.add_parser("gds", help="shift a copy in the merged GDS")
+    gds.add_argument("gds", help="merged GDS of the top")
+    gds.add_argument("output", help="faulty GDS to write")
+    gds.add_argument("--cell", default="cfr_stage", help="cell of the copy to move")
+    gds.add_argument("--shift", type=float, required=True, help="move in y, in um")
     args = parser.parse_args()
     if args.step == "block":
         lower_trunk(args.block, args.output, args.net, args.layer)
+    elif args.step == "gds":
+        shift_gds(args.gds, args.output, args.cell, args.shift)
     else:
         crowd_top(args)
 
