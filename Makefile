@@ -124,7 +124,32 @@ place: $(FLOW_REPORTS)/3_place.rpt
 CHECK_LAYOUT ?= $(FLOW_DIR)/3_place.odb
 check-floorplan: $(if $(filter $(FLOW_DIR)/3_place.odb,$(CHECK_LAYOUT)),$(FLOW_DIR)/3_place.odb)
 	@mkdir -p $(FLOW_REPORTS)
-	CHECK_LAYOUT=$(CHECK_LAYOUT) $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_REPORTS)/check_floorplan.log
+	DESIGN_JSON=$(DESIGN_JSON) CHECK_LAYOUT=$(CHECK_LAYOUT) $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_REPORTS)/check_floorplan.log
+
+# Faulty copy of the placed DEF: the first SRAM taken out with its connections, the die one row
+# pitch higher and a mirrored block copy placed as drawn. The target passes only when the check
+# fails on each of them.
+CHECK_BAD_FROM ?= $(FLOW_DIR)/3_place.def
+CHECK_BAD_DIR = build/checks/$(LEVEL)/floorplan_bad
+
+check-floorplan-bad:
+	@mkdir -p $(CHECK_BAD_DIR)
+	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	  inside && sram == "" && $$3 ~ /^fakeram/ { sram = "( " $$2 " "; next } \
+	  inside && $$2 == "u_lane1_stage1" { sub(/ FS ;$$/, " N ;") } \
+	  /^DIEAREA/ { $$8 += 270 } \
+	  sram != "" { while ((at = index($$0, sram)) > 0) { rest = substr($$0, at); \
+	    $$0 = substr($$0, 1, at - 1) substr(rest, index(rest, ")") + 1) } } { print }' \
+	  $(CHECK_BAD_FROM) > $(CHECK_BAD_DIR)/3_place.def
+	@if DESIGN_JSON=$(DESIGN_JSON) CHECK_LAYOUT=$(CHECK_BAD_DIR)/3_place.def $(PNR_RUN) scripts/check_floorplan.tcl \
+	    > $(CHECK_BAD_DIR)/check_floorplan.log 2>&1; then \
+	  echo "check-floorplan-bad: the check passed the faulty floorplan"; exit 1; \
+	fi
+	@for item in 'die' 'SRAMs' $(if $(filter irbis_cfr_g4,$(LEVEL)),'4 cfr_stage blocks'); do \
+	  grep "^FAIL  $$item" $(CHECK_BAD_DIR)/check_floorplan.log \
+	    || { echo "check-floorplan-bad: no failure of the $$item check"; exit 1; }; \
+	done
+	@echo "check-floorplan-bad: the check failed on the faulty floorplan, as it must"
 
 # Project checks on the final layout
 PYTHON_EXE ?= python3
@@ -132,8 +157,12 @@ PYTHON_EXE ?= python3
 slvt-share: $(LAYOUT_DIR)/6_final.v
 	python3 scripts/slvt_share.py $< 2>&1 | tee $(LAYOUT_REPORTS)/slvt_share.rpt
 
-layout-picture: $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v
-	$(PYTHON_EXE) scripts/layout_picture.py $< $(LAYOUT_REPORTS)/$(DESIGN)_layout.png --netlist $(LAYOUT_DIR)/6_final.v
+# A top draws the routed layout of each block that it places in every copy
+PICTURE_BLOCKS = $(foreach block,$(SYNTH_BLOCKS),build/flow/$(block)/6_final.def)
+
+layout-picture: $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v $(PICTURE_BLOCKS)
+	$(PYTHON_EXE) scripts/layout_picture.py $< $(LAYOUT_REPORTS)/$(DESIGN)_layout.png --netlist $(LAYOUT_DIR)/6_final.v \
+	  --top $(FLOW_TOP) $(addprefix --block-def ,$(PICTURE_BLOCKS))
 
 # Cells per unit of the synthesized netlist
 unit-sizes: $(SYNTH_NETLIST)
@@ -174,7 +203,7 @@ signoff-irbis_cfr_g4: signoff-cfr_stage
 
 FORCE:
 
-.PHONY: synth floorplan place check-floorplan slvt-share layout-picture unit-sizes signoff signoff-cfr_stage signoff-irbis_cfr_g4 FORCE
+.PHONY: synth floorplan place check-floorplan check-floorplan-bad slvt-share layout-picture unit-sizes signoff signoff-cfr_stage signoff-irbis_cfr_g4 FORCE
 include flow/back_end.mk
 include flow/metal_eco.mk
 include flow/views.mk

@@ -57,24 +57,60 @@ CLOCK_LAYOUT ?= $(FLOW_DIR)/6_final.odb
 clock-report: $(if $(filter $(FLOW_DIR)/6_final.odb,$(CLOCK_LAYOUT)),$(FLOW_DIR)/6_final.odb)
 	FLOW_CORNERS="slow typical fast" CHECK_LAYOUT=$(CLOCK_LAYOUT) $(PNR_RUN) scripts/clock_report.tcl 2>&1 | tee $(FLOW_REPORTS)/clock_report.log
 
-# Spare cells by type, their distance from every standard cell, and the metal revision tie cells
+# Fault test of a top's clock report: a copy of the block's views whose registers take their clock
+# 100 ps later. The target passes only when the skew limit fails at SS.
+CLOCK_BAD_DIR = build/checks/$(LEVEL)/clock_bad
+
+clock-report-bad: $(if $(filter $(FLOW_DIR)/6_final.odb,$(CLOCK_LAYOUT)),$(FLOW_DIR)/6_final.odb)
+	@test -n "$(SYNTH_BLOCKS)" || { echo "clock-report-bad: level $(LEVEL) places no hardened block"; exit 1; }
+	rm -rf $(CLOCK_BAD_DIR) && mkdir -p $(CLOCK_BAD_DIR)/views
+	ln -s $(abspath $(BLOCK_VIEWS))/lef $(abspath $(BLOCK_VIEWS))/lib $(CLOCK_BAD_DIR)/views/
+	awk '$$2 == "registers" { $$5 += 100; $$7 += 100; $$9 += 100 } { print }' $(BLOCK_VIEWS)/clock_insertion.txt \
+	  > $(CLOCK_BAD_DIR)/views/clock_insertion.txt
+	@if BLOCK_VIEWS=$(CLOCK_BAD_DIR)/views FLOW_CORNERS=slow CLOCK_REPORT=$(CLOCK_BAD_DIR)/clock_report.txt \
+	    CHECK_LAYOUT=$(CLOCK_LAYOUT) $(PNR_RUN) scripts/clock_report.tcl > $(CLOCK_BAD_DIR)/clock_report.log 2>&1; then \
+	  echo "clock-report-bad: the report passed the blocks clocked 100 ps late"; exit 1; \
+	fi
+	@grep -A1 '^  slow ' $(CLOCK_BAD_DIR)/clock_report.txt | grep '^  FAIL at slow' \
+	  || { tail -5 $(CLOCK_BAD_DIR)/clock_report.log; echo "clock-report-bad: the report did not run through"; exit 1; }
+	@head -5 $(CLOCK_BAD_DIR)/clock_report.txt
+	@echo "clock-report-bad: the skew limit failed on the blocks clocked 100 ps late, as it must"
+
+# Spare cells by type, their distance from every standard cell, and the metal revision tie cells of
+# a level that holds the register file. A top measures its own cells, with its blocks left out.
+SPARE_LEVEL_ARGS = --settings $(FLOW_SETTINGS) $(if $(BLOCK_LEF),--block-lef $(BLOCK_LEF)) \
+  $(if $(filter %/cfr_regs.sv,$(RTL_FILES)),,--no-revision)
+
 spare-report: $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v
-	python3 scripts/spare_report.py $< --netlist $(LAYOUT_DIR)/6_final.v 2>&1 | tee $(LAYOUT_REPORTS)/spare_report.txt
+	python3 scripts/spare_report.py $< --netlist $(LAYOUT_DIR)/6_final.v $(SPARE_LEVEL_ARGS) 2>&1 | tee $(LAYOUT_REPORTS)/spare_report.txt
 
-# Faulty copies of the final DEF, one without group spare_4_2 in the middle of the die and one
-# without any spare cell. The target passes only when the report fails on both.
+# Faulty copies of the final DEF, one without a group in the middle of the die, one without any
+# spare cell, and one without the revision tie cells, or with a stray one at a level that has none.
+# The target passes only when the report fails on each.
+SPARE_BAD_FROM ?= $(FLOW_DIR)/6_final.def
 SPARE_BAD_DIR = $(FLOW_DIR)/spare_bad
+SPARE_BAD_GROUP.irbis_cfr := spare_4_2
+SPARE_BAD_GROUP.cfr_stage := spare_2_0
+SPARE_BAD_GROUP.irbis_cfr_g4 := spare_9_3
+SPARE_BAD_REVISION = $(if $(filter --no-revision,$(SPARE_LEVEL_ARGS)),stray_revision,no_revision)
+SPARE_BAD_AWK.no_revision = !(inside && /^ *- u_regs\.gen_revision/)
+SPARE_BAD_AWK.stray_revision = { print } inside && !stray && sub(/- spare_[0-9_]+_tielo /, "- u_regs.gen_revision\\[0\\].u_low ") \
+  { print; stray = 1 }
 
-spare-report-bad: $(FLOW_DIR)/6_final.def
+spare-report-bad: $(SPARE_BAD_FROM)
 	@mkdir -p $(SPARE_BAD_DIR)
-	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } !(inside && /^ *- spare_4_2_/)' $< \
+	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } !(inside && /^ *- $(SPARE_BAD_GROUP.$(LEVEL))_/)' $< \
 	  > $(SPARE_BAD_DIR)/no_group.def
 	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } !(inside && /^ *- spare_/)' $< \
 	  > $(SPARE_BAD_DIR)/no_spares.def
-	@for case in no_group no_spares; do \
-	  if python3 scripts/spare_report.py $(SPARE_BAD_DIR)/$$case.def > $(SPARE_BAD_DIR)/$$case.log 2>&1; then \
+	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } $(SPARE_BAD_AWK.$(SPARE_BAD_REVISION))' $< \
+	  > $(SPARE_BAD_DIR)/$(SPARE_BAD_REVISION).def
+	@for case in no_group no_spares $(SPARE_BAD_REVISION); do \
+	  if python3 scripts/spare_report.py $(SPARE_BAD_DIR)/$$case.def $(SPARE_LEVEL_ARGS) > $(SPARE_BAD_DIR)/$$case.log 2>&1; then \
 	    echo "spare-report-bad: the report passed $$case.def"; exit 1; \
 	  fi; \
+	  grep -q '^FAIL' $(SPARE_BAD_DIR)/$$case.log || { tail -5 $(SPARE_BAD_DIR)/$$case.log; \
+	    echo "spare-report-bad: the report did not run through on $$case.def"; exit 1; }; \
 	  grep '^FAIL' $(SPARE_BAD_DIR)/$$case.log | head -5; \
 	  echo "spare-report-bad: the report failed on $$case.def, as it must"; \
 	done
@@ -104,4 +140,5 @@ eco: $(FLOW_DIR)/6_1_eco.odb
 final: $(FLOW_DIR)/6_final.gds
 back-end: final timing-report rule-report clock-report spare-report
 
-.PHONY: cts grt route eco final back-end timing-report rule-report clock-report spare-report spare-report-bad worst-paths
+.PHONY: cts grt route eco final back-end timing-report rule-report clock-report clock-report-bad spare-report
+.PHONY: spare-report-bad worst-paths

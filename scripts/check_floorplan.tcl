@@ -20,6 +20,29 @@ set block [[$db getChip] getBlock]
 set dbu [$tech getDbUnitsPerMicron]
 proc um {value} { expr {double($value) / $::dbu} }
 
+# Level: its top module and generators from the design file, and the hardened blocks it places
+proc read_file {path} {
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    return $text
+}
+set design_file [expr {[info exists ::env(DESIGN_JSON)] ? $::env(DESIGN_JSON) : "design.json"}]
+set design_text [read_file [file join $root $design_file]]
+if {![regexp {(?n)^  "top": "(\w+)"} $design_text -> level_top]
+    || ![regexp {"(rtl/cfr_level_\w+\.sv)"} $design_text -> level_package]
+    || ![regexp {GENERATORS = (\d+)} [read_file [file join $root $level_package]] -> generators]} {
+    error "$design_file names no top module or no level package with GENERATORS"
+}
+set blocks {}
+if {[info exists block_master]} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $block_master} {
+            lappend blocks $inst
+        }
+    }
+}
+
 proc corners {box} {
     list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
@@ -43,30 +66,73 @@ set use [design_utilization $block]
 # A DEF carries no such record, so there the placed cells stand in
 set recorded [odb::dbDoubleProperty_find $block synthesized_cell_area]
 set synthesized [expr {$recorded eq "NULL" ? [dict get $use cell_area] : [$recorded getValue]}]
-set utilization [expr {100.0 * ($synthesized + [dict get $use tap_area] + [dict get $use macro_area]) / [dict get $use core_area]}]
+set macro_area [dict get $use macro_area]
+set placed_area [expr {[dict get $use cell_area] + [dict get $use tap_area] + $macro_area}]
+
+# Count each hardened block over the whole die by what its own floorplan holds, its synthesized
+# cells with their scan growth, taps and SRAMs, rather than by its outline
+set block_note ""
+if {[llength $blocks]} {
+    set block_content 0.0
+    foreach {line label area} [regexp -all -inline -line {^(cells|scan growth|taps|macros)\s+([0-9.]+) um2} \
+            [read_file [file join $root $block_floorplan_report]]] {
+        set block_content [expr {$block_content + $area}]
+    }
+    set master [[lindex $blocks 0] getMaster]
+    set block_outline [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set macro_area [expr {$macro_area + [llength $blocks] * ($block_content - $block_outline)}]
+    set placed_area [expr {$placed_area + [llength $blocks] * ($block_content - $block_outline)}]
+    set block_note [format " over the whole die with %d blocks of %.1f um2 each" [llength $blocks] $block_content]
+}
+set utilization [expr {100.0 * ($synthesized + [dict get $use tap_area] + $macro_area) / [dict get $use core_area]}]
 # The outline was sized at RTL freeze for 62% and stays fixed for drop-in releases, so a smaller
 # netlist may fill less of it, but never more than a point over
 set target_utilization 62.0
 verdict [expr {$utilization <= $target_utilization + 1.0}] \
-    [format "utilization %.2f%% (at most %.0f%% and a point), %.2f%% with all placed cells" \
-        $utilization $target_utilization [dict get $use utilization]]
+    [format "utilization %.2f%%%s (at most %.0f%% and a point), %.2f%% with all placed cells" \
+        $utilization $block_note $target_utilization [expr {100.0 * $placed_area / [dict get $use core_area]}]]
+
+# Outline: the settings' die, an exact 2:1 at the levels whose top module is irbis_cfr
 set die [$block getDieArea]
 set outline [list [expr {round($outline_width * $dbu)}] [expr {round($outline_height * $dbu)}]]
-verdict [expr {[list [$die dx] [$die dy]] eq $outline && [$die dx] == 2 * [$die dy]}] \
-    [format "die %.3f x %.3f um, the fixed 2:1 outline %.3f x %.3f um" \
-        [um [$die dx]] [um [$die dy]] $outline_width $outline_height]
+set whole_chip [expr {$level_top eq "irbis_cfr"}]
+verdict [expr {[list [$die dx] [$die dy]] eq $outline && (!$whole_chip || [$die dx] == 2 * [$die dy])}] \
+    [format "die %.3f x %.3f um, the fixed %soutline %.3f x %.3f um" \
+        [um [$die dx]] [um [$die dy]] [expr {$whole_chip ? "2:1 " : ""}] $outline_width $outline_height]
 
 # Macros: inside the die, apart, clear of the east keep-out, with rows kept out of their halos
 set macros [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { set inst } else continue }]
 set halo [expr {round($macro_halo * $dbu)}]
 set east_limit [expr {[$die xMax] - round($east_keepout * $dbu)}]
+
+# SRAMs: one per generator and three more (delay and captures) in each stage, and the pulse
+# library at the levels whose top module is irbis_cfr. A block's SRAMs are counted from its layout.
 set counts [dict create]
 foreach inst $macros {
-    dict incr counts [[$inst getMaster] getName]
+    if {$inst ni $blocks} {
+        dict incr counts [[$inst getMaster] getName]
+    }
 }
-set generators [expr {[dict get $counts fakeram7_256x32] / 4}]
-verdict [expr {[dict get $counts fakeram_256x64] == 12 && [dict get $counts fakeram_256x128] == 1 && $generators >= 2 && $generators <= 5 && [dict get $counts fakeram7_256x32] == 4 * $generators}] \
-    "SRAMs [lsort -stride 2 -index 0 $counts]"
+set sram_note ""
+if {[llength $blocks]} {
+    set block_def [file join $root [file rootname $block_gds].def]
+    set block_counts [dict create]
+    foreach {line master} [regexp -all -inline -line {^\s*- \S+ (fakeram\w+)} [read_file $block_def]] {
+        dict incr block_counts $master
+        foreach inst $blocks {
+            dict incr counts $master
+        }
+    }
+    set sram_note [format ", %d in each of %d blocks, %d in all, %d generators" \
+        [tcl::mathop::+ 0 {*}[dict values $block_counts]] [llength $blocks] [tcl::mathop::+ 0 {*}[dict values $counts]] $generators]
+}
+set stages [dict get {irbis_cfr 4 cfr_stage 1} $level_top]
+set wanted [dict create fakeram7_256x32 [expr {$generators * $stages}] fakeram_256x64 [expr {3 * $stages}]]
+if {$whole_chip} {
+    dict set wanted fakeram_256x128 1
+}
+verdict [expr {[lsort -stride 2 -index 0 $counts] eq [lsort -stride 2 -index 0 $wanted]}] \
+    "SRAMs [lsort -stride 2 -index 0 $counts]$sram_note"
 set east_hits {}
 set overlaps {}
 set halo_hits {}
@@ -98,6 +164,7 @@ verdict [expr {![llength $halo_hits]}] "rows clear of $macro_halo um halos [lran
 set blind {}
 set core [corners [$block getCoreArea]]
 foreach inst $macros {
+    if {$inst in $blocks} continue
     lassign [corners [$inst getBBox]] x0 y0 x1 y1
     lassign [corners [[$inst findITerm clk] getBBox]] pin_x0 pin_y0 pin_x1 pin_y1
     set channel [expr {2 * $halo}]
@@ -124,6 +191,56 @@ foreach inst $macros {
     }
 }
 verdict [expr {![llength $blind]}] "every macro's pin edge faces a logic channel [lrange $blind 0 3]"
+
+# Blocks: a copy in each quadrant, lane 0 north as drawn and lane 1 south mirrored about the x axis,
+# with the pins of the block's south edge facing the centre channel
+if {[info exists block_master]} {
+    regexp {(?n)^set block_orientation (\w+)} [read_file [file join $root flow/levels/$block_master.tcl]] -> drawn
+    set mirrored [dict get {R0 MX MX R0 R180 MY MY R180} $drawn]
+    set master [$db findMaster $block_master]
+    set channel_pins {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[$box yMin] == 0} {
+                    lappend channel_pins [$mterm getName]
+                }
+            }
+        }
+    }
+    set channel_pins [lsort -unique $channel_pins]
+    set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+    set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+    set misplaced {}
+    set facing 0
+    foreach lane {0 1} {
+        foreach stage {1 2} {
+            set inst [$block findInst u_lane${lane}_stage$stage]
+            if {$inst eq "NULL" || $inst ni $blocks} {
+                lappend misplaced "u_lane${lane}_stage$stage missing"
+                continue
+            }
+            lassign [corners [$inst getBBox]] x0 y0 x1 y1
+            set orient [expr {$lane == 0 ? $drawn : $mirrored}]
+            set north [expr {$y0 + $y1 > 2 * $centre_y}]
+            set east [expr {$x0 + $x1 > 2 * $centre_x}]
+            if {[$inst getOrient] ne $orient || $north != ($lane == 0) || $east != ($stage == 2)} {
+                lappend misplaced "[$inst getName] [$inst getOrient] [expr {$north ? "north" : "south"}] [expr {$east ? "east" : "west"}]"
+            }
+            foreach pin $channel_pins {
+                set box [[$inst findITerm $pin] getBBox]
+                if {$lane == 0 ? [$box yMin] == $y0 : [$box yMax] == $y1} {
+                    incr facing
+                }
+            }
+        }
+    }
+    verdict [expr {![llength $misplaced] && [llength $blocks] == 4}] \
+        "[llength $blocks] $block_master blocks, lane 0 north in $drawn, lane 1 south in $mirrored, stage 1 west [lrange $misplaced 0 3]"
+    verdict [expr {$facing == 4 * [llength $channel_pins] && [llength $channel_pins]}] \
+        "$facing of [expr {4 * [llength $channel_pins]}] block pins of the south edge face the centre channel"
+}
 
 # Pins: each on the edge, layer and position that the pin order file gives
 source $root/flow/pin_order.tcl
@@ -260,6 +377,15 @@ proc driver_through_buffers {net} {
     return {none {}}
 }
 
+# A block clocked from a port takes that port's domain; its chains count as the settings give them
+foreach inst $blocks {
+    lassign [driver_through_buffers [[$inst findITerm clk] getNet]] kind source
+    if {$kind eq "port"} {
+        dict set domain [$inst getName] [$source getName]
+    }
+}
+set block_passes [dict create]
+
 set chains [expr {$core_chains + $ring_chains}]
 set stitched 0
 set broken {}
@@ -286,6 +412,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     while {$kind eq "pin"} {
         set inst [$driver getInst]
         set name [$inst getName]
+
+        # Step through a block from its scan_out to the scan_in of the same chain
+        if {$inst in $blocks} {
+            if {![regexp {^scan_out\[(\d+)\]$} [[$driver getMTerm] getName] -> block_chain]} break
+            if {![dict exists $domain $name] || [dict get $domain $name] ne $clock} break
+            dict incr block_passes "$name $block_chain"
+            incr length $block_chain_flops
+            lassign [driver_through_buffers [[$inst findITerm "scan_in\[$block_chain\]"] getNet]] kind driver
+            continue
+        }
         if {![string match SDF* [[$inst getMaster] getName]] || [[$driver getMTerm] getName] ne "QN"} break
         if {![dict exists $domain $name] || [dict get $domain $name] ne $clock} break
         incr length
@@ -296,8 +432,19 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     incr stitched $length
 }
-verdict [expr {![llength $broken] && $stitched == [llength $scan]}] \
-    "$chains chains hold $stitched of [llength $scan] scan flops [lrange $broken 0 3]"
+set scan_total [llength $scan]
+set block_note ""
+if {[llength $blocks]} {
+    set scan_total [expr {$scan_total + [llength $blocks] * $block_chains * $block_chain_flops}]
+    set passed_once [llength [lmap {key count} $block_passes { if {$count == 1} { set key } else continue }]]
+    if {$passed_once != [llength $blocks] * $block_chains || [dict size $block_passes] != $passed_once} {
+        lappend broken "block chains passed [lsort -stride 2 $block_passes]"
+    }
+    set block_note [format ", %d of them in %d block chains passed once each" \
+        [expr {$passed_once * $block_chain_flops}] $passed_once]
+}
+verdict [expr {![llength $broken] && $stitched == $scan_total}] \
+    "$chains chains hold $stitched of $scan_total scan flops$block_note [lrange $broken 0 3]"
 
 puts "$failures checks failed"
 exit [expr {$failures ? 1 : 0}]

@@ -17,6 +17,9 @@ WEAK = re.compile(r"x1p|xp\d")
 COMPONENT = re.compile(r"^-\s+(\S+)\s+(\S+)\s.*?\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)\s*;$")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 
+# Groups stand at most this far apart in x and y at every level, whatever a level's own pitch
+SPACING_LIMIT = 40.0
+
 # Functions that every group must offer, by master prefix, with the least count of each
 FUNCTIONS = (("INV", 1), ("BUF", 1), ("NAND2", 1), ("NOR2", 1), ("AND2", 1), ("OR2", 1), ("XOR2", 1),
              ("AOI", 1), ("OAI", 1), ("DFFHQN", 2), ("TIELO", 1))
@@ -62,6 +65,31 @@ def read_def(path):
 def percentile(values, share):
     ordered = sorted(values)
     return ordered[min(len(ordered) - 1, math.ceil(share * len(ordered)) - 1)]
+
+
+def read_block_views(paths, directions, sizes):
+    """Add the outline and pin directions of hardened blocks from their abstracts"""
+    blocks = set()
+    for path in paths:
+        macro = pin = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                    blocks.add(macro)
+                    directions.setdefault(macro, {})
+                elif len(words) >= 4 and words[0] == "SIZE" and macro and not pin:
+                    sizes[macro] = (float(words[1]), float(words[3]))
+                elif len(words) >= 2 and words[0] == "PIN" and macro:
+                    pin = re.sub(r"\[\d+\]$", "", words[1])
+                elif len(words) >= 2 and words[0] == "DIRECTION" and macro and pin:
+                    directions[macro][pin] = words[1]
+                elif len(words) == 2 and words[0] == "END" and words[1] == pin:
+                    pin = None
+                elif len(words) == 2 and words[0] == "END" and words[1] == macro:
+                    macro = pin = None
+    return blocks
 
 
 def distances(components, sizes, units, centres):
@@ -125,14 +153,21 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--netlist", help="netlist of the same layout, for the revision bits' read logic")
     parser.add_argument("--settings", default="flow/settings.tcl", help="flow settings with spare_pitch")
+    parser.add_argument("--block-lef", action="append", default=[],
+                        help="abstract of a hardened block that the layout places, measured like an SRAM")
+    parser.add_argument("--no-revision", action="store_true",
+                        help="the level holds no register file, so no metal revision tie cells")
     arguments = parser.parse_args()
     platform = os.environ.get("PLATFORM_DIR")
     if not platform:
         unit_sizes.fail("PLATFORM_DIR is not set")
     pitch = setting(arguments.settings, "spare_pitch")
-    bound = pitch / 2
+    bound = SPACING_LIMIT / 2
     directions, sizes = unit_sizes.read_views(platform)
+    blocks = read_block_views(arguments.block_lef, directions, sizes)
     failures = []
+    if pitch > SPACING_LIMIT:
+        failures.append(f"spare_pitch of {pitch:.1f} um in {arguments.settings} is above {SPACING_LIMIT:.1f}")
 
     print(f"reading {arguments.def_file}", flush=True)
     units, components, nets = read_def(arguments.def_file)
@@ -247,20 +282,30 @@ def main():
 
     # Distance from every standard cell to its nearest group, by the larger of the x and y distances
     print("\nmeasuring the distance from every standard cell to its nearest group", flush=True)
-    far_x, far_y, far = distances(components, sizes, units, centres)
+    measured = {name: value for name, value in components.items() if value[0] not in blocks}
+    if blocks:
+        print(f"  {len(components) - len(measured)} blocks left out like SRAMs, since their own groups serve them")
+    far_x, far_y, far = distances(measured, sizes, units, centres)
     if used:
         print(f"\nmeasuring the distance from every standard cell to its nearest whole group", flush=True)
-        distances(components, sizes, units, whole_centres)
+        distances(measured, sizes, units, whole_centres)
     if far:
-        # Hold 95% of the cells within half the pitch of a group, and every cell within a quarter
-        # more, since a group moved out of a keep-out leaves a wider gap beside it
+        # Hold 95% of the cells within half the spacing limit of a group, and every cell within a
+        # quarter more, since a group moved out of a keep-out leaves a wider gap beside it
         if percentile(far, 0.95) > bound:
             failures.append(f"95% of cells lie within {percentile(far, 0.95):.2f} um of a group, more than {bound:.1f}")
         if max(far) > 1.25 * bound:
             failures.append(f"a cell lies {max(far):.2f} um from the nearest group, more than {1.25 * bound:.1f}")
 
-    # Metal revision tie cells: both of each pair present, side by side, the low one beside its load
+    # Metal revision tie cells: both of each pair present, side by side, the low one beside its load.
+    # A level without the register file has none, and one placed in it anyway is a fault.
     print("\nmetal revision tie cells")
+    if arguments.no_revision:
+        strays = sorted(name for name in components if REVISION.match(name))
+        if strays:
+            failures.append(f"revision tie cells in a level without the register file: {', '.join(strays[:4])}")
+        print(f"  none asked for, the level holds no register file ({len(strays)} found)")
+        return finish(failures, groups, count, area)
     pairs = collections.defaultdict(dict)
     chosen = {}
     for name, (master, _, x, y) in components.items():
@@ -313,6 +358,10 @@ def main():
             else:
                 print(f"  bit {bit}: {outputs[0]} reaches {register}")
 
+    return finish(failures, groups, count, area)
+
+
+def finish(failures, groups, count, area):
     for failure in failures:
         print(f"FAIL {failure}")
     print(f"spare report: {len(groups)} groups, {count} cells, {area:.2f} um2, "
