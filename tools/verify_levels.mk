@@ -75,7 +75,67 @@ reset-check-block-bad: $(VERIFY_NETLIST) $(VERIFY_CELLS)
 	  --expect $(BLOCK_COPIES) -o $(LEVEL_RESET_DIR)/flat.v > $(LEVEL_RESET_DIR)/flatten.log
 	@$(call EXPECT_FAIL,$(call RESET_CHECK,$(VERIFY_MODELS) $(VERIFY_CELLS) $(LEVEL_RESET_DIR)/flat.v,$(LEVEL_RESET_DIR),-nospecify),block_reset_open,grep -q '^UNKNOWN' $(LEVEL_RESET_DIR)/reset_check.log)
 
-.PHONY: flat-netlist slvt-share-levels slvt-share-bad reset-check-block-bad
+# The flat netlist against the levels' synthesized netlists, registers paired by name, with eqcheck
+# joining the hierarchy of the golden itself. This shows that the inlining connects every block pin
+# as the synthesized top does. Each block must have been laid out from its synthesized netlist.
+FLAT_EQUIV_DIR = $(FLAT_DIR)/equivalence
+FLAT_EQUIV_BUDGET ?= 900
+BLOCK_SYNTH_NETLISTS = $(foreach block,$(SYNTH_BLOCKS),build/synth/$(block)/$(block).synth.v)
+
+define FLAT_EQUIV_JOB
+@$(EQUIV_LIBS); \
+printf '%s\n' \
+  "input_paths:" \
+  "  - ['inputs/synthesized.v'$(foreach block,$(SYNTH_BLOCKS),$(COMMA) 'inputs/$(block).synth.v')]" \
+  "  - 'inputs/netlist.v'" \
+  "verilog_design1_top: '$(EQUIV_TOP)'" \
+  "verilog_design2_top: '$(EQUIV_TOP)'" \
+  "liberty_files: [$${libs%, }]" \
+  "registers: paired" \
+  "mode: strict" \
+  "clock: [$(EQUIV_CLOCKS)]" \
+  "control_rule: off" \
+  "constants: {scan_en: 0}" \
+  "no_guess: true" \
+  "budget_wall_s: $(FLAT_EQUIV_BUDGET)" \
+  "threads: $(THREADS)" \
+  "report_json: report.json" > $(1)/job.yaml
+endef
+
+# Run the job of folder $(1) in its real path; the status is eqcheck's own
+define FLAT_EQUIV_RUN
+cd $$(realpath $(1)) && rm -f report.json && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+grep -o 'Verdict: .*' eqcheck.log | tail -n 1 | cut -c1-200; exit $$status
+endef
+
+$(FLAT_EQUIV_DIR)/inputs/netlist.v: $(VERIFY_NETLIST) $(LAYOUT_DIR)/equivalence/inputs/synthesized.v \
+  $(BLOCK_SYNTH_NETLISTS) scripts/levels_equiv_copy.py
+	@for block in $(SYNTH_BLOCKS); do \
+	  sum=$$(sha256sum < build/synth/$$block/$$block.synth.v | cut -d' ' -f1); \
+	  grep -q "^$$sum " build/flow/$$block/2_1_floorplan.inputs || \
+	    { echo "flat-equiv: $$block was not laid out from its synthesized netlist"; exit 1; }; \
+	done
+	@rm -rf $(FLAT_EQUIV_DIR) && mkdir -p $(@D)
+	cp $(LAYOUT_DIR)/equivalence/inputs/synthesized.v $(BLOCK_SYNTH_NETLISTS) $(@D)/
+	python3 scripts/levels_equiv_copy.py $< $@ --port scan_out --drop-cells '$(PHYSICAL_CELLS)' \
+	  --drop-instances '\\?(?:\S+\.)?spare_\S+'
+
+flat-equiv: $(FLAT_EQUIV_DIR)/inputs/netlist.v
+	$(call FLAT_EQUIV_JOB,$(FLAT_EQUIV_DIR))
+	@echo "flat-equiv: the flat netlist against the synthesized levels, registers paired by name"
+	@( $(call FLAT_EQUIV_RUN,$(FLAT_EQUIV_DIR)) ) && echo "flat-equiv: PASS" || { echo "flat-equiv: FAIL"; exit 1; }
+
+# Faulty copy of the flat netlist with one AND2 changed to OR2, which must end in a difference
+flat-equiv-bad: $(FLAT_EQUIV_DIR)/inputs/netlist.v
+	@rm -rf $(FLAT_EQUIV_DIR)_bad && mkdir -p $(FLAT_EQUIV_DIR)_bad/inputs
+	python3 scripts/break_gate.py $< $(FLAT_EQUIV_DIR)_bad/inputs/netlist.v
+	cp $(FLAT_EQUIV_DIR)/inputs/*.synth.v $(FLAT_EQUIV_DIR)/inputs/synthesized.v $(FLAT_EQUIV_DIR)_bad/inputs/
+	$(call FLAT_EQUIV_JOB,$(FLAT_EQUIV_DIR)_bad)
+	@( $(call FLAT_EQUIV_RUN,$(FLAT_EQUIV_DIR)_bad) ); status=$$?; \
+	if [ $$status -eq 1 ]; then echo "flat-equiv-bad: the changed gate gave a difference (exit 1)"; \
+	else echo "flat-equiv-bad: expected a difference for the changed gate, got exit $$status"; exit 1; fi
+
+.PHONY: flat-netlist slvt-share-levels slvt-share-bad reset-check-block-bad flat-equiv flat-equiv-bad
 endif
 
 # Block: its chains traced in its own netlist, then shifted in the top's flat netlist, where each
