@@ -127,8 +127,8 @@ check-floorplan: $(if $(filter $(FLOW_DIR)/3_place.odb,$(CHECK_LAYOUT)),$(FLOW_D
 	DESIGN_JSON=$(DESIGN_JSON) CHECK_LAYOUT=$(CHECK_LAYOUT) $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_REPORTS)/check_floorplan.log
 
 # Faulty copy of the placed DEF: the first SRAM taken out with its connections, the die one row
-# pitch higher and a mirrored block copy placed as drawn. The target passes only when the check
-# fails on each of them.
+# pitch higher and a mirrored block copy placed as drawn, which turns its pins from the channel.
+# The target passes only when the check fails on each of them.
 CHECK_BAD_FROM ?= $(FLOW_DIR)/3_place.def
 CHECK_BAD_DIR = build/checks/$(LEVEL)/floorplan_bad
 
@@ -145,7 +145,7 @@ check-floorplan-bad:
 	    > $(CHECK_BAD_DIR)/check_floorplan.log 2>&1; then \
 	  echo "check-floorplan-bad: the check passed the faulty floorplan"; exit 1; \
 	fi
-	@for item in 'die' 'SRAMs' $(if $(filter irbis_cfr_g4,$(LEVEL)),'4 cfr_stage blocks'); do \
+	@for item in 'die' 'SRAMs' $(if $(filter irbis_cfr_g4,$(LEVEL)),'4 cfr_stage blocks' '[0-9]* of [0-9]* block pins'); do \
 	  grep "^FAIL  $$item" $(CHECK_BAD_DIR)/check_floorplan.log \
 	    || { echo "check-floorplan-bad: no failure of the $$item check"; exit 1; }; \
 	done
