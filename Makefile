@@ -154,8 +154,9 @@ check-floorplan-bad:
 # Project checks on the final layout
 PYTHON_EXE ?= python3
 
-slvt-share: $(LAYOUT_DIR)/6_final.v
-	python3 scripts/slvt_share.py $< 2>&1 | tee $(LAYOUT_REPORTS)/slvt_share.rpt
+# A level with hardened blocks is counted over all levels by slvt-share-levels, not by its own netlist
+slvt-share: $(if $(SYNTH_BLOCKS),,$(LAYOUT_DIR)/6_final.v)
+	$(if $(SYNTH_BLOCKS),@echo "slvt-share: the share over all levels decides",python3 scripts/slvt_share.py $< 2>&1 | tee $(LAYOUT_REPORTS)/slvt_share.rpt)
 
 # A top draws the routed layout of each block that it places in every copy
 PICTURE_BLOCKS = $(foreach block,$(SYNTH_BLOCKS),build/flow/$(block)/6_final.def)
@@ -190,7 +191,7 @@ endif
 # Sign-off of the derivative: the block's layout, views, own checks and whole run, then the top's
 # on the block's views, with the checks across the levels
 BLOCK_SIGNOFF_CHECKS = check-floorplan spare-report slvt-share equiv-synth equiv-final
-TOP_SIGNOFF_CHECKS = check-floorplan g4-spare-report slvt-share flat-timing equiv-synth equiv-final \
+TOP_SIGNOFF_CHECKS = check-floorplan spare-report slvt-share flat-timing equiv-synth equiv-final \
   scan-shift reset-check g4-views
 
 signoff-cfr_stage:
