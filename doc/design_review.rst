@@ -133,9 +133,10 @@ ordinary operation, the limits and the budgets across both of its levels.
        hardened once and placed four times with no parameter override, and the top
        ``irbis_cfr_g4`` keeps the shared units (about 53,600 cells) and the library SRAM. The
        static drop is shared as 1% in the block and 1% at the top.
-     - the whole sign-off of ``signoff/cfr_stage.toml``, then of ``signoff/irbis_cfr_g4.toml``
-       with its levels check; ``make flat-timing LEVEL=irbis_cfr_g4`` (skew and port register
-       spread over all registers, each copy with its own parasitics)
+     - ``make signoff LEVEL=irbis_cfr_g4`` (the whole sign-off of ``signoff/cfr_stage.toml``,
+       then of ``signoff/irbis_cfr_g4.toml`` with its levels check); ``make flat-timing
+       LEVEL=irbis_cfr_g4`` (skew and port register spread over all registers, each copy with
+       its own parasitics)
    * - D2
      - The derivative's runs are named ``g4/reset_both``, ``g4/reset_ring`` and ``g4/workload``,
        but the testbench starts its reset loops only for the exact names ``reset_ring`` and
