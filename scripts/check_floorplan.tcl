@@ -386,6 +386,26 @@ foreach inst $blocks {
 }
 set block_passes [dict create]
 
+# Step back through an AND2 that gates a chain with scan_en, at a chain end or a block's chain input
+proc pass_scan_gate {kind driver} {
+    if {$kind ne "pin" || ![string match AND2* [[[$driver getInst] getMaster] getName]]} {
+        return [list $kind $driver]
+    }
+    set gate [$driver getInst]
+    set enable_side {}
+    foreach pin {A B} {
+        lassign [driver_through_buffers [[$gate findITerm $pin] getNet]] source_kind source
+        if {$source_kind eq "port" && [$source getName] eq "scan_en"} {
+            set enable_side $pin
+        }
+    }
+    if {$enable_side eq ""} {
+        return [list $kind $driver]
+    }
+    set data_side [expr {$enable_side eq "A" ? "B" : "A"}]
+    return [driver_through_buffers [[$gate findITerm $data_side] getNet]]
+}
+
 set chains [expr {$core_chains + $ring_chains}]
 set stitched 0
 set broken {}
@@ -393,22 +413,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set clock [expr {$chain < $core_chains ? "clk" : "ring_clk"}]
     set length 0
     lassign [driver_through_buffers [[$block findBTerm "scan_out\[$chain\]"] getNet]] kind driver
-
-    # Step through the AND2 that gates the chain end with scan_en
-    if {$kind eq "pin" && [string match AND2* [[[$driver getInst] getMaster] getName]]} {
-        set gate [$driver getInst]
-        set enable_side {}
-        foreach pin {A B} {
-            lassign [driver_through_buffers [[$gate findITerm $pin] getNet]] source_kind source
-            if {$source_kind eq "port" && [$source getName] eq "scan_en"} {
-                set enable_side $pin
-            }
-        }
-        if {$enable_side ne ""} {
-            set data_side [expr {$enable_side eq "A" ? "B" : "A"}]
-            lassign [driver_through_buffers [[$gate findITerm $data_side] getNet]] kind driver
-        }
-    }
+    lassign [pass_scan_gate $kind $driver] kind driver
     while {$kind eq "pin"} {
         set inst [$driver getInst]
         set name [$inst getName]
@@ -420,6 +425,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
             dict incr block_passes "$name $block_chain"
             incr length $block_chain_flops
             lassign [driver_through_buffers [[$inst findITerm "scan_in\[$block_chain\]"] getNet]] kind driver
+            lassign [pass_scan_gate $kind $driver] kind driver
             continue
         }
         if {![string match SDF* [[$inst getMaster] getName]] || [[$driver getMTerm] getName] ne "QN"} break

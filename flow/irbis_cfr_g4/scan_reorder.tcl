@@ -170,17 +170,16 @@ proc leaf_order {port start_x start_y} {
     return $result
 }
 
-# Snapshot of every connection that the reorder must leave as it is: all pins but the scan inputs,
-# the inputs of the scan_out gates and the blocks' scan inputs
+# Snapshot of every connection that the reorder must leave as it is: all pins but the scan inputs
+# and the chain inputs of the scan_out gates and of the gates before the blocks' scan inputs
 proc fixed_connections {} {
     set pins [dict create]
     foreach inst [$::block getInsts] {
         set scan [is_scan_flop $inst]
-        set gate [string match scan_out_gate_* [$inst getName]]
-        set stage [expr {[[$inst getMaster] getName] eq $::block_master}]
+        set gate [regexp {^scan_(out|in)_gate_} [$inst getName]]
         foreach iterm [$inst getITerms] {
             set term [[$iterm getMTerm] getName]
-            if {($scan && $term eq "SI") || ($gate && $term eq "A") || ($stage && [string match scan_in* $term])} continue
+            if {($scan && $term eq "SI") || ($gate && $term eq "A")} continue
             set net [$iterm getNet]
             dict set pins "[$inst getName]/$term" [expr {$net eq "NULL" ? "" : [$net getName]}]
         }
@@ -213,8 +212,8 @@ proc reorder_chains {core_chains ring_chains} {
         lassign [scan_source [[$gate findITerm A] getNet]] source buffers
         lappend link_buffers {*}$buffers
         if {[dict exists $blocks $index]} {
-            lassign [dict get $blocks $index] instance block_chain
-            lassign [scan_source [[$instance findITerm "scan_in\[$block_chain\]"] getNet]] source buffers
+            set entry [$::block findInst "scan_in_gate_$index"]
+            lassign [scan_source [[$entry findITerm A] getNet]] source buffers
             lappend link_buffers {*}$buffers
         }
         lappend heads [chain_head "scan_in\[$index\]"]
@@ -261,9 +260,12 @@ proc reorder_chains {core_chains ring_chains} {
             foreach inst $members {
                 if {$position == $half} {
                     lassign [dict get $blocks $index] instance block_chain
-                    set pin [$instance findITerm "scan_in\[$block_chain\]"]
+                    set entry [$::block findInst "scan_in_gate_$index"]
+                    set pin [$entry findITerm A]
                     $pin disconnect
                     $pin connect $link
+                    $entry setLocation {*}[$inst getLocation]
+                    $entry setPlacementStatus PLACED
                     set link [[$instance findITerm "scan_out\[$block_chain\]"] getNet]
                     set previous ""
                 }

@@ -142,7 +142,17 @@ proc stitch_domain {pieces first_chain blocks} {
         foreach inst $order {
             if {$position == $half} {
                 lassign [dict get $blocks $index] instance chain
-                connect_scan_input [$instance findITerm "scan_in\[$chain\]"] $previous
+
+                # Gate the block's chain input with scan_en, so that the block sees the RTL's 0
+                # outside shift and its inputs stay those of the synthesized netlist
+                set gate [odb::dbInst_create $::block [[ord::get_db] findMaster AND2x2_ASAP7_75t_R] "scan_in_gate_$index"]
+                [$gate findITerm A] connect $previous
+                [$gate findITerm B] connect [[$::block findBTerm scan_en] getNet]
+                set gated [odb::dbNet_create $::block "scan_in_gated_$index"]
+                [$gate findITerm Y] connect $gated
+                $gate setLocation {*}[$inst getLocation]
+                $gate setPlacementStatus PLACED
+                connect_scan_input [$instance findITerm "scan_in\[$chain\]"] $gated
                 set previous [output_net $instance "scan_out\[$chain\]"]
                 set length "$length+[$instance getName]/$chain"
             }
