@@ -592,7 +592,9 @@ irbis_cfr_g4  designs/irbis_cfr_g4.json  signoff/irbis_cfr_g4.toml  irbis_cfr
 
 At the frozen RTL a stage at four generators counts 29,748 to 29,871 cells and the shared units
 53,602 (record *Synthesis sizes by unit*). The estimates of the levels are 30,000 and 54,000
-cells, and their locked limits allow twice that, 60,000 and 108,000 cells.
+cells, and their locked limits allow twice that, 60,000 and 108,000 cells. The first synthesis
+of the levels gave 27,814 cells for the block and 48,886 for the top's own (record *First pass
+of irbis_cfr_g4*).
 
 The copies are named ``u_lane0_stage1``, ``u_lane1_stage1``, ``u_lane0_stage2`` and
 ``u_lane1_stage2`` and override no parameter, because all four are one hardened layout. The top
@@ -655,17 +657,18 @@ ports                                              dir   widths       edge   fun
 
 The budgets follow from the top's floorplan. A port whose far end is a register, in the top or
 in the next copy, gets 30% of the period (203.5 ps), which covers that register's clock to QN at
-SS with the inverter behind it (about 70 ps), a buffered wire of up to 150 um (about 85 ps at
-32 ohm and 0.17 fF per um) and about 50 ps of margin. No wire that the floorplan asks for is
-longer than 150 um. The south pins of a stage 1 copy lie up to 149.4 um from the central column,
-which holds the shared units, while the samples cross the column from a stage 1 copy to the
-stage 2 copy in 81.6 um and the west and east strips are shorter still. The drain and capture
-handshakes are made or taken by logic in the top after or before its register, and get 35%
-(237.4 ps). A release reaches ``capture_full`` and ``capture_tags`` through the capture's bank
-select inside the block, so that path keeps what the two budgets and the derate on the reference
-register's clock leave, about 150 ps. The scan ports get half the period. In mode ``shift`` the
-same shares apply to the 10 ns shift period, and ``scan_en`` has 3 ns as at the top's pins. The
-hold budget of every port is 0. These budgets are the project's and are not locked.
+SS with the inverter behind it (about 70 ps), a buffered wire of up to 150 um (about 85 ps at 32
+ohm and 0.17 fF per um) and about 50 ps of margin. No wire that the first floorplan of the top
+asks for is longer than 150 um. The south pins of a stage 1 copy lie up to 149.4 um from the
+central column, which holds the shared units, while the samples cross the column from a stage 1
+copy to the stage 2 copy in 81.6 um and the west and east strips are shorter still. The drain
+and capture handshakes are made or taken by logic in the top after or before its register, and
+get 35% (237.4 ps). A release reaches ``capture_full`` and ``capture_tags`` through the
+capture's bank select inside the block, so that path keeps what the two budgets and the derate
+on the reference register's clock leave, about 150 ps. The scan ports get half the period. In
+mode ``shift`` the same shares apply to the 10 ns shift period, and ``scan_en`` has 3 ns as at
+the top's pins. The hold budget of every port is 0. These budgets are the project's and are not
+locked.
 
 Clocks of the levels
 ~~~~~~~~~~~~~~~~~~~~
@@ -688,13 +691,15 @@ Scan chains of the levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top keeps 16 chains at its ports, 15 on ``clk`` and one on ``ring_clk``, and no chain leaves
-its clock domain. The block has three chains between ``scan_in[2:0]`` and ``scan_out[2:0]``,
-all on ``clk``. Twelve of the top's ``clk`` chains pass through the copies, three through each.
+its clock domain. The block has three chains between ``scan_in[2:0]`` and ``scan_out[2:0]``, all
+on ``clk``. Twelve of the top's ``clk`` chains pass through the copies, three through each.
 Chains 0 to 5 pass the stage 1 copies and chains 9 to 14 the stage 2 copies, and each of them
 enters its block chain halfway, so that flops of the top stand on both sides of the block's scan
 pins at the centre channel. Chains 6 to 8 and the ``ring_clk`` chain 15 hold only flops of the
-top. The top's flops are shared out so that the whole chains on ``clk`` come out about equal,
-the flops of the block chains counted.
+top. The top gates each copy's ``scan_in`` with ``scan_en``, as it gates every ``scan_out``, so
+that the copies see 0 on their scan inputs outside shift, as the RTL ties them. The top's flops
+are shared out so that the whole chains on ``clk`` come out about equal, the flops of the block
+chains counted.
 
 Static drop of the levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -735,7 +740,8 @@ at less cost in setup than a hold buffer would. A stage 1 copy passes its sample
 copy of its lane by straight wires across the column.
 
 The sizes below are those of the floorplan settings, and the channel and column are what they
-leave in the first floorplans of the top:
+leave in the first floorplans of the top, on the trial die of section Outline of the
+derivative:
 
 =======================  ==================  ================================================
 item                     size                reason
@@ -763,11 +769,11 @@ file at the top carries the metal revision field.
 Outline of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Utilization is counted as for ``irbis_cfr``, over the whole die. It is the synthesized standard
-cells of every level with the growth of their flip-flops into scan flip-flops and the taps,
-without padding, plus all 29 SRAMs, over the core. The block counts four times, with the figures
-of its own floorplan. The floorplan report of the top gives these figures from the first
-floorplans of the two levels:
+The outline is the exact 2:1 die that 62% starting utilization gives, counted as for
+``irbis_cfr`` over the whole die. Utilization is the synthesized standard cells of every level
+with the growth of their flip-flops into scan flip-flops and the taps, without padding, plus all
+29 SRAMs, over the core. The block counts four times, with the figures of its own floorplan. The
+floorplan report of the top gives these figures from the first floorplans of the two levels:
 
 =====================  ===========  ===========  ===========
 quantity               top          block x 4    die
@@ -781,15 +787,18 @@ total                                            42,999.0
 
 Areas are in um2. At 62% this asks for a core of 69,353.2 um2. With the margins of ``irbis_cfr``
 (2.160 um on every side, whole rows and sites) and a die twice as wide as high, the nearest
-outline is 379.080 by 189.540 um, a core of 374.760 by 185.220 um in 686 rows at 61.95%. That
-core is too low for the blocks, because two copies above each other with the centre channel
-between them need 2 x 92.880 + 19.9 = 205.66 um. The outline is therefore the exact 2:1 die
-whose core holds them:
+outline is:
 
 =====================  ==============================================
-quantity               first floorplan
+quantity               first floorplans
 =====================  ==============================================
-die                    420.660 x 210.330 um (88,477 um2)
-core                   416.340 x 206.010 um, 763 rows, 85,770.2 um2
-utilization            50.13%
+die                    379.080 x 189.540 um
+core                   374.760 x 185.220 um, 686 rows, 69,413.0 um2
+utilization            61.95%
 =====================  ==============================================
+
+Two copies of the block above each other with a centre channel of at least 19.9 um between
+them fit in a core 185.220 um high only if the block is at most 82.66 um high. The block of the first pass is
+92.880 um high, so the first pass was laid out on a trial die of 420.660 by 210.330 um (a core of
+416.340 by 206.010 um in 763 rows), at 50.13%. The floorplan sizes above are those of the trial
+die. The outline is fixed at the derivative's RTL freeze, from the figures of the frozen RTL.
