@@ -797,8 +797,9 @@ core                   374.760 x 185.220 um, 686 rows, 69,413.0 um2
 utilization            61.95%
 =====================  ==============================================
 
-Two copies of the block above each other with a centre channel of at least 19.9 um between
-them fit in a core 185.220 um high only if the block is at most 82.66 um high. The block of the first pass is
-92.880 um high, so the first pass was laid out on a trial die of 420.660 by 210.330 um (a core of
-416.340 by 206.010 um in 763 rows), at 50.13%. The floorplan sizes above are those of the trial
-die. The outline is fixed at the derivative's RTL freeze, from the figures of the frozen RTL.
+Two copies of the block above each other with a centre channel of at least 19.9 um between them
+fit in a core 185.220 um high only if the block is at most 82.66 um high. The block of the first
+pass is 92.880 um high, so the first pass was laid out on a trial die of 420.660 by 210.330 um
+(a core of 416.340 by 206.010 um in 763 rows), at 50.13%. The floorplan sizes above are those of
+the trial die. The outline is fixed at the derivative's RTL freeze, from the figures of the
+frozen RTL.
