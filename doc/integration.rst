@@ -360,5 +360,5 @@ The views of the derivative do not yet include what the views of ``irbis_cfr`` a
 timing models, stand-alone constraints for each corner, the clock insertion table, the scan chain
 table, the manifest, and the checks of the reserved tracks, the timing models and the trial top
 level. The SDC files are the project's own constraints, which count the budgets from the clock
-arrival at the registers through a helper of the sign-off installation, so you cannot read them
+arrival at the registers through a script of the sign-off installation, so you cannot read them
 in your own timing tool as they stand.
