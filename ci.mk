@@ -18,9 +18,14 @@ function-check:
 early-check: $(FLOW_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def -j 6 --out $(CI_DIR)/early
 
-# Routed results against the pending list: slack, router markers, unrouted nets
+# Routed results against the pending list: slack, router markers, unrouted nets. A level with
+# hardened blocks is also timed flat across the levels first, and a miss there is judged by the
+# pending list too; the reports are removed beforehand, so that a run that fails to write them fails.
+FLAT_GATE = $(if $(SYNTH_BLOCKS),--flat $(G4_FLAT_DIR))
+
 flow-gate: back-end
-	python3 scripts/flow_gate.py $(FLOW_REPORTS) signoff/pending --level $(LEVEL)
+	$(if $(SYNTH_BLOCKS),rm -f $(G4_FLAT_DIR)/flat.*.rpt; $(MAKE) flat-timing || echo "flow-gate: the flat timing missed, judged below")
+	python3 scripts/flow_gate.py $(FLOW_REPORTS) signoff/pending --level $(LEVEL) $(FLAT_GATE)
 
 # Release 1.2 rebuilt from its commit, the metal-only change of release 1.3 on its routed
 # database, and the rule report of the result
@@ -34,7 +39,7 @@ LEVEL_STEPS := function-check back-end check-floorplan flow-gate early-check equ
 
 derivative-check:
 	$(MAKE) $(LEVEL_STEPS) block-views LEVEL=cfr_stage
-	$(MAKE) $(LEVEL_STEPS) flat-timing scan-shift reset-check LEVEL=irbis_cfr_g4
+	$(MAKE) $(LEVEL_STEPS) scan-shift reset-check LEVEL=irbis_cfr_g4
 
 test: model-check unit-tests function-check back-end check-floorplan flow-gate early-check views equiv-synth equiv-final scan-shift reset-check metal-eco-check derivative-check
 	@echo "ci: every step passed"

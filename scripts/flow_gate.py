@@ -27,6 +27,16 @@ LEVEL_FIGURES = {
     "irbis_cfr_g4": ROUTED + FIGURES[6:],
 }
 
+# Flat timing across the levels, from the reports of the project's own flat timing in --flat
+FLAT_FIGURES = [
+    ("flat_setup_wns", "flat.slow.rpt", r"^setup WNS\s+(-?[\d.]+)", lambda v: v >= 0.0),
+    ("flat_hold_wns", "flat.fast.rpt", r"^hold WNS\s+(-?[\d.]+)", lambda v: v >= 0.0),
+    ("flat_skew_slow", "flat.slow.rpt", r"^all registers .* skew\s+(-?[\d.]+)", lambda v: v <= 60.0),
+    ("flat_skew_fast", "flat.fast.rpt", r"^all registers .* skew\s+(-?[\d.]+)", lambda v: v <= 60.0),
+    ("flat_port_offset_slow", "flat.slow.rpt", r"^port registers .* largest offset\s+(-?[\d.]+)", lambda v: v <= 30.0),
+    ("flat_port_offset_fast", "flat.fast.rpt", r"^port registers .* largest offset\s+(-?[\d.]+)", lambda v: v <= 30.0),
+]
+
 
 def pending_keys(path):
     keys = set()
@@ -43,15 +53,17 @@ def main():
     parser.add_argument("reports")
     parser.add_argument("pending")
     parser.add_argument("--level", default="irbis_cfr", choices=sorted(LEVEL_FIGURES))
+    parser.add_argument("--flat", help="folder of the flat timing reports across the levels")
     args = parser.parse_args()
-    reports = args.reports
     pending = pending_keys(args.pending)
-    figures = LEVEL_FIGURES[args.level]
+    figures = [(args.reports, *figure) for figure in LEVEL_FIGURES[args.level]]
+    if args.flat:
+        figures += [(args.flat, *figure) for figure in FLAT_FIGURES]
     prefix = "" if args.level == "irbis_cfr" else f"{args.level}."
     failed = 0
 
     # Check each figure against its bound and the pending list
-    for name, report, pattern, meets in figures:
+    for reports, name, report, pattern, meets in figures:
         key = prefix + name
         try:
             text = open(f"{reports}/{report}").read()
