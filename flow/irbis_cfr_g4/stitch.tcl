@@ -144,8 +144,11 @@ proc stitch_domain {pieces first_chain blocks} {
                 lassign [dict get $blocks $index] instance chain
 
                 # Gate the block's chain input with scan_en, so that the block sees the RTL's 0
-                # outside shift and its inputs stay those of the synthesized netlist
+                # outside shift and its inputs stay those of the synthesized netlist. Timing repair
+                # rebuilt one such gate into other cells, which the scan reorder then could not find
+                # by name, so the gates keep their cells.
                 set gate [odb::dbInst_create $::block [[ord::get_db] findMaster AND2x2_ASAP7_75t_R] "scan_in_gate_$index"]
+                $gate setDoNotTouch 1
                 [$gate findITerm A] connect $previous
                 [$gate findITerm B] connect [[$::block findBTerm scan_en] getNet]
                 set gated [odb::dbNet_create $::block "scan_in_gated_$index"]
