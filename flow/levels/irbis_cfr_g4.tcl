@@ -1,9 +1,9 @@
 # irbis_cfr_g4 floorplan targets
 
-# Outline: the smallest exact 2:1 die that holds two stage blocks above each other with the centre
-# channel between them. The die that 62% utilization gives is too low for the blocks.
-set outline_width 420.660
-set outline_height 210.330
+# Outline, frozen: the smallest exact 2:1 die on the site and row grids whose utilization over the
+# whole die, by the floorplan report, is at most 62%. One row less gives 62.1%.
+set outline_width 379.080
+set outline_height 189.540
 set core_margin_x [expr {20 * 0.108}]
 set core_margin_y [expr {8 * 0.27}]
 
