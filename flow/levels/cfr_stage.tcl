@@ -2,10 +2,13 @@
 
 # Outline, drawn for the north copies (R0). The top mirrors the south copies about the x axis.
 # The height is a whole number of rows and of M4 tracks, so the mirrored copy keeps both grids.
-set outline_width 153.360
-set outline_height 92.880
-set core_margin_x [expr {20 * 0.108}]
-set core_margin_y [expr {8 * 0.27}]
+# The outline is kept small, so that the frozen die leaves the top a central column of 57 um and a
+# centre channel of 25 um: with 153.360 x 82.080 um the top's logic spilled into the channel and
+# overflowed it.
+set outline_width 144.720
+set outline_height 79.920
+set core_margin_x [expr {10 * 0.108}]
+set core_margin_y [expr {4 * 0.27}]
 set block_orientation R0
 
 # SRAM row along the north edge, west to east, every pin edge facing west into a channel of its own
