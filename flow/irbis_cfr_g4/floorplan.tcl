@@ -159,6 +159,12 @@ foreach pin [read_pin_order [file join [file dirname $flow_dir] $pin_order_file]
     if {$name in $placed} {
         error "pin order: $name is listed twice"
     }
+
+    # Refuse a pin beyond its edge, which the pin placer would pile up at the corner out of order
+    set length [um [expr {$edge in {west east} ? $die_height : $die_width}]]
+    if {$position < 0 || $position > $length} {
+        error "pin order: $name at $position um lies beyond the $edge edge of $length um"
+    }
     set location [dict get [list \
         west [list 0 $position] east [list [um $die_width] $position] \
         south [list $position 0] north [list $position [um $die_height]]] $edge]
