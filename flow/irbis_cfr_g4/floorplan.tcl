@@ -134,8 +134,10 @@ dict for {key inst} $blocks {
 # Keep the channel's west mouth into the column free of logic, where the wires of the west blocks'
 # south pins crowded the router with cells standing there. Repair buffers may still go in. A channel
 # kept free over its whole length left the shared units too little room, and they spread into the
-# east strip with long wires. The free area reaches a short way into the column too, where the
-# clock trunks that leave the column for the channel turn on M6.
+# east strip with long wires. The free area goes on across the column at the channel's height,
+# where the wires of both halves of the channel cross the column and the clock trunks that leave
+# the column for the channel turn onto M6. With cells there, the trunks that the router had taken
+# below M5 could not be routed again from M5 up.
 set mouth_blockage [odb::dbBlockage_create $block [expr {$west_x + $block_width - [dbu $channel_mouth]}] \
     [expr {$south_y + $block_height}] [expr {$west_x + $block_width + [dbu $column_mouth]}] $north_y]
 $mouth_blockage setSoft

@@ -27,7 +27,7 @@ set west_strip 10.128
 set east_keepout 20.0
 set centre_channel 19.9
 set channel_mouth 30.0
-set column_mouth 10.0
+set column_mouth 57.264
 set block_grid 0.768
 set macro_halo 2.16
 
