@@ -642,12 +642,14 @@ ports                                              dir   widths       edge   fun
 ``peak_window``
 ``bank_select``, ``pulse_valid``, ``tap_write``,   in    1, 1, 4, 7,  south  203.5 ps    3 ns
 ``tap_index``, ``tap_value``                             32
-``strobe``, ``capture_address``                    in    8, 8         south  203.5 ps    3 ns
-``peak_dropped``, ``strobe_skipped``,              out   1, 4, 64     south  203.5 ps    3 ns
-``capture_data``
-``gen_drain``, ``capture_read``,                   in    4, 1, 1      south  237.4 ps    3.5 ns
-``capture_release``
-``gen_idle``, ``capture_full``, ``capture_tags``   out   4, 1, 8      south  237.4 ps    3.5 ns
+``strobe``                                         in    8            south  203.5 ps    3 ns
+``capture_address``                                in    8            east   203.5 ps    3 ns
+``peak_dropped``, ``strobe_skipped``               out   1, 4         south  203.5 ps    3 ns
+``capture_data``                                   out   64           east   203.5 ps    3 ns
+``gen_drain``                                      in    4            south  237.4 ps    3.5 ns
+``capture_read``, ``capture_release``              in    1, 1         east   237.4 ps    3.5 ns
+``gen_idle``                                       out   4            south  237.4 ps    3.5 ns
+``capture_full``, ``capture_tags``                 out   1, 8         east   237.4 ps    3.5 ns
 ``scan_in``, ``scan_out``                          in,   3, 3         south  339.1 ps    5 ns
                                                    out
 ``scan_en``                                        in    1            south  held at 0   3 ns
@@ -657,9 +659,9 @@ The budgets follow from the top's floorplan. A port whose far end is a register,
 in the next copy, gets 30% of the period (203.5 ps), which covers that register's clock to QN at
 SS with the inverter behind it (about 70 ps), a buffered wire of up to 150 um (about 85 ps at
 32 ohm and 0.17 fF per um) and about 50 ps of margin. No wire that the floorplan asks for is
-longer than 150 um. The south pins of a stage 1 copy lie up to 149.4 um from the central column,
+longer than 150 um. The south pins of a stage 1 copy lie up to 140.7 um from the central column,
 which holds the shared units, while the samples cross the column from a stage 1 copy to the
-stage 2 copy in 81.6 um and the west and east strips are shorter still. The drain and capture
+stage 2 copy in 57.3 um and the west and east strips are shorter still. The drain and capture
 handshakes are made or taken by logic in the top after or before its register, and get 35%
 (237.4 ps). A release reaches ``capture_full`` and ``capture_tags`` through the capture's bank
 select inside the block, so that path keeps what the two budgets and the derate on the reference
@@ -706,27 +708,32 @@ the top's grid keeps the other 1%. The SRAM power is estimated as in section Flo
 Floorplan of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The block ``cfr_stage`` is 153.360 by 92.880 um, drawn as the north copies are placed. Its seven
-SRAMs stand in a row along its north edge, from the west generator 0, generator 1, the delay,
-generator 2, generator 3 and the ping and pong captures, each with its pin edge facing west into
-a channel of its own (8.18 um wide at the first floorplan). The delay SRAM stands between the
-two pairs of generator SRAMs, in the middle of the four whose products the combiner adds to the
-delayed sample. No two SRAMs abut. The samples enter on the west edge and leave on the east edge
-at the same height, on M6 tracks between the reserved tracks and the supply straps. A copy
-mirrored about the x axis can then meet the top's M6 tracks with its pins and with its reserved
-tracks at once, which M4 pins cannot, because they would need an origin on another 16 nm grid.
-The other 226 signal pins stand on the south edge on M5, below the units that use them: the
-thresholds and window under the peak detector, then the allocator, the pulse taps, the scan
-ports, resets and ``clk`` near the middle, and the strobes and capture ports under the capture
-SRAMs. The block's supply pins are its M7 straps, which keep clear of the reserved tracks.
+The block ``cfr_stage`` is 144.720 by 79.920 um, drawn as the north copies are placed, with a core
+10 sites and 4 rows inside its edges. Its seven SRAMs stand in a row along its north edge, from
+the west generator 0, generator 1, the delay, generator 2, generator 3 and the ping and pong
+captures, each with its pin edge facing west into a channel of its own (7.37 um wide). The delay
+SRAM stands between the two pairs of generator SRAMs, in the middle of the four whose products
+the combiner adds to the delayed sample. No two SRAMs abut. The samples enter on the west edge and
+leave on the east edge at the same height, on M6 tracks between the reserved tracks and the
+supply straps. A copy mirrored about the x axis can then meet the top's M6 tracks with its pins
+and with its reserved tracks at once, which M4 pins cannot, because they would need an origin on
+another 16 nm grid. The capture read port (83 pins) stands on the east edge too, on the same M6
+tracks below the samples, so that in the stage 1 copies it opens straight into the central
+column. The other 143 signal pins stand on the south edge on M5: the thresholds and window under
+the peak detector, the scan ports, resets and ``clk`` near the middle, the strobes under the
+capture SRAMs, and the pulse taps and the allocator at the east end. The pulse builder in the top
+serves all four copies, and with these pins at the west end the stage 1 copies drew it out of the
+central column into the channel. The block's supply pins are its M7 straps, which keep clear of
+the reserved tracks.
 
 The top ``irbis_cfr_g4`` keeps the quadrants of ``irbis_cfr``. Lane 0 takes the north half and
 lane 1 the south half, stage 1 the west half and stage 2 the east half, and each quadrant holds
 one copy of the block. The copies of lane 0 are placed as drawn (R0) and those of lane 1 are
 mirrored about the x axis (MX), so that the SRAM rows of all four copies stand along the die's
 outer long edges and the south edges of all four face a centre channel between the lanes. The
-channel carries the top's wires to the 226 south pins of each copy, and its west mouth is kept
-free of logic. Between the stage 1 and stage 2 copies a central column holds the shared units
+channel carries the top's wires to the 143 south pins of each copy. Its west mouth (30 um) and
+the column at the channel's height are kept free of logic, because the wires of both halves of
+the channel and the clock trunks that leave the column for it on M6 meet there. Between the stage 1 and stage 2 copies a central column holds the shared units
 and the library SRAM, which stands in the middle of the column against the north edge. A strip
 at the west edge holds the input registers, and the east 20 um hold no block or SRAM, so that
 the output registers sit at the east pins. The DPD threshold input registers stand 45 um in from
@@ -741,10 +748,10 @@ leave in the first floorplans of the top:
 item                     size                reason
 =======================  ==================  ================================================
 centre channel           at least 19.9 um    the south pins of two copies face it
-                         (19.936 um)
+                         (25.056 um)
 west strip               10.128 um           input registers at the DUC pins
 east strip               20 um               output registers at the DPD pins
-central column           81.648 um wide      the rest of the core width
+central column           57.264 um wide      the rest of the core width
 block origins in x       on a 0.768 um grid  whole M5 tracks and reserved M7 periods, so that
                                              the blocks' pins and straps meet the top's tracks
 block origins in y       on the period of    the blocks' side pins on M6 miss the top's
@@ -753,7 +760,10 @@ block origins in y       on the period of    the blocks' side pins on M6 miss th
 =======================  ==================  ================================================
 
 The top's pins keep the names, edges and order of ``irbis_cfr``, spread over the longer edges
-(constraints/irbis_cfr_g4.pins), with ``clk`` near the south centre. The top's M8 straps are
+(constraints/irbis_cfr_g4.pins), with ``clk`` near the south centre. The west and east pins stand
+at the positions of ``irbis_cfr`` scaled to the die. The south pins keep their pitches, but the
+gaps between their groups are cut to three quarters, so that all of them stand under the central
+column. The top's M8 straps are
 taken down to the blocks' M7 straps. Spare cell groups are placed in both levels, no more than
 40 um apart. The block has 15 groups in five columns and three rows at a pitch of 36 um. The top
 has them on a 32 um grid over its own area and the east strip, because the grid points that fall
@@ -766,30 +776,38 @@ Outline of the derivative
 Utilization is counted as for ``irbis_cfr``, over the whole die. It is the synthesized standard
 cells of every level with the growth of their flip-flops into scan flip-flops and the taps,
 without padding, plus all 29 SRAMs, over the core. The block counts four times, with the figures
-of its own floorplan. The floorplan report of the top gives these figures from the first
-floorplans of the two levels:
+of its own floorplan. The floorplan report of the top gives these figures at the frozen outline:
 
 =====================  ===========  ===========  ===========
 quantity               top          block x 4    die
 =====================  ===========  ===========  ===========
-standard cells         7,910.5      16,286.0     24,196.5
+standard cells         7,991.2      16,286.0     24,277.2
 scan flip-flop growth  1,011.3      1,763.6      2,774.9
-taps                   185.6        392.8        578.4
+taps                   155.6        371.6        527.2
 SRAMs (1 and 28)       1,404.5      14,044.8     15,449.3
-total                                            42,999.0
+total                                            43,028.5
 =====================  ===========  ===========  ===========
 
-Areas are in um2. At 62% this asks for a core of 69,353.2 um2. With the margins of ``irbis_cfr``
-(2.160 um on every side, whole rows and sites) and a die twice as wide as high, the nearest
-outline is 379.080 by 189.540 um, a core of 374.760 by 185.220 um in 686 rows at 61.95%. That
-core is too low for the blocks, because two copies above each other with the centre channel
-between them need 2 x 92.880 + 19.9 = 205.66 um. The outline is therefore the exact 2:1 die
-whose core holds them:
+Areas are in um2. At 62% this asks for a core of 69,400.8 um2. The die is twice as wide as high,
+its height is a whole number of rows (0.27 um) and its width a whole number of sites (0.054 um),
+and the core keeps the margins of ``irbis_cfr``, 2.160 um on every side. The outline is the
+smallest such die at no more than 62%:
 
-=====================  ==============================================
-quantity               first floorplan
-=====================  ==============================================
-die                    420.660 x 210.330 um (88,477 um2)
-core                   416.340 x 206.010 um, 763 rows, 85,770.2 um2
-utilization            50.13%
-=====================  ==============================================
+=====================  ==========================  ==========================
+quantity               frozen outline              one row lower
+=====================  ==========================  ==========================
+die                    379.080 x 189.540 um        378.540 x 189.270 um
+core                   374.760 x 185.220 um,       374.220 x 184.950 um,
+                       686 rows, 69,413.0 um2      685 rows, 69,212.0 um2
+utilization            61.99%                      62.17%
+=====================  ==========================  ==========================
+
+The taps of both levels change with their floorplans, and the top's synthesized area with the
+block's timing views (7,925 to 7,991 um2 over the trials), so the report is read again whenever
+either changes. The frozen outline holds 62% up to a total of 43,036 um2. Two copies above each other with the centre channel between them fit this
+core only because the block is kept low (79.920 um) and narrow (144.720 um, 73.2% inside the
+block). With the block at 153.360 by 82.080 um the top's column was 39.4 um wide, the top's logic
+spilled into the channel and the west strip, and the global route overflowed by 8,687 tracks. The
+narrower block alone still left 1,128 nets to pass the channel's west mouth, across which the
+router counted 957 tracks. The capture read port on the block's east edge takes 166 of them off
+the mouth. The utilization one row lower is counted with the same total.
