@@ -347,8 +347,9 @@ abstract named ``irbis_cfr`` and on two swapped east pins.
 
 The derivative has the ports, budgets, clocks, resets and scan ports of ``irbis_cfr``, and its
 214 signal pins stand on the same edges and layers in the same order. Only their positions
-differ, because the outline is larger, 379.080 by 189.540 um. ID reads 0x43465204, so that
-software can tell the two apart (*irbis-cfr interface*, section ID).
+differ, because the outline is larger, 379.080 by 189.540 um (*irbis-cfr specification*, section
+Outline of the derivative). ID reads 0x43465204, so that software can tell the two apart
+(*irbis-cfr interface*, section ID).
 
 The netlists and the SPEF describe the top alone. For a simulation or a check of the whole
 derivative from its netlist you also need the routed netlist and parasitics of the stage block,
@@ -358,5 +359,5 @@ The views of the derivative do not yet include what the views of ``irbis_cfr`` a
 timing models, stand-alone constraints for each corner, the clock insertion table, the scan chain
 table, the manifest, and the checks of the reserved tracks, the timing models and the trial top
 level. The SDC files are the project's own constraints, which count the budgets from the clock
-arrival at the registers through a helper of the sign-off installation, so you cannot read them
+arrival at the registers through a script of the sign-off installation, so you cannot read them
 in your own timing tool as they stand.

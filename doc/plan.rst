@@ -592,7 +592,9 @@ irbis_cfr_g4  designs/irbis_cfr_g4.json  signoff/irbis_cfr_g4.toml  irbis_cfr
 
 At the frozen RTL a stage at four generators counts 29,748 to 29,871 cells and the shared units
 53,602 (record *Synthesis sizes by unit*). The estimates of the levels are 30,000 and 54,000
-cells, and their locked limits allow twice that, 60,000 and 108,000 cells.
+cells, and their locked limits allow twice that, 60,000 and 108,000 cells. The first synthesis
+of the levels gave 27,814 cells for the block and 48,886 for the top's own (record *First pass
+of irbis_cfr_g4*).
 
 The copies are named ``u_lane0_stage1``, ``u_lane1_stage1``, ``u_lane0_stage2`` and
 ``u_lane1_stage2`` and override no parameter, because all four are one hardened layout. The top
@@ -690,13 +692,15 @@ Scan chains of the levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top keeps 16 chains at its ports, 15 on ``clk`` and one on ``ring_clk``, and no chain leaves
-its clock domain. The block has three chains between ``scan_in[2:0]`` and ``scan_out[2:0]``,
-all on ``clk``. Twelve of the top's ``clk`` chains pass through the copies, three through each.
+its clock domain. The block has three chains between ``scan_in[2:0]`` and ``scan_out[2:0]``, all
+on ``clk``. Twelve of the top's ``clk`` chains pass through the copies, three through each.
 Chains 0 to 5 pass the stage 1 copies and chains 9 to 14 the stage 2 copies, and each of them
 enters its block chain halfway, so that flops of the top stand on both sides of the block's scan
 pins at the centre channel. Chains 6 to 8 and the ``ring_clk`` chain 15 hold only flops of the
-top. The top's flops are shared out so that the whole chains on ``clk`` come out about equal,
-the flops of the block chains counted.
+top. The top gates each copy's ``scan_in`` with ``scan_en``, as it gates every ``scan_out``, so
+that the copies see 0 on their scan inputs outside shift, as the RTL ties them. The top's flops
+are shared out so that the whole chains on ``clk`` come out about equal, the flops of the block
+chains counted.
 
 Static drop of the levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -742,7 +746,8 @@ at less cost in setup than a hold buffer would. A stage 1 copy passes its sample
 copy of its lane by straight wires across the column.
 
 The sizes below are those of the floorplan settings, and the channel and column are what they
-leave in the first floorplans of the top:
+leave in the first floorplans of the top, on the trial die of section Outline of the
+derivative:
 
 =======================  ==================  ================================================
 item                     size                reason
@@ -793,21 +798,4 @@ its height is a whole number of rows (0.27 um) and its width a whole number of s
 and the core keeps the margins of ``irbis_cfr``, 2.160 um on every side. The outline is the
 smallest such die at no more than 62%:
 
-=====================  ==========================  ==========================
-quantity               frozen outline              one row lower
-=====================  ==========================  ==========================
-die                    379.080 x 189.540 um        378.540 x 189.270 um
-core                   374.760 x 185.220 um,       374.220 x 184.950 um,
-                       686 rows, 69,413.0 um2      685 rows, 69,212.0 um2
-utilization            61.99%                      62.17%
-=====================  ==========================  ==========================
-
-The taps of both levels change with their floorplans, and the top's synthesized area with the
-block's timing views (7,925 to 7,991 um2 over the trials), so the report is read again whenever
-either changes. The frozen outline holds 62% up to a total of 43,036 um2. Two copies above each other with the centre channel between them fit this
-core only because the block is kept low (79.920 um) and narrow (144.720 um, 73.2% inside the
-block). With the block at 153.360 by 82.080 um the top's column was 39.4 um wide, the top's logic
-spilled into the channel and the west strip, and the global route overflowed by 8,687 tracks. The
-narrower block alone still left 1,128 nets to pass the channel's west mouth, across which the
-router counted 957 tracks. The capture read port on the block's east edge takes 166 of them off
-the mouth. The utilization one row lower is counted with the same total.
+=====================  ==========================  ===================
