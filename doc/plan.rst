@@ -726,20 +726,20 @@ serves all four copies, and with these pins at the west end the stage 1 copies d
 central column into the channel. The block's supply pins are its M7 straps, which keep clear of
 the reserved tracks.
 
-The top ``irbis_cfr_g4`` keeps the quadrants of ``irbis_cfr``. Lane 0 takes the north half and
-lane 1 the south half, stage 1 the west half and stage 2 the east half, and each quadrant holds
-one copy of the block. The copies of lane 0 are placed as drawn (R0) and those of lane 1 are
-mirrored about the x axis (MX), so that the SRAM rows of all four copies stand along the die's
-outer long edges and the south edges of all four face a centre channel between the lanes. The
-channel carries the top's wires to the 143 south pins of each copy. Its west mouth (30 um) and
-the column at the channel's height are kept free of logic, because the wires of both halves of
-the channel and the clock trunks that leave the column for it on M6 meet there. Between the stage 1 and stage 2 copies a central column holds the shared units
-and the library SRAM, which stands in the middle of the column against the north edge. A strip
-at the west edge holds the input registers, and the east 20 um hold no block or SRAM, so that
-the output registers sit at the east pins. The DPD threshold input registers stand 45 um in from
-the east edge, where the channel ends, because the wire from their pins keeps their hold at FF
-at less cost in setup than a hold buffer would. A stage 1 copy passes its samples to the stage 2
-copy of its lane by straight wires across the column.
+The top ``irbis_cfr_g4`` keeps the quadrants of ``irbis_cfr``. Lane 0 takes the north half and lane
+1 the south half, stage 1 the west half and stage 2 the east half, and each quadrant holds one copy
+of the block. The copies of lane 0 are placed as drawn (R0) and those of lane 1 are mirrored about
+the x axis (MX), so that the SRAM rows of all four copies stand along the die's outer long edges and
+the south edges of all four face a centre channel between the lanes. The channel carries the top's
+wires to the 143 south pins of each copy. Its west mouth (30 um) and the column at the channel's
+height are kept free of logic, because the wires of both halves of the channel and the clock trunks
+that leave the column for it on M6 meet there. Between the stage 1 and stage 2 copies a central
+column holds the shared units and the library SRAM, which stands in the middle of the column against
+the north edge. A strip at the west edge holds the input registers, and the east 20 um hold no block
+or SRAM, so that the output registers sit at the east pins. The DPD threshold input registers stand
+45 um in from the east edge, where the channel ends, because the wire from their pins keeps their
+hold at FF at less cost in setup than a hold buffer would. A stage 1 copy passes its samples to the
+stage 2 copy of its lane by straight wires across the column.
 
 The sizes below are those of the floorplan settings, and the channel and column are what they
 leave in the first floorplans of the top:
@@ -760,15 +760,15 @@ block origins in y       on the period of    the blocks' side pins on M6 miss th
 =======================  ==================  ================================================
 
 The top's pins keep the names, edges and order of ``irbis_cfr``, spread over the longer edges
-(constraints/irbis_cfr_g4.pins), with ``clk`` near the south centre. The west and east pins stand
-at the positions of ``irbis_cfr`` scaled to the die. The south pins keep their pitches, but the
-gaps between their groups are cut to three quarters, so that all of them stand under the central
-column. The top's M8 straps are
-taken down to the blocks' M7 straps. Spare cell groups are placed in both levels, no more than
-40 um apart. The block has 15 groups in five columns and three rows at a pitch of 36 um. The top
-has them on a 32 um grid over its own area and the east strip, because the grid points that fall
-on a block are dropped and the groups moved out of the blocks' halos leave gaps. The register
-file at the top carries the metal revision field.
+(constraints/irbis_cfr_g4.pins), with ``clk`` near the south centre. The west and east pins stand at
+the positions of ``irbis_cfr`` scaled to the die. The south pins keep their pitches, but the gaps
+between their groups are cut to three quarters, so that all of them stand under the central column.
+The top's M8 straps are taken down to the blocks' M7 straps. Spare cell groups are placed in both
+levels, no more than 40 um apart. The block has 15 groups in five columns and three rows at a pitch
+of 30 um, and a halo of 1.62 um round its SRAMs, so that the groups of the top row fit the channels
+between them. The top has them on a 32 um grid over its own area and the east strip, because the
+grid points that fall on a block are dropped and the groups moved out of the blocks' halos leave
+gaps. The register file at the top carries the metal revision field.
 
 Outline of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -804,10 +804,11 @@ utilization            61.99%                      62.17%
 
 The taps of both levels change with their floorplans, and the top's synthesized area with the
 block's timing views (7,925 to 7,991 um2 over the trials), so the report is read again whenever
-either changes. The frozen outline holds 62% up to a total of 43,036 um2. Two copies above each other with the centre channel between them fit this
-core only because the block is kept low (79.920 um) and narrow (144.720 um, 73.2% inside the
-block). With the block at 153.360 by 82.080 um the top's column was 39.4 um wide, the top's logic
-spilled into the channel and the west strip, and the global route overflowed by 8,687 tracks. The
-narrower block alone still left 1,128 nets to pass the channel's west mouth, across which the
-router counted 957 tracks. The capture read port on the block's east edge takes 166 of them off
-the mouth. The utilization one row lower is counted with the same total.
+either changes. The frozen outline holds 62% up to a total of 43,036 um2. Two copies above each
+other with the centre channel between them fit this core only because the block is kept low (79.920
+um) and narrow (144.720 um, 73.2% inside the block). With the block at 153.360 by 82.080 um the
+top's column was 39.4 um wide, the top's logic spilled into the channel and the west strip, and the
+global route overflowed by 8,687 tracks. The narrower block alone still left 1,128 nets to pass the
+channel's west mouth, across which the router counted 957 tracks. The capture read port on the
+block's east edge takes 166 of them off the mouth. The utilization one row lower is counted with the
+same total.

@@ -12,8 +12,10 @@ set core_margin_y [expr {4 * 0.27}]
 set block_orientation R0
 
 # SRAM row along the north edge, west to east, every pin edge facing west into a channel of its own
+# The halo is three sites less than the top's, so that a spare group (3.024 um) still fits in a
+# channel of 7.37 um between two SRAMs.
 set macro_order {generator0 generator1 delay generator2 generator3 capture_ping capture_pong}
-set macro_halo 2.16
+set macro_halo 1.62
 
 # No east strip inside the block; the top keeps its own
 set east_keepout 0.0
@@ -35,10 +37,10 @@ set reserved_layers {M6 M7}
 set reserved_period 4
 
 # Spare cells as at irbis_cfr, on a grid of five columns and three rows. The groups of the top row
-# move out of the SRAMs into their channels, and at a 40 um pitch (four columns) a cell in the
-# north-east corner lay 28 um from the nearest group; with five every cell lies within 25 um.
-# The clock channel keeps groups off the first 40 um of the trunk.
-set spare_pitch 36.0
+# move out of the SRAMs into their channels. At a 36 um pitch the narrower outline has four
+# columns, and a cell between the SRAMs lay 27 um from the nearest group; at 30 um every cell lies
+# within 24 um. The clock channel keeps groups off the first 40 um of the trunk.
+set spare_pitch 30.0
 set spare_threshold L
 set spare_clock_channel {24.0 40.0}
 
