@@ -134,9 +134,12 @@ dict for {key inst} $blocks {
 # Keep the channel's west mouth into the column free of logic, where the wires of the west blocks'
 # south pins crowded the router with cells standing there. Repair buffers may still go in. A channel
 # kept free over its whole length left the shared units too little room, and they spread into the
-# east strip with long wires.
+# east strip with long wires. The free area goes on across the column at the channel's height,
+# where the wires of both halves of the channel cross the column and the clock trunks that leave
+# the column for the channel turn onto M6. With cells there, the trunks that the router had taken
+# below M5 could not be routed again from M5 up.
 set mouth_blockage [odb::dbBlockage_create $block [expr {$west_x + $block_width - [dbu $channel_mouth]}] \
-    [expr {$south_y + $block_height}] [expr {$west_x + $block_width}] $north_y]
+    [expr {$south_y + $block_height}] [expr {$west_x + $block_width + [dbu $column_mouth]}] $north_y]
 $mouth_blockage setSoft
 
 # Library SRAM in the middle of the column against the north edge, its pins toward the west half
@@ -157,6 +160,12 @@ foreach pin [read_pin_order [file join [file dirname $flow_dir] $pin_order_file]
     }
     if {$name in $placed} {
         error "pin order: $name is listed twice"
+    }
+
+    # Refuse a pin beyond its edge, which the pin placer would pile up at the corner out of order
+    set length [um [expr {$edge in {west east} ? $die_height : $die_width}]]
+    if {$position < 0 || $position > $length} {
+        error "pin order: $name at $position um lies beyond the $edge edge of $length um"
     }
     set location [dict get [list \
         west [list 0 $position] east [list [um $die_width] $position] \
