@@ -262,10 +262,12 @@ proc reorder_chains {core_chains ring_chains} {
                     lassign [dict get $blocks $index] instance block_chain
                     set entry [$::block findInst "scan_in_gate_$index"]
                     set pin [$entry findITerm A]
+                    $entry setDoNotTouch 0
                     $pin disconnect
                     $pin connect $link
                     $entry setLocation {*}[$inst getLocation]
                     $entry setPlacementStatus PLACED
+                    $entry setDoNotTouch 1
                     set link [[$instance findITerm "scan_out\[$block_chain\]"] getNet]
                     set previous ""
                 }

@@ -148,7 +148,6 @@ proc stitch_domain {pieces first_chain blocks} {
                 # rebuilt one such gate into other cells, which the scan reorder then could not find
                 # by name, so the gates keep their cells.
                 set gate [odb::dbInst_create $::block [[ord::get_db] findMaster AND2x2_ASAP7_75t_R] "scan_in_gate_$index"]
-                $gate setDoNotTouch 1
                 [$gate findITerm A] connect $previous
                 [$gate findITerm B] connect [[$::block findBTerm scan_en] getNet]
                 set gated [odb::dbNet_create $::block "scan_in_gated_$index"]
@@ -156,6 +155,7 @@ proc stitch_domain {pieces first_chain blocks} {
                 $gate setLocation {*}[$inst getLocation]
                 $gate setPlacementStatus PLACED
                 connect_scan_input [$instance findITerm "scan_in\[$chain\]"] $gated
+                $gate setDoNotTouch 1
                 set previous [output_net $instance "scan_out\[$chain\]"]
                 set length "$length+[$instance getName]/$chain"
             }
