@@ -63,8 +63,10 @@ if {$step eq "global"} {
     close $report
 
     # Stop short of detailed routing while setup still misses by more than 2% of the core period,
-    # since repair on routed wires gains far less than at global route
-    set floor [expr {-0.02 * [get_property [get_clocks clk] period]}]
+    # since repair on routed wires gains far less than at global route. A level's settings may
+    # allow more (route_setup_floor, a share of the period).
+    set floor_share [expr {[info exists ::route_setup_floor] ? $::route_setup_floor : 0.02}]
+    set floor [expr {-$floor_share * [get_property [get_clocks clk] period]}]
     if {$setup_wns < $floor} {
         error [format "setup misses by %.1f ps at global route, more than %.1f ps, so the design is not routed" \
             [expr {-$setup_wns}] [expr {-$floor}]]

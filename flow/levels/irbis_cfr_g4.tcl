@@ -71,6 +71,10 @@ set threshold_register_inset 45.0
 # Timing repair margins in ps, as at irbis_cfr
 set clock_setup_margin 15
 set clock_hold_margin 10
+# The top routes with up to 10% of the period missed at global route. At the frozen die its
+# global route has missed by 13 to 48 ps over small changes of the block and the scan links, and
+# the ECO and the sign-off runs after routing are what show the misses that are left.
+set route_setup_floor 0.10
 set route_setup_margin 12
 set route_hold_margin 10
 set eco_setup_target 14
