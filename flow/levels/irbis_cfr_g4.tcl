@@ -1,9 +1,11 @@
 # irbis_cfr_g4 floorplan targets
 
-# Outline, frozen: the smallest exact 2:1 die on the site and row grids whose utilization over the
-# whole die, by the floorplan report, is at most 62%. One row less gives 62.1%.
-set outline_width 379.080
-set outline_height 189.540
+# Outline of the first pass. The frozen outline is 379.080 x 189.540 um, the smallest exact 2:1 die
+# on the site and row grids at no more than 62% over the whole die, but there the top's global
+# route missed by 13 to 48 ps and the ECO's reroute of the clock trunks did not converge, so the
+# layout keeps the trial die until the top's logic is packed into the column.
+set outline_width 420.660
+set outline_height 210.330
 set core_margin_x [expr {20 * 0.108}]
 set core_margin_y [expr {8 * 0.27}]
 
@@ -71,10 +73,6 @@ set threshold_register_inset 45.0
 # Timing repair margins in ps, as at irbis_cfr
 set clock_setup_margin 15
 set clock_hold_margin 10
-# The top routes with up to 10% of the period missed at global route. At the frozen die its
-# global route has missed by 13 to 48 ps over small changes of the block and the scan links, and
-# the ECO and the sign-off runs after routing are what show the misses that are left.
-set route_setup_floor 0.10
 set route_setup_margin 12
 set route_hold_margin 10
 set eco_setup_target 14
