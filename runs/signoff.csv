@@ -14,3 +14,17 @@ irbis_cfr,setup_slack_ns,0.016926
 irbis_cfr,synth_cells,126108
 irbis_cfr,timed_endpoints,166838
 irbis_cfr,wire_length_um,802233
+cfr_stage,bench_latency_cycles,582
+cfr_stage,bench_samples_per_kcycle,2000
+cfr_stage,cell_area_um2,5019.7
+cfr_stage,core_area_um2,11085.5
+cfr_stage,die_area_um2,11566
+cfr_stage,excepted_endpoints,0
+cfr_stage,exceptions,1
+cfr_stage,hold_slack_ns,0.004661
+cfr_stage,period_ns,0.678168
+cfr_stage,power_mw,38.4205
+cfr_stage,setup_slack_ns,0.022848
+cfr_stage,synth_cells,27068
+cfr_stage,timed_endpoints,31282
+cfr_stage,wire_length_um,159831
