@@ -191,16 +191,20 @@ endif
 # Sign-off of the derivative: the block's layout, views, own checks and whole run, then the top's
 # on the block's views, with the checks across the levels
 BLOCK_SIGNOFF_CHECKS = check-floorplan spare-report slvt-share equiv-synth equiv-final
-TOP_SIGNOFF_CHECKS = check-floorplan spare-report slvt-share flat-timing equiv-synth equiv-final \
-  scan-shift reset-check g4-views
+TOP_SIGNOFF_CHECKS = check-floorplan spare-report slvt-share flat-timing rule-report-assembled \
+  equiv-synth equiv-final scan-shift reset-check g4-views
 
 signoff-cfr_stage:
 	$(MAKE) back-end block-views $(BLOCK_SIGNOFF_CHECKS) LEVEL=cfr_stage THREADS=$(THREADS)
 	signoff run signoff/cfr_stage.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
+# The top's own checks all run, and the whole sign-off after them, even where a check misses; the
+# target then fails on the first that missed, as signoff/pending lists them
 signoff-irbis_cfr_g4: signoff-cfr_stage
-	$(MAKE) back-end $(TOP_SIGNOFF_CHECKS) LEVEL=irbis_cfr_g4 THREADS=$(THREADS)
-	signoff run signoff/irbis_cfr_g4.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	$(MAKE) back-end LEVEL=irbis_cfr_g4 THREADS=$(THREADS)
+	$(MAKE) -k $(TOP_SIGNOFF_CHECKS) LEVEL=irbis_cfr_g4 THREADS=$(THREADS); checks=$$?; \
+	signoff run signoff/irbis_cfr_g4.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) && \
+	  { test $$checks -eq 0 || { echo "signoff: a check of the top's own missed, see above"; exit 1; }; }
 
 FORCE:
 
