@@ -86,8 +86,9 @@ if {[llength $blocks]} {
 }
 set utilization [expr {100.0 * ($synthesized + [dict get $use tap_area] + $macro_area) / [dict get $use core_area]}]
 # The outline was sized at RTL freeze for 62% and stays fixed for drop-in releases, so a smaller
-# netlist may fill less of it, but never more than a point over
-set target_utilization 62.0
+# netlist may fill less of it, but never more than a point over. A hardened block may be packed
+# closer, so that the die over all levels keeps 62%, and its settings then give its own figure.
+set target_utilization [expr {[info exists block_utilization] ? $block_utilization : 62.0}]
 verdict [expr {$utilization <= $target_utilization + 1.0}] \
     [format "utilization %.2f%%%s (at most %.0f%% and a point), %.2f%% with all placed cells" \
         $utilization $block_note $target_utilization [expr {100.0 * $placed_area / [dict get $use core_area]}]]

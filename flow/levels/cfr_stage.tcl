@@ -11,6 +11,10 @@ set core_margin_x [expr {10 * 0.108}]
 set core_margin_y [expr {4 * 0.27}]
 set block_orientation R0
 
+# Starting utilization inside the block, which the floorplan check holds it to. It is above the
+# die's 62%, so that the channel and column of the top keep the die over all levels at 62%.
+set block_utilization 73.2
+
 # SRAM row along the north edge, west to east, every pin edge facing west into a channel of its own
 # The halo is three sites less than the top's, so that a spare group (3.024 um) still fits in a
 # channel of 7.37 um between two SRAMs.
