@@ -22,9 +22,10 @@ early-check: $(FLOW_DIR)/3_place.odb
 # hardened blocks is also timed flat across the levels first, and a miss there is judged by the
 # pending list too; the reports are removed beforehand, so that a run that fails to write them fails.
 FLAT_GATE = $(if $(SYNTH_BLOCKS),--flat $(G4_FLAT_DIR))
+FLAT_RUN = rm -f $(G4_FLAT_DIR)/flat.*.rpt; $(MAKE) flat-timing || echo "flow-gate: the flat timing missed and is judged below"
 
 flow-gate: back-end
-	$(if $(SYNTH_BLOCKS),rm -f $(G4_FLAT_DIR)/flat.*.rpt; $(MAKE) flat-timing || echo "flow-gate: the flat timing missed, judged below")
+	$(if $(SYNTH_BLOCKS),$(FLAT_RUN))
 	python3 scripts/flow_gate.py $(FLOW_REPORTS) signoff/pending --level $(LEVEL) $(FLAT_GATE)
 
 # Release 1.2 rebuilt from its commit, the metal-only change of release 1.3 on its routed
