@@ -746,8 +746,7 @@ hold at FF at less cost in setup than a hold buffer would. A stage 1 copy passes
 stage 2 copy of its lane by straight wires across the column.
 
 The sizes below are those of the floorplan settings, and the channel and column are what they
-leave in the first floorplans of the top, on the trial die of section Outline of the
-derivative:
+leave at the frozen outline of section Outline of the derivative:
 
 =======================  ==================  ================================================
 item                     size                reason
@@ -817,3 +816,10 @@ global route overflowed by 8,687 tracks. The narrower block alone still left 1,1
 channel's west mouth, across which the router counted 957 tracks. The capture read port on the
 block's east edge takes 166 of them off the mouth. The utilization one row lower is counted with the
 same total.
+
+The layout does not stand on the frozen outline yet. There the top reached GDS once with 9.2 ps of
+setup missing at SS, and after two small changes (the block's spare grid and the gates before the
+blocks' scan inputs) global route missed by 15 and 48 ps and the reroute of the clock trunks did not
+converge (record *Frozen outline of irbis_cfr_g4*). The layout therefore keeps the trial die of
+420.660 by 210.330 um (50.2% over the whole die), where the same block leaves a central column of
+98.7 um and a centre channel of 45.8 um. The frozen outline stays the target of the next pass.
