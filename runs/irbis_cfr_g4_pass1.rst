@@ -15,8 +15,8 @@ with the locked limits beside it::
 
 The trial die was 420.660 x 210.330 um, larger than the specification's outline, because a
 block of 153.360 x 92.880 um at 62% inside it leaves no room for two blocks and the centre
-channel in the die that 62% over the whole die gives. Run ``g4pass2`` (record *Frozen outline of
-irbis_cfr_g4*) moved to that die.
+channel in the die that 62% over the whole die gives. The record *Frozen outline of irbis_cfr_g4*
+follows the attempts at that die and the second pass (``g4pass2``).
 
 Sizes
 -----
@@ -134,3 +134,5 @@ Plan for closure
 * The power and ir checks cannot read a top whose SRAMs stand in its blocks. They stay open with a
   'tool:' reason, and the top's own drop estimate stands in.
 * Move both levels to the outline of the specification (record *Frozen outline of irbis_cfr_g4*).
+
+The runs of this pass are ``g4pass1`` in runs/runs.rst.

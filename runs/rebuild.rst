@@ -87,3 +87,16 @@ above are the flow's own. Release 1.0 was built once, and not from a clean clone
 paths of the target were each seen once: an unknown or missing release name, a folder at
 ``build/releases/1.1`` that is not a work tree, a tree at another commit (054ce60) and a tree
 with a changed file each stop it before make runs.
+
+rebuild14: release 1.3 after the level settings
+-----------------------------------------------
+
+Once the build was keyed on the level (commits dc9fe4f to e7672b4), ``make release-build
+RELEASE=1.3 THREADS=4`` was run again to show that the releases still build from their commits.
+It built release 1.2 inside the tree of 8066a51, applied the metal change (46 nets rerouted, none
+outside the change list) and wrote the views in 559 s. Its final DEF
+(``build/releases/1.3/build/metal_eco/6_final.def``) has the sha256 cca2a664...b93a49, which is
+the DEF of signoff9, and the release 1.2 DEF inside the tree has efed1859..., as recorded for
+signoff8. signoff9's own file is not on this machine, so the match rests on the recorded prefix
+and on the DEF of the earlier build in the working folder, which ``cmp`` found equal. The
+sign-off command was not run on this rebuild.

@@ -61,11 +61,33 @@ signoff9   8066a51   whole run      +16.9    0          +10.1  n/a       0      
 rebuild13  8066a51   GDS, views     +16.3    0          +11.1  n/a       0 (0)         23,855
 ci14       0c8fe7f   CI             n/a      n/a        n/a    n/a       n/a           n/a
 release4   2012034   release run    +16.9    0          +10.1  n/a       0             23,855
+rebuild14  8066a51   GDS, views     +16.3    0          +11.1  n/a       0 (0)         23,855
+g4stage1   3427b7a   GDS, block     +20.0    0          +12.6  2 (0)     0 (0)         5,023
+g4top1     3427b7a   GDS, top       +14.4    0          -3.9   114 (0)   0 (0)         10,495
+g4pass1b   3427b7a   whole run      +21.9    0          +12.4  n/a       0             5,023
+g4pass1t   3427b7a   whole run      +11.4    0          -11.5  n/a       15            10,495
+frozen1    17c43eb   global route   -83.5    n/a        n/a    8,687     stopped       n/a
+frozen4    e4cb31d   GDS, top       -9.2     -48.2      +6.6   1,303     0 (18)        n/a
+frozen5    338be00   global route   -15.3    n/a        n/a    n/a       stopped       n/a
+frozen6    d0e80ba   ECO            -56.6    -3,913     -7.3   838 (0)   stopped       n/a
+g4stage2   2aac268   GDS, block     +20.0    0          +12.0  0 (0)     0 (0)         5,020
+g4top2     2aac268   GDS, top       +4.4     0          +5.7   9 (0)     0 (0)         10,622
+g4pass2b   2aac268   whole run      +22.8    0          +4.7   n/a       0             5,020
 =========  ========  =============  =======  =========  =====  ========  ============  =========
 
 Areas are standard-cell area without the macros. Overflow counts gcell edges over the derated
 capacity, with the edges that ran out of tracks in brackets. DRC is the router's count on signal
 nets, with the markers between supply wires and blockages in brackets.
+
+Runs of irbis_cfr_g4
+--------------------
+
+The rows from ``g4stage1`` on are the derivative's, each level in a row of its own: ``b`` is the
+block ``cfr_stage`` and ``t`` the top ``irbis_cfr_g4``, whose area is its own cells alone. Setup
+and hold of a top's GDS row are the flow's, with the blocks timed by their views. The first pass
+and its sign-off runs are in runs/irbis_cfr_g4_pass1.rst, the frozen outline's attempts and the
+second pass in runs/irbis_cfr_g4_frozen.rst, and the rule report of the assembled die in
+runs/g4_assembled_rules.rst.
 
 synth1 and synth2: size
 -----------------------

@@ -69,6 +69,62 @@ Release 1.3 is release 1.2's commit plus the metal change of `eco/zero_threshold
 which rebuilds release 1.2 inside it from 60c9529, applies the change and writes the views
 (run rebuild13).
 
+## Derivative irbis_cfr_g4
+
+`irbis_cfr_g4` is the same block at GENERATORS = 4: up to four pulses overlap on an antenna in
+each stage, and it has all 29 SRAMs of the specification. At 167,426 to 172,828 synthesized cells
+it is too large for one sign-off level on this machine, so it is a hierarchy. The stage is hardened
+once as the block `cfr_stage` (seven SRAMs) and placed four times, as drawn in the north and
+mirrored about the x axis in the south, under the top level `irbis_cfr_g4`, which holds the shared
+units and the library SRAM. Its top module keeps the name and ports of `irbis_cfr`, its ID reads
+0x43465204, and its views carry the cell name `irbis_cfr_g4`. The specification's section
+Derivative irbis_cfr_g4 has the levels, the block's ports and budgets, clocks, scan chains, drop
+split and floorplan, and the integration guide its views.
+
+![irbis_cfr_g4: the four copies of cfr_stage with their SRAMs, the shared units by unit, and the spare groups of both levels](runs/irbis_cfr_g4_layout.png)
+
+The picture is the layout of run `g4pass2` (commit 2aac268's layout inputs) on the trial die.
+Every level is built by `make ... LEVEL=cfr_stage` or `LEVEL=irbis_cfr_g4`, with build folders,
+runs and views keyed on the level.
+
+RTL freeze of the derivative: the RTL of commit dc9fe4f is frozen for both levels. It reached
+98.52% of lines and 96.76% of branches at the top and 100% in the block, and no run called for a
+change after it. The frozen outline is 379.080 x 189.540 um, the exact 2:1 die at 61.99% over the
+whole die (runs/irbis_cfr_g4_frozen.rst and the specification). The layout is not on it yet: the
+top reached GDS there once at -9.2 ps of setup, and after two small changes its global route missed
+by 15 and 48 ps, so both passes lay the top out on a trial die of 420.660 x 210.330 um (50.2%).
+
+| item | target | measured | source |
+|---|---|---|---|
+| sign-off, cfr_stage | SIGNOFF PASS | PASS, 27 checks, 21 min, 4.9 GB | g4pass2 |
+| sign-off, irbis_cfr_g4 | SIGNOFF PASS | FAIL: see below | g4pass2 |
+| cells, cfr_stage | about 30,000, at most 60,000 | 27,814 synthesized, 31,695 placed | g4pass2, synthesis report |
+| cells, top's own | about 54,000, at most 108,000 | 48,886 synthesized, 64,739 placed | synthesis report, g4pass2 flow |
+| block setup, hold | 0 ps or more | +22.8 ps at SS, +4.7 ps at FF | g4pass2, cfr_stage |
+| block static drop | 1% per rail | 0.60% | g4pass2, cfr_stage |
+| top setup, hold (block views) | 0 ps or more | see the top's run below | g4pass2, irbis_cfr_g4 |
+| flat setup, hold across levels | 0 ps or more | -4.8 ps at SS (in the block), +11.8 ps at FF | make flat-timing, g4pass2 |
+| skew on clk, all registers | 60 ps | 58.0 ps at SS, 38.7 ps at FF | make flat-timing, g4pass2 |
+| port registers from the mean | 30 ps | 19.1 ps at SS, 11.9 ps at FF | make flat-timing, g4pass2 |
+| SLVT share over all levels | at most 25% | 16.5% of 193,165 cells | make slvt-share, g4pass2 |
+| latency, throughput | 600 cycles, 2,000 per 1,000 | 582, 2,000 | g4pass2 bench |
+| coverage, top and block | 90% of lines and branches | 98.52% and 96.76%, 100% and 100% | g4pass1, g4pass2 |
+| mutants | 26 of 30, 14 of 20 | 26 and 19 at the top, 27 and 19 in the block | g4pass1, g4pass2 |
+| rules of each level | 0, 0, 0 | 0, 0, 0 | make rule-report, g4pass2 |
+| rules of the assembled die | 0, 0, 0 | 2 trunk segments below M5 (4.3 um), 0, 0 | make rule-report-assembled, g4pass2 |
+| scan shift, reset check | all 16 chains, no unknown | 16 chains, 38,064 flops, 0 mismatches; passed | make scan-shift, reset-check, g4pass2 |
+| routed equivalence | equal to the RTL | EQUIVALENT at each level, paired and free | make equiv-final, g4pass2 |
+| views | cell name irbis_cfr_g4 only, pins as irbis_cfr | LEF, Liberty, GDS, netlist and SPEF pass; 214 pins with the same names, edges and layers | make g4-views, g4pass2 |
+| RTL of irbis_cfr | equal to release 1.3 | EQUIVALENT; a changed operator ends NOT-EQUIVALENT | make equiv-release |
+
+The top's whole run of `g4pass2` and its open items are in runs/irbis_cfr_g4_frozen.rst, and
+signoff/pending lists every item that misses with its figure and reason. `make signoff
+LEVEL=irbis_cfr_g4` runs the block's checks and whole sign-off, then the top's layout, the checks
+across the levels (flat timing, assembled rules, flattened scan and reset simulations, equivalence,
+SLVT share, views) and its whole sign-off. The first pass (runs/irbis_cfr_g4_pass1.rst) signed the
+block off and failed the top on the blocks' scan inputs, a hold window at the DPD threshold inputs,
+the port spread, power and drop, and 15 DRC markers.
+
 ## Targets and results
 
 Every figure below comes from run `signoff9` (release 1.3, commit 8066a51) and the project's
@@ -191,6 +247,18 @@ runs/signoff.csv, and `SIGNOFF_ARGS=--release` applies the release bars (the two
 equivalence failing on a reorder that moves a D input (under a minute), and
 `scripts/power_split.py` splits a sign-off power run by cell group.
 
+Every target takes `LEVEL=cfr_stage` or `LEVEL=irbis_cfr_g4` for the derivative, with `irbis_cfr`
+as the default. `make back-end block-views LEVEL=cfr_stage` builds the block and the views that the
+top reads (about 4 minutes on 6 threads), then `make back-end LEVEL=irbis_cfr_g4` the top (about 10
+minutes on 8 threads). `make flat-timing`, `rule-report-assembled`, `scan-shift`, `reset-check`,
+`equiv-final`, `slvt-share` and `g4-views` with `LEVEL=irbis_cfr_g4` run the checks across the
+levels, `make bench LEVEL=irbis_cfr_g4` the derivative's twelve runs, and `make equiv-release`
+proves the RTL of `irbis_cfr` equal to release 1.3's. `make test` also checks the vectors of both
+levels and runs, for the block and then the top, the function checks, the layout to GDS with its
+rule, clock and spare reports, the floorplan check, the flow gate against signoff/pending (with the
+flat timing at the top), the early sign-off and both equivalence jobs, and the scan and reset
+simulations of the top.
+
 Build outputs go to `build/`, which should be a link to a folder outside the checkout.
 
 The project needs the sign-off command `signoff`, the OpenROAD flow scripts' ASAP7 platform
@@ -210,5 +278,6 @@ equivalence tools, which tools/README.rst names with their versions and the step
 | flow/ | layout scripts and their make rules |
 | tools/ | tool-specific make include, synthesis script, hooks and notes |
 | scripts/ | the project's own checks |
-| signoff/ | sign-off configuration, locked limits, pending list |
+| designs/ | design files of the derivative's levels, cfr_stage and irbis_cfr_g4 |
+| signoff/ | sign-off configurations, locked limits, pending list |
 | runs/ | run table, run records and the layout picture |
