@@ -107,3 +107,26 @@ timers disagree on the block's clock and wires. The assembled rule report counts
 (4.3 um) of the top's nets to the blocks' clock pins below M5, and 0 padding violations and 0
 shapes on reserved tracks. The floorplan check passes (50.18% over the whole die, 16 chains with
 38,064 flops, 12 block chains passed once each).
+
+``irbis_cfr_g4``: SIGNOFF FAIL, 27 checks passed, in 61 min 9 s, at most 11.8 GB in one process,
+with ``--record``. Only power and ir failed, both on the locked macro powers of SRAMs that stand
+inside the copies (signoff/pending, with a 'tool:' reason). The first pass's other failures are
+gone: equiv and rtl pass now that a gate with ``scan_en`` stands before each copy's ``scan_in``,
+and slack and clocks pass with the DPD threshold registers 45 um in from the east edge.
+
+=============================  =============  ==================
+figure                         g4pass1        g4pass2
+=============================  =============  ==================
+setup at SS, hold at FF        +11.4, -11.5   +6.0, +3.4 ps
+port registers, func SS        35.5 ps over   pass
+macro inputs (equiv, rtl)      12 differ      0
+DRC markers judged             15             0 (190 of 946
+                                              windows)
+checks passed                  22             27
+=============================  =============  ==================
+
+The bench, coverage (98.52% of lines, 96.76% of branches), mutants (26 of 30 and 19 of 20),
+gatesim, lvs, levels and both goals passed again. The sign-off timing takes the block from its
+Liberty views, so the top's figures leave out the paths inside the copies, which the block's own
+run and the project's flat timing cover.
+

@@ -73,6 +73,7 @@ frozen6    d0e80ba   ECO            -56.6    -3,913     -7.3   838 (0)   stopped
 g4stage2   2aac268   GDS, block     +20.0    0          +12.0  0 (0)     0 (0)         5,020
 g4top2     2aac268   GDS, top       +4.4     0          +5.7   9 (0)     0 (0)         10,622
 g4pass2b   2aac268   whole run      +22.8    0          +4.7   n/a       0             5,020
+g4pass2t   2aac268   whole run      +6.0     0          +3.4   n/a       0             10,622
 =========  ========  =============  =======  =========  =====  ========  ============  =========
 
 Areas are standard-cell area without the macros. Overflow counts gcell edges over the derated

@@ -28,3 +28,17 @@ cfr_stage,setup_slack_ns,0.022848
 cfr_stage,synth_cells,27068
 cfr_stage,timed_endpoints,31282
 cfr_stage,wire_length_um,159831
+irbis_cfr_g4,bench_latency_cycles,582
+irbis_cfr_g4,bench_samples_per_kcycle,2000
+irbis_cfr_g4,cell_area_um2,10621.7
+irbis_cfr_g4,core_area_um2,85770.2
+irbis_cfr_g4,die_area_um2,88477.4
+irbis_cfr_g4,excepted_endpoints,448
+irbis_cfr_g4,exceptions,13
+irbis_cfr_g4,hold_slack_ns,0.003399
+irbis_cfr_g4,max_delays_ns,0.678168
+irbis_cfr_g4,period_ns,0.678168
+irbis_cfr_g4,setup_slack_ns,0.005984
+irbis_cfr_g4,synth_cells,48311
+irbis_cfr_g4,timed_endpoints,71570
+irbis_cfr_g4,wire_length_um,445608

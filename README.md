@@ -97,12 +97,12 @@ by 15 and 48 ps, so both passes lay the top out on a trial die of 420.660 x 210.
 | item | target | measured | source |
 |---|---|---|---|
 | sign-off, cfr_stage | SIGNOFF PASS | PASS, 27 checks, 21 min, 4.9 GB | g4pass2 |
-| sign-off, irbis_cfr_g4 | SIGNOFF PASS | FAIL: see below | g4pass2 |
+| sign-off, irbis_cfr_g4 | SIGNOFF PASS | FAIL: 27 checks passed, power and ir fail on the locked macro powers (tool), 61 min, 11.8 GB | g4pass2 |
 | cells, cfr_stage | about 30,000, at most 60,000 | 27,814 synthesized, 31,695 placed | g4pass2, synthesis report |
 | cells, top's own | about 54,000, at most 108,000 | 48,886 synthesized, 64,739 placed | synthesis report, g4pass2 flow |
 | block setup, hold | 0 ps or more | +22.8 ps at SS, +4.7 ps at FF | g4pass2, cfr_stage |
 | block static drop | 1% per rail | 0.60% | g4pass2, cfr_stage |
-| top setup, hold (block views) | 0 ps or more | see the top's run below | g4pass2, irbis_cfr_g4 |
+| top setup, hold (block views) | 0 ps or more | +6.0 ps at SS, +3.4 ps at FF | g4pass2, irbis_cfr_g4 |
 | flat setup, hold across levels | 0 ps or more | -4.8 ps at SS (in the block), +11.8 ps at FF | make flat-timing, g4pass2 |
 | skew on clk, all registers | 60 ps | 58.0 ps at SS, 38.7 ps at FF | make flat-timing, g4pass2 |
 | port registers from the mean | 30 ps | 19.1 ps at SS, 11.9 ps at FF | make flat-timing, g4pass2 |
@@ -117,8 +117,11 @@ by 15 and 48 ps, so both passes lay the top out on a trial die of 420.660 x 210.
 | views | cell name irbis_cfr_g4 only, pins as irbis_cfr | LEF, Liberty, GDS, netlist and SPEF pass; 214 pins with the same names, edges and layers | make g4-views, g4pass2 |
 | RTL of irbis_cfr | equal to release 1.3 | EQUIVALENT; a changed operator ends NOT-EQUIVALENT | make equiv-release |
 
-The top's whole run of `g4pass2` and its open items are in runs/irbis_cfr_g4_frozen.rst, and
-signoff/pending lists every item that misses with its figure and reason. `make signoff
+The top's whole run of `g4pass2` passed every check but power and ir, which stop because the
+locked limits give the power of SRAMs that stand inside the copies, not in the top's layout. The
+top's own drop estimate stands in and misses (1.02% on VDD and 11.52% on VSS at worst against 1%).
+runs/irbis_cfr_g4_frozen.rst has the run, and signoff/pending lists every item that misses with
+its figure and reason. The derivative is not signed off. `make signoff
 LEVEL=irbis_cfr_g4` runs the block's checks and whole sign-off, then the top's layout, the checks
 across the levels (flat timing, assembled rules, flattened scan and reset simulations, equivalence,
 SLVT share, views) and its whole sign-off. The first pass (runs/irbis_cfr_g4_pass1.rst) signed the
