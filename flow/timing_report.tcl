@@ -12,7 +12,7 @@ set_parasitics
 foreach corner {slow fast} {
     read_spef -corner $corner $results/6_final.spef
 }
-read_sdc [file join [file dirname $::env(FLOW_SDC)] irbis_cfr.$mode.sdc]
+read_sdc [file join [file dirname $::env(FLOW_SDC)] $::env(FLOW_LEVEL).$mode.sdc]
 
 set prefix $reports/6_final.$mode
 foreach corner {slow fast} {
