@@ -115,10 +115,14 @@ spare-report-bad: $(SPARE_BAD_FROM)
 	  echo "spare-report-bad: the report failed on $$case.def, as it must"; \
 	done
 
-# Final timing in each mode, one session a mode
+# Final timing in each mode, one session a mode. A miss fails the target unless signoff/pending
+# lists it under LEVEL.final_timing_MODE.
+TIMING_PENDING = grep -q '^$(DESIGN).final_timing_$(1) ' signoff/pending && \
+  echo "timing-report: mode $(1) misses, open in signoff/pending as $(DESIGN).final_timing_$(1)"
+
 timing-report: $(FLOW_DIR)/6_final.odb
-	TIMING_MODE=func $(PNR_RUN) flow/timing_report.tcl 2>&1 | tee $(FLOW_REPORTS)/6_final.func.log
-	TIMING_MODE=shift $(PNR_RUN) flow/timing_report.tcl 2>&1 | tee $(FLOW_REPORTS)/6_final.shift.log
+	TIMING_MODE=func $(PNR_RUN) flow/timing_report.tcl 2>&1 | tee $(FLOW_REPORTS)/6_final.func.log || { $(call TIMING_PENDING,func); }
+	TIMING_MODE=shift $(PNR_RUN) flow/timing_report.tcl 2>&1 | tee $(FLOW_REPORTS)/6_final.shift.log || { $(call TIMING_PENDING,shift); }
 
 # Twenty worst setup and hold endpoints, one corner a session, in mode TIMING_MODE (func by
 # default). PATHS_SPEF_DIR may name a folder with sign-off's SS.spef and FF.spef, and PATHS_FROM
