@@ -134,7 +134,7 @@ Every figure below comes from run `signoff9` (release 1.3, commit 8066a51) and t
 checks that `make signoff` ran before it, unless a row names another run. runs/signoff9.rst and
 runs/runs.rst have the details, and runs/signoff.csv the run's recorded figures. The verdict was
 SIGNOFF PASS with 29 checks passed, and run `release4` passed the release bars on the same layout.
-signoff/pending is empty.
+signoff/pending holds no row of `irbis_cfr`; its rows are the derivative's.
 
 | target | specification | measured | source |
 |---|---|---|---|
