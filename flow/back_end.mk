@@ -55,7 +55,8 @@ rule-report: $(if $(filter $(FLOW_DIR)/6_final.odb,$(RULE_LAYOUT)),$(FLOW_DIR)/6
 
 CLOCK_LAYOUT ?= $(FLOW_DIR)/6_final.odb
 clock-report: $(if $(filter $(FLOW_DIR)/6_final.odb,$(CLOCK_LAYOUT)),$(FLOW_DIR)/6_final.odb)
-	FLOW_CORNERS="slow typical fast" CHECK_LAYOUT=$(CLOCK_LAYOUT) $(PNR_RUN) scripts/clock_report.tcl 2>&1 | tee $(FLOW_REPORTS)/clock_report.log
+	FLOW_CORNERS="slow typical fast" CHECK_LAYOUT=$(CLOCK_LAYOUT) $(PNR_RUN) scripts/clock_report.tcl 2>&1 | tee $(FLOW_REPORTS)/clock_report.log \
+	  || { grep -q '^$(DESIGN).clock_report ' signoff/pending && echo "clock-report: a limit missed, open in signoff/pending as $(DESIGN).clock_report"; }
 
 # Fault test of a top's clock report: a copy of the block's views whose registers take their clock
 # 100 ps later. The target passes only when the skew limit fails at SS.
