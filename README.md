@@ -229,7 +229,8 @@ results against signoff/pending and the constraints on the placed layout, proves
 and the routed netlist equal to the RTL, runs the scan shift and reset checks on the routed
 netlist, and writes the hand-off views, all on the from-RTL build of the present RTL. It then
 rebuilds release 1.2 from its commit, applies release 1.3's metal change to it and runs the rule
-report on the result, in about 27 minutes on 8 threads in all. CI does not sign off the changed
+report on the result, and then checks the derivative's levels, in about 65 minutes on 8 threads in
+all, about 40 of them for the derivative (measured in a clean clone of 6fa618c in three parts). CI does not sign off the changed
 layout, nor run its views, scan shift, reset check or equivalence: `make signoff` does. `make views` alone writes them from the routed database
 to `build/views/` in under two minutes and compares the abstract and pin table with those of
 release 1.0. doc/integration.rst tells you how to use them.
