@@ -68,10 +68,10 @@ name = "ring_out_*"
 modes = ["func"]
 output_ns = [0.0, 4.5]
 
-# Estimated SRAM power for the static drop
+# Estimated SRAM power for the static drop: the library SRAM is the one macro of the top's own
+# layout; the 256x32 and 256x64 SRAMs stand inside the stages and count through each stage's own
+# run, whose limits give their 2 and 3 mW
 [power]
-macro_mw.fakeram7_256x32 = 2.0
-macro_mw.fakeram_256x64 = 3.0
 macro_mw.fakeram_256x128 = 5.0
 
 # Signals on M1 to M7, power on M8 and M9
@@ -88,3 +88,9 @@ min = 2000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 600
+
+# Outline at the derivative's RTL freeze: the exact 2:1 die that 62% starting utilization gives,
+# counted over the whole die (379.080 x 189.540 um, 71,850.8 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 71900
