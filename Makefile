@@ -61,15 +61,17 @@ FINISH_SCRIPT := flow/finish.tcl
 FLOW_COMMON := $(FLOW_SETTINGS) flow/setup.tcl $(FLOW_SDC)
 
 # Synthesis
-$(SYNTH_DIR)/synth.inputs: FORCE
-	$(call stamp_inputs,$(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl $(SYNTH_LEVEL_SCRIPT) $(FLOW_SDC),$(SYNTH_VERSION))
+$(SYNTH_DIR)/synth.inputs: $(SYNTH_EXTRA_INPUTS) FORCE
+	$(call stamp_inputs,$(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl $(SYNTH_LEVEL_SCRIPT) $(FLOW_SDC) $(SYNTH_EXTRA_INPUTS),$(SYNTH_VERSION))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.inputs
 	$(SYNTH_RUN) $(SYNTH_DIR) $(THREADS) "$(RTL_FILES)" "$(RTL_INCLUDES)" 2>&1 | tee $(SYNTH_DIR)/synth.log
 
-# Floorplan: outline, macros, pins and taps
+# Floorplan: outline, macros, pins and taps. The pin order file that the level's settings name is
+# an input too.
+PIN_ORDER_FILE := $(shell sed -n 's/^set pin_order_file //p' $(FLOW_SETTINGS))
 $(FLOW_DIR)/2_1_floorplan.inputs: $(SYNTH_NETLIST) FORCE
-	$(call stamp_inputs,$(SYNTH_NETLIST) $(FLOW_COMMON) $(FLOORPLAN_SCRIPT),$(PNR_VERSION))
+	$(call stamp_inputs,$(SYNTH_NETLIST) $(FLOW_COMMON) $(FLOORPLAN_SCRIPT) $(PIN_ORDER_FILE),$(PNR_VERSION))
 
 $(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/2_1_floorplan.inputs
 	@mkdir -p $(FLOW_REPORTS)

@@ -8,10 +8,26 @@ export BLOCK_VIEWS
 BLOCK_LEF = $(BLOCK_VIEWS)/lef/cfr_stage.lef
 BLOCK_LIBS = $(foreach corner,slow typical fast,$(BLOCK_VIEWS)/lib/cfr_stage_$(corner).lib)
 
-# Synthesis keeps the stages as instances of the block, timed by its slow view once it exists
+# Synthesis keeps the stages as instances of the block, timed by a model of the block's port
+# budgets. The routed block's own views moved the top's netlist with every change inside the block,
+# and its layout with it, while the budgets stay as long as the block's constraints do.
 export SYNTH_BLOCKS := cfr_stage
-export SYNTH_BLOCK_LIBS := $(wildcard $(BLOCK_VIEWS)/lib/cfr_stage_slow.lib)
-$(SYNTH_NETLIST): $(SYNTH_BLOCK_LIBS)
+BLOCK_NETLIST := build/synth/cfr_stage/cfr_stage.synth.v
+BLOCK_BUDGET_SDC := constraints/cfr_stage.func.sdc
+BUDGET_MODEL := $(SYNTH_DIR)/cfr_stage_budget.lib
+export SYNTH_BLOCK_LIBS := $(BUDGET_MODEL)
+SYNTH_EXTRA_INPUTS := $(BUDGET_MODEL)
+
+$(BLOCK_NETLIST): FORCE
+	$(MAKE) LEVEL=cfr_stage THREADS=$(THREADS) $@
+
+$(SYNTH_DIR)/budget.inputs: $(BLOCK_NETLIST) FORCE
+	$(call stamp_inputs,$(BLOCK_NETLIST) $(BLOCK_BUDGET_SDC) flow/cfr_stage/budget_model.tcl,$(PNR_VERSION))
+
+$(BUDGET_MODEL): $(SYNTH_DIR)/budget.inputs
+	FLOW_SETTINGS=flow/levels/cfr_stage.tcl FLOW_CORNERS=slow FLOW_RESULTS=$(SYNTH_DIR) FLOW_REPORTS=$(SYNTH_DIR) \
+	  BLOCK_NETLIST=$(BLOCK_NETLIST) BLOCK_SDC=$(BLOCK_BUDGET_SDC) BUDGET_MODEL=$@ \
+	  $(PNR_RUN) flow/cfr_stage/budget_model.tcl 2>&1 | tee $(SYNTH_DIR)/budget_model.log
 
 # Stamp the block's views and the top's own helper scripts into every layout stage, so that a new
 # abstract or timing view of the block, or a changed helper, lays the top out again
