@@ -1,10 +1,12 @@
 # Clock network tracing
 
+# A hardened block's clock pin ends a trunk, since the block's own tree starts there. Of the block
+# masters, only the SRAMs take a leaf.
 proc is_register_clock {iterm} {
     set inst [$iterm getInst]
     set master [$inst getMaster]
     if {[$master isBlock]} {
-        return [expr {[[$iterm getMTerm] getName] eq "clk"}]
+        return [expr {[[$iterm getMTerm] getName] eq "clk" && [string match fakeram* [$master getName]]}]
     }
     expr {[regexp {^(SDF|DFF|DHL|DLL)} [$master getName]] && [[$iterm getMTerm] getSigType] eq "CLOCK"}
 }
@@ -14,7 +16,7 @@ proc is_clock_repeater {master_name} {
 }
 
 # Return a dict from each net of a clock port's network to its kind. A leaf net drives at least one
-# register or SRAM clock pin. Every other net is a trunk. The walk passes buffers, inverters and
+# register or SRAM clock pin. Every other net is a trunk, also one that drives a block's clock pin. The walk passes buffers, inverters and
 # clock gates, and stops at a gate when gates is 0.
 proc clock_network {block port {gates 1}} {
     # A level without this clock port has no network on it
