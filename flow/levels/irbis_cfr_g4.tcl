@@ -1,11 +1,8 @@
 # irbis_cfr_g4 floorplan targets
 
-# Outline of the first pass. The frozen outline is 379.080 x 189.540 um, the smallest exact 2:1 die
-# on the site and row grids at no more than 62% over the whole die, but there the top's global
-# route missed by 13 to 48 ps and the ECO's reroute of the clock trunks did not converge, so the
-# layout keeps the trial die until the top's logic is packed into the column.
-set outline_width 420.660
-set outline_height 210.330
+# Outline, the smallest exact 2:1 die on the site and row grids at no more than 62% over the whole die
+set outline_width 379.080
+set outline_height 189.540
 set core_margin_x [expr {20 * 0.108}]
 set core_margin_y [expr {8 * 0.27}]
 
