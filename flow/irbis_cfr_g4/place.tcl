@@ -12,6 +12,53 @@ apply_padding
 set_dont_touch [get_cells {spare_* u_regs.gen_revision*}]
 set_dont_touch [get_nets {spare_* u_regs.revision*}]
 
+# Guide two shared units that the placer drew away from their ports. The channelizer went to the
+# east strip beside the stage 2 copies, so its handshakes with the stage 1 copies crossed the die
+# and back, and the ring node and its crossing went to the library SRAM, away from the ring pins.
+# The channelizer's registers take the channel midway between the four capture read ports, and the
+# ring's registers the column's south end at the ring pins.
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+proc guide_unit {name pattern box} {
+    set region [odb::dbRegion_create $::block $name]
+    odb::dbBox_create $region {*}$box
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region $name]
+    set count 0
+    foreach inst [$::block getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            $group addInst $inst
+            incr count
+        }
+    }
+    puts [format "region %s: %d cells in (%.1f %.1f) (%.1f %.1f) um" $name $count \
+        {*}[lmap value $box { expr {double($value) / $::dbu} }]]
+}
+
+set west_copy [[$block findInst u_lane0_stage1] getBBox]
+set east_copy [[$block findInst u_lane0_stage2] getBBox]
+set south_copy [[$block findInst u_lane1_stage1] getBBox]
+set capture_x {}
+foreach copy {u_lane0_stage1 u_lane1_stage1 u_lane0_stage2 u_lane1_stage2} {
+    foreach iterm [[$block findInst $copy] getITerms] {
+        if {[string match capture_* [[$iterm getMTerm] getName]]} {
+            lappend capture_x [lindex [$iterm getAvgXY] 1]
+        }
+    }
+}
+set capture_mean [expr {[tcl::mathop::+ {*}$capture_x] / [llength $capture_x]}]
+set channelizer_width [expr {round(80 * $dbu)}]
+set channelizer_left [expr {max([$east_copy xMin], $capture_mean - $channelizer_width / 2)}]
+guide_unit channelizer {u_channelizer.*} [list $channelizer_left [$south_copy yMax] \
+    [expr {$channelizer_left + $channelizer_width}] [$west_copy yMin]]
+
+set ring_x [lmap term [$block getBTerms] {
+    if {[string match ring_* [$term getName]]} { lindex [$term getFirstPinLocation] 1 } else continue
+}]
+set ring_margin [expr {round(20 * $dbu)}]
+set core [$block getCoreArea]
+guide_unit ring {u_ring_*} [list [expr {max([$west_copy xMax], [tcl::mathfunc::min {*}$ring_x] - $ring_margin)}] [$core yMin] \
+    [expr {min([$east_copy xMin], [tcl::mathfunc::max {*}$ring_x] + $ring_margin)}] [expr {[$core yMin] + $ring_margin}]]
+
 # Global placement
 global_placement -timing_driven -density 0.68
 
@@ -21,7 +68,6 @@ global_placement -timing_driven -density 0.68
 # small too: the wire's delay changes less between corners than a hold buffer's, so a short wire
 # serves hold at the fast corner at less cost to setup at the slow one.
 set core_east [[$block getCoreArea] xMax]
-set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set moved 0
 foreach inst [$block getInsts] {
     if {![regexp {^u_output\.thr_(valid|select|value)(\\?\[\d+\\?\])?\$} [$inst getName] -> field index]} continue
