@@ -42,7 +42,7 @@ derivative-check:
 	$(MAKE) $(LEVEL_STEPS) block-views LEVEL=cfr_stage
 	$(MAKE) $(LEVEL_STEPS) scan-shift reset-check LEVEL=irbis_cfr_g4
 
-test: model-check unit-tests function-check back-end check-floorplan flow-gate early-check views equiv-synth equiv-final scan-shift reset-check metal-eco-check derivative-check
+test: model-check unit-tests unit-tests-mutants function-check back-end check-floorplan flow-gate early-check views equiv-synth equiv-final scan-shift reset-check metal-eco-check derivative-check
 	@echo "ci: every step passed"
 
 .PHONY: model-check function-check early-check flow-gate metal-eco-check derivative-check test
