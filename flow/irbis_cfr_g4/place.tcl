@@ -12,11 +12,10 @@ apply_padding
 set_dont_touch [get_cells {spare_* u_regs.gen_revision*}]
 set_dont_touch [get_nets {spare_* u_regs.revision*}]
 
-# Guide two shared units that the placer drew away from their ports. The channelizer went to the
-# east strip beside the stage 2 copies, so its handshakes with the stage 1 copies crossed the die
-# and back, and the ring node and its crossing went to the library SRAM, away from the ring pins.
-# The channelizer's registers take the channel midway between the four capture read ports, and the
-# ring's registers the column's south end at the ring pins.
+# Guide the ring node and its crossing to the ring pins, since the placer drew them to the library
+# SRAM. A region holds only the named registers, and the placer keeps every other cell out of it,
+# so a region for a unit whose logic is larger than its registers leaves that logic outside: the
+# channelizer's (frozen8) then spread over the east strip and overflowed global routing.
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 proc guide_unit {name pattern box} {
     set region [odb::dbRegion_create $::block $name]
@@ -36,21 +35,6 @@ proc guide_unit {name pattern box} {
 
 set west_copy [[$block findInst u_lane0_stage1] getBBox]
 set east_copy [[$block findInst u_lane0_stage2] getBBox]
-set south_copy [[$block findInst u_lane1_stage1] getBBox]
-set capture_x {}
-foreach copy {u_lane0_stage1 u_lane1_stage1 u_lane0_stage2 u_lane1_stage2} {
-    foreach iterm [[$block findInst $copy] getITerms] {
-        if {[string match capture_* [[$iterm getMTerm] getName]]} {
-            lappend capture_x [lindex [$iterm getAvgXY] 1]
-        }
-    }
-}
-set capture_mean [expr {[tcl::mathop::+ {*}$capture_x] / [llength $capture_x]}]
-set channelizer_width [expr {round(80 * $dbu)}]
-set channelizer_left [expr {max([$east_copy xMin], $capture_mean - $channelizer_width / 2)}]
-guide_unit channelizer {u_channelizer.*} [list $channelizer_left [$south_copy yMax] \
-    [expr {$channelizer_left + $channelizer_width}] [$west_copy yMin]]
-
 set ring_x [lmap term [$block getBTerms] {
     if {[string match ring_* [$term getName]]} { lindex [$term getFirstPinLocation] 1 } else continue
 }]
