@@ -12,37 +12,6 @@ apply_padding
 set_dont_touch [get_cells {spare_* u_regs.gen_revision*}]
 set_dont_touch [get_nets {spare_* u_regs.revision*}]
 
-# Guide the ring node and its crossing to the ring pins, since the placer drew them to the library
-# SRAM. A region holds only the named registers, and the placer keeps every other cell out of it,
-# so a region for a unit whose logic is larger than its registers leaves that logic outside: the
-# channelizer's (frozen8) then spread over the east strip and overflowed global routing.
-set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
-proc guide_unit {name pattern box} {
-    set region [odb::dbRegion_create $::block $name]
-    odb::dbBox_create $region {*}$box
-    $region setRegionType INCLUSIVE
-    set group [odb::dbGroup_create $region $name]
-    set count 0
-    foreach inst [$::block getInsts] {
-        if {[string match $pattern [$inst getName]]} {
-            $group addInst $inst
-            incr count
-        }
-    }
-    puts [format "region %s: %d cells in (%.1f %.1f) (%.1f %.1f) um" $name $count \
-        {*}[lmap value $box { expr {double($value) / $::dbu} }]]
-}
-
-set west_copy [[$block findInst u_lane0_stage1] getBBox]
-set east_copy [[$block findInst u_lane0_stage2] getBBox]
-set ring_x [lmap term [$block getBTerms] {
-    if {[string match ring_* [$term getName]]} { lindex [$term getFirstPinLocation] 1 } else continue
-}]
-set ring_margin [expr {round(20 * $dbu)}]
-set core [$block getCoreArea]
-guide_unit ring {u_ring_*} [list [expr {max([$west_copy xMax], [tcl::mathfunc::min {*}$ring_x] - $ring_margin)}] [$core yMin] \
-    [expr {min([$east_copy xMin], [tcl::mathfunc::max {*}$ring_x] + $ring_margin)}] [expr {[$core yMin] + $ring_margin}]]
-
 # Global placement
 global_placement -timing_driven -density 0.68
 
@@ -52,6 +21,7 @@ global_placement -timing_driven -density 0.68
 # small too: the wire's delay changes less between corners than a hold buffer's, so a short wire
 # serves hold at the fast corner at less cost to setup at the slow one.
 set core_east [[$block getCoreArea] xMax]
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set moved 0
 foreach inst [$block getInsts] {
     if {![regexp {^u_output\.thr_(valid|select|value)(\\?\[\d+\\?\])?\$} [$inst getName] -> field index]} continue
