@@ -143,8 +143,8 @@ proc stitch_domain {pieces first_chain blocks} {
             if {$position == $half} {
                 lassign [dict get $blocks $index] instance chain
 
-                # Gate the block's chain input with scan_en at its pin, so that the block sees the
-                # RTL's 0 outside shift and its inputs stay those of the synthesized netlist. Timing repair
+                # Gate the block's chain input with scan_en, so that the block sees the RTL's 0
+                # outside shift and its inputs stay those of the synthesized netlist. Timing repair
                 # rebuilt one such gate into other cells, which the scan reorder then could not find
                 # by name, so the gates keep their cells.
                 set gate [odb::dbInst_create $::block [[ord::get_db] findMaster AND2x2_ASAP7_75t_R] "scan_in_gate_$index"]
@@ -152,11 +152,9 @@ proc stitch_domain {pieces first_chain blocks} {
                 [$gate findITerm B] connect [[$::block findBTerm scan_en] getNet]
                 set gated [odb::dbNet_create $::block "scan_in_gated_$index"]
                 [$gate findITerm Y] connect $gated
-                set pin [$instance findITerm "scan_in\[$chain\]"]
-                lassign [$pin getAvgXY] found pin_x pin_y
-                $gate setLocation $pin_x $pin_y
+                $gate setLocation {*}[$inst getLocation]
                 $gate setPlacementStatus PLACED
-                connect_scan_input $pin $gated
+                connect_scan_input [$instance findITerm "scan_in\[$chain\]"] $gated
                 $gate setDoNotTouch 1
                 set previous [output_net $instance "scan_out\[$chain\]"]
                 set length "$length+[$instance getName]/$chain"

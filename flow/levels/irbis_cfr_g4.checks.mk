@@ -93,3 +93,10 @@ g4-spare-report: $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v
 	  --settings $(FLOW_SETTINGS) 2>&1 | tee $(LAYOUT_REPORTS)/spare_report.txt
 
 .PHONY: g4-spare-report
+
+# Distance from each copy's pins to the top's cells at their far end, by bus, against the 150 um
+# that the block's port budgets assume. A report only: the budgets themselves are timed.
+block-wires: $(LAYOUT_DIR)/6_final.odb
+	LAYOUT_DB=$< $(PNR_RUN) scripts/g4_block_wires.tcl 2>&1 | tee $(LAYOUT_REPORTS)/block_wires.rpt
+
+.PHONY: block-wires
