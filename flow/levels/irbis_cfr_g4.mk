@@ -18,8 +18,9 @@ BUDGET_MODEL := $(SYNTH_DIR)/cfr_stage_budget.lib
 export SYNTH_BLOCK_LIBS := $(BUDGET_MODEL)
 SYNTH_EXTRA_INPUTS := $(BUDGET_MODEL)
 
+# The block's own synthesis must not inherit the top's black boxes
 $(BLOCK_NETLIST): FORCE
-	$(MAKE) LEVEL=cfr_stage THREADS=$(THREADS) $@
+	$(MAKE) LEVEL=cfr_stage THREADS=$(THREADS) SYNTH_BLOCKS= SYNTH_BLOCK_LIBS= $@
 
 $(SYNTH_DIR)/budget.inputs: $(BLOCK_NETLIST) FORCE
 	$(call stamp_inputs,$(BLOCK_NETLIST) $(BLOCK_BUDGET_SDC) flow/cfr_stage/budget_model.tcl,$(PNR_VERSION))
