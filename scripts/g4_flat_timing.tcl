@@ -32,6 +32,10 @@ read_technology
 read_verilog $block_netlist
 read_verilog $top_netlist
 link_design -hier irbis_cfr
+
+# Time the inputs of every gate one by one, as sign-off times the block
+source $root/tools/timing_hooks.tcl
+time_inputs_alone
 set ::clock_tree_built 1
 read_sdc [file join $root constraints irbis_cfr_g4.$mode.sdc]
 source $platform/setRC.tcl
@@ -43,14 +47,56 @@ foreach copy $copies {
 read_sdc [file join $root constraints irbis_cfr_g4.$mode.sdc]
 puts "flat timing of irbis_cfr_g4, mode $mode, corner $corner"
 
-# Count the drivers that no SPEF annotates, by copy. Open adder outputs account for a few hundred
-# in each level; a copy whose SPEF was not taken shows some 30,000.
+# Sort the drivers that no SPEF annotates by level and reason. An output that reaches no load has
+# no wire to extract: the spare cells, the adder outputs that synthesis leaves open and the unused
+# half of each metal revision tie. A driver with a load and no parasitics is a miss, and a copy
+# whose SPEF was not taken shows some 30,000 of them.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set unannotated [expr {[regexp {Found (\d+) unannotated drivers} $annotation -> count] ? $count : -1}]
-set copy_unannotated [dict create]
-foreach copy $copies {
-    dict set copy_unannotated $copy [regexp -all -line "^\\s*$copy/" $annotation]
+set levels [concat $copies top]
+set bare [dict create]
+foreach level $levels {
+    foreach reason {spare open loaded} {
+        dict set bare $level $reason 0
+    }
 }
+set listing [open [file rootname $output].unannotated.tsv w]
+puts $listing "level\tdriver\tcell\treason"
+foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} continue
+    set pin [get_pins -quiet $name]
+    set inst ""
+    set cell port
+    if {$pin eq ""} {
+        set pin [get_ports $name]
+    } else {
+        set inst [$pin instance]
+        set cell [get_property $inst ref_name]
+    }
+
+    # Find the loads on the driver's wire, leaving out its own cell's other pins. The timing graph
+    # finds them across the copies' ports, and the net itself those of a constant driver.
+    set net [get_nets -quiet -of_objects $pin]
+    set wired [expr {$net eq "" ? {} : [get_pins -quiet -of_objects $net]}]
+    set loads [lmap load [concat [get_fanout -from $pin -pin_levels 1 -flat] $wired] {
+        if {[get_full_name $load] eq [get_full_name $pin]} continue
+        if {$inst ne "" && ![$load is_top_level_port] && [$load instance] eq $inst} continue
+        set load
+    }]
+    set level [expr {[regexp {^(u_lane\d_stage\d)/} $name -> copy] ? $copy : "top"}]
+    if {[llength $loads]} {
+        set reason loaded
+    } elseif {[regexp {(^|/)spare_} $name]} {
+        set reason spare
+    } else {
+        set reason open
+    }
+    dict set bare $level $reason [expr {[dict get $bare $level $reason] + 1}]
+    puts $listing "$level\t[get_full_name $pin]\t$cell\t$reason"
+}
+close $listing
+puts "sorted $unannotated drivers without parasitics into [file rootname $output].unannotated.tsv"
 
 # Limits: skew on clk over all registers, and the port registers near their mean arrival
 set skew_limit 60.0
@@ -119,9 +165,16 @@ foreach time $port_times {
     set port_spread [expr {max($port_spread, abs($time - $port_mean))}]
 }
 
-# Worst slack of each kind, and the paths behind it
+# Worst slack of each kind, and the paths behind it, also for the ends inside the copies alone
 set setup [worst_slack -max]
 set hold [worst_slack -min]
+set block_ends [lmap pin [all_registers -data_pins] {
+    if {[regexp {^u_lane\d_stage\d/} [get_full_name $pin]]} { set pin } else continue
+}]
+foreach side {max min} {
+    set path [lindex [find_timing_paths -path_delay $side -to $block_ends -group_path_count 1 -sort_by_slack] 0]
+    set block_worst($side) [expr {$path eq "" ? "INF" : [get_property $path slack]}]
+}
 report_checks -path_delay max -group_path_count 20 -format end > [file rootname $output].setup.rpt
 report_checks -path_delay min -group_path_count 20 -format end > [file rootname $output].hold.rpt
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 > [file rootname $output].setup_paths.rpt
@@ -131,6 +184,7 @@ set lines [list "Flat timing of irbis_cfr_g4 over [llength $copies] copies of cf
     "top $top_netlist, $top_spef" "block $block_netlist, $block_spef" ""]
 lappend lines [format "setup WNS              %9.1f ps" $setup]
 lappend lines [format "hold WNS               %9.1f ps" $hold]
+lappend lines [format "inside the copies      %9.1f ps setup, %.1f ps hold" $block_worst(max) $block_worst(min)]
 lappend lines [format "registers on clk       %9d (top %d, blocks %d, no arrival %d)" [llength $all_times] \
     [llength $top_times] [llength $block_times] $missing]
 foreach {label times} [list "all registers" $all_times "top registers" $top_times "block registers" $block_times] {
@@ -143,7 +197,10 @@ if {[llength $srams]} {
 }
 lappend lines [format "port registers         %9d, mean %7.1f ps, largest offset %6.1f ps" [llength $port_times] $port_mean $port_spread]
 lappend lines [format "offset of port mean from all registers' mean %6.1f ps" [expr {$port_mean - $mean}]]
-lappend lines "drivers without parasitics $unannotated, by copy [dict values $copy_unannotated]"
+lappend lines "drivers without parasitics $unannotated: spare outputs, open outputs and with a load by level"
+foreach level $levels {
+    lappend lines [format "  %-22s %5d %5d %5d" $level {*}[dict values [dict get $bare $level]]]
+}
 
 set failures {}
 if {$skew > $skew_limit} {
@@ -155,9 +212,10 @@ if {$port_spread > $port_offset_limit} {
 if {$unannotated < 0} {
     lappend failures "no count of the drivers without parasitics"
 }
-dict for {copy count} $copy_unannotated {
-    if {$count > 1000} {
-        lappend failures "$count drivers of $copy without parasitics"
+foreach level $levels {
+    set count [dict get $bare $level loaded]
+    if {$count} {
+        lappend failures "$count drivers of $level with a load and no parasitics"
     }
 }
 if {$missing} {

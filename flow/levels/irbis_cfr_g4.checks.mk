@@ -13,7 +13,7 @@ for corner in $(3); do \
     FLAT_BLOCK_NETLIST=$(BLOCK_FLOW)/6_final.v FLAT_BLOCK_SPEF=$(BLOCK_FLOW)/6_final.spef \
     FLAT_REPORT=$(1)/flat.$$corner.rpt FLOW_RESULTS=$(1) FLOW_REPORTS=$(1) \
     $(PNR_RUN) scripts/g4_flat_timing.tcl > $(1)/flat.$$corner.log 2>&1 || failed=1; \
-  grep -E '^(setup|hold|all registers|port registers|FAIL|PASS|Error)' $(1)/flat.$$corner.log \
+  grep -E '^(setup|hold|inside the copies|all registers|port registers|FAIL|PASS|Error)' $(1)/flat.$$corner.log \
     | sed "s/^/flat $$corner: /"; \
 done; exit $$failed
 endef
