@@ -116,14 +116,30 @@ spare-report-bad: $(SPARE_BAD_FROM)
 	  echo "spare-report-bad: the report failed on $$case.def, as it must"; \
 	done
 
-# Final timing in each mode, one session a mode. A miss fails the target unless signoff/pending
-# lists it under LEVEL.final_timing_MODE.
+# Final timing in OpenROAD, the timer that sign-off runs, on the final DEF and on wires that
+# OpenROAD extracts from it once, then in a session of its own for each mode and corner. A miss
+# fails the target unless signoff/pending lists it under LEVEL.final_timing_MODE. A session that
+# stops before its summary fails the target in any case.
+OPENROAD ?= openroad
+TIMING_RUN = $(OPENROAD) -no_splash -exit -threads $(THREADS)
 TIMING_PENDING = grep -q '^$(DESIGN).final_timing_$(1) ' signoff/pending && \
   echo "timing-report: mode $(1) misses, open in signoff/pending as $(DESIGN).final_timing_$(1)"
 
-timing-report: $(FLOW_DIR)/6_final.odb
-	TIMING_MODE=func $(PNR_RUN) flow/timing_report.tcl 2>&1 | tee $(FLOW_REPORTS)/6_final.func.log || { $(call TIMING_PENDING,func); }
-	TIMING_MODE=shift $(PNR_RUN) flow/timing_report.tcl 2>&1 | tee $(FLOW_REPORTS)/6_final.shift.log || { $(call TIMING_PENDING,shift); }
+define TIMING_SESSION
+rm -f $(FLOW_REPORTS)/6_final.$(1).$(2).rpt
+TIMING_STEP=time TIMING_MODE=$(1) TIMING_CORNER=$(2) $(TIMING_RUN) flow/timing_report.tcl 2>&1 \
+  | tee $(FLOW_REPORTS)/6_final.$(1).$(2).log \
+  || { test -s $(FLOW_REPORTS)/6_final.$(1).$(2).rpt && $(call TIMING_PENDING,$(1)); }
+endef
+
+$(FLOW_DIR)/6_final.rcx.spef: $(FLOW_DIR)/6_final.def
+	TIMING_STEP=extract $(TIMING_RUN) flow/timing_report.tcl 2>&1 | tee $(FLOW_REPORTS)/6_final.rcx.log
+
+timing-report: $(FLOW_DIR)/6_final.rcx.spef
+	$(call TIMING_SESSION,func,slow)
+	$(call TIMING_SESSION,func,fast)
+	$(call TIMING_SESSION,shift,slow)
+	$(call TIMING_SESSION,shift,fast)
 
 # Twenty worst setup and hold endpoints, one corner a session, in mode TIMING_MODE (func by
 # default). PATHS_SPEF_DIR may name a folder with sign-off's SS.spef and FF.spef, and PATHS_FROM
