@@ -147,17 +147,21 @@ puts "[llength $touched_cells] cells new, moved or resized, $rerouted nets to ro
 # Route the touched nets and mend what the router leaves
 detailed_route -output_drc $reports/6_1_eco.drc.rpt -droute_end_iter 64 -verbose 1
 
-# Route the clock trunks still below M5 once more with M5 as the lowest layer. Only they lack wires
-# then, so the floor binds no other net, and their pins are reached by via stacks.
-set trunks [low_trunks]
-if {[llength $trunks]} {
+# Route the clock trunks still below M5 once more, each at the default width, up to three times.
+# A floor of M5 for the whole route also bound the neighbours that the router moved, and left 14
+# clock nets open where it had 15 trunks to mend (frozen11). The double width of the trunk rule is
+# what a crowded channel could not give them on M5 to M7.
+for {set round 1} {$round <= 3} {incr round} {
+    set trunks [low_trunks]
+    if {![llength $trunks]} break
     global_route -start_incremental
     foreach net $trunks {
+        $net setNonDefaultRule NULL
         odb::dbWire_destroy [$net getWire]
-        puts "route again [$net getName] from M5 up"
+        puts "round $round: route again [$net getName] at the default width"
     }
     global_route -end_incremental
-    detailed_route -bottom_routing_layer M5 -output_drc $reports/6_1_eco.trunks.drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $reports/6_1_eco.trunks.drc.rpt -droute_end_iter 64 -verbose 1
 }
 global_connect
 check_placement -verbose

@@ -26,10 +26,7 @@ set west_strip 10.128
 set east_keepout 20.0
 set centre_channel 19.9
 set channel_mouth 30.0
-# The free area at the channel's height runs 15 um past the column into the east half of the
-# channel. There the wires that cross the column met the first shared units' cells, and global
-# route found 237 of its 368 crowded edges within 20 um of that edge (frozen7).
-set column_mouth 72.264
+set column_mouth 57.264
 set block_grid 0.768
 set macro_halo 2.16
 
