@@ -40,6 +40,25 @@ proc low_trunks {} {
     return $nets
 }
 
+# Route the clock trunks that lie below M5 again, each at the default width, up to three times.
+# A floor of M5 for the whole route also bound the neighbours that the router moved, and left 14
+# clock nets open where it had 15 trunks to mend (frozen11). The double width of the trunk rule is
+# what a crowded channel could not give them on M5 to M7.
+proc mend_trunks {} {
+    for {set round 1} {$round <= 3} {incr round} {
+        set trunks [low_trunks]
+        if {![llength $trunks]} break
+        global_route -start_incremental
+        foreach net $trunks {
+            $net setNonDefaultRule NULL
+            odb::dbWire_destroy [$net getWire]
+            puts "round $round: route again [$net getName] at the default width"
+        }
+        global_route -end_incremental
+        detailed_route -output_drc $::reports/6_1_eco.trunks.drc.rpt -droute_end_iter 64 -verbose 1
+    }
+}
+
 # Worst setup and hold slack, and the counts of limit violations, router markers and low trunks
 proc violations {} {
     dict create \
@@ -59,6 +78,11 @@ proc clean {found} {
         [dict get $found trunks] == 0}
 }
 
+# Mend the low trunks first, so that the repair times the clock on its final wires
+if {[llength [low_trunks]]} {
+    mend_trunks
+    read_parasitics
+}
 set before [violations]
 puts "before the ECO: $before"
 if {[clean $before]} {
@@ -147,22 +171,7 @@ puts "[llength $touched_cells] cells new, moved or resized, $rerouted nets to ro
 # Route the touched nets and mend what the router leaves
 detailed_route -output_drc $reports/6_1_eco.drc.rpt -droute_end_iter 64 -verbose 1
 
-# Route the clock trunks still below M5 once more, each at the default width, up to three times.
-# A floor of M5 for the whole route also bound the neighbours that the router moved, and left 14
-# clock nets open where it had 15 trunks to mend (frozen11). The double width of the trunk rule is
-# what a crowded channel could not give them on M5 to M7.
-for {set round 1} {$round <= 3} {incr round} {
-    set trunks [low_trunks]
-    if {![llength $trunks]} break
-    global_route -start_incremental
-    foreach net $trunks {
-        $net setNonDefaultRule NULL
-        odb::dbWire_destroy [$net getWire]
-        puts "round $round: route again [$net getName] at the default width"
-    }
-    global_route -end_incremental
-    detailed_route -output_drc $reports/6_1_eco.trunks.drc.rpt -droute_end_iter 64 -verbose 1
-}
+mend_trunks
 global_connect
 check_placement -verbose
 write_stage 6_1_eco
