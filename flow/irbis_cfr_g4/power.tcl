@@ -79,6 +79,9 @@ pdngen
 
 # Remove the via stacks whose M6 landing lies on or beside a reserved track, with their patches.
 # They stand where an M5 strap ends at the channel under part of an M8 strap, off its centre line.
+# Take only the stack's own cuts from M5 to M8 and its M6 and M7 patches. The rail stacks from M2
+# to M5 at the strap's end lie within 0.3 um of it, and removing them too left the first VSS rail
+# above the south copies without a stack over each copy's whole width.
 set tech [[ord::get_db] getTech]
 set m6 [$tech findLayer M6]
 set tracks [[$block findTrackGrid $m6] getGridY]
@@ -109,7 +112,12 @@ foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} continue
     foreach wire [$net getSWires] {
         foreach box [$wire getWires] {
-            if {![$box isVia] && ([$box getDX] > $patch || [$box getDY] > $patch)} continue
+            if {[$box isVia]} {
+                set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+                if {[[$via getBottomLayer] getRoutingLevel] < 5 || [[$via getTopLayer] getRoutingLevel] > 8} continue
+            } elseif {[$box getDX] > $patch || [$box getDY] > $patch || [[$box getTechLayer] getRoutingLevel] ni {6 7}} {
+                continue
+            }
             set x [expr {([$box xMin] + [$box xMax]) / 2}]
             set y [expr {([$box yMin] + [$box yMax]) / 2}]
             foreach stack $stacks {
