@@ -32,12 +32,86 @@ close $failing
 
 # Estimate the static drop on each rail from the power at default activity. Before the clock tree, each
 # clock gate and clock port buffer carries the power of its whole clock net, so the worst points lie there.
+# Join the cells that scan stitching added after the grid stage, as the clock tree stage does later.
+global_connect
+
+# Draw the current of each copy of a hardened block at its supply pins, at the power that the block's
+# own sign-off run measured
+set copies {}
+if {[llength $block_lefs]} {
+    set figures [expr {[info exists ::env(BLOCK_SIGNOFF_FIGURES)] ? $::env(BLOCK_SIGNOFF_FIGURES) : ""}]
+    if {[llength $figures] != 3 || ![string is double -strict [lindex $figures 0]]} {
+        error "static drop: no power and drop of $block_master, which $::env(BLOCK_SIGNOFF_REPORT) gives once its power and ir checks pass"
+    }
+    lassign $figures block_power own_drop(VDD) own_drop(VSS)
+    lassign $::env(DROP_LIMITS) top_limit total_limit
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $block_master} continue
+        set_pdnsim_inst_power -inst [$inst getName] -power [expr {$block_power / 1000.0}] -corner slow
+        lappend copies [$inst getName]
+    }
+}
+
 set drops {}
 foreach net {VDD VSS} {
-    with_output_to_variable text { analyze_power_grid -net $net -corner slow }
+    set options [expr {[llength $copies] ? [list -voltage_file $reports/3_place.$net.csv] : {}}]
+    with_output_to_variable text { analyze_power_grid -net $net -corner slow {*}$options }
     regexp {Average IR drop\s*:\s*(\S+)} $text -> average
     regexp {Worstcase IR drop\s*:\s*(\S+)} $text -> worst
     lappend drops [format "static drop %s, mean %6.2f %%, worst %6.2f %%" $net [expr {100 * $average / 0.63}] [expr {100 * $worst / 0.63}]]
+    set worst_drop($net) [expr {100 * $worst / 0.63}]
+}
+
+# Judge the top's grid on its own, and each copy's supply pins with the copy's own drop added
+if {[llength $copies]} {
+    foreach net {VDD VSS} {
+        set handle [open $reports/3_place.$net.csv]
+        gets $handle
+        set worst_node($net) {}
+        set most -1.0
+        while {[gets $handle line] >= 0} {
+            set fields [split $line ,]
+            lassign [lrange $fields end-4 end] terminal layer x y voltage
+            set name [join [lrange $fields 0 end-5] ,]
+            set drop [expr {100 * ($net eq "VDD" ? 0.63 - $voltage : $voltage) / 0.63}]
+            if {$name in $copies} {
+                set pin_drop($name,$net) $drop
+            } elseif {$drop > $most} {
+                set most $drop
+                set worst_node($net) [format "%s (%.3f, %.3f)" $name $x $y]
+            }
+        }
+        close $handle
+    }
+    set failures {}
+    foreach net {VDD VSS} {
+        lappend drops [format "  worst %s node %s" $net $worst_node($net)]
+        if {$worst_drop($net) > $top_limit} {
+            lappend failures [format "FAIL: the top's grid drops %.2f %% on %s, over %.2f %%" $worst_drop($net) $net $top_limit]
+        }
+    }
+    lappend drops [format "static drop at the copies' supply pins, each copy drawing %.2f mW, and with its own %.2f %% on VDD and %.2f %% on VSS" \
+        $block_power $own_drop(VDD) $own_drop(VSS)]
+    lappend drops [format "  %-16s %9s %9s %9s %9s" copy "VDD top" "VDD sum" "VSS top" "VSS sum"]
+    foreach copy $copies {
+        set row [format "  %-16s" $copy]
+        foreach net {VDD VSS} {
+            set sum [expr {$pin_drop($copy,$net) + $own_drop($net)}]
+            append row [format " %7.2f %% %7.2f %%" $pin_drop($copy,$net) $sum]
+            if {$sum > $total_limit} {
+                lappend failures [format "FAIL: %s drops %.2f %% on %s with its own, over %.2f %%" $copy $sum $net $total_limit]
+            }
+        }
+        lappend drops $row
+    }
+    if {[llength $failures]} {
+        lappend drops {*}$failures
+    } else {
+        lappend drops [format "PASS: static drop within %.2f %% on the top's grid and %.2f %% with each copy's own" $top_limit $total_limit]
+    }
+    set report [open $reports/3_place.drop.rpt w]
+    puts $report [join $drops \n]
+    close $report
 }
 
 # Count cells by kind and threshold voltage
@@ -86,3 +160,6 @@ set report [open $reports/3_place.rpt w]
 puts $report [join $lines \n]
 close $report
 puts [join $lines \n]
+if {[llength $copies] && [llength $failures]} {
+    error "static drop over its limit, see $reports/3_place.drop.rpt"
+}

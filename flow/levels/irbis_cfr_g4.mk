@@ -44,6 +44,22 @@ PLACE_SCRIPT := flow/irbis_cfr_g4/place.tcl
 CLOCK_SCRIPT := flow/irbis_cfr_g4/clock.tcl
 FINISH_SCRIPT := flow/irbis_cfr_g4/finish.tcl
 
+# Static drop at placement. Every copy draws the power that the block's own sign-off run measured,
+# and the block's own drop in that run adds to the top's at the copy's supply pins. The levels share
+# 2% per rail, of which the top's grid keeps 1%. BLOCK_SIGNOFF_FIGURES may give the power in mW and
+# the block's drop on VDD and VSS in % instead of the report.
+export BLOCK_SIGNOFF_REPORT ?= build/signoff/cfr_stage/report.json
+BLOCK_SIGNOFF_READ = import json, sys; checks = json.load(open(sys.argv[1]))["checks"]; \
+  assert checks["power"]["status"] == checks["ir"]["status"] == "pass"; \
+  drops = {item["name"]: item["text"].split()[0] for item in checks["ir"]["items"]}; \
+  print(checks["power"]["figures"]["power_mw"]["value"], drops["drop/VDD"], drops["drop/VSS"])
+ifndef BLOCK_SIGNOFF_FIGURES
+BLOCK_SIGNOFF_FIGURES := $(shell python3 -c '$(BLOCK_SIGNOFF_READ)' $(BLOCK_SIGNOFF_REPORT) 2>/dev/null)
+endif
+export BLOCK_SIGNOFF_FIGURES
+export DROP_LIMITS := 1.0 2.0
+$(FLOW_REPORTS)/3_place.rpt: $(wildcard $(BLOCK_SIGNOFF_REPORT))
+
 # The final GDS merges the block's routed layout, so a newer one streams the top again
 BLOCK_GDS := build/flow/cfr_stage/6_final.gds
 $(FLOW_DIR)/6_final.gds: $(wildcard $(BLOCK_GDS))
