@@ -41,13 +41,15 @@ proc clear_straps {track_layer width pitch_in_gaps} {
 # Core grid: M1 and M2 rails, M5 straps that collect the rails, and the M8 and M9 mesh. Stacks from
 # M5 to M8 land on M7 under the M5 straps and on M6 under the M8 straps, so both are centred between
 # reserved tracks, and the stacks keep two rows of cuts to stay inside that space.
-# The stacks between M5 and M8 carry most of the drop, so both layers are dense: every 3.072 um
-# on M5 and every 2.56 um on M8 for each net. M8 straps stay under 0.5 um wide, since from that
-# width on the technology asks 0.5 um of space to a long neighbour.
+# The stacks between M5 and M8 carry most of the drop, so both layers are dense: every 2.56 um on
+# M5 and on M8 for each net. The M5 straps are closer than in the block, because at 3.072 um the
+# densest logic of the column dropped just over the top's 1% at default activity. M8 straps stay
+# under 0.5 um wide, since from that width on the technology asks 0.5 um of space to a long
+# neighbour.
 set m5_width 0.12
 set m8_width 0.48
 set m9_width 1.6
-lassign [clear_straps M7 $m5_width 12] m5_offset m5_pitch m7_gap
+lassign [clear_straps M7 $m5_width 10] m5_offset m5_pitch m7_gap
 lassign [clear_straps M6 $m8_width 10] m8_offset m8_pitch m6_gap
 set m5_spacing [expr {$m5_pitch / 2 - $m5_width}]
 set m8_spacing [expr {$m8_pitch / 2 - $m8_width}]
