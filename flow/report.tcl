@@ -87,7 +87,7 @@ if {[llength $copies]} {
     foreach net {VDD VSS} {
         lappend drops [format "  worst %s node %s" $net $worst_node($net)]
         if {$worst_drop($net) > $top_limit} {
-            lappend failures [format "FAIL: the top's grid drops %.2f %% on %s, over %.2f %%" $worst_drop($net) $net $top_limit]
+            lappend failures [format "FAIL: the top's grid drops %.3f %% on %s, over %.2f %%" $worst_drop($net) $net $top_limit]
         }
     }
     lappend drops [format "static drop at the copies' supply pins, each copy drawing %.2f mW, and with its own %.2f %% on VDD and %.2f %% on VSS" \
@@ -99,7 +99,7 @@ if {[llength $copies]} {
             set sum [expr {$pin_drop($copy,$net) + $own_drop($net)}]
             append row [format " %7.2f %% %7.2f %%" $pin_drop($copy,$net) $sum]
             if {$sum > $total_limit} {
-                lappend failures [format "FAIL: %s drops %.2f %% on %s with its own, over %.2f %%" $copy $sum $net $total_limit]
+                lappend failures [format "FAIL: %s drops %.3f %% on %s with its own, over %.2f %%" $copy $sum $net $total_limit]
             }
         }
         lappend drops $row

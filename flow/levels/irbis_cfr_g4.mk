@@ -58,7 +58,12 @@ BLOCK_SIGNOFF_FIGURES := $(shell python3 -c '$(BLOCK_SIGNOFF_READ)' $(BLOCK_SIGN
 endif
 export BLOCK_SIGNOFF_FIGURES
 export DROP_LIMITS := 1.0 2.0
-$(FLOW_REPORTS)/3_place.rpt: $(wildcard $(BLOCK_SIGNOFF_REPORT))
+
+# Stamp the block's figures and the limits, so that new ones run the report again
+$(FLOW_DIR)/3_place.drop.inputs: FORCE
+	$(call stamp_inputs,$(FLOW_SETTINGS),$(BLOCK_SIGNOFF_FIGURES) $(DROP_LIMITS))
+
+$(FLOW_REPORTS)/3_place.rpt: $(FLOW_DIR)/3_place.drop.inputs
 
 # The final GDS merges the block's routed layout, so a newer one streams the top again
 BLOCK_GDS := build/flow/cfr_stage/6_final.gds
