@@ -40,7 +40,7 @@ proc clear_straps {track_layer width pitch_in_gaps} {
 
 # Core grid: M1 and M2 rails, M5 straps that collect the rails, and the M8 and M9 mesh. Stacks from
 # M5 to M8 land on M7 under the M5 straps and on M6 under the M8 straps, so both are centred between
-# reserved tracks, and the stacks keep two rows of cuts to stay inside that space.
+# reserved tracks, and the stacks keep one row of cuts to stay inside that space.
 # The stacks between M5 and M8 carry most of the drop, so both layers are dense: every 2.56 um on
 # M5 and on M8 for each net. The M5 straps are closer than in the block, because at 3.072 um the
 # densest logic of the column dropped just over the top's 1% at default activity. M8 straps stay
