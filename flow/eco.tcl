@@ -19,6 +19,11 @@ proc read_parasitics {} {
     }
 }
 
+# Time each gate's inputs one by one where the level asks for it, as sign-off does
+if {[info exists eco_inputs_alone] && $eco_inputs_alone} {
+    source [file join $flow_dir .. tools timing_hooks.tcl]
+    time_inputs_alone
+}
 read_stage 5_2_route read_parasitics
 set block [ord::get_db_block]
 apply_padding
@@ -114,7 +119,8 @@ if {[dict get $before setup] < $eco_setup_target} {
     repair_timing -setup -setup_margin $eco_setup_target
 }
 if {[dict get $before hold] < $eco_hold_target} {
-    repair_timing -hold -hold_margin $eco_hold_target -setup_margin $eco_setup_target
+    repair_timing -hold -hold_margin $eco_hold_target \
+        -setup_margin [expr {[info exists eco_hold_setup_margin] ? $eco_hold_setup_margin : $eco_setup_target}]
 }
 
 # Legalize only new and resized cells, with every other cell locked while the placer runs

@@ -74,4 +74,11 @@ set route_setup_margin 12
 set route_hold_margin 10
 set eco_setup_target 14
 set eco_hold_target 11
+
+# The ECO times each gate's inputs one by one, as sign-off does, and its hold repair keeps only
+# 4 ps of setup in hand. The DPD threshold inputs have a window of about 15 ps between setup at SS
+# and hold at FF, so with the setup target of 14 ps the repair left them 4.7 ps short of hold at
+# sign-off's timing (frozen14).
+set eco_inputs_alone 1
+set eco_hold_setup_margin 4
 set repair_slack_price 10
