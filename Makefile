@@ -193,7 +193,7 @@ endif
 # Sign-off of the derivative: the block's layout, views, own checks and whole run, then the top's
 # on the block's views, with the checks across the levels
 BLOCK_SIGNOFF_CHECKS = check-floorplan spare-report slvt-share equiv-synth equiv-final
-TOP_SIGNOFF_CHECKS = check-floorplan spare-report slvt-share flat-timing rule-report-assembled \
+TOP_SIGNOFF_CHECKS = place check-floorplan spare-report slvt-share flat-timing rule-report-assembled block-wires \
   equiv-synth equiv-final scan-shift reset-check g4-views
 
 signoff-cfr_stage:
