@@ -33,7 +33,7 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_route.inputs
 ECO_SPEF_FILES := $(if $(ECO_SPEF_DIR),$(wildcard $(ECO_SPEF_DIR)/slow.spef $(ECO_SPEF_DIR)/fast.spef))
 
 $(FLOW_DIR)/6_1_eco.inputs: $(FLOW_DIR)/5_2_route.odb FORCE
-	$(call stamp_inputs,$< $(ECO_SPEF_FILES) $(FLOW_COMMON) $(ECO_SCRIPT) $(ROUTE_SCRIPTS),$(PNR_VERSION))
+	$(call stamp_inputs,$< $(ECO_SPEF_FILES) $(FLOW_COMMON) $(ECO_SCRIPT) $(ECO_LEVEL_TIMING) $(ROUTE_SCRIPTS),$(PNR_VERSION))
 
 $(FLOW_DIR)/6_1_eco.odb: $(FLOW_DIR)/6_1_eco.inputs
 	$(PNR_RUN) $(ECO_SCRIPT) 2>&1 | tee $(FLOW_REPORTS)/6_1_eco.log

@@ -29,6 +29,11 @@ set block [ord::get_db_block]
 apply_padding
 hold_net_layers [clock_trunks $block] $clock_trunk_layers
 
+# Level's own timing settings for the ECO
+if {[info exists ::env(ECO_LEVEL_TIMING)]} {
+    source $::env(ECO_LEVEL_TIMING)
+}
+
 # Keep the spare cells and the metal revision tie cells out of repair
 set_dont_touch [get_cells {spare_* u_regs.gen_revision*}]
 set_dont_touch [get_nets {spare_* u_regs.revision*}]

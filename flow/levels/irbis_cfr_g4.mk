@@ -43,6 +43,7 @@ SPARES_SCRIPT := flow/irbis_cfr_g4/spares.tcl
 PLACE_SCRIPT := flow/irbis_cfr_g4/place.tcl
 CLOCK_SCRIPT := flow/irbis_cfr_g4/clock.tcl
 FINISH_SCRIPT := flow/irbis_cfr_g4/finish.tcl
+export ECO_LEVEL_TIMING := flow/irbis_cfr_g4/eco_timing.tcl
 
 # Static drop at placement. Every copy draws the power that the block's own sign-off run measured,
 # and the block's own drop in that run adds to the top's at the copy's supply pins. The levels share
