@@ -127,6 +127,9 @@ if {[dict get $before hold] < $eco_hold_target} {
     repair_timing -hold -hold_margin $eco_hold_target \
         -setup_margin [expr {[info exists eco_hold_setup_margin] ? $eco_hold_setup_margin : $eco_setup_target}]
 }
+if {[llength [info procs level_hold_mend]]} {
+    level_hold_mend
+}
 
 # Legalize only new and resized cells, with every other cell locked while the placer runs
 set locked {}
