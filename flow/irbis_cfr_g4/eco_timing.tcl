@@ -13,8 +13,9 @@ puts "ECO timing: [llength $threshold_clock_pins] DPD threshold registers with h
 
 # Mend the hold of DPD threshold registers that the repair leaves short
 # The hold repair left three of these registers 1 to 5 ps short of hold at sign-off's timing while
-# their setup held 17 to 26 ps (frozen16). Put a buffer before each register that still misses the
-# hold target and keeps 16 ps of setup, which one buffer takes about 15 ps of at SS.
+# their setup held 17 to 26 ps (frozen16). Put a buffer at the pin of each register that still
+# misses the hold target and keeps 16 ps of setup, which one buffer takes about 15 ps of at SS.
+# Left to choose its place, the tool put the buffers far enough away to cost 35 to 42 ps (frozen17).
 proc level_hold_mend {} {
     set buffer BUFx2_ASAP7_75t_R
     set setup_needed 16.0
@@ -24,7 +25,10 @@ proc level_hold_mend {} {
             set hold [get_property $pin slack_min]
             set setup [get_property $pin slack_max]
             if {$hold >= $::eco_hold_target || $setup < $setup_needed} continue
-            insert_buffer -buffer_cell $buffer -load_pins $pin -buffer_name hold_threshold -net_name hold_threshold
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+            insert_buffer -buffer_cell $buffer -load_pins $pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name hold_threshold -net_name hold_threshold
             puts [format "round %d: buffer before %s, hold %.1f ps, setup %.1f ps" $round [get_full_name $pin] $hold $setup]
             incr added
         }
