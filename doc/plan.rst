@@ -596,6 +596,16 @@ cells, and their locked limits allow twice that, 60,000 and 108,000 cells. The f
 of the levels gave 27,814 cells for the block and 48,886 for the top's own (record *First pass
 of irbis_cfr_g4*).
 
+The top is synthesized with the copies as black boxes, timed by a model that is written from the
+block's synthesized ports and functional constraints: an input must arrive by its budget after
+the clock edge, an output leaves at the period less its budget, and a release passes to
+``capture_full`` and ``capture_tags`` in what both budgets leave. The top's netlist then follows
+the block's RTL and constraints only, not its layout. With the block's views from before and
+after its spare grid changed (the change that moved the top's synthesis at frozen5), the top's
+synthesized netlist came out the same (sha256 641c5eb8c2ac2a36). A path from one copy to the next
+is wire alone in the top, and the model reads it as missing by both budgets together; the layout
+times it on the block's routed views.
+
 The copies are named ``u_lane0_stage1``, ``u_lane1_stage1``, ``u_lane0_stage2`` and
 ``u_lane1_stage2`` and override no parameter, because all four are one hardened layout. The top
 module keeps the name and the ports of ``irbis_cfr``, because the testbench instantiates that
@@ -678,7 +688,9 @@ The block has one clock, ``clk``, with the period and uncertainties of the top, 
 ``func`` and ``shift``. Its clock tree is built in the block, from its ``clk`` pin to its
 registers, clock gates and SRAMs. The top builds its tree from its ``clk`` pin to its own sinks
 and to the ``clk`` pin of every copy, and balances each block pin with the block's insertion
-delay, so that the registers in the copies are clocked together with those of the top. The stage
+delay, so that the registers in the copies are clocked together with those of the top. The net
+that drives a copy's ``clk`` pin is a trunk of the top's tree, since the block's own tree starts at
+that pin, so it keeps to M5 to M7 with via stacks to its pins like every other trunk. The stage
 2 copies are then clocked one buffer later than that balance. The paths from stage 1 to stage 2
 run from a late register at the east edge of a stage 1 copy to an early one behind hold buffers
 at the west edge of a stage 2 copy, and the later clock gives them the setup that they lack at
@@ -707,7 +719,10 @@ Static drop of the levels
 
 The drops of the two levels add, so the limit of 2% per rail is shared. The block's grid must
 keep its drop within 1% per rail, measured with ideal sources at the block's supply pins, and
-the top's grid keeps the other 1%. The SRAM power is estimated as in section Floorplan.
+the top's grid keeps the other 1%. The SRAM power is estimated as in section Floorplan. Each copy
+draws the power of the block's own sign-off run at its supply pins in the top's analysis, and the
+combined drop of a rail is the top's drop at a copy's supply pins plus the block's own, which must
+stay within 2%.
 
 Floorplan of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -806,9 +821,10 @@ core                   374.760 x 185.220 um,       374.220 x 184.950 um,
 utilization            61.99%                      62.17%
 =====================  ==========================  ==========================
 
-The taps of both levels change with their floorplans, and the top's synthesized area with the
-block's timing views (7,925 to 7,991 um2 over the trials), so the report is read again whenever
-either changes. The frozen outline holds 62% up to a total of 43,036 um2. Two copies above each
+The taps of both levels change with their floorplans, so the report is read again whenever
+either changes. The top's synthesized area moved with the block's timing views over the trials
+(7,925 to 7,991 um2); with the model of the block's port budgets it is 7,979.0 um2 and moves only
+with the block's RTL or constraints. The frozen outline holds 62% up to a total of 43,036 um2. Two copies above each
 other with the centre channel between them fit this core only because the block is kept low (79.920
 um) and narrow (144.720 um, 73.2% inside the block). With the block at 153.360 by 82.080 um the
 top's column was 39.4 um wide, the top's logic spilled into the channel and the west strip, and the

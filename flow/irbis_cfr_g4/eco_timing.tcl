@@ -11,27 +11,11 @@ set_clock_uncertainty -hold 13 $threshold_clock_pins
 set_clock_uncertainty -setup 15 $threshold_clock_pins
 puts "ECO timing: [llength $threshold_clock_pins] DPD threshold registers with hold uncertainty 13 ps and setup 15 ps"
 
-# Mend the hold of DPD threshold registers that the repair leaves short
-# The hold repair left three of these registers 1 to 5 ps short of hold at sign-off's timing while
-# their setup held 17 to 26 ps (frozen16). Put a buffer at the pin of each register that still
-# misses the hold target and keeps 16 ps of setup, which one buffer takes about 15 ps of at SS.
-# Left to choose its place, the tool put the buffers far enough away to cost 35 to 42 ps (frozen17).
+# Mend the hold that the repair leaves short
+# Aimed at the hold target of 11 ps, the hold repair left three DPD threshold registers 1 to 5 ps
+# short at sign-off's timing (frozen16), although their setup held 17 to 26 ps, enough for a few ps
+# of delay at FF. A second pass aims only just past zero. A buffer added before each of them cost
+# 34 to 41 ps of setup at SS and missed it (frozen17 and frozen18).
 proc level_hold_mend {} {
-    set buffer BUFx2_ASAP7_75t_R
-    set setup_needed 16.0
-    for {set round 1} {$round <= 2} {incr round} {
-        set added 0
-        foreach pin [get_pins -hierarchical {u_output.thr_*/D}] {
-            set hold [get_property $pin slack_min]
-            set setup [get_property $pin slack_max]
-            if {$hold >= $::eco_hold_target || $setup < $setup_needed} continue
-            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-            set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
-            insert_buffer -buffer_cell $buffer -load_pins $pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-                -buffer_name hold_threshold -net_name hold_threshold
-            puts [format "round %d: buffer before %s, hold %.1f ps, setup %.1f ps" $round [get_full_name $pin] $hold $setup]
-            incr added
-        }
-        if {!$added} break
-    }
+    repair_timing -hold -hold_margin 2 -setup_margin 2
 }
