@@ -11,15 +11,15 @@ set_clock_uncertainty -hold 13 $threshold_clock_pins
 set_clock_uncertainty -setup 15 $threshold_clock_pins
 puts "ECO timing: [llength $threshold_clock_pins] DPD threshold registers with hold uncertainty 13 ps and setup 15 ps"
 
-# Time scan_en with its budget of mode shift
+# Time the hold of scan_en as in mode shift
 # The functional constraints hold scan_en at 0 and the flow frees it with no budget, so no stage
 # repaired hold from scan_en to the scan enables, and at frozen20 sign-off's mode shift found a
-# tracker register's SE 4.5 ps short of hold at FF. Give scan_en the budgets of mode shift, 30% of
-# the period and 0, against the same reference register as the other inputs.
-set scan_reference [at_mean_arrival clk]
-set_input_delay {*}$scan_reference -max [expr {0.3 * [get_property [get_clocks clk] period]}] [get_ports scan_en]
-set_input_delay {*}$scan_reference -min 0 [get_ports scan_en]
-puts "ECO timing: scan_en with the budgets of mode shift"
+# tracker register's SE 4.5 ps short of hold at FF. Give scan_en the hold budget of mode shift, 0
+# against the same reference register as the other inputs. Its setup stays untimed here: with the
+# shift budget in the functional timing, setup read thousands of ps short through the functional
+# clock gating, and the ECO's setup repair set out to mend that (frozen21).
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+puts "ECO timing: scan_en with the hold budget of mode shift"
 
 # Mend the hold that the repair leaves short
 # Aimed at the hold target of 11 ps, the hold repair left three DPD threshold registers 1 to 5 ps
