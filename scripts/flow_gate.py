@@ -17,10 +17,17 @@ FIGURES = [
     ("revision_ties", "6_final.rpt", r"^revision ties\s+(\d+)", lambda v: v == 8),
 ]
 
-# The derivative's levels keep the routed figures. The block holds no metal revision field, and the
-# placed cell bound of release 1.1 belongs to irbis_cfr alone. Their pending rows carry the level's
-# name in front of the figure's, as in irbis_cfr_g4.routed_setup_wns.
-ROUTED = FIGURES[:5]
+# The derivative's levels take their slack from the final timing report, which times each mode and
+# corner as sign-off does, since the layout tool's own reading of the top's DPD threshold inputs was
+# 5 ps apart from sign-off's. The block holds no metal revision field, and the placed cell bound of
+# release 1.1 belongs to irbis_cfr alone. Their pending rows carry the level's name in front of the
+# figure's, as in irbis_cfr_g4.routed_setup_wns.
+ROUTED = [
+    ("routed_setup_wns", "6_final.func.slow.rpt", r"^setup WNS\s+(-?[\d.]+)", lambda v: v >= 0.0),
+    ("routed_hold_wns", "6_final.func.fast.rpt", r"^hold WNS\s+(-?[\d.]+)", lambda v: v >= 0.0),
+    ("routed_shift_setup_wns", "6_final.shift.slow.rpt", r"^setup WNS\s+(-?[\d.]+)", lambda v: v >= 0.0),
+    ("routed_shift_hold_wns", "6_final.shift.fast.rpt", r"^hold WNS\s+(-?[\d.]+)", lambda v: v >= 0.0),
+] + FIGURES[2:5]
 LEVEL_FIGURES = {
     "irbis_cfr": FIGURES,
     "cfr_stage": ROUTED + [FIGURES[6]],

@@ -2,6 +2,10 @@
 
 export FLOW_SETTINGS := flow/levels/cfr_stage.tcl
 
+# The router's and the repairs' results depend on the thread count, so the level always runs on six
+# threads, as its sign-off runs did
+override THREADS := 6
+
 # Take none of the top's settings along when the top's build asks for the block
 export SYNTH_BLOCKS :=
 export SYNTH_BLOCK_LIBS :=

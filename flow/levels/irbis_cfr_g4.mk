@@ -2,6 +2,10 @@
 
 export FLOW_SETTINGS := flow/levels/irbis_cfr_g4.tcl
 
+# The router's and the repairs' results depend on the thread count, so the level always runs on six
+# threads, as its sign-off runs did
+override THREADS := 6
+
 # Views of the hardened block. BLOCK_VIEWS may name another folder with lef/ and lib/ laid out alike.
 BLOCK_VIEWS ?= build/views/cfr_stage
 export BLOCK_VIEWS
