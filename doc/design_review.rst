@@ -173,3 +173,13 @@ ordinary operation, the limits and the budgets across both of its levels.
      - ``make g4-views LEVEL=irbis_cfr_g4`` (the check that every view names ``irbis_cfr_g4``
        only and that the pins follow ``irbis_cfr``); ``make g4-views-bad LEVEL=irbis_cfr_g4``
        (the check fails on a renamed abstract and on two swapped pins)
+   * - D5
+     - The top's limits named the power of the 256x32 and 256x64 SRAMs, which stand inside the
+       copies of ``cfr_stage``, so the top's power and ir checks stopped and its grid had no
+       sign-off drop figure.
+     - high
+     - The top's limits give only the library SRAM's power. Each copy counts with the power of
+       the block's own sign-off run, the stages' SRAMs included.
+     - The top's power and ir checks in sign-off, which now run and report the top's drop
+       against its 1% with each copy drawing its run's power (run g4pass3: power passes, ir
+       reads 1.10% on VSS at a copy and stands open in signoff/pending)

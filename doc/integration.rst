@@ -347,11 +347,9 @@ abstract named ``irbis_cfr`` and on two swapped east pins.
 
 The derivative has the ports, budgets, clocks, resets and scan ports of ``irbis_cfr``, and its
 214 signal pins stand on the same edges and layers in the same order. Only their positions
-differ, because the outline is larger. The frozen outline is 379.080 by 189.540 um, but the present
-views come from the layout on the trial die of 420.660 by 210.330 um (*irbis-cfr specification*,
-section Outline of the derivative), so their outline and pin positions will change once the layout
-moves to the frozen outline. ID reads 0x43465204, so that software can tell the two apart
-(*irbis-cfr interface*, section ID).
+differ, because the outline is larger. The views come from the layout on the frozen outline of
+379.080 by 189.540 um (*irbis-cfr specification*, section Outline of the derivative). ID reads
+0x43465204, so that software can tell the two apart (*irbis-cfr interface*, section ID).
 
 The netlists and the SPEF describe the top alone. For a simulation or a check of the whole
 derivative from its netlist you also need the routed netlist and parasitics of the stage block,

@@ -670,10 +670,14 @@ ports                                              dir   widths       edge   fun
 The budgets follow from the top's floorplan. A port whose far end is a register, in the top or
 in the next copy, gets 30% of the period (203.5 ps), which covers that register's clock to QN at
 SS with the inverter behind it (about 70 ps), a buffered wire of up to 150 um (about 85 ps at
-32 ohm and 0.17 fF per um) and about 50 ps of margin. No wire that the floorplan asks for is
-longer than 150 um. The south pins of a stage 1 copy lie up to 140.7 um from the central column,
-which holds the shared units, while the samples cross the column from a stage 1 copy to the
-stage 2 copy in 57.3 um and the west and east strips are shorter still. The drain and capture
+32 ohm and 0.17 fF per um) and about 50 ps of margin. The samples cross the column from a stage 1
+copy to the stage 2 copy in 57.3 um, and the west and east strips are shorter still. The ports
+that a shared unit serves for all four copies reach further, because that unit stands on one side
+of two of them: at the frozen layout 184 of the copies' pins reach a cell of the top more than
+150 um away, the capture read port up to 233 um, the pulse taps up to 230 um and the scan chains,
+which are stitched by location, up to 378 um (``make block-wires LEVEL=irbis_cfr_g4``, run
+frozen22). These ports keep their budgets all the same, and the top's sign-off times them with the
+block's routed views. The drain and capture
 handshakes are made or taken by logic in the top after or before its register, and get 35%
 (237.4 ps). A release reaches ``capture_full`` and ``capture_tags`` through the capture's bank
 select inside the block, so that path keeps what the two budgets and the derate on the reference
@@ -732,7 +736,11 @@ The block ``cfr_stage`` is 144.720 by 79.920 um, drawn as the north copies are p
 the west generator 0, generator 1, the delay, generator 2, generator 3 and the ping and pong
 captures, each with its pin edge facing west into a channel of its own (7.37 um wide). The delay
 SRAM stands between the two pairs of generator SRAMs, in the middle of the four whose products
-the combiner adds to the delayed sample. No two SRAMs abut. The samples enter on the west edge and
+the combiner adds to the delayed sample. The combiner's own cells stand east of that middle, with
+their centre 59.3 um east of the centre of the four generator SRAMs (x = 107.6 against 48.3 um in
+the block, layout of g4pass2), because the placer draws them toward the capture SRAMs and the east
+pins, which take every sum. The products reach it over registered wires, and the block's sign-off
+times them. No two SRAMs abut. The samples enter on the west edge and
 leave on the east edge at the same height, on M6 tracks between the reserved tracks and the
 supply straps. A copy mirrored about the x axis can then meet the top's M6 tracks with its pins
 and with its reserved tracks at once, which M4 pins cannot, because they would need an origin on
@@ -833,9 +841,14 @@ channel's west mouth, across which the router counted 957 tracks. The capture re
 block's east edge takes 166 of them off the mouth. The utilization one row lower is counted with the
 same total.
 
-The layout does not stand on the frozen outline yet. There the top reached GDS once with 9.2 ps of
-setup missing at SS, and after two small changes (the block's spare grid and the gates before the
-blocks' scan inputs) global route missed by 15 and 48 ps and the reroute of the clock trunks did not
-converge (record *Frozen outline of irbis_cfr_g4*). The layout therefore keeps the trial die of
-420.660 by 210.330 um (50.2% over the whole die), where the same block leaves a central column of
-98.7 um and a centre channel of 45.8 um. The frozen outline stays the target of the next pass.
+The layout stands on the frozen outline. The column of 57.3 um holds the library SRAM and the
+pulse builder at its north end and the ring node with its crossing beside them, and the tracker
+fills its south half, the west half of the channel and the west strip. The channelizer stands in
+the east strip beside the stage 2 copies' capture read ports, so that its handshakes with the
+stage 1 copies cross the die. Guiding it into the channel midway between the four read ports, and
+the ring to its pins at the south end, each made the layout worse: a region holds only the
+registers that carry the unit's name and keeps every other cell out, so the channelizer's logic
+spread around its region and global route overflowed, and with the ring guided global route missed
+by 20 ps instead of 10 ps. The gates before the copies' scan inputs stand at the middle flop of
+their chain for the same reason, since at the copies' pins they moved global route to -27.5 ps
+(record *Closure of irbis_cfr_g4*).
