@@ -74,6 +74,17 @@ g4stage2   2aac268   GDS, block     +20.0    0          +12.0  0 (0)     0 (0)  
 g4top2     2aac268   GDS, top       +4.4     0          +5.7   9 (0)     0 (0)         10,622
 g4pass2b   2aac268   whole run      +22.8    0          +4.7   n/a       0             5,020
 g4pass2t   2aac268   whole run      +6.0     0          +3.4   n/a       0             10,622
+frozen7    ebfb76a   global route   -10.3    -75.3      +1.2   491 (0)   n/a           n/a
+frozen8    7620c52   global route   n/a      n/a        n/a    968%      stopped       n/a
+frozen9    bf8399b   global route   -20.4    -168.7     +10.1  5,050 (0) stopped       n/a
+frozen10   2508fee   global route   -27.5    -955.7     +10.2  n/a       stopped       n/a
+frozen11   cd54b91   ECO            -9.0     -12.4      +2.0   491 (0)   14 open nets  n/a
+frozen12   9969a1c   global route   -39.4    -3,630.9   +10.1  586 (0)   stopped       n/a
+frozen14   8e138fd   GDS, top       -1.9     -1.9       -4.7   514 (0)   0 (21)        10,958
+frozen20   66b3d27   GDS, top       +4.3     0          +2.9   514 (0)   0 (21)        10,958
+frozen22   3f5858e   GDS, top       +4.3     0          +2.9   514 (0)   0 (21)        10,958
+g4pass3b   35cddc1   whole run      +22.8    0          +4.7   n/a       0             5,020
+g4pass3t   35cddc1   whole run      +4.3     0          +2.9   n/a       0             10,958
 =========  ========  =============  =======  =========  =====  ========  ============  =========
 
 Areas are standard-cell area without the macros. Overflow counts gcell edges over the derated
@@ -87,8 +98,10 @@ The rows from ``g4stage1`` on are the derivative's, each level in a row of its o
 block ``cfr_stage`` and ``t`` the top ``irbis_cfr_g4``, whose area is its own cells alone. Setup
 and hold of a top's GDS row are the flow's, with the blocks timed by their views. The first pass
 and its sign-off runs are in runs/irbis_cfr_g4_pass1.rst, the frozen outline's attempts and the
-second pass in runs/irbis_cfr_g4_frozen.rst, and the rule report of the assembled die in
-runs/g4_assembled_rules.rst.
+second pass in runs/irbis_cfr_g4_frozen.rst, the closure on the frozen outline (frozen7 to
+frozen22 and the closing pass g4pass3) in runs/irbis_cfr_g4_closure.rst, and the rule report of the
+assembled die in runs/g4_assembled_rules.rst. From frozen14 on, a top's setup and hold are those of
+the final timing report, which times as sign-off does.
 
 synth1 and synth2: size
 -----------------------
