@@ -83,50 +83,56 @@ split and floorplan, and the integration guide its views.
 
 ![irbis_cfr_g4: the four copies of cfr_stage with their SRAMs, the shared units by unit, and the spare groups of both levels](runs/irbis_cfr_g4_layout.png)
 
-The picture is the layout of run `g4pass2` (commit 2aac268's layout inputs) on the trial die.
+The picture is the layout of run `g4pass3` (commit 35cddc1) on the frozen outline of 379.080 x
+189.540 um, 61.97% over the whole die.
 Every level is built by `make ... LEVEL=cfr_stage` or `LEVEL=irbis_cfr_g4`, with build folders,
-runs and views keyed on the level.
+runs and views keyed on the level, and always on six threads, as the sign-off runs were.
 
 RTL freeze of the derivative: the RTL of commit dc9fe4f is frozen for both levels. It reached
 98.52% of lines and 96.76% of branches at the top and 100% in the block, and no run called for a
-change after it. The frozen outline is 379.080 x 189.540 um, the exact 2:1 die at 61.99% over the
-whole die (runs/irbis_cfr_g4_frozen.rst and the specification). The layout is not on it yet: the
-top reached GDS there once at -9.2 ps of setup, and after two small changes its global route missed
-by 15 and 48 ps, so both passes lay the top out on a trial die of 420.660 x 210.330 um (50.2%).
+change after it. The top is synthesized against a model of the block's port budgets, so its netlist
+no longer moves with the block's layout.
+
+Figures from run `g4pass3`, `make signoff LEVEL=irbis_cfr_g4 THREADS=6 SIGNOFF_ARGS=--record` in a
+clean clone of commit 35cddc1, unless a row names another source:
 
 | item | target | measured | source |
 |---|---|---|---|
-| sign-off, cfr_stage | SIGNOFF PASS | PASS, 27 checks, 21 min, 4.9 GB | g4pass2 |
-| sign-off, irbis_cfr_g4 | SIGNOFF PASS | FAIL: 27 checks passed, power and ir fail on the locked macro powers (tool), 61 min, 11.8 GB | g4pass2 |
-| cells, cfr_stage | about 30,000, at most 60,000 | 27,814 synthesized, 31,695 placed | g4pass2, synthesis report |
-| cells, top's own | about 54,000, at most 108,000 | 48,886 synthesized, 64,739 placed | synthesis report, g4pass2 flow |
-| block setup, hold | 0 ps or more | +22.8 ps at SS, +4.7 ps at FF | g4pass2, cfr_stage |
-| block static drop | 1% per rail | 0.60% | g4pass2, cfr_stage |
-| top setup, hold (block views) | 0 ps or more | +6.0 ps at SS, +3.4 ps at FF | g4pass2, irbis_cfr_g4 |
-| flat setup, hold across levels | 0 ps or more | -4.8 ps at SS (in the block), +11.8 ps at FF | make flat-timing, g4pass2 |
-| skew on clk, all registers | 60 ps | 58.0 ps at SS, 38.7 ps at FF | make flat-timing, g4pass2 |
-| port registers from the mean | 30 ps | 19.1 ps at SS, 11.9 ps at FF | make flat-timing, g4pass2 |
-| SLVT share over all levels | at most 25% | 16.5% of 193,165 cells | make slvt-share, g4pass2 |
-| latency, throughput | 600 cycles, 2,000 per 1,000 | 582, 2,000 | g4pass2 bench |
-| coverage, top and block | 90% of lines and branches | 98.52% and 96.76%, 100% and 100% | g4pass1, g4pass2 |
-| mutants | 26 of 30, 14 of 20 | 26 and 19 at the top, 27 and 19 in the block | g4pass1, g4pass2 |
-| rules of each level | 0, 0, 0 | 0, 0, 0 | make rule-report, g4pass2 |
-| rules of the assembled die | 0, 0, 0 | 2 trunk segments below M5 (4.3 um), 0, 0 | make rule-report-assembled, g4pass2 |
-| scan shift, reset check | all 16 chains, no unknown | 16 chains, 38,064 flops, 0 mismatches; passed | make scan-shift, reset-check, g4pass2 |
-| routed equivalence | equal to the RTL | EQUIVALENT at each level, paired and free | make equiv-final, g4pass2 |
-| views | cell name irbis_cfr_g4 only, pins as irbis_cfr | LEF, Liberty, GDS, netlist and SPEF pass; 214 pins with the same names, edges and layers | make g4-views, g4pass2 |
+| sign-off, cfr_stage | SIGNOFF PASS | PASS, 27 checks, 22 min | g4pass3 |
+| sign-off, irbis_cfr_g4 | SIGNOFF PASS | FAIL: 28 checks passed, ir fails at 1.10% on VSS at the copies (signoff/pending); 87 min for both levels together | g4pass3 |
+| outline | at most 71,900 um2 | 379.080 x 189.540 um (71,850.8 um2), 61.97% over the whole die | g4pass3, goals; floorplan check |
+| cells, cfr_stage | about 30,000, at most 60,000 | 27,068 synthesized, 31,890 placed | g4pass3 |
+| cells, top's own | about 54,000, at most 108,000 | 48,505 synthesized, 67,589 placed | synthesis report, g4pass3 flow |
+| block setup, hold | 0 ps or more | +22.8 ps at SS, +4.7 ps at FF | g4pass3, cfr_stage |
+| top setup, hold (block views) | 0 ps or more | +4.3 ps at SS, +2.9 ps at FF, both modes | g4pass3, irbis_cfr_g4 |
+| static drop, top and block | 1% per rail each, 2% together | top 0.33% on VDD and 1.10% on VSS at the copies (misses); block 0.54% and 0.60% | g4pass3, ir |
+| flat setup, hold across levels | 0 ps or more | -10.0 ps at SS on the DPD threshold inputs, +12.0 ps at FF | make flat-timing, g4pass3 |
+| skew on clk, all registers | 60 ps | 67.9 ps at SS, 53.0 ps at FF | make flat-timing, g4pass3 |
+| port registers from the mean | 30 ps | 30.1 ps at SS, 27.4 ps at FF | make flat-timing, g4pass3 |
+| SLVT share over all levels | at most 25% | 19.7% of 195,682 cells | make slvt-share, g4pass3 |
+| latency, throughput | 600 cycles, 2,000 per 1,000 | 582, 2,000 | g4pass3 bench |
+| mutants | 85% and 70% | 27 of 30 and 19 of 20 in the block, 26 of 30 and 19 of 20 at the top; unit benches catch the survivors (runs/unit_mutants_g4.rst) | g4pass3 |
+| rules of each level and of the assembled die | 0, 0, 0 | 0, 0, 0 each; 795 trunk nets across the levels | make rule-report, rule-report-assembled, g4pass3 |
+| scan shift, reset check | all 16 chains, no unknown | 16 chains, 38,064 flops, 0 mismatches; passed | make scan-shift, reset-check, g4pass3 |
+| routed equivalence | equal to the RTL | EQUIVALENT at each level, paired and free | make equiv-final, g4pass3 |
+| views | cell name irbis_cfr_g4 only, pins as irbis_cfr | pass; 214 pins with the same names, edges, layers and order | make g4-views, g4pass3 |
 | RTL of irbis_cfr | equal to release 1.3 | EQUIVALENT; a changed operator ends NOT-EQUIVALENT | make equiv-release |
 
-The top's whole run of `g4pass2` passed every check but power and ir, which stop because the
-locked limits give the power of SRAMs that stand inside the copies, not in the top's layout. The
-top's own drop estimate stands in and misses (1.02% on VDD and 11.52% on VSS at worst against 1%).
-runs/irbis_cfr_g4_frozen.rst has the run, and signoff/pending lists every item that misses with
-its figure and reason. The derivative is not signed off. `make signoff
-LEVEL=irbis_cfr_g4` runs the block's checks and whole sign-off, then the top's layout, the checks
-across the levels (flat timing, assembled rules, flattened scan and reset simulations, equivalence,
-SLVT share, views) and its whole sign-off. The first pass (runs/irbis_cfr_g4_pass1.rst) signed the
-block off and failed the top on the blocks' scan inputs, a hold window at the DPD threshold inputs,
-the port spread, power and drop, and 15 DRC markers.
+The derivative is not signed off. The block passes, and the top passes every check of its run but
+ir: with each copy drawing the power of the block's own run at its pins, the top's grid drops
+1.10% on VSS at all four copies against its 1%. The sign-off's timing of the top passes with little
+room, on the DPD threshold inputs at both corners, which the ECO mends with slower cells in their
+buffer chains, timed as sign-off times them. runs/irbis_cfr_g4_closure.rst follows the attempts on
+the frozen outline (frozen7 to frozen22), each class of violation with its cause and fix, and the
+closing pass. Open, each with its figure and reason in signoff/pending: the top's drop at the
+copies; the flat timing's setup at the DPD threshold inputs, whose budget it counts from the mean
+over all registers of the die, 7 ps later than the top's own mean; the skew over all registers
+(67.9 ps at SS), which the copies' spread sets; the port registers' offset in the flat timing
+(30.1 ps); the top's clock report (60.6 ps); the placement's own drop estimate (1.15% on VSS); and
+21 router markers between supply landings and the obstructions of reserved M6 tracks. The shared
+units stand where the placer put them, since guiding the channelizer or the ring into regions made
+global route worse. `make signoff LEVEL=irbis_cfr_g4` runs the block's layout, checks and whole
+sign-off, then the top's layout, the checks across the levels and its whole sign-off. The earlier passes are in runs/irbis_cfr_g4_pass1.rst and runs/irbis_cfr_g4_frozen.rst.
 
 ## Targets and results
 
@@ -229,14 +235,15 @@ results against signoff/pending and the constraints on the placed layout, proves
 and the routed netlist equal to the RTL, runs the scan shift and reset checks on the routed
 netlist, and writes the hand-off views, all on the from-RTL build of the present RTL. It then
 rebuilds release 1.2 from its commit, applies release 1.3's metal change to it and runs the rule
-report on the result, and then checks the derivative's levels, in about 65 minutes on 8 threads in
-all, about 40 of them for the derivative (measured in a clean clone of 6fa618c in three parts). CI does not sign off the changed
+report on the result, and then checks the derivative's levels, in about 63 minutes in all (a clean
+clone of cc58475 with an empty home folder, on a machine that also ran a sign-off). CI does not sign off the changed
 layout, nor run its views, scan shift, reset check or equivalence: `make signoff` does. `make views` alone writes them from the routed database
 to `build/views/` in under two minutes and compares the abstract and pin table with those of
 release 1.0. doc/integration.rst tells you how to use them.
 `make back-end` alone builds the layout (about three minutes on 8 threads), and `make bench`
-runs the testbench. `make unit-tests` runs the unit benches of the capture and the ring FIFOs,
-and `make unit-tests-mutants` shows that they fail on each mutant that the sign-off bench misses.
+runs the testbench. `make unit-tests` runs the unit benches of the capture, the ring FIFOs, the
+peak detector and the pulse generator, and `make unit-tests-mutants` shows that they fail on each
+mutant that the sign-off bench misses at either level.
 
 `make signoff` rebuilds release 1.2 from its commit, applies release 1.3's metal change
 (`make metal-eco`), synthesizes the present RTL for the equivalence, runs the project's checks on
@@ -253,10 +260,11 @@ equivalence failing on a reorder that moves a D input (under a minute), and
 
 Every target takes `LEVEL=cfr_stage` or `LEVEL=irbis_cfr_g4` for the derivative, with `irbis_cfr`
 as the default. `make back-end block-views LEVEL=cfr_stage` builds the block and the views that the
-top reads (about 4 minutes on 6 threads), then `make back-end LEVEL=irbis_cfr_g4` the top (about 10
-minutes on 8 threads). `make flat-timing`, `rule-report-assembled`, `scan-shift`, `reset-check`,
-`equiv-final`, `slvt-share` and `g4-views` with `LEVEL=irbis_cfr_g4` run the checks across the
-levels, `make bench LEVEL=irbis_cfr_g4` the derivative's twelve runs, and `make equiv-release`
+top reads (about 4 minutes), then `make back-end LEVEL=irbis_cfr_g4` the top (about 20 minutes),
+both on six threads whatever THREADS says. `make flat-timing`, `rule-report-assembled`, `scan-shift`, `reset-check`,
+`equiv-final`, `slvt-share`, `block-wires` and `g4-views` with `LEVEL=irbis_cfr_g4` run the checks
+across the levels, `make place LEVEL=irbis_cfr_g4` the drop estimate with the block's sign-off
+figures, `make bench LEVEL=irbis_cfr_g4` the derivative's twelve runs, and `make equiv-release`
 proves the RTL of `irbis_cfr` equal to release 1.3's. `make test` also checks the vectors of both
 levels and runs, for the block and then the top, the function checks, the layout to GDS with its
 rule, clock and spare reports, the floorplan check, the flow gate against signoff/pending (with the
