@@ -135,8 +135,10 @@ through the M8 straps and the cuts down to their M7 straps, and the largest curr
 flow in the M8 straps where they meet the copies. The placement estimate had read 0.04% at the
 copies' pins because it joins all the pin shapes of a copy in one node, and the working check chk1
 read 0.40% because its copies drew no current, so neither showed the miss. The block's own drop
-is 0.54% on VDD and 0.60% on VSS. The next change is a denser grid of M8 and M9 straps over the
-copies, where the top routes no signal.
+is 0.54% on VDD and 0.60% on VSS. A trial on the same layout with the M9 straps twice as dense
+(every 5.12 um for each net; run chk2, ``signoff run --only power,ir`` in the clone of g4pass3)
+read 1.004% on VSS, so the M9 straps carry little of the drop. It is not in the repository. The
+next change is a denser grid of M8 straps and cuts over the copies, where the top routes no signal.
 
 The top's own checks
 --------------------
