@@ -98,11 +98,11 @@ clean clone of commit 35cddc1, unless a row names another source:
 
 | item | target | measured | source |
 |---|---|---|---|
-| sign-off, cfr_stage | SIGNOFF PASS | PASS, 27 checks, 22 min | g4pass3 |
+| sign-off, cfr_stage | SIGNOFF PASS | PASS, 27 checks | g4pass3 |
 | sign-off, irbis_cfr_g4 | SIGNOFF PASS | FAIL: 28 checks passed, ir fails at 1.10% on VSS at the copies (signoff/pending); 87 min for both levels together | g4pass3 |
 | outline | at most 71,900 um2 | 379.080 x 189.540 um (71,850.8 um2), 61.97% over the whole die | g4pass3, goals; floorplan check |
 | cells, cfr_stage | about 30,000, at most 60,000 | 27,068 synthesized, 31,890 placed | g4pass3 |
-| cells, top's own | about 54,000, at most 108,000 | 48,505 synthesized, 67,589 placed | synthesis report, g4pass3 flow |
+| cells, top's own | about 54,000, at most 108,000 | 48,500 synthesized, 68,122 placed | g4pass3 |
 | block setup, hold | 0 ps or more | +22.8 ps at SS, +4.7 ps at FF | g4pass3, cfr_stage |
 | top setup, hold (block views) | 0 ps or more | +4.3 ps at SS, +2.9 ps at FF, both modes | g4pass3, irbis_cfr_g4 |
 | static drop, top and block | 1% per rail each, 2% together | top 0.33% on VDD and 1.10% on VSS at the copies (misses); block 0.54% and 0.60% | g4pass3, ir |
@@ -132,7 +132,8 @@ over all registers of the die, 7 ps later than the top's own mean; the skew over
 21 router markers between supply landings and the obstructions of reserved M6 tracks. The shared
 units stand where the placer put them, since guiding the channelizer or the ring into regions made
 global route worse. `make signoff LEVEL=irbis_cfr_g4` runs the block's layout, checks and whole
-sign-off, then the top's layout, the checks across the levels and its whole sign-off. The earlier passes are in runs/irbis_cfr_g4_pass1.rst and runs/irbis_cfr_g4_frozen.rst.
+sign-off, then the top's layout, the checks across the levels and its whole sign-off. The earlier
+passes are in runs/irbis_cfr_g4_pass1.rst and runs/irbis_cfr_g4_frozen.rst.
 
 ## Targets and results
 
