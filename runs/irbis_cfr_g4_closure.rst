@@ -113,16 +113,15 @@ Timing at sign-off
 Worst paths of the closing layout in sign-off's timing (run g4pass3; run chk1 on frozen22's equal
 layout read the same), by class:
 
-===========================  ========================================  ==========  ==========
-class                        worst path                                SS          FF
-===========================  ========================================  ==========  ==========
-DPD threshold inputs         dpd_thr_value[0] to u_output.thr_value[0]  +4.3 setup  +2.9 hold
-                             (setup), dpd_thr_sel[2] to thr_select[2]
-                             (hold)
-outputs                      u_output.dpd_data[53] to dpd_data[53]      +62.9       +54.0 hold
-register to register, hold   u_channelizer.sine[0][3] to sine[0][6]     +35.7       n/a
-shift, setup                 u_ring_cdc.command_storage to reads_owed   +253.5      +455.4
-===========================  ========================================  ==========  ==========
+===========================  ================================================  ==========  ==========
+class                        worst path                                        SS          FF
+===========================  ================================================  ==========  ==========
+DPD threshold inputs         dpd_thr_value[0] to u_output.thr_value[0]         +4.3 setup  +2.9 hold
+                             (setup), dpd_thr_sel[2] to thr_select[2] (hold)
+outputs                      u_output.dpd_data[53] to dpd_data[53]             +62.9       +54.0 hold
+register to register, hold   u_channelizer.sine[0][3] to sine[0][6]            +35.7       n/a
+shift, setup                 u_ring_cdc.command_storage to reads_owed          +253.5      +455.4
+===========================  ================================================  ==========  ==========
 
 Static drop
 -----------

@@ -76,7 +76,7 @@ g4pass2b   2aac268   whole run      +22.8    0          +4.7   n/a       0      
 g4pass2t   2aac268   whole run      +6.0     0          +3.4   n/a       0             10,622
 frozen7    ebfb76a   global route   -10.3    -75.3      +1.2   491 (0)   n/a           n/a
 frozen8    7620c52   global route   n/a      n/a        n/a    968%      stopped       n/a
-frozen9    bf8399b   global route   -20.4    -168.7     +10.1  5,050 (0) stopped       n/a
+frozen9    bf8399b   global route   -20.4    -168.7     +10.1  5,050     stopped       n/a
 frozen10   2508fee   global route   -27.5    -955.7     +10.2  n/a       stopped       n/a
 frozen11   cd54b91   ECO            -9.0     -12.4      +2.0   491 (0)   14 open nets  n/a
 frozen12   9969a1c   global route   -39.4    -3,630.9   +10.1  586 (0)   stopped       n/a
