@@ -136,8 +136,11 @@ copies' pins because it joins all the pin shapes of a copy in one node, and the 
 read 0.40% because its copies drew no current, so neither showed the miss. The block's own drop
 is 0.54% on VDD and 0.60% on VSS. A trial on the same layout with the M9 straps twice as dense
 (every 5.12 um for each net; run chk2, ``signoff run --only power,ir`` in the clone of g4pass3)
-read 1.004% on VSS, so the M9 straps carry little of the drop. It is not in the repository. The
-next change is a denser grid of M8 straps and cuts over the copies, where the top routes no signal.
+read 1.004% on VSS, so the M9 straps carry little of the drop. A second trial with the M8 straps
+twice as dense as well (every 1.28 um for each net, the M9 straps with them; run chk3, a new
+layout) read 0.49% on VSS, but its VDD grid was not in one piece and setup missed by 0.2 ps at a DPD
+threshold input. Neither trial is in the repository. The next change is the denser M8 grid with
+its VDD connection mended, best over the copies alone, where the top routes no signal.
 
 The top's own checks
 --------------------
