@@ -336,6 +336,28 @@ module cfr_tracker (
     assign engine_start[u] = window_done & (window_unit == 2'(u)) & ~engine_active[u]
                            & (commit ? (window_limit == 7'd1) : (window_count[u] + 7'd1 >= window_limit));
 
+    // Take the settings once in cycle E, so that a register write during the decision cannot give
+    // the scan one value and the moves another
+    logic        settings_clk;
+    logic [7:0]  decision_enable;
+    logic [15:0] decision_step;
+    logic [15:0] decision_floor;
+    logic [15:0] decision_ceil [8];
+
+    cfr_clock_gate u_settings_gate (
+      .clk         (clk),
+      .enable      (rst_gate | engine_start[u]),
+      .test_enable (scan_en),
+      .gated_clk   (settings_clk)
+    );
+
+    always_ff @(posedge settings_clk) begin
+      decision_enable <= carrier_enable;
+      decision_step <= weight_step;
+      decision_floor <= weight_floor;
+      decision_ceil <= weight_ceil;
+    end
+
     // Step through the decision, with the carrier of each step in a register: step - 6 in the
     // scan and step - 15 after it
     always_comb begin
@@ -389,8 +411,8 @@ module cfr_tracker (
     assign move = engine_active[u] & (step >= 5'(MOVE_FIRST)) & (step <= 5'(MOVE_LAST));
 
     // Classify each enabled carrier in the first scan, from the sums' signs
-    assign class_over = scan ? |(carrier_select & carrier_enable & over[u]) : |(carrier_select & over_set);
-    assign class_under = scan ? |(carrier_select & carrier_enable & ~over[u]) : |(carrier_select & under_set);
+    assign class_over = scan ? |(carrier_select & decision_enable & over[u]) : |(carrier_select & over_set);
+    assign class_under = scan ? |(carrier_select & decision_enable & ~over[u]) : |(carrier_select & under_set);
 
     always_ff @(posedge gated_clk) begin
       if (scan) begin
@@ -407,17 +429,17 @@ module cfr_tracker (
       carrier_ceil = 16'd0;
       for (int c = 0; c < 8; c++) begin
         unit_weight = unit_weight | (carrier_select[c] ? weight[u][c] : 16'd0);
-        carrier_ceil = carrier_ceil | (carrier_select[c] ? weight_ceil[c] : 16'd0);
+        carrier_ceil = carrier_ceil | (carrier_select[c] ? decision_ceil[c] : 16'd0);
       end
     end
 
     assign ceil_room = $signed({1'b0, carrier_ceil}) - $signed({1'b0, unit_weight});
-    assign floor_room = $signed({1'b0, unit_weight}) - $signed({1'b0, weight_floor});
+    assign floor_room = $signed({1'b0, unit_weight}) - $signed({1'b0, decision_floor});
     // Compare the room with STEP by a second sum beside it, not after it
-    assign ceil_excess = $signed({2'b00, carrier_ceil}) - $signed({2'b00, unit_weight}) - $signed({2'b00, weight_step});
-    assign floor_excess = $signed({2'b00, unit_weight}) - $signed({2'b00, weight_floor}) - $signed({2'b00, weight_step});
-    assign amount_up = ceil_room[16] ? 16'd0 : (ceil_excess[17] ? ceil_room[15:0] : weight_step);
-    assign amount_down = floor_room[16] ? 16'd0 : (floor_excess[17] ? floor_room[15:0] : weight_step);
+    assign ceil_excess = $signed({2'b00, carrier_ceil}) - $signed({2'b00, unit_weight}) - $signed({2'b00, decision_step});
+    assign floor_excess = $signed({2'b00, unit_weight}) - $signed({2'b00, decision_floor}) - $signed({2'b00, decision_step});
+    assign amount_up = ceil_room[16] ? 16'd0 : (ceil_excess[17] ? ceil_room[15:0] : decision_step);
+    assign amount_down = floor_room[16] ? 16'd0 : (floor_excess[17] ? floor_room[15:0] : decision_step);
 
     always_ff @(posedge gated_clk) begin
       amount_up_held <= amount_up;
