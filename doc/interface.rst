@@ -74,10 +74,9 @@ rst_n          60 ns (6 ``ring_clk`` cycles)           ``dpd_valid`` low, no acc
 ring_rst_n     80 ns (8 ``ring_clk`` cycles)           ``ring_out_valid`` low, data path runs
 =============  ======================================  =================================
 
-Every register returns to its reset value after a core reset. The first access after a reset
-ends is performed normally, including one whose frame starts in the first ``ring_clk`` cycle
-after ``ring_rst_n`` rises, once the synchronized state of the core reset shows the core out of
-reset.
+Every register returns to its reset value after a core reset. A frame whose first byte arrives
+after ``rst_n`` rises is performed normally, and so is a frame that starts in the first
+``ring_clk`` cycle after ``ring_rst_n`` rises.
 
 Register ring
 -------------
@@ -85,8 +84,9 @@ Register ring
 The ring is byte wide. A frame is a run of consecutive cycles with ``ring_in_valid`` high. A
 byte on ``ring_in`` at ``ring_clk`` edge r leaves on ``ring_out`` so that the next node samples
 it at edge r + 3, whether the frame is for this node or not, and ``ring_out_valid`` follows
-``ring_in_valid`` with the same delay. The node never stalls the ring and never adds or drops a
-byte.
+``ring_in_valid`` with the same delay. The node never stalls the ring or adds a byte, and it drops
+only bytes that arrive during a ring reset or belong to a frame that a ring reset cuts (section
+Where requests meet).
 
 Frame format
 ~~~~~~~~~~~~
@@ -101,7 +101,7 @@ byte   content
 3      words minus one (burst write; 0 for read and write)
 4 ...  write: 4 bytes per word, most significant first. Read: 4 gap bytes, then 4
        data bytes that the node fills, most significant first
-last   status, filled by the node
+S      status, filled by the node
 =====  ===========================================================================
 
 A read frame is 13 bytes long and a write frame 5 + 4 N bytes for N words (N = 1 for a single
@@ -109,22 +109,29 @@ write, 1 to 256 for a burst). A burst writes words N to consecutive addresses fr
 address. The gap gives the read 4 ``ring_clk`` cycles (40 ns) for its round trip through both
 FIFOs, which takes under 30 ns.
 
+The status byte S is byte 12 of a read and byte 4 + 4 N of a write, and the bytes after it pass
+unchanged and write nothing. A frame with an unknown command, or one that ends early
+(``ring_in_valid`` falls before byte S), has its status in its last byte. A frame of one byte
+carries no status.
+
 The node fills the status byte of every frame that it takes:
 
 ====  ==========  ======================================================================
 bit   name        meaning
 ====  ==========  ======================================================================
 0     DONE        the access was passed to the core (for a read, its data is in the frame)
-1     IN_RESET    the core was in reset when the header arrived, nothing was accessed, and
-                  the data bytes of a read are forwarded unchanged
-2     LATE        a read's data did not return in time, and the data bytes are 0xFF
-3     BAD         unknown command or a frame shorter than its command needs; nothing was
-                  accessed
+1     IN_RESET    the core was in reset when the header arrived, or a core reset dropped
+                  the access. The access has no effect, and the data bytes of a read are
+                  forwarded unchanged
+2     LATE        a read's data did not return in time, and the data bytes are 0xFF.
+                  DONE is clear (status 0x04)
+3     BAD         unknown command or a frame shorter than its command needs. Nothing was
+                  accessed, except that a burst write that ends early performs each
+                  whole word that at least one more byte follows. BAD takes precedence
+                  over IN_RESET
 ====  ==========  ======================================================================
 
-A frame that the node does not take passes with only byte 0 changed. A frame that ends early
-(``ring_in_valid`` falls) is discarded after the bytes it has, with no access for words that
-were not complete.
+A frame that the node does not take passes with only byte 0 changed.
 
 Register map
 ------------
@@ -138,7 +145,8 @@ address        name               access  reset         fields
 =============  =================  ======  ============  ========================================
 0x000          ID                 RO      0x43465211    bits 31:8 block identifier, bits 7:4
                                                         metal revision, bits 3:0 version
-0x001          COMMAND            WO      0             bit 0 LOAD (open a load), bit 1 COMMIT
+0x001          COMMAND            WO      0             bit 0 LOAD (open a load), bit 1 COMMIT,
+                                                        reads 0
 0x002          STATUS             RO      0             bit 0 load open, bit 1 builder busy,
                                                         bits 7:4 pulse valid (L3 to L0), bits
                                                         11:8 FROZEN, bits 15:12 REFUSED, bits
@@ -169,7 +177,9 @@ address        name               access  reset         fields
                                                         only while a load is open
 =============  =================  ======  ============  ========================================
 
-WEIGHT reads 0 until the first commit.
+WEIGHT reads 0 until the first commit. DROP_COUNT counts a peak dropped in its allocation cycle q
+(the specification, section Allocation) from cycle q + 3. SKIP_COUNT counts a skip from three
+cycles after the cycle in which its capture sees the strobe (the specification, section Capture).
 
 ID
 ~~
@@ -201,8 +211,11 @@ thresholds at the same edge             which writes nothing
 ring access and the builder on the      the builder goes first; the ring access waits for a
 library SRAM                            cycle in which the builder does not read. While a
                                         generator is written the builder reads every cycle,
-                                        so a read can return LATE: read the library with a
-                                        load open or while STATUS shows the builder idle
+                                        so a read can return LATE. Every access behind a
+                                        waiting library read waits with it, and a read
+                                        among them can return LATE too. Read the library
+                                        with a load open or while STATUS shows the
+                                        builder idle
 library write while no load is open     ignored
 COMMAND.LOAD while a build runs         the load opens when the builder is idle; poll
                                         STATUS bit 0 before writing the library
@@ -217,7 +230,9 @@ rebuild soon after a swap               the generator is emptied before it is wr
                                         no running pulse sees a changed tap
 two requests of one unit                merged into one pending build
 ring frames during a core reset         no access, status IN_RESET
-ring frames during a ring reset         not forwarded
+ring frames during a ring reset         not forwarded. A frame that a ring reset cuts
+                                        performs no access, and its bytes that arrive
+                                        after ``ring_rst_n`` rises are dropped
 first access after each reset           performed normally
 COMMIT and a tracker decision in one    the commit wins: weights become WEIGHT_INIT and the
 cycle                                   tracker's decision is discarded
