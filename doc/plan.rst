@@ -134,8 +134,8 @@ Every step is exact as written:
 4. Scale: ``q = T * y1``, ``r = min(q >> (15 - k), 32768)``, ``g = 32768 - r`` (Q1.15).
 5. Apply: ``eI = (I * g) >>> 15`` and ``eQ = (Q * g) >>> 15``.
 
-y1 approximates 2^14 / sqrt(m / 2^32) to about 12 bits, and the error is exact to within a few
-LSB of the peak.
+y1 approximates 2^14 / sqrt(m / 2^32) to about 12 bits, and the magnitude left after the error
+is taken off lies within 14 LSB of T.
 
 Allocation
 ~~~~~~~~~~
@@ -145,9 +145,10 @@ antenna. A peak whose sample was in the input register in cycle p is allocated i
 q = p + 22 to the lowest generator whose slot for that antenna is free and which is not being
 written (see Rebuild). A slot is free when the pulse that it last took was allocated 512 or
 more cycles earlier. If no generator is free, or the unit has no valid pulse, the peak is
-dropped; a drop for lack of a generator counts in DROP_COUNT. The pulse latches the unit's bank
-select of cycle q. It reads tap k in cycle q + 1 + 4k, so the tap meets the sample that was in
-the input register in cycle p + 4 (k - 64).
+dropped. A drop for lack of a generator counts in DROP_COUNT, but a peak that finds no valid
+pulse is dropped without a count, whether a generator is free or not. The pulse latches the
+unit's bank select of cycle q. It reads tap k in cycle q + 1 + 4k, so the tap meets the sample
+that was in the input register in cycle p + 4 (k - 64).
 
 Thresholds
 ~~~~~~~~~~
@@ -190,9 +191,11 @@ a disabled carrier)::
     R     = floor(2^30 / c0)
     PI[k] = sat16((aI[k] * R) >>> 16)                  (and PQ likewise)
 
-P therefore has a center tap near 16384, unit gain in Q2.14. A refused build clears the unit's
-valid pulse and sets its REFUSED status bit, and the unit cancels nothing until a build
-succeeds. With every carrier disabled, as after reset, a build is always refused.
+P therefore has a center tap near 16384, unit gain in Q2.14. A refused build, accepted in cycle
+b (see Rebuild), clears the unit's valid pulse from cycle b + 48 and sets its REFUSED bit, which
+stays set until a build of the unit succeeds. A peak allocated in cycle b + 47 still starts and
+pulses already running finish, but no new pulse starts until a build succeeds. With every
+carrier disabled, as after reset, a build is always refused.
 
 Rebuild
 ~~~~~~~
@@ -207,13 +210,14 @@ the tracker (one unit), are kept as one pending bit per unit, and are served in 
 order starting after the unit served last (L0 first after reset). A request is accepted in a
 cycle b in which the builder is idle and no library load is open. The exact schedule is:
 
-1. In cycle b the builder takes a copy of the unit's eight weights and the carrier enables.
+1. In cycle b the builder takes a copy of the unit's eight weights, the carrier enables and
+   GAIN_FLOOR.
 2. The center tap decides by cycle b + 47. A refused build ends there, and the builder is idle
    from cycle b + 48.
 3. For generator g = 0 to G - 1, from cycle s_0 = b + 48: from cycle s_g on, generator g takes
-   no new peak. i_g is the first cycle from s_g on in which every read of every pulse of
-   generator g has been made. Tap k of the shadow bank is written in cycle i_g + 8 + 2k, and
-   s_(g+1) = i_g + 263.
+   no new peak. i_g is the first cycle from s_g on that follows the last read of every pulse
+   of generator g (cycle q + 510 for a pulse allocated in cycle q). Tap k of the shadow bank is
+   written in cycle i_g + 8 + 2k, and s_(g+1) = i_g + 263.
 4. In cycle F = s_G the unit's bank select flips, its pulse becomes valid, generator G - 1
    takes peaks again, and the builder is idle.
 
@@ -227,9 +231,11 @@ Library loads and commits
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Writing COMMAND.LOAD asks for a load. The load opens in the first cycle in which the builder is
-idle, and while it is open the builder accepts no request. Writing COMMAND.COMMIT closes the
-load, sets every unit's weights to WEIGHT_INIT, clears the tracker's sums, window counts and
-FROZEN bits, and requests a build of all four units. A start-up therefore needs no weight
+idle, before any pending request is accepted, and while it is open the builder accepts no
+request, so the pending requests wait until the commit. Writing COMMAND.COMMIT closes the load,
+sets every unit's weights to WEIGHT_INIT, clears the tracker's sums, window counts and FROZEN
+bits, and requests a build of all four units. A COMMIT also cancels a LOAD that has not opened
+yet, and LOAD and COMMIT written together act as COMMIT. A start-up therefore needs no weight
 change to build its first pulse, and a build never reads a half-loaded library.
 
 Background loop
@@ -267,7 +273,8 @@ sigma + 1 + 272 i and its result reaches the tracker in cycle sigma + 272 (i + 1
 free, and the channelizer idle, from cycle sigma + 1 + 272 n for n passes.
 
 A pass reads the bank's words j = 0 to 255, of antenna a = j mod 4 and sample n = j div 4, with
-the carrier's NCO increment f (CARRIER_FREQ) and block length B (CARRIER_BLOCK, 0 meaning 64)::
+the carrier's NCO increment f (CARRIER_FREQ) and block length B (CARRIER_BLOCK, 0 meaning 64) as
+they stand in the pass's first cycle::
 
     phase   = (f * n) mod 2^16,  theta = phase >> 8
     u       = x mixed down:  uI = (xI*cos(theta) + xQ*sin(theta)) >>> 15
@@ -294,12 +301,13 @@ Tracker
 
 The tracker keeps, for each unit L, carrier c and antenna a, the sum D[L][c][a] (49 bits
 signed) of ``E_err * 2^16 - B2 * E_sig`` over the passes since its last decision, where B2 is
-the stage's BUDGET_SQ of the carrier (the square of the stage's EVM budget in Q0.16). D > 0
-means that the antenna's error power exceeds the budget over the summed windows, so a carrier
-is over budget when any antenna's D is positive and under budget otherwise. A unit's window
-count rises when one of its banks is freed, and in the cycle E in which it reaches WINDOWS (0
-meaning 1) the unit decides and its sums and count are cleared. With STEP, FLOOR and the
-carrier's ceiling C_c (WEIGHT_CEIL), over enabled carriers only::
+the stage's BUDGET_SQ of the carrier (the square of the stage's EVM budget in Q0.16) as it
+stands in the cycle in which the pass's result reaches the tracker. D > 0 means that the
+antenna's error power exceeds the budget over the summed windows, so a carrier is over budget
+when any antenna's D is positive and under budget otherwise. A unit's window count rises when
+one of its banks is freed, and in the cycle E in which a freed bank brings it to WINDOWS (0
+meaning 1) or above, the unit decides and its sums and count are cleared. With STEP, FLOOR and
+the carrier's ceiling C_c (WEIGHT_CEIL), over enabled carriers only::
 
     room = sum over under-budget c of min(STEP, max(C_c - w_c, 0))
     for each over-budget c, ascending:  d = min(STEP, max(w_c - FLOOR, 0), room);
@@ -311,6 +319,7 @@ The sum of the weights is kept, no weight falls below the floor or rises above i
 through a move, and no weight reaches zero while FLOOR is nonzero. When no enabled carrier is
 under budget nothing moves and the unit's FROZEN bit is set (it stays set until a commit). The
 new weights are in force, and a changed weight requests a rebuild of the unit, in cycle E + 24.
+A decision that moves no weight leaves the weights in force unchanged.
 
 Budgets of the two stages
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -548,13 +557,13 @@ its releases stay at GENERATORS = 2.
 Four generators
 ~~~~~~~~~~~~~~~
 
-Allocation chooses among four generators, so a peak is dropped, and counted in DROP_COUNT, only
-when every generator has a pulse running in its slot for that antenna or is being written. The
-output therefore differs from that of ``irbis_cfr`` wherever more than two pulses of one antenna
-overlap. A build writes four generators and takes at most 48 + 4 x 775 = 3,148 cycles, against
-1,598 with two, and while a generator is written the unit has three generators for new peaks.
-The combiner adds the four products in two pairs and then adds the pairs, with as many register
-stages as for every other count from 2 to 5.
+Allocation chooses among four generators, so a peak that finds a valid pulse is dropped, and
+counted in DROP_COUNT, only when every generator has a pulse running in its slot for that
+antenna or is being written. The output therefore differs from that of ``irbis_cfr`` wherever
+more than two pulses of one antenna overlap. A build writes four generators and takes at most
+48 + 4 x 775 = 3,148 cycles, against 1,598 with two, and while a generator is written the unit
+has three generators for new peaks. The combiner adds the four products in two pairs and then
+adds the pairs, with as many register stages as for every other count from 2 to 5.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
