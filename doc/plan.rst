@@ -306,8 +306,9 @@ stands in the cycle in which the pass's result reaches the tracker. D > 0 means 
 antenna's error power exceeds the budget over the summed windows, so a carrier is over budget
 when any antenna's D is positive and under budget otherwise. A unit's window count rises when
 one of its banks is freed, and in the cycle E in which a freed bank brings it to WINDOWS (0
-meaning 1) or above, the unit decides and its sums and count are cleared. With STEP, FLOOR and
-the carrier's ceiling C_c (WEIGHT_CEIL), over enabled carriers only::
+meaning 1) or above, the unit decides and its sums and count are cleared. It decides with STEP,
+FLOOR, the carrier's ceiling C_c (WEIGHT_CEIL) and CARRIER_ENABLE as they stand in cycle E, over
+enabled carriers only::
 
     room = sum over under-budget c of min(STEP, max(C_c - w_c, 0))
     for each over-budget c, ascending:  d = min(STEP, max(w_c - FLOOR, 0), room);
