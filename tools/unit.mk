@@ -2,7 +2,7 @@
 
 UNIT_DIR ?= build/unit
 UNIT_RTL ?= rtl
-UNIT_BENCHES ?= capture ring_cdc peak pulse_gen
+UNIT_BENCHES ?= capture ring_cdc peak pulse_gen tracker
 UNIT_THREADS ?= 4
 UNIT_SEED ?= 1
 UNIT_SIM = $(POPPY) sim --timescale 1ns/1ps --threads $(UNIT_THREADS) --build-threads $(UNIT_THREADS) \
@@ -17,6 +17,8 @@ UNIT_FILES_peak = $(addprefix $(UNIT_RTL)/,cfr_tables_pkg.sv cfr_peak.sv) tb/uni
 UNIT_FILES_pulse_gen = tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram7_256x32.sv \
   $(addprefix $(UNIT_RTL)/,cfr_sync.sv cfr_reset_sync.sv cfr_clock_gate.sv cfr_sram_256x32.sv cfr_pulse_gen.sv) \
   tb/unit/pulse_gen_tb.sv
+UNIT_FILES_tracker = tb/models/ICGx1_ASAP7_75t_L.sv \
+  $(addprefix $(UNIT_RTL)/,cfr_sync.sv cfr_reset_sync.sv cfr_clock_gate.sv cfr_tracker.sv) tb/unit/tracker_tb.sv
 
 # A bench passes on exit 0 with UNIT PASS as its last line and no error on the way
 define UNIT_RUN
