@@ -257,7 +257,7 @@ module tracker_tb;
   int misses [CASES];
 
   // Run one decision of a unit with the register written in cycle E + offset
-  task automatic run_decision(int index, int unit, int offset, inout bit old_seen);
+  task automatic run_decision(int index, int unit, int offset);
     write_case_t setting;
     int          window_total;
     string       where;
@@ -357,24 +357,20 @@ module tracker_tb;
                                  outcome_text(WRITTEN, unit), outcome_text(OLD, unit), outcome_text(NEW, unit)));
     end
 
-    // A write before E gives the new outcome, one after the weights are in force gives the old,
-    // and a later write never gives the new outcome where an earlier one gave the old
+    // A value that stands in cycle E decides, so a write up to E gives the new outcome and a later
+    // one the old
     if (is_old) begin
       old_taken++;
-      old_seen = 1'b1;
       if (offset < first_old[index]) first_old[index] = offset;
     end else if (is_new) begin
       new_taken++;
       if (offset > last_new[index]) last_new[index] = offset;
     end
-    if (offset < 0 && !is_new) fail("WRITE BEFORE E", $sformatf("%s: old outcome", where));
-    if (offset >= IN_FORCE && !is_old) fail("WRITE AFTER DECISION", $sformatf("%s: not the old outcome", where));
-    if (old_seen && is_new) fail("ORDER", $sformatf("%s: new outcome after an earlier write gave the old", where));
+    if (offset <= 0 && !is_new) fail("WRITE BY E", $sformatf("%s: not the new outcome", where));
+    if (offset > 0 && !is_old) fail("WRITE AFTER E", $sformatf("%s: not the old outcome", where));
   endtask
 
   initial begin
-    bit old_seen;
-
     define_cases();
     for (int stage = 0; stage < 2; stage++) begin
       for (int c = 0; c < CARRIERS; c++) budget_sq[stage][c] = 16'($urandom_range(16'hffff, 16'h0100));
@@ -393,8 +389,7 @@ module tracker_tb;
                cases[index].name, cases[index].old_value, cases[index].new_value, offset_text(FIRST_OFFSET),
                offset_text(LAST_OFFSET));
       for (int unit = 0; unit < UNITS; unit++) begin
-        old_seen = 1'b0;
-        for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++) run_decision(index, unit, offset, old_seen);
+        for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++) run_decision(index, unit, offset);
       end
       $display("tracker: %s on L0 to L3, new outcome up to %s, old from %s, %0d writes with neither",
                cases[index].name, offset_text(last_new[index]), offset_text(first_old[index]), misses[index]);
