@@ -15,9 +15,11 @@ proc is_clock_repeater {master_name} {
     regexp {^(BUF|INV|CKINV|HB)} $master_name
 }
 
-# Return a dict from each net of a clock port's network to its kind. A leaf net drives at least one
-# register or SRAM clock pin. Every other net is a trunk, also one that drives a block's clock pin. The walk passes buffers, inverters and
-# clock gates, and stops at a gate when gates is 0.
+# Return a dict from each net of a clock port's network to its kind. A leaf net drives register or
+# SRAM clock pins alone. Every other net is a trunk, also one that drives a block's clock pin, and
+# one that drives a clock gate or a buffer beside registers, since it carries the clock into the
+# subtree below them. The walk passes buffers, inverters and clock gates, and stops at a gate when
+# gates is 0.
 proc clock_network {block port {gates 1}} {
     # A level without this clock port has no network on it
     set term [$block findBTerm $port]
@@ -29,13 +31,15 @@ proc clock_network {block port {gates 1}} {
     while {[llength $pending]} {
         set pending [lassign $pending net]
         if {$net eq "NULL" || [dict exists $kinds $net]} continue
-        set kind trunk
+        set registers 0
+        set others 0
         foreach iterm [$net getITerms] {
             if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
             if {[is_register_clock $iterm]} {
-                set kind leaf
+                incr registers
                 continue
             }
+            incr others
             set inst [$iterm getInst]
             set name [[$inst getMaster] getName]
             if {[is_clock_repeater $name] || ($gates && [string match ICG* $name] && [[$iterm getMTerm] getName] eq "CLK")} {
@@ -46,7 +50,7 @@ proc clock_network {block port {gates 1}} {
                 }
             }
         }
-        dict set kinds $net $kind
+        dict set kinds $net [expr {$registers && !$others ? "leaf" : "trunk"}]
     }
     return $kinds
 }

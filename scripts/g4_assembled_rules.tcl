@@ -242,7 +242,8 @@ proc count_hit {source rule} {
 }
 
 # Rule 1: trace both clocks from the top's ports into the copies. A net that reaches a copy's clock
-# pin is one net with the block's net on that pin, a leaf only where one of its parts drives a register.
+# pin is one net with the block's net on that pin, a leaf only where its parts drive register or
+# SRAM clock pins and nothing else.
 proc is_copy {inst} {
     expr {[[$inst getMaster] getName] eq $::block_name}
 }
@@ -266,7 +267,8 @@ foreach port {clk ring_clk} {
 
         # Gather the parts of the net, its kind, pins and the nets below it
         set parts [list $part]
-        set kind trunk
+        set registers 0
+        set others 0
         set pins {}
         if {$source eq "top"} {
             foreach iterm [$net getITerms] {
@@ -304,9 +306,10 @@ foreach port {clk ring_clk} {
                     continue
                 }
                 if {[is_register_clock $iterm]} {
-                    set kind leaf
+                    incr registers
                     continue
                 }
+                incr others
                 set name [[$inst getMaster] getName]
                 if {[is_clock_repeater $name] || ([string match ICG* $name] && [[$iterm getMTerm] getName] eq "CLK")} {
                     foreach out [$inst getITerms] {
@@ -321,13 +324,15 @@ foreach port {clk ring_clk} {
             lassign $item copy name network
             lassign [dict get $block_clocks $network $name] inner_kind - inner_pins
             if {$inner_kind eq "leaf"} {
-                set kind leaf
+                incr registers
+            } else {
+                incr others
             }
             foreach box $inner_pins {
                 lappend pins [place_box $copy $box]
             }
         }
-        if {$kind ne "trunk"} continue
+        if {$registers && !$others} continue
         incr trunk_nets
 
         # Count wire below M5 outside the via stacks at the net's pins in either level

@@ -22,7 +22,7 @@ proc um {value} { expr {double($value) / $::dbu} }
 set output [expr {[info exists ::env(RULE_REPORT)] ? $::env(RULE_REPORT) : "$reports/rule_report.txt"}]
 set lines [list "Manufacturability rules on $layout" ""]
 
-# Rule 1: clock trunks, the clock nets that drive no register or SRAM clock pin, route on M5 to M7
+# Rule 1: clock trunks, the clock nets above the leaf level, route on M5 to M7
 set trunk_nets 0
 set trunk_hits {}
 set trunk_length 0

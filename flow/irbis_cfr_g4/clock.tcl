@@ -120,7 +120,7 @@ lassign [reorder_chains $core_chains $ring_chains] links_before links_after chai
 puts "scan links between clock leaves: $links_before before the reorder, $links_after after"
 puts "scan chain lengths: $chain_lengths, link buffers removed: $buffers_removed"
 
-# Give the trunks, the clock nets that drive no register or SRAM clock pin, the double width and
+# Give the trunks, the clock nets above the leaf level, the double width and
 # spacing of the trunk rule. The routing steps hold them to M5 to M7.
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set trunks 0
