@@ -29,8 +29,7 @@ export FLOW_SDC := constraints/$(DESIGN).func.sdc
 export FLOW_RESULTS := $(FLOW_DIR)
 export FLOW_REPORTS := $(FLOW_DIR)/reports
 
-# Layout that the project's checks, the hand-off views and the sign-off read. Release 1.3 is a
-# metal-only change on release 1.2's routed database, so sign-off points it at the change's folder.
+# Layout that the project's checks and the hand-off views read
 LAYOUT_DIR ?= $(FLOW_DIR)
 LAYOUT_REPORTS = $(LAYOUT_DIR)/reports
 
@@ -171,20 +170,17 @@ layout-picture: $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v $(PICTURE_BLOC
 unit-sizes: $(SYNTH_NETLIST)
 	python3 scripts/unit_sizes.py $< 2>&1 | tee $(SYNTH_DIR)/$(DESIGN).units.rpt
 
-# Sign-off of release 1.3: release 1.2 rebuilt from its commit, the metal-only change on its routed
-# database, the project's own checks on the changed layout, then the sign-off command.
+# Sign-off: the layout from the RTL, the project's own checks on it, then the sign-off command.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, and --release applies the release bars.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
-SIGNOFF_BASE := 1.2
-SIGNOFF_CHECKS = views slvt-share layout-picture spare-report bench unit-tests scan-shift reset-check equiv-final
+SIGNOFF_CHECKS = check-floorplan views slvt-share layout-picture spare-report bench unit-tests scan-shift reset-check \
+  equiv-synth equiv-final
 
 ifeq ($(LEVEL),irbis_cfr)
 signoff:
-	$(MAKE) release-build RELEASE=$(SIGNOFF_BASE) RELEASE_TARGETS=final THREADS=$(THREADS)
-	$(MAKE) metal-eco synth THREADS=$(THREADS)
-	$(MAKE) check-floorplan CHECK_LAYOUT=$(ECO_FROM)/3_place.odb THREADS=$(THREADS)
-	$(MAKE) $(SIGNOFF_CHECKS) LAYOUT_DIR=$(ECO_DIR) THREADS=$(THREADS)
+	$(MAKE) back-end THREADS=$(THREADS)
+	$(MAKE) $(SIGNOFF_CHECKS) THREADS=$(THREADS)
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 else
 signoff: signoff-$(LEVEL)
@@ -212,7 +208,6 @@ FORCE:
 
 .PHONY: synth floorplan place check-floorplan check-floorplan-bad slvt-share layout-picture unit-sizes signoff signoff-cfr_stage signoff-irbis_cfr_g4 FORCE
 include flow/back_end.mk
-include flow/metal_eco.mk
 include flow/views.mk
 include ci.mk
 include releases.mk

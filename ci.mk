@@ -28,12 +28,6 @@ flow-gate: back-end
 	$(if $(SYNTH_BLOCKS),$(FLAT_RUN))
 	python3 scripts/flow_gate.py $(FLOW_REPORTS) signoff/pending --level $(LEVEL) $(FLAT_GATE)
 
-# Release 1.2 rebuilt from its commit, the metal-only change of release 1.3 on its routed
-# database, and the rule report of the result
-metal-eco-check:
-	$(MAKE) release-build RELEASE=$(SIGNOFF_BASE) RELEASE_TARGETS=final
-	$(MAKE) metal-eco
-
 # The derivative: the block first, whose views the top reads, then the top with the flat timing
 # across the levels and the scan and reset simulations of the flattened netlist
 LEVEL_STEPS := function-check back-end check-floorplan flow-gate early-check equiv-synth equiv-final
@@ -42,7 +36,7 @@ derivative-check:
 	$(MAKE) $(LEVEL_STEPS) block-views LEVEL=cfr_stage
 	$(MAKE) $(LEVEL_STEPS) scan-shift reset-check LEVEL=irbis_cfr_g4
 
-test: model-check unit-tests unit-tests-mutants function-check back-end check-floorplan flow-gate early-check views equiv-synth equiv-final scan-shift reset-check metal-eco-check derivative-check
+test: model-check unit-tests unit-tests-mutants function-check back-end check-floorplan flow-gate early-check views equiv-synth equiv-final scan-shift reset-check derivative-check
 	@echo "ci: every step passed"
 
-.PHONY: model-check function-check early-check flow-gate metal-eco-check derivative-check test
+.PHONY: model-check function-check early-check flow-gate derivative-check test

@@ -16,10 +16,7 @@ VIEW_STEP = step() { \
 	}
 
 # Every view from the routed database into one folder, emptied first so that no older view stays
-# The rule report of the layout: the metal change's own, or that of the flow
-LAYOUT_RULES = $(if $(filter $(ECO_DIR),$(LAYOUT_DIR)),metal-eco-rules,rule-report)
-
-views: $(LAYOUT_DIR)/6_final.gds $(LAYOUT_RULES)
+views: $(LAYOUT_DIR)/6_final.gds rule-report
 	rm -rf $(VIEWS_DIR) $(VIEWS_WORK)
 	mkdir -p $(VIEWS_DIR)/gds $(VIEWS_DIR)/reports $(VIEWS_DIR)/sdc $(VIEWS_WORK)
 	@$(VIEW_STEP); step "GDS" "cp $(LAYOUT_DIR)/6_final.gds $(VIEWS_DIR)/gds/$(DESIGN).gds"

@@ -3,20 +3,10 @@ include = "signoff/irbis_cfr.limits.toml"
 design = "design.json"
 patience = 3
 
-# Release 1.3 is release 1.2's routed database, rebuilt from its commit, with a metal-only change.
-# Its netlist is compared with the synthesis of the changed RTL.
-[vars]
-start = "build/releases/1.2/build/flow/irbis_cfr"
-
 [files]
 synth = "build/synth/irbis_cfr.synth.v"
-def = "build/metal_eco/6_final.def"
-gds = "build/metal_eco/6_final.gds"
-
-# Only wires and vias may change: the cells, fill, pins and outline stay as release 1.2 has them
-[frozen]
-start = "$start/6_final.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
+def = "build/flow/irbis_cfr/6_final.def"
+gds = "build/flow/irbis_cfr/6_final.gds"
 
 # Timing modes
 [[mode]]
@@ -117,12 +107,12 @@ from = ["u_ring_cdc.command_storage"]
 to = ["u_regs.access_address", "u_regs.access_data", "u_regs.access_write", "u_regs.state", "u_ring_cdc.reads_owed"]
 reason = "command FIFO words, read only after the synchronized write pointer shows them written"
 
-# Targets of release 1.3, a metal-only change on release 1.2: the standard-cell area of release
-# 1.2, since no cell is added, the same power on the workload, the setup and hold margins of
-# release 1.2, and no cell added, removed, moved or resized
+# Targets of release 1.4, a drop-in for release 1.3 laid out again from the RTL: the standard-cell
+# area of release 1.2's target, spares included, the same power on the workload, and the setup and
+# hold margins of release 1.1
 [[goal]]
 figure = "cell_area_um2"
-max = 23855
+max = 24350
 
 [[goal]]
 figure = "power_mw"
@@ -135,19 +125,3 @@ min = 0.015
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.008
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
