@@ -100,12 +100,9 @@ EQUIV_LIBS = libs=$$(for lib in $(SLOW_LIBS) $(MACRO_LIBS); do printf "'%s', " $
 # The hints and the paired job's golden come from the synthesis of the same build, so the
 # floorplan stamp has to name that netlist. Stages of another synthesis leave even a sound
 # netlist without an answer at the budget.
-# A metal-only change keeps the synthesis of its release, so its netlist is compared with the
-# synthesis of the changed RTL and the check is not made.
-EQUIV_SAME_SYNTHESIS = $(if $(filter $(FLOW_DIR),$(LAYOUT_DIR)),sum=$$(sha256sum < $(SYNTH_NETLIST) | cut -d' ' -f1); \
-  grep -q "^$$sum " $(FLOW_DIR)/2_1_floorplan.inputs || \
-  { echo "equiv-final: $(FLOW_DIR) was not laid out from $(SYNTH_NETLIST)"; exit 1; },\
-  echo "equiv-final: $(LAYOUT_DIR) is a metal-only change, compared with $(SYNTH_NETLIST)")
+EQUIV_SAME_SYNTHESIS = sum=$$(sha256sum < $(SYNTH_NETLIST) | cut -d' ' -f1); \
+  grep -q "^$$sum " $(LAYOUT_DIR)/2_1_floorplan.inputs || \
+  { echo "equiv-final: $(LAYOUT_DIR) was not laid out from $(SYNTH_NETLIST)"; exit 1; }
 
 $(LAYOUT_DIR)/equivalence/inputs/reference.v: $(RTL_FILES) $(DESIGN_JSON)
 	@mkdir -p $(@D)
