@@ -1,4 +1,4 @@
-# Faulty database copies for the floorplan and clock checks
+# Faulty database copies for the floorplan, clock and rule checks
 
 set fault $::env(FAULT_CASE)
 set source $::env(FAULT_IN)
@@ -85,6 +85,37 @@ switch $fault {
         set old [[$best getMaster] getName]
         $best swapMaster $master
         puts "database fault: [$best getName] with $most clock pins changed from $old to $weak"
+    }
+    gate_on_leaf {
+        # Hang a clock gate of clk on the leaf net with the most register clock pins, as a tree that
+        # gives its gates no nets of their own would. The leaf's wire stays as it was routed.
+        source [file join [file dirname [file dirname [file dirname [file dirname [file normalize [info script]]]]]] flow clock_nets.tcl]
+        set leaf {}
+        set most 0
+        set gate {}
+        dict for {net kind} [clock_network $block clk] {
+            if {$kind eq "leaf"} {
+                set count [llength [register_clock_pins $net]]
+                if {$count > $most} {
+                    set most $count
+                    set leaf $net
+                }
+                continue
+            }
+            foreach iterm [$net getITerms] {
+                if {$gate eq "" && [string match ICG* [[[$iterm getInst] getMaster] getName]] &&
+                    [[$iterm getMTerm] getName] eq "CLK"} {
+                    set gate $iterm
+                }
+            }
+        }
+        if {$leaf eq "" || $gate eq ""} {
+            error "database fault: no clk leaf net or no clock gate on a trunk"
+        }
+        set old [[$gate getNet] getName]
+        $gate disconnect
+        $gate connect $leaf
+        puts "database fault: clock gate [[$gate getInst] getName] moved from net $old to leaf net [$leaf getName] with $most register clock pins"
     }
     default {
         error "database fault: unknown case $fault"

@@ -12,7 +12,7 @@ MAKE_ARGS=(THREADS=4)
 CELLS=$OUT/cells/asap7_cells.v
 
 # Stop unless the built layout and its reports are there
-for file in $FLOW/6_final.def $FLOW/6_final.v $FLOW/4_cts.odb $FLOW/3_place.odb \
+for file in $FLOW/6_final.def $FLOW/6_final.odb $FLOW/6_final.v $FLOW/4_cts.odb $FLOW/3_place.odb \
     $REPORTS/6_final.rpt $REPORTS/5_2_route.rpt $LEF_DIR/asap7sc7p5t_28_L_1x_220121a.lef; do
   if [ ! -f "$file" ]; then
     echo "check faults: $file is missing, build the layout with make back-end first"
@@ -116,6 +116,13 @@ run_check rule_padding fail 'padding violations [1-9]' "$RULE_SHOW" \
   make rule-report "${MAKE_ARGS[@]}" RULE_LAYOUT=$OUT/rule_padding/copy.def FLOW_REPORTS=$OUT/rule_padding
 run_check rule_reserved_track fail 'shapes on reserved tracks [1-9]' "$RULE_SHOW" \
   make rule-report "${MAKE_ARGS[@]}" RULE_LAYOUT=$OUT/rule_reserved_track/copy.def FLOW_REPORTS=$OUT/rule_reserved_track
+
+# Rule report on a routed database with a clock gate beside the registers of a leaf net, which
+# makes that net a trunk
+make_copy rule_gate_on_leaf database_copy gate_on_leaf $FLOW/6_final.odb $OUT/rule_gate_on_leaf/copy.odb
+leaf=$(sed -n 's/^database fault: .* to leaf net \([^ ]*\) .*/\1/p' $OUT/rule_gate_on_leaf/copy.log)
+run_check rule_gate_on_leaf fail "^  $leaf M[1-4] " "$RULE_SHOW" \
+  make rule-report "${MAKE_ARGS[@]}" RULE_LAYOUT=$OUT/rule_gate_on_leaf/copy.odb FLOW_REPORTS=$OUT/rule_gate_on_leaf
 
 # Floorplan check on database copies
 echo "check faults: floorplan check"
