@@ -75,6 +75,11 @@ set route_hold_margin 10
 set eco_setup_target 14
 set eco_hold_target 11
 
+# Route at up to 3% of the period short at global route. The tracker's decision paths run from a
+# late ungated leaf to an early gated one, 67 ps apart in the top's tree, and missed by 17 ps there
+# once each engine copies its settings in cycle E.
+set route_setup_floor 0.03
+
 # The ECO times each gate's inputs one by one, as sign-off does, and its hold repair keeps only
 # 4 ps of setup in hand. The DPD threshold inputs have a window of about 15 ps between setup at SS
 # and hold at FF, so with the setup target of 14 ps the repair left them 4.7 ps short of hold at
