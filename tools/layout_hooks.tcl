@@ -13,6 +13,12 @@ proc clock_tree_options {max_skew sink_slew} {
     list -max_skew $max_skew -max_sink_slew $sink_slew -no_inverters
 }
 
+# Options of setup repair at global route: the steps that change a few cells at a time, where the
+# level's settings ask for them
+proc route_setup_options {} {
+    expr {[info exists ::route_few_cells] && $::route_few_cells ? {-few_cells} : {}}
+}
+
 # Price slack against area in repairs, as percent of cell area that one percent of the period is
 # worth. At the default price, setup repair stopped tens of ps short of the margin with a quarter
 # of the core still free.
