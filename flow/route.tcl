@@ -48,7 +48,7 @@ if {$step eq "global"} {
     global_route -start_incremental
     repair_design -slew_margin 10 -cap_margin 10
     price_slack $repair_slack_price
-    repair_timing -setup -setup_margin $route_setup_margin
+    repair_timing -setup -setup_margin $route_setup_margin {*}[route_setup_options]
     repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin
     detailed_placement
     check_placement -verbose

@@ -53,6 +53,11 @@ set route_hold_margin 10
 set eco_setup_target 14
 set eco_hold_target 11
 
+# Setup repair at global route changes only a few cells at a time. Sizing every cell together there
+# moved 28,567 cells to SLVT in one run and took the SLVT share from 13% to 30%, over the
+# specification's 25%.
+set route_few_cells 1
+
 # Percent of cell area that setup repair may spend for one percent of the period. The tool's
 # default of about 1.2 stopped repair after the tree 60 ps short of the margin.
 set repair_slack_price 10
