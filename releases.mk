@@ -8,6 +8,7 @@ RELEASE_COMMIT.1.2 := 60c95295cb4c51900497ec9259793260ddd5410e
 # the change list and the stage, and builds release 1.2 inside its work tree.
 RELEASE_COMMIT.1.3 := 8066a5159a32dbde606eaeb9211e34d465715a45
 RELEASE_TARGETS.1.3 := metal-release
+RELEASE_COMMIT.1.4 := df4b7721e72951313a1ea74a4d3553a8cf637472
 
 RELEASES = $(sort $(patsubst RELEASE_COMMIT.%,%,$(filter RELEASE_COMMIT.%,$(.VARIABLES))))
 RELEASE_DIR = build/releases/$(RELEASE)
