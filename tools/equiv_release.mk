@@ -4,7 +4,7 @@
 # netlist: the synthesis of the release's own RTL, made by the release's own Makefile in an
 # export of its commit. The release's equiv-synth proves its RTL against that netlist, and the
 # second job the present RTL. Both passing means both RTLs have the netlist's behaviour.
-EQUIV_RELEASE ?= 1.3
+EQUIV_RELEASE ?= 1.4
 EQUIV_RELEASE_DIR = build/equiv_release
 EQUIV_RELEASE_TREE = $(EQUIV_RELEASE_DIR)/release_$(EQUIV_RELEASE)
 EQUIV_RELEASE_NETLIST = $(EQUIV_RELEASE_TREE)/build/synth/irbis_cfr.synth.v
