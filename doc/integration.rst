@@ -6,11 +6,9 @@ and its supply grid on M8 and M9. The derivative ``irbis_cfr_g4`` has views of i
 cell name (section Derivative irbis_cfr_g4). You integrate ``irbis_cfr`` from the views that ``make
 views`` writes to ``build/views`` from the routed database that ``make back-end`` rebuilds.
 ``MANIFEST.txt`` in that folder gives the commit, the database and the size and sha256 of every
-view. The figures below come from the views of release 1.2 (commit 60c9529), which run signoff8
-wrote and run rebuild12 wrote again equal, unless another run is named. Release 1.2 keeps the
-outline, pins, tracks, modes and budgets of release 1.1 and adds spare cells and a metal revision
-field. Release 1.3 changes the threshold write in metal on the routed database of release 1.2
-(section Threshold updates), so its outline, pins, tracks and abstract are those of release 1.2.
+view. The figures below come from the views of release 1.4 (commit df4b772), which its sign-off
+run signoff10 wrote, unless another run is named. Release 1.4 is laid out again from the RTL, so
+every layer is new, and it keeps the outline, pins, tracks, modes and budgets of release 1.3.
 
 ==================================  ===========================================================
 view                                content
@@ -80,11 +78,11 @@ M9 straps of the same net lie over these pins, or run your straps on across the 
 positions. M8 carries the block's own mesh and is obstructed in the abstract, so you cannot route
 your M8 over the block.
 
-The block's static drop, measured with ideal sources at its M9 pins, is 0.71% on VDD (4.98 mV)
-and 0.80% on VSS (5.63 mV) in run signoff8, with the SRAMs at the estimated 2, 3 and 5 mW of the
+The block's static drop, measured with ideal sources at its M9 pins, is 0.71% on VDD (4.99 mV)
+and 0.73% on VSS (5.12 mV) in run signoff10, with the SRAMs at the estimated 2, 3 and 5 mW of the
 specification (*irbis-cfr specification*, section Floorplan). The drops of the two levels add,
 and the limit is 2% per rail in all. Your grid must therefore hold its own drop to the block's
-M9 pins to 1.20% per rail, about 8.4 mV at 0.7 V.
+M9 pins to 1.26% per rail, about 8.8 mV at 0.7 V.
 
 Reserved tracks
 ---------------
@@ -125,12 +123,12 @@ registers and SRAMs, midway between early and late arrival with the 5% derates, 
 =======  ========  =====  =====  =====  ==============
 corner   clock     min    mean   max    SRAMs
 =======  ========  =====  =====  =====  ==============
-slow     clk       262.0  280.2  303.8  250.8 to 299.4
-typical  clk       197.7  210.7  227.5  188.7 to 221.3
-fast     clk       161.4  172.0  186.3  154.0 to 178.9
-slow     ring_clk  135.5  138.8  140.8
-typical  ring_clk   98.7  101.4  102.8
-fast     ring_clk   77.9   80.7   82.2
+slow     clk       255.0  271.6  308.8  238.2 to 295.4
+typical  clk       191.3  204.1  230.1  180.2 to 217.4
+fast     clk       155.5  166.7  185.6  147.9 to 176.3
+slow     ring_clk  143.5  145.8  148.0
+typical  ring_clk  103.9  106.1  108.0
+fast     ring_clk   81.7   84.1   86.2
 =======  ========  =====  =====  =====  ==============
 
 The port budgets count from the mean arrival at the registers. Balance your tree so that the
@@ -162,8 +160,8 @@ The SDC views state these budgets as plain numbers against the clock pins, so us
 the corner that you time. Each input delay is its budget plus the mean late (``-max``) or early
 (``-min``) clock arrival at the registers, and each output delay its budget less the mean early
 (``-max``) or late (``-min``) arrival. The block's worst slack under these files was within 3.5 ps
-of its slack under the project's own constraints in run views1, since those count from a
-reference register instead.
+of its slack under the project's own constraints in run views1, on a layout before release 1.0,
+since those count from a reference register instead.
 Every exception carries its reason in the file. Both resets
 and the paths between ``clk`` and ``ring_clk`` are bounded to one core period
 (``set_max_delay -ignore_clock_latency``) without a hold check, because each ends in a
@@ -172,8 +170,8 @@ synchronizer.
 The timing models hold the block's 5% derates in their setup and hold checks, but not in their
 delay arcs. Keep your usual 5% derates on the model's instance, or its clock-to-output is about
 5% optimistic late and pessimistic early (17.9 ps on ``dpd_data`` at the slow corner in run
-views1). With the derates kept, the models agree with the routed block within 0.4 ps at the
-ports compared (``reports/timing_model_check.txt``).
+views1). With the derates kept, the models of run signoff10 agree with the routed block within
+0.2 ps at the ports compared (``reports/timing_model_check.txt``).
 
 Resets
 ------
@@ -214,7 +212,7 @@ and every ``scan_out`` is then low. The chains are (``scan_chains.txt``):
 ========  ================  =================  ========  ==============
 chain     scan_in           scan_out           clock     length
 ========  ================  =================  ========  ==============
-c = 0-14  ``scan_in[c]``    ``scan_out[c]``    clk       2,146 or 2,147
+c = 0-14  ``scan_in[c]``    ``scan_out[c]``    clk       2,191 or 2,192
 15        ``scan_in[15]``   ``scan_out[15]``   ring_clk  539
 ========  ================  =================  ========  ==============
 
@@ -233,13 +231,14 @@ clock in phase.
 
 The budget is 30% of the period because a change of ``scan_en`` passes on to ``scan_out`` within
 the same cycle, and ``scan_out`` keeps its own half period outside. At the slow corner that path
-takes about 0.8 ns inside the block, ``ring_clk`` has 300 ps of setup uncertainty, and the budget
-counts from the mean arrival at the registers of ``clk``, which is 0.12 ns later than at those of
-``ring_clk``. That leaves ``scan_en`` at most about 3.8 ns. On the layout of release 1.2, with
-3 ns and sign-off's parasitics of signoff8, the worst path, to ``scan_out[11]``, keeps 1,228 ps of
-setup slack at the slow corner, and the paths into the flops' scan enables more than 4.7 ns. Its
-worst hold slack at the fast corner is +65.5 ps, to ``scan_out[14]`` (``make worst-paths
-TIMING_MODE=shift PATHS_FROM=scan_en``).
+takes about 0.7 ns inside the block, ``ring_clk`` has 300 ps of setup uncertainty, and the budget
+counts from the mean arrival at the registers of ``clk``, which is 0.13 ns later than at those of
+``ring_clk``. That leaves ``scan_en`` at most about 3.9 ns. On the layout of release 1.4, with
+3 ns and sign-off's parasitics of signoff10, the worst path, to ``scan_out[11]``, keeps 1,231 ps
+of setup slack at the slow corner, and the paths into the flops' scan enables more than 4.6 ns.
+Its worst hold slack at the fast corner is +22.3 ps, into the scan enable of
+``u_lane1_stage1.u_peak.antenna[6][1]`` (``make worst-paths TIMING_MODE=shift
+PATHS_FROM=scan_en``).
 
 To time your scan paths, use the shift models ``lib/irbis_cfr_shift_CORNER.lib`` (libraries
 ``irbis_cfr_shift_slow``, ``irbis_cfr_shift_typical`` and ``irbis_cfr_shift_fast``, cell
@@ -247,23 +246,23 @@ To time your scan paths, use the shift models ``lib/irbis_cfr_shift_CORNER.lib``
 written from the shift constraints as they stand. They give each ``scan_in`` a setup and hold
 time and each ``scan_out`` a clock-to-output against the clock of its chain, and ``scan_en`` a
 setup and hold time against both clocks and an arc to every ``scan_out``. Keep your 5% derates on
-the instance, as with the functional models. At the scan ports the shift models agree with the
-routed block within 0.7 ps (``reports/timing_model_check.shift.txt``).
+the instance, as with the functional models. At the scan ports the shift models of run signoff10
+agree with the routed block within 0.8 ps (``reports/timing_model_check.shift.txt``).
 
 Spare cells and metal revision
 ------------------------------
 
-From release 1.2 the block carries 45 groups of spare cells, 585 cells and 68.9 um2 in all, on a
-grid of 38.04 by 33.80 um over the standard-cell area (runs/spares.rst). Each group holds two
+The block carries 45 groups of spare cells, 585 cells and 68.9 um2 in all, on a grid of 38.04 by
+33.80 um over the standard-cell area (spare report of run signoff10). Each group holds two
 inverters, a buffer, NAND2, NOR2, AND2, OR2, XOR2, AOI21, OAI21 and two flip-flops, with all
 inputs on the group's own tie-low cell and all outputs open. They draw only leakage and add no
 arc to the timing views. A fix of the block may use them in metal alone, and the views of such a
-fix keep the abstract, the pins and the outline of release 1.2. Release 1.3 uses spare cells for
-the zero detect of the threshold updates and the gating of the threshold write.
+fix keep the abstract, the pins and the outline of the release that it fixes. Release 1.4 uses
+no spare cell, because the threshold rule of section Threshold updates is built from the RTL.
 
 Bits 7:4 of the ID register are the block's metal revision, which each fix made in metal alone
-raises, so that software can tell the parts apart. ID reads 0x43465211 (revision 1) from release
-1.3 and 0x43465201 in releases 1.0 to 1.2.
+raises, so that software can tell the parts apart. ID reads 0x43465211 (revision 1) in releases
+1.3 and 1.4 and 0x43465201 in releases 1.0 to 1.2.
 
 Abutted SRAMs
 -------------
@@ -274,9 +273,9 @@ meet at the shared edge, and no pin reaches it. The views give no abutment rule,
 the SRAMs as black boxes, so the macro maker's rules have to allow this abutment. Check them
 before you tape out a chip with the block.
 
-A metal-only release cannot move the SRAMs, so release 1.3 keeps them where release 1.2 placed
-them. If the maker's rules ask for a gap, the next release that changes every layer will open
-0.108 um between the macros of each pair, or 2.16 um if they ask for a halo of the flow's size.
+Release 1.4 changes every layer but keeps the SRAMs back to back, because no rule of the macro
+maker asks for a gap. If the maker's rules ask for one, a later release will open 0.108 um between
+the macros of each pair, or 2.16 um if they ask for a halo of the flow's size.
 Either gap is taken from the logic channels beside the SRAMs and fits in the present outline, so
 the outline, the pins and the reserved tracks that you integrate stay as they are.
 
@@ -285,8 +284,8 @@ Estimates
 
 The SRAMs have a typical view only, which the block uses at every corner with a 10% derate
 (*irbis-cfr specification*, section Memories). Every timing figure that includes an SRAM path,
-and the models' SRAM-related arcs, are therefore estimates. The block's power in run signoff8
-(140.3 mW on the workload at TT) takes each SRAM's power as its view states it (86.1 mW of the
+and the models' SRAM-related arcs, are therefore estimates. The block's power in run signoff10
+(140.2 mW on the workload at TT) takes each SRAM's power as its view states it (86.1 mW of the
 total), and the static drop takes the estimated 2, 3 and 5 mW per SRAM. The SRAMs are black boxes
 in the GDS, the DRC and the LVS.
 

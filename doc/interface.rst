@@ -191,11 +191,14 @@ block                                 ID          bits 7:4        bits 3:0
 ====================================  ==========  ==============  =========
 ``irbis_cfr``, releases 1.0 to 1.2    0x43465201  0               1
 ``irbis_cfr``, release 1.3            0x43465211  1               1
+``irbis_cfr``, release 1.4            0x43465211  1               1
 ``irbis_cfr_g4``                      0x43465204  0               4
 ====================================  ==========  ==============  =========
 
 Bits 31:8 are the same in every level. Bits 7:4 are the metal revision, which rises with each
 fix that is made in metal alone, and bits 3:0 tell ``irbis_cfr`` from ``irbis_cfr_g4``.
+Release 1.4 is laid out again from the RTL and keeps revision 1, so releases 1.3 and 1.4 read the
+same ID.
 
 Where requests meet
 -------------------
