@@ -301,3 +301,18 @@ The driver of this record does not run the routed equivalence check or the exist
 ``make scan-shift-bad``, ``make reset-check-bad`` and ``make equiv-final-bad``. The section
 Routed equivalence has the runs of ``make equiv-final`` and ``make equiv-final-bad``. The rule report was run
 on DEF copies only and the clock report on the clock tree stage only, not on a routed copy.
+
+Release 1.4
+-----------
+
+The driver gained the case ``gate_on_leaf``: a clock gate of ``clk`` moved onto the routed leaf
+net with the most register clock pins, which makes that net a trunk whose wire stays on M3 and M4
+(runs/clock_trunk_rule.rst). The rule report fails it for the planted reason, 41 of its 44
+segments below M5 being the leaf's. The driver ran at fc02a5c on the layout of release 1.4 (the
+final DEF of run signoff10), in 3 min 48 s::
+
+    check faults: 7 of 7 clean runs passed, 13 of 14 faulty copies failed for the planted reason
+    check faults: not as expected: reset_flop
+
+The miss is the known one of the section Reset check.
+

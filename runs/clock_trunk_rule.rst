@@ -33,7 +33,7 @@ The report counts such a net
 ----------------------------
 
 The planted copy ``gate_on_leaf`` of the check faults (tests/cases/check_faults) takes the routed
-database of the new layout (commit 5b54522), moves clock gate
+database of release 1.4 (the layout of run signoff10, commit df4b772), moves clock gate
 ``u_lane1_stage1.u_capture.u_clock_gate.u_cell`` from trunk ``clknet_leaf_0_clk`` to leaf
 ``clknet_leaf_598_clk``, which drives 41 register clock pins, and leaves the wire as routed. Both
 traces were run on the same copy:
@@ -42,17 +42,20 @@ traces were run on the same copy:
 trace                    trunk nets   segments below M5 outside via stacks        verdict
 =======================  ===========  ==========================================  ===========
 as it was (153c03e)      528          3, all of ``clknet_leaf_0_clk``             FAIL
-as it is                 529          45, of them 42 of ``clknet_leaf_598_clk``   FAIL
+as it is                 529          44, of them 41 of ``clknet_leaf_598_clk``   FAIL
 =======================  ===========  ==========================================  ===========
 
 The three segments of ``clknet_leaf_0_clk`` are the landing of the gate's old pin, which the
-move leaves without its pin. Only the present trace counts the leaf net's M3 and M4 wire::
+move leaves without its pin. Only the present trace counts the leaf net's M3 and M4 wire (21 and 20 segments)::
 
-    529 trunk nets, 45 wire segments below M5 outside via stacks, 29.630 um
+    529 trunk nets, 44 wire segments below M5 outside via stacks, 29.246 um
     clknet_leaf_598_clk M4 (339.585 143.808) (340.257 143.832)
     clknet_leaf_598_clk M4 (339.117 143.808) (339.609 143.832)
-    trunk wire below M5 45, padding violations 0, shapes on reserved tracks 0
+    trunk wire below M5 44, padding violations 0, shapes on reserved tracks 0
     FAIL: 1 of 3 rules broken
+
+The driver of the check faults, run on the same layout in 3 min 48 s, counts the case as failed
+for its planted reason (runs/check_faults.rst).
 
 The rule report of each new layout runs with the present trace: the sign-off run's figures are in
 the README.

@@ -85,6 +85,11 @@ frozen20   66b3d27   GDS, top       +4.3     0          +2.9   514 (0)   0 (21) 
 frozen22   3f5858e   GDS, top       +4.3     0          +2.9   514 (0)   0 (21)        10,958
 g4pass3b   35cddc1   whole run      +22.8    0          +4.7   n/a       0             5,020
 g4pass3t   35cddc1   whole run      +4.3     0          +2.9   n/a       0             10,958
+track1     5b54522   slack, power   +15.0    0          +9.5   n/a       n/a           24,237
+slvt1      5b54522   own checks     n/a      n/a        n/a    n/a       n/a           24,237
+g4trk1     8844a70   GDS, top       -8.7     -63.8      +6.5   534 (0)   0 (21)        11,444
+ci15       384eb38   CI             n/a      n/a        n/a    n/a       n/a           n/a
+signoff10  df4b772   whole run      +18.7    0          +9.2   n/a       0             24,059
 =========  ========  =============  =======  =========  =====  ========  ============  =========
 
 Areas are standard-cell area without the macros. Overflow counts gcell edges over the derated
@@ -518,4 +523,32 @@ in a clean clone of 0c8fe7f, which passed every step in 1,584 s.
 release4 ran ``signoff run signoff/irbis_cfr.toml -j 4 --release`` in signoff9's clone at 2012034
 on the same layout and gave SIGNOFF PASS with 30 checks passed, the record 17 of 17, in 85
 minutes.
+
+track1, slvt1, g4trk1 and signoff10: release 1.4
+------------------------------------------------
+
+track1 is sign-off's slack, clocks, power and placement groups on the working build of the
+tracker's settings copy with the clock trace that takes a net feeding clock gates beside registers
+for a trunk: setup +15.0 ps at SS on ``dpd_thr_value[15]``, hold +9.5 ps at FF, and
+141.33 mW on the workload. slvt1 is ``make signoff`` from a clean clone of 5b54522. It stopped at
+the SLVT check, as the working build also read: 29.7% of the 142,778 placed cells against the
+specification's 25%. Setup repair at global route had sized all cells together and moved 28,567 of
+them to SLVT, from 13.3% after the tree to 30.1%. On the RTL before the change, the same step was
+taken back and the share stayed at 13.3%. From df4b772 the repair at global route of ``irbis_cfr``
+takes only the steps that change a few cells at a time, which gave 307 threshold swaps there and a
+share of 13.3%, with setup +17.6 ps and hold +10.9 ps in the flow's final report.
+
+g4trk1 is ``make back-end block-views LEVEL=cfr_stage`` and ``make flow-gate LEVEL=irbis_cfr_g4``
+at 8844a70, with the derivative's top on the tracker's settings copy. Global route missed by
+17.0 ps, on the tracker's decision paths, and stopped the run at the 2% floor; with the level's
+floor at 3% the top was routed and its final timing read -8.7 ps in mode func and -109.4 ps in mode
+shift (signoff/pending). The flat timing read -5.8 ps of setup at SS, 67.0 ps of skew and 31.2 ps
+of port offset. The block's flow gate passed. Run again at df4b772, whose route stage takes the
+hook of the few-cell repair but leaves its options empty at these levels, both levels gave the same
+final DEFs.
+
+signoff10, from a clean clone of df4b772, gave SIGNOFF PASS with 28 checks passed and every goal
+of release 1.4 met, in 115 minutes (runs/signoff10.rst). Its final DEF equals that of the working
+build at the same commit. ci15 is ``.ci/run`` in a clean clone of 384eb38 with an empty HOME, which
+passed every step in 4,449 s, beside the sign-off.
 

@@ -8,37 +8,39 @@ It is one flat level, `irbis_cfr`, on ASAP7 at 1474.56 MHz with 21 SRAMs at GENE
 
 ![placed cells by lane and stage, with the SRAMs outlined and named](runs/irbis_cfr_layout.png)
 
-The picture shows the placement of release 1.3, which is that of release 1.2 (the layout of run
-`signoff9`, commit 8066a51): lane 0 to the north, lane 1 to the south, stage 1 to the west and
-stage 2 to the east, the shared units in grey, the pulse library SRAM in the central column, the
-38 whole spare cell groups in yellow and the 7 groups whose spares release 1.3 uses in cyan
-(`make layout-picture`, scripts/layout_picture.py).
+The picture shows the placement of release 1.4 (the layout of run `signoff10`, commit df4b772):
+lane 0 to the north, lane 1 to the south, stage 1 to the west and stage 2 to the east, the shared
+units in grey, the pulse library SRAM in the central column and the 45 spare cell groups in yellow,
+none of them used (`make layout-picture`, scripts/layout_picture.py).
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 fixes the threshold updates in metal alone on release 1.2's routed database. A DPD
-update whose `dpd_thr_value` is 0 writes nothing and the threshold keeps its value, and a ring
-write of the same threshold at that edge is taken. A threshold of 0 made the stage cancel the
-antenna's signal, and a DPD whose link has failed can send that value. ID reads 0x43465211, metal
-revision 1. Seventeen spare cells make the change, no cell is added, removed, moved or resized,
-and only the 46 nets of the change list are routed again, so a part needs new masks for M1 to M7
-and their cuts only. Release 1.3 is commit 8066a51: run `signoff9` is its sign-off from a clean
-clone, with SIGNOFF PASS and every goal of the release met, and run `release4` passed the release
-bars on the same layout. doc/release_1.3.rst lists what changed and the known limits,
-runs/zero_threshold.rst the change and how its spare groups were chosen, runs/signoff9.rst the
-figures against release 1.2, and runs/spares.rst the spares that are left.
+Release 1.4 fixes the tracker's decision for ring writes that land while a unit decides. A
+decision now uses WEIGHT_STEP, WEIGHT_FLOOR, the ceilings and CARRIER_ENABLE as they stand in its
+cycle E, so a write gives either the decision with the old value or the one with the new value.
+Before, a write inside a decision could change the sum of a unit's weights or freeze a unit that
+had a carrier under budget. The release is laid out again from the RTL, with the ports, pin order,
+outline, clocks, port budgets and latency of release 1.3, so a part needs new masks for every
+layer. ID still reads 0x43465211, as in release 1.3. The clock trace of the flow and of the rule
+report now takes a clock net that drives a clock gate or a buffer beside registers for a trunk,
+and setup repair at global route changes only a few cells at a time, which keeps the SLVT share
+at 13.3%. Release 1.4 is commit df4b772: run `signoff10` is its sign-off from a clean clone, with
+SIGNOFF PASS and every goal of the release met. doc/release_1.4.rst lists what changed and the known
+limits, runs/signoff10.rst the figures against release 1.3, and runs/clock_trunk_rule.rst the
+clock trace.
 
-## Release 1.2
+## Earlier releases
 
-Release 1.2 is a drop-in for release 1.1 that a later fix can change in metal alone: the same
-ports, pin order, outline, clocks, port budgets, latency and function, with 45 groups of spare
-cells, a metal revision field in ID bits 7:4 (0, so ID still reads 0x43465201), and a scripted
-metal-only ECO stage (`make metal-eco`). Mode `shift` now times a change of `scan_en` against a 3
-ns budget. Release 1.2 is commit 60c9529: run `signoff8` is its sign-off from a clean clone of that
-commit, with SIGNOFF PASS and every goal of the release met, and run `release3` passed the release
-bars on the same layout. doc/release_1.2.rst lists what changed and the known limits,
-runs/spares.rst the spares, runs/metal_eco.rst the change to revision 1 on a copy, and
-doc/integration.rst is the guide to the hand-off views.
+Release 1.3 fixed the threshold updates in metal alone on release 1.2's routed database: a DPD
+update whose `dpd_thr_value` is 0 writes nothing. Seventeen spare cells made the change, and ID
+read 0x43465211, metal revision 1. Release 1.4 builds the same rule from the RTL. Release 1.2 was a
+drop-in for release 1.1 with 45 groups of spare cells, a metal revision field in ID bits 7:4 and a
+scripted metal-only ECO stage. The release notes in doc/ and the sign-off records in runs/ give
+each release's figures.
+
+The metal-only ECO stage and release 1.3's change (flow/metal_eco.mk, flow/metal_eco.tcl,
+eco/zero_threshold/) stay in the tree for the record, but are no longer part of the build or of
+CI. They run at commit 8066a51, where `make metal-eco` applies the change to release 1.2.
 
 ### Rebuilding a release
 
@@ -52,22 +54,20 @@ commits:
 | 1.1 | a5ad7ab | `signoff6` at edfd0ad | `release2` at 054ce60 | doc/release_1.1.rst, runs/signoff6.rst |
 | 1.2 | 60c9529 | `signoff8` at 60c9529 | `release3` at ff203e1 | doc/release_1.2.rst, runs/signoff8.rst |
 | 1.3 | 8066a51, on 1.2 | `signoff9` at 8066a51 | `release4` at 2012034 | doc/release_1.3.rst, runs/signoff9.rst |
+| 1.4 | df4b772 | `signoff10` at df4b772 | not run | doc/release_1.4.rst, runs/signoff10.rst |
 
-`make release-build RELEASE=1.2 THREADS=8` rebuilds the layout and views of release 1.2, and the
-same with 1.1 or 1.0 those of the earlier releases. It adds a detached work tree of the release
-commit at `build/releases/1.2` and runs `make back-end views` there, so that synthesis, the layout
-to GDS with its reports, and the views are written to the tree's own `build/` folder. The
-metal-only ECO starts from release 1.2 built this way. It needs no tag and no path outside the
-clone, only the history, so it works in any clone. A second call reuses the tree if it is still at
-the release commit with no file changed, and `make release-clean RELEASE=1.1` removes the tree with
-its build. The rebuilds of the releases gave the layouts of their sign-off runs (runs/rebuild.rst,
-and run rebuild12 in runs/runs.rst). For a whole sign-off of a release, check out its commit in a
-clean clone with the locked limits beside it and run `make signoff` there.
-
-Release 1.3 is release 1.2's commit plus the metal change of `eco/zero_threshold`.
-`make release-build RELEASE=1.3` adds a work tree of 8066a51 and runs `make metal-release` there,
-which rebuilds release 1.2 inside it from 60c9529, applies the change and writes the views
-(run rebuild13).
+`make release-build RELEASE=1.4 THREADS=8` rebuilds the layout and views of release 1.4, and the
+same with 1.2, 1.1 or 1.0 those of the earlier releases. It adds a detached work tree of the
+release commit at `build/releases/1.4` and runs `make back-end views` there, so that synthesis,
+the layout to GDS with its reports, and the views are written to the tree's own `build/` folder.
+It needs no tag and no path outside the clone, only the history, so it works in any clone. A second
+call reuses the tree if it is still at the release commit with no file changed, and `make
+release-clean RELEASE=1.1` removes the tree with its build. The rebuilds of the releases gave the
+layouts of their sign-off runs (runs/rebuild.rst, and run rebuild12 in runs/runs.rst). For a whole
+sign-off of a release, check out its commit in a clean clone with the locked limits beside it and
+run `make signoff` there. `make release-build RELEASE=1.3` adds a work tree of 8066a51 and runs
+`make metal-release` there, which rebuilds release 1.2 inside it from 60c9529, applies the change
+and writes the views (run rebuild13).
 
 ## Derivative irbis_cfr_g4
 
@@ -89,9 +89,18 @@ Every level is built by `make ... LEVEL=cfr_stage` or `LEVEL=irbis_cfr_g4`, with
 runs and views keyed on the level, and always on six threads, as the sign-off runs were.
 
 RTL freeze of the derivative: the RTL of commit dc9fe4f is frozen for both levels. It reached
-98.52% of lines and 96.76% of branches at the top and 100% in the block, and no run called for a
-change after it. The top is synthesized against a model of the block's port budgets, so its netlist
-no longer moves with the block's layout.
+98.52% of lines and 96.76% of branches at the top and 100% in the block. The only change since is
+release 1.4's copy of the settings in each tracker decision engine, which the tracker's unit
+testbench called for and which the top takes with the tracker. The top is synthesized against a
+model of the block's port budgets, so its netlist no longer moves with the block's layout.
+
+The derivative takes release 1.4's tracker, clock trace and flow as they are, but its closure was
+not taken up again. On the layout that the flow builds with them (run `g4trk1`, commit 8844a70)
+the block's flow passes, and the top misses setup by 8.7 ps in mode `func` on
+the tracker's paths into its sum rings, whose clock leaves stand 75 ps apart in the top's tree, and
+by 109.4 ps in mode `shift` at `scan_out[10]`, on the path from `scan_en`. Global route there missed
+by 17.0 ps, so the level now routes at up to 3% of the period short. Both misses stand in
+signoff/pending. The table below is from the derivative's last sign-off, before these changes.
 
 Figures from run `g4pass3`, `make signoff LEVEL=irbis_cfr_g4 THREADS=6 SIGNOFF_ARGS=--record` in a
 clean clone of commit 35cddc1, unless a row names another source:
@@ -116,7 +125,6 @@ clean clone of commit 35cddc1, unless a row names another source:
 | scan shift, reset check | all 16 chains, no unknown | 16 chains, 38,064 flops, 0 mismatches; passed | make scan-shift, reset-check, g4pass3 |
 | routed equivalence | equal to the RTL | EQUIVALENT at each level, paired and free | make equiv-final, g4pass3 |
 | views | cell name irbis_cfr_g4 only, pins as irbis_cfr | pass; 214 pins with the same names, edges, layers and order | make g4-views, g4pass3 |
-| RTL of irbis_cfr | equal to release 1.3 | EQUIVALENT; a changed operator ends NOT-EQUIVALENT | make equiv-release |
 
 The derivative is not signed off. The block passes, and the top passes every check of its run but
 ir: with each copy drawing the power of the block's own run at its pins, the top's grid drops
@@ -137,42 +145,42 @@ passes are in runs/irbis_cfr_g4_pass1.rst and runs/irbis_cfr_g4_frozen.rst.
 
 ## Targets and results
 
-Every figure below comes from run `signoff9` (release 1.3, commit 8066a51) and the project's
-checks that `make signoff` ran before it, unless a row names another run. runs/signoff9.rst and
+Every figure below comes from run `signoff10` (release 1.4, commit df4b772) and the project's
+checks that `make signoff` ran before it, unless a row names another run. runs/signoff10.rst and
 runs/runs.rst have the details, and runs/signoff.csv the run's recorded figures. The verdict was
-SIGNOFF PASS with 29 checks passed, and run `release4` passed the release bars on the same layout.
-signoff/pending holds no row of `irbis_cfr`; its rows are the derivative's.
+SIGNOFF PASS with 28 checks passed. No release run has been made on this layout. signoff/pending
+holds no row of `irbis_cfr`; its rows are the derivative's.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 678.168 ps, SS 0.63 V 100 C, 5% OCV | setup WNS +16.9 ps (release 1.3: at least +15.0), new paths +26.4 ps | signoff9, slack, goals; runs/zero_threshold.rst |
-| hold | 0 ps or more at every corner | +10.1 ps at FF (release 1.3: at least +8.0), new paths +116.5 ps | signoff9, slack, goals |
-| both modes, every corner | setup, hold, recovery, removal, pulse width | 36 of 36 items pass, `scan_en` timed in shift | signoff9, slack |
-| `scan_en` in shift | 3 ns input budget | +1,228.5 ps setup at SS, +65.5 ps hold at FF (release 1.2) | make worst-paths, runs/signoff8.rst |
-| clock skew on clk | 60 ps | 40.7 ps | signoff9, clocks |
-| port registers | 30 ps of the mean arrival | 20.7 ps at SS in mode func | signoff9, clocks |
-| SLVT share | at most 25% | 13.0% | signoff9, scripts/slvt_share.py |
-| latency | at most 600 cycles | 582 cycles | signoff9, goals |
-| throughput | 2,000 samples per 1,000 cycles | 2,000 | signoff9, goals |
-| outline | 2:1, at most 60,100 um2, fixed since RTL freeze | 346.680 x 173.340 um (60,093.5 um2), 60.87% utilization | signoff9, goals; floorplan check |
-| standard-cell area | release 1.3: at most 23,855 um2 | 23,854.6 um2 with 68.9 um2 of spares | signoff9, goals |
-| power | release 1.3: at most 141.5 mW on the workload at TT | 140.27 mW | signoff9, power, goals |
-| metal-only change | no cell added, removed, moved or resized | 0 each, 46 nets rerouted, none outside the change list, layers M1 to M7 and V1 to V6 | signoff9, frozen, goals; stage report |
-| placed cells | release 1.2: at most 146,211 without spares and ties | 141,542, with 585 spares and 8 ties | flow final report of release 1.2 |
-| spares | groups at most 40 um apart | 17 used in 7 groups; 45 groups within 24.7 um of every cell, the 38 whole ones within 50.6 um | scripts/spare_report.py, runs/spares.rst |
-| size | about 84,000 cells (estimate) | 126,108 synthesized (revision-1 RTL), 142,135 placed | signoff9, size |
-| release compare | abstract, pins and open tracks as in release 1.0 | equal | make views in signoff9 |
-| clock trunks below M5 | 0 | 0 | scripts/rule_report.tcl |
+| core clock | 678.168 ps, SS 0.63 V 100 C, 5% OCV | setup WNS +18.7 ps on `dpd_thr_value[7]` (release 1.4: at least +15.0) | signoff10, slack, goals |
+| hold | 0 ps or more at every corner | +9.2 ps at FF (release 1.4: at least +8.0) | signoff10, slack, goals |
+| both modes, every corner | setup, hold, recovery, removal, pulse width | 36 of 36 items pass, `scan_en` timed in shift | signoff10, slack |
+| `scan_en` in shift | 3 ns input budget | +1,231 ps setup at SS, +22.3 ps hold at FF | make worst-paths on signoff10's parasitics |
+| clock skew on clk | 60 ps | 52.4 ps | signoff10, clocks |
+| port registers | 30 ps of the mean arrival | 20.2 ps at SS in mode func | signoff10, clocks |
+| SLVT share | at most 25% | 13.3% | signoff10's checks, scripts/slvt_share.py |
+| latency | at most 600 cycles | 582 cycles | signoff10, goals |
+| throughput | 2,000 samples per 1,000 cycles | 2,000 | signoff10, goals |
+| outline | 2:1, at most 60,100 um2, fixed since RTL freeze | 346.680 x 173.340 um (60,093.5 um2), 63.82% utilization | signoff10, goals; floorplan check |
+| standard-cell area | release 1.4: at most 24,350 um2 | 24,059.2 um2 with 68.9 um2 of spares | signoff10, goals |
+| power | release 1.4: at most 141.5 mW on the workload at TT | 140.21 mW | signoff10, power, goals |
+| placed cells | about 84,000, at most 168,000 | 142,658 | signoff10, placement |
+| spares | groups at most 40 um apart | 45 groups, none used, within 24.7 um of every cell | scripts/spare_report.py in signoff10 |
+| size | about 84,000 cells (estimate) | 129,048 synthesized | signoff10, size |
+| release compare | abstract, pins and open tracks as in release 1.0 | equal | make views in signoff10 |
+| clock trunks below M5 | 0 | 0 over 528 trunk nets | scripts/rule_report.tcl, signoff10 |
 | padding violations | 0 | 0 | scripts/rule_report.tcl |
 | wire on reserved M6/M7 tracks | 0 | 0 | scripts/rule_report.tcl |
-| router DRC | 0 | 0 | signoff9, routing |
-| DRC deck | 0 | 0 judged markers | signoff9, drc |
-| static IR drop | 2% per rail | 0.71% VDD, 0.80% VSS | signoff9, ir |
-| coverage | 90% of lines and branches | 98.38% lines, 96.58% branches | signoff9, coverage |
-| mutants | 85% over all modules, 70% in control | 27 of 30, 19 of 20 | signoff9, mutants |
-| scan shift | every chain shifts | 16 chains, 0 mismatches on the changed netlist | make scan-shift |
-| reset, four states | no control output unknown | passed on the changed netlist | make reset-check |
-| routed equivalence | equal to the RTL | equivalent with scan_en at 0, paired and free; the planted reorder and a changed gate end in a difference | make equiv-final, runs/zero_threshold.rst |
+| router DRC | 0 | 0 | signoff10, routing |
+| DRC deck | 0 | 0 judged markers | signoff10, drc |
+| static IR drop | 2% per rail | 0.71% VDD, 0.73% VSS | signoff10, ir |
+| coverage | 90% of lines and branches | 98.39% lines, 96.58% branches | signoff10, coverage |
+| mutants | 85% over all modules, 70% in control | 27 of 30, 19 of 20 | signoff10, mutants |
+| tracker settings written in a decision | old or new decision, sum kept | 560 of 560 decisions | make unit-tests, runs/tracker_settings.rst |
+| scan shift | every chain shifts | 16 chains, 0 mismatches | make scan-shift in signoff10 |
+| reset, four states | no control output unknown | passed | make reset-check in signoff10 |
+| routed equivalence | equal to the RTL | equivalent with scan_en at 0, paired and free | make equiv-final in signoff10 |
 
 ## Closed and open
 
@@ -182,24 +190,21 @@ the unit benches (tb/), constraints for both modes and the pin order (constraint
 with clock gating, floorplan, power grid, scan with chains ordered by clock leaf, placement,
 clock trees, routing, ECO and GDS (flow/, tools/), the rule, clock, floorplan and SLVT checks,
 the scan shift simulation and the four-state reset check (scripts/, tb/), each seen to fail on a
-planted fault (runs/check_faults.rst, tests/cases/scan_reorder_fault/), the equivalence of the
-synthesized and of the routed netlist with the RTL, the hand-off views with the shift models and
-the compare with release 1.0 (`make views`), the power split by cell group
+planted fault (runs/check_faults.rst, runs/clock_trunk_rule.rst, tests/cases/scan_reorder_fault/),
+the equivalence of the synthesized and of the routed netlist with the RTL, the hand-off views with
+the shift models and the compare with release 1.0 (`make views`), the power split by cell group
 (scripts/power_split.py, runs/power1.rst), the spare cells with their report
-(scripts/spare_report.py, runs/spares.rst), the metal revision field, the metal-only ECO stage,
-which holds every net outside its change list and lists the mask layers that changed
-(flow/metal_eco.mk, flow/metal_eco.tcl, runs/metal_eco.rst), release 1.3's change in spare cells
-(eco/zero_threshold/, runs/zero_threshold.rst), `scan_en` timed in mode `shift`, the rebuild of
-a release from its commit (`make release-build`), and the whole sign-off run of the changed
-layout.
+(scripts/spare_report.py, runs/spares.rst), the metal revision field, `scan_en` timed in mode
+`shift`, the tracker's copy of its settings in cycle E with its unit testbench
+(runs/tracker_settings.rst), the clock trace that takes a net feeding clock gates beside registers
+for a trunk, the rebuild of a release from its commit (`make release-build`), and the whole
+sign-off run of release 1.4 from the RTL.
 
 Open or left as they are:
-- Release 1.3's setup target of +15.0 ps at SS is met with 1.9 ps to spare, still on the DPD
-  threshold inputs. Their paths are release 1.2's, and their slack moved by about 1 ps only
-  because the register that the port budgets count from was picked again on the new parasitics.
-- The new paths of release 1.3 have +26.4 ps of setup at SS. Threshold clock gate 72 now takes
-  its enable from a spare OR2x2 that repeats an AND2 and an inverter, which stay on their other
-  loads. The whole spare groups stand within 50.6 um of every cell, against 24.7 um with all 45.
+- Release 1.4's setup target of +15.0 ps at SS is met with 3.7 ps to spare, on the DPD
+  threshold inputs, and its power target of 141.5 mW with 1.29 mW.
+- ID reads 0x43465211 in release 1.4 as in release 1.3, so software cannot tell them apart by ID,
+  although the tracker's decision differs when a setting is written during it.
 - Eight pairs of SRAMs stand back to back with no gap. Only their M1 to M4 obstructions meet in
   the kit's views, the M4 supply pins stop 0.048 um short of the edge, and no check covers the
   shared edges, so the macro maker's rules have to allow the abutment (specification, section
@@ -208,6 +213,9 @@ Open or left as they are:
   accepted value; see runs/synthesis.rst and the specification's section Size.
 - Four mutants survive the sign-off bench. They change nothing at the ports, and the unit
   benches of tb/unit/ catch each of them (runs/runs.rst, section Mutants).
+- The tracker's unit testbench drives the tracker's ports, so the latency of the register path at
+  the block's top is not covered. It writes one pair of values for each setting and one ceiling
+  entry, and no pass or commit falls inside the decision (runs/tracker_settings.rst).
 - The routed netlist's equivalence check holds `scan_en` at 0 and leaves `scan_out` off, so the
   chains are checked only by the scan shift simulation. Its first job pairs each register with
   its namesake in the synthesized netlist and ends in a difference on a moved D input. Pairing
@@ -217,15 +225,14 @@ Open or left as they are:
   single register (runs/check_faults.rst).
 - The SRAMs have a typical timing view only and are black boxes in the DRC and LVS, and their
   power is the figure of each view. The DRC deck ran on 126 of the die's 630 windows.
-- The from-RTL build of the revision-1 RTL (`make back-end`) is the base of the next release that
-  changes every layer. It builds and CI checks it, but it has had no sign-off run.
+- The metal-only ECO stage runs only at commit 8066a51 and is not checked at the present commit.
 
 RTL freeze: the RTL of commit 8b2b4b3 is frozen. Release 1.2 changed only the ID read, whose
-bits 7:4 now come from the metal revision's tie cells (commit d5a73c1). Release 1.3 changes only
-the threshold write of the register file, which ignores a DPD update of zero, and sets the metal
-revision to 1. A zero threshold makes the whole sample of every local maximum a clipping error,
-so a DPD whose link has failed could cancel an antenna's signal. The change is made in metal on
-release 1.2's layout.
+bits 7:4 now come from the metal revision's tie cells (commit d5a73c1). Release 1.3 changed only
+the threshold write of the register file, which ignores a DPD update of zero, and set the metal
+revision to 1, in metal on release 1.2's layout. Release 1.4 changes only the tracker's decision
+engines, which copy their settings in cycle E (commit b69b1fa), because the tracker's unit
+testbench failed on a setting written during a decision.
 
 ## Building and testing
 
@@ -234,29 +241,25 @@ compares them, runs the unit benches and the sign-off command's lock, design, be
 and mutant checks, builds the layout from synthesis to GDS, checks the floorplan, the routed
 results against signoff/pending and the constraints on the placed layout, proves the synthesized
 and the routed netlist equal to the RTL, runs the scan shift and reset checks on the routed
-netlist, and writes the hand-off views, all on the from-RTL build of the present RTL. It then
-rebuilds release 1.2 from its commit, applies release 1.3's metal change to it and runs the rule
-report on the result, and then checks the derivative's levels, in about 63 minutes in all (a clean
-clone of cc58475 with an empty home folder, on a machine that also ran a sign-off). CI does not sign off the changed
-layout, nor run its views, scan shift, reset check or equivalence: `make signoff` does. `make views` alone writes them from the routed database
-to `build/views/` in under two minutes and compares the abstract and pin table with those of
-release 1.0. doc/integration.rst tells you how to use them.
-`make back-end` alone builds the layout (about three minutes on 8 threads), and `make bench`
+netlist, and writes the hand-off views. It then checks the derivative's levels, in about 74
+minutes in all (run `ci15`, a clean clone of 384eb38 with an empty home folder, on a machine
+that also ran a sign-off). CI does not sign off the layout: `make signoff` does. `make views`
+alone writes the views from the routed database to `build/views/` in under two minutes and compares
+the abstract and pin table with those of release 1.0. doc/integration.rst tells you how to use
+them. `make back-end` alone builds the layout with its reports (about 18 minutes on 8 threads), and `make bench`
 runs the testbench. `make unit-tests` runs the unit benches of the capture, the ring FIFOs, the
-peak detector and the pulse generator, and `make unit-tests-mutants` shows that they fail on each
-mutant that the sign-off bench misses at either level.
+peak detector, the pulse generator and the tracker, and `make unit-tests-mutants` shows that they
+fail on each mutant that the sign-off bench misses at either level.
 
-`make signoff` rebuilds release 1.2 from its commit, applies release 1.3's metal change
-(`make metal-eco`), synthesizes the present RTL for the equivalence, runs the project's checks on
-the changed layout (floorplan, rule, SLVT, views, layout picture, spare report, bench, unit
-benches, scan shift, reset check, routed equivalence) and then the whole `signoff run
-signoff/irbis_cfr.toml`, which took 103 minutes on 8 threads and 4 sign-off jobs. The checks read
-the layout in `LAYOUT_DIR`, so `make views LAYOUT_DIR=build/metal_eco` writes the views of the
-changed layout, and the same targets without it read the from-RTL build. `make signoff SIGNOFF_ARGS=--record` also writes
-runs/signoff.csv, and `SIGNOFF_ARGS=--release` applies the release bars (the two don't combine).
-`make worst-paths` lists the twenty worst setup and hold endpoints at each corner.
+`make signoff` builds the layout from the RTL, runs the project's checks on it (floorplan, rule,
+SLVT, views, layout picture, spare report, bench, unit benches, scan shift, reset check, both
+equivalence jobs) and then the whole `signoff run signoff/irbis_cfr.toml`, which took 115
+minutes from the clone on 8 threads and 4 sign-off jobs. `make signoff SIGNOFF_ARGS=--record` also
+writes runs/signoff.csv, and `SIGNOFF_ARGS=--release` applies the release bars (the two don't
+combine). `make worst-paths` lists the twenty worst setup and hold endpoints at each corner.
 `tests/cases/scan_reorder_fault/run_fault.sh` shows the scan reorder's pin check and the routed
-equivalence failing on a reorder that moves a D input (under a minute), and
+equivalence failing on a reorder that moves a D input (under a minute),
+`tests/cases/check_faults/run_faults.sh` each project check failing on its planted fault, and
 `scripts/power_split.py` splits a sign-off power run by cell group.
 
 Every target takes `LEVEL=cfr_stage` or `LEVEL=irbis_cfr_g4` for the derivative, with `irbis_cfr`
@@ -266,7 +269,7 @@ both on six threads whatever THREADS says. `make flat-timing`, `rule-report-asse
 `equiv-final`, `slvt-share`, `block-wires` and `g4-views` with `LEVEL=irbis_cfr_g4` run the checks
 across the levels, `make place LEVEL=irbis_cfr_g4` the drop estimate with the block's sign-off
 figures, `make bench LEVEL=irbis_cfr_g4` the derivative's twelve runs, and `make equiv-release`
-proves the RTL of `irbis_cfr` equal to release 1.3's. `make test` also checks the vectors of both
+proves the RTL of `irbis_cfr` equal to release 1.4's (EQUIVALENT at commit 384eb38). `make test` also checks the vectors of both
 levels and runs, for the block and then the top, the function checks, the layout to GDS with its
 rule, clock and spare reports, the floorplan check, the flow gate against signoff/pending (with the
 flat timing at the top), the early sign-off and both equivalence jobs, and the scan and reset
