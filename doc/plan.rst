@@ -542,8 +542,10 @@ read, whose bits 7:4 now come from the metal revision's tie cells (commit d5a73c
 later fix can be made in metal alone. Release 1.3 changed only the threshold write, which ignores
 a DPD update of 0, and raised the metal revision to 1 (commit c0503f0). It makes that change in
 metal on the routed database of release 1.2, with spare cells for the zero detect on the
-threshold input registers' outputs and for the gating of the write. The threshold input
-registers and their port paths stay as release 1.2 placed and routed them.
+threshold input registers' outputs and for the gating of the write. Release 1.4 changed only the
+tracker's decision engines, which copy their settings in cycle E (commit b69b1fa), because the
+tracker's unit testbench failed on a setting written during a decision, and it is laid out again
+from the RTL.
 
 Derivative irbis_cfr_g4
 -----------------------
