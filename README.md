@@ -285,13 +285,14 @@ equivalence tools, which tools/README.rst names with their versions and the step
 
 | folder | contents |
 |---|---|
-| doc/ | specification (plan.rst), interface.rst, design_review.rst, integration guide, release note |
+| doc/ | specification (plan.rst), interface.rst, design_review.rst, integration guide, release notes |
 | rtl/ | RTL, one module per file |
 | tb/ | testbench, unit benches (tb/unit/) and the corrected SRAM and clock gate models for simulation |
 | model/ | reference model and vector generator |
 | tests/cases/ | generated vectors, one folder per bench run, and the scripts that plant faults for the own checks |
 | constraints/ | SDC for modes func and shift, and the pin order |
 | flow/ | layout scripts and their make rules |
+| eco/ | change lists of the metal-only changes, which run at the commits of their releases |
 | tools/ | tool-specific make include, synthesis script, hooks and notes |
 | scripts/ | the project's own checks |
 | designs/ | design files of the derivative's levels, cfr_stage and irbis_cfr_g4 |
