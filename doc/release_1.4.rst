@@ -10,7 +10,8 @@ apart by ID.
 
 Release 1.4 is commit df4b772. Run signoff10, ``make signoff SIGNOFF_ARGS=--record THREADS=8``
 from a clean clone of that commit with the locked limits beside it, gave SIGNOFF PASS with 28
-checks passed and every goal of the release met (runs/signoff10.rst).
+checks passed and every goal of the release met, and run release5 passed the release bars on the
+same layout (runs/signoff10.rst).
 
 The tracker's decision
 ----------------------
@@ -79,7 +80,8 @@ Rebuilding
 ----------
 
 ``make release-build RELEASE=1.4 THREADS=8`` adds a work tree of df4b772 under
-``build/releases/1.4`` and runs ``make back-end views`` there. The metal-only ECO stage of release
+``build/releases/1.4`` and runs ``make back-end views`` there. Run rebuild15 gave the final DEF of
+signoff10 byte for byte in 1,261 s. The metal-only ECO stage of release
 1.3 (``flow/metal_eco.mk``, ``flow/metal_eco.tcl``, ``eco/zero_threshold``) is kept in the tree
 but is no longer part of the build or of CI. It runs at commit 8066a51, where ``make
 release-build RELEASE=1.3`` uses it.
@@ -96,6 +98,4 @@ Known limits
 - The tracker's unit testbench drives the tracker's ports, so the latency of the register path at
   the block's top is not covered, and it writes one pair of values for each setting
   (runs/tracker_settings.rst).
-- No release run with the release bars has been made on this layout, and ``make release-build
-  RELEASE=1.4`` has not been run.
 - The DRC deck ran on 126 of the die's 630 windows, as in the earlier releases.

@@ -90,6 +90,8 @@ slvt1      5b54522   own checks     n/a      n/a        n/a    n/a       n/a    
 g4trk1     8844a70   GDS, top       -8.7     -63.8      +6.5   534 (0)   0 (21)        11,444
 ci15       384eb38   CI             n/a      n/a        n/a    n/a       n/a           n/a
 signoff10  df4b772   whole run      +18.7    0          +9.2   n/a       0             24,059
+rebuild15  df4b772   GDS, views     +17.6    0          +10.9  34 (0)    0 (0)         24,059
+release5   ce23943   release run    +18.7    0          +9.2   n/a       0             24,059
 =========  ========  =============  =======  =========  =====  ========  ============  =========
 
 Areas are standard-cell area without the macros. Overflow counts gcell edges over the derated
@@ -550,5 +552,9 @@ final DEFs.
 signoff10, from a clean clone of df4b772, gave SIGNOFF PASS with 28 checks passed and every goal
 of release 1.4 met, in 115 minutes (runs/signoff10.rst). Its final DEF equals that of the working
 build at the same commit. ci15 is ``.ci/run`` in a clean clone of 384eb38 with an empty HOME, which
-passed every step in 4,449 s, beside the sign-off.
+passed every step in 4,449 s, beside the sign-off. rebuild15 is ``make release-build RELEASE=1.4
+THREADS=8`` at ce23943, which gave signoff10's final DEF and wrote the views, with their release
+compare passing, in 1,261 s; its figures are the flow's final report. release5 ran ``signoff run
+signoff/irbis_cfr.toml -j 4 --release`` in signoff10's clone at ce23943 on the same layout and gave
+SIGNOFF PASS with 29 checks passed, the record 17 of 17, in 92 minutes.
 

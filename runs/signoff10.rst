@@ -20,6 +20,13 @@ the views with the release compare (0 differences against release 1.0), the SLVT
 the five unit testbenches, the tracker's with 560 decisions, the scan shift of 16 chains with 0
 mismatches, the reset check and all three equivalence jobs.
 
+Run release5, ``signoff run signoff/irbis_cfr.toml -j 4 --release`` in the same clone at ce23943
+(df4b772 with signoff10's runs/signoff.csv and records), applied the release bars to the same
+layout in 92 minutes::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS irbis_cfr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Before and after
 ----------------
 
@@ -61,5 +68,5 @@ threshold swaps there and the figures above (runs/runs.rst).
 Not run
 -------
 
-The release bars (``--release``) were not applied to this layout, and ``make release-build
-RELEASE=1.4`` has not been run. The DRC deck ran on 126 of the die's 630 windows.
+The DRC deck ran on 126 of the die's 630 windows. ``make release-build RELEASE=1.4``
+(run rebuild15) gave the same final DEF.

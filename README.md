@@ -25,7 +25,8 @@ layer. ID still reads 0x43465211, as in release 1.3. The clock trace of the flow
 report now takes a clock net that drives a clock gate or a buffer beside registers for a trunk,
 and setup repair at global route changes only a few cells at a time, which keeps the SLVT share
 at 13.3%. Release 1.4 is commit df4b772: run `signoff10` is its sign-off from a clean clone, with
-SIGNOFF PASS and every goal of the release met. doc/release_1.4.rst lists what changed and the known
+SIGNOFF PASS and every goal of the release met, and run `release5` passed the release bars on the
+same layout. doc/release_1.4.rst lists what changed and the known
 limits, runs/signoff10.rst the figures against release 1.3, and runs/clock_trunk_rule.rst the
 clock trace.
 
@@ -54,7 +55,7 @@ commits:
 | 1.1 | a5ad7ab | `signoff6` at edfd0ad | `release2` at 054ce60 | doc/release_1.1.rst, runs/signoff6.rst |
 | 1.2 | 60c9529 | `signoff8` at 60c9529 | `release3` at ff203e1 | doc/release_1.2.rst, runs/signoff8.rst |
 | 1.3 | 8066a51, on 1.2 | `signoff9` at 8066a51 | `release4` at 2012034 | doc/release_1.3.rst, runs/signoff9.rst |
-| 1.4 | df4b772 | `signoff10` at df4b772 | not run | doc/release_1.4.rst, runs/signoff10.rst |
+| 1.4 | df4b772 | `signoff10` at df4b772 | `release5` at ce23943 | doc/release_1.4.rst, runs/signoff10.rst |
 
 `make release-build RELEASE=1.4 THREADS=8` rebuilds the layout and views of release 1.4, and the
 same with 1.2, 1.1 or 1.0 those of the earlier releases. It adds a detached work tree of the
@@ -63,7 +64,7 @@ the layout to GDS with its reports, and the views are written to the tree's own 
 It needs no tag and no path outside the clone, only the history, so it works in any clone. A second
 call reuses the tree if it is still at the release commit with no file changed, and `make
 release-clean RELEASE=1.1` removes the tree with its build. The rebuilds of the releases gave the
-layouts of their sign-off runs (runs/rebuild.rst, and run rebuild12 in runs/runs.rst). For a whole
+layouts of their sign-off runs (runs/rebuild.rst, and runs rebuild12 and rebuild15 in runs/runs.rst). For a whole
 sign-off of a release, check out its commit in a clean clone with the locked limits beside it and
 run `make signoff` there. `make release-build RELEASE=1.3` adds a work tree of 8066a51 and runs
 `make metal-release` there, which rebuilds release 1.2 inside it from 60c9529, applies the change
@@ -148,7 +149,8 @@ passes are in runs/irbis_cfr_g4_pass1.rst and runs/irbis_cfr_g4_frozen.rst.
 Every figure below comes from run `signoff10` (release 1.4, commit df4b772) and the project's
 checks that `make signoff` ran before it, unless a row names another run. runs/signoff10.rst and
 runs/runs.rst have the details, and runs/signoff.csv the run's recorded figures. The verdict was
-SIGNOFF PASS with 28 checks passed. No release run has been made on this layout. signoff/pending
+SIGNOFF PASS with 28 checks passed, and run `release5` passed the release bars on the same layout.
+signoff/pending
 holds no row of `irbis_cfr`; its rows are the derivative's.
 
 | target | specification | measured | source |
