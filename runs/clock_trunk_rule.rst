@@ -16,12 +16,12 @@ Such nets in the layouts
 A census of the clock networks found no net that drives a register beside a clock gate or a
 buffer. The tree builder keeps the clock gates on nets apart from the registers.
 
-=============================================  ==========  ===========  ==========  ==========
-layout                                         clock gates  trunk nets   leaf nets   both kinds
-=============================================  ==========  ===========  ==========  ==========
-release 1.3, rebuilt from 8066a51 (metal_eco)  234          561          n/a         0
-from-RTL build of 153c03e, after the tree      234          559          1,682       0
-=============================================  ==========  ===========  ==========  ==========
+=============================================  ===========  ==========  =========  ==========
+layout                                         clock gates  trunk nets  leaf nets  both kinds
+=============================================  ===========  ==========  =========  ==========
+release 1.3, rebuilt from 8066a51 (metal_eco)  234          561         n/a        0
+from-RTL build of 153c03e, after the tree      234          559         1,682      0
+=============================================  ===========  ==========  =========  ==========
 
 In release 1.3 each of the 234 clock gates, the 16 threshold gates that its change moved
 included, hangs on a net without a register clock pin. Many of those nets carry the tree builder's
