@@ -92,6 +92,7 @@ ci15       384eb38   CI             n/a      n/a        n/a    n/a       n/a    
 signoff10  df4b772   whole run      +18.7    0          +9.2   n/a       0             24,059
 rebuild15  df4b772   GDS, views     +17.6    0          +10.9  34 (0)    0 (0)         24,059
 release5   ce23943   release run    +18.7    0          +9.2   n/a       0             24,059
+ci16       ce23943   CI             n/a      n/a        n/a    n/a       n/a           n/a
 =========  ========  =============  =======  =========  =====  ========  ============  =========
 
 Areas are standard-cell area without the macros. Overflow counts gcell edges over the derated
@@ -556,5 +557,7 @@ passed every step in 4,449 s, beside the sign-off. rebuild15 is ``make release-b
 THREADS=8`` at ce23943, which gave signoff10's final DEF and wrote the views, with their release
 compare passing, in 1,261 s; its figures are the flow's final report. release5 ran ``signoff run
 signoff/irbis_cfr.toml -j 4 --release`` in signoff10's clone at ce23943 on the same layout and gave
-SIGNOFF PASS with 29 checks passed, the record 17 of 17, in 92 minutes.
+SIGNOFF PASS with 29 checks passed, the record 17 of 17, in 92 minutes. ci16 is ``.ci/run`` in a
+clean clone of ce23943 with an empty HOME, which passed every step in 4,481 s, beside the release
+run.
 

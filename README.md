@@ -243,8 +243,8 @@ compares them, runs the unit benches and the sign-off command's lock, design, be
 and mutant checks, builds the layout from synthesis to GDS, checks the floorplan, the routed
 results against signoff/pending and the constraints on the placed layout, proves the synthesized
 and the routed netlist equal to the RTL, runs the scan shift and reset checks on the routed
-netlist, and writes the hand-off views. It then checks the derivative's levels, in about 74
-minutes in all (run `ci15`, a clean clone of 384eb38 with an empty home folder, on a machine
+netlist, and writes the hand-off views. It then checks the derivative's levels, in about 75
+minutes in all (run `ci16`, a clean clone of ce23943 with an empty home folder, on a machine
 that also ran a sign-off). CI does not sign off the layout: `make signoff` does. `make views`
 alone writes the views from the routed database to `build/views/` in under two minutes and compares
 the abstract and pin table with those of release 1.0. doc/integration.rst tells you how to use
