@@ -13,6 +13,13 @@ proc clock_tree_options {max_skew sink_slew} {
     list -max_skew $max_skew -max_sink_slew $sink_slew -no_inverters
 }
 
+# Take over a clock tree that the flow has edited after the tree builder, as it stands, with a bound
+# on all skew. The repairs then may move the clocks of late registers within that bound, where
+# they otherwise keep every clock of an edited tree as it is.
+proc hand_back_clock_tree {max_skew} {
+    clock_tree_synthesis -keep_tree -apply_ndr none -max_skew $max_skew
+}
+
 # Options of setup repair at global route: the steps that change a few cells at a time, where the
 # level's settings ask for them
 proc route_setup_options {} {

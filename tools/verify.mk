@@ -67,8 +67,9 @@ reset-check-rtl: $(VERIFY_RTL) $(VERIFY_MODELS)
 	@$(call RESET_CHECK,$(VERIFY_MODELS) $(VERIFY_RTL),$(VERIFY_DIR)/reset_check_rtl,) && \
 	  echo "reset-check-rtl: PASS" || { echo "reset-check-rtl: FAIL"; exit 1; }
 
-# Faulty copies: two scan inputs of chain 0 swapped, which the trace must reject, and one clock
-# gate's test enable tied low, which only the shift finds
+# Faulty copies: two scan inputs of chain 0 swapped, which the trace must reject, one clock gate's
+# test enable tied low, which only the shift finds, and chain 0's end gate made a buffer, which
+# only the check of scan_out with scan_en low finds
 scan-shift-bad: $(VERIFY_NETLIST) $(VERIFY_CELLS)
 	@mkdir -p $(VERIFY_DIR)/bad
 	python3 scripts/scan_chains.py $(VERIFY_NETLIST) --out $(VERIFY_DIR)/bad/good > $(VERIFY_DIR)/bad/good.log
@@ -76,6 +77,8 @@ scan-shift-bad: $(VERIFY_NETLIST) $(VERIFY_CELLS)
 	@$(call EXPECT_FAIL,$(call SCAN_SHIFT,$(VERIFY_DIR)/bad/si_swap.v,$(VERIFY_DIR)/bad/si_swap),si_swap,grep -q 'on no chain' $(VERIFY_DIR)/bad/si_swap/chains.log)
 	$(FAULT) gate_enable $(VERIFY_NETLIST) $(VERIFY_DIR)/bad/gate_enable.v
 	@$(call EXPECT_FAIL,$(call SCAN_SHIFT,$(VERIFY_DIR)/bad/gate_enable.v,$(VERIFY_DIR)/bad/gate_enable),gate_enable,grep -q '^MISMATCH' $(VERIFY_DIR)/bad/gate_enable/scan_shift.log)
+	$(FAULT) out_ungated $(VERIFY_NETLIST) $(VERIFY_DIR)/bad/out_ungated.v
+	@$(call EXPECT_FAIL,$(call SCAN_SHIFT,$(VERIFY_DIR)/bad/out_ungated.v,$(VERIFY_DIR)/bad/out_ungated),out_ungated,grep -q '^NOT HELD LOW' $(VERIFY_DIR)/bad/out_ungated/scan_shift.log && ! grep -q '^MISMATCH' $(VERIFY_DIR)/bad/out_ungated/scan_shift.log)
 
 # Faulty copy with the core reset synchronizer's first flop fed a constant. The check must fail
 # on dpd_valid, which the core reset alone defines.
