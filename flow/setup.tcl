@@ -69,10 +69,14 @@ proc set_parasitics {} {
 
 # Free scan_en, which the functional constraints hold at 0. A constant net has no slew, so its
 # buffer tree would go unrepaired, and the shift paths into SI would get no hold repair.
-# Sign-off's modes hold it by case analysis again.
+# Sign-off's modes hold it by case analysis again. A level's settings may add to the flow's
+# timing in a proc level_constraints.
 proc read_constraints {} {
     read_sdc $::env(FLOW_SDC)
     unset_case_analysis [get_ports scan_en]
+    if {[llength [info procs ::level_constraints]]} {
+        level_constraints
+    }
 }
 
 # Read a stage's database with its constraints and parasitics. Once the tree is built, the port

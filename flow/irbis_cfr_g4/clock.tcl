@@ -114,11 +114,61 @@ foreach inst [$block getInsts] {
 }
 global_connect
 
+# Clock the tracker's sum rings one buffer later than the tree's balance. The tree builder leaves
+# the four rings' gated subtrees, 6,144 registers, as the earliest groups of the die, some 15 ps
+# before the mean of the top's registers, while the decision datapath that writes each ring's
+# entry row is clocked after it, and the rings' registers that head scan chains stand farthest from
+# the mean of the port registers.
+set ring_delay_cell BUFx2_ASAP7_75t_L
+set ring_gates [lmap inst [$block getInsts] {
+    if {[string match {u_tracker.gen_ring*.u_ring_gate.u_cell} [$inst getName]]} { set inst } else continue
+}]
+if {[llength $ring_gates] != 4} {
+    error "[llength $ring_gates] clock gates of the sum rings, not 4"
+}
+foreach gate $ring_gates {
+    regexp {gen_ring\\?\[(\d+)} [$gate getName] -> unit
+    lassign [[$gate findITerm CLK] getAvgXY] found pin_x pin_y
+    insert_buffer -buffer_cell $ring_delay_cell -load_pins [get_pins "[$gate getName]/CLK"] \
+        -buffer_name u_tracker_ring${unit}_clock_delay -net_name u_tracker_ring${unit}_clock \
+        -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]
+    puts "  [$gate getName]/CLK one $ring_delay_cell later"
+}
+global_connect
+
 # Regroup the scan chains leaf by leaf. A link from one clock leaf to another needs hold buffers,
 # because the arrivals of two leaves spread by more than a flop's clock to QN at the fast corner.
 lassign [reorder_chains $core_chains $ring_chains] links_before links_after chain_lengths buffers_removed
 puts "scan links between clock leaves: $links_before before the reorder, $links_after after"
 puts "scan chain lengths: $chain_lengths, link buffers removed: $buffers_removed"
+
+# Feed the scan enables of the chain-end gates from a buffer of their own at the scan_en pin, kept
+# out of the repairs' buffer removal. On the shared net they stand behind the repairs' tree to
+# thousands of scan enables, which may take longer than the 2 ns that mode shift leaves between the
+# budgets of scan_en and scan_out.
+set scan_en_net [[$block findBTerm scan_en] getNet]
+set scan_en_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+set enable_buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] scan_out_enable_buffer]
+set enable_net [odb::dbNet_create $block scan_out_enable]
+[$enable_buffer findITerm A] connect $scan_en_net
+[$enable_buffer findITerm Y] connect $enable_net
+for {set index 0} {$index < $core_chains + $ring_chains} {incr index} {
+    set pin [[$block findInst "scan_out_gate_$index"] findITerm B]
+    $pin disconnect
+    $pin connect $enable_net
+}
+set core_box [$block getCoreArea]
+$enable_buffer setLocation [expr {([$scan_en_box xMin] + [$scan_en_box xMax]) / 2}] [$core_box yMin]
+$enable_buffer setPlacementStatus PLACED
+$enable_buffer setDoNotTouch 1
+global_connect
+puts "scan_out gates fed from scan_out_enable_buffer"
+
+# Hand the edited tree back to the repairs. After the SRAM feeds, the stage-2 delays and the enable
+# buffer the tree is no longer the one that the tree builder left, and the repairs then keep every
+# clock as it stands; taken over as it is, with the skew target as its limit, the repairs may move
+# the clocks of late registers.
+hand_back_clock_tree $clock_skew_target
 
 # Give the trunks, the clock nets above the leaf level, the double width and
 # spacing of the trunk rule. The routing steps hold them to M5 to M7.

@@ -75,10 +75,21 @@ set route_hold_margin 10
 set eco_setup_target 14
 set eco_hold_target 11
 
-# Route at up to 3% of the period short at global route. The tracker's decision paths run from a
-# late ungated leaf to an early gated one, 67 ps apart in the top's tree, and missed by 17 ps there
-# once each engine copies its settings in cycle E.
+# Route at up to 3% of the period short at global route. There the paths into the stage-2 copies'
+# capture_read inputs and the tracker's decision datapath read up to 19 ps short, which the routed
+# ECO closes.
 set route_setup_floor 0.03
+
+# The flow does not time the paths to the scan_out ports. Each port takes the AND of its chain's
+# last flop and scan_en, so in mode func, whose constraints hold scan_en at 0, scan_out is constant
+# and sign-off times no path to it, and mode shift times these paths at the shift period. The scan
+# shift simulation of the routed netlist checks in every shift cycle that scan_out is 0 with
+# scan_en low. Freed scan_en in the flow would time them at mode func's half-period budget
+# instead, from chain ends that the reorder leaves anywhere on the die, which no repair can meet
+# and at which the repairs, which go by the worst end, stop.
+proc level_constraints {} {
+    set_false_path -to [get_ports scan_out*]
+}
 
 # The ECO times each gate's inputs one by one, as sign-off does, and its hold repair keeps only
 # 4 ps of setup in hand. The DPD threshold inputs have a window of about 15 ps between setup at SS

@@ -57,7 +57,20 @@ def reset_cut(text, order):
     return set_pin(text, r"u_core_reset\.u_sync\.stage1\S*", "D", "1'b1")
 
 
-FAULTS = {"si_swap": si_swap, "gate_enable": gate_enable, "reset_cut": reset_cut}
+def out_ungated(text, order):
+    # Replace the AND gate at the end of chain 0 by a buffer of its chain input, so that scan_out[0]
+    # follows the chain with scan_en low too
+    name, start, end = instance_span(text, r"scan_out_gate_0")
+    statement = text[start:end]
+    chain_end = pin_net(statement, "A")
+    output = pin_net(statement, "Y")
+    indent = statement[:len(statement) - len(statement.lstrip())]
+    buffer = f"{indent}BUFx2_ASAP7_75t_R {name} (.A({chain_end}), .Y({output}));"
+    print(f"netlist fault: {name} is a buffer of {chain_end.strip()}")
+    return text[:start] + buffer + text[end:]
+
+
+FAULTS = {"si_swap": si_swap, "gate_enable": gate_enable, "reset_cut": reset_cut, "out_ungated": out_ungated}
 
 
 def main():
