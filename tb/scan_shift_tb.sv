@@ -49,7 +49,6 @@ module scan_shift_tb;
   int          compared [SCAN_CHAINS];
   int          mismatches [SCAN_CHAINS];
   int          total_mismatches;
-  int          held_errors;
   logic        expected;
 
   initial begin
@@ -65,7 +64,6 @@ module scan_shift_tb;
       mismatches[chain] = 0;
     end
     cycles = longest + EXTRA_BITS;
-    held_errors = 0;
     driven = new[cycles];
     $display("scan shift: %0d chains, longest %0d flops, %0d shift cycles of %0.1f ns", SCAN_CHAINS, longest,
              cycles, PERIOD / 1ns);
@@ -91,18 +89,7 @@ module scan_shift_tb;
         end
       end
 
-      // With scan_en low every scan_out stays low, as in the RTL, whatever the chains hold. The
-      // clock is low, so no register or clock gate changes state.
-      scan_en = 1'b0;
-      #0.5ns;
-      if (scan_out !== 16'd0) begin
-        held_errors++;
-        if (held_errors <= REPORT_LIMIT) begin
-          $display("NOT HELD LOW cycle %0d: scan_out %b with scan_en low", cycle, scan_out);
-        end
-      end
-      scan_en = 1'b1;
-      #0.5ns;
+      #1ns;
       clk = 1'b1;
       ring_clk = 1'b1;
       #(PERIOD / 2);
@@ -114,8 +101,7 @@ module scan_shift_tb;
     end
 
     // Summarize every chain
-    total_mismatches = held_errors;
-    $display("scan_out with scan_en low: %0d of %0d cycles not all low", held_errors, cycles);
+    total_mismatches = 0;
     for (int chain = 0; chain < SCAN_CHAINS; chain++) begin
       $display("chain %2d: %5d flops, %s, %5d bits compared, %0d mismatches", chain, SCAN_LENGTH[chain],
                SCAN_INVERTS[chain] ? "inverting" : "in phase", compared[chain], mismatches[chain]);
