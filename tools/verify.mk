@@ -25,12 +25,15 @@ test -f $(4).time && echo "$(2): $$(tail -n 1 $(4).time)"; \
 test $$status -eq 0 && grep -v -E 'warning' $(4).log | tail -n 1 | grep -qx '$(5)'
 endef
 
-# Trace and shift every chain: $(1) netlist, $(2) folder
+# Trace and shift every chain, then shift again with scan_en dropped in every cycle, which must
+# hold all of scan_out at 0: $(1) netlist, $(2) folder
 define SCAN_SHIFT
 mkdir -p $(2) && \
 python3 scripts/scan_chains.py $(1) --out $(2) 2>&1 | tee $(2)/chains.log && \
 printf '%s\n' -I$(2) tb/scan_shift_tb.sv $(VERIFY_MODELS) $(VERIFY_CELLS) $(1) > $(2)/files.f && \
-{ $(call VERIFY_RUN,$(2)/files.f,scan_shift_tb,-nospecify,$(2)/scan_shift,SCAN SHIFT PASS); }
+printf '%s\n' -I$(2) tb/scan_out_low_tb.sv $(VERIFY_MODELS) $(VERIFY_CELLS) $(1) > $(2)/files_low.f && \
+{ $(call VERIFY_RUN,$(2)/files.f,scan_shift_tb,-nospecify,$(2)/scan_shift,SCAN SHIFT PASS); } && \
+{ $(call VERIFY_RUN,$(2)/files_low.f,scan_out_low_tb,-nospecify,$(2)/scan_out_low,SCAN OUT LOW PASS); }
 endef
 
 # Reset and watch the control outputs: $(1) sources, $(2) folder, $(3) options
@@ -78,7 +81,7 @@ scan-shift-bad: $(VERIFY_NETLIST) $(VERIFY_CELLS)
 	$(FAULT) gate_enable $(VERIFY_NETLIST) $(VERIFY_DIR)/bad/gate_enable.v
 	@$(call EXPECT_FAIL,$(call SCAN_SHIFT,$(VERIFY_DIR)/bad/gate_enable.v,$(VERIFY_DIR)/bad/gate_enable),gate_enable,grep -q '^MISMATCH' $(VERIFY_DIR)/bad/gate_enable/scan_shift.log)
 	$(FAULT) out_ungated $(VERIFY_NETLIST) $(VERIFY_DIR)/bad/out_ungated.v
-	@$(call EXPECT_FAIL,$(call SCAN_SHIFT,$(VERIFY_DIR)/bad/out_ungated.v,$(VERIFY_DIR)/bad/out_ungated),out_ungated,grep -q '^NOT HELD LOW' $(VERIFY_DIR)/bad/out_ungated/scan_shift.log && ! grep -q '^MISMATCH' $(VERIFY_DIR)/bad/out_ungated/scan_shift.log)
+	@$(call EXPECT_FAIL,$(call SCAN_SHIFT,$(VERIFY_DIR)/bad/out_ungated.v,$(VERIFY_DIR)/bad/out_ungated),out_ungated,grep -q 'SCAN SHIFT PASS' $(VERIFY_DIR)/bad/out_ungated/scan_shift.log && grep -q '^NOT HELD LOW' $(VERIFY_DIR)/bad/out_ungated/scan_out_low.log)
 
 # Faulty copy with the core reset synchronizer's first flop fed a constant. The check must fail
 # on dpd_valid, which the core reset alone defines.
