@@ -710,7 +710,12 @@ that pin, so it keeps to M5 to M7 with via stacks to its pins like every other t
 2 copies are then clocked one buffer later than that balance. The paths from stage 1 to stage 2
 run from a late register at the east edge of a stage 1 copy to an early one behind hold buffers
 at the west edge of a stage 2 copy, and the later clock gives them the setup that they lack at
-SS, while the paths from stage 2 to the top have time to spare. ``ring_clk`` stays in the top.
+SS, while the paths from stage 2 to the top have time to spare. The four sum rings of the top's
+tracker are clocked one buffer later than the balance as well: their gated subtrees would
+otherwise be the earliest registers of the die, while the decision datapath that writes each
+ring's entry row is clocked later, and the ring registers that head scan chains would stand
+farthest from the mean of the port registers. After these changes the repairs may move the clocks
+of single registers within the top's skew target. ``ring_clk`` stays in the top.
 The skew limit on ``clk`` (60 ps) and the spread of the port registers about their mean arrival
 (30 ps) apply over all registers of the die. The project's flat timing across the levels
 (``make flat-timing LEVEL=irbis_cfr_g4``) measures both at SS and FF, with each copy's routed
@@ -726,7 +731,10 @@ Chains 0 to 5 pass the stage 1 copies and chains 9 to 14 the stage 2 copies, and
 enters its block chain halfway, so that flops of the top stand on both sides of the block's scan
 pins at the centre channel. Chains 6 to 8 and the ``ring_clk`` chain 15 hold only flops of the
 top. The top gates each copy's ``scan_in`` with ``scan_en``, as it gates every ``scan_out``, so
-that the copies see 0 on their scan inputs outside shift, as the RTL ties them. The top's flops
+that the copies see 0 on their scan inputs outside shift, as the RTL ties them. The gates at the
+``scan_out`` ports take ``scan_en`` through a buffer of their own beside its pin, apart from the
+tree that feeds the scan enables of the flops, so that mode ``shift`` keeps the path from
+``scan_en`` to ``scan_out`` within the 2 ns that its budgets leave. The top's flops
 are shared out so that the whole chains on ``clk`` come out about equal, the flops of the block
 chains counted.
 
