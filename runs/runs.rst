@@ -93,6 +93,16 @@ signoff10  df4b772   whole run      +18.7    0          +9.2   n/a       0      
 rebuild15  df4b772   GDS, views     +17.6    0          +10.9  34 (0)    0 (0)         24,059
 release5   ce23943   release run    +18.7    0          +9.2   n/a       0             24,059
 ci16       ce23943   CI             n/a      n/a        n/a    n/a       n/a           n/a
+g4trk2     c3006fa   global route   -23.3    -938.5     +10.0  n/a       stopped       n/a
+g4trk3     c3006fa   GDS, top       -1.0     n/a        +0.6   n/a       0             n/a
+g4trk4     c3006fa   GDS, top       +6.9     0          +0.4   608 (0)   0 (21)        11,451
+g4trk5     c3006fa   GDS, top       -3.8     n/a        +5.4   n/a       n/a           n/a
+g4trk6     c3006fa   GDS, top       -4.1     n/a        +0.9   n/a       n/a           n/a
+g4close1   dc98e9f   GDS, top       +2.5     0          +4.3   1154 (0)  0 (21)        11,490
+g4trk7     3c97e5f   global route   -23.1    -2,591.8   +10.0  443 (0)   stopped       n/a
+ci17       2dff1ef   CI             n/a      n/a        n/a    n/a       n/a           n/a
+g4pass4b   2dff1ef   whole run      +22.8    0          +4.7   n/a       0             5,020
+g4pass4t   2dff1ef   whole run      +2.5     0          +4.3   n/a       0             11,490
 =========  ========  =============  =======  =========  =====  ========  ============  =========
 
 Areas are standard-cell area without the macros. Overflow counts gcell edges over the derated
@@ -561,3 +571,14 @@ SIGNOFF PASS with 29 checks passed, the record 17 of 17, in 92 minutes. ci16 is 
 clean clone of ce23943 with an empty HOME, which passed every step in 4,481 s, beside the release
 run.
 
+g4trk2 to g4trk7, g4close1, ci17 and g4pass4: the derivative after release 1.4's tracker
+-----------------------------------------------------------------------------------------
+
+runs/irbis_cfr_g4_tracker.rst has these runs. g4trk2 to g4trk7 are working builds of the top on
+the commit named with edits on the way to dc98e9f, and g4trk5 and g4trk6 routed with the floor at
+global route raised to 6% in a work tree; their figures that were not kept read n/a. g4close1 is
+the working build of dc98e9f. ci17 is ``.ci/run`` in a clean clone of 2dff1ef with an empty HOME,
+which passed every step in 3,752 s, beside the sign-off. g4pass4 is ``make signoff
+LEVEL=irbis_cfr_g4 THREADS=6 SIGNOFF_ARGS=--record`` in a clean clone of 2dff1ef with the lock
+beside it: the block passed with 27 checks, the top passed 28 and is open on ir (1.104% on VSS at
+``u_lane1_stage2``), in 97 minutes for both levels. Both final DEFs equal g4close1's.

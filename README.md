@@ -84,8 +84,8 @@ split and floorplan, and the integration guide its views.
 
 ![irbis_cfr_g4: the four copies of cfr_stage with their SRAMs, the shared units by unit, and the spare groups of both levels](runs/irbis_cfr_g4_layout.png)
 
-The picture is the layout of run `g4pass3` (commit 35cddc1) on the frozen outline of 379.080 x
-189.540 um, 61.97% over the whole die.
+The picture is the layout of run `g4pass4` (commit 2dff1ef) on the frozen outline of 379.080 x
+189.540 um, 62.34% over the whole die.
 Every level is built by `make ... LEVEL=cfr_stage` or `LEVEL=irbis_cfr_g4`, with build folders,
 runs and views keyed on the level, and always on six threads, as the sign-off runs were.
 
@@ -95,54 +95,55 @@ release 1.4's copy of the settings in each tracker decision engine, which the tr
 testbench called for and which the top takes with the tracker. The top is synthesized against a
 model of the block's port budgets, so its netlist no longer moves with the block's layout.
 
-The derivative takes release 1.4's tracker, clock trace and flow as they are, but its closure was
-not taken up again. On the layout that the flow builds with them (run `g4trk1`, commit 8844a70)
-the block's flow passes, and the top misses setup by 8.7 ps in mode `func` on
-the tracker's paths into its sum rings, whose clock leaves stand 75 ps apart in the top's tree, and
-by 109.4 ps in mode `shift` at `scan_out[10]`, on the path from `scan_en`. Global route there missed
-by 17.0 ps, so the level now routes at up to 3% of the period short. Both misses stand in
-signoff/pending. The table below is from the derivative's last sign-off, before these changes.
+The derivative takes release 1.4's tracker, clock trace and flow. The top's flow leaves the paths
+to the `scan_out` ports untimed, since mode `func` holds them constant and mode `shift` times them
+(a bench of the routed netlist checks `scan_out` low with `scan_en` low), feeds the `scan_out`
+gates' enable from a buffer of its own, clocks the four sum rings of the tracker one buffer after
+the tree's balance and hands the edited tree back to the repairs (specification, sections Clocks
+of the levels and Scan chains of the levels). The top still routes at up to 3% of the period short
+at global route, where it reads -18.9 ps. runs/irbis_cfr_g4_tracker.rst has the runs behind these
+changes.
 
-Figures from run `g4pass3`, `make signoff LEVEL=irbis_cfr_g4 THREADS=6 SIGNOFF_ARGS=--record` in a
-clean clone of commit 35cddc1, unless a row names another source:
+Figures from run `g4pass4`, `make signoff LEVEL=irbis_cfr_g4 THREADS=6 SIGNOFF_ARGS=--record` in a
+clean clone of commit 2dff1ef, unless a row names another source:
 
 | item | target | measured | source |
 |---|---|---|---|
-| sign-off, cfr_stage | SIGNOFF PASS | PASS, 27 checks | g4pass3 |
-| sign-off, irbis_cfr_g4 | SIGNOFF PASS | FAIL: 28 checks passed, ir fails at 1.10% on VSS at the copies (signoff/pending); 87 min for both levels together | g4pass3 |
-| outline | at most 71,900 um2 | 379.080 x 189.540 um (71,850.8 um2), 61.97% over the whole die | g4pass3, goals; floorplan check |
-| cells, cfr_stage | about 30,000, at most 60,000 | 27,068 synthesized, 31,890 placed | g4pass3 |
-| cells, top's own | about 54,000, at most 108,000 | 48,500 synthesized, 68,122 placed | g4pass3 |
-| block setup, hold | 0 ps or more | +22.8 ps at SS, +4.7 ps at FF | g4pass3, cfr_stage |
-| top setup, hold (block views) | 0 ps or more | +4.3 ps at SS, +2.9 ps at FF, both modes | g4pass3, irbis_cfr_g4 |
-| static drop, top and block | 1% per rail each, 2% together | top 0.33% on VDD and 1.10% on VSS at the copies (misses); block 0.54% and 0.60% | g4pass3, ir |
-| flat setup, hold across levels | 0 ps or more | -10.0 ps at SS on the DPD threshold inputs, +12.0 ps at FF | make flat-timing, g4pass3 |
-| skew on clk, all registers | 60 ps | 67.9 ps at SS, 53.0 ps at FF | make flat-timing, g4pass3 |
-| port registers from the mean | 30 ps | 30.1 ps at SS, 27.4 ps at FF | make flat-timing, g4pass3 |
-| SLVT share over all levels | at most 25% | 19.7% of 195,682 cells | make slvt-share, g4pass3 |
-| latency, throughput | 600 cycles, 2,000 per 1,000 | 582, 2,000 | g4pass3 bench |
-| mutants | 85% and 70% | 27 of 30 and 19 of 20 in the block, 26 of 30 and 19 of 20 at the top; unit benches catch the survivors (runs/unit_mutants_g4.rst) | g4pass3 |
-| rules of each level and of the assembled die | 0, 0, 0 | 0, 0, 0 each; 795 trunk nets across the levels | make rule-report, rule-report-assembled, g4pass3 |
-| scan shift, reset check | all 16 chains, no unknown | 16 chains, 38,064 flops, 0 mismatches; passed | make scan-shift, reset-check, g4pass3 |
-| routed equivalence | equal to the RTL | EQUIVALENT at each level, paired and free | make equiv-final, g4pass3 |
-| views | cell name irbis_cfr_g4 only, pins as irbis_cfr | pass; 214 pins with the same names, edges, layers and order | make g4-views, g4pass3 |
+| sign-off, cfr_stage | SIGNOFF PASS | PASS, 27 checks | g4pass4 |
+| sign-off, irbis_cfr_g4 | SIGNOFF PASS | OPEN: 28 checks passed, ir fails at 1.10% on VSS at the copies (signoff/pending); 97 min for both levels together | g4pass4 |
+| outline | at most 71,900 um2 | 379.080 x 189.540 um (71,850.8 um2), 62.34% over the whole die | g4pass4, goals; floorplan check |
+| cells, cfr_stage | about 30,000, at most 60,000 | 27,068 synthesized, 31,890 placed | g4pass4 |
+| cells, top's own | about 54,000, at most 108,000 | 49,147 synthesized, 71,153 placed | g4pass4 |
+| block setup, hold | 0 ps or more | +22.8 ps at SS, +4.7 ps at FF | g4pass4, cfr_stage |
+| top setup, hold (block views) | 0 ps or more | +2.5 ps at SS, +4.3 ps at FF in mode func; +265.6 ps and +4.3 ps in mode shift | g4pass4, irbis_cfr_g4 |
+| static drop, top and block | 1% per rail each, 2% together | top 0.33% on VDD and 1.10% on VSS at the copies (misses); block 0.54% and 0.60% | g4pass4, ir |
+| flat setup, hold across levels | 0 ps or more | +1.4 ps at SS, +8.6 ps at FF | make flat-timing, g4pass4 |
+| skew on clk, all registers | 60 ps | 86.8 ps at SS (misses), 47.5 ps at FF | make flat-timing, g4pass4 |
+| port registers from the mean | 30 ps | 27.1 ps at SS, 19.1 ps at FF | make flat-timing, g4pass4 |
+| SLVT share over all levels | at most 25% | 17.4% of 198,713 cells | make slvt-share, g4pass4 |
+| latency, throughput | 600 cycles, 2,000 per 1,000 | 582, 2,000 | g4pass4 bench |
+| mutants | 85% and 70% | 27 of 30 and 19 of 20 in the block, 26 of 30 and 19 of 20 at the top; unit benches catch the survivors (runs/unit_mutants_g4.rst) | g4pass4 |
+| rules of each level and of the assembled die | 0, 0, 0 | 0, 0, 0 each; 950 trunk nets across the levels | make rule-report, rule-report-assembled, g4pass4 |
+| scan shift, reset check | all 16 chains, no unknown | 16 chains, 38,736 flops, 0 mismatches, `scan_out` low with `scan_en` low in all 2,611 cycles; passed | make scan-shift, reset-check, g4pass4 |
+| routed equivalence | equal to the RTL | EQUIVALENT at each level, paired and free | make equiv-final, g4pass4 |
+| views | cell name irbis_cfr_g4 only, pins as irbis_cfr | pass; 214 pins with the same names, edges, layers and order | make g4-views, g4pass4 |
 
 The derivative is not signed off. The block passes, and the top passes every check of its run but
 ir: with each copy drawing the power of the block's own run at its pins, the top's grid drops
 1.10% on VSS at all four copies against its 1%. The sign-off's timing of the top passes with little
-room, on the DPD threshold inputs at both corners, which the ECO mends with slower cells in their
-buffer chains, timed as sign-off times them. runs/irbis_cfr_g4_closure.rst follows the attempts on
-the frozen outline (frozen7 to frozen22), each class of violation with its cause and fix, and the
-closing pass. Open, each with its figure and reason in signoff/pending: the top's drop at the
-copies; the flat timing's setup at the DPD threshold inputs, whose budget it counts from the mean
-over all registers of the die, 7 ps later than the top's own mean; the skew over all registers
-(67.9 ps at SS), which the copies' spread sets; the port registers' offset in the flat timing
-(30.1 ps); the top's clock report (60.6 ps); the placement's own drop estimate (1.15% on VSS); and
-21 router markers between supply landings and the obstructions of reserved M6 tracks. The shared
-units stand where the placer put them, since guiding the channelizer or the ring into regions made
-global route worse. `make signoff LEVEL=irbis_cfr_g4` runs the block's layout, checks and whole
-sign-off, then the top's layout, the checks across the levels and its whole sign-off. The earlier
-passes are in runs/irbis_cfr_g4_pass1.rst and runs/irbis_cfr_g4_frozen.rst.
+room: +2.5 ps of setup at SS on the tracker's decision datapath, and +4.3 ps of hold at FF on the
+DPD threshold inputs, whose buffer chains the ECO gives slower cells, timed as sign-off times them.
+runs/irbis_cfr_g4_closure.rst follows the attempts on the frozen outline (frozen7 to frozen22),
+each class of violation with its cause and fix, and the closing pass g4pass3. Open, each with its
+figure and reason in signoff/pending: the top's drop at the copies; the skew over all registers
+(86.8 ps at SS), where the latest are the unit weight registers of tracker unit L0; the top's clock
+report (92.6 ps of skew, and 33.6 ps of port offset about the mean of all registers); the
+placement's own drop estimate (1.23% on VDD, 1.22% on VSS); and 21 router markers between supply
+landings and the obstructions of reserved M6 tracks. The shared units stand where the placer put
+them, since guiding the channelizer or the ring into regions made global route worse. `make signoff
+LEVEL=irbis_cfr_g4` runs the block's layout, checks and whole sign-off, then the top's layout, the
+checks across the levels and its whole sign-off. The earlier passes are in
+runs/irbis_cfr_g4_pass1.rst and runs/irbis_cfr_g4_frozen.rst.
 
 ## Targets and results
 
@@ -243,8 +244,8 @@ compares them, runs the unit benches and the sign-off command's lock, design, be
 and mutant checks, builds the layout from synthesis to GDS, checks the floorplan, the routed
 results against signoff/pending and the constraints on the placed layout, proves the synthesized
 and the routed netlist equal to the RTL, runs the scan shift and reset checks on the routed
-netlist, and writes the hand-off views. It then checks the derivative's levels, in about 75
-minutes in all (run `ci16`, a clean clone of ce23943 with an empty home folder, on a machine
+netlist, and writes the hand-off views. It then checks the derivative's levels, in about 63
+minutes in all (run `ci17`, a clean clone of 2dff1ef with an empty home folder, on a machine
 that also ran a sign-off). CI does not sign off the layout: `make signoff` does. `make views`
 alone writes the views from the routed database to `build/views/` in under two minutes and compares
 the abstract and pin table with those of release 1.0. doc/integration.rst tells you how to use
