@@ -581,4 +581,7 @@ the working build of dc98e9f. ci17 is ``.ci/run`` in a clean clone of 2dff1ef wi
 which passed every step in 3,752 s, beside the sign-off. g4pass4 is ``make signoff
 LEVEL=irbis_cfr_g4 THREADS=6 SIGNOFF_ARGS=--record`` in a clean clone of 2dff1ef with the lock
 beside it: the block passed with 27 checks, the top passed 28 and is open on ir (1.104% on VSS at
-``u_lane1_stage2``), in 97 minutes for both levels. Both final DEFs equal g4close1's.
+``u_lane1_stage2``), in 97 minutes for both levels. Both final DEFs equal g4close1's. ``make
+back-end THREADS=8`` of ``irbis_cfr`` in the same clone afterwards gave release 1.4's final DEF
+(sha256 f86cf0779606946c, as signoff10), in 1,050 s: the flow's changes for the derivative leave
+``irbis_cfr``'s layout as it was.
