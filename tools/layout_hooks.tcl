@@ -20,6 +20,13 @@ proc hand_back_clock_tree {max_skew} {
     clock_tree_synthesis -keep_tree -apply_ndr none -max_skew $max_skew
 }
 
+# Even out the standing clock trees on the wires that the session has, with a bound on all skew.
+# Rounds are judged by the data paths' worst slack and kept clock by clock, so a round that costs
+# slack is not kept.
+proc even_out_clock_trees {max_skew} {
+    repair_clock_tree -max_skew $max_skew
+}
+
 # Options of setup repair at global route: the steps that change a few cells at a time, where the
 # level's settings ask for them
 proc route_setup_options {} {
