@@ -114,8 +114,12 @@ foreach net [$block getNets] {
     dict set pins [$net getName] [net_pins $net]
 }
 
-# Repair on the routed wires, inside an incremental global route, up to the release margins
+# Repair on the routed wires, inside an incremental global route, up to the release margins. A
+# level's timing settings may first move clocks (level_clock_mend).
 global_route -start_incremental
+if {[llength [info procs level_clock_mend]]} {
+    level_clock_mend
+}
 if {[dict get $before slew] || [dict get $before capacitance] || [dict get $before fanout]} {
     repair_design -slew_margin 10 -cap_margin 10
 }

@@ -44,8 +44,23 @@ if {$step eq "global"} {
     estimate_parasitics -global_routing
     report_timing_summary 5_1_grt_before_repair
 
-    # Repair on global routes, then legalize and bring the touched routes up to date
+    # Even out the clock trees on the global routes, where the level's settings give a bound on
+    # all skew for it (route_clock_skew, in ps). The tree stage balances on wires estimated from
+    # the placement, which the global routes may not bear out.
+    if {[info exists ::route_clock_skew]} {
+        even_out_clock_trees $::route_clock_skew
+        estimate_parasitics -global_routing
+        report_timing_summary 5_1_grt_clocks
+    }
+
+    # Repair on global routes, then legalize and bring the touched routes up to date. A level's
+    # settings may first change its clocks on the global routes (level_route_clocks).
     global_route -start_incremental
+    if {[llength [info procs ::level_route_clocks]]} {
+        level_route_clocks
+        estimate_parasitics -global_routing
+        report_timing_summary 5_1_grt_level_clocks
+    }
     repair_design -slew_margin 10 -cap_margin 10
     price_slack $repair_slack_price
     repair_timing -setup -setup_margin $route_setup_margin {*}[route_setup_options]

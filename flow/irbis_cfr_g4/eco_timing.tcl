@@ -107,3 +107,66 @@ proc level_hold_mend {} {
             [get_property $pin slack_min] [get_property $pin slack_max]]
     }
 }
+
+# Clock a decision engine's held amounts later where the paths into them have far less setup slack
+# than the paths out of them. The decision datapath ends at these 16 registers of each engine, and
+# after the trees are evened out on the global routes its launch and capture registers hang on
+# branches apart, so flat timing read engine 3's 2.4 ps short at SS with 36 ps to spare on the
+# paths from them to the sum ring and the unit weights (run g4skew2). The registers leave their
+# leaf for a buffer of their own, fed from the net that feeds the leaf's buffer, so that every
+# clock net still drives either registers alone or buffers alone, and the feeding net, a trunk,
+# keeps to the trunk layers.
+set held_clock_cell BUFx2_ASAP7_75t_L
+set held_delay_gap 30.0
+proc level_clock_mend {} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    for {set engine 0} {$engine < 4} {incr engine} {
+        set prefix "u_tracker.gen_engine\\\[$engine\\\].amount_up_held"
+        set clock_pins [get_pins "$prefix*/CLK"]
+        set into [lindex [find_timing_paths -path_delay max -to [get_pins "$prefix*/D"] -group_path_count 1] 0]
+        set from [lindex [find_timing_paths -path_delay max -from $clock_pins -group_path_count 1] 0]
+        set slack_into [get_property $into slack]
+        set slack_from [get_property $from slack]
+        if {$slack_from - $slack_into < $::held_delay_gap} {
+            puts [format "engine %d held amounts: %.1f ps into, %.1f ps out, clocks kept" $engine $slack_into $slack_from]
+            continue
+        }
+
+        # The net that feeds the leaf buffer of most of these registers
+        set leaves [dict create]
+        set x 0.0
+        set y 0.0
+        set iterms {}
+        foreach pin $clock_pins {
+            set iterm [$block findITerm [get_full_name $pin]]
+            lappend iterms $iterm
+            dict incr leaves [[$iterm getNet] getName]
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            set x [expr {$x + double($pin_x) / [llength $clock_pins]}]
+            set y [expr {$y + double($pin_y) / [llength $clock_pins]}]
+        }
+        set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
+        set driver [net_driver [$block findNet $leaf]]
+        if {$driver eq "NULL" || ![is_clock_repeater [[[$driver getInst] getMaster] getName]]} {
+            puts "engine $engine held amounts: leaf $leaf has no buffer for a driver, clocks kept"
+            continue
+        }
+        set feed [[[$driver getInst] findITerm A] getNet]
+
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::held_clock_cell] u_tracker_engine${engine}_held_clock_buffer]
+        set net [odb::dbNet_create $block u_tracker_engine${engine}_held_clock]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $net
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+        $buffer setPlacementStatus PLACED
+        puts [format "engine %d held amounts: %.1f ps into, %.1f ps out, moved from %s to a %s fed from %s" \
+            $engine $slack_into $slack_from $leaf $::held_clock_cell [$feed getName]]
+    }
+    global_connect
+}

@@ -75,9 +75,34 @@ set route_hold_margin 10
 set eco_setup_target 14
 set eco_hold_target 11
 
-# Route at up to 3% of the period short at global route. There the paths into the stage-2 copies'
-# capture_read inputs and the tracker's decision datapath read up to 19 ps short, which the routed
-# ECO closes.
+# Even out the clock trees on the global routes, before the repairs there, within 40 ps of skew as
+# the layout tool counts it. The tree stage balances on wires estimated from the placement, and on
+# the global routes the tracker's registers came some 25 ps later than the builder's and the
+# channelizer's, while the repairs after the tree had moved the clocks of unit L0's 128 unit weight
+# registers 30 ps later; routed, the top's registers spread over 78 ps at SS.
+set route_clock_skew 40
+
+# Clock every copy one buffer later than the trees evened out on the global routes. The layout
+# tool balances a copy's clk pin by the latest of the block's registers, which its timing view
+# gives, so the copies' registers came on average 11 ps before the top's and the earliest of
+# them, in the stage 1 copies, set the skew over all registers.
+set copy_delay_cell BUFx2_ASAP7_75t_SL
+proc level_route_clocks {} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::block_master} continue
+        set name [$inst getName]
+        lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
+        insert_buffer -buffer_cell $::copy_delay_cell -load_pins [get_pins $name/clk] \
+            -buffer_name ${name}_copy_clock_delay -net_name ${name}_copy_clock \
+            -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]
+        puts "  $name/clk one $::copy_delay_cell later"
+    }
+}
+
+# Route at up to 3% of the period short at global route, where the tracker's decision datapath
+# has read up to 19 ps short; the routed ECO closes it.
 set route_setup_floor 0.03
 
 # The flow does not time the paths to the scan_out ports. Each port takes the AND of its chain's
