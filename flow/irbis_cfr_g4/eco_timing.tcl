@@ -3,13 +3,16 @@
 # The layout tool reads the input paths of the DPD threshold registers about 5 ps better for hold
 # and 5 ps worse for setup than sign-off's timer (frozen14: hold -0.1 against -4.7 ps at FF, setup
 # -0.9 against +4.2 ps at SS), because it times the port budgets' reference register early on one
-# side of the path and late on the other, where sign-off takes one arrival. Shift both checks at
-# those registers by that much, from the constraints' 8 and 20 ps, so that the ECO's hold repair
-# aims at sign-off's figures.
+# side of the path and late on the other, where sign-off takes one arrival. Shift hold at those
+# registers by that much, from the constraints' 8 ps, so that the ECO's hold repair aims at
+# sign-off's figures. Setup aims at the flat timing across the levels instead, which reads these
+# paths with the layout tool, counts the budgets from the mean arrival over all registers of the
+# die, 3.8 ps after the top's own registers' mean, and read them 10.8 ps below sign-off's timing
+# (run g4skew8, 0.8 ps short): the constraints' 20 ps and those 3.8 ps, rounded up.
 set threshold_clock_pins [get_pins -hierarchical {u_output.thr_*/CLK}]
 set_clock_uncertainty -hold 13 $threshold_clock_pins
-set_clock_uncertainty -setup 15 $threshold_clock_pins
-puts "ECO timing: [llength $threshold_clock_pins] DPD threshold registers with hold uncertainty 13 ps and setup 15 ps"
+set_clock_uncertainty -setup 24 $threshold_clock_pins
+puts "ECO timing: [llength $threshold_clock_pins] DPD threshold registers with hold uncertainty 13 ps and setup 24 ps"
 
 # Time the hold of scan_en as in mode shift
 # The functional constraints hold scan_en at 0 and the flow frees it with no budget, so no stage
