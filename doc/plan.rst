@@ -704,22 +704,33 @@ The block has one clock, ``clk``, with the period and uncertainties of the top, 
 ``func`` and ``shift``. Its clock tree is built in the block, from its ``clk`` pin to its
 registers, clock gates and SRAMs. The top builds its tree from its ``clk`` pin to its own sinks
 and to the ``clk`` pin of every copy, and balances each block pin with the block's insertion
-delay, so that the registers in the copies are clocked together with those of the top. The net
-that drives a copy's ``clk`` pin is a trunk of the top's tree, since the block's own tree starts at
-that pin, so it keeps to M5 to M7 with via stacks to its pins like every other trunk. The stage
-2 copies are then clocked one buffer later than that balance. The paths from stage 1 to stage 2
-run from a late register at the east edge of a stage 1 copy to an early one behind hold buffers
-at the west edge of a stage 2 copy, and the later clock gives them the setup that they lack at
-SS, while the paths from stage 2 to the top have time to spare. The four sum rings of the top's
-tracker are clocked one buffer later than the balance as well: their gated subtrees would
-otherwise be the earliest registers of the die, while the decision datapath that writes each
-ring's entry row is clocked later, and the ring registers that head scan chains would stand
-farthest from the mean of the port registers. After these changes the repairs may move the clocks
-of single registers within the top's skew target. ``ring_clk`` stays in the top.
+delay, which the block's timing view gives by its latest registers. The net that drives a copy's
+``clk`` pin is a trunk of the top's tree, since the block's own tree starts at that pin, so it
+keeps to M5 to M7 with via stacks to its pins like every other trunk. The stage 2 copies are then
+clocked one buffer later than that balance. The paths from stage 1 to stage 2 run from a late
+register at the east edge of a stage 1 copy to an early one behind hold buffers at the west edge
+of a stage 2 copy, and the later clock gives them the setup that they lack at SS, while the paths
+from stage 2 to the top have time to spare. The four sum rings of the top's tracker are clocked
+one buffer later than the balance as well, since the tree builder leaves their gated subtrees
+earliest of the tracker's groups. After these changes the repairs may move the clocks of single
+registers within the top's skew target.
+
+On the global routes the top's clock trees are evened out again, within 40 ps of skew as the layout
+tool counts it, before the repairs there: the tree is balanced on wires estimated from the
+placement, which the global routes do not bear out across the die, and the repairs after the tree
+may have moved whole gated groups. Every copy is then clocked one buffer later than the evened-out
+trees: the balance by the latest block registers leaves the copies' registers early, some 11 ps
+before the top's on average, and one buffer takes them to within about 6 ps after. The routed ECO
+gives the 16 held amounts of a tracker decision engine, where the decision datapath ends, a clock
+buffer of their own, fed from the net that feeds their leaf's buffer, when the paths into them have
+at least 30 ps less setup slack than the paths out of them. ``ring_clk`` stays in the top.
+
 The skew limit on ``clk`` (60 ps) and the spread of the port registers about their mean arrival
 (30 ps) apply over all registers of the die. The project's flat timing across the levels
 (``make flat-timing LEVEL=irbis_cfr_g4``) measures both at SS and FF, with each copy's routed
-netlist and parasitics under the top's.
+netlist and parasitics under the top's, and the top's clock report (``make clock-report
+LEVEL=irbis_cfr_g4``) measures them at SS, TT and FF with each copy's registers at its clock
+pin's arrival plus the block's insertion delay.
 
 Scan chains of the levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~
