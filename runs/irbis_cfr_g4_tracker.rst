@@ -89,7 +89,7 @@ spread, and at g4close1 the sum rings' means were 340 to 342 ps after the tree, 
 332 ps for the tracker's other gated groups but one. It also widens the skew over all registers: at
 g4close1 the latest are the unit weight registers of unit L0 (mean 391.4 ps, the maximum of 393.9
 ps), which stood some 30 ps behind the other units' already after the tree stage; the cause is
-not traced further (signoff/pending, row irbis_cfr_g4.flat_skew_slow).
+traced in runs/irbis_cfr_g4_skew.rst.
 
 The check behind the untimed chain ends
 ---------------------------------------
@@ -130,6 +130,6 @@ flat skew at SS                67.9 ps      67.0 ps      86.8 ps
 top's clock report, skew SS    60.6 ps      n/a          92.6 ps
 =============================  ===========  ===========  ===========
 
-Global route reads 1.9 ps worse than g4trk1 and the skew over all registers 19 ps wider than
-before; both stay open (the level's 3% floor, and pending rows irbis_cfr_g4.flat_skew_slow and
-irbis_cfr_g4.clock_report).
+Global route read 1.9 ps worse than g4trk1 and the skew over all registers 19 ps wider than
+before. runs/irbis_cfr_g4_skew.rst follows the layouts that won the skew back (g4skew1 to
+g4skew15) and their sign-off run, g4pass6.

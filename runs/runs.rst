@@ -103,6 +103,26 @@ g4trk7     3c97e5f   global route   -23.1    -2,591.8   +10.0  443 (0)   stopped
 ci17       2dff1ef   CI             n/a      n/a        n/a    n/a       n/a           n/a
 g4pass4b   2dff1ef   whole run      +22.8    0          +4.7   n/a       0             5,020
 g4pass4t   2dff1ef   whole run      +2.5     0          +4.3   n/a       0             11,490
+g4skew1    e4e8904   GDS, top       +0.6     0          +10.7  598 (0)   0 (21)        11,424
+g4skew2    e4e8904   GDS, top       +4.0     0          +9.7   n/a       0 (21)        n/a
+g4skew3    e4e8904   GDS, top       -5.3     n/a        n/a    n/a       n/a           n/a
+g4skew4    e4e8904   global route   -21.0    -880.3     +10.0  n/a       stopped       n/a
+g4skew5    e4e8904   global route   -21.0    -880.3     +10.0  n/a       stopped       n/a
+g4skew6    e4e8904   GDS, top       +4.0     n/a        +9.7   n/a       n/a           n/a
+g4skew7    e4e8904   ECO            n/a      n/a        n/a    n/a       n/a           n/a
+g4skew8    75b5a6a   GDS, top       +7.0     0          +9.7   315 (0)   0 (21)        11,397
+g4skew9    e4e8904   GDS, top       +1.5     n/a        n/a    n/a       n/a           n/a
+g4skew10   75b5a6a   GDS, top       +7.6     0          +9.7   315 (0)   0 (21)        11,397
+cfr15      75b5a6a   GDS            +17.6    0          +10.9  34 (0)    0 (0)         24,059
+g4skew11   75b5a6a   global route   -21.0    -805.3     +10.0  n/a       stopped       n/a
+g4skew12   75b5a6a   global route   -21.0    -805.3     +10.0  n/a       stopped       n/a
+g4skew13   75b5a6a   GDS, top       +7.0     0          +9.7   315 (0)   0 (21)        11,397
+g4skew14   75b5a6a   GDS, top       +7.7     0          +9.6   315 (0)   0 (21)        11,397
+g4skew15   75b5a6a   GDS, top       +7.7     0          +9.6   315 (0)   0 (21)        11,397
+g4pass5b   75b5a6a   whole run      +22.8    0          +4.7   n/a       0             5,020
+ci18       c30afdd   CI             n/a      n/a        n/a    n/a       n/a           n/a
+g4pass6b   c30afdd   whole run      +22.8    0          +4.7   n/a       0             5,020
+g4pass6t   c30afdd   whole run      +7.7     0          +9.6   n/a       0             11,397
 =========  ========  =============  =======  =========  =====  ========  ============  =========
 
 Areas are standard-cell area without the macros. Overflow counts gcell edges over the derated
@@ -585,3 +605,21 @@ beside it: the block passed with 27 checks, the top passed 28 and is open on ir 
 back-end THREADS=8`` of ``irbis_cfr`` in the same clone afterwards gave release 1.4's final DEF
 (sha256 f86cf0779606946c, as signoff10), in 1,050 s: the flow's changes for the derivative leave
 ``irbis_cfr``'s layout as it was.
+
+g4skew1 to g4skew15, cfr15, g4pass5, ci18 and g4pass6: the derivative's skew on clk
+-----------------------------------------------------------------------------------
+
+runs/irbis_cfr_g4_skew.rst has these runs. g4skew1 is the working build of the top with the clock
+trees evened out on the global routes; g4skew2 to g4skew15 are working builds in work trees of
+e4e8904 and 75b5a6a with the edits that the record names; g4skew8 is the layout of 75b5a6a and
+g4skew15 that of c30afdd. WNS and hold are the top's final timing in mode func; their figures that
+were not kept read n/a. cfr15 is ``make back-end THREADS=8`` of ``irbis_cfr`` with the flow of
+75b5a6a, which c30afdd keeps for that level, and gave release 1.4's final DEF again (sha256
+f86cf0779606946c), in 892 s. g4pass5 is ``make signoff LEVEL=irbis_cfr_g4 THREADS=6
+SIGNOFF_ARGS=--record`` in a clean clone of 75b5a6a with the lock beside it; its block passed with
+27 checks, and it was stopped in the top's final timing for c30afdd. ci18 is ``.ci/run`` in a clean
+clone of c30afdd with an empty HOME, which passed every step in 3,843 s, beside the sign-off.
+g4pass6 is the same sign-off command in a clean clone of c30afdd: the block passed with 27 checks,
+the top passed 28 and is open on ir (1.104% on VSS at ``u_lane1_stage2``), in 98 minutes for both
+levels. Its final DEFs equal g4skew15's (sha256 4b948c133f8e50aa for the top; the block's,
+599b5d3cf5691588, is g4pass4's).

@@ -30,16 +30,16 @@ irbis_cfr,timed_endpoints,170210
 irbis_cfr,wire_length_um,818007
 irbis_cfr_g4,bench_latency_cycles,582
 irbis_cfr_g4,bench_samples_per_kcycle,2000
-irbis_cfr_g4,cell_area_um2,11490.4
+irbis_cfr_g4,cell_area_um2,11397.1
 irbis_cfr_g4,core_area_um2,69413
 irbis_cfr_g4,die_area_um2,71850.8
 irbis_cfr_g4,excepted_endpoints,448
 irbis_cfr_g4,exceptions,13
-irbis_cfr_g4,hold_slack_ns,0.004269
+irbis_cfr_g4,hold_slack_ns,0.009625
 irbis_cfr_g4,max_delays_ns,0.678168
 irbis_cfr_g4,period_ns,0.678168
-irbis_cfr_g4,power_mw,169.76
-irbis_cfr_g4,setup_slack_ns,0.002495
+irbis_cfr_g4,power_mw,168.904
+irbis_cfr_g4,setup_slack_ns,0.007705
 irbis_cfr_g4,synth_cells,49147
 irbis_cfr_g4,timed_endpoints,74942
-irbis_cfr_g4,wire_length_um,575818
+irbis_cfr_g4,wire_length_um,574075

@@ -84,7 +84,7 @@ split and floorplan, and the integration guide its views.
 
 ![irbis_cfr_g4: the four copies of cfr_stage with their SRAMs, the shared units by unit, and the spare groups of both levels](runs/irbis_cfr_g4_layout.png)
 
-The picture is the layout of run `g4pass4` (commit 2dff1ef) on the frozen outline of 379.080 x
+The picture is the layout of run `g4pass6` (commit c30afdd) on the frozen outline of 379.080 x
 189.540 um, 62.34% over the whole die.
 Every level is built by `make ... LEVEL=cfr_stage` or `LEVEL=irbis_cfr_g4`, with build folders,
 runs and views keyed on the level, and always on six threads, as the sign-off runs were.
@@ -99,48 +99,49 @@ The derivative takes release 1.4's tracker, clock trace and flow. The top's flow
 to the `scan_out` ports untimed, since mode `func` holds them constant and mode `shift` times them
 (a bench of the routed netlist checks `scan_out` low with `scan_en` low), feeds the `scan_out`
 gates' enable from a buffer of its own, clocks the four sum rings of the tracker one buffer after
-the tree's balance and hands the edited tree back to the repairs (specification, sections Clocks
-of the levels and Scan chains of the levels). The top still routes at up to 3% of the period short
-at global route, where it reads -18.9 ps. runs/irbis_cfr_g4_tracker.rst has the runs behind these
-changes.
+the tree's balance and hands the edited tree back to the repairs. On the global routes it evens
+out its clock trees again, then clocks every copy one buffer later, so that the copies' registers
+come with the top's, and the routed ECO gives a tracker decision engine's held amounts a clock
+buffer of their own where the decision datapath into them needs it (specification, sections
+Clocks of the levels and Scan chains of the levels). The top still may route at up to 3% of the
+period short at global route; it reads -13.2 ps there, within 2%. runs/irbis_cfr_g4_tracker.rst
+and runs/irbis_cfr_g4_skew.rst have the runs behind these changes.
 
-Figures from run `g4pass4`, `make signoff LEVEL=irbis_cfr_g4 THREADS=6 SIGNOFF_ARGS=--record` in a
-clean clone of commit 2dff1ef, unless a row names another source:
+Figures from run `g4pass6`, `make signoff LEVEL=irbis_cfr_g4 THREADS=6 SIGNOFF_ARGS=--record` in a
+clean clone of commit c30afdd, unless a row names another source:
 
 | item | target | measured | source |
 |---|---|---|---|
-| sign-off, cfr_stage | SIGNOFF PASS | PASS, 27 checks | g4pass4 |
-| sign-off, irbis_cfr_g4 | SIGNOFF PASS | OPEN: 28 checks passed, ir fails at 1.10% on VSS at the copies (signoff/pending); 97 min for both levels together | g4pass4 |
-| outline | at most 71,900 um2 | 379.080 x 189.540 um (71,850.8 um2), 62.34% over the whole die | g4pass4, goals; floorplan check |
-| cells, cfr_stage | about 30,000, at most 60,000 | 27,068 synthesized, 31,890 placed | g4pass4 |
-| cells, top's own | about 54,000, at most 108,000 | 49,147 synthesized, 71,153 placed | g4pass4 |
-| block setup, hold | 0 ps or more | +22.8 ps at SS, +4.7 ps at FF | g4pass4, cfr_stage |
-| top setup, hold (block views) | 0 ps or more | +2.5 ps at SS, +4.3 ps at FF in mode func; +265.6 ps and +4.3 ps in mode shift | g4pass4, irbis_cfr_g4 |
-| static drop, top and block | 1% per rail each, 2% together | top 0.33% on VDD and 1.10% on VSS at the copies (misses); block 0.54% and 0.60% | g4pass4, ir |
-| flat setup, hold across levels | 0 ps or more | +1.4 ps at SS, +8.6 ps at FF | make flat-timing, g4pass4 |
-| skew on clk, all registers | 60 ps | 86.8 ps at SS (misses), 47.5 ps at FF | make flat-timing, g4pass4 |
-| port registers from the mean | 30 ps | 27.1 ps at SS, 19.1 ps at FF | make flat-timing, g4pass4 |
-| SLVT share over all levels | at most 25% | 17.4% of 198,713 cells | make slvt-share, g4pass4 |
-| latency, throughput | 600 cycles, 2,000 per 1,000 | 582, 2,000 | g4pass4 bench |
-| mutants | 85% and 70% | 27 of 30 and 19 of 20 in the block, 26 of 30 and 19 of 20 at the top; unit benches catch the survivors (runs/unit_mutants_g4.rst) | g4pass4 |
-| rules of each level and of the assembled die | 0, 0, 0 | 0, 0, 0 each; 950 trunk nets across the levels | make rule-report, rule-report-assembled, g4pass4 |
-| scan shift, reset check | all 16 chains, no unknown | 16 chains, 38,736 flops, 0 mismatches, `scan_out` low with `scan_en` low in all 2,611 cycles; passed | make scan-shift, reset-check, g4pass4 |
-| routed equivalence | equal to the RTL | EQUIVALENT at each level, paired and free | make equiv-final, g4pass4 |
-| views | cell name irbis_cfr_g4 only, pins as irbis_cfr | pass; 214 pins with the same names, edges, layers and order | make g4-views, g4pass4 |
+| sign-off, cfr_stage | SIGNOFF PASS | PASS, 27 checks | g4pass6 |
+| sign-off, irbis_cfr_g4 | SIGNOFF PASS | OPEN: 28 checks passed, ir fails at 1.10% on VSS at the copies (signoff/pending); 98 min for both levels together | g4pass6 |
+| outline | at most 71,900 um2 | 379.080 x 189.540 um (71,850.8 um2), 62.34% over the whole die | g4pass6, goals; floorplan check |
+| cells, cfr_stage | about 30,000, at most 60,000 | 27,068 synthesized, 31,890 placed | g4pass6 |
+| cells, top's own | about 54,000, at most 108,000 | 49,147 synthesized, 70,882 placed | g4pass6 |
+| block setup, hold | 0 ps or more | +22.8 ps at SS, +4.7 ps at FF | g4pass6, cfr_stage |
+| top setup, hold (block views) | 0 ps or more | +7.7 ps at SS, +9.6 ps at FF in mode func; +263.9 ps and +9.6 ps in mode shift | g4pass6, irbis_cfr_g4; final timing report |
+| static drop, top and block | 1% per rail each, 2% together | top 0.33% on VDD and 1.10% on VSS at the copies (misses); block 0.54% and 0.60% | g4pass6, ir |
+| flat setup, hold across levels | 0 ps or more | +3.1 ps at SS, +11.4 ps at FF | make flat-timing, g4pass6 |
+| skew on clk, all registers | 60 ps | 54.7 ps at SS, 38.3 ps at FF; the top's clock report 53.3, 39.3 and 35.3 ps at SS, TT and FF | make flat-timing, clock-report, g4pass6 |
+| port registers from the mean | 30 ps | 18.9 ps at SS, 9.8 ps at FF; the top's clock report 19.4, 16.9 and 15.4 ps | make flat-timing, clock-report, g4pass6 |
+| SLVT share over all levels | at most 25% | 17.5% of 198,442 cells | make slvt-share, g4pass6 |
+| latency, throughput | 600 cycles, 2,000 per 1,000 | 582, 2,000 | g4pass6 bench |
+| mutants | 85% and 70% | 27 of 30 and 19 of 20 in the block, 26 of 30 and 19 of 20 at the top; unit benches catch the survivors (runs/unit_mutants_g4.rst) | g4pass6 |
+| rules of each level and of the assembled die | 0, 0, 0 | 0, 0, 0 each; 954 trunk nets across the levels | make rule-report, rule-report-assembled, g4pass6 |
+| scan shift, reset check | all 16 chains, no unknown | 16 chains, 38,736 flops, 0 mismatches, `scan_out` low with `scan_en` low in all 2,611 cycles; passed | make scan-shift, reset-check, g4pass6 |
+| routed equivalence | equal to the RTL | EQUIVALENT at each level, paired and free | make equiv-final, g4pass6 |
+| views | cell name irbis_cfr_g4 only, pins as irbis_cfr | pass; 214 pins with the same names, edges, layers and order | make g4-views, g4pass6 |
 
 The derivative is not signed off. The block passes, and the top passes every check of its run but
 ir: with each copy drawing the power of the block's own run at its pins, the top's grid drops
-1.10% on VSS at all four copies against its 1%. The sign-off's timing of the top passes with little
-room: +2.5 ps of setup at SS on the tracker's decision datapath, and +4.3 ps of hold at FF on the
-DPD threshold inputs, whose buffer chains the ECO gives slower cells, timed as sign-off times them.
+1.10% on VSS at all four copies against its 1%. The sign-off's timing of the top passes with
++7.7 ps of setup at SS on the tracker's decision datapath and +9.6 ps of hold at FF on a unit
+weight register of the tracker.
 runs/irbis_cfr_g4_closure.rst follows the attempts on the frozen outline (frozen7 to frozen22),
 each class of violation with its cause and fix, and the closing pass g4pass3. Open, each with its
-figure and reason in signoff/pending: the top's drop at the copies; the skew over all registers
-(86.8 ps at SS), where the latest are the unit weight registers of tracker unit L0; the top's clock
-report (92.6 ps of skew, and 33.6 ps of port offset about the mean of all registers); the
-placement's own drop estimate (1.23% on VDD, 1.22% on VSS); and 21 router markers between supply
-landings and the obstructions of reserved M6 tracks. The shared units stand where the placer put
-them, since guiding the channelizer or the ring into regions made global route worse. `make signoff
+figure and reason in signoff/pending: the top's drop at the copies; the placement's own drop
+estimate (1.23% on VDD, 1.22% on VSS); and 21 router markers between supply landings and the
+obstructions of reserved M6 tracks. The shared units stand where the placer put them, since
+guiding the channelizer or the ring into regions made global route worse. `make signoff
 LEVEL=irbis_cfr_g4` runs the block's layout, checks and whole sign-off, then the top's layout, the
 checks across the levels and its whole sign-off. The earlier passes are in
 runs/irbis_cfr_g4_pass1.rst and runs/irbis_cfr_g4_frozen.rst.
@@ -244,8 +245,8 @@ compares them, runs the unit benches and the sign-off command's lock, design, be
 and mutant checks, builds the layout from synthesis to GDS, checks the floorplan, the routed
 results against signoff/pending and the constraints on the placed layout, proves the synthesized
 and the routed netlist equal to the RTL, runs the scan shift and reset checks on the routed
-netlist, and writes the hand-off views. It then checks the derivative's levels, in about 63
-minutes in all (run `ci17`, a clean clone of 2dff1ef with an empty home folder, on a machine
+netlist, and writes the hand-off views. It then checks the derivative's levels, in about 64
+minutes in all (run `ci18`, a clean clone of c30afdd with an empty home folder, on a machine
 that also ran a sign-off). CI does not sign off the layout: `make signoff` does. `make views`
 alone writes the views from the routed database to `build/views/` in under two minutes and compares
 the abstract and pin table with those of release 1.0. doc/integration.rst tells you how to use
